@@ -1,0 +1,605 @@
+Pauraque-SDVMux interface specification
+========================================
+
+This document specifies everything that can be seen at the ports of ``sdvmux`` and in its
+registers, fully enough to verify the block from its ports alone. Where two requests can meet on
+one address or resource, the outcome is given, or the order is stated to be free.
+
+The block has one parameter, ``CHANNELS`` (24 to 48, a multiple of 4). Each egress lane carries
+``CHANNELS/4`` channels, so the channel width within a lane is ``clog2(CHANNELS/4)`` bits. The
+figures below are for the planned ``CHANNELS = 32``: eight channels a lane and a 3-bit ``tdest``.
+
+Conventions
+-----------
+
+* All core-domain ports are sampled and driven on the rising edge of ``core_clk``. "Cycle n" is the
+  cycle that follows the n-th rising edge after the event named.
+* A transfer on an AXI4-Stream or valid/ready port happens in a cycle in which valid and ready are
+  both high.
+* Multi-byte fields are big-endian. Byte 0 of a 32-bit word is ``tdata[31:24]`` and byte 3 is
+  ``tdata[7:0]``. Byte k of a 188-byte transport packet is byte ``k mod 4`` of word ``k / 4``, so a
+  packet is exactly 47 words.
+* Reserved bits of commands are written as 0 and ignored. Reserved bits of outputs read 0.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - -
+     - core clock, 120 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ingressN_tdata`` (N = 0 to 3)
+     - in
+     - 32
+     - core
+     - packet word
+   * - ``ingressN_tuser``
+     - in
+     - 8
+     - core
+     - session tag, read with the first word of a packet
+   * - ``ingressN_tlast``
+     - in
+     - 1
+     - core
+     - last word of a packet
+   * - ``ingressN_tvalid``
+     - in
+     - 1
+     - core
+     - word valid
+   * - ``ingressN_tready``
+     - out
+     - 1
+     - core
+     - low only in core reset and in the table sweep after it
+   * - ``egressN_tdata``
+     - out
+     - 32
+     - core
+     - packet word
+   * - ``egressN_tdest``
+     - out
+     - 3
+     - core
+     - channel within the lane, constant over a packet
+   * - ``egressN_tlast``
+     - out
+     - 1
+     - core
+     - word 46 of every packet
+   * - ``egressN_tvalid``
+     - out
+     - 1
+     - core
+     - word valid
+   * - ``egressN_tready``
+     - in
+     - 1
+     - core
+     - modulator accepts the word
+   * - ``session_command``
+     - in
+     - 64
+     - core
+     - command word
+   * - ``session_command_valid``
+     - in
+     - 1
+     - core
+     -
+   * - ``session_command_ready``
+     - out
+     - 1
+     - core
+     -
+   * - ``session_status``
+     - out
+     - 32
+     - core
+     - status word, one for every command
+   * - ``session_status_valid``
+     - out
+     - 1
+     - core
+     -
+   * - ``session_status_ready``
+     - in
+     - 1
+     - core
+     -
+   * - ``ring_clk``
+     - in
+     - 1
+     - -
+     - register ring clock, 25 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring
+     - ring bytes from the previous node
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring
+     - ring bytes to the next node
+   * - ``scan_clk0`` to ``scan_clk3``
+     - in
+     - 1 each
+     - -
+     - scan clocks of the four stagger groups
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - selects the scan clocks and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - scan
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - scan
+     - scan chain ends
+
+Every input is captured by a register at the block edge, and every output comes from a register,
+so no path runs from a port to a port. In functional mode ``test_mode`` and ``scan_en`` must be
+low. The test pins are described in the scan description (``doc/scan.rst``).
+
+Tables and sessions
+-------------------
+
+A session is one switched program, named by its 8-bit tag (256 sessions). While joined, a session
+belongs to one channel (0 to ``CHANNELS-1``), and channel c is carried on egress lane ``c / 8``
+with ``tdest = c mod 8``. A session's packets must all arrive on one ingress lane. Packets of one
+session on different lanes are processed, but their relative order is not kept.
+
+Each joined session has a PID map of up to eight entries. An entry holds an input PID, an output
+PID and a kind (0 elementary stream, 1 PMT, 2 and 3 treated as 0). A joined session also has an
+output program number, a committed bandwidth in kbit/s, an output PMT version and one 4-bit
+continuity counter for each entry. Every channel carries a PAT listing the program number and PMT
+output PID of each of its joined sessions.
+
+Channel tables exist in two versions, and each channel has a live version. A change to a channel
+is written into the version that is not live and then made live in one cycle (a flip). The flip
+is followed by a mirror copy into the other version. A session and a channel are busy from the
+command that changes them until the mirror copy is done, which needs the channel's new PAT to have
+been sent and every packet looked up under the old version to have been sent or dropped.
+
+Ingress
+-------
+
+An ingress lane accepts one word every cycle while ``tready`` is high, and ``tready`` is high at
+all times outside core reset and the table sweep that follows it. A packet is the run of words up
+to and including the word with ``tlast``. The session tag is read from ``tuser`` of the first word.
+The source may leave gaps (``tvalid`` low) anywhere.
+
+Each packet is handled in this order. The first rule that applies decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - Counted in
+   * - byte 0 is not 0x47
+     - dropped
+     - ``SYNC_ERRORS``
+   * - the session is not joined in the live version of its channel, or no valid entry has the
+       packet's PID
+     - dropped
+     - not counted
+   * - the entry is not of kind PMT and the session's PMT-seen flag is clear
+     - dropped
+     - not counted
+   * - the entry is of kind PMT and the section does not fit the rewrite (below)
+     - dropped
+     - ``PMT_ERRORS``
+   * - the egress lane already holds 4 slots of this ingress lane's buffer, or the buffer has no
+       free slot of its 10
+     - dropped
+     - ``BUFFER_DROPS``
+   * - otherwise
+     - forwarded
+     -
+
+A dropped packet leaves no trace at the egress ports. The continuity counter of the entry has
+already advanced for a packet dropped at the PMT or buffer rules.
+
+A packet of other than 47 words is handled by its first 47 words and counted in
+``LENGTH_ERRORS``. For a long packet, the words after the 47th are discarded up to its ``tlast``.
+A short packet that is forwarded still goes out as 47 words, and the words after its last word are
+unspecified. The lane that follows it is not disturbed.
+
+Forwarded packets
+-----------------
+
+A forwarded packet goes out on the egress lane of its session's channel with ``tdest`` set to the
+channel within the lane. Its header is rewritten and every other byte is kept, except in a PMT.
+
+* The PID is replaced by the entry's output PID.
+* The continuity counter is replaced. Each entry has a counter that is cleared when the session is
+  joined. For every forwarded packet, the new counter is the old one plus 1 if the packet carries
+  a payload (``adaptation_field_control`` is 01 or 11), and the old one otherwise. The packet
+  carries the new counter. So the first packet with payload after a join carries 1.
+* All other header bits are unchanged.
+
+A PMT packet fits the rewrite when it has ``payload_unit_start_indicator`` set,
+``adaptation_field_control`` = 01, ``pointer_field`` = 0, ``table_id`` = 0x02,
+``section_syntax_indicator`` = 1 and a ``section_length`` of at most 180, so that the whole
+section lies in this packet. The rewrite then changes these fields of the section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - New value
+   * - ``program_number``
+     - the session's output program number
+   * - ``version_number``
+     - the output PMT version (below)
+   * - ``PCR_PID``
+     - mapped
+   * - each ``elementary_PID``
+     - mapped
+   * - ``CRC_32``
+     - recomputed over the rewritten section (MPEG-2 CRC-32, polynomial 0x04C11DB7, initial value
+       0xFFFFFFFF, no reflection, no final inversion)
+
+A PID is mapped to the output PID of the session's valid entry with that input PID, of any kind,
+and to 0x1FFF (the null PID) when no entry has it. Elementary stream entries are parsed from the
+end of the program descriptors, each 5 bytes plus its ``ES_info_length``. An entry whose PID bytes
+would reach into the last four bytes of the section is left unchanged. Bytes after the CRC are kept.
+
+The output PMT version of a session is set by its JOIN command. The session also records the
+``version_number`` of the last PMT it forwarded. When a forwarded PMT carries a version other than
+the recorded one, the output version is increased by 1 (modulo 32) before it is written into that
+PMT. The first PMT after a join always carries the JOIN's version. The record is made, and the
+session's PMT-seen flag is set, when the PMT has been accepted into its buffer. A PMT dropped at
+the buffer rule therefore changes neither.
+
+Sections that span two packets are not rewritten. Such a PMT is dropped at the fit rule.
+
+Egress
+------
+
+An egress lane sends whole packets of 47 words, never interleaved, with ``tlast`` on word 46 and
+``tdest`` constant over the packet. ``tvalid`` may fall between words, also within a packet, and
+each word is held until ``tready`` takes it. A stalled modulator (``tready`` low) holds only its own
+lane. The block never stalls ingress for it, and packets for a stalled lane beyond the cap are
+dropped at the buffer rule.
+
+Packets of one session go out in the order in which they arrived. The order between sessions, and
+between packets from different ingress lanes, is free. PATs are inserted between packets.
+
+**PAT.** The PAT of channel c is one packet with PID 0, ``payload_unit_start_indicator`` 1,
+``transport_error_indicator``, priority and scrambling 0, ``adaptation_field_control`` 01 and a
+continuity counter of its own for the channel. That counter is 0 in the first PAT after a core
+reset and increases by 1 with each PAT of the channel. Byte 4 is the pointer field 0 and the
+section starts at byte 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section field
+     - Value
+   * - ``table_id``
+     - 0x00
+   * - ``section_syntax_indicator``, '0', reserved
+     - 1, 0, 11
+   * - ``section_length``
+     - 9 + 4 x programs
+   * - ``transport_stream_id``
+     - ``TSID[c]``
+   * - reserved, ``version_number``, ``current_next_indicator``
+     - 11, the channel's PAT version, 1
+   * - ``section_number``, ``last_section_number``
+     - 0, 0
+   * - one entry a joined session
+     - ``program_number`` (16), reserved 111, PMT output PID (13)
+   * - ``CRC_32``
+     - over the section, as for the PMT
+
+The programs are listed in the order of their program-list slots (the slot a session takes at its
+JOIN is the lowest free one of the channel). The bytes after the CRC are 0xFF. A channel holds at
+most 16 sessions. The PAT version of every channel is 0 after a core reset and increases by 1
+(modulo 32) at each flip of that channel.
+
+**When a PAT is sent.**
+
+* After a flip of channel c, its PAT with the new version is sent at the lane's next packet
+  boundary, and before any packet of channel c looked up under the new tables.
+* If ``PAT_INTERVAL[c]`` is not 0, a PAT of channel c is due ``PAT_INTERVAL[c] x 256`` cycles after
+  the channel's last PAT. With ``PAT_INTERVAL[c]`` = 0 only flips send PATs.
+* At each packet boundary every due PAT goes before any data packet. Due PATs of one lane go out in
+  channel order.
+
+**After the new PAT.** A packet looked up under the old tables of the changed session is dropped
+and counted in ``STALE_DROPS`` of its egress lane. A packet of any other session looked up under
+the old tables is sent, because the other sessions' entries are the same in both versions.
+
+Latency and throughput
+----------------------
+
+With an idle egress lane (no packet and no due PAT waiting) and ``tready`` high, the first word of
+a forwarded packet is on the egress port 11 cycles after its first word was taken at the ingress
+port. When all four lanes take a header in the same cycle, the lookup serves them one a cycle and
+the last of the four goes out after 14 cycles. Latency never exceeds 14 cycles without contention.
+
+Every ingress lane takes one packet every 47 cycles, all four at once and without end.
+
+Session port
+------------
+
+A command is taken when ``session_command_valid`` and ``session_command_ready`` are high. Each
+command gives exactly one status, in command order. ``session_command_ready`` is low in core
+reset, during the table sweep, while a command is being executed and while its status waits for
+``session_status_ready``. A status is given within 64 cycles of its command when
+``session_status_ready`` is high, whatever the egress lanes do.
+
+**Command word.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - MAP (0x1)
+     - JOIN (0x2)
+     - LEAVE (0x3)
+     - QUERY (0x4)
+   * - [63:60]
+     - 0x1
+     - 0x2
+     - 0x3
+     - 0x4
+   * - [59:52]
+     - session
+     - session
+     - session
+     - session
+   * - [51:49]
+     - entry index
+     - channel [51:46]
+     - reserved
+     - reserved
+   * - [48]
+     - entry valid
+     - (channel)
+     -
+     -
+   * - [47:46]
+     - kind
+     - (channel)
+     -
+     -
+   * - [45:33]
+     - input PID
+     - output program number [45:30]
+     -
+     -
+   * - [32:20]
+     - output PID
+     - bandwidth in kbit/s [29:14]
+     -
+     -
+   * - [13:9]
+     - reserved
+     - output PMT version
+     -
+     -
+
+**MAP** writes one entry of the staging row. The controller holds one staging row of eight
+entries and the session it belongs to. A MAP naming another session first clears every entry and
+takes the new session. MAP changes no table and always answers OK.
+
+**JOIN** joins a session to a channel with the staging row as its PID map, and clears the staging
+row when it succeeds. Its checks, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Code when it fails
+   * - the session or the channel is busy, or four changes already wait for their mirror copy
+     - BUSY
+   * - the channel is ``CHANNELS`` or more
+     - BAD_CHANNEL
+   * - the session is joined
+     - NOT_FREE
+   * - the staging row is not this session's, or has no valid entry of kind PMT
+     - NO_MAP
+   * - the channel's committed bandwidth plus this one exceeds ``CAPACITY[c]``
+     - OVER_CAPACITY
+   * - the channel already has 16 sessions
+     - LIST_FULL
+
+On success the session's counters are cleared, its PMT-seen flag is cleared, the channel is
+flipped, the status OK is given, and the session and channel are busy until the mirror copy. The
+PMT output PID in the PAT is the output PID of the lowest valid PMT entry of the row.
+
+**LEAVE** answers BUSY if the session or its channel is busy, or four changes already wait for
+their mirror copy, and NOT_JOINED if the session is not joined. Otherwise the session's entries become invalid in the new version, its program leaves the
+channel's PAT, its bandwidth is released, the channel is flipped and OK is given.
+
+**QUERY** answers OK with the detail below.
+
+An unknown opcode answers BAD_COMMAND and changes nothing.
+
+**Status word.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:28]
+     - opcode of the command
+   * - [27:24]
+     - code: 0 OK, 1 BUSY, 2 BAD_COMMAND, 3 BAD_CHANNEL, 4 NOT_FREE, 5 NOT_JOINED, 6 NO_MAP,
+       7 OVER_CAPACITY, 8 LIST_FULL
+   * - [23:16]
+     - session of the command
+   * - [15]
+     - QUERY: session joined
+   * - [14]
+     - QUERY: session busy
+   * - [13:8]
+     - QUERY: channel of the session (0 when it is not joined)
+   * - [7:0]
+     - reserved
+
+**Where requests meet.**
+
+* A command on a busy session or channel is answered BUSY at once, and changes nothing. Up to four
+  channels can be busy at once, each with one change.
+* A JOIN or LEAVE and a packet of that session in the same cycle: a packet looked up before the
+  flip uses the old tables, and one looked up in the flip cycle or after uses the new ones.
+* A flip and a packet in flight: the packet keeps the version it was looked up under. The rules
+  under "After the new PAT" decide its outcome.
+* Two PMTs of one session are at least 47 cycles apart on their lane, so the version record of the
+  first is always seen by the second.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes clocked by ``ring_clk``. The block is one node. Bytes move on
+``ring_in_data`` while ``ring_in_frame`` is high, and a frame is 8 consecutive such bytes. A
+frame that has ``ring_in_frame`` high for longer starts a new frame at its ninth byte. A frame cut
+short is forwarded as it came, and makes no access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - hop count
+   * - 1
+     - bit 7: 1 write, 0 read; bits 1:0: response (00 none, 01 ACK, 10 NAK); other bits 0
+   * - 2, 3
+     - register address
+   * - 4 to 7
+     - data
+
+The node forwards every byte to ``ring_out_data`` and ``ring_out_frame`` exactly 16 ``ring_clk``
+cycles after it arrived. Idle bytes (frame low) go out with frame low and data 0. A frame with a
+response other than 00 passes unchanged. A frame with response 00 and a hop count other than 0
+passes with the hop count less 1. A frame with response 00 and hop count 0 is for this node: it
+leaves with hop count 0 and response ACK or NAK, and for an ACK of a read with the register value
+in bytes 4 to 7. A write leaves its data bytes as they came.
+
+An access is answered NAK, and has no effect, when the address is not in the map below, when a
+write names a read-only register, when the core is in reset or in its table sweep, or when the
+node's previous access is still in progress. Frames may follow each other with no gap. Each access
+reaches the core domain through a request and acknowledge handshake.
+
+**Register map.** Registers are 16 bits wide and read back in bytes 6 and 7, with bytes 4 and 5 at
+0. They live in the core domain and are cleared by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Meaning
+   * - 0x0000 + c
+     - ``CAPACITY[c]``
+     - RW
+     - channel capacity in kbit/s (38.8 Mbit/s is 38800)
+   * - 0x0100 + c
+     - ``TSID[c]``
+     - RW
+     - ``transport_stream_id`` of the channel's PAT
+   * - 0x0200 + c
+     - ``PAT_INTERVAL[c]``
+     - RW
+     - PAT period in units of 256 core cycles, 0 for PATs at flips only
+   * - 0x0300 + c
+     - ``COMMITTED[c]``
+     - RO
+     - bandwidth committed on the channel in kbit/s
+   * - 0x1000 + 4 x lane
+     - ``SYNC_ERRORS[lane]``
+     - RO
+     - saturating 16-bit count
+   * - 0x1001 + 4 x lane
+     - ``LENGTH_ERRORS[lane]``
+     - RO
+     - saturating 16-bit count
+   * - 0x1002 + 4 x lane
+     - ``PMT_ERRORS[lane]``
+     - RO
+     - saturating 16-bit count
+   * - 0x1003 + 4 x lane
+     - ``BUFFER_DROPS[lane]``
+     - RO
+     - saturating 16-bit count, by ingress lane
+   * - 0x1100 + lane
+     - ``STALE_DROPS[lane]``
+     - RO
+     - saturating 16-bit count, by egress lane
+
+Here c runs from 0 to ``CHANNELS-1`` and lane from 0 to 3. ``COMMITTED[c]`` is 17 bits wide. A
+ring write and a core update of one register do not meet, because the core never writes a RW
+register and the ring never writes a RO one. A ring write takes effect before its ACK leaves the
+node. A capacity written while a JOIN on that channel is being checked takes effect from the next
+command.
+
+Resets
+------
+
+Each reset belongs to its own clock domain. Both assert asynchronously and are released through
+synchronizers, which ``test_mode`` bypasses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Leaves alone
+   * - ``core_rst_n``
+     - 24 ``core_clk`` cycles, and at least 5 ``ring_clk`` cycles (200 ns)
+     - the datapath, every buffer and queue, session and channel state, the configuration and
+       count registers; then every table is cleared in a sweep
+     - the ring node
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (160 ns)
+     - the ring node, its bytes in flight and its side of the handshake
+     - everything in the core domain
+
+**Core reset.** While ``core_rst_n`` is low and for the sweep after it, ``ingressN_tready`` and
+``session_command_ready`` are low, ``egressN_tvalid`` and ``session_status_valid`` are low, and
+every ring access is answered NAK. A packet that was being received or sent is lost, and an egress
+packet may end without its ``tlast``. After the release, the sweep clears the PID maps, state,
+counters and program lists in at most 600 cycles. Then ``tready`` and ``session_command_ready``
+rise together, and the first word or command can be taken in that same cycle. After a core reset
+no session is joined, every version and PAT counter is 0 and every register is 0, so the ring must
+write the configuration again.
+
+**Ring reset.** While ``ring_rst_n`` is low, ``ring_out_frame`` is low. The core keeps its
+registers and traffic. A frame that was passing the node is lost. The first frame that starts after
+the release is handled normally. A handshake that the ring reset cut off is finished by the core
+domain on its own, and the ring node starts no new access until the core has finished it.

@@ -1,0 +1,203 @@
+Pauraque-SDVMux plan
+====================
+
+The block is the video core of an edge QAM chip. Four ingress lanes carry every switched program
+of a headend multicast as 188-byte transport packets tagged with an 8-bit session. A shared lookup
+keeps the packets of joined sessions, remaps their PIDs and continuity counters, and the lane
+rewrites PMTs in line. Each ingress lane writes its forwarded packets into its own two-port buffer,
+and a crossbar feeds four egress lanes of eight QAM channels from the four buffers. Each egress
+lane inserts regenerated PATs. A session controller joins and leaves sessions and switches each
+channel's tables atomically. What is seen at the ports is specified in ``doc/interface.rst``.
+
+The design is one flat level, ``sdvmux``, in IHP SG13G2 at 120 MHz (8.333 ns), timed at the slow
+corner (1.08 V, 125 C) for setup and at the fast corner for hold too.
+
+Rates
+-----
+
+* An ingress lane moves one 32-bit word a cycle, so a 188-byte packet takes 47 cycles. That is
+  3.84 Gbit/s a lane and 15.36 Gbit/s for the four.
+* 32 channels of 38.8 Mbit/s carry 1.24 Gbit/s, so at full load about 8% of the ingress packets
+  are forwarded.
+* An egress lane carries 8 x 38.8 = 310.4 Mbit/s, one packet every 581 cycles on average.
+* The lookup serves four headers in 47 cycles on average, but takes one a cycle in bursts, since
+  all four lanes can present a header in the same cycle.
+
+Pipeline
+--------
+
+The cycle numbers below count from the cycle in which the header word is taken at the ingress
+port. Every unit keeps to its cycles, so that one packet alone reaches the egress port in cycle 11
+and the last of four aligned headers in cycle 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``ingress_lane``
+     - header taken into the port register
+   * - 1
+     - ``session_lookup``
+     - arbitration between the lanes' requests, channel and live version from flops, addresses to
+       the state, counter and four PID-map macros
+   * - 2
+     - ``session_lookup``
+     - macro outputs captured in flops at the macro pins
+   * - 3
+     - ``session_lookup``
+     - 8-entry match, output PID, counter update, result registered for the lane
+   * - 4
+     - ``ingress_lane``
+     - header rewrite, lane output register
+   * - 5
+     - ``pmt_rewrite``
+     - PMT field rewrite and CRC, output register (every packet passes, so order holds)
+   * - 6
+     - ``egress_buffer``
+     - transport register after the cross-die route
+   * - 7
+     - ``egress_buffer``
+     - write into the slot, slot queued for its egress lane
+   * - 8
+     - ``egress_lane``, ``crossbar``
+     - queue head seen, read address to the buffer macro
+   * - 9
+     - ``egress_buffer``
+     - read data captured in flops at the macro pins
+   * - 10
+     - ``crossbar``, ``egress_lane``
+     - read data through the crossbar into the egress output register
+   * - 11
+     - ``egress_lane``
+     - word on ``egressN_tdata``
+
+A "signal in cycle n" below is the value that a register holds during cycle n.
+
+Unit interfaces
+---------------
+
+The record types are in ``rtl/sdvmux_pkg.sv``. All units run on the core clock of their stagger
+group and take the synchronized core reset ``rst_n``, except ``ring_node``.
+
+**ingress_lane to session_lookup.** In cycle 1 the lane raises ``request_valid`` with
+``request_session``, ``request_pid`` and ``request_payload`` (the packet carries a payload). The
+lookup answers ``request_grant`` in the same cycle, and the lane holds the request until it is
+granted. With four requests, the lookup grants one a cycle, rotating the first choice. Three
+cycles after the grant (cycle 4 for a request granted in cycle 1) the lookup raises
+``result_valid`` for that lane for one cycle, with a ``lookup_result_t`` that is valid only then.
+A sync error is found by the lane, which then makes no request.
+
+**session_lookup internals seen by others.** The lookup owns the four PID-map macros
+(``u_pid_map_0`` to ``u_pid_map_3``, address ``{version, session}``, word ``{entry 2i+1, entry
+2i}`` of 32-bit halves in macro i), the state macro (``u_state_ram``, one ``session_state_t``
+a session), the counter macro (``u_counter_ram``, eight 4-bit counters a session, entry k in bits
+4k+3 to 4k), the session-to-channel flops and the live version bits. ``forward`` is 1 when the
+session has a valid entry for the PID in the live version of its channel and, for a non-PMT entry,
+the PMT-seen flag is set. The counter write-back of a forwarded packet is made by the lookup. The
+lookup keeps, for each channel and version, the count of forwarded packets not yet sent or dropped:
+up when it forwards, down for each release pulse (below).
+
+**ingress_lane to pmt_rewrite to egress_buffer.** Only forwarded packets pass. The stream is
+``packet_valid``, ``packet_data``, ``packet_first``, ``packet_last`` and, with the first word,
+``packet_info`` (``packet_info_t``). It never stalls and has at most one word a cycle, but may have
+gaps. ``packet_last`` is on word 46, or on the last word of a short packet. A PMT that does not fit
+the rewrite passes with ``drop`` set, so that the buffer releases its count. The lane holds a PMT's
+header until words 1 and 2 have arrived, so that ``drop`` and ``input_version`` are known with it,
+and computes ``output_version`` from the lookup's context. The ``pmt_rewrite`` adds one register
+stage and no other delay. The lane gives ``pmt_rewrite`` a one-word look-ahead, because a PID field
+can straddle two words.
+
+**egress_buffer.** It registers the stream (cycle 6), then in cycle 7 either takes a free slot for
+the packet (10 slots of 48 words in the 512-word macro), writes the header and pushes a
+``queue_entry_t`` into the queue of the packet's egress lane (``channel / (CHANNELS/4)``), or drops
+the packet. A packet is dropped when ``drop`` is set, when its egress lane already holds
+``SLOT_CAP`` slots of this buffer, or when no slot is free. Each drop gives one release pulse
+(``release_valid``, ``release_channel``, ``release_version``) and, except for ``drop``, one
+``buffer_drop`` count pulse. When a PMT's slot is taken, the buffer gives ``pmt_accept_valid`` with
+the session and both versions, which the lookup merges into the state word (PMT-seen, input
+version, output version). A slot is freed when its egress lane releases it and its writer has
+finished. The queue heads are visible to the egress lanes from cycle 8.
+
+**crossbar and egress_lane.** An egress lane takes a packet from one of the four buffers' queues
+for it at a packet boundary, rotating between buffers, and reads its 47 words through the
+crossbar. The crossbar shares each buffer's read port word by word among the egress lanes reading
+it, and never lets a reader pass the writer of a slot that is still being written. The egress lane
+releases the slot when its last word has been read, or at once when it drops the packet as stale.
+It gives a release pulse to the lookup when it has sent or dropped a packet. PATs are generated in
+the egress lane from the program list and inserted between packets. After the PAT that follows a
+flip it gives ``pat_sent`` with the channel to the controller.
+
+**session_controller.** It owns the session port, the staging row, each session's joined and busy
+flags, each channel's busy flag, free program slots and committed bandwidth, up to four records of
+changes that wait for their mirror copy, and the sweep after reset. It writes the tables through
+the lookup's write ports (row, state and counter, each with ``valid`` and ``ready``) and the
+program list's write port (half-word enables, one program a half), reads a session's state word
+and a PID-map row through the lookup's read ports, reads a session's channel from the lookup's
+flops, sets a session's channel, and flips a channel with ``flip_valid``, ``flip_channel``,
+``flip_version`` and ``flip_session``. The lookup toggles the live bit and the egress lane of the
+channel takes the notice in the same cycle. The controller mirrors a change into the other version
+once ``pat_sent`` has come for the channel and the lookup's count for the old version is zero.
+During the sweep ``sweep_active`` is high. The lanes then hold ``tready`` low, and
+``config_registers`` answers every access with an error.
+
+**ring_node and config_registers.** The ring node, in the ring domain, sends each access as a
+four-phase request and acknowledge handshake. Address, write flag and write data are held while
+the request is high, and the core side's read data and error flag are held while the acknowledge
+is high. Each side synchronizes the other's handshake signal with ``sync_2ff``. The core side acts
+only on a request that it has seen rise since its own reset. The ring side raises no new request
+until the acknowledge of the last one is low, and answers NAK when the acknowledge has not come
+by the deadline in the frame.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Organisation
+     - Read by
+     - Written by
+   * - PID maps
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - address ``{version, session}``, two entries a word, eight entries across the four
+     - lookup, all four together
+     - controller
+   * - session state
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - one ``session_state_t`` a session
+     - lookup, controller
+     - controller, lookup (PMT fields)
+   * - continuity counters
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - eight 4-bit counters a session
+     - lookup
+     - lookup, controller (clear)
+   * - program lists
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - address ``{version, channel, word}``, two ``program_entry_t`` a word, 16 a channel
+     - egress lanes
+     - controller
+   * - egress buffers
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4
+     - one an ingress lane, 10 slots of 48 words, port A writes and port B reads
+     - crossbar
+     - its ingress lane
+
+Byte masks are tied high, since every write is a whole word, except on the program list, where a
+write changes one program of the two in a word, ``A_DLY`` and ``B_DLY`` are tied high
+and the BIST ports low. Memory enables are held low during scan shift. The state and counter
+macros are single-port, so every write to them, from the lookup or the controller, goes through
+one ordered write queue a macro. The queue is drained in cycles without a lookup read and its
+entries are forwarded to later reads. A write-back merges only its own field into the newest value
+of the word, so no write undoes a later one.
