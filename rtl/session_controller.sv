@@ -23,13 +23,15 @@ module session_controller
 
   // PID MAP ROW WRITE
   output logic                              row_write_valid,
-  output logic [8:0]                        row_write_address,     // {version, session}
+  output logic                              row_write_version,
+  output logic [7:0]                        row_write_session,
   output logic [255:0]                      row_write_data,
   input  logic                              row_write_ready,
 
   // PID MAP ROW READ
   output logic                              row_read_valid,
-  output logic [8:0]                        row_read_address,
+  output logic                              row_read_version,
+  output logic [7:0]                        row_read_session,
   input  logic                              row_read_ready,
   input  logic                              row_read_data_valid,
   input  logic [255:0]                      row_read_data,
@@ -37,13 +39,13 @@ module session_controller
   // STATE WORD WRITE AND READ
   output logic                              state_write_valid,
   output logic [7:0]                        state_write_session,
-  output session_state_t                    state_write_data,
+  output logic [63:0]                       state_write_data,
   input  logic                              state_write_ready,
   output logic                              state_read_valid,
   output logic [7:0]                        state_read_session,
   input  logic                              state_read_ready,
   input  logic                              state_read_data_valid,
-  input  session_state_t                    state_read_data,
+  input  logic [63:0]                       state_read_data,
 
   // COUNTER WORD WRITE
   output logic                              counter_write_valid,
@@ -54,15 +56,16 @@ module session_controller
   // SESSION CHANNEL
   output logic                              set_channel_valid,
   output logic [7:0]                        set_channel_session,
-  output logic [5:0]                        set_channel_channel,
+  output logic [5:0]                        set_channel_value,
   output logic [7:0]                        channel_query_session,
-  input  logic [5:0]                        channel_query_channel,
+  input  logic [5:0]                        channel_query_value,
 
   // FLIP AND MIRROR CONDITIONS
   output logic                              flip_valid,
   output logic [5:0]                        flip_channel,
   output logic                              flip_version,
   output logic [7:0]                        flip_session,
+  input  logic [CHANNELS-1:0]               live_version,
   input  logic [CHANNELS-1:0]               old_version_idle,
   input  logic [3:0]                        pat_sent_valid,
   input  logic [3:0][5:0]                   pat_sent_channel,
