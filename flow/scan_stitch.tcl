@@ -97,6 +97,69 @@ proc scan_serpentine {units locations north west} {
   return $ordered
 }
 
+# Greedy nearest-neighbour order of units from a start point, through a grid of buckets.
+# A unit is entered at its first flop and left at its last.
+proc scan_nearest_order {units locations start_x start_y} {
+  set count [llength $units]
+  if {$count <= 1} {
+    return $units
+  }
+  set xs {}
+  set ys {}
+  foreach unit $units {
+    lassign [dict get $locations [lindex $unit 0]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x_min + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $y_min + 1}]
+  set cell [expr {max(2000.0, sqrt(double($width) * $height / $count))}]
+  set columns [expr {int($width / $cell) + 1}]
+  set rows [expr {int($height / $cell) + 1}]
+  set buckets [dict create]
+  foreach unit $units x $xs y $ys index [lsearch -all $units *] {
+    dict lappend buckets "[expr {int(($x - $x_min) / $cell)}] [expr {int(($y - $y_min) / $cell)}]" $index
+  }
+
+  set x $start_x
+  set y $start_y
+  set order {}
+  for {set left $count} {$left > 0} {incr left -1} {
+    set column [expr {min($columns - 1, max(0, int(($x - $x_min) / $cell)))}]
+    set row [expr {min($rows - 1, max(0, int(($y - $y_min) / $cell)))}]
+    set best_distance Inf
+    set best -1
+    for {set ring 0} {$ring <= max($columns, $rows)} {incr ring} {
+      for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+        for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+          if {max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $buckets "$i $j"]} {
+            continue
+          }
+          foreach index [dict get $buckets "$i $j"] {
+            set distance [expr {abs([lindex $xs $index] - $x) + abs([lindex $ys $index] - $y)}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best $index
+              set best_key "$i $j"
+            }
+          }
+        }
+      }
+      if {$best >= 0 && $best_distance <= $ring * $cell} {
+        break
+      }
+    }
+    set bucket [dict get $buckets $best_key]
+    dict set buckets $best_key [lreplace $bucket [lsearch -exact $bucket $best] [lsearch -exact $bucket $best]]
+    set unit [lindex $units $best]
+    lappend order $unit
+    lassign [dict get $locations [lindex $unit end]] x y
+  }
+  return $order
+}
+
 proc scan_q_net {block inst} {
   set q [$inst findITerm Q]
   set net [$q getNet]
@@ -135,6 +198,11 @@ set flop_total [llength $flops]
 if {$flop_total < $scan_chain_count} {
   error "scan stitch: only $flop_total scan flops"
 }
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  if {[$scan_block findBTerm "scan_in\[$index\]"] eq "NULL" || [$scan_block findBTerm "scan_out\[$index\]"] eq "NULL"} {
+    error "scan stitch: no port scan_in\[$index\] or scan_out\[$index\]"
+  }
+}
 
 # SYNCHRONIZER PAIRS
 # A synchronizer's first stage is always followed by its own second stage, so that no
@@ -171,34 +239,51 @@ foreach name $flops {
 # GROUP COUNTS
 set group_counts {0 0 1 0 2 0 3 0}
 set unit_counts {}
+set ring_count 0
 foreach name $flops {
-  set group [scan_domain_group [dict get $domain_of $name]]
+  set domain [dict get $domain_of $name]
+  set group [scan_domain_group $domain]
   dict incr group_counts $group
-  set unit [lindex [split $name ./] 0]
-  if {![string match u_* $unit]} {
-    set unit (top)
+  if {$domain eq "ring"} {
+    incr ring_count
   }
+  set parts [split $name ./]
+  set unit [expr {[llength $parts] > 1 ? [lindex $parts 0] : "(top)"}]
   dict incr unit_counts "$group $unit"
 }
 set counts [dict values $group_counts]
 set group_min [tcl::mathfunc::min {*}$counts]
 set group_max [tcl::mathfunc::max {*}$counts]
 set group_spread [expr {$group_min > 0 ? 100.0 * ($group_max - $group_min) / $group_min : 100.0}]
-puts "scan stitch: $flop_total scan flops, groups [join $counts { / }], spread [format %.2f $group_spread]% of the smallest"
+puts "scan stitch: $flop_total scan flops, groups [join $counts { / }] (ring $ring_count in group 3),\
+  spread [format %.2f $group_spread]% of the smallest"
 foreach group {0 1 2 3} {
   set parts {}
-  foreach key [lsort [dict keys $unit_counts "$group *"]] {
-    lappend parts "[lindex $key 1] [dict get $unit_counts $key]"
+  foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing [dict filter $unit_counts key "$group *"]] {
+    lappend parts "[lindex $key 1] $count"
   }
   puts "scan stitch: group $group: [join $parts {, }]"
 }
+
+# The plan moves flops from the fullest group to the emptiest until each is at the mean.
 if {$group_spread > 5.0} {
-  set mean [expr {$flop_total / 4.0}]
-  foreach group {0 1 2 3} {
-    puts [format "scan stitch: group %d is %+d flops off the mean of %.0f" $group \
-      [expr {round([dict get $group_counts $group] - $mean)}] $mean]
-  }
   puts "scan stitch: WARNING stagger groups differ by [format %.2f $group_spread]%, over 5%"
+  set mean [expr {$flop_total / 4.0}]
+  set surplus {}
+  foreach group {0 1 2 3} {
+    dict set surplus $group [expr {round([dict get $group_counts $group] - $mean)}]
+  }
+  while {1} {
+    set giver [lindex [lsort -stride 2 -index 1 -integer -decreasing $surplus] 0]
+    set taker [lindex [lsort -stride 2 -index 1 -integer $surplus] 0]
+    set amount [expr {min([dict get $surplus $giver], -[dict get $surplus $taker])}]
+    if {$amount <= 0} {
+      break
+    }
+    puts "scan stitch: move $amount flops of shared units from group $giver to group $taker"
+    dict incr surplus $giver [expr {-$amount}]
+    dict incr surplus $taker $amount
+  }
 }
 
 # ORDER
@@ -235,12 +320,44 @@ foreach unit $sequence {
     set chain {}
     incr chain_index
   }
-  foreach name $unit {
-    lappend chain $name
-    incr placed
-  }
+  lappend chain $unit
+  incr placed [llength $unit]
 }
 lappend chains $chain
+
+# ORDER WITHIN CHAINS
+# Each run of one domain is reordered by nearest neighbour, the first from the chain's
+# scan_in pin and each later one from where the run before it ended.
+set ordered_chains {}
+set chain_index 0
+foreach chain $chains {
+  set box [[$scan_block findBTerm "scan_in\[$chain_index\]"] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set runs {}
+  set run {}
+  set run_domain ""
+  foreach unit $chain {
+    set domain [dict get $domain_of [lindex $unit 0]]
+    if {$domain ne $run_domain && [llength $run]} {
+      lappend runs $run
+      set run {}
+    }
+    set run_domain $domain
+    lappend run $unit
+  }
+  lappend runs $run
+  set flat {}
+  foreach run $runs {
+    foreach unit [scan_nearest_order $run $locations $x $y] {
+      lappend flat {*}$unit
+      lassign [dict get $locations [lindex $unit end]] x y
+    }
+  }
+  lappend ordered_chains $flat
+  incr chain_index
+}
+set chains $ordered_chains
 
 # STITCH
 proc scan_tie_high {block db name location} {
@@ -262,9 +379,6 @@ set chain_index 0
 foreach chain $chains {
   set in_term [$scan_block findBTerm "scan_in\[$chain_index\]"]
   set out_term [$scan_block findBTerm "scan_out\[$chain_index\]"]
-  if {$in_term eq "NULL" || $out_term eq "NULL"} {
-    error "scan stitch: no port scan_in\[$chain_index\] or scan_out\[$chain_index\]"
-  }
   set feed [$in_term getNet]
   if {$feed eq "NULL"} {
     set feed [odb::dbNet_create $scan_block "scan_in\[$chain_index\]"]

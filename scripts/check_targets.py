@@ -704,7 +704,8 @@ def main():
             sys.exit(0)
         print(f"self-test FAIL: expected to fail {sorted(expected)}, failed {sorted(failed)}")
         sys.exit(1)
-    print(f"{len(report.failed)} checks failed" if report.failed else "every check passed")
+    count = len(report.failed)
+    print(f"{count} check{'' if count == 1 else 's'} failed" if count else "every check passed")
     sys.exit(1 if report.failed else 0)
 
 
