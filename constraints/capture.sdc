@@ -1,0 +1,66 @@
+# CLOCKS
+set scan_period 50.0
+
+foreach group {0 1 2 3} {
+  create_clock -name scan_clk$group -period $scan_period [get_ports scan_clk$group]
+}
+
+set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk*]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Test mode: the clock muxes pass the scan clocks and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+# The functional clocks are stopped while the tester drives the scan clocks.
+set_case_analysis 0 [get_ports {core_clk ring_clk}]
+# Capture: every scan flop and clock gate takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# The tester times each port against the scan clock of the register behind it. Chains are stitched by
+# location, so that clock is looked up in the netlist. Unstitched scan ports drive nothing and get none.
+proc port_register_clocks {port} {
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_cells -quiet -of_objects [get_fanout -from $port -endpoints_only -flat]]
+  } else {
+    set cells [get_cells -quiet -of_objects [get_fanin -to $port -startpoints_only -flat]]
+  }
+  set clocks {}
+  foreach pin [get_pins -quiet -of_objects $cells -filter "direction == input"] {
+    foreach clock [get_property $pin clocks] { lappend clocks [get_name $clock] }
+  }
+  return [lsort -unique $clocks]
+}
+
+set tester_skips {core_clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3 test_mode scan_en}
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}[at_mean_arrival scan_clk0] -max [expr {0.4 * $scan_period}] $test_inputs
+set_input_delay {*}[at_mean_arrival scan_clk0] -min 0.0 $test_inputs
+
+foreach port [get_ports * -filter "direction != inout"] {
+  if {[get_name $port] in $tester_skips} continue
+  set add {}
+  foreach clock [port_register_clocks $port] {
+    set edge [at_mean_arrival $clock]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay {*}$edge -max [expr {0.4 * $scan_period}] {*}$add $port
+      set_input_delay {*}$edge -min 0.0 -add_delay $port
+    } else {
+      set_output_delay {*}$edge -max [expr {0.4 * $scan_period}] {*}$add $port
+      set_output_delay {*}$edge -min 0.0 -add_delay $port
+    }
+    set add -add_delay
+  }
+}
