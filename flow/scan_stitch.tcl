@@ -209,7 +209,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 # chain ends on it and its output feeds nothing but that stage.
 set second_of {}
 foreach name $flops {
-  if {![regexp {(^|[./])meta(_reg)?(\[[0-9]+\])?(\$.*)?$} $name]} {
+  if {![regexp {(^|[./])meta(_reg)?(\\?\[[0-9]+\\?\])?(\$.*)?$} $name]} {
     continue
   }
   set second ""
