@@ -201,3 +201,141 @@ macros are single-port, so every write to them, from the lookup or the controlle
 one ordered write queue a macro. The queue is drained in cycles without a lookup read and its
 entries are forwarded to later reads. A write-back merges only its own field into the newest value
 of the word, so no write undoes a later one.
+
+Sizes and margins
+-----------------
+
+**Buffer slots.** Each egress buffer is one two-port 512 x 32 macro, so it holds 10 slots of 48
+words (480 words, the 48th word of a slot unused so that a slot address is ``slot x 48 + word``).
+A packet takes its slot in cycle 7 and frees it when its egress lane has read word 46. With every
+modulator taking one word a cycle, a slot is held for about 47 cycles plus the wait behind other
+packets of its egress lane.
+
+**Slot cap.** One egress lane may hold at most 4 of the 10 slots of a buffer. Two stalled egress
+lanes then hold 8, and the remaining two lanes still find 2 slots, so a stalled modulator never
+stops another lane. The cap is the price of that isolation. A burst of more than 4 packets from one
+ingress lane to one egress lane, faster than the modulator drains them, loses packets at the
+buffer rule even when the average bandwidth is within capacity. With modulators that take a word
+every cycle, an egress lane drains a packet in 47 cycles, which is the rate at which one ingress
+lane can fill it, so no packet is lost while at most 4 ingress-lane bursts to one egress lane
+overlap. We have not agreed a burst bound with the headend. This is listed as open in the review
+table.
+
+**Latency.** 11 cycles for a packet alone and 14 for the last of four aligned headers (table
+above). The lookup serves one header a cycle, so three cycles of wait is the worst case without
+contention at the egress side.
+
+**SRAM read paths.** The kit gives clock-to-data at the slow corner of 6.4 ns (512 x 64), 6.6 ns
+(two-port 512 x 32) and 5.2 ns (256 x 64). Against 8.333 ns less 0.25 ns of uncertainty and 5% of
+derate on the macro, a read has about 1.0 ns (512 x 64) and 0.8 ns (two-port) left for the wire and
+the capture flop's setup. Every macro output therefore goes straight into a flop placed at the
+macro's pins, and the macros' clock pins are taken earlier in the tree than those flops. The
+address and data inputs have setup times of up to 1.27 ns and hold times of up to 1.38 ns at the
+slow corner, which the early macro clock helps on the hold side too.
+
+**Egress ports.** The modulators sit across the die behind an unregistered repeater channel, so
+the egress outputs and ``tready`` have 5.4 ns outside the block each way. Inside the block there
+remain 8.333 - 0.25 - 5.4 = 2.68 ns, less the clock insertion delay. Every egress output comes
+straight from a flop, and ``tready`` feeds only the control of a two-entry skid register at the
+east edge.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Modes
+   * - ``core_clk``
+     - port
+     - 8.333 ns
+     - 0.25 ns
+     - func
+   * - ``ring_clk``
+     - port, asynchronous to core
+     - 40 ns
+     - 1.2 ns
+     - func
+   * - ``scan_clk0`` to ``scan_clk3``
+     - ports
+     - 50 ns
+     - 1.5 ns
+     - shift, capture
+
+Hold uncertainty is 50 ps for every clock. Five clock muxes sit at the die centre. Group g of the
+core logic (``u_core_clock_mux_g``) takes ``core_clk`` in functional mode and ``scan_clkg`` when
+``test_mode`` is high, and the ring domain (``u_ring_clock_mux``) takes ``ring_clk`` or
+``scan_clk3``. Group g holds ingress lane g with its PMT rewrite and buffer, and egress lane g.
+The shared units are spread over the groups so that the four groups stay within 5% of each other
+in flop count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func (main)
+     - 0
+     - 0
+     - ``core_clk``, ``ring_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clkg`` rising at 6g ns in 50 ns
+   * - capture
+     - 1
+     - 0
+     - the four scan clocks in phase at 20 MHz
+
+Both resets assert asynchronously and release through a two-flop synchronizer of their own
+domain, which ``test_mode`` bypasses so that the tester controls reset. The minimum low times are
+set by what each reset must clear.
+
+* ``core_rst_n``: 24 core cycles (200 ns). The synchronizer needs 2 cycles of a running clock, and
+  a ring access that is in its handshake when the core reset comes must find the core side in
+  reset for longer than the ring node's deadline allows an acknowledge to come, so that it is
+  answered NAK and not half done. The ring synchronizes the acknowledge in 2 of its 40 ns cycles,
+  and 5 ring cycles cover that with margin.
+* ``ring_rst_n``: 4 ring cycles (160 ns), two for the synchronizer and two for the ring node's
+  frame pipeline to empty.
+
+After the core reset the controller sweeps every table, one address a cycle, for 512 cycles. The
+lanes hold ``tready`` low and the session port holds ``session_command_ready`` low until the sweep
+ends.
+
+Floorplan
+---------
+
+Data flows from west to east. The outline is a 3:2 rectangle at 52% utilization, fixed at RTL
+freeze from (macro area + standard-cell area) / 0.52. The macros take 1.50 mm2. Every pin of every
+kit SRAM is on its bottom edge, and only Metal5 (horizontal) crosses a macro, so vertical signal
+traffic needs channels between the macros.
+
+* The four PID-map macros stack in two facing pairs west of centre. Each row channel between a
+  pair holds the read capture flops of its two macros and their four-entry matches, so only a few
+  bits a pair go round the macros to the lookup control. The lookup control sits between the pairs
+  with the state and counter macros.
+* The four egress buffers stack in two facing pairs on the east side, set back from the east edge
+  by a vertical channel. Each row channel holds its two buffers' read capture flops and write
+  stages. The crossbar, the egress output registers and the egress pins are in the vertical
+  channel at the east edge.
+* The ingress lanes and PMT rewrites lie along the west edge, and each lane's stream crosses the
+  die to its buffer through one register stage. The session controller and ring node sit by their
+  pins on the south edge, and the program list between the controller and the egress lanes.
+
+Power grid
+----------
+
+Metal1 followpins, Metal5 horizontal stripes (also across the macros' Metal4 supply pins),
+TopMetal1 vertical stripes, and a TopMetal1 bus for each rail along the north and south edges. The
+outer rail's stripes cross the inner rail's bus on Metal5 bridges. Supply enters only at six taps
+a rail, three on each edge bus at x = W/6, W/2 and 5W/6, offset by one strap pitch between VDD and
+VSS. These taps are the sign-off's power sources. Static drop is linear in current, so the
+specification's 2% at 1.25 times the peak power is 1.6% at the peak, which the sign-off checks for
+the functional mode. Our own map holds both modes at 1.25 times their peak to 2%.

@@ -25,7 +25,7 @@ module sram_2p_512x32 (
     .A_ADDR      (write_address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (),
+    .A_DOUT      (),                   // port A only writes
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
