@@ -78,7 +78,8 @@ constant through a port buffer; the stitch moves that buffer's input to the chai
 or adds a buffer where there is none, and removes the constant once nothing else uses it.
 
 The stitch writes the chain description as JSON to the path in the Tcl variable
-``scan_chain_file`` (default ``build/scan/chains.json``). It holds the group counts and, for
+``scan_chain_file``, which the placement stage sets to ``build/pnr/scan_chains.json``
+(``build/scan/chains.json`` where it is unset). It holds the group counts and, for
 each chain, its ports, groups, length in flops, lockup latches (with the domains they join)
 and the ordered elements, flops and latches, named as in the DEF.
 
@@ -151,7 +152,10 @@ group shows as a chain one cycle short.
 
 .. code-block:: sh
 
-   python3 scripts/scan_shift_sim.py --netlist NETLIST.v --chains build/scan/chains.json
+   python3 scripts/scan_shift_sim.py --netlist NETLIST.v --chains build/pnr/scan_chains.json
+
+With ``--vcd FILE`` it also writes the netlist's activity over the shift, which gives the
+shift peak for the IR maps (random data on every chain).
 
 ``scripts/check_targets.py`` reads a placed or routed DEF, traces every chain from
 ``scan_in`` to ``scan_out`` through buffers and lockups, and checks it with the flow's
@@ -195,8 +199,8 @@ settings against the floorplan and scan targets:
 
 .. code-block:: sh
 
-   python3 scripts/check_targets.py --def PLACED.def --chains build/scan/chains.json \
-       --settings flow/floorplan.tcl [--frozen]
+   python3 scripts/check_targets.py --def build/pnr/5_global.def \
+       --chains build/pnr/scan_chains.json --settings flow/floorplan.tcl [--frozen]
 
 It prints each check with PASS or FAIL and its figure, and exits non-zero on a failure or on
 input that it cannot read. Both scripts were seen to fail on bad inputs kept in

@@ -90,7 +90,7 @@ def domain_group(domain):
     return int(match.group(1))
 
 
-def bench(ports, chains, top, pattern_bits, seed):
+def bench(ports, chains, top, pattern_bits, seed, vcd):
     lines = ["`timescale 1ns/1ps", "module scan_shift_bench;"]
     for name, (direction, width) in sorted(ports.items()):
         kind = "wire" if direction == "output" else "logic"
@@ -98,6 +98,13 @@ def bench(ports, chains, top, pattern_bits, seed):
         lines.append(f"  {kind} {vector}{name};")
     lines.append(f"  {top} dut (.*);")
     lines.append("")
+    if vcd:
+        lines.append("  // ACTIVITY FOR SHIFT POWER")
+        lines.append("  initial begin")
+        lines.append(f"    $dumpfile(\"{vcd}\");")
+        lines.append("    $dumpvars(0, dut);")
+        lines.append("  end")
+        lines.append("")
 
     lines.append("  // QUIET INPUTS")
     lines.append("  initial begin")
@@ -178,6 +185,7 @@ def main():
     parser.add_argument("--pattern-bits", type=int, default=128)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--vcd", help="also write the netlist's activity to this VCD file")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
@@ -201,13 +209,16 @@ def main():
 
     bench_file = os.path.join(arguments.work, "scan_shift_bench.sv")
     with open(bench_file, "w") as handle:
-        handle.write(bench(ports, chains, arguments.top, arguments.pattern_bits, arguments.seed))
+        handle.write(bench(ports, chains, arguments.top, arguments.pattern_bits, arguments.seed,
+                           os.path.abspath(arguments.vcd) if arguments.vcd else None))
 
     build = os.path.join(arguments.work, "obj")
     command = ["verilator", "--binary", "--timing", "-j", str(arguments.threads), "--build-jobs",
                str(arguments.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                "--top-module", "scan_shift_bench", "--Mdir", build, "-o", "scan_shift",
                bench_file, arguments.netlist, models]
+    if arguments.vcd:
+        command[1:1] = ["--trace", "--trace-underscore"]
     result = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(arguments.work, "build.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
