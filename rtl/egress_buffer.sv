@@ -1,6 +1,9 @@
 // Packet slot manager of one ingress lane's two-port buffer.
 module egress_buffer #(
+  // LANE tells the instances apart and changes no logic.
+  /* verilator lint_off UNUSEDPARAM */
   parameter int LANE = 0,
+  /* verilator lint_on UNUSEDPARAM */
   parameter int CHANNELS = 32
 ) (
   input  logic                              clk,
@@ -43,5 +46,273 @@ module egress_buffer #(
   input  logic [8:0]                        read_address,
   output logic [31:0]                       read_data
 );
+
+  import sdvmux_pkg::*;
+
+  localparam int LANE_CHANNELS = CHANNELS / 4;
+  localparam int SLOT_WORDS = 48;
+
+  function automatic logic [8:0] slot_base(input logic [3:0] slot);
+    slot_base = 9'd0;
+    for (int s = 0; s < BUFFER_SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        slot_base = 9'(s * SLOT_WORDS);
+      end
+    end
+  endfunction
+
+  // TRANSPORT REGISTER
+  logic         stage_valid;
+  logic [31:0]  stage_data;
+  logic         stage_first;
+  logic         stage_last;
+  packet_info_t stage_info;
+  logic [1:0]   stage_lane;
+  logic [1:0]   input_lane;
+
+  always_comb begin
+    input_lane = 2'd0;
+    for (int l = 1; l < 4; l++) begin
+      if (packet_info.channel >= 6'(l * LANE_CHANNELS)) begin
+        input_lane = 2'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_first <= 1'b0;
+      stage_last <= 1'b0;
+      stage_info <= '0;
+      stage_lane <= 2'd0;
+    end else begin
+      stage_valid <= packet_valid;
+      stage_first <= packet_first;
+      stage_last <= packet_last;
+      if (packet_valid && packet_first) begin
+        stage_info <= packet_info;
+        stage_lane <= input_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data <= packet_data;
+  end
+
+  // SLOT CHOICE
+  logic [BUFFER_SLOTS-1:0] slot_free;
+  logic [3:0]              free_slot;
+  logic                    free_found;
+  logic [3:0][2:0]         lane_held;
+  logic                    header;
+  logic                    lane_full;
+  logic                    accept;
+  logic                    drop;
+
+  always_comb begin
+    free_slot = 4'd0;
+    free_found = 1'b0;
+    for (int s = BUFFER_SLOTS - 1; s >= 0; s--) begin
+      if (slot_free[s]) begin
+        free_slot = 4'(s);
+        free_found = 1'b1;
+      end
+    end
+  end
+
+  assign header = stage_valid & stage_first;
+  assign lane_full = lane_held[stage_lane] >= 3'(SLOT_CAP);
+  assign accept = header & ~stage_info.drop & ~lane_full & free_found;
+  assign drop = header & ~accept;
+
+  // WRITER
+  logic       writing;
+  logic [3:0] writer_slot;
+  logic [5:0] writer_count;
+  logic [8:0] writer_address;
+  logic       writer_release_pending;
+  logic       body_write;
+  logic       writer_finish;
+  logic       ram_write;
+  logic [8:0] ram_write_address;
+
+  assign body_write = stage_valid & ~stage_first & writing & (writer_count < 6'(PACKET_WORDS));
+  assign writer_finish = writing & stage_valid & (stage_first | stage_last);
+  assign ram_write = accept | body_write;
+  assign ram_write_address = accept ? slot_base(free_slot) : writer_address;
+
+  // Slot bases are multiples of 16, so the second word's address is the base with bit 0 set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writing <= 1'b0;
+      writer_slot <= 4'd0;
+      writer_count <= 6'd0;
+      writer_address <= 9'd0;
+    end else begin
+      if (accept) begin
+        writing <= ~stage_last;
+        writer_slot <= free_slot;
+        writer_count <= 6'd1;
+        writer_address <= slot_base(free_slot) | 9'd1;
+      end else if (writer_finish) begin
+        writing <= 1'b0;
+      end
+      if (body_write) begin
+        writer_count <= writer_count + 6'd1;
+        writer_address <= writer_address + 9'd1;
+      end
+    end
+  end
+
+  assign write_active = writing;
+  assign write_slot = writer_slot;
+  assign write_count = writer_count;
+
+  // SLOT RELEASE
+  // A lane that drops a stale packet can release its slot while the packet is still being
+  // written. The slot then stays taken until the writer has closed it.
+  logic [BUFFER_SLOTS-1:0] release_hit;
+  logic                    writer_keeps;
+  logic                    hold_release;
+
+  always_comb begin
+    release_hit = '0;
+    for (int s = 0; s < BUFFER_SLOTS; s++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (slot_release_valid[l] && slot_release_slot[l] == 4'(s)) begin
+          release_hit[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign writer_keeps = writing & ~writer_finish;
+  assign hold_release = writer_keeps & release_hit[writer_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free <= '1;
+      writer_release_pending <= 1'b0;
+    end else begin
+      for (int s = 0; s < BUFFER_SLOTS; s++) begin
+        if (accept && free_slot == 4'(s)) begin
+          slot_free[s] <= 1'b0;
+        end else if (release_hit[s] && !(writer_keeps && writer_slot == 4'(s))) begin
+          slot_free[s] <= 1'b1;
+        end else if (writer_finish && writer_release_pending && writer_slot == 4'(s)) begin
+          slot_free[s] <= 1'b1;
+        end
+      end
+      if (hold_release) begin
+        writer_release_pending <= 1'b1;
+      end else if (writer_finish) begin
+        writer_release_pending <= 1'b0;
+      end
+    end
+  end
+
+  // SLOTS HELD BY EACH EGRESS LANE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_held <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (accept && stage_lane == 2'(l) && !slot_release_valid[l]) begin
+          lane_held[l] <= lane_held[l] + 3'd1;
+        end else if (!(accept && stage_lane == 2'(l)) && slot_release_valid[l]) begin
+          lane_held[l] <= lane_held[l] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // EGRESS QUEUES
+  // Each queue shifts towards entry 0, so every head comes straight from a flop.
+  queue_entry_t                          new_entry;
+  queue_entry_t [3:0][SLOT_CAP-1:0]      queue_entries;
+  logic [3:0][2:0]                       queue_count;
+
+  assign new_entry.slot = free_slot;
+  assign new_entry.channel = stage_info.channel;
+  assign new_entry.version = stage_info.version;
+  assign new_entry.session = stage_info.session;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_entries <= '0;
+      queue_count <= '0;
+      queue_valid <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        logic push;
+        logic pop;
+        push = accept && stage_lane == 2'(l);
+        pop = queue_pop[l] && queue_valid[l];
+        for (int i = 0; i < SLOT_CAP; i++) begin
+          if (pop) begin
+            if (push && queue_count[l] == 3'(i + 1)) begin
+              queue_entries[l][i] <= new_entry;
+            end else if (i < SLOT_CAP - 1) begin
+              queue_entries[l][i] <= queue_entries[l][(i + 1) % SLOT_CAP];
+            end
+          end else if (push && queue_count[l] == 3'(i)) begin
+            queue_entries[l][i] <= new_entry;
+          end
+        end
+        queue_count[l] <= queue_count[l] + 3'(push) - 3'(pop);
+        queue_valid[l] <= (queue_count[l] + 3'(push) - 3'(pop)) != 3'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      queue_head[l] = queue_entries[l][0];
+    end
+  end
+
+  // DROP AND ACCEPT PULSES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      release_channel <= 6'd0;
+      release_version <= 1'b0;
+      buffer_drop <= 1'b0;
+      pmt_accept_valid <= 1'b0;
+      pmt_accept_session <= 8'd0;
+      pmt_accept_input_version <= 5'd0;
+      pmt_accept_output_version <= 5'd0;
+    end else begin
+      release_valid <= drop;
+      release_channel <= stage_info.channel;
+      release_version <= stage_info.version;
+      buffer_drop <= drop & ~stage_info.drop;
+      pmt_accept_valid <= accept & stage_info.pmt;
+      pmt_accept_session <= stage_info.session;
+      pmt_accept_input_version <= stage_info.input_version;
+      pmt_accept_output_version <= stage_info.output_version;
+    end
+  end
+
+  // BUFFER MACRO
+  logic [31:0] ram_read_data;
+
+  sram_2p_512x32 u_ram (
+    .clk           (clk),
+    .test_hold     (test_hold),
+    .write_enable  (ram_write),
+    .write_address (ram_write_address),
+    .write_data    (stage_data),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (ram_read_data)
+  );
+
+  // The read data is captured at the macro pins, because the macro leaves little of the cycle.
+  always_ff @(posedge clk) begin
+    read_data <= ram_read_data;
+  end
 
 endmodule

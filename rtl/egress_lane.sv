@@ -55,4 +55,711 @@ module egress_lane #(
   input  logic [CHANNELS-1:0][15:0]             tsid
 );
 
+  import sdvmux_pkg::*;
+
+  localparam int LANE_CHANNELS = CHANNELS / 4;
+  localparam int DEST_WIDTH = $clog2(LANE_CHANNELS);
+  localparam int FIRST_CHANNEL = LANE * LANE_CHANNELS;
+  localparam int SLOT_WORDS = 48;
+  localparam int FIFO_DEPTH = 3;
+  localparam int LAST_WORD = PACKET_WORDS - 1;
+
+  typedef struct packed {
+    logic [DEST_WIDTH-1:0] dest;
+    logic                  last;
+    logic                  release_sent;      // last word of a data packet
+    logic                  version;
+  } word_tag_t;
+
+  typedef struct packed {
+    logic [31:0] data;
+    word_tag_t   tag;
+  } lane_word_t;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_DATA,
+    STATE_COUNT,
+    STATE_EMIT
+  } lane_state_t;
+
+  function automatic logic [8:0] slot_base(input logic [3:0] slot);
+    slot_base = 9'd0;
+    for (int s = 0; s < BUFFER_SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        slot_base = 9'(s * SLOT_WORDS);
+      end
+    end
+  endfunction
+
+  lane_state_t state;
+  logic        credit_ok;
+  logic        issue_read;
+  logic        issue_pat;
+  word_tag_t   issue_tag;
+
+  // CHANNEL STATE
+  logic [LANE_CHANNELS-1:0][4:0]  pat_version;
+  logic [LANE_CHANNELS-1:0][3:0]  pat_continuity;
+  logic [LANE_CHANNELS-1:0]       table_version;
+  logic [LANE_CHANNELS-1:0][7:0]  changed_session;
+  logic [LANE_CHANNELS-1:0]       stale_armed;
+  logic [LANE_CHANNELS-1:0]       flip_due;
+  logic [LANE_CHANNELS-1:0]       periodic_due;
+  logic [LANE_CHANNELS-1:0][23:0] pat_elapsed;
+  logic [LANE_CHANNELS-1:0]       flip_hit;
+  logic [LANE_CHANNELS-1:0]       pat_start_hit;
+  logic [LANE_CHANNELS-1:0]       pat_restart_hit;
+  logic                           pat_due_any;
+  logic [DEST_WIDTH-1:0]          due_channel;
+
+  always_comb begin
+    for (int i = 0; i < LANE_CHANNELS; i++) begin
+      flip_hit[i] = flip_valid && flip_channel == 6'(FIRST_CHANNEL + i);
+    end
+  end
+
+  // A flip takes effect on the channel state at once. No data packet is chosen while the
+  // flip's PAT is due, so the stale rule only meets packets after that PAT.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pat_version <= '0;
+      pat_continuity <= '0;
+      table_version <= '0;
+      changed_session <= '0;
+      stale_armed <= '0;
+      flip_due <= '0;
+    end else begin
+      for (int i = 0; i < LANE_CHANNELS; i++) begin
+        if (flip_hit[i]) begin
+          pat_version[i] <= pat_version[i] + 5'd1;
+          table_version[i] <= flip_version;
+          changed_session[i] <= flip_session;
+          stale_armed[i] <= 1'b1;
+          flip_due[i] <= 1'b1;
+        end else if (pat_start_hit[i]) begin
+          flip_due[i] <= 1'b0;
+        end
+        if (pat_restart_hit[i]) begin
+          pat_continuity[i] <= pat_continuity[i] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // PERIODIC PATS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pat_elapsed <= '0;
+      periodic_due <= '0;
+    end else begin
+      for (int i = 0; i < LANE_CHANNELS; i++) begin
+        if (pat_restart_hit[i]) begin
+          pat_elapsed[i] <= 24'd0;
+          periodic_due[i] <= 1'b0;
+        end else begin
+          if (pat_elapsed[i][23:8] != 16'hffff) begin
+            pat_elapsed[i] <= pat_elapsed[i] + 24'd1;
+          end
+          periodic_due[i] <= pat_interval[FIRST_CHANNEL + i] != 16'd0
+                             && pat_elapsed[i][23:8] >= pat_interval[FIRST_CHANNEL + i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pat_due_any = 1'b0;
+    due_channel = '0;
+    for (int i = LANE_CHANNELS - 1; i >= 0; i--) begin
+      if (flip_due[i] || periodic_due[i]) begin
+        pat_due_any = 1'b1;
+        due_channel = DEST_WIDTH'(i);
+      end
+    end
+  end
+
+  // PACKET CHOICE
+  // The head chosen here goes to the buffer macro in the same cycle, so the request does not
+  // wait for the stale check. A read made for a stale packet is discarded on return.
+  logic [1:0]            last_buffer;
+  logic [1:0]            chosen_buffer;
+  logic                  chosen_found;
+  queue_entry_t          chosen_entry;
+  logic [DEST_WIDTH-1:0] chosen_dest;
+  logic                  chosen_stale;
+  logic                  data_start;
+  logic                  drop_room;
+  logic                  stale_take;
+  logic                  packet_take;
+  logic                  drop_hold_valid;
+  logic [5:0]            drop_hold_channel;
+  logic                  drop_hold_version;
+  logic                  sent_event;
+
+  always_comb begin
+    chosen_buffer = 2'd0;
+    chosen_found = 1'b0;
+    for (int k = 1; k <= 4; k++) begin
+      logic [1:0] candidate;
+      candidate = last_buffer + 2'(k);
+      if (!chosen_found && queue_valid[candidate]) begin
+        chosen_buffer = candidate;
+        chosen_found = 1'b1;
+      end
+    end
+  end
+
+  assign chosen_entry = queue_head[chosen_buffer];
+  assign chosen_dest = DEST_WIDTH'(chosen_entry.channel - 6'(FIRST_CHANNEL));
+
+  always_comb begin
+    chosen_stale = 1'b0;
+    for (int i = 0; i < LANE_CHANNELS; i++) begin
+      if (chosen_entry.channel == 6'(FIRST_CHANNEL + i)
+          && stale_armed[i]
+          && chosen_entry.version != table_version[i]
+          && chosen_entry.session == changed_session[i]) begin
+        chosen_stale = 1'b1;
+      end
+    end
+  end
+
+  assign data_start = state == STATE_IDLE && !pat_due_any && chosen_found && credit_ok;
+  assign drop_room = ~drop_hold_valid | ~sent_event;
+  assign stale_take = data_start & chosen_stale & drop_room;
+  assign packet_take = data_start & ~chosen_stale;
+
+  always_comb begin
+    queue_pop = 4'd0;
+    if (stale_take || packet_take) begin
+      queue_pop[chosen_buffer] = 1'b1;
+    end
+  end
+
+  // DATA PACKET READS
+  logic [1:0]            data_buffer;
+  logic [3:0]            data_slot;
+  logic [5:0]            data_word;
+  logic [8:0]            data_address;
+  logic [DEST_WIDTH-1:0] data_dest;
+  logic                  data_version;
+  logic                  data_last_read;
+
+  always_comb begin
+    if (state == STATE_IDLE) begin
+      read_request_valid = data_start;
+      read_request_buffer = chosen_buffer;
+      read_request_slot = chosen_entry.slot;
+      read_request_word = 6'd0;
+      read_request_address = slot_base(chosen_entry.slot);
+    end else begin
+      read_request_valid = state == STATE_DATA && credit_ok;
+      read_request_buffer = data_buffer;
+      read_request_slot = data_slot;
+      read_request_word = data_word;
+      read_request_address = data_address;
+    end
+  end
+
+  assign issue_read = read_request_valid & read_grant & ~(state == STATE_IDLE && chosen_stale);
+  assign data_last_read = state == STATE_DATA && read_grant && data_word == 6'(LAST_WORD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_buffer <= 2'd0;
+      data_slot <= 4'd0;
+      data_word <= 6'd0;
+      data_address <= 9'd0;
+      data_dest <= '0;
+      data_version <= 1'b0;
+      last_buffer <= 2'd3;
+    end else begin
+      if (packet_take) begin
+        data_buffer <= chosen_buffer;
+        data_slot <= chosen_entry.slot;
+        data_dest <= chosen_dest;
+        data_version <= chosen_entry.version;
+        if (read_grant) begin
+          data_word <= 6'd1;
+          data_address <= slot_base(chosen_entry.slot) | 9'd1;
+        end else begin
+          data_word <= 6'd0;
+          data_address <= slot_base(chosen_entry.slot);
+        end
+      end else if (state == STATE_DATA && read_grant) begin
+        data_word <= data_word + 6'd1;
+        data_address <= data_address + 9'd1;
+      end
+      if (stale_take || packet_take) begin
+        last_buffer <= chosen_buffer;
+      end
+    end
+  end
+
+  // SLOT RELEASE TO THE BUFFERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_release_valid <= 4'd0;
+      slot_release_slot <= 4'd0;
+    end else begin
+      slot_release_valid <= 4'd0;
+      if (stale_take) begin
+        slot_release_valid[chosen_buffer] <= 1'b1;
+        slot_release_slot <= chosen_entry.slot;
+      end else if (data_last_read) begin
+        slot_release_valid[data_buffer] <= 1'b1;
+        slot_release_slot <= data_slot;
+      end
+    end
+  end
+
+  // PAT CONTROL
+  logic [DEST_WIDTH-1:0] pat_channel;
+  logic [5:0]            pat_channel_number;
+  logic                  pat_flip;
+  logic [4:0]            pat_version_value;
+  logic [3:0]            pat_continuity_value;
+  logic                  pat_table_version;
+  logic [3:0]            count_issued;
+  logic [3:0]            count_received;
+  logic [15:0]           program_valid;
+  logic [4:0]            program_count;
+  logic [5:0]            pat_word;
+  logic                  pat_start;
+
+  assign pat_start = state == STATE_IDLE && pat_due_any;
+
+  always_comb begin
+    for (int i = 0; i < LANE_CHANNELS; i++) begin
+      pat_start_hit[i] = pat_start && due_channel == DEST_WIDTH'(i);
+      pat_restart_hit[i] = issue_pat && pat_word == 6'd0 && pat_channel == DEST_WIDTH'(i);
+    end
+  end
+
+  // PROGRAM LIST READS
+  // The list is read twice: once to count the programs for section_length, then again while
+  // the programs are sent. Only words that hold a valid program are read the second time.
+  logic [7:0]  fetch_left;
+  logic [2:0]  fetch_word;
+  logic        fetch_wait;
+  logic [1:0][15:0] fetch_number;
+  logic [1:0][12:0] fetch_pid;
+  logic [1:0]  fetch_remaining;
+  logic        fetch_request;
+  logic        count_request;
+  logic [2:0]  fetched_word;
+
+  always_comb begin
+    fetch_word = 3'd0;
+    for (int j = 7; j >= 0; j--) begin
+      if (fetch_left[j]) begin
+        fetch_word = 3'(j);
+      end
+    end
+  end
+
+  assign count_request = state == STATE_COUNT && !count_issued[3];
+  assign fetch_request = state == STATE_EMIT && fetch_remaining == 2'd0 && !fetch_wait && fetch_left != 8'd0;
+  assign program_read_valid = count_request | fetch_request;
+  assign program_read_address = {pat_table_version, pat_channel_number[4:0], count_request ? count_issued[2:0] : fetch_word};
+
+  // PAT WORDS
+  logic [31:0]    pat_crc;
+  logic [7:0]     pat_previous;
+  logic [15:0]    program_number;
+  logic [12:0]    program_pid;
+  logic [31:0]    program_item;
+  logic [7:0]     section_length;
+  logic           word_program;
+  logic           word_crc;
+  logic [5:0]     crc_word_index;
+  logic [31:0]    pat_data;
+  logic [31:0]    crc_data;
+  logic [31:0]    crc_seed;
+  logic [2:0]     crc_bytes;
+  logic [31:0]    crc_next;
+  logic [15:0]    pat_tsid;
+
+  assign program_number = fetch_remaining[0] ? fetch_number[0] : fetch_number[1];
+  assign program_pid = fetch_remaining[0] ? fetch_pid[0] : fetch_pid[1];
+
+  assign program_item = {program_number, 3'b111, program_pid};
+  assign section_length = 8'd9 + {1'b0, program_count, 2'b00};
+  assign crc_word_index = 6'd3 + {1'b0, program_count};
+  assign word_program = pat_word >= 6'd3 && pat_word < crc_word_index;
+  assign word_crc = pat_word == crc_word_index;
+
+  always_comb begin
+    pat_tsid = 16'd0;
+    for (int i = 0; i < LANE_CHANNELS; i++) begin
+      if (pat_channel == DEST_WIDTH'(i)) begin
+        pat_tsid = tsid[FIRST_CHANNEL + i];
+      end
+    end
+  end
+
+  always_comb begin
+    crc_seed = pat_crc;
+    crc_bytes = 3'd4;
+    if (pat_word == 6'd1) begin
+      crc_data = {8'h00, 8'hb0, section_length, 8'h00};
+      crc_seed = 32'hffffffff;
+      crc_bytes = 3'd3;
+    end else if (pat_word == 6'd2) begin
+      crc_data = {pat_tsid, 2'b11, pat_version_value, 1'b1, 8'h00};
+    end else if (word_crc) begin
+      crc_data = {pat_previous, 24'h000000};
+      crc_bytes = 3'd1;
+    end else begin
+      crc_data = {pat_previous, program_item[31:8]};
+    end
+  end
+
+  crc32_word u_crc (
+    .crc_in     (crc_seed),
+    .data       (crc_data),
+    .byte_count (crc_bytes),
+    .crc_out    (crc_next)
+  );
+
+  always_comb begin
+    if (pat_word == 6'd0) begin
+      pat_data = {8'h47, 8'h40, 8'h00, 4'h1, pat_continuity_value};
+    end else if (pat_word == 6'd1) begin
+      pat_data = {8'h00, 8'h00, 8'hb0, section_length};
+    end else if (pat_word == 6'd2 || word_program) begin
+      pat_data = crc_data;
+    end else if (word_crc) begin
+      pat_data = {pat_previous, crc_next[31:8]};
+    end else if (pat_word == crc_word_index + 6'd1) begin
+      pat_data = {pat_previous, 24'hffffff};
+    end else begin
+      pat_data = 32'hffffffff;
+    end
+  end
+
+  assign issue_pat = state == STATE_EMIT && credit_ok && !(word_program && fetch_remaining == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pat_channel <= '0;
+      pat_channel_number <= 6'd0;
+      pat_flip <= 1'b0;
+      pat_version_value <= 5'd0;
+      pat_continuity_value <= 4'd0;
+      pat_table_version <= 1'b0;
+      count_issued <= 4'd0;
+      count_received <= 4'd0;
+      program_valid <= 16'd0;
+      program_count <= 5'd0;
+      pat_word <= 6'd0;
+      pat_crc <= 32'd0;
+      pat_previous <= 8'd0;
+      fetch_left <= 8'd0;
+      fetch_wait <= 1'b0;
+      fetched_word <= 3'd0;
+      fetch_remaining <= 2'd0;
+    end else begin
+      if (pat_start) begin
+        pat_channel <= due_channel;
+        pat_channel_number <= 6'(FIRST_CHANNEL) + 6'(due_channel);
+        pat_flip <= flip_due[due_channel];
+        pat_version_value <= pat_version[due_channel];
+        pat_continuity_value <= pat_continuity[due_channel];
+        pat_table_version <= table_version[due_channel];
+        count_issued <= 4'd0;
+        count_received <= 4'd0;
+        program_count <= 5'd0;
+        pat_word <= 6'd0;
+        pat_previous <= 8'd0;
+        fetch_wait <= 1'b0;
+        fetch_remaining <= 2'd0;
+      end
+
+      // counting pass
+      if (count_request && program_read_ready) begin
+        count_issued <= count_issued + 4'd1;
+      end
+      if (state == STATE_COUNT && program_read_data_valid) begin
+        count_received <= count_received + 4'd1;
+        program_valid[2 * count_received[2:0] +: 2] <= {program_read_data[63], program_read_data[31]};
+        program_count <= program_count + 5'(program_read_data[63]) + 5'(program_read_data[31]);
+      end
+      if (state == STATE_COUNT && count_received[3]) begin
+        for (int j = 0; j < 8; j++) begin
+          fetch_left[j] <= |program_valid[2 * j +: 2];
+        end
+      end
+
+      // sending pass
+      if (fetch_request && program_read_ready) begin
+        fetch_left[fetch_word] <= 1'b0;
+        fetched_word <= fetch_word;
+        fetch_wait <= 1'b1;
+      end
+      if (state == STATE_EMIT && program_read_data_valid) begin
+        fetch_remaining <= program_valid[2 * fetched_word +: 2];
+        fetch_wait <= 1'b0;
+      end
+      if (issue_pat) begin
+        pat_word <= pat_word + 6'd1;
+        if (pat_word == 6'd1 || pat_word == 6'd2 || word_program) begin
+          pat_crc <= crc_next;
+        end
+        if (word_program) begin
+          pat_previous <= program_item[7:0];
+          if (fetch_remaining[0]) begin
+            fetch_remaining[0] <= 1'b0;
+          end else begin
+            fetch_remaining[1] <= 1'b0;
+          end
+        end
+        if (word_crc) begin
+          pat_previous <= crc_next[7:0];
+        end
+      end
+    end
+  end
+
+  // The pair of programs carries no reset, it is read only under fetch_remaining.
+  always_ff @(posedge clk) begin
+    if (state == STATE_EMIT && program_read_data_valid) begin
+      for (int k = 0; k < 2; k++) begin
+        fetch_number[k] <= program_read_data[32 * k +: 16];
+        fetch_pid[k] <= program_read_data[32 * k + 16 +: 13];
+      end
+    end
+  end
+
+  // SEQUENCER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (pat_start) begin
+            state <= STATE_COUNT;
+          end else if (packet_take) begin
+            state <= STATE_DATA;
+          end
+        end
+        STATE_DATA: begin
+          if (data_last_read) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_COUNT: begin
+          if (count_received[3]) begin
+            state <= STATE_EMIT;
+          end
+        end
+        default: begin
+          if (issue_pat && pat_word == 6'(LAST_WORD)) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pat_sent_valid <= 1'b0;
+      pat_sent_channel <= 6'd0;
+    end else begin
+      pat_sent_valid <= issue_pat && pat_word == 6'(LAST_WORD) && pat_flip;
+      pat_sent_channel <= pat_channel_number;
+    end
+  end
+
+  // ISSUE PIPELINE
+  // A read returns two cycles after its grant and a PAT word one cycle after it is made. The
+  // counting pass keeps a PAT at least two cycles behind the last read.
+  logic       read_stage_1;
+  logic       read_stage_2;
+  word_tag_t  read_tag_1;
+  word_tag_t  read_tag_2;
+  logic       pat_stage;
+  lane_word_t pat_stage_word;
+
+  always_comb begin
+    if (state == STATE_EMIT) begin
+      issue_tag.dest = pat_channel;
+      issue_tag.last = pat_word == 6'(LAST_WORD);
+      issue_tag.release_sent = 1'b0;
+      issue_tag.version = pat_table_version;
+    end else if (state == STATE_IDLE) begin
+      issue_tag.dest = chosen_dest;
+      issue_tag.last = 1'b0;
+      issue_tag.release_sent = 1'b0;
+      issue_tag.version = chosen_entry.version;
+    end else begin
+      issue_tag.dest = data_dest;
+      issue_tag.last = data_word == 6'(LAST_WORD);
+      issue_tag.release_sent = data_word == 6'(LAST_WORD);
+      issue_tag.version = data_version;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage_1 <= 1'b0;
+      read_stage_2 <= 1'b0;
+      read_tag_1 <= '0;
+      read_tag_2 <= '0;
+      pat_stage <= 1'b0;
+      pat_stage_word <= '0;
+    end else begin
+      read_stage_1 <= issue_read;
+      read_stage_2 <= read_stage_1;
+      read_tag_1 <= issue_tag;
+      read_tag_2 <= read_tag_1;
+      pat_stage <= issue_pat;
+      pat_stage_word.data <= pat_data;
+      pat_stage_word.tag <= issue_tag;
+    end
+  end
+
+  // OUTPUT FIFO
+  logic                             in_valid;
+  lane_word_t                       in_word;
+  lane_word_t [FIFO_DEPTH-1:0]      fifo_entries;
+  logic [1:0]                       fifo_read;
+  logic [1:0]                       fifo_write;
+  logic [1:0]                       fifo_count;
+  logic                             fifo_empty;
+  logic                             fifo_push;
+  logic                             fifo_pop;
+  logic                             forward_valid;
+  lane_word_t                       forward_word;
+  lane_word_t                       out_word;
+  lane_word_t                       skid_word;
+  logic                             out_valid;
+  logic                             skid_valid;
+
+  assign in_valid = read_stage_2 | pat_stage;
+  assign in_word = read_stage_2 ? {read_data, read_tag_2} : pat_stage_word;
+  assign fifo_empty = fifo_count == 2'd0;
+  assign forward_valid = ~skid_valid & (~fifo_empty | in_valid);
+  assign forward_word = fifo_empty ? in_word : fifo_entries[fifo_read];
+  assign fifo_pop = ~skid_valid & ~fifo_empty;
+  assign fifo_push = in_valid & (skid_valid | ~fifo_empty);
+
+  // Reads and PAT words are issued only while the FIFO has room for every word still on its way.
+  assign credit_ok = 3'(fifo_count) + 3'(read_stage_1) + 3'(read_stage_2) + 3'(pat_stage) < 3'(FIFO_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_read <= 2'd0;
+      fifo_write <= 2'd0;
+      fifo_count <= 2'd0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= fifo_write == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_write + 2'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_read + 2'd1;
+      end
+      fifo_count <= fifo_count + 2'(fifo_push) - 2'(fifo_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_entries[fifo_write] <= in_word;
+    end
+  end
+
+  // OUTPUT SKID REGISTER
+  // egress_tready drives only the load of the output register and the skid flag, because the
+  // port leaves 2.68 ns inside the block.
+  logic out_load;
+
+  assign out_load = ~out_valid | egress_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      out_word <= '0;
+    end else begin
+      if (out_load) begin
+        out_valid <= skid_valid | forward_valid;
+        out_word <= skid_valid ? skid_word : forward_word;
+      end
+      if (skid_valid) begin
+        skid_valid <= ~out_load;
+      end else begin
+        skid_valid <= forward_valid & ~out_load;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_word <= forward_word;
+    end
+  end
+
+  assign egress_tdata = out_word.data;
+  assign egress_tdest = out_word.tag.dest;
+  assign egress_tlast = out_word.tag.last;
+  assign egress_tvalid = out_valid;
+
+  // RELEASES
+  // The last word of a data packet is known taken one cycle later, from registered copies of
+  // the ready and of the word on the port.
+  logic                  ready_seen;
+  logic                  shown_release;
+  logic [DEST_WIDTH-1:0] shown_dest;
+  logic                  shown_version;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+      shown_release <= 1'b0;
+      shown_dest <= '0;
+      shown_version <= 1'b0;
+    end else begin
+      ready_seen <= egress_tready;
+      shown_release <= out_valid & out_word.tag.release_sent;
+      shown_dest <= out_word.tag.dest;
+      shown_version <= out_word.tag.version;
+    end
+  end
+
+  assign sent_event = ready_seen & shown_release;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_hold_valid <= 1'b0;
+      drop_hold_channel <= 6'd0;
+      drop_hold_version <= 1'b0;
+      release_valid <= 1'b0;
+      release_channel <= 6'd0;
+      release_version <= 1'b0;
+      stale_drop <= 1'b0;
+    end else begin
+      if (sent_event) begin
+        release_valid <= 1'b1;
+        release_channel <= 6'(FIRST_CHANNEL) + 6'(shown_dest);
+        release_version <= shown_version;
+      end else begin
+        release_valid <= drop_hold_valid;
+        release_channel <= drop_hold_channel;
+        release_version <= drop_hold_version;
+      end
+      if (stale_take) begin
+        drop_hold_valid <= 1'b1;
+        drop_hold_channel <= chosen_entry.channel;
+        drop_hold_version <= chosen_entry.version;
+      end else if (!sent_event) begin
+        drop_hold_valid <= 1'b0;
+      end
+      stale_drop <= stale_take;
+    end
+  end
+
 endmodule
