@@ -430,8 +430,16 @@ foreach chain $chains {
 
   # The RTL drives scan_out from a constant: take its buffer over, or add one.
   set out_net [$out_term getNet]
+  if {$out_net ne "NULL" && [llength [$out_net getBTerms]] > 1} {
+    $out_term disconnect
+    set out_net NULL
+  }
   if {$out_net eq "NULL"} {
-    set out_net [odb::dbNet_create $scan_block "scan_out\[$chain_index\]"]
+    set out_name "scan_out\[$chain_index\]"
+    if {[$scan_block findNet $out_name] ne "NULL"} {
+      set out_name "scan_out_${chain_index}_port"
+    }
+    set out_net [odb::dbNet_create $scan_block $out_name]
     $out_term connect $out_net
   }
   set out_buffer NULL
@@ -445,6 +453,9 @@ foreach chain $chains {
       continue
     }
     $driver disconnect
+    if {[string match sg13g2_tie* [[$driver_inst getMaster] getName]]} {
+      odb::dbInst_destroy $driver_inst
+    }
   }
   if {$out_buffer eq "NULL"} {
     set out_buffer [odb::dbInst_create $scan_block $buffer_master "scan_out_buffer_$chain_index"]
