@@ -75,20 +75,702 @@ module session_lookup
   input  logic [3:0][4:0]       pmt_accept_output_version
 );
 
-  assign request_grant = '0;
-  assign result_valid = '0;
-  assign result = '0;
-  assign channel_query_value = '0;
-  assign live_version = '0;
-  assign old_version_idle = '0;
-  assign row_write_ready = 1'b0;
-  assign row_read_ready = 1'b0;
-  assign row_read_data_valid = 1'b0;
-  assign row_read_data = '0;
-  assign state_write_ready = 1'b0;
-  assign state_read_ready = 1'b0;
-  assign state_read_data_valid = 1'b0;
-  assign state_read_data = '0;
-  assign counter_write_ready = 1'b0;
+  localparam int STATE_QUEUE_DEPTH = 4;
+  localparam int COUNTER_QUEUE_DEPTH = 8;
+  localparam int LANE_CHANNELS = CHANNELS / 4;
+
+  // SESSION CHANNEL ARRAY
+  logic [5:0]   session_channel [256];
+
+  for (genvar session = 0; session < 256; session++) begin : g_session
+    logic       channel_clock;
+    logic [5:0] channel;
+
+    clock_gate u_channel_gate (
+      .clock       (clk),
+      .enable      (set_channel_valid && (set_channel_session == 8'(session))),
+      .test_enable (test_enable),
+      .gated_clock (channel_clock)
+    );
+
+    always_ff @(posedge channel_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        channel <= '0;
+      end else begin
+        channel <= set_channel_value;
+      end
+    end
+
+    assign session_channel[session] = channel;
+  end
+
+  assign channel_query_value = session_channel[channel_query_session];
+
+  // LIVE VERSIONS
+  // A lookup granted in the cycle of a flip already takes the new version.
+  logic [CHANNELS-1:0] flip_hit;
+  logic [CHANNELS-1:0] live_next;
+  logic [63:0]         live_select;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      flip_hit[channel] = flip_valid && (flip_channel == 6'(channel));
+    end
+    live_next = live_version ^ flip_hit;
+    live_select = 64'(live_next);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_version <= '0;
+    end else begin
+      live_version <= live_next;
+    end
+  end
+
+  // WRITE QUEUE STATUS
+  logic [$clog2(COUNTER_QUEUE_DEPTH+1)-1:0] counter_count;
+  logic [$clog2(STATE_QUEUE_DEPTH+1)-1:0]   state_count;
+  logic                                     counter_room;
+  logic                                     counter_room_two;
+  logic                                     state_room;
+  logic                                     state_room_two;
+  logic                                     s2_valid;
+  logic                                     s3_valid;
+  logic                                     s2_pmt_valid;
+  logic                                     s3_pmt_valid;
+
+  // A lookup reserves a counter entry at its grant and a PMT merge a state entry at its read, so
+  // neither queue can overflow. Eight counter entries let four aligned lookups pass even behind a
+  // controller write, so the burst is never held up.
+  always_comb begin
+    counter_room = (int'(counter_count) + int'(s2_valid) + int'(s3_valid)) < COUNTER_QUEUE_DEPTH;
+    counter_room_two = (int'(counter_count) + int'(s2_valid) + int'(s3_valid)) < (COUNTER_QUEUE_DEPTH - 1);
+    state_room = (int'(state_count) + int'(s2_pmt_valid) + int'(s3_pmt_valid)) < STATE_QUEUE_DEPTH;
+    state_room_two = (int'(state_count) + int'(s2_pmt_valid) + int'(s3_pmt_valid)) < (STATE_QUEUE_DEPTH - 1);
+  end
+
+  // ARBITRATION
+  logic [1:0] first_lane;
+  logic [3:0] candidate;
+  logic       grant_any;
+  logic [1:0] grant_lane;
+  logic       pmt_urgent;
+
+  always_comb begin
+    candidate = request_valid & {4{counter_room && !pmt_urgent}};
+    request_grant = '0;
+    grant_lane = first_lane;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (candidate[first_lane + 2'(offset)]) begin
+        request_grant = '0;
+        request_grant[first_lane + 2'(offset)] = 1'b1;
+        grant_lane = first_lane + 2'(offset);
+      end
+    end
+    grant_any = |candidate;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_lane <= '0;
+    end else if (grant_any) begin
+      first_lane <= grant_lane + 1'b1;
+    end
+  end
+
+  // LANE CHANNEL AND VERSION
+  // Each lane selects its own channel, so the 256-way select runs in parallel with arbitration.
+  logic [3:0][5:0] lane_channel;
+  logic [3:0]      lane_version;
+  logic [7:0]      lookup_session;
+  logic [12:0]     lookup_pid;
+  logic            lookup_payload;
+  logic [5:0]      lookup_channel;
+  logic            lookup_version;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_channel[lane] = session_channel[request_session[lane]];
+      lane_version[lane] = live_select[lane_channel[lane]];
+    end
+
+    lookup_session = '0;
+    lookup_pid = '0;
+    lookup_payload = 1'b0;
+    lookup_channel = '0;
+    lookup_version = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lookup_session = lookup_session | ({8{request_grant[lane]}} & request_session[lane]);
+      lookup_pid = lookup_pid | ({13{request_grant[lane]}} & request_pid[lane]);
+      lookup_payload = lookup_payload | (request_grant[lane] & request_payload[lane]);
+      lookup_channel = lookup_channel | ({6{request_grant[lane]}} & lane_channel[lane]);
+      lookup_version = lookup_version | (request_grant[lane] & lane_version[lane]);
+    end
+  end
+
+  // PMT ACCEPT HOLDING
+  logic [3:0]      pmt_pending;
+  logic [3:0][7:0] pmt_session;
+  logic [3:0][4:0] pmt_input_version;
+  logic [3:0][4:0] pmt_output_version;
+  logic [1:0]      pmt_first;
+  logic [3:0]      pmt_pick;
+  logic [1:0]      pmt_pick_source;
+  logic [7:0]      pmt_pick_session;
+  logic [4:0]      pmt_pick_input_version;
+  logic [4:0]      pmt_pick_output_version;
+  logic            pmt_read_go;
+
+  always_comb begin
+    pmt_pick = '0;
+    pmt_pick_source = pmt_first;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (pmt_pending[pmt_first + 2'(offset)]) begin
+        pmt_pick = '0;
+        pmt_pick[pmt_first + 2'(offset)] = 1'b1;
+        pmt_pick_source = pmt_first + 2'(offset);
+      end
+    end
+    pmt_pick_session = pmt_session[pmt_pick_source];
+    pmt_pick_input_version = pmt_input_version[pmt_pick_source];
+    pmt_pick_output_version = pmt_output_version[pmt_pick_source];
+    pmt_read_go = (|pmt_pending) && !grant_any && state_room_two;
+  end
+
+  // A buffer takes at most one packet in 47 cycles and a held accept waits only for lookup grants,
+  // so a holder is always free again before its buffer's next accept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pmt_pending <= '0;
+      pmt_session <= '0;
+      pmt_input_version <= '0;
+      pmt_output_version <= '0;
+      pmt_first <= '0;
+    end else begin
+      for (int source = 0; source < 4; source++) begin
+        if (pmt_accept_valid[source]) begin
+          pmt_pending[source] <= 1'b1;
+          pmt_session[source] <= pmt_accept_session[source];
+          pmt_input_version[source] <= pmt_accept_input_version[source];
+          pmt_output_version[source] <= pmt_accept_output_version[source];
+        end else if (pmt_read_go && pmt_pick[source]) begin
+          pmt_pending[source] <= 1'b0;
+        end
+      end
+      if (pmt_read_go) begin
+        pmt_first <= pmt_pick_source + 1'b1;
+      end
+    end
+  end
+
+  // Lanes within their rate never fill eight cycles in a row. Beyond it, accepts that have waited
+  // eight cycles stop grants and controller reads until every holder is empty.
+  logic [3:0] pmt_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pmt_wait <= '0;
+    end else if (!(|pmt_pending)) begin
+      pmt_wait <= '0;
+    end else if (!pmt_urgent) begin
+      pmt_wait <= pmt_wait + 1'b1;
+    end
+  end
+
+  assign pmt_urgent = pmt_wait[3];
+
+  // MACRO PORT SHARING
+  // Lookups come first. A queue drains only when its macro was not read in this cycle or the
+  // last one, so every queued write that a read missed is still queued when the read merges.
+  logic       row_write_go;
+  logic       row_read_go;
+  logic       state_read_go;
+  logic       state_read_now;
+  logic       state_read_last;
+  logic [7:0] state_read_address;
+  logic       state_drain;
+  logic       counter_drain;
+  logic       state_empty;
+  logic       counter_empty;
+  logic [7:0] state_head_session;
+  logic [7:0] counter_head_session;
+  logic [63:0] state_head_data;
+  logic [31:0] counter_head_data;
+  logic       s2_row_read;
+  logic       s2_state_read;
+
+  always_comb begin
+    row_write_ready = !grant_any;
+    row_write_go = row_write_valid && !grant_any;
+    row_read_ready = !grant_any && !row_write_valid;
+    row_read_go = row_read_valid && row_read_ready;
+
+    state_read_ready = !grant_any && !pmt_read_go && !pmt_urgent;
+    state_read_go = state_read_valid && state_read_ready;
+    state_read_now = grant_any || pmt_read_go || state_read_go;
+    state_read_last = s2_valid || s2_pmt_valid || s2_state_read;
+    if (grant_any) begin
+      state_read_address = lookup_session;
+    end else if (pmt_read_go) begin
+      state_read_address = pmt_pick_session;
+    end else begin
+      state_read_address = state_read_session;
+    end
+    state_drain = !state_empty && !state_read_now && !state_read_last;
+    counter_drain = !counter_empty && !grant_any && !s2_valid;
+  end
+
+  // PID-MAP MACROS
+  logic       map_enable;
+  logic [8:0] map_address;
+  logic [255:0] map_read_data;
+
+  always_comb begin
+    map_enable = grant_any || row_write_go || row_read_go;
+    if (grant_any) begin
+      map_address = {lookup_version, lookup_session};
+    end else if (row_write_valid) begin
+      map_address = {row_write_version, row_write_session};
+    end else begin
+      map_address = {row_read_version, row_read_session};
+    end
+  end
+
+  sram_1p_512x64 u_pid_map_0 (
+    .clk        (clk),
+    .test_hold  (test_hold),
+    .enable     (map_enable),
+    .write      (row_write_go),
+    .address    (map_address),
+    .write_data (row_write_data[63:0]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (map_read_data[63:0])
+  );
+
+  sram_1p_512x64 u_pid_map_1 (
+    .clk        (clk),
+    .test_hold  (test_hold),
+    .enable     (map_enable),
+    .write      (row_write_go),
+    .address    (map_address),
+    .write_data (row_write_data[127:64]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (map_read_data[127:64])
+  );
+
+  sram_1p_512x64 u_pid_map_2 (
+    .clk        (clk),
+    .test_hold  (test_hold),
+    .enable     (map_enable),
+    .write      (row_write_go),
+    .address    (map_address),
+    .write_data (row_write_data[191:128]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (map_read_data[191:128])
+  );
+
+  sram_1p_512x64 u_pid_map_3 (
+    .clk        (clk),
+    .test_hold  (test_hold),
+    .enable     (map_enable),
+    .write      (row_write_go),
+    .address    (map_address),
+    .write_data (row_write_data[255:192]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (map_read_data[255:192])
+  );
+
+  // STATE AND COUNTER MACROS
+  logic [63:0] state_read_data_raw;
+  logic [31:0] counter_read_data_raw;
+
+  sram_1p_256x64 u_state_ram (
+    .clk        (clk),
+    .test_hold  (test_hold),
+    .enable     (state_read_now || state_drain),
+    .write      (state_drain),
+    .address    (state_drain ? state_head_session : state_read_address),
+    .write_data (state_head_data),
+    .read_data  (state_read_data_raw)
+  );
+
+  sram_1p_256x32 u_counter_ram (
+    .clk        (clk),
+    .test_hold  (test_hold),
+    .enable     (grant_any || counter_drain),
+    .write      (counter_drain),
+    .address    (counter_drain ? counter_head_session : lookup_session),
+    .write_data (counter_head_data),
+    .read_data  (counter_read_data_raw)
+  );
+
+  // STAGE 2
+  logic [3:0]  s2_lane;
+  logic [12:0] s2_pid;
+  logic        s2_payload;
+  logic [5:0]  s2_channel;
+  logic        s2_version;
+  logic [7:0]  s2_session;
+  logic [4:0]  s2_pmt_input_version;
+  logic [4:0]  s2_pmt_output_version;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_row_read <= 1'b0;
+      s2_state_read <= 1'b0;
+      s2_pmt_valid <= 1'b0;
+      s2_lane <= '0;
+      s2_pid <= '0;
+      s2_payload <= 1'b0;
+      s2_channel <= '0;
+      s2_version <= 1'b0;
+      s2_session <= '0;
+      s2_pmt_input_version <= '0;
+      s2_pmt_output_version <= '0;
+    end else begin
+      s2_valid <= grant_any;
+      s2_row_read <= row_read_go;
+      s2_state_read <= state_read_go;
+      s2_pmt_valid <= pmt_read_go;
+      s2_lane <= request_grant;
+      s2_pid <= lookup_pid;
+      s2_payload <= lookup_payload;
+      s2_channel <= lookup_channel;
+      s2_version <= lookup_version;
+      s2_session <= state_read_address;
+      s2_pmt_input_version <= pmt_pick_input_version;
+      s2_pmt_output_version <= pmt_pick_output_version;
+    end
+  end
+
+  // PIN CAPTURE
+  logic         row_capture_clock;
+  logic         state_capture_clock;
+  logic         counter_capture_clock;
+  logic [255:0] row_capture;
+  logic [63:0]  state_capture;
+  logic [31:0]  counter_capture;
+
+  clock_gate u_row_capture_gate (
+    .clock       (clk),
+    .enable      (s2_valid || s2_row_read),
+    .test_enable (test_enable),
+    .gated_clock (row_capture_clock)
+  );
+
+  clock_gate u_state_capture_gate (
+    .clock       (clk),
+    .enable      (state_read_last),
+    .test_enable (test_enable),
+    .gated_clock (state_capture_clock)
+  );
+
+  clock_gate u_counter_capture_gate (
+    .clock       (clk),
+    .enable      (s2_valid),
+    .test_enable (test_enable),
+    .gated_clock (counter_capture_clock)
+  );
+
+  always_ff @(posedge row_capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      row_capture <= '0;
+    end else begin
+      row_capture <= map_read_data;
+    end
+  end
+
+  always_ff @(posedge state_capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      state_capture <= '0;
+    end else begin
+      state_capture <= state_read_data_raw;
+    end
+  end
+
+  always_ff @(posedge counter_capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_capture <= '0;
+    end else begin
+      counter_capture <= counter_read_data_raw;
+    end
+  end
+
+  // STAGE 3
+  logic [3:0]  s3_lane;
+  logic [12:0] s3_pid;
+  logic        s3_payload;
+  logic [5:0]  s3_channel;
+  logic        s3_version;
+  logic [7:0]  s3_session;
+  logic        s3_row_read;
+  logic        s3_state_read;
+  logic [4:0]  s3_pmt_input_version;
+  logic [4:0]  s3_pmt_output_version;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_row_read <= 1'b0;
+      s3_state_read <= 1'b0;
+      s3_pmt_valid <= 1'b0;
+      s3_lane <= '0;
+      s3_pid <= '0;
+      s3_payload <= 1'b0;
+      s3_channel <= '0;
+      s3_version <= 1'b0;
+      s3_session <= '0;
+      s3_pmt_input_version <= '0;
+      s3_pmt_output_version <= '0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_row_read <= s2_row_read;
+      s3_state_read <= s2_state_read;
+      s3_pmt_valid <= s2_pmt_valid;
+      s3_lane <= s2_lane;
+      s3_pid <= s2_pid;
+      s3_payload <= s2_payload;
+      s3_channel <= s2_channel;
+      s3_version <= s2_version;
+      s3_session <= s2_session;
+      s3_pmt_input_version <= s2_pmt_input_version;
+      s3_pmt_output_version <= s2_pmt_output_version;
+    end
+  end
+
+  assign row_read_data_valid = s3_row_read;
+  assign row_read_data = row_capture;
+
+  // NEWEST STATE AND COUNTERS
+  logic           state_search_hit;
+  logic [63:0]    state_search_data;
+  logic           counter_search_hit;
+  logic [31:0]    counter_search_data;
+  session_state_t state_newest;
+  logic [31:0]    counter_newest;
+
+  assign state_newest = state_search_hit ? state_search_data : state_capture;
+  assign counter_newest = counter_search_hit ? counter_search_data : counter_capture;
+
+  // ENTRY MATCH
+  map_entry_t [7:0] row_entry;
+  logic [7:0]       entry_hit;
+  logic [2:0]       entry_index;
+  logic             entry_found;
+  logic [12:0]      entry_output_pid;
+  logic             entry_pmt;
+  logic             forward;
+  logic [3:0]       continuity_old;
+  logic [3:0]       continuity_new;
+  logic [31:0]      counter_merged;
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      row_entry[entry] = row_capture[32*entry +: $bits(map_entry_t)];
+      entry_hit[entry] = row_entry[entry].valid && (row_entry[entry].input_pid == s3_pid);
+    end
+
+    entry_index = '0;
+    for (int entry = 7; entry >= 0; entry--) begin
+      if (entry_hit[entry]) begin
+        entry_index = 3'(entry);
+      end
+    end
+    entry_found = |entry_hit;
+    entry_output_pid = row_entry[entry_index].output_pid;
+    entry_pmt = row_entry[entry_index].kind == KIND_PMT;
+    forward = entry_found && (entry_pmt || state_newest.pmt_seen);
+
+    continuity_old = counter_newest[4*entry_index +: 4];
+    continuity_new = continuity_old + {3'b000, s3_payload};
+    counter_merged = counter_newest;
+    counter_merged[4*entry_index +: 4] = continuity_new;
+  end
+
+  // PMT MERGE
+  session_state_t state_merged;
+
+  always_comb begin
+    state_merged = state_newest;
+    state_merged.pmt_seen = 1'b1;
+    state_merged.input_version = s3_pmt_input_version;
+    state_merged.input_version_valid = 1'b1;
+    state_merged.output_version = s3_pmt_output_version;
+  end
+
+  // QUEUE INPUTS
+  // Controller writes wait while stage 3 may push, so each queue takes one write a cycle and a
+  // merge never misses a controller write made in the same cycle.
+  logic        counter_load;
+  logic        counter_push;
+  logic [7:0]  counter_push_session;
+  logic [31:0] counter_push_data;
+  logic        state_load;
+  logic        state_push;
+  logic [7:0]  state_push_session;
+  logic [63:0] state_push_data;
+
+  always_comb begin
+    counter_write_ready = counter_room_two && !s3_valid;
+    counter_load = s3_valid || (counter_write_valid && counter_write_ready);
+    counter_push = (s3_valid && forward && s3_payload) || (counter_write_valid && counter_write_ready);
+    counter_push_session = s3_valid ? s3_session : counter_write_session;
+    counter_push_data = s3_valid ? counter_merged : counter_write_data;
+
+    state_write_ready = state_room && !s3_pmt_valid;
+    state_load = s3_pmt_valid || (state_write_valid && state_write_ready);
+    state_push = s3_pmt_valid || (state_write_valid && state_write_ready);
+    state_push_session = s3_pmt_valid ? s3_session : state_write_session;
+    state_push_data = s3_pmt_valid ? state_merged : state_write_data;
+  end
+
+  lookup_write_queue #(
+    .WIDTH (64),
+    .DEPTH (STATE_QUEUE_DEPTH)
+  ) u_state_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .load           (state_load),
+    .push           (state_push),
+    .push_session   (state_push_session),
+    .push_data      (state_push_data),
+    .pop            (state_drain),
+    .empty          (state_empty),
+    .head_session   (state_head_session),
+    .head_data      (state_head_data),
+    .count          (state_count),
+    .search_session (s3_session),
+    .search_hit     (state_search_hit),
+    .search_data    (state_search_data)
+  );
+
+  lookup_write_queue #(
+    .WIDTH (32),
+    .DEPTH (COUNTER_QUEUE_DEPTH)
+  ) u_counter_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .load           (counter_load),
+    .push           (counter_push),
+    .push_session   (counter_push_session),
+    .push_data      (counter_push_data),
+    .pop            (counter_drain),
+    .empty          (counter_empty),
+    .head_session   (counter_head_session),
+    .head_data      (counter_head_data),
+    .count          (counter_count),
+    .search_session (s3_session),
+    .search_hit     (counter_search_hit),
+    .search_data    (counter_search_data)
+  );
+
+  // RESULT REGISTER
+  logic           result_clock;
+  lookup_result_t result_next;
+
+  always_comb begin
+    result_next.forward = forward;
+    result_next.pid = entry_output_pid;
+    result_next.continuity = continuity_new;
+    result_next.channel = s3_channel;
+    result_next.version = s3_version;
+    result_next.pmt = entry_found && entry_pmt;
+    result_next.pmt_context.map = row_entry;
+    result_next.pmt_context.program_number = state_newest.program_number;
+    result_next.pmt_context.output_version = state_newest.output_version;
+    result_next.pmt_context.input_version = state_newest.input_version;
+    result_next.pmt_context.input_version_valid = state_newest.input_version_valid;
+  end
+
+  clock_gate u_result_gate (
+    .clock       (clk),
+    .enable      (s3_valid),
+    .test_enable (test_enable),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else begin
+      result <= result_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+    end else begin
+      result_valid <= s3_lane & {4{s3_valid}};
+    end
+  end
+
+  // STATE READ RESULT
+  logic state_result_clock;
+
+  clock_gate u_state_result_gate (
+    .clock       (clk),
+    .enable      (s3_state_read),
+    .test_enable (test_enable),
+    .gated_clock (state_result_clock)
+  );
+
+  always_ff @(posedge state_result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      state_read_data <= '0;
+    end else begin
+      state_read_data <= state_newest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_read_data_valid <= 1'b0;
+    end else begin
+      state_read_data_valid <= s3_state_read;
+    end
+  end
+
+  // IN-FLIGHT COUNTS
+  // Egress lane e only ever releases channels of its own lane, so each count listens to the
+  // four buffers and one egress lane.
+  logic [CHANNELS-1:0][1:0][5:0] inflight;
+  logic [CHANNELS-1:0][1:0][5:0] inflight_next;
+  logic                          inflight_increment;
+  logic                          pipeline_busy;
+  logic [CHANNELS-1:0]           old_version_idle_next;
+
+  always_comb begin
+    inflight_increment = (|result_valid) && result.forward;
+    pipeline_busy = grant_any || s2_valid || s3_valid;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int version = 0; version < 2; version++) begin
+        logic [3:0] released;
+        logic       added;
+        released = '0;
+        for (int source = 0; source < 4; source++) begin
+          released = released + 4'(release_valid[source] && (release_channel[source] == 6'(channel)) && (release_version[source] == version[0]));
+        end
+        released = released + 4'(release_valid[4 + channel / LANE_CHANNELS] && (release_channel[4 + channel / LANE_CHANNELS] == 6'(channel)) && (release_version[4 + channel / LANE_CHANNELS] == version[0]));
+        added = inflight_increment && (result.channel == 6'(channel)) && (result.version == version[0]);
+        inflight_next[channel][version] = inflight[channel][version] + {5'b00000, added} - {2'b00, released};
+      end
+      old_version_idle_next[channel] = (inflight_next[channel][!live_next[channel]] == '0) && !pipeline_busy;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inflight <= '0;
+      old_version_idle <= '1;
+    end else begin
+      inflight <= inflight_next;
+      old_version_idle <= old_version_idle_next;
+    end
+  end
 
 endmodule
