@@ -1,0 +1,493 @@
+`timescale 1ns/1ps
+
+package sdvmux_model_pkg;
+
+  import mpeg_crc_pkg::*;
+
+  // SIZES
+  localparam int CHANNELS = 32;
+  localparam int LANES = 4;
+  localparam int LANE_CHANNELS = CHANNELS / LANES;
+  localparam int SESSIONS = 256;
+  localparam int PACKET_WORDS = 47;
+  localparam int PACKET_BYTES = 188;
+  localparam int NULL_PID = 13'h1FFF;
+
+  // OPCODES AND STATUS CODES
+  localparam bit [3:0] OP_MAP = 4'h1;
+  localparam bit [3:0] OP_JOIN = 4'h2;
+  localparam bit [3:0] OP_LEAVE = 4'h3;
+  localparam bit [3:0] OP_QUERY = 4'h4;
+
+  localparam bit [3:0] CODE_OK = 4'd0;
+  localparam bit [3:0] CODE_BUSY = 4'd1;
+  localparam bit [3:0] CODE_BAD_COMMAND = 4'd2;
+  localparam bit [3:0] CODE_BAD_CHANNEL = 4'd3;
+  localparam bit [3:0] CODE_NOT_FREE = 4'd4;
+  localparam bit [3:0] CODE_NOT_JOINED = 4'd5;
+  localparam bit [3:0] CODE_NO_MAP = 4'd6;
+  localparam bit [3:0] CODE_OVER_CAPACITY = 4'd7;
+  localparam bit [3:0] CODE_LIST_FULL = 4'd8;
+
+  // REGISTER ADDRESSES
+  localparam bit [15:0] REG_CAPACITY = 16'h0000;
+  localparam bit [15:0] REG_TSID = 16'h0100;
+  localparam bit [15:0] REG_PAT_INTERVAL = 16'h0200;
+  localparam bit [15:0] REG_COMMITTED = 16'h0300;
+  localparam bit [15:0] REG_LANE_COUNTS = 16'h1000;
+  localparam bit [15:0] REG_STALE_DROPS = 16'h1100;
+
+  typedef struct packed {
+    bit        valid;
+    bit [1:0]  kind;
+    bit [12:0] in_pid;
+    bit [12:0] out_pid;
+  } map_entry_t;
+
+  typedef map_entry_t [7:0] map_row_t;
+
+  function automatic string code_name(input bit [3:0] code);
+    case (code)
+      CODE_OK: return "OK";
+      CODE_BUSY: return "BUSY";
+      CODE_BAD_COMMAND: return "BAD_COMMAND";
+      CODE_BAD_CHANNEL: return "BAD_CHANNEL";
+      CODE_NOT_FREE: return "NOT_FREE";
+      CODE_NOT_JOINED: return "NOT_JOINED";
+      CODE_NO_MAP: return "NO_MAP";
+      CODE_OVER_CAPACITY: return "OVER_CAPACITY";
+      CODE_LIST_FULL: return "LIST_FULL";
+      default: return $sformatf("code%0d", code);
+    endcase
+  endfunction
+
+  // COMMAND WORDS
+  function automatic bit [63:0] map_command(input bit [7:0] session, input int index, input bit valid,
+                                            input bit [1:0] kind, input bit [12:0] in_pid,
+                                            input bit [12:0] out_pid);
+    bit [63:0] word;
+    word = '0;
+    word[63:60] = OP_MAP;
+    word[59:52] = session;
+    word[51:49] = index[2:0];
+    word[48] = valid;
+    word[47:46] = kind;
+    word[45:33] = in_pid;
+    word[32:20] = out_pid;
+    return word;
+  endfunction
+
+  function automatic bit [63:0] join_command(input bit [7:0] session, input bit [5:0] channel,
+                                             input bit [15:0] program_number, input bit [15:0] bandwidth,
+                                             input bit [4:0] version);
+    bit [63:0] word;
+    word = '0;
+    word[63:60] = OP_JOIN;
+    word[59:52] = session;
+    word[51:46] = channel;
+    word[45:30] = program_number;
+    word[29:14] = bandwidth;
+    word[13:9] = version;
+    return word;
+  endfunction
+
+  function automatic bit [63:0] simple_command(input bit [3:0] opcode, input bit [7:0] session);
+    bit [63:0] word;
+    word = '0;
+    word[63:60] = opcode;
+    word[59:52] = session;
+    return word;
+  endfunction
+
+  // TRANSPORT PACKET
+  class ts_packet;
+    bit [7:0] b[PACKET_BYTES];
+
+    function new();
+      foreach (b[i])
+        b[i] = 8'hFF;
+    endfunction
+
+    function ts_packet copy();
+      ts_packet other;
+      other = new();
+      other.b = b;
+      return other;
+    endfunction
+
+    function bit [12:0] pid();
+      return {b[1][4:0], b[2]};
+    endfunction
+
+    function void set_pid(input bit [12:0] value);
+      b[1][4:0] = value[12:8];
+      b[2] = value[7:0];
+    endfunction
+
+    function bit [3:0] cc();
+      return b[3][3:0];
+    endfunction
+
+    function bit [1:0] afc();
+      return b[3][5:4];
+    endfunction
+
+    function bit has_payload();
+      return b[3][4];
+    endfunction
+
+    function bit pusi();
+      return b[1][6];
+    endfunction
+
+    function bit [31:0] word(input int index);
+      return {b[4*index], b[4*index+1], b[4*index+2], b[4*index+3]};
+    endfunction
+
+    function void set_word(input int index, input bit [31:0] value);
+      {b[4*index], b[4*index+1], b[4*index+2], b[4*index+3]} = value;
+    endfunction
+
+    function bit [11:0] section_length();
+      return {b[6][3:0], b[7]};
+    endfunction
+
+    // Section starts at byte 5 when the pointer field is 0
+    function void set_crc();
+      byte unsigned section[$];
+      bit [31:0] crc;
+      int crc_at;
+      crc_at = 8 + section_length() - 4;
+      for (int i = 5; i < crc_at; i++)
+        section.push_back(b[i]);
+      crc = crc32_mpeg(section);
+      {b[crc_at], b[crc_at+1], b[crc_at+2], b[crc_at+3]} = crc;
+    endfunction
+  endclass
+
+  // PMT FIT RULE
+  function automatic bit pmt_fits(input ts_packet packet);
+    if (!packet.pusi())
+      return 0;
+    if (packet.afc() != 2'b01)
+      return 0;
+    if (packet.b[4] != 8'h00)
+      return 0;
+    if (packet.b[5] != 8'h02)
+      return 0;
+    if (!packet.b[6][7])
+      return 0;
+    if (packet.section_length() > 180)
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic bit [12:0] map_pid(input map_row_t row, input bit [12:0] pid);
+    for (int i = 0; i < 8; i++)
+      if (row[i].valid && row[i].in_pid == pid)
+        return row[i].out_pid;
+    return 13'h1FFF;
+  endfunction
+
+  // PMT REWRITE
+  // The packet has passed pmt_fits; header rewrite is separate.
+  function automatic void rewrite_pmt(input ts_packet packet, input map_row_t row,
+                                      input bit [15:0] program_number, input bit [4:0] version);
+    int crc_at;
+    int position;
+    bit [12:0] pid;
+    int info_length;
+    crc_at = 8 + packet.section_length() - 4;
+    packet.b[8] = program_number[15:8];
+    packet.b[9] = program_number[7:0];
+    packet.b[10][5:1] = version;
+    if (15 <= crc_at) begin
+      pid = map_pid(row, {packet.b[13][4:0], packet.b[14]});
+      packet.b[13][4:0] = pid[12:8];
+      packet.b[14] = pid[7:0];
+    end
+    position = 17 + {packet.b[15][3:0], packet.b[16]};
+    while (position + 2 < crc_at) begin
+      pid = map_pid(row, {packet.b[position+1][4:0], packet.b[position+2]});
+      packet.b[position+1][4:0] = pid[12:8];
+      packet.b[position+2] = pid[7:0];
+      if (position + 4 < PACKET_BYTES)
+        info_length = {packet.b[position+3][3:0], packet.b[position+4]};
+      else
+        info_length = 0;
+      position = position + 5 + info_length;
+    end
+    packet.set_crc();
+  endfunction
+
+  // SESSION EPOCH
+  // One state of a session's tables, from a successful JOIN or LEAVE to the next.
+  class session_epoch;
+    bit        joined;
+    int        channel;
+    map_row_t  row;
+    bit [15:0] program_number;
+    bit [15:0] bandwidth;
+    bit [4:0]  version;
+    bit        is_join;
+    int        channel_flip;      // flip number of the channel made by this command
+    longint    accept_cycle;
+    longint    status_cycle;
+  endclass
+
+  class pat_snapshot;
+    bit [31:0] entries[$];
+  endclass
+
+  // CONTROLLER AND TABLES
+  class sdvmux_tables;
+    bit [15:0] capacity[CHANNELS];
+    bit [15:0] tsid[CHANNELS];
+    bit [15:0] pat_interval[CHANNELS];
+
+    bit        staging_owned;
+    bit [7:0]  staging_session;
+    map_row_t  staging_row;
+
+    bit        joined[SESSIONS];
+    int        session_channel[SESSIONS];
+    int        last_channel[SESSIONS];
+    map_row_t  row[SESSIONS];
+    bit [15:0] program_number[SESSIONS];
+    bit [15:0] bandwidth[SESSIONS];
+    bit [4:0]  version[SESSIONS];
+    int        slot[SESSIONS];
+    session_epoch epochs[SESSIONS][$];
+
+    bit [16:0] committed[CHANNELS];
+    int        slot_session[CHANNELS][16];
+    int        flips[CHANNELS];
+    pat_snapshot snapshots[CHANNELS][$];
+
+    function new();
+      core_reset(0);
+    endfunction
+
+    function void core_reset(input longint cycle);
+      session_epoch first;
+      pat_snapshot empty;
+      staging_owned = 0;
+      staging_session = 0;
+      staging_row = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        capacity[c] = 0;
+        tsid[c] = 0;
+        pat_interval[c] = 0;
+        committed[c] = 0;
+        flips[c] = 0;
+        for (int k = 0; k < 16; k++)
+          slot_session[c][k] = -1;
+        snapshots[c].delete();
+        empty = new();
+        snapshots[c].push_back(empty);
+      end
+      for (int s = 0; s < SESSIONS; s++) begin
+        joined[s] = 0;
+        session_channel[s] = 0;
+        last_channel[s] = 0;
+        row[s] = '0;
+        program_number[s] = 0;
+        bandwidth[s] = 0;
+        version[s] = 0;
+        slot[s] = -1;
+        epochs[s].delete();
+        first = new();
+        first.joined = 0;
+        first.channel = 0;
+        first.row = '0;
+        first.is_join = 0;
+        first.channel_flip = 0;
+        first.accept_cycle = cycle;
+        first.status_cycle = cycle;
+        epochs[s].push_back(first);
+      end
+    endfunction
+
+    function int program_count(input int c);
+      int count;
+      count = 0;
+      for (int k = 0; k < 16; k++)
+        if (slot_session[c][k] >= 0)
+          count++;
+      return count;
+    endfunction
+
+    function bit [12:0] pmt_pid(input map_row_t value);
+      for (int i = 0; i < 8; i++)
+        if (value[i].valid && value[i].kind == 2'd1)
+          return value[i].out_pid;
+      return 13'h1FFF;
+    endfunction
+
+    function void take_snapshot(input int c);
+      pat_snapshot snapshot;
+      int s;
+      snapshot = new();
+      for (int k = 0; k < 16; k++) begin
+        s = slot_session[c][k];
+        if (s >= 0)
+          snapshot.entries.push_back({program_number[s], 3'b111, pmt_pid(row[s])});
+      end
+      snapshots[c].push_back(snapshot);
+    endfunction
+
+    // Outcome of a command when it is not answered BUSY
+    function bit [3:0] check(input bit [63:0] command, input bit [15:0] capacity_now);
+      bit [7:0] session;
+      int channel;
+      bit has_pmt;
+      session = command[59:52];
+      case (command[63:60])
+        OP_MAP: return CODE_OK;
+        OP_QUERY: return CODE_OK;
+        OP_JOIN: begin
+          channel = command[51:46];
+          if (channel >= CHANNELS)
+            return CODE_BAD_CHANNEL;
+          if (joined[session])
+            return CODE_NOT_FREE;
+          has_pmt = 0;
+          for (int i = 0; i < 8; i++)
+            if (staging_row[i].valid && staging_row[i].kind == 2'd1)
+              has_pmt = 1;
+          if (!staging_owned || staging_session != session || !has_pmt)
+            return CODE_NO_MAP;
+          if (17'(committed[channel]) + 17'(command[29:14]) > 17'(capacity_now))
+            return CODE_OVER_CAPACITY;
+          if (program_count(channel) >= 16)
+            return CODE_LIST_FULL;
+          return CODE_OK;
+        end
+        OP_LEAVE: begin
+          if (!joined[session])
+            return CODE_NOT_JOINED;
+          return CODE_OK;
+        end
+        default: return CODE_BAD_COMMAND;
+      endcase
+    endfunction
+
+    // Apply a command that was answered with code; returns the flipped channel or -1
+    function int apply(input bit [63:0] command, input bit [3:0] code, input longint accept_cycle,
+                       input longint status_cycle);
+      bit [7:0] session;
+      int channel;
+      int index;
+      int free_slot;
+      session_epoch epoch;
+      session = command[59:52];
+      if (code != CODE_OK)
+        return -1;
+      case (command[63:60])
+        OP_MAP: begin
+          if (!staging_owned || staging_session != session) begin
+            staging_row = '0;
+            staging_owned = 1;
+            staging_session = session;
+          end
+          index = command[51:49];
+          staging_row[index].valid = command[48];
+          staging_row[index].kind = command[47:46];
+          staging_row[index].in_pid = command[45:33];
+          staging_row[index].out_pid = command[32:20];
+          return -1;
+        end
+        OP_JOIN: begin
+          channel = command[51:46];
+          joined[session] = 1;
+          session_channel[session] = channel;
+          last_channel[session] = channel;
+          row[session] = staging_row;
+          program_number[session] = command[45:30];
+          bandwidth[session] = command[29:14];
+          version[session] = command[13:9];
+          staging_row = '0;
+          committed[channel] = committed[channel] + 17'(command[29:14]);
+          free_slot = -1;
+          for (int k = 15; k >= 0; k--)
+            if (slot_session[channel][k] < 0)
+              free_slot = k;
+          slot[session] = free_slot;
+          slot_session[channel][free_slot] = session;
+          flips[channel]++;
+          take_snapshot(channel);
+          epoch = new();
+          epoch.joined = 1;
+          epoch.channel = channel;
+          epoch.row = row[session];
+          epoch.program_number = program_number[session];
+          epoch.bandwidth = bandwidth[session];
+          epoch.version = version[session];
+          epoch.is_join = 1;
+          epoch.channel_flip = flips[channel];
+          epoch.accept_cycle = accept_cycle;
+          epoch.status_cycle = status_cycle;
+          epochs[session].push_back(epoch);
+          return channel;
+        end
+        OP_LEAVE: begin
+          channel = session_channel[session];
+          joined[session] = 0;
+          committed[channel] = committed[channel] - 17'(bandwidth[session]);
+          slot_session[channel][slot[session]] = -1;
+          slot[session] = -1;
+          row[session] = '0;
+          session_channel[session] = 0;
+          flips[channel]++;
+          take_snapshot(channel);
+          epoch = new();
+          epoch.joined = 0;
+          epoch.channel = channel;
+          epoch.row = '0;
+          epoch.is_join = 0;
+          epoch.channel_flip = flips[channel];
+          epoch.accept_cycle = accept_cycle;
+          epoch.status_cycle = status_cycle;
+          epochs[session].push_back(epoch);
+          return channel;
+        end
+        default: return -1;
+      endcase
+    endfunction
+
+    // PAT of channel c as of flip number n
+    function ts_packet build_pat(input int c, input int n, input bit [3:0] counter, input bit [15:0] stream_id);
+      ts_packet packet;
+      pat_snapshot snapshot;
+      int length;
+      int position;
+      packet = new();
+      snapshot = snapshots[c][n];
+      length = 9 + 4 * snapshot.entries.size();
+      packet.b[0] = 8'h47;
+      packet.b[1] = 8'h40;
+      packet.b[2] = 8'h00;
+      packet.b[3] = {4'h1, counter};
+      packet.b[4] = 8'h00;
+      packet.b[5] = 8'h00;
+      packet.b[6] = {4'hB, 4'(length >> 8)};
+      packet.b[7] = 8'(length);
+      packet.b[8] = stream_id[15:8];
+      packet.b[9] = stream_id[7:0];
+      packet.b[10] = {2'b11, 5'(n), 1'b1};
+      packet.b[11] = 8'h00;
+      packet.b[12] = 8'h00;
+      position = 13;
+      foreach (snapshot.entries[k]) begin
+        packet.b[position] = snapshot.entries[k][31:24];
+        packet.b[position+1] = snapshot.entries[k][23:16];
+        packet.b[position+2] = snapshot.entries[k][15:8];
+        packet.b[position+3] = snapshot.entries[k][7:0];
+        position += 4;
+      end
+      packet.set_crc();
+      return packet;
+    endfunction
+  endclass
+
+endpackage

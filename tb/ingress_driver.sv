@@ -1,0 +1,84 @@
+`timescale 1ns/1ps
+
+module ingress_driver #(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  output logic [31:0] tdata,
+  output logic [7:0]  tuser,
+  output logic        tlast,
+  output logic        tvalid,
+  input  logic        tready
+);
+
+  import sdvmux_model_pkg::*;
+  import sdvmux_stimulus_pkg::*;
+  import sdvmux_scoreboard_pkg::*;
+
+  ingress_item current;
+  int  word_index;
+  int  idle_left;
+  bit  fire;
+
+  initial begin
+    tdata = '0;
+    tuser = '0;
+    tlast = 1'b0;
+    tvalid = 1'b0;
+    current = null;
+    word_index = 0;
+    idle_left = 0;
+    fire = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    // word taken at the edge just passed
+    if (fire && current != null) begin
+      if (word_index == 0) begin
+        current.header_edge = cycle;
+        current.header_taken = 1;
+        board.ingress_header(current);
+      end
+      word_index++;
+      if (word_index == current.word_count) begin
+        current.last_edge = cycle;
+        current.done = 1;
+        current = null;
+        ingress_active[LANE] = null;
+      end else if (current.idle_percent > 0 && random_range(1, 100) <= current.idle_percent) begin
+        idle_left = 1;
+      end
+    end
+
+    // a core reset loses a packet that has started
+    if (core_reset_low && current != null && word_index > 0) begin
+      current.aborted = 1;
+      current = null;
+      ingress_active[LANE] = null;
+    end
+
+    if (current == null && ingress_queue[LANE].size() > 0 && cycle >= ingress_queue[LANE][0].start_cycle) begin
+      current = ingress_queue[LANE].pop_front();
+      ingress_active[LANE] = current;
+      word_index = 0;
+      idle_left = current.gap_before;
+    end
+
+    if (current != null && idle_left == 0) begin
+      tvalid <= 1'b1;
+      tdata <= current.word(word_index);
+      tuser <= (word_index == 0) ? current.tag : 8'($urandom);
+      tlast <= (word_index == current.word_count - 1);
+      fire = tready;
+    end else begin
+      if (idle_left > 0)
+        idle_left--;
+      tvalid <= 1'b0;
+      tdata <= 32'($urandom);
+      tuser <= 8'($urandom);
+      tlast <= 1'($urandom);
+      fire = 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,952 @@
+`timescale 1ns/1ps
+
+package sdvmux_scoreboard_pkg;
+
+  import mpeg_crc_pkg::*;
+  import sdvmux_model_pkg::*;
+  import sdvmux_stimulus_pkg::*;
+
+  // Lookup lies between the header edge and this many cycles after it
+  localparam int LOOKUP_LATEST = 12;
+  // A flip is taken to have happened by this many cycles after its status
+  localparam int FLIP_SLACK = 2;
+  // Cycles from a flip's status until the lane must have sent its PAT ahead of new data
+  localparam int PAT_NOTICE = 24;
+  localparam int MAX_BRANCHES = 64;
+
+  // EXPECTED OUTPUT PACKET
+  class expected_item;
+    int        serial;
+    int        position;
+    int        in_lane;
+    int        out_lane;
+    int        tdest;
+    int        channel;
+    bit [31:0] words[PACKET_WORDS];
+    int        check_words;
+    bit        buffer_possible;
+    int        epoch;
+    int        min_flips;
+    longint    header_edge;
+  endclass
+
+  // OBSERVED EGRESS PACKET
+  class observed_packet;
+    int        lane;
+    int        tdest;
+    bit [31:0] words[PACKET_WORDS];
+    longint    first_edge;
+    longint    end_edge;
+    int        serial;
+    int        position;
+    int        pat_flips[CHANNELS];
+  endclass
+
+  // ONE HYPOTHESIS FOR A SESSION
+  // Where the lookup's version or a buffer drop is not fixed by the ports, each outcome is kept as a branch.
+  class session_branch;
+    int           epoch;
+    bit [3:0]     cc[8];
+    bit           pmt_seen;
+    bit           record_valid;
+    bit [4:0]     record;
+    bit [4:0]     out_version;
+    expected_item pending[$];
+    int           observed_index;
+    int           buffer_sure[LANES];
+    int           buffer_maybe[LANES];
+    int           stale_sure[LANES];
+    int           stale_maybe[LANES];
+    int           pmt_errors[LANES];
+    string        death;
+
+    function new();
+      epoch = 0;
+      foreach (cc[i])
+        cc[i] = 0;
+      pmt_seen = 0;
+      record_valid = 0;
+      record = 0;
+      out_version = 0;
+      observed_index = 0;
+      for (int l = 0; l < LANES; l++) begin
+        buffer_sure[l] = 0;
+        buffer_maybe[l] = 0;
+        stale_sure[l] = 0;
+        stale_maybe[l] = 0;
+        pmt_errors[l] = 0;
+      end
+      death = "";
+    endfunction
+
+    function session_branch copy();
+      session_branch other;
+      other = new();
+      other.epoch = epoch;
+      other.cc = cc;
+      other.pmt_seen = pmt_seen;
+      other.record_valid = record_valid;
+      other.record = record;
+      other.out_version = out_version;
+      other.pending = pending;
+      other.observed_index = observed_index;
+      other.buffer_sure = buffer_sure;
+      other.buffer_maybe = buffer_maybe;
+      other.stale_sure = stale_sure;
+      other.stale_maybe = stale_maybe;
+      other.pmt_errors = pmt_errors;
+      return other;
+    endfunction
+
+    function string key();
+      string text;
+      text = $sformatf("%0d/%0d/%0d/%0d/%0d/%0d/", epoch, pmt_seen, record_valid, record, out_version, observed_index);
+      foreach (cc[i])
+        text = {text, $sformatf("%0d.", cc[i])};
+      foreach (pending[i])
+        text = {text, $sformatf("p%0d%0d", pending[i].serial, pending[i].buffer_possible)};
+      for (int l = 0; l < LANES; l++)
+        text = {text, $sformatf("|%0d,%0d,%0d,%0d,%0d", buffer_sure[l], buffer_maybe[l], stale_sure[l],
+                                stale_maybe[l], pmt_errors[l])};
+      return text;
+    endfunction
+  endclass
+
+  class deferred_pat;
+    int        channel;
+    int        flip;
+    int        counter;
+    longint    first_edge;
+    bit [31:0] words[PACKET_WORDS];
+  endclass
+
+  // SCOREBOARD
+  class sdvmux_scoreboard;
+    sdvmux_tables tables;
+
+    ingress_item    unprocessed[$];
+    ingress_item    by_serial[int];
+    int             session_packets[SESSIONS];
+    int             processed[SESSIONS];
+    observed_packet observed[SESSIONS][$];
+    session_branch  branches[SESSIONS][$];
+    bit             session_broken[SESSIONS];
+
+    // Channels and PATs
+    int        pat_seen_flips[CHANNELS];
+    int        pat_count[CHANNELS];
+    longint    last_pat_start[CHANNELS];
+    int        last_pat_flip[CHANNELS];
+    longint    interval_changed[CHANNELS];
+    longint    flip_status_edge[CHANNELS][$];
+    longint    pat_start_by_flip[CHANNELS][$];
+    longint    pat_open_start[CHANNELS];
+    deferred_pat deferred[$];
+    bit [15:0] tsid_previous[CHANNELS];
+    longint    tsid_changed[CHANNELS];
+    bit [15:0] capacity_previous[CHANNELS];
+    longint    capacity_window_start[CHANNELS];
+    longint    capacity_window_end[CHANNELS];
+    longint    lane_stalled_at[LANES];     // last cycle the bench held the lane's tready low
+
+    // Busy state of sessions and channels
+    bit        session_busy[SESSIONS];
+    int        session_busy_channel[SESSIONS];
+    int        session_busy_flip[SESSIONS];
+    bit        channel_busy[CHANNELS];
+    int        channel_busy_flip[CHANNELS];
+
+    // Commands
+    longint    outstanding_accept;         // accept edge of a command without status, else -1
+    int        outstanding_channel;
+
+    // Counts decided at ingress
+    int        sync_errors[LANES];
+    int        length_errors[LANES];
+
+    // Egress lanes where a buffer drop may happen, by header edge
+    longint    drop_from[LANES];
+    longint    drop_until[LANES];
+
+    // Figures
+    longint    out_first[int];             // first word of each forwarded serial
+    int        forwarded_count;
+    int        pat_total;
+    int        packets_in;
+
+    function new();
+      tables = new();
+      for (int l = 0; l < LANES; l++) begin
+        drop_from[l] = -1;
+        drop_until[l] = -1;
+        lane_stalled_at[l] = -1;
+      end
+      forwarded_count = 0;
+      pat_total = 0;
+      packets_in = 0;
+      reset_state(0);
+    endfunction
+
+    // CORE RESET
+    // Whatever was in flight when the reset came is lost, so every open expectation is dropped.
+    function void reset_state(input longint at_cycle);
+      session_branch first;
+      tables.core_reset(at_cycle);
+      unprocessed.delete();
+      deferred.delete();
+      for (int s = 0; s < SESSIONS; s++) begin
+        session_packets[s] = 0;
+        processed[s] = 0;
+        observed[s].delete();
+        branches[s].delete();
+        first = new();
+        branches[s].push_back(first);
+        session_broken[s] = 0;
+        session_busy[s] = 0;
+        session_busy_channel[s] = 0;
+        session_busy_flip[s] = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        pat_seen_flips[c] = 0;
+        pat_count[c] = 0;
+        last_pat_start[c] = -1;
+        last_pat_flip[c] = 0;
+        interval_changed[c] = at_cycle;
+        flip_status_edge[c].delete();
+        flip_status_edge[c].push_back(at_cycle);
+        pat_start_by_flip[c].delete();
+        pat_start_by_flip[c].push_back(-1);
+        pat_open_start[c] = -1;
+        tsid_previous[c] = 0;
+        tsid_changed[c] = at_cycle;
+        capacity_previous[c] = 0;
+        capacity_window_start[c] = -1;
+        capacity_window_end[c] = -1;
+        channel_busy[c] = 0;
+        channel_busy_flip[c] = 0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        sync_errors[l] = 0;
+        length_errors[l] = 0;
+      end
+      outstanding_accept = -1;
+      outstanding_channel = -1;
+    endfunction
+
+    // INGRESS
+    function void ingress_header(input ingress_item item);
+      item.position = session_packets[item.tag];
+      session_packets[item.tag]++;
+      by_serial[item.serial] = item;
+      unprocessed.push_back(item);
+      packets_in++;
+    endfunction
+
+    function bit buffer_drop_window(input int lane, input longint at_cycle);
+      return drop_from[lane] >= 0 && at_cycle >= drop_from[lane] && (drop_until[lane] < 0 || at_cycle <= drop_until[lane]);
+    endfunction
+
+    function int flips_surely_before(input int c, input longint at_cycle);
+      int count;
+      count = 0;
+      for (int n = 1; n < flip_status_edge[c].size(); n++)
+        if (flip_status_edge[c][n] + FLIP_SLACK <= at_cycle)
+          count = n;
+      return count;
+    endfunction
+
+    // One tick a cycle: packets whose lookup and surrounding commands are settled go to the branches
+    function void tick();
+      ingress_item item;
+      while (unprocessed.size() > 0) begin
+        item = unprocessed[0];
+        if (!item.done && !item.aborted)
+          break;
+        if (cycle < item.header_edge + LOOKUP_LATEST + 2)
+          break;
+        if (outstanding_accept >= 0 && outstanding_accept <= item.header_edge + LOOKUP_LATEST)
+          break;
+        void'(unprocessed.pop_front());
+        if (!item.aborted)
+          process_packet(item);
+      end
+      check_deferred_pats();
+    endfunction
+
+    function void process_packet(input ingress_item item);
+      int s;
+      int lowest;
+      int highest;
+      session_branch next[$];
+      session_branch candidate;
+      session_epoch epoch;
+      s = item.tag;
+      if (item.word_count != PACKET_WORDS)
+        length_errors[item.lane]++;
+      if (item.packet.b[0] != 8'h47) begin
+        sync_errors[item.lane]++;
+        processed[s] = item.position + 1;
+        feed_session(s);
+        return;
+      end
+      lowest = 0;
+      highest = 0;
+      for (int k = 1; k < tables.epochs[s].size(); k++) begin
+        epoch = tables.epochs[s][k];
+        if (epoch.status_cycle + FLIP_SLACK <= item.header_edge)
+          lowest = k;
+        if (epoch.accept_cycle + 1 <= item.header_edge + LOOKUP_LATEST)
+          highest = k;
+      end
+      foreach (branches[s][b]) begin
+        int first_epoch;
+        first_epoch = (branches[s][b].epoch > lowest) ? branches[s][b].epoch : lowest;
+        for (int j = first_epoch; j <= highest; j++) begin
+          candidate = branches[s][b].copy();
+          enter_epoch(candidate, s, j);
+          apply_packet(candidate, item, next);
+        end
+      end
+      processed[s] = item.position + 1;
+      store_branches(s, next);
+      feed_session(s);
+    endfunction
+
+    function void enter_epoch(input session_branch branch, input int s, input int j);
+      session_epoch epoch;
+      for (int k = branch.epoch + 1; k <= j; k++) begin
+        epoch = tables.epochs[s][k];
+        if (epoch.is_join) begin
+          foreach (branch.cc[i])
+            branch.cc[i] = 0;
+          branch.pmt_seen = 0;
+          branch.record_valid = 0;
+          branch.out_version = epoch.version;
+        end
+      end
+      branch.epoch = j;
+    endfunction
+
+    function void apply_packet(input session_branch branch, input ingress_item item, ref session_branch next[$]);
+      session_epoch epoch;
+      ts_packet packet;
+      ts_packet out;
+      int index;
+      bit is_pmt;
+      bit [3:0] counter;
+      bit [4:0] upstream;
+      bit [4:0] version;
+      expected_item expected;
+      session_branch dropped;
+      epoch = tables.epochs[item.tag][branch.epoch];
+      packet = item.packet;
+      if (!epoch.joined) begin
+        next.push_back(branch);
+        return;
+      end
+      index = -1;
+      for (int i = 7; i >= 0; i--)
+        if (epoch.row[i].valid && epoch.row[i].in_pid == packet.pid())
+          index = i;
+      if (index < 0) begin
+        next.push_back(branch);
+        return;
+      end
+      is_pmt = (epoch.row[index].kind == 2'd1);
+      if (!is_pmt && !branch.pmt_seen) begin
+        next.push_back(branch);
+        return;
+      end
+      if (is_pmt && !pmt_fits(packet)) begin
+        branch.cc[index] = branch.cc[index] + 4'(packet.has_payload());
+        branch.pmt_errors[item.lane]++;
+        next.push_back(branch);
+        return;
+      end
+      counter = branch.cc[index] + 4'(packet.has_payload());
+      branch.cc[index] = counter;
+      out = packet.copy();
+      out.set_pid(epoch.row[index].out_pid);
+      out.b[3][3:0] = counter;
+      expected = new();
+      expected.serial = item.serial;
+      expected.position = item.position;
+      expected.in_lane = item.lane;
+      expected.channel = epoch.channel;
+      expected.out_lane = epoch.channel / LANE_CHANNELS;
+      expected.tdest = epoch.channel % LANE_CHANNELS;
+      expected.check_words = (item.word_count < PACKET_WORDS) ? item.word_count : PACKET_WORDS;
+      expected.epoch = branch.epoch;
+      expected.header_edge = item.header_edge;
+      expected.min_flips = flips_surely_before(epoch.channel, item.header_edge);
+      if (epoch.channel_flip > expected.min_flips)
+        expected.min_flips = epoch.channel_flip;
+      expected.buffer_possible = buffer_drop_window(expected.out_lane, item.header_edge);
+      if (is_pmt) begin
+        if (expected.buffer_possible) begin
+          dropped = branch.copy();
+          dropped.buffer_sure[item.lane]++;
+          next.push_back(dropped);
+        end
+        expected.buffer_possible = 0;
+        upstream = packet.b[10][5:1];
+        version = branch.out_version;
+        if (branch.record_valid && upstream != branch.record)
+          version = branch.out_version + 5'd1;
+        rewrite_pmt(out, epoch.row, epoch.program_number, version);
+        branch.out_version = version;
+        branch.record = upstream;
+        branch.record_valid = 1;
+        branch.pmt_seen = 1;
+      end
+      for (int w = 0; w < PACKET_WORDS; w++)
+        expected.words[w] = out.word(w);
+      branch.pending.push_back(expected);
+      next.push_back(branch);
+    endfunction
+
+    function void store_branches(input int s, ref session_branch next[$]);
+      bit seen[string];
+      string text;
+      branches[s].delete();
+      foreach (next[i]) begin
+        text = next[i].key();
+        if (!seen.exists(text)) begin
+          seen[text] = 1;
+          branches[s].push_back(next[i]);
+        end
+      end
+      if (branches[s].size() > MAX_BRANCHES && !session_broken[s]) begin
+        fail($sformatf("bench limit: session %0d has %0d open hypotheses", s, branches[s].size()));
+        session_broken[s] = 1;
+      end
+    endfunction
+
+    // Drop of an expected packet that the output has passed by
+    function bit skippable(input int s, input expected_item expected, ref int pat_flips[CHANNELS],
+                           input session_branch branch);
+      bit stale;
+      session_epoch later;
+      stale = 0;
+      if (expected.epoch + 1 < tables.epochs[s].size()) begin
+        later = tables.epochs[s][expected.epoch + 1];
+        if (!later.is_join && later.channel == expected.channel && pat_flips[expected.channel] >= later.channel_flip)
+          stale = 1;
+      end
+      if (stale && expected.buffer_possible) begin
+        branch.stale_maybe[expected.out_lane]++;
+        branch.buffer_maybe[expected.in_lane]++;
+        return 1;
+      end
+      if (stale) begin
+        branch.stale_sure[expected.out_lane]++;
+        return 1;
+      end
+      if (expected.buffer_possible) begin
+        branch.buffer_sure[expected.in_lane]++;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function string compare(input int s, input expected_item expected, input observed_packet seen);
+      session_epoch later;
+      if (seen.lane != expected.out_lane || seen.tdest != expected.tdest)
+        return $sformatf("serial %0d of session %0d went out on lane %0d tdest %0d, expected lane %0d tdest %0d",
+                         expected.serial, s, seen.lane, seen.tdest, expected.out_lane, expected.tdest);
+      for (int w = 0; w < expected.check_words; w++)
+        if (seen.words[w] != expected.words[w])
+          return $sformatf("serial %0d of session %0d (lane %0d tdest %0d, first word at cycle %0d): word %0d is %08h, expected %08h",
+                           expected.serial, s, seen.lane, seen.tdest, seen.first_edge, w, seen.words[w],
+                           expected.words[w]);
+      if (seen.pat_flips[expected.channel] < expected.min_flips)
+        return $sformatf("serial %0d of session %0d looked up under flip %0d of channel %0d went out before that flip's PAT",
+                         expected.serial, s, expected.min_flips, expected.channel);
+      if (expected.epoch + 1 < tables.epochs[s].size()) begin
+        later = tables.epochs[s][expected.epoch + 1];
+        if (!later.is_join && later.channel == expected.channel && seen.pat_flips[expected.channel] >= later.channel_flip)
+          return $sformatf("serial %0d of session %0d, looked up under the old tables, went out after the PAT of the LEAVE on channel %0d",
+                           expected.serial, s, expected.channel);
+      end
+      return "";
+    endfunction
+
+    // Match a branch's expectations against the session's observed packets
+    function bit feed_branch(input int s, input session_branch branch);
+      observed_packet seen;
+      expected_item expected;
+      string problem;
+      while (branch.observed_index < observed[s].size()) begin
+        seen = observed[s][branch.observed_index];
+        if (branch.pending.size() == 0) begin
+          if (seen.position < processed[s]) begin
+            branch.death = $sformatf("serial %0d of session %0d went out on lane %0d tdest %0d, but the model drops it",
+                                     seen.serial, s, seen.lane, seen.tdest);
+            return 0;
+          end
+          return 1;
+        end
+        expected = branch.pending[0];
+        if (expected.serial == seen.serial) begin
+          problem = compare(s, expected, seen);
+          if (problem != "") begin
+            branch.death = problem;
+            return 0;
+          end
+          void'(branch.pending.pop_front());
+          branch.observed_index++;
+        end else if (skippable(s, expected, seen.pat_flips, branch)) begin
+          void'(branch.pending.pop_front());
+        end else begin
+          branch.death = $sformatf("serial %0d of session %0d (header at cycle %0d) is missing: serial %0d went out after it",
+                                   expected.serial, s, expected.header_edge, seen.serial);
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void feed_session(input int s);
+      session_branch alive[$];
+      string reason;
+      if (session_broken[s])
+        return;
+      foreach (branches[s][b]) begin
+        if (feed_branch(s, branches[s][b]))
+          alive.push_back(branches[s][b]);
+        else
+          reason = branches[s][b].death;
+      end
+      if (alive.size() == 0) begin
+        fail(reason);
+        session_broken[s] = 1;
+        return;
+      end
+      store_branches(s, alive);
+    endfunction
+
+    // EGRESS
+    function void observe(input int lane, input int tdest, input bit [31:0] words[PACKET_WORDS],
+                          input longint first_edge, input longint end_edge);
+      observed_packet seen;
+      ingress_item item;
+      int serial;
+      if (words[0][20:8] == 13'h0000) begin
+        observe_pat(lane, tdest, words, first_edge);
+        return;
+      end
+      check_flip_pats(lane, first_edge);
+      serial = -1;
+      if (words[46][31:16] == 16'hA55A && by_serial.exists(int'(words[46][15:0])))
+        serial = words[46][15:0];
+      else if (words[5][31:16] == 16'hA55A && by_serial.exists(int'(words[5][15:0])))
+        serial = words[5][15:0];
+      else
+        for (int w = PACKET_WORDS - 1; w >= 0; w--)
+          if (serial < 0 && words[w][31:16] == 16'hA55A && by_serial.exists(int'(words[w][15:0])))
+            serial = words[w][15:0];
+      if (serial < 0) begin
+        fail($sformatf("egress lane %0d tdest %0d: packet with PID %04h at cycle %0d matches no ingress packet",
+                       lane, tdest, words[0][20:8], first_edge));
+        return;
+      end
+      item = by_serial[serial];
+      if (item.packet.b[0] != 8'h47) begin
+        fail($sformatf("egress lane %0d: serial %0d has a bad sync byte and must be dropped", lane, serial));
+        return;
+      end
+      seen = new();
+      seen.lane = lane;
+      seen.tdest = tdest;
+      seen.words = words;
+      seen.first_edge = first_edge;
+      seen.end_edge = end_edge;
+      seen.serial = serial;
+      seen.position = item.position;
+      seen.pat_flips = pat_seen_flips;
+      observed[item.tag].push_back(seen);
+      out_first[serial] = first_edge;
+      forwarded_count++;
+      feed_session(item.tag);
+    endfunction
+
+    // A flip's PAT goes at the lane's next packet boundary
+    function void check_flip_pats(input int lane, input longint first_edge);
+      int c;
+      int n;
+      for (int t = 0; t < LANE_CHANNELS; t++) begin
+        c = lane * LANE_CHANNELS + t;
+        n = tables.flips[c];
+        if (n > pat_seen_flips[c] && flip_status_edge[c][n] + PAT_NOTICE < first_edge)
+          fail($sformatf("egress lane %0d: data packet at cycle %0d went ahead of the PAT of channel %0d flip %0d (status at cycle %0d)",
+                         lane, first_edge, c, n, flip_status_edge[c][n]));
+      end
+    endfunction
+
+    function void pat_started(input int lane, input int tdest, input longint at_cycle);
+      pat_open_start[lane * LANE_CHANNELS + tdest] = at_cycle;
+    endfunction
+
+    function void pat_version(input int lane, input int tdest, input bit [4:0] version, input longint at_cycle);
+      int c;
+      int n;
+      c = lane * LANE_CHANNELS + tdest;
+      n = flip_of_version(c, version);
+      if (n >= 0) begin
+        while (pat_start_by_flip[c].size() <= n)
+          pat_start_by_flip[c].push_back(-1);
+        if (pat_start_by_flip[c][n] < 0)
+          pat_start_by_flip[c][n] = pat_open_start[c];
+      end
+      pat_open_start[c] = -1;
+    endfunction
+
+    function int flip_of_version(input int c, input bit [4:0] version);
+      int top;
+      top = tables.flips[c] + ((outstanding_accept >= 0) ? 1 : 0);
+      for (int n = pat_seen_flips[c]; n <= top; n++)
+        if (5'(n) == version)
+          return n;
+      return -1;
+    endfunction
+
+    function void observe_pat(input int lane, input int tdest, input bit [31:0] words[PACKET_WORDS],
+                              input longint first_edge);
+      int c;
+      int n;
+      int interval;
+      longint gap;
+      deferred_pat pat;
+      c = lane * LANE_CHANNELS + tdest;
+      n = flip_of_version(c, words[2][13:9]);
+      pat_total++;
+      if (n < 0) begin
+        fail($sformatf("egress lane %0d: PAT of channel %0d at cycle %0d has version %0d, expected flip %0d to %0d",
+                       lane, c, first_edge, words[2][13:9], pat_seen_flips[c], tables.flips[c]));
+        n = pat_seen_flips[c];
+      end
+      interval = tables.pat_interval[c];
+      if (last_pat_start[c] >= 0 && n == last_pat_flip[c] && last_pat_start[c] > interval_changed[c]) begin
+        gap = first_edge - last_pat_start[c];
+        if (interval == 0)
+          fail($sformatf("egress lane %0d: PAT of channel %0d at cycle %0d with PAT_INTERVAL 0 and no flip",
+                         lane, c, first_edge));
+        else if (gap < longint'(interval) * 256 - 8)
+          fail($sformatf("egress lane %0d: PAT of channel %0d at cycle %0d only %0d cycles after the last, PAT_INTERVAL %0d",
+                         lane, c, first_edge, gap, interval));
+      end
+      if (interval > 0 && last_pat_start[c] >= 0 && last_pat_start[c] > interval_changed[c]
+          && lane_stalled_at[lane] < last_pat_start[c]) begin
+        gap = first_edge - last_pat_start[c];
+        if (gap > longint'(interval) * 256 + 10 * PACKET_WORDS)
+          fail($sformatf("egress lane %0d: PAT of channel %0d at cycle %0d came %0d cycles after the last, PAT_INTERVAL %0d",
+                         lane, c, first_edge, gap, interval));
+      end
+      last_pat_start[c] = first_edge;
+      last_pat_flip[c] = n;
+      pat_seen_flips[c] = n;
+      pat = new();
+      pat.channel = c;
+      pat.flip = n;
+      pat.counter = pat_count[c] % 16;
+      pat.first_edge = first_edge;
+      pat.words = words;
+      deferred.push_back(pat);
+      pat_count[c]++;
+      check_deferred_pats();
+    endfunction
+
+    // PAT contents once the flip it names is known to the model
+    function void check_deferred_pats();
+      deferred_pat pat;
+      ts_packet expected;
+      bit match_now;
+      bit match_before;
+      int index;
+      index = 0;
+      while (index < deferred.size()) begin
+        pat = deferred[index];
+        if (pat.flip > tables.flips[pat.channel]) begin
+          if (outstanding_accept < 0) begin
+            fail($sformatf("PAT of channel %0d at cycle %0d names flip %0d, which no command made",
+                           pat.channel, pat.first_edge, pat.flip));
+            deferred.delete(index);
+          end else begin
+            index++;
+          end
+          continue;
+        end
+        expected = tables.build_pat(pat.channel, pat.flip, 4'(pat.counter), tables.tsid[pat.channel]);
+        match_now = 1;
+        for (int w = 0; w < PACKET_WORDS; w++)
+          if (expected.word(w) != pat.words[w])
+            match_now = 0;
+        match_before = 0;
+        if (!match_now && tsid_changed[pat.channel] + 200 > pat.first_edge) begin
+          expected = tables.build_pat(pat.channel, pat.flip, 4'(pat.counter), tsid_previous[pat.channel]);
+          match_before = 1;
+          for (int w = 0; w < PACKET_WORDS; w++)
+            if (expected.word(w) != pat.words[w])
+              match_before = 0;
+        end
+        if (!match_now && !match_before) begin
+          expected = tables.build_pat(pat.channel, pat.flip, 4'(pat.counter), tables.tsid[pat.channel]);
+          for (int w = 0; w < PACKET_WORDS; w++)
+            if (expected.word(w) != pat.words[w]) begin
+              fail($sformatf("PAT of channel %0d (flip %0d, counter %0d) at cycle %0d: word %0d is %08h, expected %08h",
+                             pat.channel, pat.flip, pat.counter, pat.first_edge, w, pat.words[w], expected.word(w)));
+              break;
+            end
+        end
+        deferred.delete(index);
+      end
+    endfunction
+
+    // SESSION COMMANDS
+    function void command_accepted(input command_item item);
+      outstanding_accept = item.accept_edge;
+    endfunction
+
+    // 0 free, 1 maybe busy, 2 surely busy
+    function int flip_busy_level(input int c, input int n, input longint accept);
+      if (n < pat_start_by_flip[c].size() && pat_start_by_flip[c][n] >= 0 && pat_start_by_flip[c][n] <= accept)
+        return 1;
+      if (pat_open_start[c] >= 0 && pat_open_start[c] <= accept)
+        return 1;
+      return 2;
+    endfunction
+
+    function int session_level(input int s, input longint accept);
+      if (!session_busy[s])
+        return 0;
+      return flip_busy_level(session_busy_channel[s], session_busy_flip[s], accept);
+    endfunction
+
+    function int channel_level(input int c, input longint accept);
+      if (c < 0 || c >= CHANNELS || !channel_busy[c])
+        return 0;
+      return flip_busy_level(c, channel_busy_flip[c], accept);
+    endfunction
+
+    function void command_done(input command_item item);
+      bit [3:0] opcode;
+      bit [7:0] s;
+      bit [3:0] code;
+      bit [3:0] expected;
+      bit [3:0] alternative;
+      int level;
+      int c;
+      int flipped;
+      string name;
+      opcode = item.word[63:60];
+      s = item.word[59:52];
+      code = item.status[27:24];
+      outstanding_accept = -1;
+      name = $sformatf("command %016h (accepted at cycle %0d, status %08h at cycle %0d)", item.word,
+                       item.accept_edge, item.status, item.status_edge);
+      if (item.status[31:28] != opcode)
+        fail($sformatf("%s: status opcode %0h, expected %0h", name, item.status[31:28], opcode));
+      if (item.status[23:16] != s)
+        fail($sformatf("%s: status session %0d, expected %0d", name, item.status[23:16], s));
+      if (item.status[7:0] != 0)
+        fail($sformatf("%s: reserved status bits [7:0] are %02h", name, item.status[7:0]));
+      if (opcode != OP_QUERY && item.status[15:8] != 0)
+        fail($sformatf("%s: status bits [15:8] are %02h outside QUERY", name, item.status[15:8]));
+
+      // busy level of what the command touches
+      level = 0;
+      c = -1;
+      if (opcode == OP_JOIN) begin
+        c = item.word[51:46];
+        level = session_level(s, item.accept_edge);
+        if (channel_level(c, item.accept_edge) > level)
+          level = channel_level(c, item.accept_edge);
+      end else if (opcode == OP_LEAVE) begin
+        level = session_level(s, item.accept_edge);
+        if (tables.joined[s]) begin
+          c = tables.session_channel[s];
+          if (channel_level(c, item.accept_edge) > level)
+            level = channel_level(c, item.accept_edge);
+        end else begin
+          // The specification does not name the channel of a session that is not joined
+          if (channel_level(tables.last_channel[s], item.accept_edge) > 0 && level == 0)
+            level = 1;
+          if (channel_level(0, item.accept_edge) > 0 && level == 0)
+            level = 1;
+        end
+      end else if (opcode != OP_MAP && opcode != OP_QUERY) begin
+        if (session_level(s, item.accept_edge) > 0)
+          level = 1;
+      end
+
+      if (code == CODE_BUSY) begin
+        if (level == 0)
+          fail($sformatf("%s: BUSY, but neither the session nor the channel is busy", name));
+        return;
+      end
+      if (level == 2)
+        fail($sformatf("%s: answered %s while the %s is busy (its flip PAT has not started)", name, code_name(code),
+                       (session_level(s, item.accept_edge) == 2) ? "session" : "channel"));
+
+      // outcome
+      expected = tables.check(item.word, (c >= 0 && c < CHANNELS) ? tables.capacity[c] : 16'd0);
+      alternative = expected;
+      if (opcode == OP_JOIN && c < CHANNELS && capacity_window_end[c] >= item.accept_edge
+          && capacity_window_start[c] <= item.status_edge)
+        alternative = tables.check(item.word, capacity_previous[c]);
+      if (code != expected && code != alternative) begin
+        fail($sformatf("%s: %s, expected %s", name, code_name(code), code_name(expected)));
+        return;
+      end
+      if (opcode == OP_QUERY)
+        check_query(item, name);
+      if (opcode == OP_JOIN || opcode == OP_LEAVE) begin
+        if (level == 1) begin
+          session_busy[s] = 0;
+          if (c >= 0 && c < CHANNELS)
+            channel_busy[c] = 0;
+        end
+      end
+      flipped = tables.apply(item.word, code, item.accept_edge, item.status_edge);
+      if (flipped >= 0) begin
+        flip_status_edge[flipped].push_back(item.status_edge);
+        while (pat_start_by_flip[flipped].size() <= tables.flips[flipped])
+          pat_start_by_flip[flipped].push_back(-1);
+        session_busy[s] = 1;
+        session_busy_channel[s] = flipped;
+        session_busy_flip[s] = tables.flips[flipped];
+        channel_busy[flipped] = 1;
+        channel_busy_flip[flipped] = tables.flips[flipped];
+      end
+      check_deferred_pats();
+    endfunction
+
+    function void check_query(input command_item item, input string name);
+      bit [7:0] s;
+      int level;
+      bit [5:0] expected_channel;
+      s = item.word[59:52];
+      expected_channel = tables.joined[s] ? 6'(tables.session_channel[s]) : 6'd0;
+      if (item.status[15] != tables.joined[s])
+        fail($sformatf("%s: QUERY joined bit %0d, expected %0d", name, item.status[15], tables.joined[s]));
+      if (item.status[13:8] != expected_channel)
+        fail($sformatf("%s: QUERY channel %0d, expected %0d", name, item.status[13:8], expected_channel));
+      level = session_level(s, item.accept_edge);
+      if (level == 2 && !item.status[14])
+        fail($sformatf("%s: QUERY says not busy while the session's flip PAT has not started", name));
+      if (level == 0 && item.status[14])
+        fail($sformatf("%s: QUERY says busy for a session that no change keeps busy", name));
+      if (level == 1 && !item.status[14])
+        session_busy[s] = 0;
+    endfunction
+
+    function bit is_busy_known_free(input int s);
+      return !session_busy[s];
+    endfunction
+
+    // REGISTERS
+    function void register_written(input bit [15:0] address, input bit [15:0] data, input longint window_start,
+                                   input longint ack_edge);
+      int c;
+      c = address[7:0];
+      case (address[15:8])
+        8'h00: begin
+          capacity_previous[c] = tables.capacity[c];
+          capacity_window_start[c] = window_start;
+          capacity_window_end[c] = ack_edge;
+          tables.capacity[c] = data;
+        end
+        8'h01: begin
+          if (tables.tsid[c] != data) begin
+            tsid_previous[c] = tables.tsid[c];
+            tsid_changed[c] = ack_edge;
+          end
+          tables.tsid[c] = data;
+        end
+        8'h02: begin
+          if (tables.pat_interval[c] != data)
+            interval_changed[c] = ack_edge + 64;
+          tables.pat_interval[c] = data;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // END OF TRAFFIC
+    // Every open expectation must be one that may be dropped; counts are summed over sessions.
+    function void settle();
+      session_branch alive[$];
+      string reason;
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (session_broken[s])
+          continue;
+        alive.delete();
+        foreach (branches[s][b]) begin
+          bit ok;
+          ok = feed_branch(s, branches[s][b]);
+          while (ok && branches[s][b].pending.size() > 0) begin
+            if (skippable(s, branches[s][b].pending[0], pat_seen_flips, branches[s][b]))
+              void'(branches[s][b].pending.pop_front());
+            else begin
+              branches[s][b].death = $sformatf("serial %0d of session %0d (header at cycle %0d) never went out",
+                                               branches[s][b].pending[0].serial, s,
+                                               branches[s][b].pending[0].header_edge);
+              ok = 0;
+            end
+          end
+          if (ok && branches[s][b].observed_index < observed[s].size()) begin
+            branches[s][b].death = $sformatf("serial %0d of session %0d went out, but the model drops it",
+                                             observed[s][branches[s][b].observed_index].serial, s);
+            ok = 0;
+          end
+          if (ok)
+            alive.push_back(branches[s][b]);
+          else
+            reason = branches[s][b].death;
+        end
+        if (alive.size() == 0) begin
+          fail(reason);
+          session_broken[s] = 1;
+        end else begin
+          store_branches(s, alive);
+        end
+      end
+    endfunction
+
+    // Range of a drop counter over the surviving hypotheses, summed over sessions
+    function void counter_range(input int kind, input int lane, output int low, output int high);
+      int session_low;
+      int session_high;
+      int sure;
+      int maybe;
+      low = 0;
+      high = 0;
+      for (int s = 0; s < SESSIONS; s++) begin
+        session_low = 1 << 30;
+        session_high = 0;
+        foreach (branches[s][b]) begin
+          case (kind)
+            0: begin sure = branches[s][b].pmt_errors[lane]; maybe = 0; end
+            1: begin sure = branches[s][b].buffer_sure[lane]; maybe = branches[s][b].buffer_maybe[lane]; end
+            default: begin sure = branches[s][b].stale_sure[lane]; maybe = branches[s][b].stale_maybe[lane]; end
+          endcase
+          if (sure < session_low)
+            session_low = sure;
+          if (sure + maybe > session_high)
+            session_high = sure + maybe;
+        end
+        if (branches[s].size() > 0) begin
+          low += session_low;
+          high += session_high;
+        end
+      end
+    endfunction
+
+    function bit all_processed();
+      return unprocessed.size() == 0;
+    endfunction
+  endclass
+
+  sdvmux_scoreboard board;
+
+endpackage

@@ -1,0 +1,1827 @@
+`timescale 1ns/1ps
+
+module sdvmux_tb;
+
+  import mpeg_crc_pkg::*;
+  import sdvmux_model_pkg::*;
+  import sdvmux_stimulus_pkg::*;
+  import sdvmux_scoreboard_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  core_period;
+  real  ring_period;
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+
+  // DUT PORTS
+  logic [31:0] ingress_tdata[LANES];
+  logic [7:0]  ingress_tuser[LANES];
+  logic        ingress_tlast[LANES];
+  logic        ingress_tvalid[LANES];
+  logic        ingress_tready[LANES];
+  logic [31:0] egress_tdata[LANES];
+  logic [2:0]  egress_tdest[LANES];
+  logic        egress_tlast[LANES];
+  logic        egress_tvalid[LANES];
+  logic        egress_tready[LANES];
+  logic [63:0] session_command;
+  logic        session_command_valid;
+  logic        session_command_ready;
+  logic [31:0] session_status;
+  logic        session_status_valid;
+  logic        session_status_ready;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [11:0] scan_out;
+
+  sdvmux dut (
+    .core_clk              (core_clk),
+    .core_rst_n            (core_rst_n),
+    .ingress0_tdata        (ingress_tdata[0]),
+    .ingress0_tuser        (ingress_tuser[0]),
+    .ingress0_tlast        (ingress_tlast[0]),
+    .ingress0_tvalid       (ingress_tvalid[0]),
+    .ingress0_tready       (ingress_tready[0]),
+    .ingress1_tdata        (ingress_tdata[1]),
+    .ingress1_tuser        (ingress_tuser[1]),
+    .ingress1_tlast        (ingress_tlast[1]),
+    .ingress1_tvalid       (ingress_tvalid[1]),
+    .ingress1_tready       (ingress_tready[1]),
+    .ingress2_tdata        (ingress_tdata[2]),
+    .ingress2_tuser        (ingress_tuser[2]),
+    .ingress2_tlast        (ingress_tlast[2]),
+    .ingress2_tvalid       (ingress_tvalid[2]),
+    .ingress2_tready       (ingress_tready[2]),
+    .ingress3_tdata        (ingress_tdata[3]),
+    .ingress3_tuser        (ingress_tuser[3]),
+    .ingress3_tlast        (ingress_tlast[3]),
+    .ingress3_tvalid       (ingress_tvalid[3]),
+    .ingress3_tready       (ingress_tready[3]),
+    .egress0_tdata         (egress_tdata[0]),
+    .egress0_tdest         (egress_tdest[0]),
+    .egress0_tlast         (egress_tlast[0]),
+    .egress0_tvalid        (egress_tvalid[0]),
+    .egress0_tready        (egress_tready[0]),
+    .egress1_tdata         (egress_tdata[1]),
+    .egress1_tdest         (egress_tdest[1]),
+    .egress1_tlast         (egress_tlast[1]),
+    .egress1_tvalid        (egress_tvalid[1]),
+    .egress1_tready        (egress_tready[1]),
+    .egress2_tdata         (egress_tdata[2]),
+    .egress2_tdest         (egress_tdest[2]),
+    .egress2_tlast         (egress_tlast[2]),
+    .egress2_tvalid        (egress_tvalid[2]),
+    .egress2_tready        (egress_tready[2]),
+    .egress3_tdata         (egress_tdata[3]),
+    .egress3_tdest         (egress_tdest[3]),
+    .egress3_tlast         (egress_tlast[3]),
+    .egress3_tvalid        (egress_tvalid[3]),
+    .egress3_tready        (egress_tready[3]),
+    .session_command       (session_command),
+    .session_command_valid (session_command_valid),
+    .session_command_ready (session_command_ready),
+    .session_status        (session_status),
+    .session_status_valid  (session_status_valid),
+    .session_status_ready  (session_status_ready),
+    .ring_clk              (ring_clk),
+    .ring_rst_n            (ring_rst_n),
+    .ring_in_data          (ring_in_data),
+    .ring_in_frame         (ring_in_frame),
+    .ring_out_data         (ring_out_data),
+    .ring_out_frame        (ring_out_frame),
+    .scan_clk0             (1'b0),
+    .scan_clk1             (1'b0),
+    .scan_clk2             (1'b0),
+    .scan_clk3             (1'b0),
+    .test_mode             (1'b0),
+    .scan_en               (1'b0),
+    .scan_in               (12'h000),
+    .scan_out              (scan_out)
+  );
+
+  // LANE DRIVERS AND MONITORS
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    ingress_driver #(.LANE(l)) u_ingress (
+      .clk    (core_clk),
+      .tdata  (ingress_tdata[l]),
+      .tuser  (ingress_tuser[l]),
+      .tlast  (ingress_tlast[l]),
+      .tvalid (ingress_tvalid[l]),
+      .tready (ingress_tready[l])
+    );
+
+    egress_monitor #(.LANE(l)) u_egress (
+      .clk    (core_clk),
+      .tdata  (egress_tdata[l]),
+      .tdest  (egress_tdest[l]),
+      .tlast  (egress_tlast[l]),
+      .tvalid (egress_tvalid[l]),
+      .tready (egress_tready[l])
+    );
+  end
+
+  session_driver u_session (
+    .clk           (core_clk),
+    .command       (session_command),
+    .command_valid (session_command_valid),
+    .command_ready (session_command_ready),
+    .status        (session_status),
+    .status_valid  (session_status_valid),
+    .status_ready  (session_status_ready)
+  );
+
+  ring_driver u_ring (
+    .clk       (ring_clk),
+    .in_data   (ring_in_data),
+    .in_frame  (ring_in_frame),
+    .out_data  (ring_out_data),
+    .out_frame (ring_out_frame)
+  );
+
+  // RUN SETTINGS
+  string  test_name;
+  int     seed;
+  longint watchdog_cycles;
+  longint sweep_start;
+  longint ready_edge;            // first cycle of the last sweep's end
+  int     sweep_count;
+  bit     stop_traffic;
+  int     latency_worst;
+  session_source sources[SESSIONS];
+
+  initial begin
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_period = 8.333;
+    ring_period = 40.0;
+    cycle = 0;
+    ring_cycle = 0;
+    error_count = 0;
+    message_count = 0;
+    core_checks_on = 0;
+    ring_checks_on = 0;
+    core_reset_low = 1;
+    ring_reset_low = 1;
+    core_ready = 0;
+    serial_next = 0;
+    status_ready_hold = 0;
+    sweep_start = -1;
+    ready_edge = -1;
+    sweep_count = 0;
+    stop_traffic = 0;
+    latency_worst = 0;
+    for (int l = 0; l < LANES; l++)
+      ready_percent[l] = 100;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "latency";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    board = new();
+    for (int s = 0; s < SESSIONS; s++)
+      sources[s] = new(8'(s), s % LANES);
+  end
+
+  // Ring edges are kept off the core edges by starting the ring clock late
+  initial begin
+    #(core_period / 2.0);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // PORT RULES AROUND RESET
+  always @(negedge core_clk) begin
+    bit any_ready;
+    bit all_ready;
+    if (core_reset_low)
+      core_checks_on = 1;
+    if (core_checks_on) begin
+      any_ready = session_command_ready === 1'b1;
+      all_ready = session_command_ready === 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        any_ready |= ingress_tready[l] === 1'b1;
+        all_ready &= ingress_tready[l] === 1'b1;
+      end
+      if (core_reset_low) begin
+        if (any_ready)
+          fail("ingress tready or session_command_ready high in core reset");
+        if (session_status_valid === 1'b1)
+          fail("session_status_valid high in core reset");
+      end else if (!core_ready) begin
+        if (session_status_valid === 1'b1)
+          fail("session_status_valid high in the table sweep");
+        if (any_ready) begin
+          if (!all_ready)
+            fail("ingress tready and session_command_ready did not rise together after the sweep");
+          if (cycle - sweep_start > 603)
+            fail($sformatf("sweep took %0d cycles after core reset release", cycle - sweep_start));
+          core_ready = 1;
+          ready_edge = cycle;
+          sweep_count++;
+        end
+      end else begin
+        for (int l = 0; l < LANES; l++)
+          if (ingress_tready[l] !== 1'b1)
+            fail($sformatf("ingress lane %0d: tready low outside reset and sweep", l));
+      end
+    end
+    board.tick();
+  end
+
+  always @(negedge ring_clk)
+    if (ring_reset_low)
+      ring_checks_on = 1;
+
+  // WATCHDOG
+  always @(posedge core_clk)
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // BASIC STEPS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic core_reset(input real low_ns);
+    core_reset_low = 1;
+    core_ready = 0;
+    core_rst_n = 1'b0;
+    board.reset_state(cycle);
+    #(low_ns);
+    core_rst_n = 1'b1;
+    core_reset_low = 0;
+    sweep_start = cycle;
+  endtask
+
+  task automatic wait_sweep();
+    int guard;
+    guard = 0;
+    while (!core_ready && guard < 2000) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    if (!core_ready)
+      fail("ports never opened after core reset");
+  endtask
+
+  task automatic ring_reset(input real low_ns);
+    ring_reset_low = 1;
+    ring_rst_n = 1'b0;
+    #(low_ns);
+    ring_rst_n = 1'b1;
+    ring_reset_low = 0;
+  endtask
+
+  task automatic start_up();
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    ring_reset_low = 0;
+    wait_cycles(30);
+    #1.3;
+    core_rst_n = 1'b1;
+    core_reset_low = 0;
+    sweep_start = cycle;
+    wait_sweep();
+  endtask
+
+  // SESSION PORT
+  task automatic command(input bit [63:0] word, output bit [31:0] status);
+    command_item item;
+    item = new(word);
+    command_queue.push_back(item);
+    while (!item.done)
+      @(negedge core_clk);
+    status = item.status;
+    if (item.lost)
+      status = 32'hFFFF_FFFF;
+  endtask
+
+  task automatic command_code(input bit [63:0] word, output bit [3:0] code);
+    bit [31:0] status;
+    command(word, status);
+    code = status[27:24];
+  endtask
+
+  task automatic expect_code(input bit [63:0] word, input bit [3:0] code, input string what);
+    bit [3:0] seen;
+    command_code(word, seen);
+    if (seen != code)
+      fail($sformatf("%s: command %016h answered %s, the test expects %s", what, word, code_name(seen),
+                     code_name(code)));
+  endtask
+
+  // Retry while BUSY; a change must stop being busy within the limit
+  task automatic command_until(input bit [63:0] word, input int limit, output bit [3:0] code);
+    longint first;
+    first = cycle;
+    forever begin
+      command_code(word, code);
+      if (code != CODE_BUSY)
+        break;
+      if (cycle - first > limit) begin
+        fail($sformatf("command %016h still BUSY after %0d cycles", word, cycle - first));
+        break;
+      end
+      wait_cycles(random_range(8, 40));
+    end
+  endtask
+
+  task automatic stage_row(input session_source source, input int audio_kind);
+    bit [3:0] code;
+    expect_code(map_command(source.tag, 0, 1, 2'd1, source.pmt_pid, source.out_pid(0)), CODE_OK, "MAP");
+    expect_code(map_command(source.tag, 1, 1, 2'd0, source.video_pid, source.out_pid(1)), CODE_OK, "MAP");
+    expect_code(map_command(source.tag, 2, 1, 2'(audio_kind), source.audio_pid, source.out_pid(2)), CODE_OK, "MAP");
+  endtask
+
+  task automatic join_source(input session_source source, input int channel, input bit [15:0] bandwidth,
+                             input int limit, output bit [3:0] code);
+    stage_row(source, source.generation % 4);
+    command_until(join_command(source.tag, 6'(channel), 16'h0100 + 16'(source.tag) + 16'h1000 * 16'(source.generation % 8),
+                               bandwidth, 5'(source.tag + source.generation)), limit, code);
+    if (code == CODE_OK) begin
+      source.channel = channel;
+      source.needs_pmt = 1;
+      source.generation++;
+    end
+  endtask
+
+  task automatic leave_source(input session_source source, input int limit, output bit [3:0] code);
+    command_until(simple_command(OP_LEAVE, source.tag), limit, code);
+    if (code == CODE_OK)
+      source.channel = -1;
+  endtask
+
+  // REGISTER RING
+  task automatic ring_access(input bit write, input bit [15:0] address, input bit [15:0] data, input int expected,
+                             output bit [1:0] response, output bit [15:0] value);
+    ring_frame frame;
+    frame = make_frame(write, address, data, 8'd0);
+    frame.expect_response = expected;
+    frame.gap_before = 2;
+    ring_queue.push_back(frame);
+    while (!frame.done)
+      @(negedge core_clk);
+    response = frame.lost ? 2'b00 : frame.response;
+    value = (frame.out_bytes.size() == 8) ? frame.data_out()[15:0] : 16'h0000;
+  endtask
+
+  // Writes go out back to back; any answered NAK, as an access still in progress may be, is sent again
+  task automatic ring_write_all(input bit [15:0] addresses[$], input bit [15:0] values[$]);
+    ring_frame frames[$];
+    ring_frame frame;
+    bit [15:0] retry_address[$];
+    bit [15:0] retry_value[$];
+    for (int round = 0; round < 10 && addresses.size() > 0; round++) begin
+      frames.delete();
+      foreach (addresses[i]) begin
+        frame = make_frame(1, addresses[i], values[i], 8'd0);
+        frame.gap_before = (round == 0) ? 0 : 6;
+        frames.push_back(frame);
+        ring_queue.push_back(frame);
+      end
+      foreach (frames[i])
+        while (!frames[i].done)
+          @(negedge core_clk);
+      retry_address.delete();
+      retry_value.delete();
+      foreach (frames[i])
+        if (frames[i].response != 2'b01) begin
+          retry_address.push_back(addresses[i]);
+          retry_value.push_back(values[i]);
+        end
+      addresses = retry_address;
+      values = retry_value;
+    end
+    if (addresses.size() > 0)
+      fail($sformatf("ring: %0d writes were still answered NAK after ten tries", addresses.size()));
+  endtask
+
+  task automatic ring_read_all(input bit [15:0] addresses[$], output bit [15:0] values[$]);
+    ring_frame frames[$];
+    ring_frame frame;
+    int pending[$];
+    int next[$];
+    values.delete();
+    foreach (addresses[i]) begin
+      values.push_back(16'h0000);
+      pending.push_back(i);
+    end
+    for (int round = 0; round < 10 && pending.size() > 0; round++) begin
+      frames.delete();
+      foreach (pending[k]) begin
+        frame = make_frame(0, addresses[pending[k]], 16'h0000, 8'd0);
+        frame.gap_before = (round == 0) ? 0 : 6;
+        frames.push_back(frame);
+        ring_queue.push_back(frame);
+      end
+      foreach (frames[k])
+        while (!frames[k].done)
+          @(negedge core_clk);
+      next.delete();
+      foreach (frames[k])
+        if (frames[k].response == 2'b01)
+          values[pending[k]] = frames[k].data_out()[15:0];
+        else
+          next.push_back(pending[k]);
+      pending = next;
+    end
+    if (pending.size() > 0)
+      fail($sformatf("ring: %0d reads were still answered NAK after ten tries", pending.size()));
+  endtask
+
+  task automatic configure(input int first, input int last, input bit [15:0] capacity, input bit [15:0] interval);
+    bit [15:0] addresses[$];
+    bit [15:0] values[$];
+    for (int c = first; c <= last; c++) begin
+      addresses.push_back(REG_CAPACITY + 16'(c));
+      values.push_back(capacity);
+    end
+    for (int c = first; c <= last; c++) begin
+      addresses.push_back(REG_TSID + 16'(c));
+      values.push_back(16'h7100 + 16'(c));
+      addresses.push_back(REG_PAT_INTERVAL + 16'(c));
+      values.push_back(interval == 16'hFFFF ? 16'(4 + c % 4) : interval);
+    end
+    ring_write_all(addresses, values);
+  endtask
+
+  // Counters over the ring against the model, after the traffic has drained
+  task automatic check_counters(input string when);
+    bit [15:0] addresses[$];
+    bit [15:0] values[$];
+    int low;
+    int high;
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k < 4; k++)
+        addresses.push_back(REG_LANE_COUNTS + 16'(4 * l + k));
+    for (int l = 0; l < LANES; l++)
+      addresses.push_back(REG_STALE_DROPS + 16'(l));
+    for (int c = 0; c < CHANNELS; c++)
+      addresses.push_back(REG_COMMITTED + 16'(c));
+    ring_read_all(addresses, values);
+    for (int l = 0; l < LANES; l++) begin
+      if (values[4*l] != 16'(board.sync_errors[l]))
+        fail($sformatf("%s: SYNC_ERRORS[%0d] reads %0d, expected %0d", when, l, values[4*l], board.sync_errors[l]));
+      if (values[4*l+1] != 16'(board.length_errors[l]))
+        fail($sformatf("%s: LENGTH_ERRORS[%0d] reads %0d, expected %0d", when, l, values[4*l+1],
+                       board.length_errors[l]));
+      board.counter_range(0, l, low, high);
+      if (values[4*l+2] < low || values[4*l+2] > high)
+        fail($sformatf("%s: PMT_ERRORS[%0d] reads %0d, expected %0d to %0d", when, l, values[4*l+2], low, high));
+      board.counter_range(1, l, low, high);
+      if (values[4*l+3] < low || values[4*l+3] > high)
+        fail($sformatf("%s: BUFFER_DROPS[%0d] reads %0d, expected %0d to %0d", when, l, values[4*l+3], low, high));
+      board.counter_range(2, l, low, high);
+      if (values[16+l] < low || values[16+l] > high)
+        fail($sformatf("%s: STALE_DROPS[%0d] reads %0d, expected %0d to %0d", when, l, values[16+l], low, high));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      if (values[20+c] != board.tables.committed[c][15:0])
+        fail($sformatf("%s: COMMITTED[%0d] reads %0d, expected %0d", when, c, values[20+c], board.tables.committed[c]));
+    note($sformatf("%s: counters read, SYNC %0d %0d %0d %0d, LENGTH %0d %0d %0d %0d, PMT %0d %0d %0d %0d, BUFFER %0d %0d %0d %0d, STALE %0d %0d %0d %0d",
+                   when, values[0], values[4], values[8], values[12], values[1], values[5], values[9], values[13],
+                   values[2], values[6], values[10], values[14], values[3], values[7], values[11], values[15],
+                   values[16], values[17], values[18], values[19]));
+  endtask
+
+  function automatic int read_value(input bit [15:0] values[$], input int index);
+    return values[index];
+  endfunction
+
+  // INGRESS STIMULUS
+  function automatic ingress_item queue_packet(input int lane, input bit [7:0] tag, input ts_packet packet,
+                                               input int serial);
+    ingress_item item;
+    item = new();
+    item.lane = lane;
+    item.tag = tag;
+    item.packet = packet;
+    item.serial = serial;
+    ingress_queue[lane].push_back(item);
+    return item;
+  endfunction
+
+  function automatic ingress_item send_pmt(input session_source source);
+    int serial;
+    serial = new_serial();
+    source.sent++;
+    return queue_packet(source.lane, source.tag, source.pmt(serial), serial);
+  endfunction
+
+  function automatic ingress_item send_es(input session_source source, input int which);
+    int serial;
+    serial = new_serial();
+    source.sent++;
+    return queue_packet(source.lane, source.tag, source.es(which, serial), serial);
+  endfunction
+
+  function automatic ingress_item send_null(input int lane, input bit [7:0] tag);
+    int serial;
+    serial = new_serial();
+    return queue_packet(lane, tag, es_packet(13'h1FFF, 2'b01, 4'(serial), serial), serial);
+  endfunction
+
+  task automatic wait_item(input ingress_item item);
+    while (!item.done && !item.aborted)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_lanes_idle();
+    bit busy;
+    do begin
+      @(negedge core_clk);
+      busy = 0;
+      for (int l = 0; l < LANES; l++)
+        if (ingress_queue[l].size() > 0 || ingress_active[l] != null)
+          busy = 1;
+    end while (busy);
+  endtask
+
+  // Traffic stops, egress drains, and every open expectation is settled
+  task automatic quiesce(input int drain);
+    wait_lanes_idle();
+    wait_cycles(drain);
+    while (!board.all_processed())
+      @(negedge core_clk);
+    board.settle();
+  endtask
+
+  // Next packet of a session: its PMT first after a join, then mostly elementary streams
+  function automatic ingress_item send_next(input session_source source);
+    if (source.needs_pmt || source.sent % 9 == 0) begin
+      source.needs_pmt = 0;
+      if (source.sent % 27 == 0)
+        source.upstream_version++;
+      return send_pmt(source);
+    end
+    return send_es(source, random_range(0, 9) < 8 ? random_range(0, 1) : 2);
+  endfunction
+
+  // SHARED TEST STEPS
+  ingress_item lane_log[LANES][$];
+  int          rotate[LANES][LANES];
+
+  function automatic int latency_of(input ingress_item item);
+    if (!board.out_first.exists(item.serial))
+      return -1;
+    return int'(board.out_first[item.serial] - item.header_edge);
+  endfunction
+
+  // Slot k of lane l carries a forwarded candidate on every other slot, bound for egress lane (l + k/2) mod 4,
+  // so each egress lane gets one packet in two slots from the four lanes together.
+  function automatic ingress_item balanced_packet(input int lane, input int k, input int first_session,
+                                                  input int last_session);
+    int egress;
+    int s;
+    session_source source;
+    if ((k + lane) % 2 == 0) begin
+      egress = (lane + k / 2) % LANES;
+      for (int tries = 0; tries < SESSIONS; tries++) begin
+        rotate[lane][egress] = (rotate[lane][egress] + 1) % SESSIONS;
+        s = rotate[lane][egress];
+        source = sources[s];
+        if (s >= first_session && s <= last_session && source.lane == lane && source.channel >= 0
+            && source.channel / LANE_CHANNELS == egress)
+          return send_next(source);
+      end
+      return send_null(lane, 8'($urandom));
+    end
+    s = first_session + random_range(0, last_session - first_session);
+    if (sources[s].lane == lane && random_range(0, 1) == 1)
+      return queue_packet(lane, 8'(s), es_packet(sources[s].data_pid, 2'b01, 4'($urandom), new_serial()),
+                          serial_next);
+    return send_null(lane, 8'($urandom));
+  endfunction
+
+  task automatic lane_generator(input int lane, input int first_session, input int last_session);
+    int k;
+    k = 0;
+    while (!stop_traffic) begin
+      while (ingress_queue[lane].size() >= 2 && !stop_traffic)
+        @(negedge core_clk);
+      if (stop_traffic)
+        break;
+      lane_log[lane].push_back(balanced_packet(lane, k, first_session, last_session));
+      k++;
+    end
+  endtask
+
+  task automatic start_traffic(input int first_session, input int last_session);
+    stop_traffic = 0;
+    for (int l = 0; l < LANES; l++) begin
+      automatic int lane = l;
+      fork
+        lane_generator(lane, first_session, last_session);
+      join_none
+    end
+  endtask
+
+  function automatic real lane_rate(input int lane);
+    longint first;
+    longint last;
+    int count;
+    first = -1;
+    last = -1;
+    count = 0;
+    foreach (lane_log[lane][i])
+      if (lane_log[lane][i].done && lane_log[lane][i].word_count == PACKET_WORDS) begin
+        if (first < 0)
+          first = lane_log[lane][i].header_edge;
+        last = lane_log[lane][i].header_edge;
+        count++;
+      end
+    if (count < 2)
+      return 0.0;
+    return real'(last - first) / real'(count - 1);
+  endfunction
+
+  // LATENCY
+  // One packet alone on each lane, then four headers in one cycle bound for four idle egress lanes.
+  task automatic run_latency();
+    bit [15:0] addresses[$];
+    bit [15:0] values[$];
+    session_source chosen[LANES];
+    ingress_item items[LANES];
+    bit [3:0] code;
+    int latency;
+    int single_worst;
+    int aligned_worst;
+    longint start;
+    watchdog_cycles = 30000;
+    for (int l = 0; l < LANES; l++) begin
+      addresses.push_back(REG_CAPACITY + 16'(8 * ((l + 1) % LANES) + l));
+      values.push_back(16'd38800);
+      addresses.push_back(REG_TSID + 16'(8 * ((l + 1) % LANES) + l));
+      values.push_back(16'h0A00 + 16'(l));
+    end
+    ring_write_all(addresses, values);
+    for (int l = 0; l < LANES; l++) begin
+      chosen[l] = sources[16 + l];
+      join_source(chosen[l], 8 * ((l + 1) % LANES) + l, 16'd3000, 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("latency: JOIN of session %0d answered %s", chosen[l].tag, code_name(code)));
+    end
+    for (int l = 0; l < LANES; l++)
+      items[l] = send_pmt(chosen[l]);
+    wait_cycles(400);
+
+    single_worst = 0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        items[l] = (kind == 0) ? send_es(chosen[l], 0) : send_pmt(chosen[l]);
+        wait_item(items[l]);
+        wait_cycles(60);
+        latency = latency_of(items[l]);
+        note($sformatf("latency: lane %0d alone, %s, %0d cycles", l, kind == 0 ? "ES" : "PMT", latency));
+        if (latency < 0)
+          fail($sformatf("latency: packet on lane %0d alone did not go out", l));
+        else if (latency != 11)
+          fail($sformatf("latency: packet alone took %0d cycles, the specification gives 11", latency));
+        if (latency > single_worst)
+          single_worst = latency;
+        wait_cycles(100);
+      end
+    end
+
+    aligned_worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      start = cycle + 4;
+      for (int l = 0; l < LANES; l++) begin
+        items[l] = (round == 1) ? send_pmt(chosen[l]) : send_es(chosen[l], round % 2);
+        items[l].start_cycle = start;
+      end
+      for (int l = 0; l < LANES; l++)
+        wait_item(items[l]);
+      wait_cycles(80);
+      for (int l = 0; l < LANES; l++) begin
+        if (items[l].header_edge != items[0].header_edge)
+          fail("latency: the four headers were not taken in one cycle");
+        latency = latency_of(items[l]);
+        if (latency < 0)
+          fail($sformatf("latency: aligned packet on lane %0d did not go out", l));
+        if (latency > aligned_worst)
+          aligned_worst = latency;
+      end
+      note($sformatf("latency: four aligned headers, round %0d: %0d %0d %0d %0d cycles", round,
+                     latency_of(items[0]), latency_of(items[1]), latency_of(items[2]), latency_of(items[3])));
+      wait_cycles(150);
+    end
+    latency_worst = (single_worst > aligned_worst) ? single_worst : aligned_worst;
+    if (aligned_worst > 14)
+      fail($sformatf("latency: four aligned headers took %0d cycles, limit 14", aligned_worst));
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    quiesce(300);
+    check_counters("latency");
+  endtask
+
+  // WORKLOAD
+  // All lanes full, every session joined, PATs on every channel, joins and leaves under load.
+  task automatic run_workload();
+    bit [3:0] code;
+    int s;
+    int c;
+    int lane;
+    int target;
+    longint load_start;
+    real rate;
+    real worst;
+    watchdog_cycles = 80000;
+    start_traffic(0, SESSIONS - 1);
+    fork
+      configure(0, CHANNELS - 1, 16'd38800, 16'hFFFF);
+    join_none
+    for (int i = 0; i < SESSIONS; i++) begin
+      s = (i * 37) % SESSIONS;
+      c = s % CHANNELS;
+      while (board.tables.capacity[c] == 0)
+        wait_cycles(20);
+      join_source(sources[s], c, 16'd2400, 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("workload: JOIN of session %0d on channel %0d answered %s", s, c, code_name(code)));
+    end
+    note("workload: every session joined");
+    load_start = cycle;
+    for (int i = 0; i < 24; i++) begin
+      s = random_range(0, SESSIONS - 1);
+      leave_source(sources[s], 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("workload: LEAVE of session %0d answered %s", s, code_name(code)));
+      c = s % CHANNELS;
+      target = (c / LANE_CHANNELS) * LANE_CHANNELS + random_range(0, LANE_CHANNELS - 1);
+      join_source(sources[s], target, 16'd2400, 3000, code);
+      if (code != CODE_OK && code != CODE_OVER_CAPACITY && code != CODE_LIST_FULL)
+        fail($sformatf("workload: JOIN of session %0d on channel %0d answered %s", s, target, code_name(code)));
+      if (code != CODE_OK)
+        join_source(sources[s], c, 16'd2400, 3000, code);
+      wait_cycles(random_range(20, 120));
+    end
+    while (cycle < load_start + 3000)
+      wait_cycles(50);
+    stop_traffic = 1;
+    worst = 0.0;
+    for (int l = 0; l < LANES; l++) begin
+      rate = lane_rate(l);
+      note($sformatf("workload: lane %0d took %0d packets, %0.3f cycles each", l, lane_log[l].size(), rate));
+      if (rate > worst)
+        worst = rate;
+    end
+    $display("FIGURE ingress_cycles_per_packet %0.3f", worst);
+    if (worst > 47.0)
+      fail($sformatf("workload: ingress took %0.3f cycles per packet, limit 47", worst));
+    quiesce(1500);
+    check_counters("workload");
+  endtask
+
+  // ERRORS
+  // Every status code, the order of the JOIN checks, and malformed packets with their counters.
+  task automatic run_errors();
+    bit [15:0] addresses[$];
+    bit [15:0] values[$];
+    bit [3:0] code;
+    bit [31:0] status;
+    session_source source;
+    ingress_item item;
+    ts_packet packet;
+    int serial;
+    command_item held;
+    watchdog_cycles = 60000;
+    addresses = '{REG_CAPACITY + 16'd2, REG_CAPACITY + 16'd3, REG_CAPACITY + 16'd4, REG_CAPACITY + 16'd12,
+                  REG_CAPACITY + 16'd18};
+    values = '{16'd5000, 16'hFFFF, 16'd38800, 16'd38800, 16'd38800};
+    ring_write_all(addresses, values);
+
+    // unknown opcodes
+    for (int op = 0; op < 16; op++)
+      if (op < 1 || op > 4)
+        expect_code({4'(op), 8'(op + 30), 52'h0123_4567_89AB}, CODE_BAD_COMMAND, "unknown opcode");
+
+    // BAD_CHANNEL comes before NOT_FREE and NO_MAP
+    expect_code(map_command(8'd40, 0, 1, 2'd1, 13'h0100, 13'h0300), CODE_OK, "MAP");
+    expect_code(join_command(8'd40, 6'd32, 16'd1, 16'd100, 5'd0), CODE_BAD_CHANNEL, "channel 32");
+    expect_code(join_command(8'd40, 6'd63, 16'd1, 16'd100, 5'd0), CODE_BAD_CHANNEL, "channel 63");
+    expect_code(join_command(8'd41, 6'd47, 16'd1, 16'd100, 5'd0), CODE_BAD_CHANNEL, "channel 47, no row");
+
+    // NO_MAP: row of another session, no PMT entry, invalid PMT entry, kinds 2 and 3 only
+    expect_code(join_command(8'd41, 6'd2, 16'd1, 16'd100, 5'd0), CODE_NO_MAP, "row of another session");
+    expect_code(map_command(8'd42, 1, 1, 2'd0, 13'h0101, 13'h0301), CODE_OK, "MAP");
+    expect_code(join_command(8'd42, 6'd2, 16'd1, 16'd100, 5'd0), CODE_NO_MAP, "row without PMT entry");
+    expect_code(map_command(8'd43, 0, 0, 2'd1, 13'h0100, 13'h0300), CODE_OK, "MAP");
+    expect_code(join_command(8'd43, 6'd2, 16'd1, 16'd100, 5'd0), CODE_NO_MAP, "invalid PMT entry");
+    expect_code(map_command(8'd44, 3, 1, 2'd2, 13'h0100, 13'h0300), CODE_OK, "MAP");
+    expect_code(map_command(8'd44, 7, 1, 2'd3, 13'h0101, 13'h0301), CODE_OK, "MAP");
+    expect_code(join_command(8'd44, 6'd2, 16'd1, 16'd100, 5'd0), CODE_NO_MAP, "kinds 2 and 3 only");
+    expect_code(map_command(8'd44, 3, 1, 2'd1, 13'h0100, 13'h0300), CODE_OK, "MAP");
+    expect_code(map_command(8'd45, 5, 1, 2'd1, 13'h0100, 13'h0305), CODE_OK, "MAP of another session");
+    expect_code(join_command(8'd44, 6'd2, 16'd1, 16'd100, 5'd0), CODE_NO_MAP, "row cleared by a MAP of session 45");
+
+    // OVER_CAPACITY, and the staging row survives a failed JOIN
+    expect_code(join_command(8'd45, 6'd2, 16'd1, 16'd5001, 5'd0), CODE_OVER_CAPACITY, "bandwidth 5001 of 5000");
+    expect_code(join_command(8'd45, 6'd2, 16'd7, 16'd3000, 5'd3), CODE_OK, "bandwidth 3000 of 5000");
+    expect_code(map_command(8'd46, 0, 1, 2'd1, 13'h1000 | 13'd46, 13'h0346), CODE_OK, "MAP");
+    expect_code(map_command(8'd46, 1, 1, 2'd0, 13'h0400 | 13'd46, 13'h0347), CODE_OK, "MAP");
+    command_until(join_command(8'd46, 6'd2, 16'd8, 16'd2001, 5'd4), 3000, code);
+    if (code != CODE_OVER_CAPACITY)
+      fail($sformatf("errors: bandwidth 3000 + 2001 of 5000 answered %s", code_name(code)));
+    command_until(join_command(8'd46, 6'd2, 16'd8, 16'd2000, 5'd4), 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("errors: bandwidth 3000 + 2000 of 5000 answered %s", code_name(code)));
+    sources[46].channel = 2;
+    expect_code(map_command(8'd47, 0, 1, 2'd1, 13'h0100, 13'h0300), CODE_OK, "MAP");
+    expect_code(join_command(8'd47, 6'd9, 16'd1, 16'd1, 5'd0), CODE_OVER_CAPACITY, "capacity 0 after reset");
+    expect_code(join_command(8'd47, 6'd9, 16'd1, 16'd0, 5'd0), CODE_OK, "bandwidth 0 on capacity 0");
+
+    // NOT_FREE before NO_MAP, BAD_CHANNEL before NOT_FREE, NOT_JOINED
+    command_until(join_command(8'd45, 6'd4, 16'd1, 16'd1, 5'd0), 3000, code);
+    if (code != CODE_NOT_FREE)
+      fail($sformatf("errors: JOIN of a joined session answered %s", code_name(code)));
+    expect_code(join_command(8'd45, 6'd50, 16'd1, 16'd1, 5'd0), CODE_BAD_CHANNEL, "joined session, channel 50");
+    expect_code(simple_command(OP_LEAVE, 8'd48), CODE_NOT_JOINED, "LEAVE of a session never joined");
+    expect_code(simple_command(OP_QUERY, 8'd48), CODE_OK, "QUERY");
+    command_until(simple_command(OP_LEAVE, 8'd45), 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("errors: LEAVE answered %s", code_name(code)));
+    command_until(simple_command(OP_LEAVE, 8'd45), 3000, code);
+    if (code != CODE_NOT_JOINED)
+      fail($sformatf("errors: second LEAVE answered %s", code_name(code)));
+
+    // LIST_FULL after 16 sessions; OVER_CAPACITY is checked first
+    for (int s = 100; s < 116; s++) begin
+      expect_code(map_command(8'(s), 0, 1, 2'd1, 13'h0100, 13'h0300 + 13'(s)), CODE_OK, "MAP");
+      command_until(join_command(8'(s), 6'd3, 16'(s), 16'd100, 5'd0), 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("errors: JOIN %0d of 16 on channel 3 answered %s", s - 99, code_name(code)));
+    end
+    expect_code(map_command(8'd116, 0, 1, 2'd1, 13'h0100, 13'h0300), CODE_OK, "MAP");
+    command_until(join_command(8'd116, 6'd3, 16'd116, 16'hFFFF, 5'd0), 3000, code);
+    if (code != CODE_OVER_CAPACITY)
+      fail($sformatf("errors: 17th JOIN over capacity answered %s", code_name(code)));
+    command_until(join_command(8'd116, 6'd3, 16'd116, 16'd100, 5'd0), 3000, code);
+    if (code != CODE_LIST_FULL)
+      fail($sformatf("errors: 17th JOIN answered %s", code_name(code)));
+
+    // BUSY while the flip PAT cannot leave a stalled lane
+    ready_percent[0] = 0;
+    wait_cycles(100);
+    expect_code(map_command(8'd50, 0, 1, 2'd1, 13'h0100, 13'h0350), CODE_OK, "MAP");
+    expect_code(join_command(8'd50, 6'd4, 16'd50, 16'd100, 5'd1), CODE_OK, "JOIN on a stalled lane");
+    expect_code(map_command(8'd51, 0, 1, 2'd1, 13'h0100, 13'h0351), CODE_OK, "MAP");
+    expect_code(join_command(8'd51, 6'd4, 16'd51, 16'd100, 5'd1), CODE_BUSY, "JOIN on a busy channel");
+    expect_code(simple_command(OP_LEAVE, 8'd50), CODE_BUSY, "LEAVE of a busy session");
+    command(simple_command(OP_QUERY, 8'd50), status);
+    if (status[27:24] != CODE_OK || !status[15] || !status[14] || status[13:8] != 6'd4)
+      fail($sformatf("errors: QUERY of a busy session gave %08h", status));
+    expect_code(join_command(8'd50, 6'd12, 16'd50, 16'd100, 5'd1), CODE_BUSY, "busy before NOT_FREE");
+    expect_code(join_command(8'd50, 6'd40, 16'd50, 16'd100, 5'd1), CODE_BUSY, "busy before BAD_CHANNEL");
+    expect_code(map_command(8'd52, 0, 1, 2'd1, 13'h0100, 13'h0352), CODE_OK, "MAP beside a busy session");
+    expect_code(join_command(8'd52, 6'd12, 16'd52, 16'd100, 5'd1), CODE_OK, "JOIN on another lane");
+    wait_cycles(300);
+    expect_code(map_command(8'd51, 0, 1, 2'd1, 13'h0100, 13'h0351), CODE_OK, "MAP");
+    expect_code(join_command(8'd51, 6'd4, 16'd51, 16'd100, 5'd1), CODE_BUSY, "JOIN on a channel still busy");
+    ready_percent[0] = 100;
+    command_until(join_command(8'd51, 6'd4, 16'd51, 16'd100, 5'd1), 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("errors: JOIN after the stall answered %s", code_name(code)));
+
+    // status held back: the command port stays closed
+    status_ready_hold = 1;
+    held = new(simple_command(OP_QUERY, 8'd51));
+    command_queue.push_back(held);
+    wait_cycles(150);
+    if (held.done)
+      fail("errors: a status was taken while session_status_ready was low");
+    status_ready_hold = 0;
+    while (!held.done)
+      @(negedge core_clk);
+
+    // malformed packets on a joined session
+    source = sources[46];
+    item = send_pmt(source);
+    item = send_es(source, 0);
+    serial = new_serial();
+    packet = source.es(0, serial);
+    packet.b[0] = 8'h46;
+    item = queue_packet(source.lane, source.tag, packet, serial);
+    item = send_es(source, 1);
+    item.word_count = 20;
+    item = send_es(source, 0);
+    item = send_es(source, 0);
+    item.word_count = 55;
+    item = send_es(source, 1);
+    item = send_es(source, 0);
+    item.word_count = 1;
+    item = send_es(source, 0);
+    item.idle_percent = 30;
+    serial = new_serial();
+    packet = source.es(1, serial);
+    packet.b[0] = 8'hC7;
+    item = queue_packet(source.lane, source.tag, packet, serial);
+    item.word_count = 30;
+    item = send_es(source, 1);
+    item = send_es(source, 0);
+    item.word_count = 48;
+    item = send_pmt(source);
+    item = send_es(source, 1);
+    serial = new_serial();
+    packet = es_packet(13'h0123, 2'b01, 4'd0, serial);
+    packet.b[0] = 8'h00;
+    item = queue_packet(3, 8'd200, packet, serial);
+    item = send_null(3, 8'd201);
+    item.word_count = 47 + 20;
+    quiesce(400);
+    check_counters("errors");
+  endtask
+
+  // PMT REWRITE
+  function automatic pmt_layout base_layout(input bit [12:0] pid, input bit [4:0] version);
+    pmt_layout layout;
+    layout = new();
+    layout.pid = pid;
+    layout.program_number = 16'h0777;
+    layout.version = version;
+    layout.pcr_pid = 13'h0101;
+    layout.add_stream(8'h02, 13'h0101, 0);
+    layout.add_stream(8'h04, 13'h0102, 6);
+    layout.add_stream(8'h06, 13'h0103, 2);
+    layout.add_stream(8'h06, 13'h0104, 0);
+    layout.add_stream(8'h06, 13'h0106, 4);
+    return layout;
+  endfunction
+
+  task automatic send_layout(input int lane, input bit [7:0] tag, input pmt_layout layout, input bit [3:0] counter,
+                             input bit scramble_tail);
+    ts_packet packet;
+    ingress_item item;
+    int serial;
+    int tail;
+    serial = new_serial();
+    packet = pmt_packet(layout, counter, serial);
+    if (scramble_tail) begin
+      tail = 8 + packet.section_length();
+      for (int i = tail; i < PACKET_BYTES; i++)
+        packet.b[i] = filler_byte();
+    end
+    item = queue_packet(lane, tag, packet, serial);
+  endtask
+
+  task automatic send_video(input int lane, input bit [7:0] tag, input bit [12:0] pid, input bit [1:0] afc);
+    int serial;
+    ingress_item item;
+    serial = new_serial();
+    item = queue_packet(lane, tag, es_packet(pid, afc, 4'(serial), serial), serial);
+  endtask
+
+  task automatic run_pmt();
+    bit [15:0] addresses[$];
+    bit [15:0] values[$];
+    bit [3:0] code;
+    pmt_layout layout;
+    bit [7:0] tag;
+    int lane;
+    int crc_at;
+    ts_packet probe;
+    watchdog_cycles = 60000;
+    addresses = '{REG_CAPACITY + 16'd5, REG_CAPACITY + 16'd13, REG_TSID + 16'd5, REG_PAT_INTERVAL + 16'd5};
+    values = '{16'd38800, 16'd38800, 16'h0505, 16'd3};
+    ring_write_all(addresses, values);
+
+    // row: the lowest valid PMT entry is index 2, index 1 is an invalid PMT entry
+    tag = 8'd60;
+    lane = 0;
+    expect_code(map_command(tag, 0, 1, 2'd0, 13'h0101, 13'h0211), CODE_OK, "MAP");
+    expect_code(map_command(tag, 1, 0, 2'd1, 13'h0107, 13'h0217), CODE_OK, "MAP");
+    expect_code(map_command(tag, 2, 1, 2'd1, 13'h0100, 13'h0210), CODE_OK, "MAP");
+    expect_code(map_command(tag, 3, 0, 2'd0, 13'h0103, 13'h0213), CODE_OK, "MAP");
+    expect_code(map_command(tag, 4, 1, 2'd3, 13'h0104, 13'h0214), CODE_OK, "MAP");
+    expect_code(map_command(tag, 5, 1, 2'd1, 13'h0105, 13'h0215), CODE_OK, "MAP");
+    expect_code(map_command(tag, 6, 1, 2'd2, 13'h0102, 13'h0212), CODE_OK, "MAP");
+    expect_code(join_command(tag, 6'd5, 16'h1234, 16'd1000, 5'd30), CODE_OK, "JOIN");
+
+    // elementary stream before the first PMT is dropped
+    send_video(lane, tag, 13'h0101, 2'b01);
+    layout = base_layout(13'h0100, 5'd7);
+    send_layout(lane, tag, layout, 4'd0, 0);
+    send_video(lane, tag, 13'h0101, 2'b01);
+    send_video(lane, tag, 13'h0102, 2'b11);
+    send_video(lane, tag, 13'h0104, 2'b10);
+    send_video(lane, tag, 13'h0103, 2'b01);
+    layout = base_layout(13'h0100, 5'd7);
+    layout.pcr_pid = 13'h0150;
+    layout.extra_program_info = 20;
+    send_layout(lane, tag, layout, 4'd1, 1);
+    layout = base_layout(13'h0100, 5'd8);
+    send_layout(lane, tag, layout, 4'd2, 0);
+    send_video(lane, tag, 13'h0101, 2'b01);
+    layout = base_layout(13'h0100, 5'd9);
+    layout.pcr_pid = 13'h0104;
+    send_layout(lane, tag, layout, 4'd3, 1);
+    layout = base_layout(13'h0100, 5'd9);
+    send_layout(lane, tag, layout, 4'd4, 0);
+    layout = base_layout(13'h0105, 5'd3);
+    send_layout(lane, tag, layout, 4'd0, 0);
+
+    // a section of exactly 180 bytes
+    layout = base_layout(13'h0100, 5'd3);
+    layout.streams.delete();
+    layout.extra_program_info = 6;
+    layout.add_stream(8'h02, 13'h0101, 50);
+    layout.add_stream(8'h04, 13'h0102, 50);
+    layout.add_stream(8'h06, 13'h0106, 39);
+    probe = pmt_packet(layout, 4'd0, 0);
+    if (probe.section_length() != 180)
+      fail($sformatf("bench: long PMT has section_length %0d", probe.section_length()));
+    send_layout(lane, tag, layout, 4'd5, 0);
+
+    // entries whose PID bytes end just before, and reach into, the CRC
+    for (int shift = -4; shift <= 1; shift++) begin
+      layout = base_layout(13'h0100, 5'd3);
+      layout.streams.delete();
+      layout.add_stream(8'h02, 13'h0101, 20);
+      layout.add_stream(8'h04, 13'h0102, 0);
+      layout.add_stream(8'h06, 13'h0104, 0);
+      probe = pmt_packet(layout, 4'd0, 0);
+      crc_at = 8 + probe.section_length() - 4;
+      layout.force_es_info_at = 0;
+      layout.forced_es_info = (crc_at - 3 + shift) - (24 + 5);
+      send_layout(lane, tag, layout, 4'(shift), 1);
+      send_video(lane, tag, 13'h0101, 2'b01);
+    end
+
+    // PMTs that do not fit are dropped and counted
+    layout = base_layout(13'h0100, 5'd4);
+    layout.force_section_length = 181;
+    send_layout(lane, tag, layout, 4'd6, 0);
+    layout = base_layout(13'h0100, 5'd4);
+    layout.force_section_length = 1000;
+    send_layout(lane, tag, layout, 4'd6, 0);
+    layout = base_layout(13'h0100, 5'd4);
+    layout.pointer_field = 1;
+    send_layout(lane, tag, layout, 4'd7, 0);
+    layout = base_layout(13'h0100, 5'd4);
+    layout.pusi = 0;
+    send_layout(lane, tag, layout, 4'd8, 0);
+    layout = base_layout(13'h0100, 5'd4);
+    layout.table_id = 8'h03;
+    send_layout(lane, tag, layout, 4'd9, 0);
+    layout = base_layout(13'h0100, 5'd4);
+    layout.syntax = 0;
+    send_layout(lane, tag, layout, 4'd10, 0);
+    layout = base_layout(13'h0100, 5'd4);
+    layout.afc = 2'b11;
+    send_layout(lane, tag, layout, 4'd11, 0);
+    layout = base_layout(13'h0100, 5'd4);
+    layout.afc = 2'b10;
+    send_layout(lane, tag, layout, 4'd12, 0);
+    send_video(lane, tag, 13'h0101, 2'b01);
+    layout = base_layout(13'h0100, 5'd4);
+    send_layout(lane, tag, layout, 4'd13, 0);
+    layout = base_layout(13'h0199, 5'd4);
+    send_layout(lane, tag, layout, 4'd13, 0);
+    send_video(lane, tag, 13'h0101, 2'b01);
+
+    // version 31 wraps to 0 on the second session, on another lane
+    tag = 8'd61;
+    lane = 1;
+    expect_code(map_command(tag, 0, 1, 2'd1, 13'h0100, 13'h0220), CODE_OK, "MAP");
+    expect_code(map_command(tag, 1, 1, 2'd0, 13'h0101, 13'h0221), CODE_OK, "MAP");
+    expect_code(join_command(tag, 6'd13, 16'h0042, 16'd1000, 5'd31), CODE_OK, "JOIN");
+    send_video(lane, tag, 13'h0101, 2'b01);
+    for (int k = 0; k < 6; k++) begin
+      layout = base_layout(13'h0100, 5'(k / 2));
+      layout.extra_program_info = 2 + 7 * k;
+      send_layout(lane, tag, layout, 4'(k), k % 2);
+      send_video(lane, tag, 13'h0101, (k % 3 == 0) ? 2'b11 : 2'b01);
+    end
+    for (int k = 0; k < 20; k++)
+      send_video(lane, tag, 13'h0101, (k % 5 == 0) ? 2'b10 : 2'b01);
+
+    quiesce(600);
+    check_counters("pmt");
+  endtask
+
+  // REGISTER RING
+  task automatic run_ring();
+    bit [15:0] addresses[$];
+    bit [15:0] values[$];
+    bit [15:0] readback[$];
+    bit [15:0] value;
+    bit [1:0] response;
+    bit [3:0] code;
+    ring_frame frame;
+    ring_frame batch[$];
+    bit [15:0] bad[$];
+    watchdog_cycles = 80000;
+
+    // every RW register written and read back
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_CAPACITY + 16'(c));
+      values.push_back((c == 31) ? 16'hFFFF : 16'd1000 * 16'(c) + 16'd7);
+      addresses.push_back(REG_TSID + 16'(c));
+      values.push_back((c == 30) ? 16'hFFFF : 16'h5000 + 16'd3 * 16'(c));
+      addresses.push_back(REG_PAT_INTERVAL + 16'(c));
+      values.push_back((c % 8 == 3) ? 16'd2 : 16'hF000 | 16'(c));
+    end
+    ring_write_all(addresses, values);
+    ring_read_all(addresses, readback);
+    foreach (addresses[i])
+      if (readback[i] != values[i])
+        fail($sformatf("ring: register %04h reads %04h, written %04h", addresses[i], readback[i], values[i]));
+
+    // read-only and unmapped addresses
+    bad = '{16'h0020, 16'h003F, 16'h0120, 16'h0220, 16'h0320, 16'h0400, 16'h0FFF, 16'h1010, 16'h1104, 16'h1200,
+            16'h2000, 16'h8003, 16'hFFFF};
+    foreach (bad[i]) begin
+      ring_access(0, bad[i], 16'h0000, EXPECT_NAK, response, value);
+      ring_access(1, bad[i], 16'h1234, EXPECT_NAK, response, value);
+    end
+    bad = '{16'h0300, 16'h0317, 16'h031F, 16'h1000, 16'h1005, 16'h100A, 16'h100F, 16'h1100, 16'h1103};
+    foreach (bad[i]) begin
+      ring_access(1, bad[i], 16'h5A5A, EXPECT_NAK, response, value);
+      ring_access(0, bad[i], 16'h0000, EXPECT_ACK, response, value);
+      if (value != 16'h0000)
+        fail($sformatf("ring: read-only register %04h reads %04h after a refused write", bad[i], value));
+    end
+
+    // hop counts and responses already set pass without access
+    frame = make_frame(1, REG_CAPACITY + 16'd5, 16'h0001, 8'd1);
+    ring_queue.push_back(frame);
+    frame = make_frame(1, REG_CAPACITY + 16'd5, 16'h0002, 8'd200);
+    ring_queue.push_back(frame);
+    frame = make_frame(0, REG_CAPACITY + 16'd5, 16'h0000, 8'd3);
+    ring_queue.push_back(frame);
+    for (int r = 1; r < 4; r++) begin
+      frame = make_frame(1, REG_CAPACITY + 16'd6, 16'h0003, 8'd0);
+      frame.bytes[1][1:0] = 2'(r);
+      frame.for_node = 0;
+      ring_queue.push_back(frame);
+    end
+    // a frame cut short after five bytes
+    frame = make_frame(1, REG_CAPACITY + 16'd9, 16'h4242, 8'd0);
+    frame.bytes = frame.bytes[0:4];
+    frame.gap_before = 3;
+    ring_queue.push_back(frame);
+    frame = make_frame(1, REG_CAPACITY + 16'd9, 16'h4343, 8'd0);
+    frame.bytes = frame.bytes[0:0];
+    frame.gap_before = 3;
+    ring_queue.push_back(frame);
+    while (!frame.done)
+      @(negedge core_clk);
+    ring_access(0, REG_CAPACITY + 16'd5, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'd5007)
+      fail($sformatf("ring: CAPACITY[5] reads %0d after frames for other nodes", value));
+    ring_access(0, REG_CAPACITY + 16'd6, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'd6007)
+      fail($sformatf("ring: CAPACITY[6] reads %0d after frames with a response", value));
+    ring_access(0, REG_CAPACITY + 16'd9, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'd9007)
+      fail($sformatf("ring: CAPACITY[9] reads %0d after frames cut short", value));
+
+    // twelve bytes: a whole frame, then four that are cut short
+    frame = make_frame(1, REG_TSID + 16'd7, 16'hBEEF, 8'd0);
+    frame.expect_response = EXPECT_ACK;
+    frame.gap_before = 4;
+    frame.bytes.push_back(8'h00);
+    frame.bytes.push_back(8'h80);
+    frame.bytes.push_back(8'h00);
+    frame.bytes.push_back(8'h02);
+    ring_queue.push_back(frame);
+    while (!frame.done)
+      @(negedge core_clk);
+    ring_access(0, REG_TSID + 16'd7, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'hBEEF)
+      fail($sformatf("ring: TSID[7] reads %04h after a long frame", value));
+    ring_access(0, REG_CAPACITY + 16'd2, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'd2007)
+      fail($sformatf("ring: CAPACITY[2] reads %0d after a cut-short tail", value));
+
+    // sixteen bytes in one run: a write, then a read of the same register
+    frame = make_frame(1, REG_TSID + 16'd8, 16'h1111, 8'd0);
+    frame.expect_response = EXPECT_ACK;
+    frame.gap_before = 4;
+    frame.bytes.push_back(8'h00);
+    frame.bytes.push_back(8'h00);
+    frame.bytes.push_back(8'h01);
+    frame.bytes.push_back(8'h08);
+    for (int i = 0; i < 4; i++)
+      frame.bytes.push_back(8'h00);
+    ring_queue.push_back(frame);
+    while (!frame.done)
+      @(negedge core_clk);
+    if (frame.out_bytes.size() == 16 && frame.out_bytes[9][1:0] == 2'b01 && {frame.out_bytes[14], frame.out_bytes[15]} != 16'h1111)
+      fail($sformatf("ring: read behind a write reads %04h", {frame.out_bytes[14], frame.out_bytes[15]}));
+    if (frame.out_bytes.size() == 16 && frame.out_bytes[9][1:0] != 2'b01 && frame.out_bytes[9][1:0] != 2'b10)
+      fail("ring: second frame of a run left without a response");
+
+    // back-to-back reads: each answer is ACK with the value, or NAK
+    for (int c = 0; c < 16; c++) begin
+      frame = make_frame(0, REG_CAPACITY + 16'(c), 16'h0000, 8'd0);
+      batch.push_back(frame);
+      ring_queue.push_back(frame);
+    end
+    foreach (batch[i]) begin
+      while (!batch[i].done)
+        @(negedge core_clk);
+      if (batch[i].response == 2'b01 && batch[i].data_out()[15:0] != 16'd1000 * 16'(i) + 16'd7)
+        fail($sformatf("ring: back-to-back read of CAPACITY[%0d] gave %0d", i, batch[i].data_out()[15:0]));
+    end
+
+    // COMMITTED follows JOIN and LEAVE
+    expect_code(map_command(8'd7, 0, 1, 2'd1, 13'h0100, 13'h0300), CODE_OK, "MAP");
+    expect_code(join_command(8'd7, 6'd7, 16'd1, 16'd1000, 5'd0), CODE_OK, "JOIN");
+    expect_code(map_command(8'd11, 0, 1, 2'd1, 13'h0100, 13'h0301), CODE_OK, "MAP");
+    command_until(join_command(8'd11, 6'd7, 16'd2, 16'd2345, 5'd0), 3000, code);
+    ring_access(0, REG_COMMITTED + 16'd7, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'd3345)
+      fail($sformatf("ring: COMMITTED[7] reads %0d, expected 3345", value));
+    command_until(simple_command(OP_LEAVE, 8'd7), 3000, code);
+    ring_access(0, REG_COMMITTED + 16'd7, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'd2345)
+      fail($sformatf("ring: COMMITTED[7] reads %0d after LEAVE, expected 2345", value));
+
+    // a new TSID reaches the PATs of a channel with PAT_INTERVAL 2
+    ring_access(1, REG_TSID + 16'd11, 16'hCAFE, EXPECT_ACK, response, value);
+    wait_cycles(1500);
+    quiesce(300);
+    check_counters("ring");
+  endtask
+
+  // SWITCHOVER
+  task automatic stream_session(input session_source source, input int count, input int idle_percent);
+    ingress_item item;
+    for (int k = 0; k < count && !stop_traffic; k++) begin
+      while (ingress_queue[source.lane].size() >= 2)
+        @(negedge core_clk);
+      item = send_next(source);
+      item.idle_percent = idle_percent;
+    end
+  endtask
+
+  task automatic run_switchover();
+    bit [3:0] code;
+    bit [31:0] status;
+    session_source source;
+    session_source other;
+    command_item leave;
+    command_item join_item;
+    ingress_item item;
+    ingress_item held[$];
+    longint t;
+    int stale_before;
+    int low;
+    int high;
+    watchdog_cycles = 120000;
+    configure(0, CHANNELS - 1, 16'd38800, 16'd0);
+    for (int s = 128; s < 160; s++) begin
+      join_source(sources[s], s % CHANNELS, 16'd2000, 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("switchover: JOIN of session %0d answered %s", s, code_name(code)));
+    end
+    start_traffic(128, 159);
+    wait_cycles(600);
+
+    // LEAVE, then JOIN of the same session on another channel at once: BUSY until the mirror
+    source = sources[64];
+    join_source(source, 1, 16'd1500, 3000, code);
+    fork
+      stream_session(source, 60, 0);
+    join_none
+    wait_cycles(700);
+    leave_source(source, 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("switchover: LEAVE answered %s", code_name(code)));
+    t = cycle;
+    stage_row(source, 0);
+    command_code(join_command(source.tag, 6'd9, 16'd900, 16'd1500, 5'd9), code);
+    if (code != CODE_BUSY)
+      fail($sformatf("switchover: JOIN %0d cycles after the LEAVE answered %s, its PAT cannot have gone yet",
+                     cycle - t, code_name(code)));
+    command_until(join_command(source.tag, 6'd9, 16'd900, 16'd1500, 5'd9), 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("switchover: JOIN on the new channel answered %s", code_name(code)));
+    source.channel = 9;
+    source.needs_pmt = 1;
+    source.generation++;
+    wait_cycles(2000);
+
+    // JOIN and LEAVE with a PMT of the session in the cycles around the command
+    source = sources[68];
+    for (int offset = -6; offset <= 6; offset += 3) begin
+      stage_row(source, 0);
+      wait_lanes_idle();
+      t = cycle + 20;
+      join_item = new(join_command(source.tag, 6'd17, 16'd77, 16'd1000, 5'(offset + 6)));
+      join_item.start_cycle = t;
+      command_queue.push_back(join_item);
+      item = send_pmt(source);
+      item.start_cycle = t + offset;
+      item = send_es(source, 0);
+      item = send_es(source, 1);
+      item = send_pmt(source);
+      item = send_es(source, 0);
+      while (!join_item.done)
+        @(negedge core_clk);
+      if (join_item.status[27:24] == CODE_BUSY) begin
+        command_until(join_command(source.tag, 6'd17, 16'd77, 16'd1000, 5'(offset + 6)), 3000, code);
+      end
+      source.channel = 17;
+      source.generation++;
+      wait_cycles(400);
+      wait_lanes_idle();
+      t = cycle + 20;
+      leave = new(simple_command(OP_LEAVE, source.tag));
+      leave.start_cycle = t;
+      command_queue.push_back(leave);
+      item = send_es(source, 0);
+      item.start_cycle = t + offset - 47;
+      item = send_pmt(source);
+      item = send_es(source, 0);
+      while (!leave.done)
+        @(negedge core_clk);
+      if (leave.status[27:24] == CODE_BUSY)
+        leave_source(source, 3000, code);
+      source.channel = -1;
+      wait_cycles(400);
+    end
+
+    // JOIN on a new channel while the session's packets arrive back to back
+    source = sources[72];
+    join_source(source, 16, 16'd1000, 3000, code);
+    fork
+      stream_session(source, 70, 0);
+    join_none
+    wait_cycles(600);
+    leave_source(source, 3000, code);
+    join_source(source, 18, 16'd1000, 3000, code);
+    wait_cycles(400);
+    leave_source(source, 3000, code);
+    join_source(source, 16, 16'd1000, 3000, code);
+    wait_cycles(1500);
+
+    // an old-tag packet held behind a stalled egress lane across LEAVE then JOIN
+    source = sources[76];
+    join_source(source, 20, 16'd1000, 3000, code);
+    item = send_pmt(source);
+    wait_item(item);
+    wait_cycles(200);
+    board.counter_range(2, 2, stale_before, high);
+    ready_percent[2] = 0;
+    board.drop_from[2] = cycle;
+    wait_cycles(60);
+    for (int k = 0; k < 3; k++)
+      item = send_es(source, 0);
+    wait_item(item);
+    leave_source(source, 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("switchover: LEAVE behind a stalled lane answered %s", code_name(code)));
+    stage_row(source, 0);
+    command_code(join_command(source.tag, 6'd20, 16'd76, 16'd1000, 5'd2), code);
+    if (code != CODE_BUSY)
+      fail($sformatf("switchover: JOIN while the LEAVE's PAT is held by a stalled lane answered %s", code_name(code)));
+    wait_cycles(400);
+    command_code(join_command(source.tag, 6'd20, 16'd76, 16'd1000, 5'd2), code);
+    if (code != CODE_BUSY)
+      fail($sformatf("switchover: second JOIN behind the stall answered %s", code_name(code)));
+    ready_percent[2] = 100;
+    board.drop_until[2] = cycle + 200;
+    command_until(join_command(source.tag, 6'd20, 16'd76, 16'd1000, 5'd2), 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("switchover: JOIN after the stall answered %s", code_name(code)));
+    source.channel = 20;
+    source.needs_pmt = 1;
+    source.generation++;
+    for (int k = 0; k < 6; k++)
+      item = send_next(source);
+
+    // a flip while the lane's buffer slots are full
+    ready_percent[1] = 0;
+    board.drop_from[1] = cycle;
+    wait_cycles(1200);
+    other = sources[80];
+    join_source(other, 10, 16'd1000, 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("switchover: JOIN on a lane with full slots answered %s", code_name(code)));
+    // the JOIN on a stalled lane answers in time, and other lanes still switch
+    join_source(sources[84], 3, 16'd1000, 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("switchover: JOIN on lane 0 during a stall of lane 1 answered %s", code_name(code)));
+    wait_cycles(300);
+    leave_source(sources[84], 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("switchover: LEAVE on lane 0 during a stall of lane 1 answered %s", code_name(code)));
+    item = send_pmt(other);
+    ready_percent[1] = 100;
+    board.drop_until[1] = cycle + 200;
+    for (int k = 0; k < 8; k++)
+      item = send_next(other);
+    wait_cycles(1500);
+    stop_traffic = 1;
+    quiesce(1500);
+    board.counter_range(2, 2, low, high);
+    if (high <= stale_before)
+      fail("switchover: no packet of the stalled lane could have been dropped as stale");
+    check_counters("switchover");
+  endtask
+
+  // STALLED MODULATOR
+  task automatic run_stall();
+    bit [3:0] code;
+    int low;
+    int high;
+    int total_high;
+    watchdog_cycles = 80000;
+    configure(0, CHANNELS - 1, 16'd38800, 16'd0);
+    for (int s = 128; s < 160; s++) begin
+      join_source(sources[s], s % CHANNELS, 16'd2000, 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("stall: JOIN of session %0d answered %s", s, code_name(code)));
+    end
+    start_traffic(128, 159);
+    wait_cycles(1500);
+    ready_percent[3] = 0;
+    board.drop_from[3] = cycle;
+    wait_cycles(500);
+    join_source(sources[200], 25, 16'd1000, 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("stall: JOIN on the stalled lane answered %s", code_name(code)));
+    join_source(sources[204], 1, 16'd1000, 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("stall: JOIN on lane 0 answered %s", code_name(code)));
+    wait_cycles(2500);
+    leave_source(sources[204], 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("stall: LEAVE on lane 0 answered %s", code_name(code)));
+    wait_cycles(1000);
+    ready_percent[3] = 100;
+    board.drop_until[3] = cycle + 400;
+    wait_cycles(600);
+    leave_source(sources[200], 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("stall: LEAVE on the stalled lane's channel after the stall answered %s", code_name(code)));
+    leave_source(sources[152], 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("stall: LEAVE of session 152 after the stall answered %s", code_name(code)));
+    join_source(sources[152], 25, 16'd2000, 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("stall: JOIN on channel 25 after the stall answered %s", code_name(code)));
+    wait_cycles(1500);
+    stop_traffic = 1;
+    quiesce(1500);
+    total_high = 0;
+    for (int l = 0; l < LANES; l++) begin
+      board.counter_range(1, l, low, high);
+      total_high += high;
+    end
+    if (total_high == 0)
+      fail("stall: no packet could have been dropped at the buffer rule");
+    check_counters("stall");
+  endtask
+
+  // RESETS
+  task automatic join_block(input int first, input int last);
+    bit [3:0] code;
+    for (int s = first; s <= last; s++) begin
+      join_source(sources[s], s % CHANNELS, 16'd2000, 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("JOIN of session %0d answered %s", s, code_name(code)));
+    end
+  endtask
+
+  task automatic forget_sessions();
+    for (int s = 0; s < SESSIONS; s++) begin
+      sources[s].channel = -1;
+      sources[s].needs_pmt = 1;
+    end
+  endtask
+
+  // One packet a lane and a QUERY wait through the sweep and must be taken in its first open cycle
+  task automatic first_cycle_access(input string when);
+    ingress_item items[LANES];
+    command_item query;
+    ts_packet packet;
+    int serial;
+    for (int l = 0; l < LANES; l++) begin
+      serial = new_serial();
+      packet = es_packet(13'h0055, 2'b01, 4'd0, serial);
+      if (l == 0)
+        packet.b[0] = 8'h48;
+      items[l] = queue_packet(l, 8'(l), packet, serial);
+      if (l == 1)
+        items[l].word_count = 12;
+    end
+    query = new(simple_command(OP_QUERY, 8'd3));
+    command_queue.push_back(query);
+    wait_sweep();
+    for (int l = 0; l < LANES; l++)
+      wait_item(items[l]);
+    while (!query.done)
+      @(negedge core_clk);
+    for (int l = 0; l < LANES; l++)
+      if (items[l].header_edge != ready_edge + 1)
+        fail($sformatf("%s: lane %0d took its first word at cycle %0d, ports opened at cycle %0d", when, l,
+                       items[l].header_edge, ready_edge + 1));
+    if (query.accept_edge != ready_edge + 1)
+      fail($sformatf("%s: command taken at cycle %0d, ports opened at cycle %0d", when, query.accept_edge,
+                     ready_edge + 1));
+  endtask
+
+  task automatic run_reset();
+    bit [15:0] addresses[$];
+    bit [15:0] values[$];
+    bit [15:0] readback[$];
+    bit [15:0] value;
+    bit [1:0] response;
+    bit [3:0] code;
+    bit [31:0] status;
+    ring_frame frame;
+    watchdog_cycles = 120000;
+    configure(0, 15, 16'd38800, 16'd3);
+    join_block(128, 143);
+    start_traffic(128, 143);
+    wait_cycles(random_range(1500, 2500));
+
+    // core reset alone in mid-traffic, long enough for a ring access inside it
+    stop_traffic = 1;
+    wait_cycles(random_range(0, 46));
+    frame = make_frame(0, REG_CAPACITY + 16'd4, 16'h0000, 8'd0);
+    frame.expect_response = EXPECT_NAK;
+    fork
+      core_reset(1200.0);
+      begin
+        @(negedge ring_clk);
+        ring_queue.push_back(frame);
+      end
+    join
+    for (int l = 0; l < LANES; l++)
+      ingress_queue[l].delete();
+    forget_sessions();
+    first_cycle_access("core reset in traffic");
+    while (!frame.done)
+      @(negedge core_clk);
+    addresses = '{REG_CAPACITY + 16'd4, REG_TSID + 16'd5, REG_PAT_INTERVAL + 16'd6, REG_COMMITTED + 16'd4,
+                  REG_LANE_COUNTS + 16'd3};
+    ring_read_all(addresses, readback);
+    foreach (readback[i])
+      if (readback[i] != 0)
+        fail($sformatf("core reset: register %04h reads %04h", addresses[i], readback[i]));
+    command(simple_command(OP_QUERY, 8'd130), status);
+    if (status[15])
+      fail("core reset: a session is still joined");
+    check_counters("after core reset");
+
+    // configuration again, then a minimum core reset alone
+    configure(0, 15, 16'd38800, 16'd3);
+    join_block(128, 143);
+    start_traffic(128, 143);
+    wait_cycles(random_range(800, 1200));
+    stop_traffic = 1;
+    core_reset(200.0);
+    for (int l = 0; l < LANES; l++)
+      ingress_queue[l].delete();
+    forget_sessions();
+    first_cycle_access("minimum core reset");
+    check_counters("after minimum core reset");
+
+    // ring reset alone in mid-traffic keeps the core's registers and traffic
+    configure(0, 15, 16'd38800, 16'd3);
+    join_block(128, 143);
+    start_traffic(128, 143);
+    for (int k = 0; k < 6; k++) begin
+      frame = make_frame(0, REG_TSID + 16'(k), 16'h0000, 8'd0);
+      ring_queue.push_back(frame);
+    end
+    wait_cycles(random_range(20, 60));
+    frame = make_frame(0, REG_CAPACITY + 16'd3, 16'h0000, 8'd0);
+    frame.expect_response = EXPECT_EITHER;
+    ring_reset(160.0);
+    ring_queue.delete();
+    ring_queue.push_back(frame);
+    while (!frame.done)
+      @(negedge core_clk);
+    ring_access(0, REG_CAPACITY + 16'd3, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'd38800)
+      fail($sformatf("ring reset: CAPACITY[3] reads %0d", value));
+    ring_access(0, REG_PAT_INTERVAL + 16'd12, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'd3)
+      fail($sformatf("ring reset: PAT_INTERVAL[12] reads %0d", value));
+    wait_cycles(800);
+
+    // ring reset that cuts a write to the node: the write happened or not, and the ring works after it
+    frame = make_frame(1, REG_TSID + 16'd9, 16'h9999, 8'd0);
+    ring_queue.push_back(frame);
+    while (frame.first_ring_cycle < 0)
+      @(negedge ring_clk);
+    repeat (9) @(negedge ring_clk);
+    ring_reset(160.0);
+    frame = make_frame(0, REG_TSID + 16'd9, 16'h0000, 8'd0);
+    ring_queue.push_back(frame);
+    while (!frame.done)
+      @(negedge core_clk);
+    ring_access(0, REG_TSID + 16'd9, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'h9999 && value != 16'h7109)
+      fail($sformatf("ring reset: TSID[9] reads %04h after a cut write", value));
+    board.register_written(REG_TSID + 16'd9, value, cycle, cycle);
+    wait_cycles(600);
+
+    // both resets together at their minimum lengths; the ring answers NAK during the sweep
+    stop_traffic = 1;
+    frame = make_frame(0, REG_CAPACITY + 16'd3, 16'h0000, 8'd0);
+    frame.expect_response = EXPECT_NAK;
+    fork
+      core_reset(200.0);
+      begin
+        ring_reset(160.0);
+        ring_queue.push_back(frame);
+      end
+    join
+    for (int l = 0; l < LANES; l++)
+      ingress_queue[l].delete();
+    forget_sessions();
+    first_cycle_access("both resets");
+    while (!frame.done)
+      @(negedge core_clk);
+    ring_access(0, REG_CAPACITY + 16'd3, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 0)
+      fail($sformatf("both resets: CAPACITY[3] reads %0d", value));
+
+    // ring reset during the sweep
+    stop_traffic = 1;
+    core_reset(300.0);
+    wait_cycles(50);
+    ring_reset(160.0);
+    frame = make_frame(0, REG_CAPACITY + 16'd3, 16'h0000, 8'd0);
+    frame.expect_response = EXPECT_NAK;
+    ring_queue.push_back(frame);
+    wait_sweep();
+    forget_sessions();
+    configure(0, 7, 16'd38800, 16'd2);
+    join_block(128, 135);
+    start_traffic(128, 135);
+    wait_cycles(1500);
+    stop_traffic = 1;
+    quiesce(800);
+    check_counters("resets");
+  endtask
+
+  // Core reset swept over a ring access and its handshake
+  task automatic run_reset_sweep();
+    ring_frame frame;
+    bit [15:0] value;
+    bit [1:0] response;
+    int channel;
+    watchdog_cycles = 150000;
+    for (int position = 0; position < 150; position += 5) begin
+      channel = position % CHANNELS;
+      frame = make_frame((position / 5) % 3 != 2, REG_CAPACITY + 16'(channel), 16'h1000 + 16'(position), 8'd0);
+      frame.expect_response = EXPECT_EITHER;
+      ring_queue.push_back(frame);
+      while (frame.first_core_cycle < 0)
+        @(negedge core_clk);
+      wait_cycles(position);
+      #(core_period * real'(position % 4) / 4.0);
+      core_reset(200.0);
+      wait_sweep();
+      while (!frame.done)
+        @(negedge core_clk);
+      ring_access(0, REG_CAPACITY + 16'(channel), 16'h0000, EXPECT_ACK, response, value);
+      if (value != 0)
+        fail($sformatf("reset sweep: core reset %0d cycles into a ring access left CAPACITY[%0d] at %04h", position,
+                       channel, value));
+      ring_access(1, REG_TSID + 16'(channel), 16'h2000 + 16'(position), EXPECT_ACK, response, value);
+    end
+    check_counters("reset sweep");
+  endtask
+
+  // RANDOM MIX
+  task automatic run_random();
+    bit [3:0] code;
+    bit [31:0] status;
+    int s;
+    int c;
+    longint stop_at;
+    watchdog_cycles = 80000;
+    for (int l = 0; l < LANES; l++) begin
+      board.drop_from[l] = 0;
+      board.drop_until[l] = -1;
+    end
+    configure(0, CHANNELS - 1, 16'd12000, 16'hFFFF);
+    stop_at = cycle + 12000;
+    fork
+      for (int l = 0; l < LANES; l++) begin
+        automatic int lane = l;
+        fork
+          begin
+            ingress_item item;
+            while (cycle < stop_at) begin
+              while (ingress_queue[lane].size() >= 2)
+                @(negedge core_clk);
+              s = 4 * random_range(0, 5) + lane;
+              if (random_range(0, 3) == 0)
+                item = send_null(lane, 8'($urandom));
+              else
+                item = send_next(sources[s]);
+              item.gap_before = random_range(0, 1) * random_range(0, 30);
+              item.idle_percent = random_range(0, 2) * 5;
+              if (random_range(0, 60) == 0)
+                item.word_count = random_range(1, 60);
+              if (random_range(0, 80) == 0)
+                item.packet.b[0] = 8'h07;
+            end
+          end
+        join_none
+      end
+      begin
+        while (cycle < stop_at) begin
+          for (int l = 0; l < LANES; l++)
+            ready_percent[l] = (random_range(0, 2) == 0) ? 100 : random_range(40, 100);
+          wait_cycles(random_range(100, 800));
+        end
+        for (int l = 0; l < LANES; l++)
+          ready_percent[l] = 100;
+      end
+    join_none
+    while (cycle < stop_at) begin
+      s = random_range(0, 23);
+      case (random_range(0, 6))
+        0, 1, 2: begin
+          c = random_range(0, 33);
+          join_source(sources[s], c, 16'(random_range(0, 5000)), 3000, code);
+        end
+        3, 4: leave_source(sources[s], 3000, code);
+        5: command(simple_command(OP_QUERY, 8'(s)), status);
+        default: begin
+          expect_code(map_command(8'(s), random_range(0, 7), 1'($urandom), 2'($urandom), 13'($urandom), 13'($urandom)),
+                      CODE_OK, "MAP");
+          command(join_command(8'(s), 6'(random_range(0, 40)), 16'($urandom), 16'(random_range(0, 3000)), 5'($urandom)),
+                  status);
+          if (status[27:24] == CODE_OK)
+            sources[s].needs_pmt = 1;
+        end
+      endcase
+      wait_cycles(random_range(0, 200));
+    end
+    wait_lanes_idle();
+    quiesce(2000);
+    check_counters("random");
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    #0;
+    watchdog_cycles = 400000;
+    start_up();
+    case (test_name)
+      "latency": run_latency();
+      "workload": run_workload();
+      "switchover": run_switchover();
+      "pmt": run_pmt();
+      "stall": run_stall();
+      "errors": run_errors();
+      "ring": run_ring();
+      "reset": run_reset();
+      "reset_sweep": run_reset_sweep();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("run %s ends: %0d core cycles, %0d packets in, %0d forwarded out, %0d PATs, %0d errors",
+                   test_name, cycle, board.packets_in, board.forwarded_count, board.pat_total, error_count));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
