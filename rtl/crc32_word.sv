@@ -60,11 +60,15 @@ module crc32_word (
   end
 
   // REDUCTION
+  logic [31:0] reduced;
+
   always_comb begin
-    crc_out = kept;
+    reduced = 32'd0;
     for (int i = 0; i < 32; i++) begin
-      crc_out = crc_out ^ ({32{folded[i]}} & COLUMNS[i]);
+      reduced = reduced ^ ({32{folded[i]}} & COLUMNS[i]);
     end
   end
+
+  assign crc_out = reduced ^ kept;
 
 endmodule

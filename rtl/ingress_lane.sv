@@ -1,12 +1,17 @@
 // Ingress lane: port register, header check, lookup handshake and header rewrite.
 module ingress_lane
   import sdvmux_pkg::*;
+  // The top gives every lane its number and the channel count, and this unit needs neither
+  /* verilator lint_off UNUSEDPARAM */
 #(
   parameter int LANE = 0,
   parameter int CHANNELS = 32
-) (
+)
+  /* verilator lint_on UNUSEDPARAM */
+(
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
   input  logic           enable,              // low during the table sweep
 
   // INGRESS PORT
@@ -42,20 +47,308 @@ module ingress_lane
   output logic           pmt_error
 );
 
-  assign ingress_tready = 1'b0;
-  assign request_valid = 1'b0;
-  assign request_session = 8'd0;
-  assign request_pid = 13'd0;
-  assign request_payload = 1'b0;
-  assign packet_valid = 1'b0;
-  assign packet_data = 32'd0;
-  assign packet_first = 1'b0;
-  assign packet_last = 1'b0;
-  assign packet_info = '0;
-  assign packet_context = '0;
-  assign lookahead_data = 32'd0;
-  assign sync_error = 1'b0;
-  assign length_error = 1'b0;
-  assign pmt_error = 1'b0;
+  localparam int FIFO_DEPTH = 8;
+  localparam logic [5:0] LAST_INDEX = 6'(PACKET_WORDS - 1);
+  localparam logic [5:0] CUT_INDEX = 6'(PACKET_WORDS);
+  localparam logic [11:0] MAX_SECTION_LENGTH = 12'd180;
+
+  // PORT REGISTER
+  logic        ready;
+  logic        port_valid;
+  logic [31:0] port_data;
+  logic [7:0]  port_user;
+  logic        port_last;
+  logic [5:0]  port_index;                    // word number in the packet, CUT_INDEX past the cut
+  logic [5:0]  arrival_index;                 // number of the next word
+
+  assign ingress_tready = ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      port_valid <= 1'b0;
+      port_index <= 6'd0;
+      arrival_index <= 6'd0;
+    end else begin
+      ready <= enable;
+      port_valid <= ingress_tvalid && ready;
+      if (ingress_tvalid && ready) begin
+        port_index <= arrival_index;
+        if (ingress_tlast) begin
+          arrival_index <= 6'd0;
+        end else if (arrival_index != CUT_INDEX) begin
+          arrival_index <= arrival_index + 6'd1;
+        end
+      end
+    end
+  end
+
+  // Qualified by port_valid.
+  always_ff @(posedge clk) begin
+    port_data <= ingress_tdata;
+    port_user <= ingress_tuser;
+    port_last <= ingress_tlast;
+  end
+
+  // HEADER CHECK
+  logic header;
+  logic sync_ok;
+  logic lookup_busy;                          // one lookup at a time, until its header leaves the head
+  logic header_leaves;
+  logic accept_header;
+  logic keep_packet;
+  logic store_word;
+
+  assign header = port_valid && port_index == 6'd0;
+  assign sync_ok = port_data[31:24] == 8'h47;
+  assign accept_header = header && sync_ok && (!lookup_busy || header_leaves);
+  assign store_word = port_valid && (header ? accept_header : keep_packet) && port_index != CUT_INDEX;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_packet <= 1'b0;
+      sync_error <= 1'b0;
+      length_error <= 1'b0;
+    end else begin
+      if (header) begin
+        keep_packet <= accept_header;
+      end
+      sync_error <= header && !sync_ok;
+      length_error <= port_valid && ((port_last && port_index < LAST_INDEX) || (!port_last && port_index == LAST_INDEX));
+    end
+  end
+
+  // LOOKUP REQUEST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_busy <= 1'b0;
+      request_valid <= 1'b0;
+      request_session <= 8'd0;
+      request_pid <= 13'd0;
+      request_payload <= 1'b0;
+    end else begin
+      if (accept_header) begin
+        lookup_busy <= 1'b1;
+      end else if (header_leaves) begin
+        lookup_busy <= 1'b0;
+      end
+
+      if (accept_header) begin
+        request_valid <= 1'b1;
+        request_session <= port_user;
+        request_pid <= port_data[20:8];
+        request_payload <= port_data[4];
+      end else if (request_grant) begin
+        request_valid <= 1'b0;
+      end
+    end
+  end
+
+  // LOOKUP RESULT
+  // The result is valid for one cycle, so it is held for the header. The context stays until the
+  // header has left the lane, because pmt_rewrite takes it with the first word.
+  logic           result_held;
+  logic           result_ready;
+  lookup_result_t result_kept;
+  lookup_result_t result_now;
+  logic           result_clock;
+
+  clock_gate u_result_gate (
+    .clock       (clk),
+    .enable      (result_valid),
+    .test_enable (test_enable),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_kept <= result;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_held <= 1'b0;
+    end else begin
+      result_held <= (result_held || result_valid) && !header_leaves;
+    end
+  end
+
+  assign result_ready = result_valid || result_held;
+  assign result_now = result_valid ? result : result_kept;
+  assign packet_context = result_kept.pmt_context;
+
+  // WORD FIFO
+  // Eight words cover a lookup granted three cycles late.
+  logic [FIFO_DEPTH-1:0][31:0] fifo_data;
+  logic [FIFO_DEPTH-1:0]       fifo_first;
+  logic [FIFO_DEPTH-1:0]       fifo_last;
+  logic [FIFO_DEPTH-1:0]       fifo_clock;
+  logic [2:0]                  write_pointer;
+  logic [2:0]                  read_pointer;
+  logic [2:0]                  second_pointer;
+  logic [3:0]                  fifo_count;
+  logic                        pop;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    clock_gate u_entry_gate (
+      .clock       (clk),
+      .enable      (store_word && write_pointer == 3'(i)),
+      .test_enable (test_enable),
+      .gated_clock (fifo_clock[i])
+    );
+
+    logic [31:0] entry_data;
+    logic        entry_first;
+    logic        entry_last;
+
+    always_ff @(posedge fifo_clock[i]) begin
+      entry_data <= port_data;
+      entry_first <= port_index == 6'd0;
+      entry_last <= port_last || port_index == LAST_INDEX;
+    end
+
+    assign fifo_data[i] = entry_data;
+    assign fifo_first[i] = entry_first;
+    assign fifo_last[i] = entry_last;
+  end
+
+  assign second_pointer = read_pointer + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      fifo_count <= 4'd0;
+    end else begin
+      if (store_word) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      fifo_count <= fifo_count + {3'd0, store_word} - {3'd0, pop};
+    end
+  end
+
+  // HEAD WORD
+  // The head is the next word to leave. Once it leaves, the word behind it becomes the head, which
+  // is the look-ahead that pmt_rewrite reads beside the output register.
+  logic        head_valid;
+  logic [31:0] head_data;
+  logic        head_first;
+  logic        head_last;
+  logic        forwarding;                    // body words of the head packet go out
+  logic        next_present;
+  logic        pmt_words_present;
+  logic        advance;
+  logic        emit;
+  logic        header_ready;
+
+  assign next_present = fifo_count != 4'd0;
+  assign pmt_words_present = head_last || fifo_count >= 4'd2 || (next_present && fifo_last[read_pointer]);
+  assign header_ready = result_ready && (result_now.pmt ? pmt_words_present : head_last || next_present);
+
+  always_comb begin
+    if (!head_valid) begin
+      advance = 1'b0;
+    end else if (head_first) begin
+      advance = header_ready;
+    end else if (forwarding) begin
+      advance = head_last || next_present;
+    end else begin
+      advance = 1'b1;
+    end
+  end
+
+  assign header_leaves = advance && head_first;
+  assign emit = advance && (head_first ? result_now.forward : forwarding);
+  assign pop = next_present && (advance || !head_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_first <= 1'b0;
+      head_last <= 1'b0;
+      forwarding <= 1'b0;
+    end else begin
+      if (advance || !head_valid) begin
+        head_valid <= next_present;
+        head_first <= fifo_first[read_pointer];
+        head_last <= fifo_last[read_pointer];
+      end
+      if (header_leaves) begin
+        forwarding <= result_now.forward;
+      end
+    end
+  end
+
+  // Qualified by head_valid.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_data <= fifo_data[read_pointer];
+    end
+  end
+
+  assign lookahead_data = head_data;
+
+  // PMT FIT AND VERSION
+  logic [15:0] section_head;                  // pointer_field and table_id in word 1
+  logic        syntax_indicator;
+  logic [11:0] section_length;
+  logic        section_fits;
+  logic [4:0]  input_version;
+  logic [4:0]  output_version;
+
+  assign section_head = fifo_data[read_pointer][31:16];
+  assign syntax_indicator = fifo_data[read_pointer][15];
+  assign section_length = fifo_data[read_pointer][11:0];
+
+  assign section_fits = head_data[22]
+                     && head_data[5:4] == 2'b01
+                     && !head_last
+                     && !fifo_last[read_pointer]
+                     && section_head == 16'h0002
+                     && syntax_indicator
+                     && section_length <= MAX_SECTION_LENGTH;
+
+  assign input_version = fifo_data[second_pointer][13:9];
+
+  always_comb begin
+    if (result_now.pmt_context.input_version_valid && result_now.pmt_context.input_version != input_version) begin
+      output_version = result_now.pmt_context.output_version + 5'd1;
+    end else begin
+      output_version = result_now.pmt_context.output_version;
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_valid <= 1'b0;
+      packet_first <= 1'b0;
+      packet_last <= 1'b0;
+      pmt_error <= 1'b0;
+    end else begin
+      packet_valid <= emit;
+      packet_first <= emit && head_first;
+      packet_last <= emit && head_last;
+      pmt_error <= emit && head_first && result_now.pmt && !section_fits;
+    end
+  end
+
+  // Qualified by packet_valid, and packet_info by packet_first.
+  always_ff @(posedge clk) begin
+    if (head_first) begin
+      packet_data <= {head_data[31:21], result_now.pid, head_data[7:4], result_now.continuity};
+    end else begin
+      packet_data <= head_data;
+    end
+    packet_info.channel <= result_now.channel;
+    packet_info.version <= result_now.version;
+    packet_info.session <= request_session;
+    packet_info.pmt <= result_now.pmt;
+    packet_info.drop <= result_now.pmt && !section_fits;
+    packet_info.input_version <= input_version;
+    packet_info.output_version <= output_version;
+  end
 
 endmodule
