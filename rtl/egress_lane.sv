@@ -189,7 +189,6 @@ module egress_lane #(
   logic [DEST_WIDTH-1:0] chosen_dest;
   logic                  chosen_stale;
   logic                  data_start;
-  logic                  drop_room;
   logic                  stale_take;
   logic                  packet_take;
   logic                  drop_hold_valid;
@@ -225,14 +224,15 @@ module egress_lane #(
     end
   end
 
-  assign data_start = state == STATE_IDLE && !pat_due_any && chosen_found && credit_ok;
-  assign drop_room = ~drop_hold_valid | ~sent_event;
-  assign stale_take = data_start & chosen_stale & drop_room;
+  // The pop does not wait for the stale check either. A held drop release stops the choice
+  // instead, so every head taken can be dropped.
+  assign data_start = state == STATE_IDLE && !pat_due_any && chosen_found && credit_ok && !drop_hold_valid;
+  assign stale_take = data_start & chosen_stale;
   assign packet_take = data_start & ~chosen_stale;
 
   always_comb begin
     queue_pop = 4'd0;
-    if (stale_take || packet_take) begin
+    if (data_start) begin
       queue_pop[chosen_buffer] = 1'b1;
     end
   end
@@ -247,10 +247,12 @@ module egress_lane #(
   logic                  data_last_read;
 
   always_comb begin
+    // Word 0 is never ahead of an open writer, whose count is at least 1, so the registered slot
+    // stands in for the chosen one and keeps the writer check off the path to the macro.
     if (state == STATE_IDLE) begin
       read_request_valid = data_start;
       read_request_buffer = chosen_buffer;
-      read_request_slot = chosen_entry.slot;
+      read_request_slot = data_slot;
       read_request_word = 6'd0;
       read_request_address = slot_base(chosen_entry.slot);
     end else begin
