@@ -239,6 +239,16 @@ module egress_buffer #(
   assign new_entry.version = stage_info.version;
   assign new_entry.session = stage_info.session;
 
+  logic [3:0] queue_push;
+  logic [3:0] queue_take;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      queue_push[l] = accept && stage_lane == 2'(l);
+      queue_take[l] = queue_pop[l] && queue_valid[l];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_entries <= '0;
@@ -246,23 +256,19 @@ module egress_buffer #(
       queue_valid <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        logic push;
-        logic pop;
-        push = accept && stage_lane == 2'(l);
-        pop = queue_pop[l] && queue_valid[l];
         for (int i = 0; i < SLOT_CAP; i++) begin
-          if (pop) begin
-            if (push && queue_count[l] == 3'(i + 1)) begin
+          if (queue_take[l]) begin
+            if (queue_push[l] && queue_count[l] == 3'(i + 1)) begin
               queue_entries[l][i] <= new_entry;
             end else if (i < SLOT_CAP - 1) begin
               queue_entries[l][i] <= queue_entries[l][(i + 1) % SLOT_CAP];
             end
-          end else if (push && queue_count[l] == 3'(i)) begin
+          end else if (queue_push[l] && queue_count[l] == 3'(i)) begin
             queue_entries[l][i] <= new_entry;
           end
         end
-        queue_count[l] <= queue_count[l] + 3'(push) - 3'(pop);
-        queue_valid[l] <= (queue_count[l] + 3'(push) - 3'(pop)) != 3'd0;
+        queue_count[l] <= queue_count[l] + 3'(queue_push[l]) - 3'(queue_take[l]);
+        queue_valid[l] <= (queue_count[l] + 3'(queue_push[l]) - 3'(queue_take[l])) != 3'd0;
       end
     end
   end
