@@ -230,7 +230,9 @@ already advanced for a packet dropped at the PMT or buffer rules.
 A packet of other than 47 words is handled by its first 47 words and counted in
 ``LENGTH_ERRORS``. For a long packet, the words after the 47th are discarded up to its ``tlast``.
 A short packet that is forwarded still goes out as 47 words, and the words after its last word are
-unspecified. The lane that follows it is not disturbed.
+unspecified. A lane holds one header at a time while it waits for the lookup, so a packet whose
+header arrives less than 8 words after the header of a short packet is dropped and not counted.
+Every later packet is handled normally.
 
 Forwarded packets
 -----------------
@@ -247,8 +249,8 @@ channel within the lane. Its header is rewritten and every other byte is kept, e
 
 A PMT packet fits the rewrite when it has ``payload_unit_start_indicator`` set,
 ``adaptation_field_control`` = 01, ``pointer_field`` = 0, ``table_id`` = 0x02,
-``section_syntax_indicator`` = 1 and a ``section_length`` of at most 180, so that the whole
-section lies in this packet. The rewrite then changes these fields of the section.
+``section_syntax_indicator`` = 1 and a ``section_length`` from 13 to 180, so that the fixed
+fields and the CRC are there and the whole section lies in this packet. The rewrite then changes these fields of the section.
 
 .. list-table::
    :header-rows: 1

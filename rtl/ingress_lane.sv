@@ -50,6 +50,7 @@ module ingress_lane
   localparam int FIFO_DEPTH = 8;
   localparam logic [5:0] LAST_INDEX = 6'(PACKET_WORDS - 1);
   localparam logic [5:0] CUT_INDEX = 6'(PACKET_WORDS);
+  localparam logic [11:0] MIN_SECTION_LENGTH = 12'd13;  // fixed fields and CRC, no loop
   localparam logic [11:0] MAX_SECTION_LENGTH = 12'd180;
 
   // PORT REGISTER
@@ -308,6 +309,7 @@ module ingress_lane
                      && !fifo_last[read_pointer]
                      && section_head == 16'h0002
                      && syntax_indicator
+                     && section_length >= MIN_SECTION_LENGTH
                      && section_length <= MAX_SECTION_LENGTH;
 
   assign input_version = fifo_data[second_pointer][13:9];
