@@ -193,7 +193,6 @@ def read_def(path):
 class Report:
     def __init__(self):
         self.failed = []
-        self.lines = []
 
     def result(self, name, passed, figure):
         status = "PASS" if passed else "FAIL"
