@@ -238,8 +238,8 @@ module session_lookup
     pmt_read_go = (|pmt_pending) && !grant_any && state_room_two;
   end
 
-  // A buffer takes at most one packet in 47 cycles and a held accept waits only for lookup grants,
-  // so a holder is always free again before its buffer's next accept.
+  // A buffer takes at most one packet in 47 cycles, and a held accept waits only for a few lookup
+  // grants and queue drains, so a holder is free again long before its buffer's next accept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pmt_pending <= '0;
@@ -283,22 +283,22 @@ module session_lookup
   // MACRO PORT SHARING
   // Lookups come first. A queue drains only when its macro was not read in this cycle or the
   // last one, so every queued write that a read missed is still queued when the read merges.
-  logic       row_write_go;
-  logic       row_read_go;
-  logic       state_read_go;
-  logic       state_read_now;
-  logic       state_read_last;
-  logic [7:0] state_read_address;
-  logic       state_drain;
-  logic       counter_drain;
-  logic       state_empty;
-  logic       counter_empty;
-  logic [7:0] state_head_session;
-  logic [7:0] counter_head_session;
+  logic        row_write_go;
+  logic        row_read_go;
+  logic        state_read_go;
+  logic        state_read_now;
+  logic        state_read_last;
+  logic [7:0]  state_read_address;
+  logic        state_drain;
+  logic        counter_drain;
+  logic        state_empty;
+  logic        counter_empty;
+  logic [7:0]  state_head_session;
+  logic [7:0]  counter_head_session;
   logic [63:0] state_head_data;
   logic [31:0] counter_head_data;
-  logic       s2_row_read;
-  logic       s2_state_read;
+  logic        s2_row_read;
+  logic        s2_state_read;
 
   always_comb begin
     row_write_ready = !grant_any;
@@ -322,8 +322,8 @@ module session_lookup
   end
 
   // PID-MAP MACROS
-  logic       map_enable;
-  logic [8:0] map_address;
+  logic         map_enable;
+  logic [8:0]   map_address;
   logic [255:0] map_read_data;
 
   always_comb begin
