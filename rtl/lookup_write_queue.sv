@@ -82,21 +82,45 @@ module lookup_write_queue #(
   assign head_session = entry_session[head];
   assign head_data = entry_data[head];
 
+  // ENTRY ORDER
+  // Occupancy and age order are kept in flops, so a search does not wait on the pointers.
+  logic [DEPTH-1:0]            entry_valid;
+  logic [DEPTH-1:0][DEPTH-1:0] entry_older;      // bit j of row i: entry j was pushed before entry i
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_older <= '0;
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (push && (tail == POINTER_BITS'(index))) begin
+          entry_valid[index] <= 1'b1;
+          entry_older[index] <= ~(DEPTH'(1) << index);
+        end else begin
+          if (pop && (head == POINTER_BITS'(index))) begin
+            entry_valid[index] <= 1'b0;
+          end
+          if (push) begin
+            entry_older[index][tail] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // NEWEST MATCH
-  logic [DEPTH-1:0][POINTER_BITS-1:0] entry_age;
-  logic [DEPTH-1:0]                   entry_match;
-  logic [DEPTH-1:0]                   entry_newest;
+  logic [DEPTH-1:0] entry_match;
+  logic [DEPTH-1:0] entry_newest;
 
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
-      entry_age[index] = POINTER_BITS'(index) - head;
-      entry_match[index] = ({1'b0, entry_age[index]} < count) && (entry_session[index] == search_session);
+      entry_match[index] = entry_valid[index] && (entry_session[index] == search_session);
     end
 
     for (int index = 0; index < DEPTH; index++) begin
       entry_newest[index] = entry_match[index];
       for (int other = 0; other < DEPTH; other++) begin
-        if ((other != index) && entry_match[other] && (entry_age[other] > entry_age[index])) begin
+        if (entry_match[other] && entry_older[other][index]) begin
           entry_newest[index] = 1'b0;
         end
       end
