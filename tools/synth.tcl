@@ -18,10 +18,15 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef -tech $platform/sg13g2_tech.lef
+read_lef $platform/sg13g2_stdcell.lef
 foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
+  if {[file exists $platform/$macro.lef]} {
+    read_lef $platform/$macro.lef
+  } else {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
 }
 
 # CELLS KEPT OUT
