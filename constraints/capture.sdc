@@ -44,21 +44,28 @@ proc port_register_clocks {port} {
   return [lsort -unique $clocks]
 }
 
-set tester_skips {core_clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3 test_mode scan_en}
-set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}[at_mean_arrival scan_clk0] -max [expr {0.4 * $scan_period}] $test_inputs
-set_input_delay {*}[at_mean_arrival scan_clk0] -min 0.0 $test_inputs
+set tester_skips {core_clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 
+# A port whose register is not found, such as one that reaches only a reset, is timed on scan_clk0.
+set edges {}
+foreach clock {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+  dict set edges $clock [at_mean_arrival $clock]
+}
+set budget [expr {0.4 * $scan_period}]
 foreach port [get_ports * -filter "direction != inout"] {
   if {[get_name $port] in $tester_skips} continue
+  set clocks [port_register_clocks $port]
+  if {![llength $clocks]} {
+    set clocks scan_clk0
+  }
   set add {}
-  foreach clock [port_register_clocks $port] {
-    set edge [at_mean_arrival $clock]
+  foreach clock $clocks {
+    set edge [dict get $edges $clock]
     if {[get_property $port direction] eq "input"} {
-      set_input_delay {*}$edge -max [expr {0.4 * $scan_period}] {*}$add $port
+      set_input_delay {*}$edge -max $budget {*}$add $port
       set_input_delay {*}$edge -min 0.0 -add_delay $port
     } else {
-      set_output_delay {*}$edge -max [expr {0.4 * $scan_period}] {*}$add $port
+      set_output_delay {*}$edge -max $budget {*}$add $port
       set_output_delay {*}$edge -min 0.0 -add_delay $port
     }
     set add -add_delay

@@ -81,11 +81,13 @@ proc port_register_clocks {port} {
   return [lsort -unique $clocks]
 }
 
+set edges [dict create core_clk $core ring_clk $ring]
+set budgets [dict create core_clk [expr {0.4 * $core_period}] ring_clk [expr {0.4 * $ring_period}]]
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set add {}
   foreach clock [port_register_clocks $port] {
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set edge [at_mean_arrival $clock]
+    set budget [dict get $budgets $clock]
+    set edge [dict get $edges $clock]
     if {[get_property $port direction] eq "input"} {
       set_input_delay {*}$edge -max $budget {*}$add $port
       set_input_delay {*}$edge -min 0.0 -add_delay $port

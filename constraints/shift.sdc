@@ -51,21 +51,28 @@ proc port_register_clocks {port} {
   return [lsort -unique $clocks]
 }
 
-set tester_skips {core_clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3 test_mode scan_en core_rst_n ring_rst_n}
-set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}[at_mean_arrival scan_clk0] -max [expr {0.4 * $scan_period}] $test_inputs
-set_input_delay {*}[at_mean_arrival scan_clk0] -min 0.0 $test_inputs
+set tester_skips {core_clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3 core_rst_n ring_rst_n}
 
+# A port whose register is not found, such as one that reaches only a reset, is timed on scan_clk0.
+set edges {}
+foreach clock {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+  dict set edges $clock [at_mean_arrival $clock]
+}
+set budget [expr {0.4 * $scan_period}]
 foreach port [get_ports * -filter "direction != inout"] {
   if {[get_name $port] in $tester_skips} continue
+  set clocks [port_register_clocks $port]
+  if {![llength $clocks]} {
+    set clocks scan_clk0
+  }
   set add {}
-  foreach clock [port_register_clocks $port] {
-    set edge [at_mean_arrival $clock]
+  foreach clock $clocks {
+    set edge [dict get $edges $clock]
     if {[get_property $port direction] eq "input"} {
-      set_input_delay {*}$edge -max [expr {0.4 * $scan_period}] {*}$add $port
+      set_input_delay {*}$edge -max $budget {*}$add $port
       set_input_delay {*}$edge -min 0.0 -add_delay $port
     } else {
-      set_output_delay {*}$edge -max [expr {0.4 * $scan_period}] {*}$add $port
+      set_output_delay {*}$edge -max $budget {*}$add $port
       set_output_delay {*}$edge -min 0.0 -add_delay $port
     }
     set add -add_delay
@@ -73,30 +80,56 @@ foreach port [get_ports * -filter "direction != inout"] {
 }
 
 # FUNCTIONAL PATHS BETWEEN STAGGER GROUPS
-# While scan_en is high every scan flop loads its scan input, so nothing that reaches a D pin is captured.
-# Paths between groups into D pins are false pair by pair, and scan inputs and lockup latches stay timed.
+# While scan_en is high every scan flop loads its scan input, so nothing that reaches a D pin from
+# another stagger group is captured. Those paths are false for hold and keep only a bound of one
+# shift period for setup, because the sign-off holds every path between clocks to a bound. Scan
+# inputs and lockup latches stay timed against the stagger.
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "lib_pin_name == D"]
-# Group 0 into group 1: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 0 into group 2: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk2]
-# Group 0 into group 3: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 1 into group 0: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk0]
-# Group 1 into group 2: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk2]
-# Group 1 into group 3: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 2 into group 0: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk0]
-# Group 2 into group 1: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 2 into group 3: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 3 into group 0: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk0]
-# Group 3 into group 1: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 3 into group 2: D is not loaded in shift.
-set_false_path -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk2]
+# Group 0 into group 1: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk1]
+# Group 0 into group 1: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk1]
+# Group 0 into group 2: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk2]
+# Group 0 into group 2: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk2]
+# Group 0 into group 3: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk3]
+# Group 0 into group 3: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk3]
+# Group 1 into group 0: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk0]
+# Group 1 into group 0: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk0]
+# Group 1 into group 2: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk2]
+# Group 1 into group 2: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk2]
+# Group 1 into group 3: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk3]
+# Group 1 into group 3: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk3]
+# Group 2 into group 0: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk0]
+# Group 2 into group 0: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk0]
+# Group 2 into group 1: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk1]
+# Group 2 into group 1: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk1]
+# Group 2 into group 3: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk3]
+# Group 2 into group 3: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk3]
+# Group 3 into group 0: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk0]
+# Group 3 into group 0: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk0]
+# Group 3 into group 1: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk1]
+# Group 3 into group 1: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk1]
+# Group 3 into group 2: D is not loaded in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk2]
+# Group 3 into group 2: D is not loaded in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk2]

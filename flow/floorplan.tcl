@@ -1,9 +1,7 @@
 source flow/kit.tcl
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+foreach lef $lef_files {
+  read_lef $lef
 }
 read_verilog $::env(FLOW_NETLIST)
 link_design sdvmux
@@ -55,7 +53,7 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 align_tracks
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5

@@ -10,6 +10,18 @@ set macro_masters {
 
 set_thread_count $::env(FLOW_THREADS)
 
+# LEF VIEWS
+# The platform's technology and cell views, which the sign-off reads too; a macro's own view
+# comes from the platform where it has one, else from the kit.
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach master $macro_masters {
+  if {[file exists $platform/lef/$master.lef]} {
+    lappend lef_files $platform/lef/$master.lef
+  } else {
+    lappend lef_files $kit/sg13g2_sram/lef/$master.lef
+  }
+}
+
 # SLOW CORNER LIBRARIES
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $macro_masters {

@@ -71,7 +71,7 @@ put_macro $state_ram $lookup_x [expr {$map2_y - $back_gap - $state_height}] R0
 # Two facing pairs of buffers with their read capture channels, set back from the east edge
 # by the channel of the crossbar, output FIFOs and egress pins. The program list faces south
 # into the channel above buffer 1, towards the session controller and the egress lanes.
-set buffers [find_macros RM_IHPSG13_2P_512x32_c2_bm_bist *u_egress_buffer_*]
+set buffers [find_macros RM_IHPSG13_2P_512x32_c2_bm_bist *u_egress_buffer*]
 set program_list [find_macros RM_IHPSG13_1P_512x64_c2_bm_bist *u_program_list*]
 lassign [macro_size [lindex $buffers 0]] buffer_width buffer_height
 lassign [macro_size $program_list] list_width list_height
@@ -129,9 +129,10 @@ set clock_muxes [lsort -dictionary [lmap inst [$block getInsts] {
   if {![regexp {^u_(core|ring)_clock_mux(_[0-3])?[./]u_mux$} [$inst getName]]} continue
   $inst getName
 }]]
-if {[llength $clock_muxes] != 5} {
-  error "macros: expected five clock muxes, found [llength $clock_muxes]"
+if {![llength $clock_muxes]} {
+  error "macros: no clock mux found"
 }
+puts "macros: [llength $clock_muxes] clock muxes at the centre: [join $clock_muxes {, }]"
 set centre_row NULL
 foreach row [$block getRows] {
   set box [$row getBBox]

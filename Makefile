@@ -1,0 +1,131 @@
+include tools/tools.mk
+
+THREADS := 4
+BUILD := build
+SYNTH := $(BUILD)/synth
+PNR := $(BUILD)/pnr
+STAMPS := $(BUILD)/stamps
+MODES := func shift capture
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/sdvmux.toml
+
+export FLOW_BUILD := $(PNR)
+export FLOW_THREADS := $(THREADS)
+export FLOW_NETLIST := $(SYNTH)/sdvmux.v
+
+.PHONY: all synth floorplan place ci-flow equiv equiv-ci early early-ci bench model signoff targets ci FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage is
+# redone when the content of its inputs changes and not when a file is merely touched.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a command into a log, and shows the log's end if it fails.
+define logged
+	$(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth: design.json $(RTL) constraints/func.sdc $(SYNTH_TOOL_FILES) FORCE
+	$(stamp)
+
+$(SYNTH)/sdvmux.v: $(STAMPS)/synth
+	rm -rf $(SYNTH)
+	mkdir -p $(SYNTH)
+	$(call logged,$(SYNTHESIZE) $(SYNTH) $(THREADS) constraints/func.sdc $(RTL),$(SYNTH)/synth.log)
+
+synth: $(SYNTH)/sdvmux.v
+	@cat $(SYNTH)/reports/area.txt
+
+# LAYOUT STAGES
+# $(call layout_stage,DATABASE,SCRIPT,INPUTS)
+define layout_stage
+$(STAMPS)/$(1): $(3) flow/kit.tcl flow/$(2).tcl $(LAYOUT_TOOL_FILES) FORCE
+	$$(stamp)
+
+$(PNR)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(PNR)
+	$$(call logged,$(LAYOUT) flow/$(2).tcl,$(PNR)/$(1).log)
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/sdvmux.v constraints/func.sdc))
+$(eval $(call layout_stage,2_macros,macros,$(PNR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_pins,pins,$(PNR)/2_macros.odb constraints/func.sdc))
+$(eval $(call layout_stage,4_grid,grid,$(PNR)/3_pins.odb))
+$(eval $(call layout_stage,5_global,global,$(PNR)/4_grid.odb constraints/func.sdc $(wildcard flow/scan_*.tcl)))
+$(eval $(call layout_stage,6_place,detail,$(PNR)/5_global.odb constraints/func.sdc))
+
+# MODE CHECKS
+# Each mode's constraints on a placed database, in a session of their own: every endpoint
+# constrained, every name matched, and the slack by mode.
+# $(call mode_check,DATABASE,MODE)
+define mode_check
+$(STAMPS)/$(1)_$(2): $(PNR)/$(1).odb constraints/$(2).sdc flow/kit.tcl flow/modes.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$$(stamp)
+
+$(PNR)/$(1)_$(2).done: $(STAMPS)/$(1)_$(2)
+	$$(call logged,FLOW_STAGE=$(1) FLOW_MODE=$(2) $(LAYOUT) flow/modes.tcl,$(PNR)/$(1)_$(2).log)
+	touch $$@
+endef
+
+$(foreach mode,$(MODES),$(eval $(call mode_check,5_global,$(mode))))
+$(foreach mode,$(MODES),$(eval $(call mode_check,6_place,$(mode))))
+
+floorplan: $(PNR)/4_grid.odb
+
+ci-flow: $(foreach mode,$(MODES),$(PNR)/5_global_$(mode).done)
+
+place: $(PNR)/6_place.odb $(foreach mode,$(MODES),$(PNR)/6_place_$(mode).done)
+	@cat $(PNR)/6_place_wns.rpt $(PNR)/6_place_tns.rpt
+
+# EQUIVALENCE
+# The last netlist of the layout against the RTL, with scan_en held low.
+# $(call equivalence,DATABASE)
+define equivalence
+$(STAMPS)/equiv_$(1): $(PNR)/$(1).odb $(SYNTH)/sdvmux.v $(RTL) $(EQUIV_TOOL_FILES) FORCE
+	$$(stamp)
+
+$(BUILD)/equiv/$(1)/passed: $(STAMPS)/equiv_$(1)
+	rm -rf $(BUILD)/equiv/$(1)
+	mkdir -p $(BUILD)/equiv/$(1)
+	$$(call logged,$(EQUIVALENCE) $(PNR)/$(1).v $(BUILD)/equiv/$(1) $(THREADS) $(RTL),$(BUILD)/equiv/$(1).log)
+	touch $$@
+endef
+
+$(eval $(call equivalence,5_global))
+$(eval $(call equivalence,6_place))
+
+equiv: $(BUILD)/equiv/6_place/passed
+
+equiv-ci: $(BUILD)/equiv/5_global/passed
+
+# SIGN-OFF
+early: $(PNR)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR)/6_place.def --out $(BUILD)/signoff/early
+
+early-ci: $(PNR)/5_global.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR)/5_global.def --out $(BUILD)/signoff/early-ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# FLOORPLAN AND SCAN TARGETS
+targets: $(PNR)/5_global.odb
+	python3 scripts/check_targets.py --def $(PNR)/5_global.def --chains $(PNR)/scan_chains.json \
+	  --settings flow/kit.tcl --settings flow/floorplan.tcl
+
+# MODELS
+-include model/murphi/model.mk
+
+# CONTINUOUS INTEGRATION
+ci: bench ci-flow equiv-ci early-ci targets

@@ -1,0 +1,88 @@
+include = "signoff/sdvmux.limits.toml"
+design = "design.json"
+
+# The four scan clocks come from one tester at fixed offsets, so paths between them are timed, not crossings.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# TEST MODE PORTS
+# In shift and capture the tester drives and strobes every port at 40% of the scan period, as it does the test pins.
+[[timing.port]]
+name = ["ingress*", "egress*", "session_*", "ring_in_*", "ring_out_*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+
+# MACROS
+# Eleven instances: four PID maps and the program list, the state and counter memories, four egress buffers.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SUPPLY TAPS
+# Six taps a rail, three on each edge bus at a sixth, a half and five sixths of the die width,
+# VSS one strap pitch east of VDD. The grid stage writes them to build/pnr/supply_taps.txt.
+[power]
+sources.VDD = [
+  ["TopMetal1", 396.40, 15.00], ["TopMetal1", 1189.20, 15.00], ["TopMetal1", 1982.00, 15.00],
+  ["TopMetal1", 396.40, 1568.00], ["TopMetal1", 1189.20, 1568.00], ["TopMetal1", 1982.00, 1568.00],
+]
+sources.VSS = [
+  ["TopMetal1", 456.40, 47.00], ["TopMetal1", 1249.20, 47.00], ["TopMetal1", 2042.00, 47.00],
+  ["TopMetal1", 456.40, 1536.00], ["TopMetal1", 1249.20, 1536.00], ["TopMetal1", 2042.00, 1536.00],
+]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops swap in after the floorplan and the chains, with their lockup latches, are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between stagger groups and clock domains on the scan chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers and the tester drives both resets in step with the scan clocks"
+
+# LAYOUT
+[files]
+synth = "build/synth/sdvmux.v"
+def = "build/pnr/6_place.def"
