@@ -49,6 +49,13 @@ write_verilog $work/in/netlist.v
 TCL
 laypnr -exit "$laypnr_script" > "$work/strip.log" 2>&1
 
+# An x, an undriven net or a case the RTL leaves open may take any value in the netlist; a strict
+# reading of x is kept for an RTL whose reference names none.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+fi
+
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -57,11 +64,13 @@ verilog_design1_top: 'sdvmux'
 verilog_design2_top: 'sdvmux'
 liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['core_clk', 'ring_clk', 'scan_clk0', 'scan_clk1', 'scan_clk2', 'scan_clk3']
 control_rule: off
 constants: {scan_en: 0}
+reset: {core_rst_n: 0, ring_rst_n: 0}
+reset_cycles: 4
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 1800
