@@ -177,7 +177,7 @@ package sdvmux_model_pkg;
       return 0;
     if (!packet.b[6][7])
       return 0;
-    if (packet.section_length() > 180)
+    if (packet.section_length() < 13 || packet.section_length() > 180)
       return 0;
     return 1;
   endfunction

@@ -93,6 +93,10 @@ module egress_monitor #(
         if (count == PACKET_WORDS || tlast === 1'b1) begin
           if (count == PACKET_WORDS) begin
             packets++;
+            if (trace_on)
+              note($sformatf("trace: egress %0d tdest %0d from cycle %0d: %08h %08h %08h %08h %08h %08h ... %08h", LANE,
+                             packet_dest, first_edge, words[0], words[1], words[2], words[3], words[4], words[5],
+                             words[46]));
             board.observe(LANE, packet_dest, words, first_edge, cycle + 1);
           end
           count = 0;

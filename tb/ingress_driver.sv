@@ -16,6 +16,8 @@ module ingress_driver #(
   import sdvmux_scoreboard_pkg::*;
 
   ingress_item current;
+  longint words_taken;
+  longint short_headers[$];
   int  word_index;
   int  idle_left;
   bit  fire;
@@ -29,6 +31,7 @@ module ingress_driver #(
     word_index = 0;
     idle_left = 0;
     fire = 1'b0;
+    words_taken = 0;
   end
 
   always @(negedge clk) begin
@@ -36,10 +39,22 @@ module ingress_driver #(
     if (fire && current != null) begin
       if (word_index == 0) begin
         current.header_edge = cycle;
+        current.header_word = words_taken;
         current.header_taken = 1;
+        foreach (short_headers[i])
+          if (words_taken - short_headers[i] < 8)
+            current.lost_after_short = 1;
+        while (short_headers.size() > 0 && words_taken - short_headers[0] >= 8)
+          void'(short_headers.pop_front());
+        if (current.word_count < PACKET_WORDS)
+          short_headers.push_back(words_taken);
         board.ingress_header(current);
+        if (trace_on)
+          note($sformatf("trace: ingress %0d serial %0d tag %0d header %08h", LANE, current.serial, current.tag,
+                         current.word(0)));
       end
       word_index++;
+      words_taken++;
       if (word_index == current.word_count) begin
         current.last_edge = cycle;
         current.done = 1;
@@ -51,6 +66,8 @@ module ingress_driver #(
     end
 
     // a core reset loses a packet that has started
+    if (core_reset_low)
+      short_headers.delete();
     if (core_reset_low && current != null && word_index > 0) begin
       current.aborted = 1;
       current = null;

@@ -120,6 +120,10 @@ module ring_driver (
             if (out_data !== expected)
               fail($sformatf("ring: byte %0d of frame %02h %02h %02h %02h left as %02h, expected %02h", sent_index[slot],
                              frame.b[0], frame.b[1], frame.b[2], frame.b[3], out_data, expected));
+            if (trace_on && sent_index[slot] == 7)
+              note($sformatf("trace: ring frame %02h %02h %02h %02h %02h %02h %02h %02h left, last byte %02h",
+                             frame.b[0], frame.b[1], frame.b[2], frame.b[3], frame.b[4], frame.b[5], frame.b[6],
+                             frame.b[7], out_data));
             if (frame.item != null) begin
               if (frame.item_offset + sent_index[slot] == frame.item.out_bytes.size())
                 frame.item.out_bytes.push_back(out_data);

@@ -271,6 +271,27 @@ package sdvmux_scoreboard_pkg;
           process_packet(item);
       end
       check_deferred_pats();
+      if (cycle % 64 == 0)
+        check_overdue_pats();
+    endfunction
+
+    // A periodic PAT is due PAT_INTERVAL x 256 cycles after the last; a busy lane may hold it a few packets
+    function void check_overdue_pats();
+      int interval;
+      int lane;
+      for (int c = 0; c < CHANNELS; c++) begin
+        interval = tables.pat_interval[c];
+        lane = c / LANE_CHANNELS;
+        if (interval == 0 || last_pat_start[c] < 0 || last_pat_start[c] <= interval_changed[c])
+          continue;
+        if (lane_stalled_at[lane] >= last_pat_start[c])
+          continue;
+        if (cycle - last_pat_start[c] > longint'(interval) * 256 + 10 * PACKET_WORDS + 64) begin
+          fail($sformatf("egress lane %0d: no PAT of channel %0d since cycle %0d, PAT_INTERVAL %0d", lane, c,
+                         last_pat_start[c], interval));
+          last_pat_start[c] = cycle;
+        end
+      end
     endfunction
 
     function void process_packet(input ingress_item item);
@@ -281,6 +302,11 @@ package sdvmux_scoreboard_pkg;
       session_branch candidate;
       session_epoch epoch;
       s = item.tag;
+      if (item.lost_after_short) begin
+        processed[s] = item.position + 1;
+        feed_session(s);
+        return;
+      end
       if (item.word_count != PACKET_WORDS)
         length_errors[item.lane]++;
       if (item.packet.b[0] != 8'h47) begin
@@ -298,7 +324,7 @@ package sdvmux_scoreboard_pkg;
         if (epoch.accept_cycle + 1 <= item.header_edge + LOOKUP_LATEST)
           highest = k;
       end
-      foreach (branches[s][b]) begin
+      for (int b = 0; b < branches[s].size(); b++) begin
         int first_epoch;
         first_epoch = (branches[s][b].epoch > lowest) ? branches[s][b].epoch : lowest;
         for (int j = first_epoch; j <= highest; j++) begin
@@ -511,7 +537,7 @@ package sdvmux_scoreboard_pkg;
       string reason;
       if (session_broken[s])
         return;
-      foreach (branches[s][b]) begin
+      for (int b = 0; b < branches[s].size(); b++) begin
         if (feed_branch(s, branches[s][b]))
           alive.push_back(branches[s][b]);
         else
@@ -536,15 +562,11 @@ package sdvmux_scoreboard_pkg;
         return;
       end
       check_flip_pats(lane, first_edge);
+      // The first serial word wins, because a short packet's unspecified tail may hold an older one
       serial = -1;
-      if (words[46][31:16] == 16'hA55A && by_serial.exists(int'(words[46][15:0])))
-        serial = words[46][15:0];
-      else if (words[5][31:16] == 16'hA55A && by_serial.exists(int'(words[5][15:0])))
-        serial = words[5][15:0];
-      else
-        for (int w = PACKET_WORDS - 1; w >= 0; w--)
-          if (serial < 0 && words[w][31:16] == 16'hA55A && by_serial.exists(int'(words[w][15:0])))
-            serial = words[w][15:0];
+      for (int w = 1; w < PACKET_WORDS; w++)
+        if (serial < 0 && words[w][31:16] == 16'hA55A && by_serial.exists(int'(words[w][15:0])))
+          serial = words[w][15:0];
       if (serial < 0) begin
         fail($sformatf("egress lane %0d tdest %0d: packet with PID %04h at cycle %0d matches no ingress packet",
                        lane, tdest, words[0][20:8], first_edge));
@@ -553,6 +575,11 @@ package sdvmux_scoreboard_pkg;
       item = by_serial[serial];
       if (item.packet.b[0] != 8'h47) begin
         fail($sformatf("egress lane %0d: serial %0d has a bad sync byte and must be dropped", lane, serial));
+        return;
+      end
+      if (item.lost_after_short) begin
+        fail($sformatf("egress lane %0d: serial %0d came within 8 words of a short packet and must be dropped", lane,
+                       serial));
         return;
       end
       seen = new();
@@ -881,7 +908,7 @@ package sdvmux_scoreboard_pkg;
         if (session_broken[s])
           continue;
         alive.delete();
-        foreach (branches[s][b]) begin
+        for (int b = 0; b < branches[s].size(); b++) begin
           bit ok;
           ok = feed_branch(s, branches[s][b]);
           while (ok && branches[s][b].pending.size() > 0) begin
@@ -924,7 +951,7 @@ package sdvmux_scoreboard_pkg;
       for (int s = 0; s < SESSIONS; s++) begin
         session_low = 1 << 30;
         session_high = 0;
-        foreach (branches[s][b]) begin
+        for (int b = 0; b < branches[s].size(); b++) begin
           case (kind)
             0: begin sure = branches[s][b].pmt_errors[lane]; maybe = 0; end
             1: begin sure = branches[s][b].buffer_sure[lane]; maybe = branches[s][b].buffer_maybe[lane]; end

@@ -16,6 +16,7 @@ package sdvmux_stimulus_pkg;
   bit     ring_reset_low;        // ring_rst_n as driven
   bit     core_ready;            // sweep over, ports open
   int     serial_next;
+  bit     trace_on;              // +trace prints every transfer at the ports
 
   function automatic void fail(input string message);
     error_count++;
@@ -42,8 +43,10 @@ package sdvmux_stimulus_pkg;
     int       serial;
     int       position;          // index among its session's packets
     longint   header_edge;
+    longint   header_word;       // words taken on the lane before this header
     longint   last_edge;
     bit       header_taken;
+    bit       lost_after_short;  // header within 8 words of a short packet's header
     bit       done;
     bit       aborted;
 
@@ -55,10 +58,19 @@ package sdvmux_stimulus_pkg;
       serial = -1;
       position = -1;
       header_edge = -1;
+      header_word = -1;
+      lost_after_short = 0;
       last_edge = -1;
       header_taken = 0;
       done = 0;
       aborted = 0;
+    endfunction
+
+    // A short packet carries its serial in its last word
+    function void shorten(input int count);
+      word_count = count;
+      if (count >= 2 && count < PACKET_WORDS)
+        packet.set_word(count - 1, serial_word(serial));
     endfunction
 
     function bit [31:0] word(input int index);

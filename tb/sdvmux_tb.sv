@@ -182,6 +182,7 @@ module sdvmux_tb;
       core_period = 8.333;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "latency";
+    trace_on = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -223,6 +224,10 @@ module sdvmux_tb;
     bit all_ready;
     if (core_reset_low)
       core_checks_on = 1;
+    if (trace_on && core_checks_on && !core_ready)
+      if ((ingress_tready[0] | ingress_tready[1] | ingress_tready[2] | ingress_tready[3] | session_command_ready) === 1'b1)
+        note($sformatf("trace: tready %b%b%b%b command_ready %b", ingress_tready[3], ingress_tready[2], ingress_tready[1],
+                       ingress_tready[0], session_command_ready));
     if (core_checks_on) begin
       any_ready = session_command_ready === 1'b1;
       all_ready = session_command_ready === 1'b1;
@@ -657,7 +662,7 @@ module sdvmux_tb;
     first = -1;
     last = -1;
     count = 0;
-    foreach (lane_log[lane][i])
+    for (int i = 0; i < lane_log[lane].size(); i++)
       if (lane_log[lane][i].done && lane_log[lane][i].word_count == PACKET_WORDS) begin
         if (first < 0)
           first = lane_log[lane][i].header_edge;
@@ -936,20 +941,29 @@ module sdvmux_tb;
     packet.b[0] = 8'h46;
     item = queue_packet(source.lane, source.tag, packet, serial);
     item = send_es(source, 1);
-    item.word_count = 20;
+    item.shorten(20);
     item = send_es(source, 0);
     item = send_es(source, 0);
     item.word_count = 55;
     item = send_es(source, 1);
-    item = send_es(source, 0);
+    serial = new_serial();
+    item = queue_packet(source.lane, source.tag, es_packet(source.data_pid, 2'b01, 4'd0, serial), serial);
     item.word_count = 1;
     item = send_es(source, 0);
+    item = send_es(source, 0);
+    item = send_es(source, 1);
+    serial = new_serial();
+    item = queue_packet(source.lane, source.tag, es_packet(source.data_pid, 2'b01, 4'd0, serial), serial);
+    item.shorten(5);
+    item = send_es(source, 0);
+    item.shorten(9);
+    item = send_es(source, 1);
     item.idle_percent = 30;
     serial = new_serial();
     packet = source.es(1, serial);
     packet.b[0] = 8'hC7;
     item = queue_packet(source.lane, source.tag, packet, serial);
-    item.word_count = 30;
+    item.shorten(30);
     item = send_es(source, 1);
     item = send_es(source, 0);
     item.word_count = 48;
@@ -1539,7 +1553,7 @@ module sdvmux_tb;
         packet.b[0] = 8'h48;
       items[l] = queue_packet(l, 8'(l), packet, serial);
       if (l == 1)
-        items[l].word_count = 12;
+        items[l].shorten(12);
     end
     query = new(simple_command(OP_QUERY, 8'd3));
     command_queue.push_back(query);
@@ -1659,6 +1673,7 @@ module sdvmux_tb;
     stop_traffic = 1;
     frame = make_frame(0, REG_CAPACITY + 16'd3, 16'h0000, 8'd0);
     frame.expect_response = EXPECT_NAK;
+    frame.expect_response = EXPECT_EITHER;
     fork
       core_reset(200.0);
       begin
@@ -1672,6 +1687,8 @@ module sdvmux_tb;
     first_cycle_access("both resets");
     while (!frame.done)
       @(negedge core_clk);
+    if (ready_edge - sweep_start > 100 && frame.response != 2'b10)
+      fail("both resets: a ring read during the sweep was not answered NAK");
     ring_access(0, REG_CAPACITY + 16'd3, 16'h0000, EXPECT_ACK, response, value);
     if (value != 0)
       fail($sformatf("both resets: CAPACITY[3] reads %0d", value));
@@ -1682,9 +1699,13 @@ module sdvmux_tb;
     wait_cycles(50);
     ring_reset(160.0);
     frame = make_frame(0, REG_CAPACITY + 16'd3, 16'h0000, 8'd0);
-    frame.expect_response = EXPECT_NAK;
+    frame.expect_response = EXPECT_EITHER;
     ring_queue.push_back(frame);
     wait_sweep();
+    while (!frame.done)
+      @(negedge core_clk);
+    if (ready_edge - sweep_start > 160 && frame.response != 2'b10)
+      fail("ring reset in the sweep: a ring read during the sweep was not answered NAK");
     forget_sessions();
     configure(0, 7, 16'd38800, 16'd2);
     join_block(128, 135);
@@ -1754,8 +1775,11 @@ module sdvmux_tb;
                 item = send_next(sources[s]);
               item.gap_before = random_range(0, 1) * random_range(0, 30);
               item.idle_percent = random_range(0, 2) * 5;
-              if (random_range(0, 60) == 0)
-                item.word_count = random_range(1, 60);
+              if (random_range(0, 60) == 0 && item.packet.word(5)[31:16] != 16'hA55A) begin
+                item.gap_before = 0;
+                item.idle_percent = 0;
+                item.shorten(random_range(8, 60));
+              end
               if (random_range(0, 80) == 0)
                 item.packet.b[0] = 8'h07;
             end

@@ -80,6 +80,9 @@ module session_driver (
           fail($sformatf("session port: status of command %016h came %0d cycles after it was taken", waiting.word,
                          status_visible - waiting.accept_edge));
         waiting.done = 1;
+        if (trace_on)
+          note($sformatf("trace: command %016h taken at %0d, status %08h at %0d", waiting.word, waiting.accept_edge,
+                         waiting.status, waiting.status_edge));
         board.command_done(waiting);
         waiting = null;
       end
