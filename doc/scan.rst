@@ -213,9 +213,40 @@ it.
 Results
 -------
 
-The full design has not yet been through placement, so this section gives no counts. The
-stitch prints the group and chain figures in the placement log, and the table of runs keeps
-them with the run that made them.
+The figures below come from the first placement of the full design by the flow (stages
+``5_global`` and ``6_place`` in ``build/pnr``), at a point where the ring node held no flops
+yet. They will move as the units fill in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - scan flops
+     - units
+   * - 0
+     - 2,316
+     - lane 0 (2,290), ``u_crossbar`` (24), ``u_core_reset_sync`` (2)
+   * - 1
+     - 5,791
+     - ``u_lookup`` (3,501), lane 1 (2,290)
+   * - 2
+     - 4,607
+     - ``u_session_controller`` (2,317), lane 2 (2,290)
+   * - 3
+     - 2,361
+     - lane 3 (2,290), ``u_program_list`` (71)
+
+The groups differ by 150%, far over the 5% limit, so the stagger target is not met. The mean
+is 3,769 flops, and each lane slice brings 2,290 of them, so every group needs about 1,480
+flops of shared units. The lookup and the session controller must be split between groups.
+The stitch's plan moves 1,453 flops from group 1 to group 0, 569 from group 1 to group 3 and
+838 from group 2 to group 3.
+
+The 12 chains hold 1,256 or 1,257 flops each (0.08% apart). Chains 1, 6 and 10 cross from
+one group into the next through ``scan_lockup_1_0``, ``scan_lockup_6_0`` and
+``scan_lockup_10_0``, and the chain wire between flops is 294 mm after global placement.
+The target check passes every check but the stagger groups on ``6_place.def``, and the scan
+shift simulation of ``6_place.v`` passes all 12 chains.
 
 Not covered
 -----------
