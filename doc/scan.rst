@@ -32,30 +32,31 @@ its scan clock.
      - ``u_core_clock_mux_0``
      - ``scan_clk0``
      - 0, 25
-     - ingress lane 0, its PMT rewrite and buffer, egress lane 0, share of shared units
+     - ingress lane 0, its PMT rewrite and buffer, egress lane 0, part of the common units
    * - 1
      - ``u_core_clock_mux_1``
      - ``scan_clk1``
      - 6, 31
-     - lane 1 units, share of shared units
+     - lane 1 units, part of the common units
    * - 2
      - ``u_core_clock_mux_2``
      - ``scan_clk2``
      - 12, 37
-     - lane 2 units, share of shared units
+     - lane 2 units, part of the common units
    * - 3
      - ``u_core_clock_mux_3``, ``u_ring_clock_mux``
      - ``scan_clk3``
      - 18, 43
-     - lane 3 units, share of shared units, the ring domain
+     - lane 3 units, part of the common units, the ring domain
 
 The ring domain shifts on ``scan_clk3`` and counts in group 3, but it is a clock domain of
 its own, so chains enter and leave it through a lockup latch like any other crossing.
 
-The groups are balanced in the RTL, by the clock that each shared unit's flops take. The
-stitch prints the count of every group and of every unit within it, and when the groups
-differ by more than 5% (largest less smallest, over the smallest) it also prints how many
-flops of shared units must move from which group to which.
+The groups are balanced in the RTL, by the clock that the flops of each common unit (lookup,
+session controller, crossbar, program list, configuration registers) take. The stitch prints
+the count of every group and of every unit within it, and when the groups differ by more than
+5% (largest less smallest, over the smallest) it also prints how many flops of common units
+must move from which group to which.
 
 Chains
 ------
@@ -238,7 +239,7 @@ yet. They will move as the units fill in.
 
 The groups differ by 150%, far over the 5% limit, so the stagger target is not met. The mean
 is 3,769 flops, and each lane slice brings 2,290 of them, so every group needs about 1,480
-flops of shared units. The lookup and the session controller must be split between groups.
+flops of common units. The lookup and the session controller must be split between groups.
 The stitch's plan moves 1,453 flops from group 1 to group 0, 569 from group 1 to group 3 and
 838 from group 2 to group 3.
 

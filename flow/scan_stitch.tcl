@@ -280,7 +280,7 @@ if {$group_spread > 5.0} {
     if {$amount <= 0} {
       break
     }
-    puts "scan stitch: move $amount flops of shared units from group $giver to group $taker"
+    puts "scan stitch: move $amount flops of common units from group $giver to group $taker"
     dict incr surplus $giver [expr {-$amount}]
     dict incr surplus $taker $amount
   }
