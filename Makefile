@@ -120,9 +120,16 @@ signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # FLOORPLAN AND SCAN TARGETS
+# A target that misses stands in signoff/pending as targets.NAME, and the check must then fail on
+# exactly those, so a miss that is mended has to leave the list.
+TARGET_MISSES := $(shell awk '$$1 ~ /^targets\./ {sub(/^targets\./, "", $$1); print $$1}' signoff/pending 2>/dev/null)
+
 targets: $(PNR)/5_global.odb
+	@mkdir -p $(BUILD)
+	@printf '%s\n' $(TARGET_MISSES) | tr _ ' ' > $(BUILD)/target_misses.txt
 	python3 scripts/check_targets.py --def $(PNR)/5_global.def --chains $(PNR)/scan_chains.json \
-	  --settings flow/kit.tcl --settings flow/floorplan.tcl
+	  --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/detail.tcl \
+	  $(if $(TARGET_MISSES),--expect-fail $(BUILD)/target_misses.txt)
 
 # MODELS
 -include model/murphi/model.mk

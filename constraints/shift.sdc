@@ -81,55 +81,20 @@ foreach port [get_ports * -filter "direction != inout"] {
 
 # FUNCTIONAL PATHS BETWEEN STAGGER GROUPS
 # While scan_en is high every scan flop loads its scan input, so nothing that reaches a D pin from
-# another stagger group is captured. Those paths are false for hold and keep only a bound of one
-# shift period for setup, because the sign-off holds every path between clocks to a bound. Scan
-# inputs and lockup latches stay timed against the stagger.
+# another stagger group is captured. Only the next group's edge, 6 ns later, is too close for the
+# functional logic, so those three pairs keep a bound of one shift period instead of the stagger,
+# and lose their hold check. Every other pair has 12 ns or more and is timed as it stands, as are
+# scan inputs and lockup latches. The sign-off holds every path between clocks to a bound.
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "lib_pin_name == D"]
 # Group 0 into group 1: D is not loaded in shift, so the path is bounded by the shift period only.
 set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk1]
 # Group 0 into group 1: D is not loaded in shift, so there is no hold check.
 set_false_path -hold -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 0 into group 2: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk2]
-# Group 0 into group 2: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk2]
-# Group 0 into group 3: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 0 into group 3: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 1 into group 0: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk0]
-# Group 1 into group 0: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk0]
 # Group 1 into group 2: D is not loaded in shift, so the path is bounded by the shift period only.
 set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk2]
 # Group 1 into group 2: D is not loaded in shift, so there is no hold check.
 set_false_path -hold -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk2]
-# Group 1 into group 3: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 1 into group 3: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 2 into group 0: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk0]
-# Group 2 into group 0: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk0]
-# Group 2 into group 1: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 2 into group 1: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk1]
 # Group 2 into group 3: D is not loaded in shift, so the path is bounded by the shift period only.
 set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk3]
 # Group 2 into group 3: D is not loaded in shift, so there is no hold check.
 set_false_path -hold -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 3 into group 0: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk0]
-# Group 3 into group 0: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk0]
-# Group 3 into group 1: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 3 into group 1: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 3 into group 2: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk2]
-# Group 3 into group 2: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk3] -through $scan_data_pins -to [get_clocks scan_clk2]
