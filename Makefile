@@ -132,7 +132,13 @@ targets: $(PNR)/5_global.odb
 	  $(if $(TARGET_MISSES),--expect-fail $(BUILD)/target_misses.txt)
 
 # MODELS
--include model/murphi/model.mk
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+model:
+	@echo "model/murphi/model.mk is missing, so no model was checked"
+	@exit 1
+endif
 
 # CONTINUOUS INTEGRATION
 ci: bench ci-flow equiv-ci early-ci targets

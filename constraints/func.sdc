@@ -103,22 +103,22 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 # The raw core reset asserts asynchronously and reaches only its synchronizer, so it is bounded by one core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -comment "core reset to its synchronizer"
 # The raw core reset has no hold relation to any clock.
-set_false_path -hold -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n] -comment "core reset without hold"
 # The raw ring reset asserts asynchronously and reaches only its synchronizer, so it is bounded by one ring period.
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -comment "ring reset to its synchronizer"
 # The raw ring reset has no hold relation to any clock.
-set_false_path -hold -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n] -comment "ring reset without hold"
 
 # RING AND CORE CROSSING
 # Ring and core clocks are asynchronous, and register accesses cross as a request/acknowledge handshake through
 # two-flop synchronizers. Data held for the handshake must settle within one core period, which keeps it stable
 # before the synchronized request is seen two or more core edges later.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] -comment "ring to core handshake bound"
 # The acknowledge and read data back to the ring are bounded the same way.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] -comment "core to ring handshake bound"
 # Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk] -comment "ring to core without hold"
 # Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk] -comment "core to ring without hold"

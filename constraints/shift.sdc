@@ -80,21 +80,30 @@ foreach port [get_ports * -filter "direction != inout"] {
 }
 
 # FUNCTIONAL PATHS BETWEEN STAGGER GROUPS
-# While scan_en is high every scan flop loads its scan input, so nothing that reaches a D pin from
-# another stagger group is captured. Only the next group's edge, 6 ns later, is too close for the
-# functional logic, so those three pairs keep a bound of one shift period instead of the stagger,
-# and lose their hold check. Every other pair has 12 ns or more and is timed as it stands, as are
-# scan inputs and lockup latches. The sign-off holds every path between clocks to a bound.
-set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "lib_pin_name == D"]
-# Group 0 into group 1: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 0 into group 1: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk0] -through $scan_data_pins -to [get_clocks scan_clk1]
-# Group 1 into group 2: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk2]
-# Group 1 into group 2: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk1] -through $scan_data_pins -to [get_clocks scan_clk2]
-# Group 2 into group 3: D is not loaded in shift, so the path is bounded by the shift period only.
-set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk3]
-# Group 2 into group 3: D is not loaded in shift, so there is no hold check.
-set_false_path -hold -from [get_clocks scan_clk2] -through $scan_data_pins -to [get_clocks scan_clk3]
+# While scan_en is high every scan flop loads its scan input and every clock gate is held open by
+# its test input, so nothing that reaches a D pin or a gate's enable from another stagger group is
+# used. Only the next group's edge, 6 ns later, is too close for the functional logic, so those
+# three pairs keep a bound of one shift period instead of the stagger, and lose their hold check.
+# Every other pair has 12 ns or more and is timed as it stands, as are scan inputs and lockup
+# latches. The sign-off holds every path between clocks to a bound.
+set functional_pins_of {}
+foreach flop [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] {
+  set clock [get_property [get_pins -of_objects $flop -filter "lib_pin_name == CLK"] clocks]
+  dict lappend functional_pins_of [get_name $clock] [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+}
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
+  set clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks]
+  dict lappend functional_pins_of [get_name $clock] [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+}
+# Group 0 into group 1: neither D nor an enable is used in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk0] -to [dict get $functional_pins_of scan_clk1] -comment "shift bound, group 0 into group 1"
+# Group 0 into group 1: neither D nor an enable is used in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk0] -to [dict get $functional_pins_of scan_clk1] -comment "shift hold, group 0 into group 1"
+# Group 1 into group 2: neither D nor an enable is used in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk1] -to [dict get $functional_pins_of scan_clk2] -comment "shift bound, group 1 into group 2"
+# Group 1 into group 2: neither D nor an enable is used in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk1] -to [dict get $functional_pins_of scan_clk2] -comment "shift hold, group 1 into group 2"
+# Group 2 into group 3: neither D nor an enable is used in shift, so the path is bounded by the shift period only.
+set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk2] -to [dict get $functional_pins_of scan_clk3] -comment "shift bound, group 2 into group 3"
+# Group 2 into group 3: neither D nor an enable is used in shift, so there is no hold check.
+set_false_path -hold -from [get_clocks scan_clk2] -to [dict get $functional_pins_of scan_clk3] -comment "shift hold, group 2 into group 3"
