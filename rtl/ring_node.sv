@@ -37,8 +37,8 @@ module ring_node (
   } access_state_t;
 
   // BYTE LINE
-  // Stage k holds a byte k cycles after it was on ring_in, and the output register is stage 16.
-  ring_byte_t line [STAGES:1];
+  // Stage k holds a byte k cycles after it was on ring_in. The input register is stage 1 and the output register stage 16.
+  ring_byte_t line [STAGES:2];
   ring_byte_t input_byte;
   logic [2:0] input_position;
   logic aligned;
@@ -48,8 +48,7 @@ module ring_node (
   logic frame_decrement;
   logic frame_for_node;
 
-  assign line[1] = input_byte;
-  assign input_frame = line[1].frame & aligned;
+  assign input_frame = input_byte.frame & aligned;
   assign frame_complete = input_frame & (input_position == 3'd7);
   assign frame_passing = line[7].data[1:0] != 2'b00;
   assign frame_decrement = frame_complete & ~frame_passing & (line[8].data != 8'd0);
@@ -179,7 +178,7 @@ module ring_node (
     end else if (frame_accepted) begin
       access_write <= line[7].data[7];
       access_address <= {line[6].data, line[5].data};
-      access_write_data <= {line[2].data, line[1].data};
+      access_write_data <= {line[2].data, input_byte.data};
     end
   end
 
@@ -205,11 +204,11 @@ module ring_node (
       ring_out_data <= '0;
     end else begin
       // Bytes of a run already under way at the release are dropped up to its first gap
-      aligned <= aligned | ~line[1].frame;
+      aligned <= aligned | ~input_byte.frame;
       input_position <= input_frame ? input_position + 3'd1 : 3'd0;
 
       line[2].frame <= input_frame;
-      line[2].data <= line[1].data;
+      line[2].data <= input_byte.data;
       for (int stage = 3; stage <= STAGES; stage++) begin
         line[stage] <= line[stage-1];
       end
