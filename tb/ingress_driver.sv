@@ -21,6 +21,7 @@ module ingress_driver #(
   int  word_index;
   int  idle_left;
   bit  fire;
+  bit  have_current;           // null tests stay out of && chains, which Verilator 5.046 can misjudge
 
   initial begin
     tdata = '0;
@@ -36,10 +37,13 @@ module ingress_driver #(
 
   always @(negedge clk) begin
     // word taken at the edge just passed
-    if (fire && current != null) begin
+    have_current = (current != null);
+    if (fire && have_current) begin
       if (word_index == 0) begin
         current.header_edge = cycle;
         current.header_word = words_taken;
+        if (first_header_edge[LANE] < 0)
+          first_header_edge[LANE] = cycle;
         current.header_taken = 1;
         foreach (short_headers[i])
           if (words_taken - short_headers[i] < 8)
@@ -68,20 +72,23 @@ module ingress_driver #(
     // a core reset loses a packet that has started
     if (core_reset_low)
       short_headers.delete();
-    if (core_reset_low && current != null && word_index > 0) begin
+    have_current = (current != null);
+    if (core_reset_low && have_current && word_index > 0) begin
       current.aborted = 1;
       current = null;
       ingress_active[LANE] = null;
     end
 
-    if (current == null && ingress_queue[LANE].size() > 0 && cycle >= ingress_queue[LANE][0].start_cycle) begin
+    have_current = (current != null);
+    if (!have_current && ingress_queue[LANE].size() > 0 && cycle >= ingress_queue[LANE][0].start_cycle) begin
       current = ingress_queue[LANE].pop_front();
       ingress_active[LANE] = current;
       word_index = 0;
       idle_left = current.gap_before;
     end
 
-    if (current != null && idle_left == 0) begin
+    have_current = (current != null);
+    if (have_current && idle_left == 0) begin
       tvalid <= 1'b1;
       tdata <= current.word(word_index);
       tuser <= (word_index == 0) ? current.tag : 8'($urandom);

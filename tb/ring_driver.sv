@@ -33,6 +33,9 @@ module ring_driver (
   node_frame building;
   int        byte_index;
   int        idle_left;
+  bit        have_current;         // null tests stay out of && chains, which Verilator 5.046 can misjudge
+  bit        have_building;
+  bit        have_item;
 
   initial begin
     in_data = 8'h00;
@@ -54,8 +57,10 @@ module ring_driver (
   function automatic bit [7:0] expected_byte(input node_frame frame, input int index, input bit [7:0] seen);
     bit [7:0] hop;
     bit [1:0] response;
+    bit has_item;
     hop = frame.b[0];
     response = frame.b[1][1:0];
+    has_item = (frame.item != null);
     if (frame.b.size() < 8 || !frame.closed)
       return frame.b[index];
     if (response != 2'b00)
@@ -67,7 +72,9 @@ module ring_driver (
       1: return {frame.b[1][7:2], seen[1:0]};
       2, 3: return frame.b[index];
       default: begin
-        if (frame.b[1][7] || frame.item == null || frame.item.response != 2'b01)
+        if (frame.b[1][7] || !has_item)
+          return frame.b[1][7] ? frame.b[index] : seen;
+        if (frame.item.response != 2'b01)
           return frame.b[1][7] ? frame.b[index] : seen;
         if (index == 4)
           return 8'h00;
@@ -97,12 +104,13 @@ module ring_driver (
             fail($sformatf("ring: idle byte leaves with data %02h at ring cycle %0d", out_data, ring_cycle));
         end else begin
           frame = sent_owner[slot];
+          have_item = (frame.item != null);
           if (out_frame !== 1'b1) begin
             fail($sformatf("ring: byte %0d of a frame did not leave 16 cycles after it arrived (ring cycle %0d)",
                            sent_index[slot], ring_cycle));
           end else begin
             if (sent_index[slot] == 1 && frame.closed && frame.b.size() == 8 && frame.b[0] == 0 && frame.b[1][1:0] == 0
-                && frame.item != null && frame.item_offset == 0) begin
+                && have_item && frame.item_offset == 0) begin
               frame.item.response = out_data[1:0];
               if (out_data[1:0] != 2'b01 && out_data[1:0] != 2'b10)
                 fail($sformatf("ring: frame for the node left with response %0b", out_data[1:0]));
@@ -124,7 +132,7 @@ module ring_driver (
               note($sformatf("trace: ring frame %02h %02h %02h %02h %02h %02h %02h %02h left, last byte %02h",
                              frame.b[0], frame.b[1], frame.b[2], frame.b[3], frame.b[4], frame.b[5], frame.b[6],
                              frame.b[7], out_data));
-            if (frame.item != null) begin
+            if (have_item) begin
               if (frame.item_offset + sent_index[slot] == frame.item.out_bytes.size())
                 frame.item.out_bytes.push_back(out_data);
               if (frame.item_offset + sent_index[slot] == frame.item.bytes.size() - 1)
@@ -141,21 +149,22 @@ module ring_driver (
       for (int k = 0; k < DELAY; k++)
         if (ring_cycle - k >= 0)
           sent_lost[int'((ring_cycle - k) % DEPTH)] = 1;
-      if (current != null) begin
+      have_current = (current != null);
+      if (have_current) begin
         current.lost = 1;
         current.done = 1;
         current = null;
       end
-      if (building != null) begin
+      have_building = (building != null);
+      if (have_building) begin
         building.closed = 1;
         building = null;
       end
-      for (int k = 0; k < ring_queue.size(); k++)
-        ;
     end
 
     // INPUT SIDE
-    if (current == null && !ring_reset_low && ring_queue.size() > 0) begin
+    have_current = (current != null);
+    if (!have_current && !ring_reset_low && ring_queue.size() > 0) begin
       current = ring_queue.pop_front();
       byte_index = 0;
       idle_left = current.gap_before;
@@ -163,13 +172,15 @@ module ring_driver (
     slot = int'(ring_cycle % DEPTH);
     sent_cycle[slot] = ring_cycle;
     sent_lost[slot] = ring_reset_low;
-    if (current != null && idle_left == 0) begin
+    have_current = (current != null);
+    if (have_current && idle_left == 0) begin
       if (byte_index == 0) begin
         current.first_ring_cycle = ring_cycle;
         current.first_core_cycle = cycle;
       end
-      if (building == null || building.b.size() == 8) begin
-        if (building != null)
+      have_building = (building != null);
+      if (!have_building || building.b.size() == 8) begin
+        if (have_building)
           building.closed = 1;
         building = new();
         building.closed = 0;
@@ -189,7 +200,8 @@ module ring_driver (
     end else begin
       if (idle_left > 0)
         idle_left--;
-      if (building != null) begin
+      have_building = (building != null);
+      if (have_building) begin
         building.closed = 1;
         building = null;
       end

@@ -237,6 +237,8 @@ package sdvmux_scoreboard_pkg;
     function void ingress_header(input ingress_item item);
       item.position = session_packets[item.tag];
       session_packets[item.tag]++;
+      if (by_serial.exists(item.serial) || item.serial > 16'hFFFF)
+        fail($sformatf("bench: serial %0d is used twice or does not fit its 16 bits", item.serial));
       by_serial[item.serial] = item;
       unprocessed.push_back(item);
       packets_in++;

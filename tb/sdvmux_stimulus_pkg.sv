@@ -169,6 +169,8 @@ package sdvmux_stimulus_pkg;
   ring_frame   ring_queue[$];
 
   int  ready_percent[LANES];     // egress tready duty, 100 for a ready modulator
+  longint first_header_edge[LANES];  // first header taken after the last core reset
+  longint first_accept_edge;         // first command taken after the last core reset
   bit  status_ready_hold;        // hold session_status_ready low
 
   // STIMULUS RANDOMNESS

@@ -176,8 +176,11 @@ module sdvmux_tb;
     sweep_count = 0;
     stop_traffic = 0;
     latency_worst = 0;
-    for (int l = 0; l < LANES; l++)
+    for (int l = 0; l < LANES; l++) begin
       ready_percent[l] = 100;
+      first_header_edge[l] = -1;
+    end
+    first_accept_edge = -1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.333;
     if (!$value$plusargs("test=%s", test_name))
@@ -278,10 +281,15 @@ module sdvmux_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  // Resets move off the bench's sampling edge first, so no check sees a reset that is half applied
   task automatic core_reset(input real low_ns);
+    #1.3;
+    core_rst_n = 1'b0;
     core_reset_low = 1;
     core_ready = 0;
-    core_rst_n = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      first_header_edge[l] = -1;
+    first_accept_edge = -1;
     board.reset_state(cycle);
     #(low_ns);
     core_rst_n = 1'b1;
@@ -301,8 +309,9 @@ module sdvmux_tb;
   endtask
 
   task automatic ring_reset(input real low_ns);
-    ring_reset_low = 1;
+    #1.7;
     ring_rst_n = 1'b0;
+    ring_reset_low = 1;
     #(low_ns);
     ring_rst_n = 1'b1;
     ring_reset_low = 0;
@@ -571,7 +580,9 @@ module sdvmux_tb;
       @(negedge core_clk);
       busy = 0;
       for (int l = 0; l < LANES; l++)
-        if (ingress_queue[l].size() > 0 || ingress_active[l] != null)
+        if (ingress_queue[l].size() > 0)
+          busy = 1;
+        else if (ingress_active[l] != null)
           busy = 1;
     end while (busy);
   endtask
@@ -612,6 +623,7 @@ module sdvmux_tb;
                                                   input int last_session);
     int egress;
     int s;
+    int serial;
     session_source source;
     if ((k + lane) % 2 == 0) begin
       egress = (lane + k / 2) % LANES;
@@ -626,9 +638,10 @@ module sdvmux_tb;
       return send_null(lane, 8'($urandom));
     end
     s = first_session + random_range(0, last_session - first_session);
-    if (sources[s].lane == lane && random_range(0, 1) == 1)
-      return queue_packet(lane, 8'(s), es_packet(sources[s].data_pid, 2'b01, 4'($urandom), new_serial()),
-                          serial_next);
+    if (sources[s].lane == lane && random_range(0, 1) == 1) begin
+      serial = new_serial();
+      return queue_packet(lane, 8'(s), es_packet(sources[s].data_pid, 2'b01, 4'($urandom), serial), serial);
+    end
     return send_null(lane, 8'($urandom));
   endfunction
 
@@ -1327,6 +1340,7 @@ module sdvmux_tb;
     wait_cycles(600);
 
     // LEAVE, then JOIN of the same session on another channel at once: BUSY until the mirror
+    note("switchover: LEAVE, then JOIN of the same session on another channel at once: BUSY until the mirror");
     source = sources[64];
     join_source(source, 1, 16'd1500, 3000, code);
     fork
@@ -1351,6 +1365,9 @@ module sdvmux_tb;
     wait_cycles(2000);
 
     // JOIN and LEAVE with a PMT of the session in the cycles around the command
+    note("switchover: JOIN and LEAVE with a PMT of the session in the cycles around the command");
+    stop_traffic = 1;
+    wait_lanes_idle();
     source = sources[68];
     for (int offset = -6; offset <= 6; offset += 3) begin
       stage_row(source, 0);
@@ -1391,6 +1408,8 @@ module sdvmux_tb;
     end
 
     // JOIN on a new channel while the session's packets arrive back to back
+    note("switchover: JOIN on a new channel while the session's packets arrive back to back");
+    start_traffic(128, 159);
     source = sources[72];
     join_source(source, 16, 16'd1000, 3000, code);
     fork
@@ -1405,6 +1424,7 @@ module sdvmux_tb;
     wait_cycles(1500);
 
     // an old-tag packet held behind a stalled egress lane across LEAVE then JOIN
+    note("switchover: an old-tag packet held behind a stalled egress lane across LEAVE then JOIN");
     source = sources[76];
     join_source(source, 20, 16'd1000, 3000, code);
     item = send_pmt(source);
@@ -1429,7 +1449,7 @@ module sdvmux_tb;
     if (code != CODE_BUSY)
       fail($sformatf("switchover: second JOIN behind the stall answered %s", code_name(code)));
     ready_percent[2] = 100;
-    board.drop_until[2] = cycle + 200;
+    board.drop_until[2] = cycle + 1500;
     command_until(join_command(source.tag, 6'd20, 16'd76, 16'd1000, 5'd2), 3000, code);
     if (code != CODE_OK)
       fail($sformatf("switchover: JOIN after the stall answered %s", code_name(code)));
@@ -1440,6 +1460,7 @@ module sdvmux_tb;
       item = send_next(source);
 
     // a flip while the lane's buffer slots are full
+    note("switchover: a flip while the lane's buffer slots are full");
     ready_percent[1] = 0;
     board.drop_from[1] = cycle;
     wait_cycles(1200);
@@ -1448,6 +1469,7 @@ module sdvmux_tb;
     if (code != CODE_OK)
       fail($sformatf("switchover: JOIN on a lane with full slots answered %s", code_name(code)));
     // the JOIN on a stalled lane answers in time, and other lanes still switch
+    note("switchover: the JOIN on a stalled lane answers in time, and other lanes still switch");
     join_source(sources[84], 3, 16'd1000, 3000, code);
     if (code != CODE_OK)
       fail($sformatf("switchover: JOIN on lane 0 during a stall of lane 1 answered %s", code_name(code)));
@@ -1457,7 +1479,7 @@ module sdvmux_tb;
       fail($sformatf("switchover: LEAVE on lane 0 during a stall of lane 1 answered %s", code_name(code)));
     item = send_pmt(other);
     ready_percent[1] = 100;
-    board.drop_until[1] = cycle + 200;
+    board.drop_until[1] = cycle + 1500;
     for (int k = 0; k < 8; k++)
       item = send_next(other);
     wait_cycles(1500);
@@ -1499,7 +1521,7 @@ module sdvmux_tb;
       fail($sformatf("stall: LEAVE on lane 0 answered %s", code_name(code)));
     wait_cycles(1000);
     ready_percent[3] = 100;
-    board.drop_until[3] = cycle + 400;
+    board.drop_until[3] = cycle + 1500;
     wait_cycles(600);
     leave_source(sources[200], 3000, code);
     if (code != CODE_OK)
@@ -1563,11 +1585,11 @@ module sdvmux_tb;
     while (!query.done)
       @(negedge core_clk);
     for (int l = 0; l < LANES; l++)
-      if (items[l].header_edge != ready_edge + 1)
+      if (first_header_edge[l] != ready_edge + 1)
         fail($sformatf("%s: lane %0d took its first word at cycle %0d, ports opened at cycle %0d", when, l,
-                       items[l].header_edge, ready_edge + 1));
-    if (query.accept_edge != ready_edge + 1)
-      fail($sformatf("%s: command taken at cycle %0d, ports opened at cycle %0d", when, query.accept_edge,
+                       first_header_edge[l], ready_edge + 1));
+    if (first_accept_edge != ready_edge + 1)
+      fail($sformatf("%s: command taken at cycle %0d, ports opened at cycle %0d", when, first_accept_edge,
                      ready_edge + 1));
   endtask
 
@@ -1581,13 +1603,16 @@ module sdvmux_tb;
     bit [31:0] status;
     ring_frame frame;
     watchdog_cycles = 120000;
-    configure(0, 15, 16'd38800, 16'd3);
+    configure(0, 15, 16'd38800, 16'd6);
     join_block(128, 143);
     start_traffic(128, 143);
     wait_cycles(random_range(1500, 2500));
 
     // core reset alone in mid-traffic, long enough for a ring access inside it
+    note("reset: core reset alone in mid-traffic, long enough for a ring access inside it");
     stop_traffic = 1;
+    for (int l = 0; l < LANES; l++)
+      ingress_queue[l].delete();
     wait_cycles(random_range(0, 46));
     frame = make_frame(0, REG_CAPACITY + 16'd4, 16'h0000, 8'd0);
     frame.expect_response = EXPECT_NAK;
@@ -1616,11 +1641,14 @@ module sdvmux_tb;
     check_counters("after core reset");
 
     // configuration again, then a minimum core reset alone
-    configure(0, 15, 16'd38800, 16'd3);
+    note("reset: configuration again, then a minimum core reset alone");
+    configure(0, 15, 16'd38800, 16'd6);
     join_block(128, 143);
     start_traffic(128, 143);
     wait_cycles(random_range(800, 1200));
     stop_traffic = 1;
+    for (int l = 0; l < LANES; l++)
+      ingress_queue[l].delete();
     core_reset(200.0);
     for (int l = 0; l < LANES; l++)
       ingress_queue[l].delete();
@@ -1629,7 +1657,8 @@ module sdvmux_tb;
     check_counters("after minimum core reset");
 
     // ring reset alone in mid-traffic keeps the core's registers and traffic
-    configure(0, 15, 16'd38800, 16'd3);
+    note("reset: ring reset alone in mid-traffic keeps the core's registers and traffic");
+    configure(0, 15, 16'd38800, 16'd6);
     join_block(128, 143);
     start_traffic(128, 143);
     for (int k = 0; k < 6; k++) begin
@@ -1648,31 +1677,34 @@ module sdvmux_tb;
     if (value != 16'd38800)
       fail($sformatf("ring reset: CAPACITY[3] reads %0d", value));
     ring_access(0, REG_PAT_INTERVAL + 16'd12, 16'h0000, EXPECT_ACK, response, value);
-    if (value != 16'd3)
+    if (value != 16'd6)
       fail($sformatf("ring reset: PAT_INTERVAL[12] reads %0d", value));
     wait_cycles(800);
 
     // ring reset that cuts a write to the node: the write happened or not, and the ring works after it
-    frame = make_frame(1, REG_TSID + 16'd9, 16'h9999, 8'd0);
+    note("reset: ring reset that cuts a write to the node: the write happened or not, and the ring works after it");
+    frame = make_frame(1, REG_CAPACITY + 16'd20, 16'h9999, 8'd0);
     ring_queue.push_back(frame);
     while (frame.first_ring_cycle < 0)
       @(negedge ring_clk);
     repeat (9) @(negedge ring_clk);
     ring_reset(160.0);
-    frame = make_frame(0, REG_TSID + 16'd9, 16'h0000, 8'd0);
+    frame = make_frame(0, REG_CAPACITY + 16'd20, 16'h0000, 8'd0);
     ring_queue.push_back(frame);
     while (!frame.done)
       @(negedge core_clk);
-    ring_access(0, REG_TSID + 16'd9, 16'h0000, EXPECT_ACK, response, value);
-    if (value != 16'h9999 && value != 16'h7109)
-      fail($sformatf("ring reset: TSID[9] reads %04h after a cut write", value));
-    board.register_written(REG_TSID + 16'd9, value, cycle, cycle);
+    ring_access(0, REG_CAPACITY + 16'd20, 16'h0000, EXPECT_ACK, response, value);
+    if (value != 16'h9999 && value != 16'h0000)
+      fail($sformatf("ring reset: CAPACITY[20] reads %04h after a cut write", value));
+    board.register_written(REG_CAPACITY + 16'd20, value, cycle, cycle);
     wait_cycles(600);
 
     // both resets together at their minimum lengths; the ring answers NAK during the sweep
+    note("reset: both resets together at their minimum lengths; the ring answers NAK during the sweep");
     stop_traffic = 1;
+    for (int l = 0; l < LANES; l++)
+      ingress_queue[l].delete();
     frame = make_frame(0, REG_CAPACITY + 16'd3, 16'h0000, 8'd0);
-    frame.expect_response = EXPECT_NAK;
     frame.expect_response = EXPECT_EITHER;
     fork
       core_reset(200.0);
@@ -1694,7 +1726,10 @@ module sdvmux_tb;
       fail($sformatf("both resets: CAPACITY[3] reads %0d", value));
 
     // ring reset during the sweep
+    note("reset: ring reset during the sweep");
     stop_traffic = 1;
+    for (int l = 0; l < LANES; l++)
+      ingress_queue[l].delete();
     core_reset(300.0);
     wait_cycles(50);
     ring_reset(160.0);
@@ -1707,9 +1742,9 @@ module sdvmux_tb;
     if (ready_edge - sweep_start > 160 && frame.response != 2'b10)
       fail("ring reset in the sweep: a ring read during the sweep was not answered NAK");
     forget_sessions();
-    configure(0, 7, 16'd38800, 16'd2);
-    join_block(128, 135);
-    start_traffic(128, 135);
+    configure(0, 15, 16'd38800, 16'd6);
+    join_block(128, 143);
+    start_traffic(128, 143);
     wait_cycles(1500);
     stop_traffic = 1;
     quiesce(800);

@@ -23,6 +23,8 @@ module session_driver (
   bit  status_held;
   bit [31:0] held_status;
   int  status_wait;          // cycles with status_ready high since the command was taken
+  bit  have_current;         // null tests stay out of && chains, which Verilator 5.046 can misjudge
+  bit  have_waiting;
 
   initial begin
     command = '0;
@@ -40,9 +42,12 @@ module session_driver (
   end
 
   always @(negedge clk) begin
-    if (fire && current != null) begin
+    have_current = (current != null);
+    if (fire && have_current) begin
       current.accept_edge = cycle;
       current.accepted = 1;
+      if (first_accept_edge < 0)
+        first_accept_edge = cycle;
       waiting = current;
       current = null;
       status_wait = 0;
@@ -51,8 +56,9 @@ module session_driver (
     end
 
     // a core reset loses a command that has been taken
+    have_waiting = (waiting != null);
     if (core_reset_low) begin
-      if (waiting != null) begin
+      if (have_waiting) begin
         waiting.lost = 1;
         waiting.done = 1;
         waiting = null;
@@ -61,19 +67,20 @@ module session_driver (
     end
 
     status_ready_now = !status_ready_hold;
+    have_waiting = (waiting != null);
     if (core_checks_on && !core_reset_low) begin
       if (status_held && (status_valid !== 1'b1 || status !== held_status))
         fail("session port: status changed or fell before it was taken");
-      if (status_valid === 1'b1 && waiting == null)
+      if (status_valid === 1'b1 && !have_waiting)
         fail($sformatf("session port: status %08h with no command waiting", status));
-      if (waiting != null && status_valid !== 1'b1 && status_ready_now) begin
+      if (have_waiting && status_valid !== 1'b1 && status_ready_now) begin
         status_wait++;
         if (status_wait == 65)
           fail($sformatf("session port: no status within 64 cycles of command %016h", waiting.word));
       end
-      if (waiting != null && status_valid === 1'b1 && status_visible < 0)
+      if (have_waiting && status_valid === 1'b1 && status_visible < 0)
         status_visible = cycle;
-      if (waiting != null && status_valid === 1'b1 && status_ready_now) begin
+      if (have_waiting && status_valid === 1'b1 && status_ready_now) begin
         waiting.status = status;
         waiting.status_edge = status_visible;
         if (!status_ready_hold && status_visible - waiting.accept_edge > 64)
@@ -90,15 +97,18 @@ module session_driver (
       held_status = status;
     end
 
-    if (core_checks_on && !core_reset_low && waiting != null && command_ready === 1'b1)
+    have_waiting = (waiting != null);
+    have_current = (current != null);
+    if (core_checks_on && !core_reset_low && have_waiting && command_ready === 1'b1)
       fail("session port: session_command_ready high while a command waits for its status");
 
-    if (current == null && waiting == null && command_queue.size() > 0 && cycle >= command_queue[0].start_cycle) begin
+    if (!have_current && !have_waiting && command_queue.size() > 0 && cycle >= command_queue[0].start_cycle) begin
       current = command_queue.pop_front();
       idle_left = current.gap_before;
     end
 
-    if (current != null && idle_left == 0) begin
+    have_current = (current != null);
+    if (have_current && idle_left == 0) begin
       command_valid <= 1'b1;
       command <= current.word;
       fire = command_ready;
