@@ -19,9 +19,11 @@ check_power_grid -net VDD -dont_require_terminals -error_file $build/6_place_VDD
 check_power_grid -net VSS -dont_require_terminals -error_file $build/6_place_VSS.rpt
 
 # SETUP REPAIR
-# Ideal clocks until the tree is built, so this aims only at what the logic and wires cost.
+# Ideal clocks until the tree is built, so this aims only at what the logic and wires cost. Sizing
+# and buffering only, with no pin swaps or rebuilt logic, keep the netlist close to synthesis, so
+# its proof against the RTL takes minutes and not hours.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 

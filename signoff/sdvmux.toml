@@ -49,12 +49,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # VSS one strap pitch east of VDD. The grid stage writes them to build/pnr/supply_taps.txt.
 [power]
 sources.VDD = [
-  ["TopMetal1", 396.40, 15.00], ["TopMetal1", 1189.20, 15.00], ["TopMetal1", 1982.00, 15.00],
-  ["TopMetal1", 396.40, 1568.00], ["TopMetal1", 1189.20, 1568.00], ["TopMetal1", 1982.00, 1568.00],
+  ["TopMetal1", 531.28, 15.00], ["TopMetal1", 1593.84, 15.00], ["TopMetal1", 2656.40, 15.00],
+  ["TopMetal1", 531.28, 2109.00], ["TopMetal1", 1593.84, 2109.00], ["TopMetal1", 2656.40, 2109.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 456.40, 47.00], ["TopMetal1", 1249.20, 47.00], ["TopMetal1", 2042.00, 47.00],
-  ["TopMetal1", 456.40, 1536.00], ["TopMetal1", 1249.20, 1536.00], ["TopMetal1", 2042.00, 1536.00],
+  ["TopMetal1", 591.28, 47.00], ["TopMetal1", 1653.84, 47.00], ["TopMetal1", 2716.40, 47.00],
+  ["TopMetal1", 591.28, 2077.00], ["TopMetal1", 1653.84, 2077.00], ["TopMetal1", 2716.40, 2077.00],
 ]
 
 # SCAN
