@@ -856,7 +856,8 @@ module session_controller
       session_status_valid <= status_valid_next;
       if (state == STATE_SWEEP) begin
         sweep_active <= ~sweep_end;
-        session_command_ready <= sweep_end;
+        // The lanes' tready follows sweep_active through one register, so ready rises a cycle later too
+        session_command_ready <= 1'b0;
       end else begin
         session_command_ready <= ~command_pending_next & ~status_valid_next;
       end
