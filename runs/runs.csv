@@ -1,3 +1,5 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 synth-1,synthesis,0.02,0.00,,,,2721120,"64,117 cells; estimate of the synthesis tool, func mode"
 place-1,detailed placement,0.84,0.00,-0.59,327,,3013291,"ideal clocks, placement parasitics, func slow corner; overflow in tracks over the adjusted capacity, none over the real one"
+synth-2,synthesis,0.01,0.00,,,,2950800,"76,187 cells with the session controller, configuration registers and ring node in"
+place-2,detailed placement,0.83,0.00,-0.59,160,,3294144,"ideal clocks; shift +3.83 ns and capture +20.88 ns; setup repair by sizing and buffering only"

@@ -82,6 +82,21 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers and the tester drives both resets in step with the scan clocks"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_request", "u_config_registers.access_acknowledge"]
+reason = "the register ring's request and the core's acknowledge are levels of a four-phase handshake, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
+reason = "the access fields change only while the request is low and are taken in the core behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.access_read_data", "u_config_registers.access_error"]
+reason = "the result is held while the acknowledge is high and is taken in the ring node only behind the synchronized acknowledge"
+
 # LAYOUT
 [files]
 synth = "build/synth/sdvmux.v"
