@@ -65,6 +65,11 @@ stage = "layout"
 reason = "scan flops swap in after the floorplan and the chains, with their lockup latches, are stitched after global placement"
 
 [[allow]]
+what = "unread_input"
+names = ["session_command[0]", "session_command[1]", "session_command[2]", "session_command[3]", "session_command[4]", "session_command[5]", "session_command[6]", "session_command[7]", "session_command[8]"]
+reason = "the nine low bits of a session command are reserved, written as 0 and ignored"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between stagger groups and clock domains on the scan chains"
