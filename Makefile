@@ -13,7 +13,7 @@ export FLOW_BUILD := $(PNR)
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 
-.PHONY: all synth floorplan place ci-flow equiv equiv-ci early early-ci bench model signoff targets ci FORCE
+.PHONY: all synth floorplan place picture ci-flow equiv equiv-ci early early-ci bench model signoff targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -84,6 +84,10 @@ ci-flow: $(foreach mode,$(MODES),$(PNR)/5_global_$(mode).done)
 
 place: $(PNR)/6_place.odb $(foreach mode,$(MODES),$(PNR)/6_place_$(mode).done)
 	@cat $(PNR)/6_place_wns.rpt $(PNR)/6_place_tns.rpt
+
+# A picture of the placed layout, drawn by OpenROAD from the DEF
+picture: $(PNR)/6_place.odb
+	$(call logged,QT_QPA_PLATFORM=offscreen FLOW_STAGE=6_place openroad -exit -no_init flow/picture.tcl,$(PNR)/6_place_picture.log)
 
 # EQUIVALENCE
 # The last netlist of the layout against the RTL, with scan_en held low.

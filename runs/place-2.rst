@@ -33,6 +33,15 @@ found 126 gcell edges over the adjusted capacity by 160 tracks, none over the re
 The exceptions in all three modes now match paths. They carry a ``-comment`` each, without which
 the sign-off tied the paths of one shift bound to the line of another.
 
+Supply drop
+-----------
+
+A first estimate of the static drop, fed only at the six taps a rail, with a uniform input
+activity of 10% (59 mW in all, not the sustained run), gave a worst drop of 2.5% on VDD and 1.6% on
+VSS, with an average of 0.17% and 0.14%. The worst cells are the clock muxes at the die centre,
+which still drive their whole unbuffered clock nets before the tree is built; away from them the
+drop stays under 2%. This is an estimate on a placement and no sign-off figure.
+
 Not checked
 -----------
 
