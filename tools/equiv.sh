@@ -1,5 +1,4 @@
 #!/bin/bash
-# Proves a layout netlist equal to the RTL with scan held off: tools/equiv.sh NETLIST OUT_DIR THREADS RTL..
 set -euo pipefail
 netlist=$1
 out=$2
