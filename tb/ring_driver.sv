@@ -13,7 +13,7 @@ module ring_driver (
   import sdvmux_scoreboard_pkg::*;
 
   localparam int DEPTH = 64;
-  localparam int DELAY = 17;       // negedges from driving a byte to seeing it leave
+  localparam int DELAY = 16;       // a byte on ring_in in cycle k is on ring_out in cycle k + 16
 
   class node_frame;
     bit [7:0]  b[$];
@@ -108,6 +108,14 @@ module ring_driver (
           if (out_frame !== 1'b1) begin
             fail($sformatf("ring: byte %0d of a frame did not leave 16 cycles after it arrived (ring cycle %0d)",
                            sent_index[slot], ring_cycle));
+            if (have_item) begin
+              if (frame.item_offset + sent_index[slot] == frame.item.out_bytes.size())
+                frame.item.out_bytes.push_back(8'h00);
+              if (frame.item_offset + sent_index[slot] == frame.item.bytes.size() - 1) begin
+                frame.item.lost = 1;
+                frame.item.done = 1;
+              end
+            end
           end else begin
             if (sent_index[slot] == 1 && frame.closed && frame.b.size() == 8 && frame.b[0] == 0 && frame.b[1][1:0] == 0
                 && have_item && frame.item_offset == 0) begin

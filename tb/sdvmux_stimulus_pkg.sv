@@ -9,6 +9,7 @@ package sdvmux_stimulus_pkg;
   longint cycle;                 // core rising edges so far
   longint ring_cycle;            // ring rising edges so far
   int     error_count;
+  int     error_limit;           // errors shown, +errors=N
   int     message_count;
   bit     core_checks_on;        // set once the core reset has acted
   bit     ring_checks_on;        // set once the ring reset has acted
@@ -20,9 +21,9 @@ package sdvmux_stimulus_pkg;
 
   function automatic void fail(input string message);
     error_count++;
-    if (error_count <= 40)
+    if (error_count <= error_limit)
       $display("ERROR at %0d ns, core cycle %0d: %s", $time, cycle, message);
-    else if (error_count == 41)
+    else if (error_count == error_limit + 1)
       $display("ERROR further errors are counted but not shown");
   endfunction
 

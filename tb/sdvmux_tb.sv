@@ -151,6 +151,8 @@ module sdvmux_tb;
   int     sweep_count;
   bit     stop_traffic;
   int     latency_worst;
+  int     forward_every;         // ingress slots for each forwarded candidate
+  logic [3:0] last_ready;
   session_source sources[SESSIONS];
 
   initial begin
@@ -176,6 +178,7 @@ module sdvmux_tb;
     sweep_count = 0;
     stop_traffic = 0;
     latency_worst = 0;
+    forward_every = 4;
     for (int l = 0; l < LANES; l++) begin
       ready_percent[l] = 100;
       first_header_edge[l] = -1;
@@ -186,6 +189,8 @@ module sdvmux_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "latency";
     trace_on = $test$plusargs("trace");
+    if (!$value$plusargs("errors=%d", error_limit))
+      error_limit = 40;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -227,10 +232,11 @@ module sdvmux_tb;
     bit all_ready;
     if (core_reset_low)
       core_checks_on = 1;
-    if (trace_on && core_checks_on && !core_ready)
-      if ((ingress_tready[0] | ingress_tready[1] | ingress_tready[2] | ingress_tready[3] | session_command_ready) === 1'b1)
+    if (trace_on && core_checks_on)
+      if ({ingress_tready[3], ingress_tready[2], ingress_tready[1], ingress_tready[0]} !== last_ready)
         note($sformatf("trace: tready %b%b%b%b command_ready %b", ingress_tready[3], ingress_tready[2], ingress_tready[1],
                        ingress_tready[0], session_command_ready));
+    last_ready = {ingress_tready[3], ingress_tready[2], ingress_tready[1], ingress_tready[0]};
     if (core_checks_on) begin
       any_ready = session_command_ready === 1'b1;
       all_ready = session_command_ready === 1'b1;
@@ -611,22 +617,23 @@ module sdvmux_tb;
   ingress_item lane_log[LANES][$];
   int          rotate[LANES][LANES];
 
+  // A transfer happens in the cycle before the edge that takes it, and latency counts from that cycle
   function automatic int latency_of(input ingress_item item);
     if (!board.out_first.exists(item.serial))
       return -1;
-    return int'(board.out_first[item.serial] - item.header_edge);
+    return int'(board.out_first[item.serial] - (item.header_edge - 1));
   endfunction
 
-  // Slot k of lane l carries a forwarded candidate on every other slot, bound for egress lane (l + k/2) mod 4,
-  // so each egress lane gets one packet in two slots from the four lanes together.
+  // One slot in forward_every of each lane carries a forwarded candidate, staggered over the lanes and bound
+  // for egress lane (lane + period) mod 4, so the four egress lanes share the forwarded packets evenly.
   function automatic ingress_item balanced_packet(input int lane, input int k, input int first_session,
                                                   input int last_session);
     int egress;
     int s;
     int serial;
     session_source source;
-    if ((k + lane) % 2 == 0) begin
-      egress = (lane + k / 2) % LANES;
+    if (k % forward_every == lane * forward_every / LANES) begin
+      egress = (lane + k / forward_every) % LANES;
       for (int tries = 0; tries < SESSIONS; tries++) begin
         rotate[lane][egress] = (rotate[lane][egress] + 1) % SESSIONS;
         s = rotate[lane][egress];
@@ -778,6 +785,7 @@ module sdvmux_tb;
     real rate;
     real worst;
     watchdog_cycles = 80000;
+    forward_every = 16;
     start_traffic(0, SESSIONS - 1);
     fork
       configure(0, CHANNELS - 1, 16'd38800, 16'hFFFF);
@@ -787,7 +795,7 @@ module sdvmux_tb;
       c = s % CHANNELS;
       while (board.tables.capacity[c] == 0)
         wait_cycles(20);
-      join_source(sources[s], c, 16'd2400, 3000, code);
+      join_source(sources[s], c, 16'd4000, 3000, code);
       if (code != CODE_OK)
         fail($sformatf("workload: JOIN of session %0d on channel %0d answered %s", s, c, code_name(code)));
     end
@@ -800,11 +808,11 @@ module sdvmux_tb;
         fail($sformatf("workload: LEAVE of session %0d answered %s", s, code_name(code)));
       c = s % CHANNELS;
       target = (c / LANE_CHANNELS) * LANE_CHANNELS + random_range(0, LANE_CHANNELS - 1);
-      join_source(sources[s], target, 16'd2400, 3000, code);
+      join_source(sources[s], target, 16'd4000, 3000, code);
       if (code != CODE_OK && code != CODE_OVER_CAPACITY && code != CODE_LIST_FULL)
         fail($sformatf("workload: JOIN of session %0d on channel %0d answered %s", s, target, code_name(code)));
       if (code != CODE_OK)
-        join_source(sources[s], c, 16'd2400, 3000, code);
+        join_source(sources[s], c, 16'd4000, 3000, code);
       wait_cycles(random_range(20, 120));
     end
     while (cycle < load_start + 3000)

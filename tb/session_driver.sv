@@ -75,7 +75,7 @@ module session_driver (
         fail($sformatf("session port: status %08h with no command waiting", status));
       if (have_waiting && status_valid !== 1'b1 && status_ready_now) begin
         status_wait++;
-        if (status_wait == 65)
+        if (status_wait == 64)
           fail($sformatf("session port: no status within 64 cycles of command %016h", waiting.word));
       end
       if (have_waiting && status_valid === 1'b1 && status_visible < 0)
@@ -83,9 +83,9 @@ module session_driver (
       if (have_waiting && status_valid === 1'b1 && status_ready_now) begin
         waiting.status = status;
         waiting.status_edge = status_visible;
-        if (!status_ready_hold && status_visible - waiting.accept_edge > 64)
+        if (!status_ready_hold && status_visible - (waiting.accept_edge - 1) > 64)
           fail($sformatf("session port: status of command %016h came %0d cycles after it was taken", waiting.word,
-                         status_visible - waiting.accept_edge));
+                         status_visible - (waiting.accept_edge - 1)));
         waiting.done = 1;
         if (trace_on)
           note($sformatf("trace: command %016h taken at %0d, status %08h at %0d", waiting.word, waiting.accept_edge,
