@@ -230,7 +230,8 @@ module sdvmux_tb;
   always @(negedge core_clk) begin
     bit any_ready;
     bit all_ready;
-    if (core_reset_low)
+    // A clock that starts at 0 gives a falling edge at time 0, before the reset has acted
+    if (core_reset_low && $time > 0)
       core_checks_on = 1;
     if (trace_on && core_checks_on)
       if ({ingress_tready[3], ingress_tready[2], ingress_tready[1], ingress_tready[0]} !== last_ready)
@@ -238,6 +239,10 @@ module sdvmux_tb;
                        ingress_tready[0], session_command_ready));
     last_ready = {ingress_tready[3], ingress_tready[2], ingress_tready[1], ingress_tready[0]};
     if (core_checks_on) begin
+      if ($isunknown({ingress_tready[0], ingress_tready[1], ingress_tready[2], ingress_tready[3], egress_tvalid[0],
+                      egress_tvalid[1], egress_tvalid[2], egress_tvalid[3], session_command_ready,
+                      session_status_valid}))
+        fail("a control output of the core is unknown after reset");
       any_ready = session_command_ready === 1'b1;
       all_ready = session_command_ready === 1'b1;
       for (int l = 0; l < LANES; l++) begin
@@ -270,9 +275,12 @@ module sdvmux_tb;
     board.tick();
   end
 
-  always @(negedge ring_clk)
-    if (ring_reset_low)
+  always @(negedge ring_clk) begin
+    if (ring_reset_low && $time > 0)
       ring_checks_on = 1;
+    if (ring_checks_on && $isunknown(ring_out_frame))
+      fail("ring_out_frame is unknown after reset");
+  end
 
   // WATCHDOG
   always @(posedge core_clk)
