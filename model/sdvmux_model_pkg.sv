@@ -5,7 +5,7 @@ package sdvmux_model_pkg;
   import mpeg_crc_pkg::*;
 
   // SIZES
-  localparam int CHANNELS = 32;
+  localparam int CHANNELS = 24;
   localparam int LANES = 4;
   localparam int LANE_CHANNELS = CHANNELS / LANES;
   localparam int SESSIONS = 256;

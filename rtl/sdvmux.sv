@@ -1,6 +1,6 @@
 // Switched digital video session multiplexer, four ingress and four egress lanes.
 module sdvmux #(
-  parameter int CHANNELS = 32
+  parameter int CHANNELS = 24
 ) (
   // CORE CLOCK AND RESET
   input  logic        core_clk,
@@ -85,12 +85,16 @@ module sdvmux #(
   localparam int LANE_CHANNELS = CHANNELS / 4;
   localparam int DEST_BITS = $clog2(LANE_CHANNELS);
 
-  // STAGGER GROUPS OF THE SHARED UNITS
+  // STAGGER GROUPS
+  // Lane g's units run on group g's clock, except where a unit is moved to even out the groups'
+  // flop counts for the scan stagger. The counts come from the first synthesis at 24 channels.
   localparam int LOOKUP_GROUP = 1;
-  localparam int CONTROLLER_GROUP = 2;
-  localparam int PROGRAM_LIST_GROUP = 3;
+  localparam int CHANNEL_ARRAY_GROUP = 3;
+  localparam int CONTROLLER_GROUP = 0;
+  localparam int PROGRAM_LIST_GROUP = 0;
   localparam int CROSSBAR_GROUP = 0;
-  localparam int CONFIG_GROUP = 3;
+  localparam int CONFIG_GROUP = 2;
+  localparam int REWRITE_GROUP [4] = '{2, 1, 2, 3};
 
   // CLOCK MUXES
   // One mux per stagger group, so each group's tree starts from its own root at the die centre.
@@ -338,7 +342,7 @@ module sdvmux #(
     );
 
     pmt_rewrite u_pmt_rewrite (
-      .clk             (group_clock[lane]),
+      .clk             (group_clock[REWRITE_GROUP[lane]]),
       .rst_n           (core_reset_n),
       .test_enable     (scan_en),
       .packet_valid    (packet_valid),
@@ -444,11 +448,11 @@ module sdvmux #(
   end
 
   // SHARED UNITS
-  // Each shared unit takes one group's clock. The choice balances the groups' flop counts.
   session_lookup #(
     .CHANNELS (CHANNELS)
   ) u_lookup (
     .clk                       (group_clock[LOOKUP_GROUP]),
+    .array_clk                 (group_clock[CHANNEL_ARRAY_GROUP]),
     .rst_n                     (core_reset_n),
     .test_enable               (scan_en),
     .test_hold                 (scan_en),

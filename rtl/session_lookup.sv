@@ -5,6 +5,7 @@ module session_lookup
   parameter int CHANNELS = 32
 ) (
   input  logic                  clk,
+  input  logic                  array_clk,      // channel array, may be another stagger group's clock
   input  logic                  rst_n,
   input  logic                  test_enable,
   input  logic                  test_hold,
@@ -87,7 +88,7 @@ module session_lookup
     logic [5:0] channel;
 
     clock_gate u_channel_gate (
-      .clock       (clk),
+      .clock       (array_clk),
       .enable      (set_channel_valid && (set_channel_session == 8'(session))),
       .test_enable (test_enable),
       .gated_clock (channel_clock)
