@@ -176,6 +176,10 @@ Readings of the specification
 The bench takes these readings where the specification does not fix a detail. Each is stated
 so that a change to the specification can be followed.
 
+* Cycles are counted from the cycle of a transfer, the one in which valid and ready are high. A
+  word taken in cycle k and shown on an egress port from cycle k + 11 has a latency of 11, and a
+  ring byte present on ``ring_in`` in cycle k must be on ``ring_out`` in cycle k + 16. A status
+  shown in cycle k + 64 for a command taken in cycle k is in time.
 * A flip happens no later than two cycles after the status of its command is on the port, and a
   packet is looked up within 12 cycles of its header.
 * A JOIN or LEAVE is surely busy until the first word of the flip's PAT has been taken.
@@ -188,6 +192,17 @@ so that a change to the specification can be followed.
 * A read answered NAK leaves data bytes that are not checked. Bit 16 of ``COMMITTED`` may appear in
   byte 5.
 * The first periodic PAT after ``PAT_INTERVAL`` changes is not timed.
+
+Bench notes
+-----------
+
+* Verilator 5.046 can misjudge a condition that joins a class-handle null test with other terms by
+  ``&&`` (seen in a 15-line case). The bench therefore tests handles on their own and joins the
+  resulting bits.
+* The kit's SRAM models carry timing checks that fire on zero-delay RTL; RTL runs in the simulator
+  use ``+notimingchecks``.
+* ``+trace`` prints every transfer at the ports, and ``+errors=N`` shows up to N errors (40 by
+  default).
 
 Not covered
 -----------

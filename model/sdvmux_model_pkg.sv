@@ -5,9 +5,19 @@ package sdvmux_model_pkg;
   import mpeg_crc_pkg::*;
 
   // SIZES
-  localparam int CHANNELS = 24;
+  // The channel count is the block's parameter, found at run time from the ports, so arrays take the largest.
+  localparam int MAX_CHANNELS = 48;
   localparam int LANES = 4;
-  localparam int LANE_CHANNELS = CHANNELS / LANES;
+  int channels = 24;
+  int lane_channels = 6;
+  int tdest_bits = 3;
+
+  function automatic void set_channels(input int count);
+    channels = count;
+    lane_channels = count / LANES;
+    tdest_bits = $clog2(lane_channels);
+  endfunction
+
   localparam int SESSIONS = 256;
   localparam int PACKET_WORDS = 47;
   localparam int PACKET_BYTES = 188;
@@ -241,9 +251,9 @@ package sdvmux_model_pkg;
 
   // CONTROLLER AND TABLES
   class sdvmux_tables;
-    bit [15:0] capacity[CHANNELS];
-    bit [15:0] tsid[CHANNELS];
-    bit [15:0] pat_interval[CHANNELS];
+    bit [15:0] capacity[MAX_CHANNELS];
+    bit [15:0] tsid[MAX_CHANNELS];
+    bit [15:0] pat_interval[MAX_CHANNELS];
 
     bit        staging_owned;
     bit [7:0]  staging_session;
@@ -259,10 +269,10 @@ package sdvmux_model_pkg;
     int        slot[SESSIONS];
     session_epoch epochs[SESSIONS][$];
 
-    bit [16:0] committed[CHANNELS];
-    int        slot_session[CHANNELS][16];
-    int        flips[CHANNELS];
-    pat_snapshot snapshots[CHANNELS][$];
+    bit [16:0] committed[MAX_CHANNELS];
+    int        slot_session[MAX_CHANNELS][16];
+    int        flips[MAX_CHANNELS];
+    pat_snapshot snapshots[MAX_CHANNELS][$];
 
     function new();
       core_reset(0);
@@ -274,7 +284,7 @@ package sdvmux_model_pkg;
       staging_owned = 0;
       staging_session = 0;
       staging_row = '0;
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
         capacity[c] = 0;
         tsid[c] = 0;
         pat_interval[c] = 0;
@@ -347,7 +357,7 @@ package sdvmux_model_pkg;
         OP_QUERY: return CODE_OK;
         OP_JOIN: begin
           channel = command[51:46];
-          if (channel >= CHANNELS)
+          if (channel >= channels)
             return CODE_BAD_CHANNEL;
           if (joined[session])
             return CODE_NOT_FREE;

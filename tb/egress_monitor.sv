@@ -5,7 +5,7 @@ module egress_monitor #(
 ) (
   input  logic        clk,
   input  logic [31:0] tdata,
-  input  logic [2:0]  tdest,
+  input  logic [3:0]  tdest,          // the block drives the low clog2(CHANNELS/4) bits
   input  logic        tlast,
   input  logic        tvalid,
   output logic        tready
@@ -22,7 +22,8 @@ module egress_monitor #(
   longint    visible_edge;
   bit        held;
   bit [31:0] held_data;
-  bit [2:0]  held_dest;
+  bit [3:0]  held_dest;
+  logic [3:0] dest;
   bit        held_last;
   bit        ready_now;
   bit        partial;
@@ -50,6 +51,7 @@ module egress_monitor #(
   end
 
   always @(negedge clk) begin
+    dest = tdest & 4'((1 << tdest_bits) - 1);
     ready_now = (ready_percent[LANE] >= 100) || (ready_percent[LANE] > 0 && random_range(1, 100) <= ready_percent[LANE]);
     if (!ready_now)
       board.lane_stalled_at[LANE] = cycle;
@@ -65,22 +67,24 @@ module egress_monitor #(
       if (held) begin
         if (tvalid !== 1'b1)
           fail($sformatf("egress lane %0d: tvalid fell before word %0d was taken", LANE, count));
-        else if (tdata !== held_data || tdest !== held_dest || tlast !== held_last)
+        else if (tdata !== held_data || dest !== held_dest || tlast !== held_last)
           fail($sformatf("egress lane %0d: word %0d changed while waiting for tready (%08h to %08h)", LANE, count,
                          held_data, tdata));
       end
       if (tvalid === 1'b1 && count == 0 && !held)
         visible_edge = cycle;
       if (tvalid === 1'b1 && ready_now) begin
-        if ($isunknown({tdata, tdest, tlast}))
+        if ($isunknown({tdata, dest, tlast}))
           fail($sformatf("egress lane %0d: unknown bits in word %0d", LANE, count));
         if (count == 0) begin
-          packet_dest = tdest;
+          packet_dest = dest;
           first_edge = visible_edge;
+          if (dest >= lane_channels)
+            fail($sformatf("egress lane %0d: tdest %0d names no channel", LANE, dest));
           if (tdata[20:8] == 13'h0000)
-            board.pat_started(LANE, tdest, visible_edge);
-        end else if (tdest != packet_dest) begin
-          fail($sformatf("egress lane %0d: tdest changed from %0d to %0d at word %0d", LANE, packet_dest, tdest, count));
+            board.pat_started(LANE, dest, visible_edge);
+        end else if (dest != packet_dest) begin
+          fail($sformatf("egress lane %0d: tdest changed from %0d to %0d at word %0d", LANE, packet_dest, dest, count));
         end
         if (count < PACKET_WORDS)
           words[count] = tdata;
@@ -104,7 +108,7 @@ module egress_monitor #(
       end
       held = (tvalid === 1'b1) && !ready_now;
       held_data = tdata;
-      held_dest = tdest;
+      held_dest = dest;
       held_last = tlast;
     end
     tready <= ready_now;

@@ -91,16 +91,16 @@ module ingress_driver #(
     if (have_current && idle_left == 0) begin
       tvalid <= 1'b1;
       tdata <= current.word(word_index);
-      tuser <= (word_index == 0) ? current.tag : 8'($urandom);
+      tuser <= (word_index == 0) ? current.tag : 8'(rand32());
       tlast <= (word_index == current.word_count - 1);
       fire = tready;
     end else begin
       if (idle_left > 0)
         idle_left--;
       tvalid <= 1'b0;
-      tdata <= 32'($urandom);
-      tuser <= 8'($urandom);
-      tlast <= 1'($urandom);
+      tdata <= 32'(rand32());
+      tuser <= 8'(rand32());
+      tlast <= 1'(rand32());
       fire = 1'b0;
     end
   end

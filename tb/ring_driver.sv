@@ -217,7 +217,7 @@ module ring_driver (
       sent_data[slot] = 0;
       sent_owner[slot] = null;
       in_frame <= 1'b0;
-      in_data <= 8'($urandom);
+      in_data <= 8'(rand32());
     end
   end
 

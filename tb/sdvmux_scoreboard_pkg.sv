@@ -39,7 +39,7 @@ package sdvmux_scoreboard_pkg;
     longint    end_edge;
     int        serial;
     int        position;
-    int        pat_flips[CHANNELS];
+    int        pat_flips[MAX_CHANNELS];
   endclass
 
   // ONE HYPOTHESIS FOR A SESSION
@@ -133,28 +133,28 @@ package sdvmux_scoreboard_pkg;
     bit             session_broken[SESSIONS];
 
     // Channels and PATs
-    int        pat_seen_flips[CHANNELS];
-    int        pat_count[CHANNELS];
-    longint    last_pat_start[CHANNELS];
-    int        last_pat_flip[CHANNELS];
-    longint    interval_changed[CHANNELS];
-    longint    flip_status_edge[CHANNELS][$];
-    longint    pat_start_by_flip[CHANNELS][$];
-    longint    pat_open_start[CHANNELS];
+    int        pat_seen_flips[MAX_CHANNELS];
+    int        pat_count[MAX_CHANNELS];
+    longint    last_pat_start[MAX_CHANNELS];
+    int        last_pat_flip[MAX_CHANNELS];
+    longint    interval_changed[MAX_CHANNELS];
+    longint    flip_status_edge[MAX_CHANNELS][$];
+    longint    pat_start_by_flip[MAX_CHANNELS][$];
+    longint    pat_open_start[MAX_CHANNELS];
     deferred_pat deferred[$];
-    bit [15:0] tsid_previous[CHANNELS];
-    longint    tsid_changed[CHANNELS];
-    bit [15:0] capacity_previous[CHANNELS];
-    longint    capacity_window_start[CHANNELS];
-    longint    capacity_window_end[CHANNELS];
+    bit [15:0] tsid_previous[MAX_CHANNELS];
+    longint    tsid_changed[MAX_CHANNELS];
+    bit [15:0] capacity_previous[MAX_CHANNELS];
+    longint    capacity_window_start[MAX_CHANNELS];
+    longint    capacity_window_end[MAX_CHANNELS];
     longint    lane_stalled_at[LANES];     // last cycle the bench held the lane's tready low
 
     // Busy state of sessions and channels
     bit        session_busy[SESSIONS];
     int        session_busy_channel[SESSIONS];
     int        session_busy_flip[SESSIONS];
-    bit        channel_busy[CHANNELS];
-    int        channel_busy_flip[CHANNELS];
+    bit        channel_busy[MAX_CHANNELS];
+    int        channel_busy_flip[MAX_CHANNELS];
 
     // Commands
     longint    outstanding_accept;         // accept edge of a command without status, else -1
@@ -206,7 +206,7 @@ package sdvmux_scoreboard_pkg;
         session_busy_channel[s] = 0;
         session_busy_flip[s] = 0;
       end
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
         pat_seen_flips[c] = 0;
         pat_count[c] = 0;
         last_pat_start[c] = -1;
@@ -281,9 +281,9 @@ package sdvmux_scoreboard_pkg;
     function void check_overdue_pats();
       int interval;
       int lane;
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = 0; c < channels; c++) begin
         interval = tables.pat_interval[c];
-        lane = c / LANE_CHANNELS;
+        lane = c / lane_channels;
         if (interval == 0 || last_pat_start[c] < 0 || last_pat_start[c] <= interval_changed[c])
           continue;
         if (lane_stalled_at[lane] >= last_pat_start[c])
@@ -401,8 +401,8 @@ package sdvmux_scoreboard_pkg;
       expected.position = item.position;
       expected.in_lane = item.lane;
       expected.channel = epoch.channel;
-      expected.out_lane = epoch.channel / LANE_CHANNELS;
-      expected.tdest = epoch.channel % LANE_CHANNELS;
+      expected.out_lane = epoch.channel / lane_channels;
+      expected.tdest = epoch.channel % lane_channels;
       expected.check_words = (item.word_count < PACKET_WORDS) ? item.word_count : PACKET_WORDS;
       expected.epoch = branch.epoch;
       expected.header_edge = item.header_edge;
@@ -451,7 +451,7 @@ package sdvmux_scoreboard_pkg;
     endfunction
 
     // Drop of an expected packet that the output has passed by
-    function bit skippable(input int s, input expected_item expected, ref int pat_flips[CHANNELS],
+    function bit skippable(input int s, input expected_item expected, ref int pat_flips[MAX_CHANNELS],
                            input session_branch branch);
       bit stale;
       session_epoch later;
@@ -603,8 +603,8 @@ package sdvmux_scoreboard_pkg;
     function void check_flip_pats(input int lane, input longint first_edge);
       int c;
       int n;
-      for (int t = 0; t < LANE_CHANNELS; t++) begin
-        c = lane * LANE_CHANNELS + t;
+      for (int t = 0; t < lane_channels; t++) begin
+        c = lane * lane_channels + t;
         n = tables.flips[c];
         if (n > pat_seen_flips[c] && flip_status_edge[c][n] + PAT_NOTICE < first_edge)
           fail($sformatf("egress lane %0d: data packet at cycle %0d went ahead of the PAT of channel %0d flip %0d (status at cycle %0d)",
@@ -613,13 +613,13 @@ package sdvmux_scoreboard_pkg;
     endfunction
 
     function void pat_started(input int lane, input int tdest, input longint at_cycle);
-      pat_open_start[lane * LANE_CHANNELS + tdest] = at_cycle;
+      pat_open_start[lane * lane_channels + tdest] = at_cycle;
     endfunction
 
     function void pat_version(input int lane, input int tdest, input bit [4:0] version, input longint at_cycle);
       int c;
       int n;
-      c = lane * LANE_CHANNELS + tdest;
+      c = lane * lane_channels + tdest;
       n = flip_of_version(c, version);
       if (n >= 0) begin
         while (pat_start_by_flip[c].size() <= n)
@@ -646,7 +646,7 @@ package sdvmux_scoreboard_pkg;
       int interval;
       longint gap;
       deferred_pat pat;
-      c = lane * LANE_CHANNELS + tdest;
+      c = lane * lane_channels + tdest;
       n = flip_of_version(c, words[2][13:9]);
       pat_total++;
       if (n < 0) begin
@@ -752,7 +752,7 @@ package sdvmux_scoreboard_pkg;
     endfunction
 
     function int channel_level(input int c, input longint accept);
-      if (c < 0 || c >= CHANNELS || !channel_busy[c])
+      if (c < 0 || c >= channels || !channel_busy[c])
         return 0;
       return flip_busy_level(c, channel_busy_flip[c], accept);
     endfunction
@@ -818,9 +818,9 @@ package sdvmux_scoreboard_pkg;
                        (session_level(s, item.accept_edge) == 2) ? "session" : "channel"));
 
       // outcome
-      expected = tables.check(item.word, (c >= 0 && c < CHANNELS) ? tables.capacity[c] : 16'd0);
+      expected = tables.check(item.word, (c >= 0 && c < channels) ? tables.capacity[c] : 16'd0);
       alternative = expected;
-      if (opcode == OP_JOIN && c < CHANNELS && capacity_window_end[c] >= item.accept_edge
+      if (opcode == OP_JOIN && c < channels && capacity_window_end[c] >= item.accept_edge
           && capacity_window_start[c] <= item.status_edge)
         alternative = tables.check(item.word, capacity_previous[c]);
       if (code != expected && code != alternative) begin
@@ -832,7 +832,7 @@ package sdvmux_scoreboard_pkg;
       if (opcode == OP_JOIN || opcode == OP_LEAVE) begin
         if (level == 1) begin
           session_busy[s] = 0;
-          if (c >= 0 && c < CHANNELS)
+          if (c >= 0 && c < channels)
             channel_busy[c] = 0;
         end
       end

@@ -175,16 +175,32 @@ package sdvmux_stimulus_pkg;
   bit  status_ready_hold;        // hold session_status_ready low
 
   // STIMULUS RANDOMNESS
+  // The bench draws from its own generator, so +seed gives the same stimulus in every simulator.
+  bit [63:0] random_state;
+
+  function automatic void seed_random(input int seed);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
+  function automatic bit [31:0] rand32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
   function automatic int random_range(input int low, input int high);
     if (high <= low)
       return low;
-    return low + int'($urandom % (high - low + 1));
+    return low + int'(rand32() % (high - low + 1));
   endfunction
 
   // Filler never contains 0xA5, so a serial word cannot appear by chance
   function automatic bit [7:0] filler_byte();
     bit [7:0] value;
-    value = 8'($urandom);
+    value = 8'(rand32());
     if (value == 8'hA5)
       value = 8'hA4;
     return value;
@@ -209,9 +225,9 @@ package sdvmux_stimulus_pkg;
     for (int i = 4; i < PACKET_BYTES; i++)
       packet.b[i] = filler_byte();
     packet.b[0] = 8'h47;
-    packet.b[1] = {1'b0, 1'($urandom), 1'($urandom), pid[12:8]};
+    packet.b[1] = {1'b0, 1'(rand32()), 1'(rand32()), pid[12:8]};
     packet.b[2] = pid[7:0];
-    packet.b[3] = {2'($urandom), afc, counter};
+    packet.b[3] = {2'(rand32()), afc, counter};
     if (afc[1]) begin
       adaptation = (afc == 2'b10) ? 183 : random_range(1, 60);
       packet.b[4] = 8'(adaptation);

@@ -22,7 +22,7 @@ module sdvmux_tb;
   logic        ingress_tvalid[LANES];
   logic        ingress_tready[LANES];
   logic [31:0] egress_tdata[LANES];
-  logic [2:0]  egress_tdest[LANES];
+  logic [3:0]  egress_tdest[LANES];       // wide enough for 48 channels; the monitor masks it
   logic        egress_tlast[LANES];
   logic        egress_tvalid[LANES];
   logic        egress_tready[LANES];
@@ -193,7 +193,7 @@ module sdvmux_tb;
       error_limit = 40;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+    seed_random(seed);
     board = new();
     for (int s = 0; s < SESSIONS; s++)
       sources[s] = new(8'(s), s % LANES);
@@ -290,6 +290,10 @@ module sdvmux_tb;
       $finish;
     end
 
+  function automatic int channel_of(input int lane, input int index);
+    return lane * lane_channels + index;
+  endfunction
+
   // BASIC STEPS
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge core_clk);
@@ -344,6 +348,24 @@ module sdvmux_tb;
     core_reset_low = 0;
     sweep_start = cycle;
     wait_sweep();
+    find_channels();
+  endtask
+
+  // CHANNELS from the ports: CAPACITY[c] is answered NAK exactly when c is CHANNELS or more
+  task automatic find_channels();
+    bit [1:0] response;
+    bit [15:0] value;
+    int count;
+    count = MAX_CHANNELS;
+    for (int c = 24; c < MAX_CHANNELS; c += 4) begin
+      ring_access(0, REG_CAPACITY + 16'(c), 16'h0000, EXPECT_EITHER, response, value);
+      if (response != 2'b01) begin
+        count = c;
+        break;
+      end
+    end
+    set_channels(count);
+    note($sformatf("the block has %0d channels", channels));
   endtask
 
   // SESSION PORT
@@ -518,7 +540,7 @@ module sdvmux_tb;
         addresses.push_back(REG_LANE_COUNTS + 16'(4 * l + k));
     for (int l = 0; l < LANES; l++)
       addresses.push_back(REG_STALE_DROPS + 16'(l));
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < channels; c++)
       addresses.push_back(REG_COMMITTED + 16'(c));
     ring_read_all(addresses, values);
     for (int l = 0; l < LANES; l++) begin
@@ -537,7 +559,7 @@ module sdvmux_tb;
       if (values[16+l] < low || values[16+l] > high)
         fail($sformatf("%s: STALE_DROPS[%0d] reads %0d, expected %0d to %0d", when, l, values[16+l], low, high));
     end
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < channels; c++)
       if (values[20+c] != board.tables.committed[c][15:0])
         fail($sformatf("%s: COMMITTED[%0d] reads %0d, expected %0d", when, c, values[20+c], board.tables.committed[c]));
     note($sformatf("%s: counters read, SYNC %0d %0d %0d %0d, LENGTH %0d %0d %0d %0d, PMT %0d %0d %0d %0d, BUFFER %0d %0d %0d %0d, STALE %0d %0d %0d %0d",
@@ -647,17 +669,17 @@ module sdvmux_tb;
         s = rotate[lane][egress];
         source = sources[s];
         if (s >= first_session && s <= last_session && source.lane == lane && source.channel >= 0
-            && source.channel / LANE_CHANNELS == egress)
+            && source.channel / lane_channels == egress)
           return send_next(source);
       end
-      return send_null(lane, 8'($urandom));
+      return send_null(lane, 8'(rand32()));
     end
     s = first_session + random_range(0, last_session - first_session);
     if (sources[s].lane == lane && random_range(0, 1) == 1) begin
       serial = new_serial();
-      return queue_packet(lane, 8'(s), es_packet(sources[s].data_pid, 2'b01, 4'($urandom), serial), serial);
+      return queue_packet(lane, 8'(s), es_packet(sources[s].data_pid, 2'b01, 4'(rand32()), serial), serial);
     end
-    return send_null(lane, 8'($urandom));
+    return send_null(lane, 8'(rand32()));
   endfunction
 
   task automatic lane_generator(input int lane, input int first_session, input int last_session);
@@ -716,15 +738,15 @@ module sdvmux_tb;
     longint start;
     watchdog_cycles = 30000;
     for (int l = 0; l < LANES; l++) begin
-      addresses.push_back(REG_CAPACITY + 16'(8 * ((l + 1) % LANES) + l));
+      addresses.push_back(REG_CAPACITY + 16'(channel_of((l + 1) % LANES, l)));
       values.push_back(16'd38800);
-      addresses.push_back(REG_TSID + 16'(8 * ((l + 1) % LANES) + l));
+      addresses.push_back(REG_TSID + 16'(channel_of((l + 1) % LANES, l)));
       values.push_back(16'h0A00 + 16'(l));
     end
     ring_write_all(addresses, values);
     for (int l = 0; l < LANES; l++) begin
       chosen[l] = sources[16 + l];
-      join_source(chosen[l], 8 * ((l + 1) % LANES) + l, 16'd3000, 3000, code);
+      join_source(chosen[l], channel_of((l + 1) % LANES, l), 16'd3000, 3000, code);
       if (code != CODE_OK)
         fail($sformatf("latency: JOIN of session %0d answered %s", chosen[l].tag, code_name(code)));
     end
@@ -792,18 +814,21 @@ module sdvmux_tb;
     longint load_start;
     real rate;
     real worst;
+    bit [15:0] bandwidth;
     watchdog_cycles = 80000;
     forward_every = 16;
+    // sessions share the channels evenly, with room for one more on each for the moves under load
+    bandwidth = 16'(38000 / ((SESSIONS + channels - 1) / channels + 1));
     start_traffic(0, SESSIONS - 1);
     fork
-      configure(0, CHANNELS - 1, 16'd38800, 16'hFFFF);
+      configure(0, channels - 1, 16'd38800, 16'hFFFF);
     join_none
     for (int i = 0; i < SESSIONS; i++) begin
       s = (i * 37) % SESSIONS;
-      c = s % CHANNELS;
+      c = s % channels;
       while (board.tables.capacity[c] == 0)
         wait_cycles(20);
-      join_source(sources[s], c, 16'd4000, 3000, code);
+      join_source(sources[s], c, bandwidth, 3000, code);
       if (code != CODE_OK)
         fail($sformatf("workload: JOIN of session %0d on channel %0d answered %s", s, c, code_name(code)));
     end
@@ -814,13 +839,13 @@ module sdvmux_tb;
       leave_source(sources[s], 3000, code);
       if (code != CODE_OK)
         fail($sformatf("workload: LEAVE of session %0d answered %s", s, code_name(code)));
-      c = s % CHANNELS;
-      target = (c / LANE_CHANNELS) * LANE_CHANNELS + random_range(0, LANE_CHANNELS - 1);
-      join_source(sources[s], target, 16'd4000, 3000, code);
+      c = s % channels;
+      target = channel_of(c / lane_channels, random_range(0, lane_channels - 1));
+      join_source(sources[s], target, bandwidth, 3000, code);
       if (code != CODE_OK && code != CODE_OVER_CAPACITY && code != CODE_LIST_FULL)
         fail($sformatf("workload: JOIN of session %0d on channel %0d answered %s", s, target, code_name(code)));
       if (code != CODE_OK)
-        join_source(sources[s], c, 16'd4000, 3000, code);
+        join_source(sources[s], c, bandwidth, 3000, code);
       wait_cycles(random_range(20, 120));
     end
     while (cycle < load_start + 3000)
@@ -865,9 +890,9 @@ module sdvmux_tb;
 
     // BAD_CHANNEL comes before NOT_FREE and NO_MAP
     expect_code(map_command(8'd40, 0, 1, 2'd1, 13'h0100, 13'h0300), CODE_OK, "MAP");
-    expect_code(join_command(8'd40, 6'd32, 16'd1, 16'd100, 5'd0), CODE_BAD_CHANNEL, "channel 32");
+    expect_code(join_command(8'd40, 6'(channels), 16'd1, 16'd100, 5'd0), CODE_BAD_CHANNEL, "first channel past the end");
     expect_code(join_command(8'd40, 6'd63, 16'd1, 16'd100, 5'd0), CODE_BAD_CHANNEL, "channel 63");
-    expect_code(join_command(8'd41, 6'd47, 16'd1, 16'd100, 5'd0), CODE_BAD_CHANNEL, "channel 47, no row");
+    expect_code(join_command(8'd41, 6'(channels + 7), 16'd1, 16'd100, 5'd0), CODE_BAD_CHANNEL, "bad channel, no row");
 
     // NO_MAP: row of another session, no PMT entry, invalid PMT entry, kinds 2 and 3 only
     expect_code(join_command(8'd41, 6'd2, 16'd1, 16'd100, 5'd0), CODE_NO_MAP, "row of another session");
@@ -902,7 +927,7 @@ module sdvmux_tb;
     command_until(join_command(8'd45, 6'd4, 16'd1, 16'd1, 5'd0), 3000, code);
     if (code != CODE_NOT_FREE)
       fail($sformatf("errors: JOIN of a joined session answered %s", code_name(code)));
-    expect_code(join_command(8'd45, 6'd50, 16'd1, 16'd1, 5'd0), CODE_BAD_CHANNEL, "joined session, channel 50");
+    expect_code(join_command(8'd45, 6'(channels + 2), 16'd1, 16'd1, 5'd0), CODE_BAD_CHANNEL, "joined session, bad channel");
     expect_code(simple_command(OP_LEAVE, 8'd48), CODE_NOT_JOINED, "LEAVE of a session never joined");
     expect_code(simple_command(OP_QUERY, 8'd48), CODE_OK, "QUERY");
     command_until(simple_command(OP_LEAVE, 8'd45), 3000, code);
@@ -939,7 +964,7 @@ module sdvmux_tb;
     if (status[27:24] != CODE_OK || !status[15] || !status[14] || status[13:8] != 6'd4)
       fail($sformatf("errors: QUERY of a busy session gave %08h", status));
     expect_code(join_command(8'd50, 6'd12, 16'd50, 16'd100, 5'd1), CODE_BUSY, "busy before NOT_FREE");
-    expect_code(join_command(8'd50, 6'd40, 16'd50, 16'd100, 5'd1), CODE_BUSY, "busy before BAD_CHANNEL");
+    expect_code(join_command(8'd50, 6'(channels + 1), 16'd50, 16'd100, 5'd1), CODE_BUSY, "busy before BAD_CHANNEL");
     expect_code(map_command(8'd52, 0, 1, 2'd1, 13'h0100, 13'h0352), CODE_OK, "MAP beside a busy session");
     expect_code(join_command(8'd52, 6'd12, 16'd52, 16'd100, 5'd1), CODE_OK, "JOIN on another lane");
     wait_cycles(300);
@@ -1189,11 +1214,11 @@ module sdvmux_tb;
     watchdog_cycles = 80000;
 
     // every RW register written and read back
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       addresses.push_back(REG_CAPACITY + 16'(c));
-      values.push_back((c == 31) ? 16'hFFFF : 16'd1000 * 16'(c) + 16'd7);
+      values.push_back((c == channels - 1) ? 16'hFFFF : 16'd1000 * 16'(c) + 16'd7);
       addresses.push_back(REG_TSID + 16'(c));
-      values.push_back((c == 30) ? 16'hFFFF : 16'h5000 + 16'd3 * 16'(c));
+      values.push_back((c == channels - 2) ? 16'hFFFF : 16'h5000 + 16'd3 * 16'(c));
       addresses.push_back(REG_PAT_INTERVAL + 16'(c));
       values.push_back((c % 8 == 3) ? 16'd2 : 16'hF000 | 16'(c));
     end
@@ -1204,13 +1229,14 @@ module sdvmux_tb;
         fail($sformatf("ring: register %04h reads %04h, written %04h", addresses[i], readback[i], values[i]));
 
     // read-only and unmapped addresses
-    bad = '{16'h0020, 16'h003F, 16'h0120, 16'h0220, 16'h0320, 16'h0400, 16'h0FFF, 16'h1010, 16'h1104, 16'h1200,
-            16'h2000, 16'h8003, 16'hFFFF};
+    bad = '{REG_CAPACITY + 16'(channels), 16'h003F, REG_TSID + 16'(channels), REG_PAT_INTERVAL + 16'(channels),
+            REG_COMMITTED + 16'(channels), 16'h0400, 16'h0FFF, 16'h1010, 16'h1104, 16'h1200, 16'h2000, 16'h8003, 16'hFFFF};
     foreach (bad[i]) begin
       ring_access(0, bad[i], 16'h0000, EXPECT_NAK, response, value);
       ring_access(1, bad[i], 16'h1234, EXPECT_NAK, response, value);
     end
-    bad = '{16'h0300, 16'h0317, 16'h031F, 16'h1000, 16'h1005, 16'h100A, 16'h100F, 16'h1100, 16'h1103};
+    bad = '{REG_COMMITTED, REG_COMMITTED + 16'(channels / 2), REG_COMMITTED + 16'(channels - 1), 16'h1000, 16'h1005,
+            16'h100A, 16'h100F, 16'h1100, 16'h1103};
     foreach (bad[i]) begin
       ring_access(1, bad[i], 16'h5A5A, EXPECT_NAK, response, value);
       ring_access(0, bad[i], 16'h0000, EXPECT_ACK, response, value);
@@ -1346,9 +1372,9 @@ module sdvmux_tb;
     int low;
     int high;
     watchdog_cycles = 120000;
-    configure(0, CHANNELS - 1, 16'd38800, 16'd0);
+    configure(0, channels - 1, 16'd38800, 16'd0);
     for (int s = 128; s < 160; s++) begin
-      join_source(sources[s], s % CHANNELS, 16'd2000, 3000, code);
+      join_source(sources[s], s % channels, 16'd2000, 3000, code);
       if (code != CODE_OK)
         fail($sformatf("switchover: JOIN of session %0d answered %s", s, code_name(code)));
     end
@@ -1442,7 +1468,7 @@ module sdvmux_tb;
     // an old-tag packet held behind a stalled egress lane across LEAVE then JOIN
     note("switchover: an old-tag packet held behind a stalled egress lane across LEAVE then JOIN");
     source = sources[76];
-    join_source(source, 20, 16'd1000, 3000, code);
+    join_source(source, channel_of(2, 2), 16'd1000, 3000, code);
     item = send_pmt(source);
     wait_item(item);
     wait_cycles(200);
@@ -1457,19 +1483,19 @@ module sdvmux_tb;
     if (code != CODE_OK)
       fail($sformatf("switchover: LEAVE behind a stalled lane answered %s", code_name(code)));
     stage_row(source, 0);
-    command_code(join_command(source.tag, 6'd20, 16'd76, 16'd1000, 5'd2), code);
+    command_code(join_command(source.tag, 6'(channel_of(2, 2)), 16'd76, 16'd1000, 5'd2), code);
     if (code != CODE_BUSY)
       fail($sformatf("switchover: JOIN while the LEAVE's PAT is held by a stalled lane answered %s", code_name(code)));
     wait_cycles(400);
-    command_code(join_command(source.tag, 6'd20, 16'd76, 16'd1000, 5'd2), code);
+    command_code(join_command(source.tag, 6'(channel_of(2, 2)), 16'd76, 16'd1000, 5'd2), code);
     if (code != CODE_BUSY)
       fail($sformatf("switchover: second JOIN behind the stall answered %s", code_name(code)));
     ready_percent[2] = 100;
     board.drop_until[2] = cycle + 1500;
-    command_until(join_command(source.tag, 6'd20, 16'd76, 16'd1000, 5'd2), 3000, code);
+    command_until(join_command(source.tag, 6'(channel_of(2, 2)), 16'd76, 16'd1000, 5'd2), 3000, code);
     if (code != CODE_OK)
       fail($sformatf("switchover: JOIN after the stall answered %s", code_name(code)));
-    source.channel = 20;
+    source.channel = channel_of(2, 2);
     source.needs_pmt = 1;
     source.generation++;
     for (int k = 0; k < 6; k++)
@@ -1481,7 +1507,7 @@ module sdvmux_tb;
     board.drop_from[1] = cycle;
     wait_cycles(1200);
     other = sources[80];
-    join_source(other, 10, 16'd1000, 3000, code);
+    join_source(other, channel_of(1, 2), 16'd1000, 3000, code);
     if (code != CODE_OK)
       fail($sformatf("switchover: JOIN on a lane with full slots answered %s", code_name(code)));
     // the JOIN on a stalled lane answers in time, and other lanes still switch
@@ -1513,19 +1539,24 @@ module sdvmux_tb;
     int low;
     int high;
     int total_high;
+    int moved;
     watchdog_cycles = 80000;
-    configure(0, CHANNELS - 1, 16'd38800, 16'd0);
+    configure(0, channels - 1, 16'd38800, 16'd0);
     for (int s = 128; s < 160; s++) begin
-      join_source(sources[s], s % CHANNELS, 16'd2000, 3000, code);
+      join_source(sources[s], s % channels, 16'd2000, 3000, code);
       if (code != CODE_OK)
         fail($sformatf("stall: JOIN of session %0d answered %s", s, code_name(code)));
     end
+    moved = 128;
+    for (int s = 159; s >= 128; s--)
+      if ((s % channels) / lane_channels == 3)
+        moved = s;
     start_traffic(128, 159);
     wait_cycles(1500);
     ready_percent[3] = 0;
     board.drop_from[3] = cycle;
     wait_cycles(500);
-    join_source(sources[200], 25, 16'd1000, 3000, code);
+    join_source(sources[200], channel_of(3, 1), 16'd1000, 3000, code);
     if (code != CODE_OK)
       fail($sformatf("stall: JOIN on the stalled lane answered %s", code_name(code)));
     join_source(sources[204], 1, 16'd1000, 3000, code);
@@ -1542,12 +1573,12 @@ module sdvmux_tb;
     leave_source(sources[200], 3000, code);
     if (code != CODE_OK)
       fail($sformatf("stall: LEAVE on the stalled lane's channel after the stall answered %s", code_name(code)));
-    leave_source(sources[152], 3000, code);
+    leave_source(sources[moved], 3000, code);
     if (code != CODE_OK)
-      fail($sformatf("stall: LEAVE of session 152 after the stall answered %s", code_name(code)));
-    join_source(sources[152], 25, 16'd2000, 3000, code);
+      fail($sformatf("stall: LEAVE of session %0d after the stall answered %s", moved, code_name(code)));
+    join_source(sources[moved], channel_of(3, 1), 16'd2000, 3000, code);
     if (code != CODE_OK)
-      fail($sformatf("stall: JOIN on channel 25 after the stall answered %s", code_name(code)));
+      fail($sformatf("stall: JOIN on the stalled lane's channel after the stall answered %s", code_name(code)));
     wait_cycles(1500);
     stop_traffic = 1;
     quiesce(1500);
@@ -1565,7 +1596,7 @@ module sdvmux_tb;
   task automatic join_block(input int first, input int last);
     bit [3:0] code;
     for (int s = first; s <= last; s++) begin
-      join_source(sources[s], s % CHANNELS, 16'd2000, 3000, code);
+      join_source(sources[s], (s - first) % 16, 16'd2000, 3000, code);
       if (code != CODE_OK)
         fail($sformatf("JOIN of session %0d answered %s", s, code_name(code)));
     end
@@ -1735,7 +1766,7 @@ module sdvmux_tb;
     first_cycle_access("both resets");
     while (!frame.done)
       @(negedge core_clk);
-    if (ready_edge - sweep_start > 100 && frame.response != 2'b10)
+    if (ready_edge - sweep_start > 100 && !frame.lost && frame.response != 2'b10)
       fail("both resets: a ring read during the sweep was not answered NAK");
     ring_access(0, REG_CAPACITY + 16'd3, 16'h0000, EXPECT_ACK, response, value);
     if (value != 0)
@@ -1755,7 +1786,7 @@ module sdvmux_tb;
     wait_sweep();
     while (!frame.done)
       @(negedge core_clk);
-    if (ready_edge - sweep_start > 160 && frame.response != 2'b10)
+    if (ready_edge - sweep_start > 160 && !frame.lost && frame.response != 2'b10)
       fail("ring reset in the sweep: a ring read during the sweep was not answered NAK");
     forget_sessions();
     configure(0, 15, 16'd38800, 16'd6);
@@ -1775,7 +1806,7 @@ module sdvmux_tb;
     int channel;
     watchdog_cycles = 150000;
     for (int position = 0; position < 150; position += 5) begin
-      channel = position % CHANNELS;
+      channel = position % channels;
       frame = make_frame((position / 5) % 3 != 2, REG_CAPACITY + 16'(channel), 16'h1000 + 16'(position), 8'd0);
       frame.expect_response = EXPECT_EITHER;
       ring_queue.push_back(frame);
@@ -1797,6 +1828,18 @@ module sdvmux_tb;
   endtask
 
   // RANDOM MIX
+  // Reserved command bits are set at random, since the block must ignore them
+  function automatic bit [63:0] with_reserved(input bit [63:0] word);
+    bit [63:0] noise;
+    noise = {rand32(), rand32()};
+    case (word[63:60])
+      OP_MAP: word[19:0] = noise[19:0];
+      OP_JOIN: word[8:0] = noise[8:0];
+      default: word[51:0] = noise[51:0];
+    endcase
+    return word;
+  endfunction
+
   task automatic run_random();
     bit [3:0] code;
     bit [31:0] status;
@@ -1808,7 +1851,7 @@ module sdvmux_tb;
       board.drop_from[l] = 0;
       board.drop_until[l] = -1;
     end
-    configure(0, CHANNELS - 1, 16'd12000, 16'hFFFF);
+    configure(0, channels - 1, 16'd12000, 16'hFFFF);
     stop_at = cycle + 12000;
     fork
       for (int l = 0; l < LANES; l++) begin
@@ -1821,7 +1864,7 @@ module sdvmux_tb;
                 @(negedge core_clk);
               s = 4 * random_range(0, 5) + lane;
               if (random_range(0, 3) == 0)
-                item = send_null(lane, 8'($urandom));
+                item = send_null(lane, 8'(rand32()));
               else
                 item = send_next(sources[s]);
               item.gap_before = random_range(0, 1) * random_range(0, 30);
@@ -1854,13 +1897,15 @@ module sdvmux_tb;
           c = random_range(0, 33);
           join_source(sources[s], c, 16'(random_range(0, 5000)), 3000, code);
         end
-        3, 4: leave_source(sources[s], 3000, code);
-        5: command(simple_command(OP_QUERY, 8'(s)), status);
+        3, 4: command_until(with_reserved(simple_command(OP_LEAVE, 8'(s))), 3000, code);
+        5: command(with_reserved(simple_command(OP_QUERY, 8'(s))), status);
         default: begin
-          expect_code(map_command(8'(s), random_range(0, 7), 1'($urandom), 2'($urandom), 13'($urandom), 13'($urandom)),
+          // Random entries use input PIDs that no stream carries, and never output PID 0, which only PATs use
+          expect_code(with_reserved(map_command(8'(s), random_range(0, 7), 1'(rand32()), 2'(rand32()),
+                                                13'h1800 | 13'(rand32() % 256), 13'(random_range(16, 8190)))),
                       CODE_OK, "MAP");
-          command(join_command(8'(s), 6'(random_range(0, 40)), 16'($urandom), 16'(random_range(0, 3000)), 5'($urandom)),
-                  status);
+          command(with_reserved(join_command(8'(s), 6'(random_range(0, 40)), 16'(rand32()), 16'(random_range(0, 3000)),
+                                             5'(rand32()))), status);
           if (status[27:24] == CODE_OK)
             sources[s].needs_pmt = 1;
         end

@@ -116,7 +116,7 @@ module session_driver (
       if (idle_left > 0)
         idle_left--;
       command_valid <= 1'b0;
-      command <= {$urandom, $urandom};
+      command <= {rand32(), rand32()};
       fire = 0;
     end
     status_ready <= status_ready_now;
