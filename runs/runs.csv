@@ -3,3 +3,5 @@ synth-1,synthesis,0.02,0.00,,,,2721120,"64,117 cells; estimate of the synthesis 
 place-1,detailed placement,0.84,0.00,-0.59,327,,3013291,"ideal clocks, placement parasitics, func slow corner; overflow in tracks over the adjusted capacity, none over the real one"
 synth-2,synthesis,0.01,0.00,,,,2950800,"76,187 cells with the session controller, configuration registers and ring node in"
 place-2,detailed placement,0.83,0.00,-0.59,160,,3294144,"ideal clocks; shift +3.83 ns and capture +20.88 ns; setup repair by sizing and buffering only"
+synth-3,synthesis,0.08,0.00,,,,2862545,"71,692 cells at CHANNELS = 24 with the stagger groups rebalanced"
+place-3,detailed placement,0.84,0.00,-0.58,260,,3183121,"ideal clocks; shift +3.43 ns, capture +21.06 ns; groups 4125 / 4250 / 4313 / 4147"

@@ -49,12 +49,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # VSS one strap pitch east of VDD. The grid stage writes them to build/pnr/supply_taps.txt.
 [power]
 sources.VDD = [
-  ["TopMetal1", 531.28, 15.00], ["TopMetal1", 1593.84, 15.00], ["TopMetal1", 2656.40, 15.00],
-  ["TopMetal1", 531.28, 2109.00], ["TopMetal1", 1593.84, 2109.00], ["TopMetal1", 2656.40, 2109.00],
+  ["TopMetal1", 522.88, 15.00], ["TopMetal1", 1568.64, 15.00], ["TopMetal1", 2614.40, 15.00],
+  ["TopMetal1", 522.88, 2075.00], ["TopMetal1", 1568.64, 2075.00], ["TopMetal1", 2614.40, 2075.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 591.28, 47.00], ["TopMetal1", 1653.84, 47.00], ["TopMetal1", 2716.40, 47.00],
-  ["TopMetal1", 591.28, 2077.00], ["TopMetal1", 1653.84, 2077.00], ["TopMetal1", 2716.40, 2077.00],
+  ["TopMetal1", 582.88, 47.00], ["TopMetal1", 1628.64, 47.00], ["TopMetal1", 2674.40, 47.00],
+  ["TopMetal1", 582.88, 2043.00], ["TopMetal1", 1628.64, 2043.00], ["TopMetal1", 2674.40, 2043.00],
 ]
 
 # SCAN
