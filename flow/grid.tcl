@@ -18,15 +18,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails feed up to TopMetal1 straps through narrow via stacks, which leave most
-# Metal2 to Metal4 tracks under a strap free for signals.
+# Metal2 to Metal4 tracks under a strap free for signals. Metal5 stripes over the core would run
+# beside the rails and never cross them, so Metal5 carries supply only over the macros.
 set strap_width 10.0
 set strap_pitch 60.0
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-#Xadd_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch $strap_pitch -offset 15.0
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
-#Xadd_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRID
 # Metal5 stripes cross the macros' upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and meet the TopMetal1 straps.
