@@ -231,8 +231,8 @@ A packet of other than 47 words is handled by its first 47 words and counted in
 ``LENGTH_ERRORS``. For a long packet, the words after the 47th are discarded up to its ``tlast``.
 A short packet that is forwarded still goes out as 47 words, and the words after its last word are
 unspecified. A lane holds one header at a time while it waits for the lookup, so a packet whose
-header arrives less than 8 words after the header of a short packet is dropped and not counted.
-Every later packet is handled normally.
+header arrives less than 8 words after the header of a short packet may be dropped, and is then
+not counted. Every later packet is handled normally.
 
 Forwarded packets
 -----------------
@@ -573,7 +573,8 @@ Resets
 ------
 
 Each reset belongs to its own clock domain. Both assert asynchronously and are released through
-synchronizers, which ``test_mode`` bypasses.
+two-flop synchronizers, which ``test_mode`` bypasses. A reset therefore ends inside the block two
+rising edges of its clock after its pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +602,9 @@ rise together, and the first word or command can be taken in that same cycle. Af
 no session is joined, every version and PAT counter is 0 and every register is 0, so the ring must
 write the configuration again.
 
-**Ring reset.** While ``ring_rst_n`` is low, ``ring_out_frame`` is low. The core keeps its
-registers and traffic. A frame that was passing the node is lost. The first frame that starts after
-the release is handled normally. A handshake that the ring reset cut off is finished by the core
+**Ring reset.** While ``ring_rst_n`` is low, and for the two ``ring_clk`` cycles of its
+synchronizer after it rises, ``ring_out_frame`` is low. The core keeps its registers and traffic. A
+frame that was passing the node is lost, and so are bytes that arrive in those two cycles. The
+ring reset ends with the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a frame
+whose first byte arrives in the cycle after that edge, or later, is handled normally. A handshake that the ring reset cut off is finished by the core
 domain on its own, and the ring node starts no new access until the core has finished it.

@@ -100,17 +100,25 @@ module ingress_lane
   logic keep_packet;
   logic store_word;
 
+  logic header_in;
+  logic accept_in;
+
   assign header = port_valid && port_index == 6'd0;
   assign sync_ok = port_data[31:24] == 8'h47;
-  assign accept_header = header && sync_ok && (!lookup_busy || header_leaves);
+
+  // The header is judged at the port, so the lookup request leaves in the cycle after the transfer
+  assign header_in = ingress_tvalid && ready && arrival_index == 6'd0;
+  assign accept_in = header_in && ingress_tdata[31:24] == 8'h47 && (!lookup_busy || header_leaves);
   assign store_word = port_valid && (header ? accept_header : keep_packet) && port_index != CUT_INDEX;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       keep_packet <= 1'b0;
+      accept_header <= 1'b0;
       sync_error <= 1'b0;
       length_error <= 1'b0;
     end else begin
+      accept_header <= accept_in;
       if (header) begin
         keep_packet <= accept_header;
       end
@@ -128,17 +136,17 @@ module ingress_lane
       request_pid <= 13'd0;
       request_payload <= 1'b0;
     end else begin
-      if (accept_header) begin
+      if (accept_in) begin
         lookup_busy <= 1'b1;
       end else if (header_leaves) begin
         lookup_busy <= 1'b0;
       end
 
-      if (accept_header) begin
+      if (accept_in) begin
         request_valid <= 1'b1;
-        request_session <= port_user;
-        request_pid <= port_data[20:8];
-        request_payload <= port_data[4];
+        request_session <= ingress_tuser;
+        request_pid <= ingress_tdata[20:8];
+        request_payload <= ingress_tdata[4];
       end else if (request_grant) begin
         request_valid <= 1'b0;
       end
