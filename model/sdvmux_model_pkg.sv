@@ -249,6 +249,16 @@ package sdvmux_model_pkg;
     bit [31:0] entries[$];
   endclass
 
+  // Per-session and per-channel histories are objects in queues. A fixed array of queues is avoided,
+  // because the 5.046 release of Verilator can index one wrongly.
+  class session_history;
+    session_epoch epochs[$];
+  endclass
+
+  class channel_history;
+    pat_snapshot snapshots[$];
+  endclass
+
   // CONTROLLER AND TABLES
   class sdvmux_tables;
     bit [15:0] capacity[MAX_CHANNELS];
@@ -267,12 +277,12 @@ package sdvmux_model_pkg;
     bit [15:0] bandwidth[SESSIONS];
     bit [4:0]  version[SESSIONS];
     int        slot[SESSIONS];
-    session_epoch epochs[SESSIONS][$];
+    session_history history[$];
 
     bit [16:0] committed[MAX_CHANNELS];
     int        slot_session[MAX_CHANNELS][16];
     int        flips[MAX_CHANNELS];
-    pat_snapshot snapshots[MAX_CHANNELS][$];
+    channel_history channel_log[$];
 
     function new();
       core_reset(0);
@@ -281,9 +291,12 @@ package sdvmux_model_pkg;
     function void core_reset(input longint cycle);
       session_epoch first;
       pat_snapshot empty;
+      session_history record;
+      channel_history log;
       staging_owned = 0;
       staging_session = 0;
       staging_row = '0;
+      channel_log.delete();
       for (int c = 0; c < MAX_CHANNELS; c++) begin
         capacity[c] = 0;
         tsid[c] = 0;
@@ -292,10 +305,12 @@ package sdvmux_model_pkg;
         flips[c] = 0;
         for (int k = 0; k < 16; k++)
           slot_session[c][k] = -1;
-        snapshots[c].delete();
+        log = new();
         empty = new();
-        snapshots[c].push_back(empty);
+        log.snapshots.push_back(empty);
+        channel_log.push_back(log);
       end
+      history.delete();
       for (int s = 0; s < SESSIONS; s++) begin
         joined[s] = 0;
         session_channel[s] = 0;
@@ -305,7 +320,6 @@ package sdvmux_model_pkg;
         bandwidth[s] = 0;
         version[s] = 0;
         slot[s] = -1;
-        epochs[s].delete();
         first = new();
         first.joined = 0;
         first.channel = 0;
@@ -314,7 +328,9 @@ package sdvmux_model_pkg;
         first.channel_flip = 0;
         first.accept_cycle = cycle;
         first.status_cycle = cycle;
-        epochs[s].push_back(first);
+        record = new();
+        record.epochs.push_back(first);
+        history.push_back(record);
       end
     endfunction
 
@@ -343,7 +359,7 @@ package sdvmux_model_pkg;
         if (s >= 0)
           snapshot.entries.push_back({program_number[s], 3'b111, pmt_pid(row[s])});
       end
-      snapshots[c].push_back(snapshot);
+      channel_log[c].snapshots.push_back(snapshot);
     endfunction
 
     // Outcome of a command when it is not answered BUSY
@@ -437,7 +453,7 @@ package sdvmux_model_pkg;
           epoch.channel_flip = flips[channel];
           epoch.accept_cycle = accept_cycle;
           epoch.status_cycle = status_cycle;
-          epochs[session].push_back(epoch);
+          history[session].epochs.push_back(epoch);
           return channel;
         end
         OP_LEAVE: begin
@@ -458,7 +474,7 @@ package sdvmux_model_pkg;
           epoch.channel_flip = flips[channel];
           epoch.accept_cycle = accept_cycle;
           epoch.status_cycle = status_cycle;
-          epochs[session].push_back(epoch);
+          history[session].epochs.push_back(epoch);
           return channel;
         end
         default: return -1;
@@ -472,7 +488,7 @@ package sdvmux_model_pkg;
       int length;
       int position;
       packet = new();
-      snapshot = snapshots[c][n];
+      snapshot = channel_log[c].snapshots[n];
       length = 9 + 4 * snapshot.entries.size();
       packet.b[0] = 8'h47;
       packet.b[1] = 8'h40;

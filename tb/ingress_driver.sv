@@ -16,6 +16,7 @@ module ingress_driver #(
   import sdvmux_scoreboard_pkg::*;
 
   ingress_item current;
+  lane_fifo fifo;
   longint words_taken;
   longint short_headers[$];
   int  word_index;
@@ -36,6 +37,8 @@ module ingress_driver #(
   end
 
   always @(negedge clk) begin
+    fifo = lane_queue(LANE);
+
     // word taken at the edge just passed
     have_current = (current != null);
     if (fire && have_current) begin
@@ -63,7 +66,7 @@ module ingress_driver #(
         current.last_edge = cycle;
         current.done = 1;
         current = null;
-        ingress_active[LANE] = null;
+        fifo.active = null;
       end else if (current.idle_percent > 0 && random_range(1, 100) <= current.idle_percent) begin
         idle_left = 1;
       end
@@ -76,13 +79,13 @@ module ingress_driver #(
     if (core_reset_low && have_current && word_index > 0) begin
       current.aborted = 1;
       current = null;
-      ingress_active[LANE] = null;
+      fifo.active = null;
     end
 
     have_current = (current != null);
-    if (!have_current && ingress_queue[LANE].size() > 0 && cycle >= ingress_queue[LANE][0].start_cycle) begin
-      current = ingress_queue[LANE].pop_front();
-      ingress_active[LANE] = current;
+    if (!have_current && fifo.items.size() > 0 && cycle >= fifo.items[0].start_cycle) begin
+      current = fifo.items.pop_front();
+      fifo.active = current;
       word_index = 0;
       idle_left = current.gap_before;
     end

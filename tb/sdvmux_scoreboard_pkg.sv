@@ -112,6 +112,18 @@ package sdvmux_scoreboard_pkg;
     endfunction
   endclass
 
+  // Per-session and per-channel queues live in objects. A fixed array of queues is avoided, because
+  // the 5.046 release of Verilator can index one wrongly.
+  class session_track;
+    observed_packet observed[$];
+    session_branch  branches[$];
+  endclass
+
+  class channel_track;
+    longint flip_status_edge[$];
+    longint pat_start_by_flip[$];
+  endclass
+
   class deferred_pat;
     int        channel;
     int        flip;
@@ -128,8 +140,7 @@ package sdvmux_scoreboard_pkg;
     ingress_item    by_serial[int];
     int             session_packets[SESSIONS];
     int             processed[SESSIONS];
-    observed_packet observed[SESSIONS][$];
-    session_branch  branches[SESSIONS][$];
+    session_track   track[$];
     bit             session_broken[SESSIONS];
 
     // Channels and PATs
@@ -138,8 +149,7 @@ package sdvmux_scoreboard_pkg;
     longint    last_pat_start[MAX_CHANNELS];
     int        last_pat_flip[MAX_CHANNELS];
     longint    interval_changed[MAX_CHANNELS];
-    longint    flip_status_edge[MAX_CHANNELS][$];
-    longint    pat_start_by_flip[MAX_CHANNELS][$];
+    channel_track chan[$];
     longint    pat_open_start[MAX_CHANNELS];
     deferred_pat deferred[$];
     bit [15:0] tsid_previous[MAX_CHANNELS];
@@ -191,31 +201,35 @@ package sdvmux_scoreboard_pkg;
     // Whatever was in flight when the reset came is lost, so every open expectation is dropped.
     function void reset_state(input longint at_cycle);
       session_branch first;
+      session_track session;
+      channel_track channel;
       tables.core_reset(at_cycle);
       unprocessed.delete();
       deferred.delete();
+      track.delete();
       for (int s = 0; s < SESSIONS; s++) begin
         session_packets[s] = 0;
         processed[s] = 0;
-        observed[s].delete();
-        branches[s].delete();
+        session = new();
         first = new();
-        branches[s].push_back(first);
+        session.branches.push_back(first);
+        track.push_back(session);
         session_broken[s] = 0;
         session_busy[s] = 0;
         session_busy_channel[s] = 0;
         session_busy_flip[s] = 0;
       end
+      chan.delete();
       for (int c = 0; c < MAX_CHANNELS; c++) begin
+        channel = new();
+        channel.flip_status_edge.push_back(at_cycle);
+        channel.pat_start_by_flip.push_back(-1);
+        chan.push_back(channel);
         pat_seen_flips[c] = 0;
         pat_count[c] = 0;
         last_pat_start[c] = -1;
         last_pat_flip[c] = 0;
         interval_changed[c] = at_cycle;
-        flip_status_edge[c].delete();
-        flip_status_edge[c].push_back(at_cycle);
-        pat_start_by_flip[c].delete();
-        pat_start_by_flip[c].push_back(-1);
         pat_open_start[c] = -1;
         tsid_previous[c] = 0;
         tsid_changed[c] = at_cycle;
@@ -251,8 +265,8 @@ package sdvmux_scoreboard_pkg;
     function int flips_surely_before(input int c, input longint at_cycle);
       int count;
       count = 0;
-      for (int n = 1; n < flip_status_edge[c].size(); n++)
-        if (flip_status_edge[c][n] + FLIP_SLACK <= at_cycle)
+      for (int n = 1; n < chan[c].flip_status_edge.size(); n++)
+        if (chan[c].flip_status_edge[n] + FLIP_SLACK <= at_cycle)
           count = n;
       return count;
     endfunction
@@ -319,18 +333,18 @@ package sdvmux_scoreboard_pkg;
       end
       lowest = 0;
       highest = 0;
-      for (int k = 1; k < tables.epochs[s].size(); k++) begin
-        epoch = tables.epochs[s][k];
+      for (int k = 1; k < tables.history[s].epochs.size(); k++) begin
+        epoch = tables.history[s].epochs[k];
         if (epoch.status_cycle + FLIP_SLACK <= item.header_edge)
           lowest = k;
         if (epoch.accept_cycle + 1 <= item.header_edge + LOOKUP_LATEST)
           highest = k;
       end
-      for (int b = 0; b < branches[s].size(); b++) begin
+      for (int b = 0; b < track[s].branches.size(); b++) begin
         int first_epoch;
-        first_epoch = (branches[s][b].epoch > lowest) ? branches[s][b].epoch : lowest;
+        first_epoch = (track[s].branches[b].epoch > lowest) ? track[s].branches[b].epoch : lowest;
         for (int j = first_epoch; j <= highest; j++) begin
-          candidate = branches[s][b].copy();
+          candidate = track[s].branches[b].copy();
           enter_epoch(candidate, s, j);
           apply_packet(candidate, item, next);
         end
@@ -343,7 +357,7 @@ package sdvmux_scoreboard_pkg;
     function void enter_epoch(input session_branch branch, input int s, input int j);
       session_epoch epoch;
       for (int k = branch.epoch + 1; k <= j; k++) begin
-        epoch = tables.epochs[s][k];
+        epoch = tables.history[s].epochs[k];
         if (epoch.is_join) begin
           foreach (branch.cc[i])
             branch.cc[i] = 0;
@@ -366,7 +380,7 @@ package sdvmux_scoreboard_pkg;
       bit [4:0] version;
       expected_item expected;
       session_branch dropped;
-      epoch = tables.epochs[item.tag][branch.epoch];
+      epoch = tables.history[item.tag].epochs[branch.epoch];
       packet = item.packet;
       if (!epoch.joined) begin
         next.push_back(branch);
@@ -436,16 +450,16 @@ package sdvmux_scoreboard_pkg;
     function void store_branches(input int s, ref session_branch next[$]);
       bit seen[string];
       string text;
-      branches[s].delete();
+      track[s].branches.delete();
       foreach (next[i]) begin
         text = next[i].key();
         if (!seen.exists(text)) begin
           seen[text] = 1;
-          branches[s].push_back(next[i]);
+          track[s].branches.push_back(next[i]);
         end
       end
-      if (branches[s].size() > MAX_BRANCHES && !session_broken[s]) begin
-        fail($sformatf("bench limit: session %0d has %0d open hypotheses", s, branches[s].size()));
+      if (track[s].branches.size() > MAX_BRANCHES && !session_broken[s]) begin
+        fail($sformatf("bench limit: session %0d has %0d open hypotheses", s, track[s].branches.size()));
         session_broken[s] = 1;
       end
     endfunction
@@ -456,8 +470,8 @@ package sdvmux_scoreboard_pkg;
       bit stale;
       session_epoch later;
       stale = 0;
-      if (expected.epoch + 1 < tables.epochs[s].size()) begin
-        later = tables.epochs[s][expected.epoch + 1];
+      if (expected.epoch + 1 < tables.history[s].epochs.size()) begin
+        later = tables.history[s].epochs[expected.epoch + 1];
         if (!later.is_join && later.channel == expected.channel && pat_flips[expected.channel] >= later.channel_flip)
           stale = 1;
       end
@@ -490,8 +504,8 @@ package sdvmux_scoreboard_pkg;
       if (seen.pat_flips[expected.channel] < expected.min_flips)
         return $sformatf("serial %0d of session %0d looked up under flip %0d of channel %0d went out before that flip's PAT",
                          expected.serial, s, expected.min_flips, expected.channel);
-      if (expected.epoch + 1 < tables.epochs[s].size()) begin
-        later = tables.epochs[s][expected.epoch + 1];
+      if (expected.epoch + 1 < tables.history[s].epochs.size()) begin
+        later = tables.history[s].epochs[expected.epoch + 1];
         if (!later.is_join && later.channel == expected.channel && seen.pat_flips[expected.channel] >= later.channel_flip)
           return $sformatf("serial %0d of session %0d, looked up under the old tables, went out after the PAT of the LEAVE on channel %0d",
                            expected.serial, s, expected.channel);
@@ -504,8 +518,8 @@ package sdvmux_scoreboard_pkg;
       observed_packet seen;
       expected_item expected;
       string problem;
-      while (branch.observed_index < observed[s].size()) begin
-        seen = observed[s][branch.observed_index];
+      while (branch.observed_index < track[s].observed.size()) begin
+        seen = track[s].observed[branch.observed_index];
         if (branch.pending.size() == 0) begin
           if (seen.position < processed[s]) begin
             branch.death = $sformatf("serial %0d of session %0d went out on lane %0d tdest %0d, but the model drops it",
@@ -539,11 +553,11 @@ package sdvmux_scoreboard_pkg;
       string reason;
       if (session_broken[s])
         return;
-      for (int b = 0; b < branches[s].size(); b++) begin
-        if (feed_branch(s, branches[s][b]))
-          alive.push_back(branches[s][b]);
+      for (int b = 0; b < track[s].branches.size(); b++) begin
+        if (feed_branch(s, track[s].branches[b]))
+          alive.push_back(track[s].branches[b]);
         else
-          reason = branches[s][b].death;
+          reason = track[s].branches[b].death;
       end
       if (alive.size() == 0) begin
         fail(reason);
@@ -593,7 +607,7 @@ package sdvmux_scoreboard_pkg;
       seen.serial = serial;
       seen.position = item.position;
       seen.pat_flips = pat_seen_flips;
-      observed[item.tag].push_back(seen);
+      track[item.tag].observed.push_back(seen);
       out_first[serial] = first_edge;
       forwarded_count++;
       feed_session(item.tag);
@@ -606,9 +620,9 @@ package sdvmux_scoreboard_pkg;
       for (int t = 0; t < lane_channels; t++) begin
         c = lane * lane_channels + t;
         n = tables.flips[c];
-        if (n > pat_seen_flips[c] && flip_status_edge[c][n] + PAT_NOTICE < first_edge)
+        if (n > pat_seen_flips[c] && chan[c].flip_status_edge[n] + PAT_NOTICE < first_edge)
           fail($sformatf("egress lane %0d: data packet at cycle %0d went ahead of the PAT of channel %0d flip %0d (status at cycle %0d)",
-                         lane, first_edge, c, n, flip_status_edge[c][n]));
+                         lane, first_edge, c, n, chan[c].flip_status_edge[n]));
       end
     endfunction
 
@@ -622,10 +636,10 @@ package sdvmux_scoreboard_pkg;
       c = lane * lane_channels + tdest;
       n = flip_of_version(c, version);
       if (n >= 0) begin
-        while (pat_start_by_flip[c].size() <= n)
-          pat_start_by_flip[c].push_back(-1);
-        if (pat_start_by_flip[c][n] < 0)
-          pat_start_by_flip[c][n] = pat_open_start[c];
+        while (chan[c].pat_start_by_flip.size() <= n)
+          chan[c].pat_start_by_flip.push_back(-1);
+        if (chan[c].pat_start_by_flip[n] < 0)
+          chan[c].pat_start_by_flip[n] = pat_open_start[c];
       end
       pat_open_start[c] = -1;
     endfunction
@@ -738,7 +752,7 @@ package sdvmux_scoreboard_pkg;
 
     // 0 free, 1 maybe busy, 2 surely busy
     function int flip_busy_level(input int c, input int n, input longint accept);
-      if (n < pat_start_by_flip[c].size() && pat_start_by_flip[c][n] >= 0 && pat_start_by_flip[c][n] <= accept)
+      if (n < chan[c].pat_start_by_flip.size() && chan[c].pat_start_by_flip[n] >= 0 && chan[c].pat_start_by_flip[n] <= accept)
         return 1;
       if (pat_open_start[c] >= 0 && pat_open_start[c] <= accept)
         return 1;
@@ -838,9 +852,9 @@ package sdvmux_scoreboard_pkg;
       end
       flipped = tables.apply(item.word, code, item.accept_edge, item.status_edge);
       if (flipped >= 0) begin
-        flip_status_edge[flipped].push_back(item.status_edge);
-        while (pat_start_by_flip[flipped].size() <= tables.flips[flipped])
-          pat_start_by_flip[flipped].push_back(-1);
+        chan[flipped].flip_status_edge.push_back(item.status_edge);
+        while (chan[flipped].pat_start_by_flip.size() <= tables.flips[flipped])
+          chan[flipped].pat_start_by_flip.push_back(-1);
         session_busy[s] = 1;
         session_busy_channel[s] = flipped;
         session_busy_flip[s] = tables.flips[flipped];
@@ -910,28 +924,28 @@ package sdvmux_scoreboard_pkg;
         if (session_broken[s])
           continue;
         alive.delete();
-        for (int b = 0; b < branches[s].size(); b++) begin
+        for (int b = 0; b < track[s].branches.size(); b++) begin
           bit ok;
-          ok = feed_branch(s, branches[s][b]);
-          while (ok && branches[s][b].pending.size() > 0) begin
-            if (skippable(s, branches[s][b].pending[0], pat_seen_flips, branches[s][b]))
-              void'(branches[s][b].pending.pop_front());
+          ok = feed_branch(s, track[s].branches[b]);
+          while (ok && track[s].branches[b].pending.size() > 0) begin
+            if (skippable(s, track[s].branches[b].pending[0], pat_seen_flips, track[s].branches[b]))
+              void'(track[s].branches[b].pending.pop_front());
             else begin
-              branches[s][b].death = $sformatf("serial %0d of session %0d (header at cycle %0d) never went out",
-                                               branches[s][b].pending[0].serial, s,
-                                               branches[s][b].pending[0].header_edge);
+              track[s].branches[b].death = $sformatf("serial %0d of session %0d (header at cycle %0d) never went out",
+                                               track[s].branches[b].pending[0].serial, s,
+                                               track[s].branches[b].pending[0].header_edge);
               ok = 0;
             end
           end
-          if (ok && branches[s][b].observed_index < observed[s].size()) begin
-            branches[s][b].death = $sformatf("serial %0d of session %0d went out, but the model drops it",
-                                             observed[s][branches[s][b].observed_index].serial, s);
+          if (ok && track[s].branches[b].observed_index < track[s].observed.size()) begin
+            track[s].branches[b].death = $sformatf("serial %0d of session %0d went out, but the model drops it",
+                                             track[s].observed[track[s].branches[b].observed_index].serial, s);
             ok = 0;
           end
           if (ok)
-            alive.push_back(branches[s][b]);
+            alive.push_back(track[s].branches[b]);
           else
-            reason = branches[s][b].death;
+            reason = track[s].branches[b].death;
         end
         if (alive.size() == 0) begin
           fail(reason);
@@ -953,18 +967,18 @@ package sdvmux_scoreboard_pkg;
       for (int s = 0; s < SESSIONS; s++) begin
         session_low = 1 << 30;
         session_high = 0;
-        for (int b = 0; b < branches[s].size(); b++) begin
+        for (int b = 0; b < track[s].branches.size(); b++) begin
           case (kind)
-            0: begin sure = branches[s][b].pmt_errors[lane]; maybe = 0; end
-            1: begin sure = branches[s][b].buffer_sure[lane]; maybe = branches[s][b].buffer_maybe[lane]; end
-            default: begin sure = branches[s][b].stale_sure[lane]; maybe = branches[s][b].stale_maybe[lane]; end
+            0: begin sure = track[s].branches[b].pmt_errors[lane]; maybe = 0; end
+            1: begin sure = track[s].branches[b].buffer_sure[lane]; maybe = track[s].branches[b].buffer_maybe[lane]; end
+            default: begin sure = track[s].branches[b].stale_sure[lane]; maybe = track[s].branches[b].stale_maybe[lane]; end
           endcase
           if (sure < session_low)
             session_low = sure;
           if (sure + maybe > session_high)
             session_high = sure + maybe;
         end
-        if (branches[s].size() > 0) begin
+        if (track[s].branches.size() > 0) begin
           low += session_low;
           high += session_high;
         end

@@ -164,8 +164,37 @@ package sdvmux_stimulus_pkg;
   endfunction
 
   // QUEUES BETWEEN TESTS AND DRIVERS
-  ingress_item ingress_queue[LANES][$];
-  ingress_item ingress_active[LANES];
+  // A lane's queues live in an object made on first use. A fixed array of queues is avoided, because
+  // the 5.046 release of Verilator can index one wrongly.
+  class lane_fifo;
+    ingress_item items[$];       // waiting for the driver
+    ingress_item active;         // being driven
+    ingress_item log[$];         // sent by a traffic generator
+
+    function void push(input ingress_item item);
+      items.push_back(item);
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+
+    function void record(input ingress_item item);
+      log.push_back(item);
+    endfunction
+  endclass
+
+  lane_fifo lane_fifos[$];
+
+  function automatic lane_fifo lane_queue(input int lane);
+    lane_fifo fifo;
+    while (lane_fifos.size() < LANES) begin
+      fifo = new();
+      lane_fifos.push_back(fifo);
+    end
+    return lane_fifos[lane];
+  endfunction
+
   command_item command_queue[$];
   ring_frame   ring_queue[$];
 

@@ -581,7 +581,7 @@ module sdvmux_tb;
     item.tag = tag;
     item.packet = packet;
     item.serial = serial;
-    ingress_queue[lane].push_back(item);
+    lane_queue(lane).push(item);
     return item;
   endfunction
 
@@ -616,9 +616,9 @@ module sdvmux_tb;
       @(negedge core_clk);
       busy = 0;
       for (int l = 0; l < LANES; l++)
-        if (ingress_queue[l].size() > 0)
+        if (lane_queue(l).items.size() > 0)
           busy = 1;
-        else if (ingress_active[l] != null)
+        else if (lane_queue(l).active != null)
           busy = 1;
     end while (busy);
   endtask
@@ -644,7 +644,6 @@ module sdvmux_tb;
   endfunction
 
   // SHARED TEST STEPS
-  ingress_item lane_log[LANES][$];
   int          rotate[LANES][LANES];
 
   // A transfer happens in the cycle before the edge that takes it, and latency counts from that cycle
@@ -686,11 +685,11 @@ module sdvmux_tb;
     int k;
     k = 0;
     while (!stop_traffic) begin
-      while (ingress_queue[lane].size() >= 2 && !stop_traffic)
+      while (lane_queue(lane).items.size() >= 2 && !stop_traffic)
         @(negedge core_clk);
       if (stop_traffic)
         break;
-      lane_log[lane].push_back(balanced_packet(lane, k, first_session, last_session));
+      lane_queue(lane).record(balanced_packet(lane, k, first_session, last_session));
       k++;
     end
   endtask
@@ -712,11 +711,11 @@ module sdvmux_tb;
     first = -1;
     last = -1;
     count = 0;
-    for (int i = 0; i < lane_log[lane].size(); i++)
-      if (lane_log[lane][i].done && lane_log[lane][i].word_count == PACKET_WORDS) begin
+    for (int i = 0; i < lane_queue(lane).log.size(); i++)
+      if (lane_queue(lane).log[i].done && lane_queue(lane).log[i].word_count == PACKET_WORDS) begin
         if (first < 0)
-          first = lane_log[lane][i].header_edge;
-        last = lane_log[lane][i].header_edge;
+          first = lane_queue(lane).log[i].header_edge;
+        last = lane_queue(lane).log[i].header_edge;
         count++;
       end
     if (count < 2)
@@ -854,7 +853,7 @@ module sdvmux_tb;
     worst = 0.0;
     for (int l = 0; l < LANES; l++) begin
       rate = lane_rate(l);
-      note($sformatf("workload: lane %0d took %0d packets, %0.3f cycles each", l, lane_log[l].size(), rate));
+      note($sformatf("workload: lane %0d took %0d packets, %0.3f cycles each", l, lane_queue(l).log.size(), rate));
       if (rate > worst)
         worst = rate;
     end
@@ -1351,7 +1350,7 @@ module sdvmux_tb;
   task automatic stream_session(input session_source source, input int count, input int idle_percent);
     ingress_item item;
     for (int k = 0; k < count && !stop_traffic; k++) begin
-      while (ingress_queue[source.lane].size() >= 2)
+      while (lane_queue(source.lane).items.size() >= 2)
         @(negedge core_clk);
       item = send_next(source);
       item.idle_percent = idle_percent;
@@ -1659,7 +1658,7 @@ module sdvmux_tb;
     note("reset: core reset alone in mid-traffic, long enough for a ring access inside it");
     stop_traffic = 1;
     for (int l = 0; l < LANES; l++)
-      ingress_queue[l].delete();
+      lane_queue(l).clear();
     wait_cycles(random_range(0, 46));
     frame = make_frame(0, REG_CAPACITY + 16'd4, 16'h0000, 8'd0);
     frame.expect_response = EXPECT_NAK;
@@ -1671,7 +1670,7 @@ module sdvmux_tb;
       end
     join
     for (int l = 0; l < LANES; l++)
-      ingress_queue[l].delete();
+      lane_queue(l).clear();
     forget_sessions();
     first_cycle_access("core reset in traffic");
     while (!frame.done)
@@ -1695,10 +1694,10 @@ module sdvmux_tb;
     wait_cycles(random_range(800, 1200));
     stop_traffic = 1;
     for (int l = 0; l < LANES; l++)
-      ingress_queue[l].delete();
+      lane_queue(l).clear();
     core_reset(200.0);
     for (int l = 0; l < LANES; l++)
-      ingress_queue[l].delete();
+      lane_queue(l).clear();
     forget_sessions();
     first_cycle_access("minimum core reset");
     check_counters("after minimum core reset");
@@ -1750,7 +1749,7 @@ module sdvmux_tb;
     note("reset: both resets together at their minimum lengths; the ring answers NAK during the sweep");
     stop_traffic = 1;
     for (int l = 0; l < LANES; l++)
-      ingress_queue[l].delete();
+      lane_queue(l).clear();
     frame = make_frame(0, REG_CAPACITY + 16'd3, 16'h0000, 8'd0);
     frame.expect_response = EXPECT_EITHER;
     fork
@@ -1761,7 +1760,7 @@ module sdvmux_tb;
       end
     join
     for (int l = 0; l < LANES; l++)
-      ingress_queue[l].delete();
+      lane_queue(l).clear();
     forget_sessions();
     first_cycle_access("both resets");
     while (!frame.done)
@@ -1776,7 +1775,7 @@ module sdvmux_tb;
     note("reset: ring reset during the sweep");
     stop_traffic = 1;
     for (int l = 0; l < LANES; l++)
-      ingress_queue[l].delete();
+      lane_queue(l).clear();
     core_reset(300.0);
     wait_cycles(50);
     ring_reset(160.0);
@@ -1860,7 +1859,7 @@ module sdvmux_tb;
           begin
             ingress_item item;
             while (cycle < stop_at) begin
-              while (ingress_queue[lane].size() >= 2)
+              while (lane_queue(lane).items.size() >= 2)
                 @(negedge core_clk);
               s = 4 * random_range(0, 5) + lane;
               if (random_range(0, 3) == 0)
