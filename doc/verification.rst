@@ -33,6 +33,11 @@ Structure
    * - ``tb/sdvmux_tb.sv``
      - clocks, resets, reset-time port rules, and the runs
 
+At start-up the bench finds ``CHANNELS`` from the ports, without overriding or reading the
+parameter: a ring read of ``CAPACITY[c]`` for c = 24, 28, ... is answered NAK from c = ``CHANNELS``
+on. Every channel number, lane split and ``tdest`` width follows from it, so the bench runs any
+legal ``CHANNELS``. Stimulus comes from the bench's own generator, seeded by ``+seed``.
+
 Inputs are driven and outputs sampled on the falling edge, half a cycle from the edges on which
 the block samples and drives, so the bench behaves the same on RTL and on netlists without
 delays. The core clock takes ``+period_ns`` (8.333 ns); the ring clock is 40 ns with a 3.1 ns offset,
@@ -115,8 +120,9 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - Latency and throughput
      - 7
    * - ``+test=workload``
-     - all lanes full without gaps, all 256 sessions joined (8 a channel), PMTs on every channel,
-       PATs every 4 to 7 x 256 cycles, 24 LEAVE and JOIN pairs under load; prints
+     - all lanes full without gaps, all 256 sessions joined (11 a channel at 24 channels), one packet
+       in 16 forwarded (within the committed bandwidth), PMTs on every channel, PATs every 4 to 7 x 256
+       cycles, 24 LEAVE and JOIN pairs under load; prints
        ``FIGURE ingress_cycles_per_packet`` and fails above 47 or on any buffer drop
      - Ingress, Egress, PAT
      - 1
@@ -170,6 +176,49 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - all
      -
 
+Run lengths
+-----------
+
+Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time. The runs take
+174,550 core cycles and 13.9 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Wall time (s)
+   * - ``latency``
+     - 6,497
+     - 0.5
+   * - ``workload``
+     - 22,523
+     - 1.9
+   * - ``switchover``
+     - 23,829
+     - 2.1
+   * - ``pmt``
+     - 5,100
+     - 0.5
+   * - ``stall``
+     - 16,528
+     - 1.3
+   * - ``errors``
+     - 6,809
+     - 0.5
+   * - ``ring``
+     - 17,939
+     - 1.4
+   * - ``reset``
+     - 27,529
+     - 1.9
+   * - ``reset_sweep``
+     - 28,479
+     - 2.0
+   * - ``random +seed=3``
+     - 19,547
+     - 1.6
+
 Readings of the specification
 -----------------------------
 
@@ -197,8 +246,9 @@ Bench notes
 -----------
 
 * Verilator 5.046 can misjudge a condition that joins a class-handle null test with other terms by
-  ``&&`` (seen in a 15-line case). The bench therefore tests handles on their own and joins the
-  resulting bits.
+  ``&&``, and can index a fixed array of queues wrongly (each seen in a short case of its own). The
+  bench therefore tests handles on their own and keeps every per-session, per-channel and per-lane
+  queue inside an object.
 * The kit's SRAM models carry timing checks that fire on zero-delay RTL; RTL runs in the simulator
   use ``+notimingchecks``.
 * ``+trace`` prints every transfer at the ports, and ``+errors=N`` shows up to N errors (40 by
