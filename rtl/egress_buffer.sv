@@ -8,6 +8,7 @@ module egress_buffer #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_enable,
   input  logic                              test_hold,
 
   // PACKET STREAM
@@ -84,16 +85,30 @@ module egress_buffer #(
       stage_valid <= 1'b0;
       stage_first <= 1'b0;
       stage_last <= 1'b0;
-      stage_info <= '0;
-      stage_lane <= 2'd0;
     end else begin
       stage_valid <= packet_valid;
       stage_first <= packet_first;
       stage_last <= packet_last;
-      if (packet_valid && packet_first) begin
-        stage_info <= packet_info;
-        stage_lane <= input_lane;
-      end
+    end
+  end
+
+  // packet descriptor
+  logic info_clock;
+
+  clock_gate u_info_gate (
+    .clock       (clk),
+    .enable      (packet_valid & packet_first),
+    .test_enable (test_enable),
+    .gated_clock (info_clock)
+  );
+
+  always_ff @(posedge info_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_info <= '0;
+      stage_lane <= 2'd0;
+    end else begin
+      stage_info <= packet_info;
+      stage_lane <= input_lane;
     end
   end
 
@@ -249,24 +264,48 @@ module egress_buffer #(
     end
   end
 
+  // Each entry sits behind its own clock gate, so only the choice between the next entry and
+  // the new one remains in front of its flops.
+  for (genvar l = 0; l < 4; l++) begin : g_queue
+    for (genvar i = 0; i < SLOT_CAP; i++) begin : g_entry
+      logic         entry_clock;
+      logic         entry_load;
+      queue_entry_t entry_next;
+
+      if (i < SLOT_CAP - 1) begin : g_shift
+        logic entry_shift;
+
+        assign entry_shift = queue_take[l] & ~(queue_push[l] & queue_count[l] == 3'(i + 1));
+        assign entry_load = queue_take[l] | (queue_push[l] & queue_count[l] == 3'(i));
+        assign entry_next = entry_shift ? queue_entries[l][i + 1] : new_entry;
+      end else begin : g_tail
+        assign entry_load = queue_push[l] & queue_count[l] == (queue_take[l] ? 3'(i + 1) : 3'(i));
+        assign entry_next = new_entry;
+      end
+
+      clock_gate u_entry_gate (
+        .clock       (clk),
+        .enable      (entry_load),
+        .test_enable (test_enable),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          queue_entries[l][i] <= '0;
+        end else begin
+          queue_entries[l][i] <= entry_next;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_entries <= '0;
       queue_count <= '0;
       queue_valid <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        for (int i = 0; i < SLOT_CAP; i++) begin
-          if (queue_take[l]) begin
-            if (queue_push[l] && queue_count[l] == 3'(i + 1)) begin
-              queue_entries[l][i] <= new_entry;
-            end else if (i < SLOT_CAP - 1) begin
-              queue_entries[l][i] <= queue_entries[l][(i + 1) % SLOT_CAP];
-            end
-          end else if (queue_push[l] && queue_count[l] == 3'(i)) begin
-            queue_entries[l][i] <= new_entry;
-          end
-        end
         queue_count[l] <= queue_count[l] + 3'(queue_push[l]) - 3'(queue_take[l]);
         queue_valid[l] <= (queue_count[l] + 3'(queue_push[l]) - 3'(queue_take[l])) != 3'd0;
       end
