@@ -5,6 +5,7 @@ module egress_lane #(
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_enable,
 
   // AXI4-STREAM MASTER
   output logic [31:0]                           egress_tdata,
@@ -101,6 +102,7 @@ module egress_lane #(
   // CHANNEL STATE
   logic [LANE_CHANNELS-1:0][4:0]  pat_version;
   logic [LANE_CHANNELS-1:0][3:0]  pat_continuity;
+  logic [3:0]                     pat_continuity_value;
   logic [LANE_CHANNELS-1:0]       table_version;
   logic [LANE_CHANNELS-1:0][7:0]  changed_session;
   logic [LANE_CHANNELS-1:0]       stale_armed;
@@ -123,26 +125,57 @@ module egress_lane #(
   // flip's PAT is due, so the stale rule only meets packets after that PAT.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pat_version <= '0;
-      pat_continuity <= '0;
-      table_version <= '0;
-      changed_session <= '0;
-      stale_armed <= '0;
       flip_due <= '0;
     end else begin
       for (int i = 0; i < LANE_CHANNELS; i++) begin
         if (flip_hit[i]) begin
-          pat_version[i] <= pat_version[i] + 5'd1;
-          table_version[i] <= flip_version;
-          changed_session[i] <= flip_session;
-          stale_armed[i] <= 1'b1;
           flip_due[i] <= 1'b1;
         end else if (pat_start_hit[i]) begin
           flip_due[i] <= 1'b0;
         end
-        if (pat_restart_hit[i]) begin
-          pat_continuity[i] <= pat_continuity[i] + 4'd1;
-        end
+      end
+    end
+  end
+
+  // The continuity counter of the PAT being sent is held in pat_continuity_value, so one
+  // incrementer serves every channel.
+  for (genvar i = 0; i < LANE_CHANNELS; i++) begin : g_channel
+    logic flip_clock;
+    logic restart_clock;
+
+    clock_gate u_flip_gate (
+      .clock       (clk),
+      .enable      (flip_hit[i]),
+      .test_enable (test_enable),
+      .gated_clock (flip_clock)
+    );
+
+    always_ff @(posedge flip_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        pat_version[i] <= 5'd0;
+        table_version[i] <= 1'b0;
+        changed_session[i] <= 8'd0;
+        stale_armed[i] <= 1'b0;
+      end else begin
+        pat_version[i] <= pat_version[i] + 5'd1;
+        table_version[i] <= flip_version;
+        changed_session[i] <= flip_session;
+        stale_armed[i] <= 1'b1;
+      end
+    end
+
+    clock_gate u_restart_gate (
+      .clock       (clk),
+      .enable      (pat_restart_hit[i]),
+      .test_enable (test_enable),
+      .gated_clock (restart_clock)
+    );
+
+    always_ff @(posedge restart_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        pat_continuity[i] <= 4'd0;
+      end else begin
+        pat_continuity[i] <= pat_continuity_value + 4'd1;
       end
     end
   end
@@ -267,21 +300,36 @@ module egress_lane #(
   assign issue_read = read_request_valid & read_grant & ~(state == STATE_IDLE && chosen_stale);
   assign data_last_read = state == STATE_DATA && read_grant && data_word == 6'(LAST_WORD);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic take_clock;
+
+  clock_gate u_take_gate (
+    .clock       (clk),
+    .enable      (packet_take),
+    .test_enable (test_enable),
+    .gated_clock (take_clock)
+  );
+
+  always_ff @(posedge take_clock or negedge rst_n) begin
     if (!rst_n) begin
       data_buffer <= 2'd0;
       data_slot <= 4'd0;
-      data_word <= 6'd0;
-      data_address <= 9'd0;
       data_dest <= '0;
       data_version <= 1'b0;
+    end else begin
+      data_buffer <= chosen_buffer;
+      data_slot <= chosen_entry.slot;
+      data_dest <= chosen_dest;
+      data_version <= chosen_entry.version;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_word <= 6'd0;
+      data_address <= 9'd0;
       last_buffer <= 2'd3;
     end else begin
       if (packet_take) begin
-        data_buffer <= chosen_buffer;
-        data_slot <= chosen_entry.slot;
-        data_dest <= chosen_dest;
-        data_version <= chosen_entry.version;
         if (read_grant) begin
           data_word <= 6'd1;
           data_address <= slot_base(chosen_entry.slot) | 9'd1;
@@ -321,7 +369,6 @@ module egress_lane #(
   logic [5:0]            pat_channel_number;
   logic                  pat_flip;
   logic [4:0]            pat_version_value;
-  logic [3:0]            pat_continuity_value;
   logic                  pat_table_version;
   logic [3:0]            count_issued;
   logic [3:0]            count_received;
@@ -443,7 +490,16 @@ module egress_lane #(
 
   assign issue_pat = state == STATE_EMIT && credit_ok && !(word_program && fetch_remaining == 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic start_clock;
+
+  clock_gate u_start_gate (
+    .clock       (clk),
+    .enable      (pat_start),
+    .test_enable (test_enable),
+    .gated_clock (start_clock)
+  );
+
+  always_ff @(posedge start_clock or negedge rst_n) begin
     if (!rst_n) begin
       pat_channel <= '0;
       pat_channel_number <= 6'd0;
@@ -451,12 +507,41 @@ module egress_lane #(
       pat_version_value <= 5'd0;
       pat_continuity_value <= 4'd0;
       pat_table_version <= 1'b0;
+    end else begin
+      pat_channel <= due_channel;
+      pat_channel_number <= 6'(FIRST_CHANNEL) + 6'(due_channel);
+      pat_flip <= flip_due[due_channel];
+      pat_version_value <= pat_version[due_channel];
+      pat_continuity_value <= pat_continuity[due_channel];
+      pat_table_version <= table_version[due_channel];
+    end
+  end
+
+  // The CRC is loaded only on the words that it covers.
+  logic crc_clock;
+
+  clock_gate u_crc_gate (
+    .clock       (clk),
+    .enable      (issue_pat & (pat_word == 6'd1 | pat_word == 6'd2 | word_program)),
+    .test_enable (test_enable),
+    .gated_clock (crc_clock)
+  );
+
+  always_ff @(posedge crc_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pat_crc <= 32'd0;
+    end else begin
+      pat_crc <= crc_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       count_issued <= 4'd0;
       count_received <= 4'd0;
       program_valid <= 16'd0;
       program_count <= 5'd0;
       pat_word <= 6'd0;
-      pat_crc <= 32'd0;
       pat_previous <= 8'd0;
       fetch_left <= 8'd0;
       fetch_wait <= 1'b0;
@@ -464,12 +549,6 @@ module egress_lane #(
       fetch_remaining <= 2'd0;
     end else begin
       if (pat_start) begin
-        pat_channel <= due_channel;
-        pat_channel_number <= 6'(FIRST_CHANNEL) + 6'(due_channel);
-        pat_flip <= flip_due[due_channel];
-        pat_version_value <= pat_version[due_channel];
-        pat_continuity_value <= pat_continuity[due_channel];
-        pat_table_version <= table_version[due_channel];
         count_issued <= 4'd0;
         count_received <= 4'd0;
         program_count <= 5'd0;
@@ -506,9 +585,6 @@ module egress_lane #(
       end
       if (issue_pat) begin
         pat_word <= pat_word + 6'd1;
-        if (pat_word == 6'd1 || pat_word == 6'd2 || word_program) begin
-          pat_crc <= crc_next;
-        end
         if (word_program) begin
           pat_previous <= program_item[7:0];
           if (fetch_remaining[0]) begin
@@ -525,12 +601,19 @@ module egress_lane #(
   end
 
   // The pair of programs carries no reset, it is read only under fetch_remaining.
-  always_ff @(posedge clk) begin
-    if (state == STATE_EMIT && program_read_data_valid) begin
-      for (int k = 0; k < 2; k++) begin
-        fetch_number[k] <= program_read_data[32 * k +: 16];
-        fetch_pid[k] <= program_read_data[32 * k + 16 +: 13];
-      end
+  logic fetch_clock;
+
+  clock_gate u_fetch_gate (
+    .clock       (clk),
+    .enable      (state == STATE_EMIT & program_read_data_valid),
+    .test_enable (test_enable),
+    .gated_clock (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    for (int k = 0; k < 2; k++) begin
+      fetch_number[k] <= program_read_data[32 * k +: 16];
+      fetch_pid[k] <= program_read_data[32 * k + 16 +: 13];
     end
   end
 
@@ -668,9 +751,18 @@ module egress_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_entries[fifo_write] <= in_word;
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_fifo
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clock       (clk),
+      .enable      (fifo_push & fifo_write == 2'(k)),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fifo_entries[k] <= in_word;
     end
   end
 
@@ -699,10 +791,17 @@ module egress_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_word <= forward_word;
-    end
+  logic skid_clock;
+
+  clock_gate u_skid_gate (
+    .clock       (clk),
+    .enable      (~skid_valid),
+    .test_enable (test_enable),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_word <= forward_word;
   end
 
   assign egress_tdata = out_word.data;
