@@ -180,6 +180,7 @@ package sdvmux_scoreboard_pkg;
 
     // Figures
     longint    out_first[int];             // first word of each forwarded serial
+    int        out_lane[int];              // egress lane of each forwarded serial
     int        forwarded_count;
     int        pat_total;
     int        packets_in;
@@ -609,6 +610,7 @@ package sdvmux_scoreboard_pkg;
       seen.pat_flips = pat_seen_flips;
       track[item.tag].observed.push_back(seen);
       out_first[serial] = first_edge;
+      out_lane[serial] = lane;
       forwarded_count++;
       feed_session(item.tag);
     endfunction

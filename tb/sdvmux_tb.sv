@@ -1539,6 +1539,10 @@ module sdvmux_tb;
     int high;
     int total_high;
     int moved;
+    int worst_other;
+    int held;
+    longint stall_start;
+    longint stall_end;
     watchdog_cycles = 80000;
     configure(0, channels - 1, 16'd38800, 16'd0);
     for (int s = 128; s < 160; s++) begin
@@ -1554,6 +1558,15 @@ module sdvmux_tb;
     wait_cycles(1500);
     ready_percent[3] = 0;
     board.drop_from[3] = cycle;
+    stall_start = cycle;
+    // a burst for the stalled lane from every ingress lane fills its slots and overflows the cap
+    for (int s = 128; s < 160; s++)
+      if ((s % channels) / lane_channels == 3) begin
+        automatic int burst = s;
+        fork
+          stream_session(sources[burst], 8, 0);
+        join_none
+      end
     wait_cycles(500);
     join_source(sources[200], channel_of(3, 1), 16'd1000, 3000, code);
     if (code != CODE_OK)
@@ -1567,6 +1580,7 @@ module sdvmux_tb;
       fail($sformatf("stall: LEAVE on lane 0 answered %s", code_name(code)));
     wait_cycles(1000);
     ready_percent[3] = 100;
+    stall_end = cycle;
     board.drop_until[3] = cycle + 1500;
     wait_cycles(600);
     leave_source(sources[200], 3000, code);
@@ -1588,6 +1602,35 @@ module sdvmux_tb;
     end
     if (total_high == 0)
       fail("stall: no packet could have been dropped at the buffer rule");
+
+    // the other lanes are not held up by the stalled one
+    worst_other = 0;
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < lane_queue(l).log.size(); i++) begin
+        ingress_item item;
+        item = lane_queue(l).log[i];
+        if (item.header_edge >= stall_start && item.header_edge <= stall_end && board.out_lane.exists(item.serial))
+          if (board.out_lane[item.serial] != 3 && latency_of(item) > worst_other)
+            worst_other = latency_of(item);
+      end
+    note($sformatf("stall: worst latency on the other lanes during the stall, %0d cycles", worst_other));
+
+    // a lane held behind the stall never has more than its 4 slots of one ingress buffer
+    for (int l = 0; l < LANES; l++) begin
+      held = 0;
+      for (int i = 0; i < lane_queue(l).log.size(); i++) begin
+        ingress_item item;
+        item = lane_queue(l).log[i];
+        if (item.header_edge >= stall_start + 50 && item.header_edge <= stall_end && board.out_lane.exists(item.serial))
+          if (board.out_lane[item.serial] == 3)
+            held++;
+      end
+      note($sformatf("stall: ingress lane %0d kept %0d packets for the stalled lane", l, held));
+      if (held > 4)
+        fail($sformatf("stall: ingress lane %0d kept %0d packets for the stalled lane, the cap is 4", l, held));
+    end
+    if (worst_other > 1000)
+      fail($sformatf("stall: a packet for another lane took %0d cycles during the stall", worst_other));
     check_counters("stall");
   endtask
 
