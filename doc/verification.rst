@@ -2,7 +2,7 @@ Pauraque-SDVMux verification
 ============================
 
 The top-level testbench ``sdvmux_tb`` checks ``sdvmux`` at its ports only, against the interface
-specification (``doc/interface.rst``). It was written from the specification alone, by someone
+specification. It was written from the specification alone, by someone
 other than the RTL's author, and it does not look inside ``dut``. The bench runs in Verilator
 (``--binary --timing``) and in the simulator, with the kit's SRAM and standard-cell models.
 
@@ -99,6 +99,8 @@ Rules checked in every run
      - every byte leaves 16 ring cycles after it arrived; idle bytes leave as 0; hop count,
        response and data bytes as the specification gives them; ``ring_out_frame`` low in ring
        reset
+   * - All
+     - no control output unknown once its domain's reset has acted
 
 Runs
 ----
@@ -142,9 +144,10 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - Forwarded packets
      - 6
    * - ``+test=stall``
-     - egress lane 3 stalled for 4000 cycles under load: the other lanes lose nothing, drops are
-       counted in ``BUFFER_DROPS``, a JOIN on the stalled lane answers in time, and LEAVE and JOIN
-       on its channels succeed after the stall
+     - egress lane 3 stalled for 4000 cycles under load and a burst for it from every ingress lane:
+       the other lanes lose nothing and stay within 1000 cycles of latency, no ingress lane keeps
+       more than 4 packets for the stalled lane, drops are counted in ``BUFFER_DROPS``, a JOIN on
+       the stalled lane answers in time, and LEAVE and JOIN on its channels succeed after the stall
      - Egress, Ingress drop rules
      - 1, 9
    * - ``+test=errors``
@@ -258,5 +261,6 @@ Not covered
 -----------
 
 * Saturation of the 16-bit counters, which needs 65,535 events.
-* ``CHANNELS`` other than 32, since the bench does not override parameters.
+* ``CHANNELS`` other than the block's own value, since the bench does not override parameters. The
+  bench follows whatever value the block has.
 * Scan and test mode, which the scan shift simulation covers.
