@@ -108,7 +108,9 @@ module egress_lane #(
   logic [LANE_CHANNELS-1:0]       stale_armed;
   logic [LANE_CHANNELS-1:0]       flip_due;
   logic [LANE_CHANNELS-1:0]       periodic_due;
-  logic [LANE_CHANNELS-1:0][23:0] pat_elapsed;
+  logic [LANE_CHANNELS-1:0][15:0] pat_periods;
+  logic [LANE_CHANNELS-1:0][7:0]  pat_phase;
+  logic [7:0]                     prescaler;
   logic [LANE_CHANNELS-1:0]       flip_hit;
   logic [LANE_CHANNELS-1:0]       pat_start_hit;
   logic [LANE_CHANNELS-1:0]       pat_restart_hit;
@@ -174,28 +176,60 @@ module egress_lane #(
     always_ff @(posedge restart_clock or negedge rst_n) begin
       if (!rst_n) begin
         pat_continuity[i] <= 4'd0;
+        pat_phase[i] <= 8'd0;
       end else begin
         pat_continuity[i] <= pat_continuity_value + 4'd1;
+        pat_phase[i] <= prescaler;
       end
     end
   end
 
   // PERIODIC PATS
+  // A channel counts the 256-cycle periods since its last PAT. The lane's prescaler stands in for
+  // the low byte of each count, so a period ends when the prescaler comes back to the value it had
+  // at the channel's last PAT. The prescaler starts at 1, so that the phase after reset is 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pat_elapsed <= '0;
+      prescaler <= 8'd1;
+    end else begin
+      prescaler <= prescaler + 8'd1;
+    end
+  end
+
+  for (genvar i = 0; i < LANE_CHANNELS; i++) begin : g_period
+    logic period_end;
+    logic period_clock;
+
+    assign period_end = prescaler == pat_phase[i] && pat_periods[i] != 16'hffff;
+
+    clock_gate u_period_gate (
+      .clock       (clk),
+      .enable      (pat_restart_hit[i] | period_end),
+      .test_enable (test_enable),
+      .gated_clock (period_clock)
+    );
+
+    always_ff @(posedge period_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        pat_periods[i] <= 16'd0;
+      end else if (pat_restart_hit[i]) begin
+        pat_periods[i] <= 16'd0;
+      end else begin
+        pat_periods[i] <= pat_periods[i] + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       periodic_due <= '0;
     end else begin
       for (int i = 0; i < LANE_CHANNELS; i++) begin
         if (pat_restart_hit[i]) begin
-          pat_elapsed[i] <= 24'd0;
           periodic_due[i] <= 1'b0;
         end else begin
-          if (pat_elapsed[i][23:8] != 16'hffff) begin
-            pat_elapsed[i] <= pat_elapsed[i] + 24'd1;
-          end
           periodic_due[i] <= pat_interval[FIRST_CHANNEL + i] != 16'd0
-                             && pat_elapsed[i][23:8] >= pat_interval[FIRST_CHANNEL + i];
+                             && pat_periods[i] >= pat_interval[FIRST_CHANNEL + i];
         end
       end
     end
