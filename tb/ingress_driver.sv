@@ -50,7 +50,7 @@ module ingress_driver #(
         current.header_taken = 1;
         foreach (short_headers[i])
           if (words_taken - short_headers[i] < 8)
-            current.lost_after_short = 1;
+            current.may_be_lost = 1;
         while (short_headers.size() > 0 && words_taken - short_headers[0] >= 8)
           void'(short_headers.pop_front());
         if (current.word_count < PACKET_WORDS)

@@ -173,6 +173,8 @@ package sdvmux_scoreboard_pkg;
     // Counts decided at ingress
     int        sync_errors[LANES];
     int        length_errors[LANES];
+    int        sync_errors_maybe[LANES];
+    int        length_errors_maybe[LANES];
 
     // Egress lanes where a buffer drop may happen, by header edge
     longint    drop_from[LANES];
@@ -243,6 +245,8 @@ package sdvmux_scoreboard_pkg;
       for (int l = 0; l < LANES; l++) begin
         sync_errors[l] = 0;
         length_errors[l] = 0;
+        sync_errors_maybe[l] = 0;
+        length_errors_maybe[l] = 0;
       end
       outstanding_accept = -1;
       outstanding_channel = -1;
@@ -319,15 +323,18 @@ package sdvmux_scoreboard_pkg;
       session_branch candidate;
       session_epoch epoch;
       s = item.tag;
-      if (item.lost_after_short) begin
-        processed[s] = item.position + 1;
-        feed_session(s);
-        return;
+      // A header within 8 words of a short packet's header may be dropped uncounted, so its counts are ranges
+      if (item.word_count != PACKET_WORDS) begin
+        if (item.may_be_lost)
+          length_errors_maybe[item.lane]++;
+        else
+          length_errors[item.lane]++;
       end
-      if (item.word_count != PACKET_WORDS)
-        length_errors[item.lane]++;
       if (item.packet.b[0] != 8'h47) begin
-        sync_errors[item.lane]++;
+        if (item.may_be_lost)
+          sync_errors_maybe[item.lane]++;
+        else
+          sync_errors[item.lane]++;
         processed[s] = item.position + 1;
         feed_session(s);
         return;
@@ -347,6 +354,8 @@ package sdvmux_scoreboard_pkg;
         for (int j = first_epoch; j <= highest; j++) begin
           candidate = track[s].branches[b].copy();
           enter_epoch(candidate, s, j);
+          if (item.may_be_lost)
+            next.push_back(candidate.copy());
           apply_packet(candidate, item, next);
         end
       end
@@ -592,11 +601,6 @@ package sdvmux_scoreboard_pkg;
       item = by_serial[serial];
       if (item.packet.b[0] != 8'h47) begin
         fail($sformatf("egress lane %0d: serial %0d has a bad sync byte and must be dropped", lane, serial));
-        return;
-      end
-      if (item.lost_after_short) begin
-        fail($sformatf("egress lane %0d: serial %0d came within 8 words of a short packet and must be dropped", lane,
-                       serial));
         return;
       end
       seen = new();

@@ -47,7 +47,7 @@ package sdvmux_stimulus_pkg;
     longint   header_word;       // words taken on the lane before this header
     longint   last_edge;
     bit       header_taken;
-    bit       lost_after_short;  // header within 8 words of a short packet's header
+    bit       may_be_lost;       // header within 8 words of a short packet's header
     bit       done;
     bit       aborted;
 
@@ -60,7 +60,7 @@ package sdvmux_stimulus_pkg;
       position = -1;
       header_edge = -1;
       header_word = -1;
-      lost_after_short = 0;
+      may_be_lost = 0;
       last_edge = -1;
       header_taken = 0;
       done = 0;

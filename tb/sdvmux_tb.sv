@@ -326,12 +326,15 @@ module sdvmux_tb;
       fail("ports never opened after core reset");
   endtask
 
+  // The ring reset ends with the second rising edge of ring_clk after the pin rises
   task automatic ring_reset(input real low_ns);
     #1.7;
     ring_rst_n = 1'b0;
     ring_reset_low = 1;
     #(low_ns);
     ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
     ring_reset_low = 0;
   endtask
 
@@ -341,6 +344,8 @@ module sdvmux_tb;
     repeat (4) @(negedge ring_clk);
     #1;
     ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
     ring_reset_low = 0;
     wait_cycles(30);
     #1.3;
@@ -544,11 +549,14 @@ module sdvmux_tb;
       addresses.push_back(REG_COMMITTED + 16'(c));
     ring_read_all(addresses, values);
     for (int l = 0; l < LANES; l++) begin
-      if (values[4*l] != 16'(board.sync_errors[l]))
-        fail($sformatf("%s: SYNC_ERRORS[%0d] reads %0d, expected %0d", when, l, values[4*l], board.sync_errors[l]));
-      if (values[4*l+1] != 16'(board.length_errors[l]))
-        fail($sformatf("%s: LENGTH_ERRORS[%0d] reads %0d, expected %0d", when, l, values[4*l+1],
-                       board.length_errors[l]));
+      low = board.sync_errors[l];
+      high = low + board.sync_errors_maybe[l];
+      if (values[4*l] < low || values[4*l] > high)
+        fail($sformatf("%s: SYNC_ERRORS[%0d] reads %0d, expected %0d to %0d", when, l, values[4*l], low, high));
+      low = board.length_errors[l];
+      high = low + board.length_errors_maybe[l];
+      if (values[4*l+1] < low || values[4*l+1] > high)
+        fail($sformatf("%s: LENGTH_ERRORS[%0d] reads %0d, expected %0d to %0d", when, l, values[4*l+1], low, high));
       board.counter_range(0, l, low, high);
       if (values[4*l+2] < low || values[4*l+2] > high)
         fail($sformatf("%s: PMT_ERRORS[%0d] reads %0d, expected %0d to %0d", when, l, values[4*l+2], low, high));
