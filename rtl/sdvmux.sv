@@ -365,6 +365,7 @@ module sdvmux #(
     ) u_egress_buffer (
       .clk                       (group_clock[lane]),
       .rst_n                     (core_reset_n),
+      .test_enable               (scan_en),
       .test_hold                 (scan_en),
       .packet_valid              (rewritten_valid),
       .packet_data               (rewritten_data),
@@ -398,6 +399,7 @@ module sdvmux #(
     ) u_egress_lane (
       .clk                     (group_clock[lane]),
       .rst_n                   (core_reset_n),
+      .test_enable             (scan_en),
       .egress_tdata            (egress_tdata[lane]),
       .egress_tdest            (egress_tdest[lane]),
       .egress_tlast            (egress_tlast[lane]),
