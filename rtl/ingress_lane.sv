@@ -57,7 +57,6 @@ module ingress_lane
   logic        ready;
   logic        port_valid;
   logic [31:0] port_data;
-  logic [7:0]  port_user;
   logic        port_last;
   logic [5:0]  port_index;                    // word number in the packet, CUT_INDEX past the cut
   logic [5:0]  arrival_index;                 // number of the next word
@@ -87,7 +86,6 @@ module ingress_lane
   // Qualified by port_valid.
   always_ff @(posedge clk) begin
     port_data <= ingress_tdata;
-    port_user <= ingress_tuser;
     port_last <= ingress_tlast;
   end
 
