@@ -183,7 +183,7 @@ Run lengths
 -----------
 
 Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time. The runs take
-174,550 core cycles and 13.9 s together.
+about 175,000 core cycles and 14 to 18 s together, depending on the machine's load.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +239,11 @@ so that a change to the specification can be followed.
 * A LEAVE of a session that is not joined may answer BUSY while channel 0 or the session's last
   channel is busy.
 * The PMT-seen flag set by a PMT is seen by the next packet on its lane 47 cycles later.
-* A packet within 8 words of a short packet's header is counted in words, and the bench sends no
-  gaps there.
+* A packet within 8 words of a short packet's header may be dropped uncounted or handled, and the
+  scoreboard keeps both outcomes. The distance is counted in words, and the bench sends no gaps
+  there.
+* A ring reset ends two ``ring_clk`` edges after its pin rises. Bytes that arrive before then are
+  lost, and the bench starts a frame in the first cycle after that, which must be handled.
 * A read answered NAK leaves data bytes that are not checked. Bit 16 of ``COMMITTED`` may appear in
   byte 5.
 * The first periodic PAT after ``PAT_INTERVAL`` changes is not timed.
@@ -256,6 +259,9 @@ Bench notes
   use ``+notimingchecks``.
 * ``+trace`` prints every transfer at the ports, and ``+errors=N`` shows up to N errors (40 by
   default).
+* In Verilator, ``+verilator+rand+reset+2`` (random) or ``+verilator+rand+reset+1`` (all ones) starts
+  the RTL from a state other than zero, which shows control state that the reset does not clear.
+  The simulator's four-state runs show it as unknown values.
 
 Not covered
 -----------
