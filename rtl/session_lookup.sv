@@ -736,9 +736,66 @@ module session_lookup
     end
   end
 
+  // BUFFER RELEASE HOLDING
+  // A buffer gives at most one release a header, and its ingress lane waits for one lookup's result
+  // before it takes the next header, so the pulses are at least four cycles apart. The holders are
+  // served one a cycle in rotation, so each is empty, or served in that cycle, when its next pulse
+  // comes. Egress lanes are not held, because a stale drop can follow a sent packet at once.
+  logic [3:0]      buffer_held;
+  logic [3:0][5:0] buffer_held_channel;
+  logic [3:0]      buffer_held_version;
+  logic [1:0]      buffer_turn;
+  logic [3:0]      buffer_pick;
+  logic [1:0]      buffer_pick_source;
+  logic            buffer_apply;
+  logic [5:0]      buffer_apply_channel;
+  logic            buffer_apply_version;
+
+  always_comb begin
+    buffer_pick = '0;
+    buffer_pick_source = buffer_turn;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (buffer_held[buffer_turn + 2'(offset)]) begin
+        buffer_pick = '0;
+        buffer_pick[buffer_turn + 2'(offset)] = 1'b1;
+        buffer_pick_source = buffer_turn + 2'(offset);
+      end
+    end
+    buffer_apply = |buffer_held;
+    buffer_apply_channel = buffer_held_channel[buffer_pick_source];
+    buffer_apply_version = buffer_held_version[buffer_pick_source];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_held <= '0;
+      buffer_held_channel <= '0;
+      buffer_held_version <= '0;
+      buffer_turn <= '0;
+    end else begin
+      for (int source = 0; source < 4; source++) begin
+        if (release_valid[source]) begin
+          buffer_held[source] <= 1'b1;
+          buffer_held_channel[source] <= release_channel[source];
+          buffer_held_version[source] <= release_version[source];
+        end else if (buffer_pick[source]) begin
+          buffer_held[source] <= 1'b0;
+        end
+      end
+      if (buffer_apply) begin
+        buffer_turn <= buffer_pick_source + 1'b1;
+      end
+    end
+  end
+
+  // The holders are empty in reset, so the check needs no reset term.
+  held_release_kept : assert property (@(posedge clk) (release_valid[3:0] & buffer_held & ~buffer_pick) == '0);
+
   // IN-FLIGHT COUNTS
-  // Egress lane e only ever releases channels of its own lane, so each count listens to the
-  // four buffers and one egress lane.
+  // Egress lane e only ever releases channels of its own lane, so each count takes one egress
+  // release and one held buffer release a cycle. A held release is still in its count, so the
+  // old version cannot read as idle before it is applied. Idle is judged from the registered
+  // counts, with the result cycle counted as busy, so it comes at most a cycle later still.
   logic [CHANNELS-1:0][1:0][5:0] inflight;
   logic [CHANNELS-1:0][1:0][5:0] inflight_next;
   logic                          inflight_increment;
@@ -747,20 +804,21 @@ module session_lookup
 
   always_comb begin
     inflight_increment = (|result_valid) && result.forward;
-    pipeline_busy = grant_any || s2_valid || s3_valid;
+    pipeline_busy = grant_any || s2_valid || s3_valid || inflight_increment;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int version = 0; version < 2; version++) begin
-        logic [3:0] released;
-        logic       added;
-        released = '0;
-        for (int source = 0; source < 4; source++) begin
-          released = released + 4'(release_valid[source] && (release_channel[source] == 6'(channel)) && (release_version[source] == version[0]));
-        end
-        released = released + 4'(release_valid[4 + channel / LANE_CHANNELS] && (release_channel[4 + channel / LANE_CHANNELS] == 6'(channel)) && (release_version[4 + channel / LANE_CHANNELS] == version[0]));
+        logic added;
+        logic egress_released;
+        logic buffer_released;
+        logic [1:0] step;                  // +1, 0, -1 or -2
         added = inflight_increment && (result.channel == 6'(channel)) && (result.version == version[0]);
-        inflight_next[channel][version] = inflight[channel][version] + {5'b00000, added} - {2'b00, released};
+        egress_released = release_valid[4 + channel / LANE_CHANNELS] && (release_channel[4 + channel / LANE_CHANNELS] == 6'(channel)) && (release_version[4 + channel / LANE_CHANNELS] == version[0]);
+        buffer_released = buffer_apply && (buffer_apply_channel == 6'(channel)) && (buffer_apply_version == version[0]);
+        step[0] = added ^ egress_released ^ buffer_released;
+        step[1] = (egress_released && buffer_released) || ((egress_released ^ buffer_released) && !added);
+        inflight_next[channel][version] = inflight[channel][version] + {{4{step[1]}}, step};
       end
-      old_version_idle_next[channel] = (inflight_next[channel][!live_next[channel]] == '0) && !pipeline_busy;
+      old_version_idle_next[channel] = (inflight[channel][!live_next[channel]] == '0) && !pipeline_busy;
     end
   end
 
