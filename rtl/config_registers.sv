@@ -211,38 +211,35 @@ module config_registers #(
   end
 
   // READ
+  // Every register has its own decoded select line, shared by the 16 bits of the AND-OR read.
   // COMMITTED never exceeds a 16-bit capacity, so its bit 16 is always 0 and is not read.
-  logic [15:0] read_value;
-  logic [CHANNELS-1:0][15:0] committed_low;
-
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_committed
-    assign committed_low[channel] = committed[channel][15:0];
-  end
+  logic [CHANNELS-1:0]         channel_hit;
+  logic [COUNT_KINDS-1:0][3:0] count_hit;
+  logic [15:0]                 read_value;
 
   always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_hit[channel] = address_index == 8'(channel);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int kind = 0; kind < COUNT_KINDS - 1; kind++) begin
+        count_hit[kind][lane] = (address_group == GROUP_COUNTS) & (address_index == 8'(4 * lane + kind));
+      end
+      count_hit[COUNT_KINDS-1][lane] = (address_group == GROUP_STALE) & (address_index == 8'(lane));
+    end
+
     read_value = '0;
-    case (address_group)
-      GROUP_CAPACITY: begin
-        read_value = capacity[address_index[$clog2(CHANNELS)-1:0]];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_value = read_value | ({16{channel_hit[channel] & (address_group == GROUP_CAPACITY)}} & capacity[channel]);
+      read_value = read_value | ({16{channel_hit[channel] & (address_group == GROUP_TSID)}} & tsid[channel]);
+      read_value = read_value | ({16{channel_hit[channel] & (address_group == GROUP_PAT_INTERVAL)}} & pat_interval[channel]);
+      read_value = read_value | ({16{channel_hit[channel] & (address_group == GROUP_COMMITTED)}} & committed[channel][15:0]);
+    end
+    for (int kind = 0; kind < COUNT_KINDS; kind++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        read_value = read_value | ({16{count_hit[kind][lane]}} & count[kind][lane]);
       end
-      GROUP_TSID: begin
-        read_value = tsid[address_index[$clog2(CHANNELS)-1:0]];
-      end
-      GROUP_PAT_INTERVAL: begin
-        read_value = pat_interval[address_index[$clog2(CHANNELS)-1:0]];
-      end
-      GROUP_COMMITTED: begin
-        read_value = committed_low[address_index[$clog2(CHANNELS)-1:0]];
-      end
-      GROUP_COUNTS: begin
-        read_value = count[address_index[1:0]][address_index[3:2]];
-      end
-      GROUP_STALE: begin
-        read_value = count[4][address_index[1:0]];
-      end
-      default: begin
-      end
-    endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
