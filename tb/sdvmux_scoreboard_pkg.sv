@@ -675,12 +675,12 @@ package sdvmux_scoreboard_pkg;
         n = pat_seen_flips[c];
       end
       interval = tables.pat_interval[c];
+      if (interval == 0 && n == last_pat_flip[c] && first_edge > interval_changed[c])
+        fail($sformatf("egress lane %0d: PAT of channel %0d at cycle %0d with PAT_INTERVAL 0 and no flip",
+                       lane, c, first_edge));
       if (last_pat_start[c] >= 0 && n == last_pat_flip[c] && last_pat_start[c] > interval_changed[c]) begin
         gap = first_edge - last_pat_start[c];
-        if (interval == 0)
-          fail($sformatf("egress lane %0d: PAT of channel %0d at cycle %0d with PAT_INTERVAL 0 and no flip",
-                         lane, c, first_edge));
-        else if (gap < longint'(interval) * 256 - 8)
+        if (interval != 0 && gap < longint'(interval) * 256 - 8)
           fail($sformatf("egress lane %0d: PAT of channel %0d at cycle %0d only %0d cycles after the last, PAT_INTERVAL %0d",
                          lane, c, first_edge, gap, interval));
       end
