@@ -182,8 +182,8 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
 Run lengths
 -----------
 
-Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time. The runs take
-about 175,000 core cycles and 14 to 18 s together, depending on the machine's load.
+Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time on a loaded machine.
+The runs take 173,865 core cycles and 19.4 s together.
 
 .. list-table::
    :header-rows: 1
@@ -192,35 +192,35 @@ about 175,000 core cycles and 14 to 18 s together, depending on the machine's lo
      - Core cycles
      - Wall time (s)
    * - ``latency``
-     - 6,497
-     - 0.5
+     - 6,502
+     - 0.7
    * - ``workload``
-     - 22,523
-     - 1.9
+     - 22,101
+     - 2.5
    * - ``switchover``
-     - 23,829
-     - 2.1
+     - 23,929
+     - 2.6
    * - ``pmt``
-     - 5,100
-     - 0.5
+     - 5,105
+     - 0.6
    * - ``stall``
-     - 16,528
-     - 1.3
+     - 16,720
+     - 1.9
    * - ``errors``
-     - 6,809
-     - 0.5
+     - 6,886
+     - 0.8
    * - ``ring``
      - 17,939
-     - 1.4
-   * - ``reset``
-     - 27,529
      - 1.9
+   * - ``reset``
+     - 26,680
+     - 3.0
    * - ``reset_sweep``
-     - 28,479
-     - 2.0
+     - 28,484
+     - 3.1
    * - ``random +seed=3``
-     - 19,547
-     - 1.6
+     - 19,519
+     - 2.3
 
 Readings of the specification
 -----------------------------
