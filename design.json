@@ -60,7 +60,7 @@
       "+test=stall",
       "+test=errors",
       "+test=ring",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=reset_sweep",
       "+test=random +seed=3"
     ]
