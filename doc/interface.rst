@@ -12,8 +12,9 @@ figures below are for the planned ``CHANNELS = 32``: eight channels a lane and a
 Conventions
 -----------
 
-* All core-domain ports are sampled and driven on the rising edge of ``core_clk``. "Cycle n" is the
-  cycle that follows the n-th rising edge after the event named.
+* All core-domain ports are sampled and driven on the rising edge of ``core_clk``. Cycles are
+  counted from the cycle in which the named transfer or event happens, which is cycle 0, so an
+  event "n cycles after" it happens in cycle n.
 * A transfer on an AXI4-Stream or valid/ready port happens in a cycle in which valid and ready are
   both high.
 * Multi-byte fields are big-endian. Byte 0 of a 32-bit word is ``tdata[31:24]`` and byte 3 is
@@ -231,7 +232,7 @@ A packet of other than 47 words is handled by its first 47 words and counted in
 ``LENGTH_ERRORS``. For a long packet, the words after the 47th are discarded up to its ``tlast``.
 A short packet that is forwarded still goes out as 47 words, and the words after its last word are
 unspecified. A lane holds one header at a time while it waits for the lookup, so a packet whose
-header arrives less than 8 words after the header of a short packet may be dropped, and is then
+header arrives less than 8 cycles after the header of a short packet may be dropped, and is then
 not counted. Every later packet is handled normally.
 
 Forwarded packets
@@ -270,7 +271,8 @@ fields and the CRC are there and the whole section lies in this packet. The rewr
        0xFFFFFFFF, no reflection, no final inversion)
 
 A PID is mapped to the output PID of the session's valid entry with that input PID, of any kind,
-and to 0x1FFF (the null PID) when no entry has it. Elementary stream entries are parsed from the
+and to 0x1FFF (the null PID) when no entry has it. Where two valid entries have the same input PID,
+the one with the lower index is used, for the lookup and for the rewrite alike. Elementary stream entries are parsed from the
 end of the program descriptors, each 5 bytes plus its ``ES_info_length``. An entry whose PID bytes
 would reach into the last four bytes of the section is left unchanged. Bytes after the CRC are kept.
 
@@ -333,7 +335,9 @@ most 16 sessions. The PAT version of every channel is 0 after a core reset and i
 * After a flip of channel c, its PAT with the new version is sent at the lane's next packet
   boundary, and before any packet of channel c looked up under the new tables.
 * If ``PAT_INTERVAL[c]`` is not 0, a PAT of channel c is due ``PAT_INTERVAL[c] x 256`` cycles after
-  the channel's last PAT. With ``PAT_INTERVAL[c]`` = 0 only flips send PATs.
+  the first word of the channel's last PAT left the lane's output stage. A new value of
+  ``PAT_INTERVAL[c]`` applies at once, counted from that same PAT. With ``PAT_INTERVAL[c]`` = 0 only
+  flips send PATs.
 * At each packet boundary every due PAT goes before any data packet. Due PATs of one lane go out in
   channel order.
 
@@ -438,15 +442,21 @@ row when it succeeds. Its checks, in this order:
 
 On success the session's counters are cleared, its PMT-seen flag is cleared, the channel is
 flipped, the status OK is given, and the session and channel are busy until the mirror copy. The
+flip takes effect in the cycle before ``session_status_valid`` rises with the OK. The mirror copy
+is made after the last word of the channel's new PAT has left the lane's output stage and every
+packet looked up under the old tables has been sent or dropped. The session and channel are
+busy at least until the first word of that PAT is taken at the egress port. The
 PMT output PID in the PAT is the output PID of the lowest valid PMT entry of the row.
 
 **LEAVE** answers BUSY if the session or its channel is busy, or four changes already wait for
-their mirror copy, and NOT_JOINED if the session is not joined. Otherwise the session's entries become invalid in the new version, its program leaves the
+their mirror copy, and NOT_JOINED if the session is not joined. A session that is not joined has
+no channel, so only its own busy flag and the four changes count for it. Otherwise the session's entries become invalid in the new version, its program leaves the
 channel's PAT, its bandwidth is released, the channel is flipped and OK is given.
 
 **QUERY** answers OK with the detail below.
 
-An unknown opcode answers BAD_COMMAND and changes nothing.
+An unknown opcode answers BAD_COMMAND and changes nothing. MAP, QUERY and unknown opcodes never
+answer BUSY.
 
 **Status word.**
 
@@ -473,14 +483,14 @@ An unknown opcode answers BAD_COMMAND and changes nothing.
 
 **Where requests meet.**
 
-* A command on a busy session or channel is answered BUSY at once, and changes nothing. Up to four
+* A JOIN or LEAVE on a busy session or channel is answered BUSY at once, and changes nothing. Up to four
   channels can be busy at once, each with one change.
 * A JOIN or LEAVE and a packet of that session in the same cycle: a packet looked up before the
   flip uses the old tables, and one looked up in the flip cycle or after uses the new ones.
 * A flip and a packet in flight: the packet keeps the version it was looked up under. The rules
   under "After the new PAT" decide its outcome.
-* Two PMTs of one session are at least 47 cycles apart on their lane, so the version record of the
-  first is always seen by the second.
+* Two packets of one session are at least 47 cycles apart on their lane, so the version record
+  and PMT-seen flag set by a PMT are always seen by the session's next packet.
 
 Register ring
 -------------
@@ -509,7 +519,7 @@ cycles after it arrived. Idle bytes (frame low) go out with frame low and data 0
 response other than 00 passes unchanged. A frame with response 00 and a hop count other than 0
 passes with the hop count less 1. A frame with response 00 and hop count 0 is for this node: it
 leaves with hop count 0 and response ACK or NAK, and for an ACK of a read with the register value
-in bytes 4 to 7. A write leaves its data bytes as they came.
+in bytes 4 to 7. A write, and any access answered NAK, leaves its data bytes as they came.
 
 An access is answered NAK, and has no effect, when the address is not in the map below, when a
 write names a read-only register, when the core is in reset or in its table sweep, or when the
@@ -541,7 +551,7 @@ reaches the core domain through a request and acknowledge handshake.
    * - 0x0300 + c
      - ``COMMITTED[c]``
      - RO
-     - bandwidth committed on the channel in kbit/s
+     - bandwidth committed on the channel in kbit/s, never above ``CAPACITY[c]``
    * - 0x1000 + 4 x lane
      - ``SYNC_ERRORS[lane]``
      - RO
@@ -563,7 +573,7 @@ reaches the core domain through a request and acknowledge handshake.
      - RO
      - saturating 16-bit count, by egress lane
 
-Here c runs from 0 to ``CHANNELS-1`` and lane from 0 to 3. ``COMMITTED[c]`` is 17 bits wide. A
+Here c runs from 0 to ``CHANNELS-1`` and lane from 0 to 3. A
 ring write and a core update of one register do not meet, because the core never writes a RW
 register and the ring never writes a RO one. A ring write takes effect before its ACK leaves the
 node. A capacity written while a JOIN on that channel is being checked takes effect from the next
@@ -596,7 +606,7 @@ rising edges of its clock after its pin rises.
 **Core reset.** While ``core_rst_n`` is low and for the sweep after it, ``ingressN_tready`` and
 ``session_command_ready`` are low, ``egressN_tvalid`` and ``session_status_valid`` are low, and
 every ring access is answered NAK. A packet that was being received or sent is lost, and an egress
-packet may end without its ``tlast``. After the release, the sweep clears the PID maps, state,
+packet may end without its ``tlast``. After the reset ends, the sweep clears the PID maps, state,
 counters and program lists in at most 600 cycles. Then ``tready`` and ``session_command_ready``
 rise together, and the first word or command can be taken in that same cycle. After a core reset
 no session is joined, every version and PAT counter is 0 and every register is 0, so the ring must
