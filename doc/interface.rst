@@ -335,7 +335,7 @@ most 16 sessions. The PAT version of every channel is 0 after a core reset and i
 * After a flip of channel c, its PAT with the new version is sent at the lane's next packet
   boundary, and before any packet of channel c looked up under the new tables.
 * If ``PAT_INTERVAL[c]`` is not 0, a PAT of channel c is due ``PAT_INTERVAL[c] x 256`` cycles after
-  the first word of the channel's last PAT left the lane's output stage. A new value of
+  the first word of the channel's last PAT entered the lane's output stage. A new value of
   ``PAT_INTERVAL[c]`` applies at once, counted from that same PAT. With ``PAT_INTERVAL[c]`` = 0 only
   flips send PATs.
 * At each packet boundary every due PAT goes before any data packet. Due PATs of one lane go out in
@@ -443,7 +443,7 @@ row when it succeeds. Its checks, in this order:
 On success the session's counters are cleared, its PMT-seen flag is cleared, the channel is
 flipped, the status OK is given, and the session and channel are busy until the mirror copy. The
 flip takes effect in the cycle before ``session_status_valid`` rises with the OK. The mirror copy
-is made after the last word of the channel's new PAT has left the lane's output stage and every
+is made after the last word of the channel's new PAT has entered the lane's output stage and every
 packet looked up under the old tables has been sent or dropped. The session and channel are
 busy at least until the first word of that PAT is taken at the egress port. The
 PMT output PID in the PAT is the output PID of the lowest valid PMT entry of the row.
