@@ -1,0 +1,1 @@
+check_run -allow {STA-9719 STA-3451 STA-1556}
