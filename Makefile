@@ -1,19 +1,22 @@
 include tools/tools.mk
 
 THREADS := 4
+ROUTE_THREADS := 8
 BUILD := build
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 MODES := func shift capture
+SDC_FILES := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/sdvmux.toml
 
 export FLOW_BUILD := $(PNR)
 export FLOW_THREADS := $(THREADS)
+export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 
-.PHONY: all synth floorplan place picture ci-flow equiv equiv-ci early early-ci bench model signoff targets ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views handoff layout-picture ci-flow equiv equiv-ci early early-ci bench model signoff targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -61,6 +64,10 @@ $(eval $(call layout_stage,3_pins,pins,$(PNR)/2_macros.odb constraints/func.sdc)
 $(eval $(call layout_stage,4_grid,grid,$(PNR)/3_pins.odb))
 $(eval $(call layout_stage,5_global,global,$(PNR)/4_grid.odb constraints/func.sdc $(wildcard flow/scan_*.tcl)))
 $(eval $(call layout_stage,6_place,detail,$(PNR)/5_global.odb constraints/func.sdc))
+$(eval $(call layout_stage,7_cts,cts,$(PNR)/6_place.odb $(SDC_FILES)))
+$(eval $(call layout_stage,8_route,route,$(PNR)/7_cts.odb $(SDC_FILES)))
+$(eval $(call layout_stage,9_eco,eco,$(PNR)/8_route.odb $(SDC_FILES)))
+$(eval $(call layout_stage,10_final,finish,$(PNR)/9_eco.odb $(SDC_FILES)))
 
 # MODE CHECKS
 # Each mode's constraints on a placed database, in a session of their own: every endpoint
@@ -82,12 +89,71 @@ floorplan: $(PNR)/4_grid.odb
 
 ci-flow: $(foreach mode,$(MODES),$(PNR)/5_global_$(mode).done)
 
+cts: $(PNR)/7_cts.odb
+
+route: $(PNR)/8_route.odb
+
+eco: $(PNR)/9_eco.odb
+
+final: $(PNR)/10_final.odb
+
+# GDS
+# KLayout streams the final DEF with the kit's cell and SRAM layouts.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACRO_NAMES),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef))
+GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+
+$(PNR)/10_final.gds: $(PNR)/10_final.odb flow/gds.py
+	$(call logged,klayout -zz -rd design=sdvmux -rd def_file=$(PNR)/10_final.def -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	  -rd out_file=$@ -r flow/gds.py,$(PNR)/10_final_gds.log)
+
+gds: $(PNR)/10_final.gds
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session with that corner alone loaded.
+VIEWS := $(BUILD)/views
+CORNERS := slow typ fast
+
+$(VIEWS)/sdvmux_%.lib: $(PNR)/10_final.odb flow/views.tcl flow/kit.tcl constraints/func.sdc $(LAYOUT_TOOL_FILES)
+	@mkdir -p $(VIEWS)
+	$(call logged,FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS) $(LAYOUT) flow/views.tcl,$(VIEWS)/sdvmux_$*.log)
+
+$(VIEWS)/sdvmux.lef: $(VIEWS)/sdvmux_slow.lib
+
+$(VIEWS)/sdvmux.gds: $(PNR)/10_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sdvmux.v: $(PNR)/10_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(PNR)/10_final.v $@
+
+$(VIEWS)/sdvmux_%.spef: $(PNR)/10_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(PNR)/10_final_$*.spef $@
+
+$(VIEWS)/sdvmux_%.sdc: $(PNR)/10_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(PNR)/10_final_$*.sdc $@
+
+views: $(foreach corner,$(CORNERS),$(VIEWS)/sdvmux_$(corner).lib) $(VIEWS)/sdvmux.lef
+
+handoff: views $(VIEWS)/sdvmux.gds $(VIEWS)/sdvmux.v $(foreach corner,slow fast,$(VIEWS)/sdvmux_$(corner).spef) \
+  $(foreach mode,$(MODES),$(VIEWS)/sdvmux_$(mode).sdc)
+
 place: $(PNR)/6_place.odb $(foreach mode,$(MODES),$(PNR)/6_place_$(mode).done)
 	@cat $(PNR)/6_place_wns.rpt $(PNR)/6_place_tns.rpt
 
 # A picture of the placed layout, drawn by OpenROAD from the DEF
 picture: $(PNR)/6_place.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen FLOW_STAGE=6_place openroad -exit -no_init flow/picture.tcl,$(PNR)/6_place_picture.log)
+
+# The routed layout for the README, small enough to commit
+layout-picture: $(PNR)/10_final.odb
+	$(call logged,QT_QPA_PLATFORM=offscreen FLOW_STAGE=10_final openroad -exit -no_init flow/picture.tcl,$(PNR)/10_final_picture.log)
 
 # EQUIVALENCE
 # The last netlist of the layout against the RTL, with scan_en held low.
@@ -120,8 +186,23 @@ early-ci: $(PNR)/5_global.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The whole sign-off on the routed layout, then the project's own checks of what it does not
+# measure. Every check runs, and the target fails at the end if any of them failed.
+OUTLINE_FROZEN :=
+SIGNOFF_CHECKS := \
+  "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full" \
+  "python3 scripts/check_targets.py --def $(PNR)/10_final.def --chains $(PNR)/scan_chains.json \
+    --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/route.tcl $(if $(OUTLINE_FROZEN),--frozen)" \
+  "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \
+  "python3 scripts/check_hold_buffers.py --def $(PNR)/10_final.def" \
+  "scripts/reset_xsim --work $(BUILD)/reset_xsim"
+
+signoff: handoff $(PNR)/10_final.gds
+	@failed=0; for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$check"; start=$$(date +%s); \
+	  if sh -c "$$check"; then echo "=== passed in $$(( $$(date +%s) - start )) s"; \
+	  else echo "=== FAILED in $$(( $$(date +%s) - start )) s"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
 
 # FLOORPLAN AND SCAN TARGETS
 # A target that misses stands in signoff/pending as targets.NAME, and the check must then fail on

@@ -22,10 +22,14 @@ foreach master $macro_masters {
   }
 }
 
-# SLOW CORNER LIBRARIES
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# LIBRARIES
+# The slow corner, except in a session that writes one corner's timing view.
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach master $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner.lib
 }
 
 # Cells kept out of repair and buffering, as in synthesis
@@ -44,4 +48,54 @@ proc stage_hook {stage} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
     uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
   }
+}
+
+# MODES AND CORNERS
+# From the clock tree on, a stage times all three modes at the slow and the fast corner in one
+# session. A mode's scenes come before its constraints, because the port budgets read the tree's
+# arrival in every scene of their mode. The fast libraries are read last, since until the scenes exist
+# the delays come from the library read last.
+proc read_fast_corner {} {
+  stage_hook corners
+  read_liberty $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach master $::macro_masters {
+    read_liberty $::kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  }
+}
+
+proc define_mode_scenes {} {
+  read_fast_corner
+  set slow [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set fast [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  foreach master $::macro_masters {
+    lappend slow $::kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend fast $::kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  }
+  set ::clock_tree_built 1
+  foreach mode {func shift capture} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+  set_mode func
+}
+
+# Worst and total slack of each scene, setup and hold, into one table
+proc report_scenes {file} {
+  set out [open $file w]
+  puts $out [format "%-14s %9s %11s %9s %11s" scene setup_wns setup_tns hold_wns hold_tns]
+  foreach mode {func shift capture} {
+    foreach corner {slow fast} {
+      set scene [sta::find_scene ${mode}_$corner]
+      set values {}
+      foreach side {max min} {
+        lappend values [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+        lappend values [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+      }
+      puts $out [format "%-14s %9.3f %11.3f %9.3f %11.3f" ${mode}_$corner {*}$values]
+    }
+  }
+  close $out
+  puts [read [set in [open $file]]][close $in]
 }

@@ -3,4 +3,4 @@ foreach lef $lef_files {
   read_lef $lef
 }
 read_def $build/$::env(FLOW_STAGE).def
-save_image -width 1600 $build/$::env(FLOW_STAGE).png
+save_image -width 900 $build/$::env(FLOW_STAGE).png

@@ -105,4 +105,9 @@ reason = "the result is held while the acknowledge is high and is taken in the r
 # LAYOUT
 [files]
 synth = "build/synth/sdvmux.v"
-def = "build/pnr/6_place.def"
+def = "build/pnr/10_final.def"
+gds = "build/pnr/10_final.gds"
+
+[decks]
+# Over 10,000 cells the kit's extra rules are left out, as at a release; the main rules all run.
+extra_rules = false

@@ -1,0 +1,173 @@
+source flow/kit.tcl
+read_db $build/6_place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $flow_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS
+# The tree builder balances the macros' clock pins with the flops and ignores a latency set on a
+# pin, so the pins leave their nets until the tree stands and then join it higher up.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend macro_clock_pins [$inst getName] $pin
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# One tree from each clock port through the five clock muxes, so the four core groups are balanced
+# to each other. Leaves drive eight pins at most, the kit's fanout limit. A fixed distance between
+# buffers made the tree deeper here (3.7 ns at 200 um against 2.3 ns without), so none is given.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+estimate_parasitics -placement
+
+# Latest arrival of the rising clock edge at a pin, in ns, at the slow corner in functional mode
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 4 [get_pins $pin]]
+  if {![regexp {\([a-z_0-9]+ \^\) r +(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at $pin in: $text"
+  }
+  return $late
+}
+
+# The flops that take a macro's read data, and their mean clock arrival
+proc capture_flops {inst} {
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [string match sg13g2_sdf* [$master getName]]} {
+        lappend flops [$load getInst]
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Hangs a macro's clock pins on a buffer fed from a net of the tree and returns their arrival
+proc try_macro_clock {inst pins net location} {
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  set name [$inst getName]
+  set ::macro_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $pins { get_pins $name/$pin }] \
+    -location $location -buffer_name macro_clock -net_name macro_clock]
+  estimate_parasitics -placement
+  return [clock_arrival $name/[lindex $pins 0]]
+}
+
+proc undo_macro_clock {inst pins} {
+  remove_buffers [list $::macro_buffer]
+  foreach pin $pins {
+    [$inst findITerm $pin] disconnect
+  }
+}
+
+# EARLY MACRO CLOCKS
+# Each macro's clock pins hang on a buffer fed from the first net up its capture flops' branch
+# that leaves it 0.45 ns or more ahead of them. The read path gains that much setup, and the
+# address and data inputs, with hold times of up to 1.05 ns, gain that much hold.
+set macro_lead 0.45
+set macro_report [open $build/7_cts_macros.rpt w]
+puts $macro_report [format "%-48s %8s %8s %6s" macro capture macro lead]
+dict for {name pins} $macro_clock_pins {
+  set inst [$block findInst $name]
+  set flops [capture_flops $inst]
+  if {![llength $flops]} {
+    error "cts: $name drives no capture flop"
+  }
+  set arrivals [lmap flop $flops { clock_arrival [$flop getName]/CLK }]
+  set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # Branch from the first capture flop up to the clock mux. Only nets of the leaf's polarity
+  # are candidates, since the macro's buffer does not invert.
+  set branch {}
+  set inversions 0
+  set net [[[lindex $flops 0] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {$inversions % 2 == 0} {
+      lappend branch $net
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|s?lgcp)_} $master]} break
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    }
+    set input [expr {[string match *lgcp* $master] ? "CLK" : "A"}]
+    set net [[[$driver getInst] findITerm $input] getNet]
+  }
+
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu}]]
+
+  # Candidates from the leaf upwards; the first that reaches the lead is kept, else the one
+  # with the largest lead, and a lead under 0.3 ns stops the stage.
+  set best {}
+  puts "cts: $name branch [lmap net $branch { list [$net getName] [llength [$net getITerms]] }]"
+  foreach net [lrange $branch 1 end] {
+    if {[llength [$net getITerms]] > 8} continue
+    if {[catch {try_macro_clock $inst $pins $net $location} arrival]} {
+      puts "cts: $name on [$net getName]: $arrival"
+      undo_macro_clock $inst $pins
+      continue
+    }
+    set lead [expr {$capture - $arrival}]
+    puts [format "cts: %s on %s, lead %.3f ns" $name [$net getName] $lead]
+    if {![llength $best] || $lead > [lindex $best 1]} {
+      set best [list $net $lead]
+    }
+    if {$lead >= $macro_lead} break
+    undo_macro_clock $inst $pins
+  }
+  if {![llength $best] || [lindex $best 1] < 0.3} {
+    error "cts: no net on the branch of $name is 0.3 ns ahead of its capture flops"
+  }
+  if {[lindex $best 1] < $macro_lead} {
+    set arrival [try_macro_clock $inst $pins [lindex $best 0] $location]
+  }
+  puts $macro_report [format "%-48s %8.3f %8.3f %6.3f" $name $capture $arrival [expr {$capture - $arrival}]]
+}
+close $macro_report
+detailed_placement
+
+# CONSTRAINTS ON THE TREE
+# Every mode at both corners, with the port budgets taken from the tree's mean arrival.
+define_mode_scenes
+estimate_parasitics -placement
+
+# REPAIR
+# Sizing and buffering only, as at placement. scan_en and test_mode are held by case analysis in
+# every mode, so their nets are buffered on request; the enable then reaches its 16,800 flops through a tree.
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+report_scenes $build/7_cts_scenes.rpt
+report_clock_latency > $build/7_cts_latency.rpt
+report_clock_skew >> $build/7_cts_latency.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $build/7_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $build/7_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/7_cts_limits.rpt
+report_design_area > $build/7_cts_area.rpt
+
+stage_hook cts
+
+write_db $build/7_cts.odb
+write_def $build/7_cts.def
+write_verilog $build/7_cts.v
