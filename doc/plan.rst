@@ -230,8 +230,9 @@ contention at the egress side.
 derate on the macro, a read has about 1.0 ns (512 x 64) and 0.8 ns (two-port) left for the wire and
 the capture flop's setup. Every macro output therefore goes straight into a flop placed at the
 macro's pins, and the macros' clock pins are taken earlier in the tree than those flops. The
-address and data inputs have setup times of up to 1.27 ns and hold times of up to 1.38 ns at the
-slow corner, which the early macro clock helps on the hold side too.
+kit's tables give the address and data inputs setup times of at most 0.97 ns and hold times of up
+to 1.38 ns at the slow corner and 0.64 ns at the fast corner, so the early macro clock helps on
+the hold side too.
 
 **Egress ports.** The modulators sit across the die behind an unregistered repeater channel, so
 the egress outputs and ``tready`` have 5.4 ns outside the block each way. Inside the block there
