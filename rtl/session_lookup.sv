@@ -447,54 +447,20 @@ module session_lookup
   end
 
   // PIN CAPTURE
-  logic         row_capture_clock;
-  logic         state_capture_clock;
-  logic         counter_capture_clock;
   logic [255:0] row_capture;
   logic [63:0]  state_capture;
   logic [31:0]  counter_capture;
 
-  clock_gate u_row_capture_gate (
-    .clock       (clk),
-    .enable      (s2_valid || s2_row_read),
-    .test_enable (test_enable),
-    .gated_clock (row_capture_clock)
-  );
-
-  clock_gate u_state_capture_gate (
-    .clock       (clk),
-    .enable      (state_read_last),
-    .test_enable (test_enable),
-    .gated_clock (state_capture_clock)
-  );
-
-  clock_gate u_counter_capture_gate (
-    .clock       (clk),
-    .enable      (s2_valid),
-    .test_enable (test_enable),
-    .gated_clock (counter_capture_clock)
-  );
-
-  always_ff @(posedge row_capture_clock or negedge rst_n) begin
+  // The capture flops take the macro outputs every cycle on the macros' own clock. The outputs
+  // hold between reads, and a gated capture clock raced the macro model's next read in simulation.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_capture <= '0;
-    end else begin
-      row_capture <= map_read_data;
-    end
-  end
-
-  always_ff @(posedge state_capture_clock or negedge rst_n) begin
-    if (!rst_n) begin
       state_capture <= '0;
-    end else begin
-      state_capture <= state_read_data_raw;
-    end
-  end
-
-  always_ff @(posedge counter_capture_clock or negedge rst_n) begin
-    if (!rst_n) begin
       counter_capture <= '0;
     end else begin
+      row_capture <= map_read_data;
+      state_capture <= state_read_data_raw;
       counter_capture <= counter_read_data_raw;
     end
   end
