@@ -43,19 +43,22 @@ empty = sorted(name for name in abstracts if layout.cell(name).is_empty())
 if empty:
     sys.exit(f"gds: no layout for {len(empty)} cells, such as {', '.join(empty[:5])}")
 
-# PIN SHAPES
-# The design's own pin shapes must be drawn metal too, or the wires end short of them: copy
-# each metal's pin datatype onto its drawing datatype.
-pin_copies = 0
-for layer_index in layout.layer_indexes():
-    info = layout.get_info(layer_index)
-    if info.datatype != 2 or info.layer not in (8, 10, 30, 50, 67):
+# PINS AND VIAS
+# IHP's map file draws each pin on its metal's drawing datatype as well as on the pin datatype,
+# so the wires reach the pins without a copy. The stream stops if any pin area is off drawn
+# metal, or if no via came through from the DEF.
+for layer_number in (8, 10, 30, 50, 67, 126):
+    pin_layer = layout.find_layer(layer_number, 2)
+    if pin_layer is None:
         continue
-    drawing = layout.layer(info.layer, 0)
-    shapes = top.shapes(layer_index)
-    pin_copies += shapes.size()
-    top.shapes(drawing).insert(shapes)
-print(f"gds: {len(abstracts)} cells from the kit, {pin_copies} pin shapes copied to drawing")
+    pins = pya.Region(top.shapes(pin_layer))
+    drawn = pya.Region(top.shapes(layout.layer(layer_number, 0)))
+    if not (pins - drawn).is_empty():
+        sys.exit(f"gds: pins on layer {layer_number} lie off its drawn metal")
+vias = sum(1 for instance in top.each_inst() if instance.cell.name.startswith("VIA_"))
+if vias == 0:
+    sys.exit("gds: no via came through from the DEF")
+print(f"gds: {len(abstracts)} cells from the kit, {vias} via instances")
 
 # TOP CELL ONLY
 result = pya.Layout()
