@@ -72,12 +72,13 @@ proc undo_macro_clock {inst pins} {
 }
 
 # EARLY MACRO CLOCKS
-# Each macro's clock pins hang on a buffer fed from the first net up its capture flops' branch
-# that leaves it 0.45 ns or more ahead of them. The read path gains that much setup, and the
-# address and data inputs, with hold times of up to 1.05 ns, gain that much hold.
-set macro_lead 0.45
+# Each macro's clock pins hang on a buffer fed from the net up its capture flops' branch that
+# leaves them nearest 0.5 ns ahead of those flops, within 0.3 to 0.8 ns. The read path gains that
+# much setup, and the address and data inputs, with hold times of up to 1.05 ns, gain that much
+# hold. Where one level of the tree jumps past 0.8 ns, small buffers in front of the pins take
+# the lead back into the window.
 set macro_report [open $build/7_cts_macros.rpt w]
-puts $macro_report [format "%-48s %8s %8s %6s" macro capture macro lead]
+puts $macro_report [format "%-48s %8s %8s %6s %8s" macro capture macro lead buffers]
 dict for {name pins} $macro_clock_pins {
   set inst [$block findInst $name]
   set flops [capture_flops $inst]
@@ -113,10 +114,9 @@ dict for {name pins} $macro_clock_pins {
   set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
   set location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu}]]
 
-  # Candidates from the leaf upwards; the first that reaches the lead is kept, else the one
-  # with the largest lead, and a lead under 0.3 ns stops the stage.
-  set best {}
-  puts "cts: $name branch [lmap net $branch { list [$net getName] [llength [$net getITerms]] }]"
+  # Candidates from the leaf upwards, until one passes 0.8 ns
+  set inside {}
+  set beyond {}
   foreach net [lrange $branch 1 end] {
     if {[llength [$net getITerms]] > 8} continue
     if {[catch {try_macro_clock $inst $pins $net $location} arrival]} {
@@ -125,20 +125,36 @@ dict for {name pins} $macro_clock_pins {
       continue
     }
     set lead [expr {$capture - $arrival}]
-    puts [format "cts: %s on %s, lead %.3f ns" $name [$net getName] $lead]
-    if {![llength $best] || $lead > [lindex $best 1]} {
-      set best [list $net $lead]
-    }
-    if {$lead >= $macro_lead} break
     undo_macro_clock $inst $pins
+    if {$lead > 0.8} {
+      set beyond $net
+      break
+    }
+    if {$lead >= 0.3 && (![llength $inside] || abs($lead - 0.5) < abs([lindex $inside 1] - 0.5))} {
+      set inside [list $net $lead]
+    }
   }
-  if {![llength $best] || [lindex $best 1] < 0.3} {
+
+  set extra 0
+  if {[llength $inside]} {
+    set arrival [try_macro_clock $inst $pins [lindex $inside 0] $location]
+  } elseif {$beyond ne ""} {
+    set arrival [try_macro_clock $inst $pins $beyond $location]
+    while {$capture - $arrival > 0.8 && $extra < 6} {
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [lmap pin $pins { get_pins $name/$pin }] \
+        -location $location -buffer_name macro_clock_delay -net_name macro_clock_delay
+      incr extra
+      estimate_parasitics -placement
+      set arrival [clock_arrival $name/[lindex $pins 0]]
+    }
+  } else {
     error "cts: no net on the branch of $name is 0.3 ns ahead of its capture flops"
   }
-  if {[lindex $best 1] < $macro_lead} {
-    set arrival [try_macro_clock $inst $pins [lindex $best 0] $location]
+  set lead [expr {$capture - $arrival}]
+  if {$lead < 0.3 || $lead > 0.8} {
+    error [format "cts: %s leads its capture flops by %.3f ns, outside 0.3 to 0.8 ns" $name $lead]
   }
-  puts $macro_report [format "%-48s %8.3f %8.3f %6.3f" $name $capture $arrival [expr {$capture - $arrival}]]
+  puts $macro_report [format "%-48s %8.3f %8.3f %6.3f %8d" $name $capture $arrival $lead [expr {$extra + 1}]]
 }
 close $macro_report
 detailed_placement

@@ -35,6 +35,7 @@ if {[llength $misses]} {
   detailed_placement
   global_route -end_incremental
   set_thread_count $::env(FLOW_ROUTE_THREADS)
+  stage_hook router
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $build/9_eco_drc.rpt -droute_stop_file $build/9_eco.stop -verbose 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

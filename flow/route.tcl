@@ -45,6 +45,7 @@ foreach scene [sta::scenes] {
 # DETAILED ROUTE
 # Creating the stop file ends a route that does not converge, with its violations left.
 set_thread_count $::env(FLOW_ROUTE_THREADS)
+stage_hook router
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -output_drc $build/8_route_drc.rpt -droute_stop_file $build/8_route.stop -verbose 1
 

@@ -5,3 +5,4 @@ synth-2,synthesis,0.01,0.00,,,,2950800,"76,187 cells with the session controller
 place-2,detailed placement,0.83,0.00,-0.59,160,,3294144,"ideal clocks; shift +3.83 ns and capture +20.88 ns; setup repair by sizing and buffering only"
 synth-3,synthesis,0.08,0.00,,,,2862545,"71,692 cells at CHANNELS = 24 with the stagger groups rebalanced"
 place-3,detailed placement,0.84,0.00,-0.58,260,,3183121,"ideal clocks; shift +3.43 ns, capture +21.06 ns; groups 4125 / 4250 / 4313 / 4147"
+cts-1,clock tree,0.26,0.00,0.10,,,3223060,"worst of six scenes (func slow setup, fast hold at the 0.1 ns margin); 3,481 tree buffers, latency 2.14 to 2.27 ns; 2,643 hold buffers, 1.20% of cell area; two PID-map clocks 0.97 ns early"
