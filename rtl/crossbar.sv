@@ -47,9 +47,13 @@ module crossbar (
       for (int k = 1; k <= 4; k++) begin
         logic [1:0] candidate;
         candidate = last_lane[b] + 2'(k);
-        if (!found && buffer_requests[b][candidate]) begin
-          buffer_grant[b][candidate] = 1'b1;
-          found = 1'b1;
+
+        // Each grant bit is written at a constant place
+        for (int l = 0; l < 4; l++) begin
+          if (!found && candidate == 2'(l) && buffer_requests[b][l]) begin
+            buffer_grant[b][l] = 1'b1;
+            found = 1'b1;
+          end
         end
       end
     end

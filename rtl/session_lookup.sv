@@ -552,8 +552,12 @@ module session_lookup
 
     continuity_old = counter_newest[4*entry_index +: 4];
     continuity_new = continuity_old + {3'b000, s3_payload};
-    counter_merged = counter_newest;
-    counter_merged[4*entry_index +: 4] = continuity_new;
+
+    // Written nibble by nibble at constant places, because one tool dropped a write at a variable
+    // place in this block
+    for (int entry = 0; entry < 8; entry++) begin
+      counter_merged[4*entry +: 4] = (entry_index == 3'(entry)) ? continuity_new : counter_newest[4*entry +: 4];
+    end
   end
 
   // PMT MERGE
