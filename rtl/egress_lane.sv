@@ -297,12 +297,7 @@ module egress_lane #(
   assign stale_take = data_start & chosen_stale;
   assign packet_take = data_start & ~chosen_stale;
 
-  always_comb begin
-    queue_pop = 4'd0;
-    if (data_start) begin
-      queue_pop[chosen_buffer] = 1'b1;
-    end
-  end
+  assign queue_pop = data_start ? (4'd1 << chosen_buffer) : 4'd0;
 
   // DATA PACKET READS
   logic [1:0]            data_buffer;
@@ -389,10 +384,10 @@ module egress_lane #(
     end else begin
       slot_release_valid <= 4'd0;
       if (stale_take) begin
-        slot_release_valid[chosen_buffer] <= 1'b1;
+        slot_release_valid <= 4'd1 << chosen_buffer;
         slot_release_slot <= chosen_entry.slot;
       end else if (data_last_read) begin
-        slot_release_valid[data_buffer] <= 1'b1;
+        slot_release_valid <= 4'd1 << data_buffer;
         slot_release_slot <= data_slot;
       end
     end
@@ -598,7 +593,11 @@ module egress_lane #(
       end
       if (state == STATE_COUNT && program_read_data_valid) begin
         count_received <= count_received + 4'd1;
-        program_valid[2 * count_received[2:0] +: 2] <= {program_read_data[63], program_read_data[31]};
+        for (int j = 0; j < 8; j++) begin
+          if (count_received[2:0] == 3'(j)) begin
+            program_valid[2 * j +: 2] <= {program_read_data[63], program_read_data[31]};
+          end
+        end
         program_count <= program_count + 5'(program_read_data[63]) + 5'(program_read_data[31]);
       end
       if (state == STATE_COUNT && count_received[3]) begin
@@ -609,7 +608,11 @@ module egress_lane #(
 
       // sending pass
       if (fetch_request && program_read_ready) begin
-        fetch_left[fetch_word] <= 1'b0;
+        for (int j = 0; j < 8; j++) begin
+          if (fetch_word == 3'(j)) begin
+            fetch_left[j] <= 1'b0;
+          end
+        end
         fetched_word <= fetch_word;
         fetch_wait <= 1'b1;
       end

@@ -95,13 +95,15 @@ module lookup_write_queue #(
       for (int index = 0; index < DEPTH; index++) begin
         if (push && (tail == POINTER_BITS'(index))) begin
           entry_valid[index] <= 1'b1;
-          entry_older[index] <= ~(DEPTH'(1) << index);
-        end else begin
-          if (pop && (head == POINTER_BITS'(index))) begin
-            entry_valid[index] <= 1'b0;
-          end
-          if (push) begin
-            entry_older[index][tail] <= 1'b0;
+        end else if (pop && (head == POINTER_BITS'(index))) begin
+          entry_valid[index] <= 1'b0;
+        end
+
+        for (int other = 0; other < DEPTH; other++) begin
+          if (push && (tail == POINTER_BITS'(index))) begin
+            entry_older[index][other] <= (other != index);
+          end else if (push && (tail == POINTER_BITS'(other))) begin
+            entry_older[index][other] <= 1'b0;
           end
         end
       end

@@ -53,9 +53,11 @@ module program_list #(
     for (int k = 1; k <= 4; k++) begin
       logic [1:0] candidate;
       candidate = last_lane + 2'(k);
-      if (!found && !write_take && program_read_valid[candidate]) begin
-        read_grant[candidate] = 1'b1;
-        found = 1'b1;
+      for (int l = 0; l < 4; l++) begin
+        if (!found && !write_take && candidate == 2'(l) && program_read_valid[l]) begin
+          read_grant[l] = 1'b1;
+          found = 1'b1;
+        end
       end
     end
   end

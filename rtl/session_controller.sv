@@ -353,7 +353,11 @@ module session_controller
     if (!rst_n) begin
       joined <= '0;
     end else if (joined_write) begin
-      joined[flip_session] <= joined_value;
+      for (int session = 0; session < SESSIONS; session++) begin
+        if (flip_session == 8'(session)) begin
+          joined[session] <= joined_value;
+        end
+      end
     end
   end
 
@@ -785,11 +789,13 @@ module session_controller
   always_comb begin
     record_allocate = '0;
     record_free = '0;
-    if (state == STATE_FLIP) begin
-      record_allocate[record_free_index] = 1'b1;
-    end
-    if (state == STATE_MIRROR_WRITE && writes_done) begin
-      record_free[mirror_index] = 1'b1;
+    for (int record_index = 0; record_index < RECORDS; record_index++) begin
+      if (state == STATE_FLIP && record_free_index == $bits(record_free_index)'(record_index)) begin
+        record_allocate[record_index] = 1'b1;
+      end
+      if (state == STATE_MIRROR_WRITE && writes_done && mirror_index == $bits(mirror_index)'(record_index)) begin
+        record_free[record_index] = 1'b1;
+      end
     end
   end
 

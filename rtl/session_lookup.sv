@@ -164,10 +164,11 @@ module session_lookup
     grant_lane = first_lane;
     for (int offset = 3; offset >= 0; offset--) begin
       if (candidate[first_lane + 2'(offset)]) begin
-        request_grant = '0;
-        request_grant[first_lane + 2'(offset)] = 1'b1;
         grant_lane = first_lane + 2'(offset);
       end
+    end
+    if (|candidate) begin
+      request_grant = 4'd1 << grant_lane;
     end
     grant_any = |candidate;
   end
@@ -228,10 +229,11 @@ module session_lookup
     pmt_pick_source = pmt_first;
     for (int offset = 3; offset >= 0; offset--) begin
       if (pmt_pending[pmt_first + 2'(offset)]) begin
-        pmt_pick = '0;
-        pmt_pick[pmt_first + 2'(offset)] = 1'b1;
         pmt_pick_source = pmt_first + 2'(offset);
       end
+    end
+    if (|pmt_pending) begin
+      pmt_pick = 4'd1 << pmt_pick_source;
     end
     pmt_pick_session = pmt_session[pmt_pick_source];
     pmt_pick_input_version = pmt_input_version[pmt_pick_source];
@@ -726,10 +728,11 @@ module session_lookup
     buffer_pick_source = buffer_turn;
     for (int offset = 3; offset >= 0; offset--) begin
       if (buffer_held[buffer_turn + 2'(offset)]) begin
-        buffer_pick = '0;
-        buffer_pick[buffer_turn + 2'(offset)] = 1'b1;
         buffer_pick_source = buffer_turn + 2'(offset);
       end
+    end
+    if (|buffer_held) begin
+      buffer_pick = 4'd1 << buffer_pick_source;
     end
     buffer_apply = |buffer_held;
     buffer_apply_channel = buffer_held_channel[buffer_pick_source];
