@@ -98,7 +98,10 @@ a session), the counter macro (``u_counter_ram``, eight 4-bit counters a session
 session has a valid entry for the PID in the live version of its channel and, for a non-PMT entry,
 the PMT-seen flag is set. The counter write-back of a forwarded packet is made by the lookup. The
 lookup keeps, for each channel and version, the count of forwarded packets not yet sent or dropped:
-up when it forwards, down for each release pulse (below).
+up when it forwards, down for each release pulse (below). The buffers' release pulses are held one
+each and applied one a cycle in turn, so a count may fall a few cycles late, and the old version
+reads idle only once its count and every held release for it are clear. Idle may come late, never
+early, which the mirror copy allows.
 
 **ingress_lane to pmt_rewrite to egress_buffer.** Only forwarded packets pass. The stream is
 ``packet_valid``, ``packet_data``, ``packet_first``, ``packet_last`` and, with the first word,
