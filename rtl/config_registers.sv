@@ -127,6 +127,7 @@ module config_registers #(
 
     clock_gate u_capacity_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (selected & (address_group == GROUP_CAPACITY)),
       .test_enable (test_enable),
       .gated_clock (capacity_clock)
@@ -134,6 +135,7 @@ module config_registers #(
 
     clock_gate u_tsid_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (selected & (address_group == GROUP_TSID)),
       .test_enable (test_enable),
       .gated_clock (tsid_clock)
@@ -141,6 +143,7 @@ module config_registers #(
 
     clock_gate u_pat_interval_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (selected & (address_group == GROUP_PAT_INTERVAL)),
       .test_enable (test_enable),
       .gated_clock (pat_interval_clock)
@@ -193,6 +196,7 @@ module config_registers #(
       // Saturates at 0xFFFF
       clock_gate u_count_gate (
         .clock       (clk),
+        .rst_n       (rst_n),
         .enable      (count_pulse[kind][lane] & ~&count_value),
         .test_enable (test_enable),
         .gated_clock (count_clock)

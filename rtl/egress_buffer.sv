@@ -97,6 +97,7 @@ module egress_buffer #(
 
   clock_gate u_info_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (packet_valid & packet_first),
     .test_enable (test_enable),
     .gated_clock (info_clock)
@@ -285,6 +286,7 @@ module egress_buffer #(
 
       clock_gate u_entry_gate (
         .clock       (clk),
+        .rst_n       (rst_n),
         .enable      (entry_load),
         .test_enable (test_enable),
         .gated_clock (entry_clock)

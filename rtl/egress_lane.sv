@@ -147,6 +147,7 @@ module egress_lane #(
 
     clock_gate u_flip_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (flip_hit[i]),
       .test_enable (test_enable),
       .gated_clock (flip_clock)
@@ -168,6 +169,7 @@ module egress_lane #(
 
     clock_gate u_restart_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (pat_restart_hit[i]),
       .test_enable (test_enable),
       .gated_clock (restart_clock)
@@ -204,6 +206,7 @@ module egress_lane #(
 
     clock_gate u_period_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (pat_restart_hit[i] | period_end),
       .test_enable (test_enable),
       .gated_clock (period_clock)
@@ -333,6 +336,7 @@ module egress_lane #(
 
   clock_gate u_take_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (packet_take),
     .test_enable (test_enable),
     .gated_clock (take_clock)
@@ -523,6 +527,7 @@ module egress_lane #(
 
   clock_gate u_start_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (pat_start),
     .test_enable (test_enable),
     .gated_clock (start_clock)
@@ -551,6 +556,7 @@ module egress_lane #(
 
   clock_gate u_crc_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (issue_pat & (pat_word == 6'd1 | pat_word == 6'd2 | word_program)),
     .test_enable (test_enable),
     .gated_clock (crc_clock)
@@ -642,6 +648,7 @@ module egress_lane #(
 
   clock_gate u_fetch_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (state == STATE_EMIT & program_read_data_valid),
     .test_enable (test_enable),
     .gated_clock (fetch_clock)
@@ -793,6 +800,7 @@ module egress_lane #(
 
     clock_gate u_entry_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (fifo_push & fifo_write == 2'(k)),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
@@ -832,6 +840,7 @@ module egress_lane #(
 
   clock_gate u_skid_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (~skid_valid),
     .test_enable (test_enable),
     .gated_clock (skid_clock)

@@ -162,6 +162,7 @@ module ingress_lane
 
   clock_gate u_result_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (result_valid),
     .test_enable (test_enable),
     .gated_clock (result_clock)
@@ -198,6 +199,7 @@ module ingress_lane
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
     clock_gate u_entry_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (store_word && write_pointer == 3'(i)),
       .test_enable (test_enable),
       .gated_clock (fifo_clock[i])

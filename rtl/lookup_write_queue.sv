@@ -42,6 +42,7 @@ module lookup_write_queue #(
 
     clock_gate u_entry_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (load && (tail == POINTER_BITS'(index))),
       .test_enable (test_enable),
       .gated_clock (entry_clock)

@@ -312,6 +312,7 @@ module pmt_rewrite
 
   clock_gate u_context_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (packet_valid && packet_first),
     .test_enable (test_enable),
     .gated_clock (context_clock)

@@ -126,6 +126,7 @@ module session_controller
 
   clock_gate u_command_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (command_take),
     .test_enable (test_enable),
     .gated_clock (command_clock)
@@ -177,6 +178,7 @@ module session_controller
 
     clock_gate u_entry_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (staging_write[entry]),
       .test_enable (test_enable),
       .gated_clock (staging_clock[entry])
@@ -245,6 +247,7 @@ module session_controller
   for (genvar index = 0; index < RECORDS; index++) begin : g_record
     clock_gate u_record_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (record_allocate[index]),
       .test_enable (test_enable),
       .gated_clock (record_clock[index])
@@ -327,6 +330,7 @@ module session_controller
 
     clock_gate u_channel_gate (
       .clock       (clk),
+      .rst_n       (rst_n),
       .enable      (channel_update[channel]),
       .test_enable (test_enable),
       .gated_clock (channel_clock[channel])
@@ -549,6 +553,7 @@ module session_controller
 
   clock_gate u_row_hold_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (row_hold_load),
     .test_enable (test_enable),
     .gated_clock (row_hold_clock)
@@ -830,6 +835,7 @@ module session_controller
 
   clock_gate u_status_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (finish),
     .test_enable (test_enable),
     .gated_clock (status_clock)

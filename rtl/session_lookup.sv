@@ -89,6 +89,7 @@ module session_lookup
 
     clock_gate u_channel_gate (
       .clock       (array_clk),
+      .rst_n       (rst_n),
       .enable      (set_channel_valid && (set_channel_session == 8'(session))),
       .test_enable (test_enable),
       .gated_clock (channel_clock)
@@ -661,6 +662,7 @@ module session_lookup
 
   clock_gate u_result_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (s3_valid),
     .test_enable (test_enable),
     .gated_clock (result_clock)
@@ -687,6 +689,7 @@ module session_lookup
 
   clock_gate u_state_result_gate (
     .clock       (clk),
+    .rst_n       (rst_n),
     .enable      (s3_state_read),
     .test_enable (test_enable),
     .gated_clock (state_result_clock)
