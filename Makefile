@@ -154,6 +154,7 @@ picture: $(PNR)/6_place.odb
 # The routed layout for the README, small enough to commit
 layout-picture: $(PNR)/10_final.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen FLOW_STAGE=10_final openroad -exit -no_init flow/picture.tcl,$(PNR)/10_final_picture.log)
+	convert $(PNR)/10_final.png -colors 32 doc/layout.png
 
 # EQUIVALENCE
 # The last netlist of the layout against the RTL, with scan_en held low.

@@ -6,3 +6,7 @@ place-2,detailed placement,0.83,0.00,-0.59,160,,3294144,"ideal clocks; shift +3.
 synth-3,synthesis,0.08,0.00,,,,2862545,"71,692 cells at CHANNELS = 24 with the stagger groups rebalanced"
 place-3,detailed placement,0.84,0.00,-0.58,260,,3183121,"ideal clocks; shift +3.43 ns, capture +21.06 ns; groups 4125 / 4250 / 4313 / 4147"
 cts-1,clock tree,0.26,0.00,0.10,,,3223060,"worst of six scenes (func slow setup, fast hold at the 0.1 ns margin); 3,481 tree buffers, latency 2.14 to 2.27 ns; 2,643 hold buffers, 1.20% of cell area; two PID-map clocks 0.97 ns early"
+cts-2,clock tree,0.10,0.00,0.10,,,3257698,"macro leads 0.45 to 0.56 ns; 4,503 tree buffers, latency 2.31 to 2.44 ns; 7,164 hold buffers (ring tree 1.1 ns ahead of the core's)"
+route-1,detailed route,,,,,0,,"on cts-1; routed clean, stopped on the router's note of LEF rules without a routing step"
+route-2,detailed route,-0.01,-0.01,0.04,0,0,3280262,"extracted by the router; 643 gcell edges over the adjusted capacity, none over the real one; 474 antenna bridges, 9 diodes"
+eco-1,ECO,0.12,0.00,0.07,0,0,,"one round for the one setup miss; hold buffers 4.70% of cell area"

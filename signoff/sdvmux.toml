@@ -1,5 +1,7 @@
 include = "signoff/sdvmux.limits.toml"
 design = "design.json"
+# The routed block has 90,000 cells and eleven macros, so every tool gets twice its usual time.
+patience = 2
 
 # The four scan clocks come from one tester at fixed offsets, so paths between them are timed, not crossings.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
@@ -49,12 +51,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # VSS one strap pitch east of VDD. The grid stage writes them to build/pnr/supply_taps.txt.
 [power]
 sources.VDD = [
-  ["TopMetal1", 522.88, 15.00], ["TopMetal1", 1568.64, 15.00], ["TopMetal1", 2614.40, 15.00],
-  ["TopMetal1", 522.88, 2075.00], ["TopMetal1", 1568.64, 2075.00], ["TopMetal1", 2614.40, 2075.00],
+  ["TopMetal1", 518.00, 15.00], ["TopMetal1", 1554.00, 15.00], ["TopMetal1", 2590.00, 15.00],
+  ["TopMetal1", 518.00, 2056.00], ["TopMetal1", 1554.00, 2056.00], ["TopMetal1", 2590.00, 2056.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 582.88, 47.00], ["TopMetal1", 1628.64, 47.00], ["TopMetal1", 2674.40, 47.00],
-  ["TopMetal1", 582.88, 2043.00], ["TopMetal1", 1628.64, 2043.00], ["TopMetal1", 2674.40, 2043.00],
+  ["TopMetal1", 578.00, 47.00], ["TopMetal1", 1614.00, 47.00], ["TopMetal1", 2650.00, 47.00],
+  ["TopMetal1", 578.00, 2024.00], ["TopMetal1", 1614.00, 2024.00], ["TopMetal1", 2650.00, 2024.00],
 ]
 
 # SCAN
