@@ -121,7 +121,11 @@ $(VIEWS)/sdvmux_%.lib: $(PNR)/10_final.odb flow/views.tcl flow/kit.tcl constrain
 	@mkdir -p $(VIEWS)
 	$(call logged,FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS) $(LAYOUT) flow/views.tcl,$(VIEWS)/sdvmux_$*.log)
 
-$(VIEWS)/sdvmux.lef: $(VIEWS)/sdvmux_slow.lib
+# The router's abstract writer stops with an internal error on this block, so OpenROAD writes the
+# abstract from the final DEF.
+$(VIEWS)/sdvmux.lef: $(PNR)/10_final.odb flow/abstract.tcl flow/kit.tcl
+	@mkdir -p $(VIEWS)
+	$(call logged,FLOW_VIEWS=$(VIEWS) openroad -exit -no_init flow/abstract.tcl,$(VIEWS)/sdvmux_lef.log)
 
 $(VIEWS)/sdvmux.gds: $(PNR)/10_final.gds
 	@mkdir -p $(VIEWS)

@@ -1,4 +1,5 @@
 source flow/kit.tcl
+stage_hook views
 read_db $build/10_final.odb
 source $platform/setRC.tcl
 set views $::env(FLOW_VIEWS)
@@ -24,9 +25,3 @@ set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
 write_timing_model -library_name sdvmux_$corner -cell_name sdvmux $views/sdvmux_$corner.lib
 
-# ABSTRACT
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/sdvmux.lef
-}
-
-stage_hook views
