@@ -58,7 +58,7 @@ $(PNR)/$(1).odb: $(STAMPS)/$(1)
 	$$(call logged,$(LAYOUT) flow/$(2).tcl,$(PNR)/$(1).log)
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/sdvmux.v constraints/func.sdc))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/sdvmux.v constraints/func.sdc $(wildcard flow/outline.tcl)))
 $(eval $(call layout_stage,2_macros,macros,$(PNR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pins,pins,$(PNR)/2_macros.odb constraints/func.sdc))
 $(eval $(call layout_stage,4_grid,grid,$(PNR)/3_pins.odb))
@@ -193,14 +193,20 @@ bench:
 
 # The whole sign-off on the routed layout, then the project's own checks of what it does not
 # measure. Every check runs, and the target fails at the end if any of them failed.
-OUTLINE_FROZEN :=
+OUTLINE_FROZEN := $(wildcard flow/outline.tcl)
 SIGNOFF_CHECKS := \
   "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full" \
   "python3 scripts/check_targets.py --def $(PNR)/10_final.def --chains $(PNR)/scan_chains.json \
     --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/route.tcl $(if $(OUTLINE_FROZEN),--frozen)" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \
   "python3 scripts/check_hold_buffers.py --def $(PNR)/10_final.def" \
-  "scripts/reset_xsim --work $(BUILD)/reset_xsim"
+  "scripts/reset_xsim --work $(BUILD)/reset_xsim" \
+  "scripts/workload_activity --netlist $(PNR)/10_final.v --out $(BUILD)/ir_activity/func.vcd --threads $(THREADS) && \
+    scripts/ir_map --def $(PNR)/10_final.def --mode func --activity $(BUILD)/ir_activity/func.vcd --scope workload_replay/dut" \
+  "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --pattern-bits 160 \
+    --work $(BUILD)/ir_activity/shift_sim --vcd $(BUILD)/ir_activity/shift.vcd && \
+    python3 scripts/vcd_window.py $(BUILD)/ir_activity/shift.vcd $(BUILD)/ir_activity/shift_window.vcd --from-ns 100 --to-ns 8000 && \
+    scripts/ir_map --def $(PNR)/10_final.def --mode shift --activity $(BUILD)/ir_activity/shift_window.vcd --scope scan_shift_bench/dut"
 
 signoff: handoff $(PNR)/10_final.gds
 	@failed=0; for check in $(SIGNOFF_CHECKS); do \

@@ -37,6 +37,14 @@ set c [expr {4 * $side_margin * $bus_margin - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
 set rows [expr {int(round(($die_height - 2 * $bus_margin) / $row_height))}]
 set sites [expr {int(round((1.5 * $die_height - 2 * $side_margin) / $site_width))}]
+
+# FROZEN OUTLINE
+# From RTL freeze the outline comes from the routed layout of the freeze pass, not from synthesis.
+if {[file exists flow/outline.tcl]} {
+  source flow/outline.tcl
+  set rows $outline_rows
+  set sites $outline_sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $side_margin}]
