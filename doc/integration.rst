@@ -8,7 +8,7 @@ behaviour are specified in ``doc/interface.rst``, and the plan with its floorpla
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle fixed at RTL freeze. Ingress pins are on the west edge, egress pins
+The outline is a 3:2 rectangle fixed at RTL freeze, 3201.12 x 2135.70 um (6.837 mm2). Ingress pins are on the west edge, egress pins
 on the east edge, the session port, the ring, ``core_clk`` and ``core_rst_n`` on the south edge and
 the test pins on the north edge. Signals use Metal1 to Metal5. The block's grid uses Metal5 and
 TopMetal1, and the chip's TopMetal2 straps feed it only at six taps a rail, three on each of the

@@ -321,6 +321,22 @@ freeze from (macro area + standard-cell area) / 0.52. The macros take 1.50 mm2. 
 kit SRAM is on its bottom edge, and only Metal5 (horizontal) crosses a macro, so vertical signal
 traffic needs channels between the macros.
 
+The outline was frozen with the RTL from the first routed layout (commit ab829ed). That layout
+holds 1,495,782 um2 of macros and 90,365 cells of 1,776,085 um2, with fill left out and no decap.
+Their sum over 0.52 is a core of 3160.80 x 1992.06 um (6585 sites by 527 rows, 51.96%), and the
+margins of 20.16 um east and west (pins) and 71.82 um north and south (the supply buses) give a
+die of 3201.12 x 2135.70 um, 6.837 mm2, with an aspect ratio of 1.4989. ``flow/outline.tcl``
+holds the frozen core size, written by ``scripts/freeze_outline.py``. Before the freeze the core
+was sized from the synthesized cells with a fifth added for repair and the clock tree, which came
+out 2.9% too small in each direction (die 3109.92 x 2071.44 um), because the routed cells were
+35% larger than the synthesized ones.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ab829ed, with ``CHANNELS = 24``. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit message.
+
 * The four PID-map macros stack in two facing pairs west of centre. Each row channel between a
   pair holds the read capture flops of its two macros and their four-entry matches, so only a few
   bits a pair go round the macros to the lookup control. The lookup control sits between the pairs

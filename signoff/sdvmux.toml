@@ -51,12 +51,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # VSS one strap pitch east of VDD. The grid stage writes them to build/pnr/supply_taps.txt.
 [power]
 sources.VDD = [
-  ["TopMetal1", 518.00, 15.00], ["TopMetal1", 1554.00, 15.00], ["TopMetal1", 2590.00, 15.00],
-  ["TopMetal1", 518.00, 2056.00], ["TopMetal1", 1554.00, 2056.00], ["TopMetal1", 2590.00, 2056.00],
+  ["TopMetal1", 533.52, 15.00], ["TopMetal1", 1600.56, 15.00], ["TopMetal1", 2667.60, 15.00],
+  ["TopMetal1", 533.52, 2120.00], ["TopMetal1", 1600.56, 2120.00], ["TopMetal1", 2667.60, 2120.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 578.00, 47.00], ["TopMetal1", 1614.00, 47.00], ["TopMetal1", 2650.00, 47.00],
-  ["TopMetal1", 578.00, 2024.00], ["TopMetal1", 1614.00, 2024.00], ["TopMetal1", 2650.00, 2024.00],
+  ["TopMetal1", 593.52, 47.00], ["TopMetal1", 1660.56, 47.00], ["TopMetal1", 2727.60, 47.00],
+  ["TopMetal1", 593.52, 2088.00], ["TopMetal1", 1660.56, 2088.00], ["TopMetal1", 2727.60, 2088.00],
 ]
 
 # SCAN
