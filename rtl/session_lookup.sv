@@ -808,4 +808,21 @@ module session_lookup
     end
   end
 
+  // COUNT CHECKS
+  // A channel's old version reads as idle only with its count at zero and no lookup of that
+  // version in the match stages, where the count has not yet risen (model case L4).
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_count_check
+    old_version_idle_exact : assert property (@(posedge clk) disable iff (!rst_n)
+      old_version_idle[channel] |-> (inflight[channel][!live_version[channel]] == '0)
+        && !(s2_valid && (s2_channel == 6'(channel)) && (s2_version != live_version[channel]))
+        && !(s3_valid && (s3_channel == 6'(channel)) && (s3_version != live_version[channel])));
+
+    for (genvar version = 0; version < 2; version++) begin : g_version
+      // A channel holds at most 16 packets (four slots in each of four buffers), so a count that
+      // falls below zero wraps far past the bound.
+      inflight_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+        inflight_next[channel][version] <= 6'd20);
+    end
+  end
+
 endmodule
