@@ -7,6 +7,24 @@ set_dont_use $flow_dont_use
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
+
+# SCAN CLOCK BUFFERS
+# The functional SDC holds the scan clocks at 0, so buffer_ports passes them by. Each gets an
+# input buffer at its pin, ahead of the clock muxes that it feeds.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+  set bterm [$block findBTerm $port]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu - 80.0}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+    -buffer_name ${port}_input -net_name ${port}_input
+}
+
 repair_design
 
 # DETAILED PLACEMENT
