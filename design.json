@@ -58,11 +58,13 @@
       "+test=switchover",
       "+test=pmt",
       "+test=stall",
+      "+test=models",
       "+test=errors",
       "+test=ring",
       "+test=reset +verilator+rand+reset+2",
       "+test=reset_sweep",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -258,52 +258,74 @@ queue and the bypass are still needed for reads to see the newest value, as L2 a
 Bench tests
 -----------
 
-Each counterexample should become one bench run. Where the bench cannot reach the cycle timing, an
-assertion in the RTL covers it.
+Each counterexample is a step of a bench run. Where the bench cannot reach the cycle timing, an
+assertion in the RTL is to cover it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 94
+   :widths: 6 60 34
 
    * - Case
      - Test
+     - Run
    * - S1
      - JOIN S0 on channel C and send its PMT. Hold ``tready`` low on C's egress lane and send S0's
        video until the lane's slot cap in S0's buffer is full and a packet is dropped, with the
        drop counted. JOIN S1 on C, expecting DONE. Release ``tready``. Within 2,000 cycles after
        the last held packet leaves, a LEAVE S1 on C must be answered DONE and not BUSY.
+     - ``+test=models``, step S1. Eight packets go to the stalled lane, and ``BUFFER_DROPS`` must
+       rise by exactly 4.
    * - S2
      - JOIN S on C. Make S's first PMT be dropped after the lookup, once by a PMT that does not fit
        the rewrite and once by the slot cap with C's egress lane stalled. Then send video, then a
        good PMT, then video. No video of S may appear on C before S's first rewritten PMT, and the
        video before it is dropped at the lookup.
+     - ``+test=models``, step S2. ``PMT_ERRORS`` and ``BUFFER_DROPS`` must each rise by 1 for the
+       dropped PMT.
    * - S3
      - JOIN S0 on C and let it complete. Hold ``tready`` low on C's egress lane with one packet of
        S0 forwarded and waiting. JOIN S1 on C, expecting DONE. LEAVE S0 at once and keep retrying,
        expecting BUSY until ``tready`` is released and the held packet is sent. After the PAT that
        omits S0, no packet with S0's output PIDs may appear on C.
+     - ``+test=models``, step S3. Another packet fills the output stage, and the lane is stalled
+       again right after the PAT, so the LEAVE is retried for 300 cycles while the old packet waits.
    * - S4
      - JOIN S on C and let it complete. Stall C's egress lane and LEAVE S, expecting DONE. JOIN S
        on D at once, expecting BUSY, and retry until DONE after C is released. D's PAT must list S,
        S's packets on D must carry D's PIDs and start with a PMT, and C's PATs must not list S. A
        later JOIN of another session on D must leave S's traffic on D unchanged.
+     - ``+test=models``, step S4. ``+test=switchover`` also has the LEAVE and JOIN without the
+       stall.
    * - L1
      - A change of another session on C first, so that C's live version differs from D's. JOIN S on
        D after S has left C, with S's headers on every packet of its lane through the JOIN. No
        packet of S may appear on C after C's PAT that omits it. An assertion in ``session_lookup``
        checks at the match that a forwarded row belongs to the channel read from the flop.
+     - ``+test=models``, step L1 and L2. S moves between two channels 20 times, so every JOIN
+       meets the other channel's live version, with PMT headers at -2 to 17 cycles from the
+       JOIN's transfer. The assertion at the match has not been written.
    * - L2
      - JOIN S with a header of S taken by the lookup in each of the first eight cycles after the
        command, one run for each offset. An assertion in ``session_lookup`` compares the state word
        and counters used at the match with a shadow copy written in queue order.
+     - ``+test=models``, the same sweep, with each offset as one step of the run. The ports show
+       only the outcome. The shadow-copy assertion has not been written.
    * - L3
      - As L2, and also a video header of S captured in the cycle that the buffer accepts S's first
        PMT. The video must be forwarded, since the bypass carries PMT-seen to its match.
+     - Not reached at the ports. The buffer accepts a PMT a few cycles after its lookup, and the
+       next header of the session on its lane comes 47 cycles later. ``+test=models`` and
+       ``+test=switchover`` send video right behind first PMTs, which must be forwarded.
    * - L4
      - LEAVE S on C with a PMT header of S granted in the flip cycle and C's egress lane idle, then
        JOIN S on C as soon as it is accepted. The first video of the new join must follow its new
        PMT. An assertion checks that at every mirror the old version's count is zero and no header
        of that channel holding the old version is in lookup cycles 1 or 2.
+     - ``+test=models``, step L4, with the PMT header at 2 to 16 cycles after the LEAVE's transfer
+       (its status follows the transfer by 14 cycles). The 47 cycles of a PAT keep the case away
+       on their own, so only the assertion ``old_version_idle_exact`` in ``session_lookup`` can
+       fail on it. It failed in ``+test=models`` and ``+test=workload`` on a copy of the RTL whose
+       mirror ignored the match stages.
 
 Running the models
 ------------------

@@ -150,6 +150,14 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
        the stalled lane answers in time, and LEAVE and JOIN on its channels succeed after the stall
      - Egress, Ingress drop rules
      - 1, 9
+   * - ``+test=models``
+     - the counterexamples of the protocol models, one step each (table below): buffer drops that
+       free a channel after a stall, first PMTs dropped by the rewrite and by the slot cap, a LEAVE
+       that stays BUSY while an old-version packet waits behind the PAT, JOIN on another channel
+       while the LEAVE's PAT is stalled, JOINs with PMT headers at -2 to 17 cycles from the
+       command, and LEAVE then JOIN with a PMT header at 2 to 16 cycles from the LEAVE
+     - Channel tables, After the new PAT, Where requests meet, Ingress drop rules
+     - 2, 3, 4, 5
    * - ``+test=errors``
      - every status code and the order of the JOIN checks, BUSY on a stalled flip, QUERY fields,
        status held back, bad sync bytes, short and long packets and the packet that follows a very
@@ -178,12 +186,160 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
        packets, bad sync bytes, random egress ``tready``, PATs every 4 to 7 x 256 cycles
      - all
      -
+   * - ``+test=limits``
+     - every session joined, queried and left on two lanes, PAT versions past 31 on every channel,
+       exact slot caps of every buffer and egress lane, a stale drop on every channel, one session
+       on all ingress lanes at once, every register cleared by a core reset (section below)
+     - Tables and sessions, PAT, Ingress drop rules, After the new PAT, Register ring, Resets
+     -
+
+Protocol model cases
+--------------------
+
+Each counterexample of the protocol models is one step of ``+test=models``. Besides the
+scoreboard, every step has checks of its own, each of which prints an error on a wrong outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks at the ports
+   * - S1
+     - ``BUFFER_DROPS`` rises by exactly 4 for 8 packets sent to a stalled, empty lane. The JOIN
+       of a second session on the stalled channel is OK. The 4 kept packets go out after the
+       stall, and a LEAVE of the second session is OK within 2,000 cycles after the last of them.
+   * - S2
+     - A PMT with ``section_length`` 181 raises ``PMT_ERRORS`` by 1. Five packets for a stalled,
+       empty lane raise ``BUFFER_DROPS`` by 1, and the session's first PMT then raises it by 1
+       more. In both cases the video that follows does not go out, and the next good PMT and the
+       video right behind it do.
+   * - S3
+     - LEAVE is BUSY while the flip's PAT is stalled, and again in every attempt during 300
+       cycles in which the lane is stalled after that PAT with an old-version packet of the
+       session still waiting. The held packet goes out after the PAT. After the LEAVE, no packet
+       of the session appears on the channel from the LEAVE's PAT on, and the channel's last PAT
+       lists the second session and not the first.
+   * - S4
+     - LEAVE on a stalled channel is OK, and a JOIN of the same session on another lane's channel
+       is BUSY twice, 300 cycles apart. After the release the JOIN is OK, its PMT and video go out
+       on the new lane, and the new channel's PAT lists the session while the old channel's last
+       PAT does not. After another session joins the new channel, six more packets of the session
+       all go out on that lane and the PAT lists both.
+   * - L1, L2
+     - Each of 20 JOINs moves the session to the other of two channels whose live versions differ,
+       with the session's PMT headers back to back and the second of them at -2 to 17 cycles from
+       the JOIN's transfer. The PMT two packets after the JOIN goes out on the new channel, and no
+       packet of the session appears on a channel between the PAT of its LEAVE and the next JOIN
+       there.
+   * - L3
+     - Not reached at the ports (see the protocol models' Bench tests). Videos right behind first
+       PMTs must be forwarded in ``models`` and ``switchover``.
+   * - L4
+     - For 15 offsets of a PMT header around the LEAVE's flip, with the channel's lane idle, the
+       JOIN retried at once is OK, the video sent before its new PMT does not go out, and the new
+       PMT and the video after it do.
+
+The checks were seen to fail on a copy of the RTL with one line changed. Every change below
+but the last made ``+test=models`` end in ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change in the copy
+     - First error
+   * - S1
+     - ``egress_buffer``: no release on a buffer drop (``release_valid <= drop & stage_info.drop``)
+     - S1: LEAVE of the second session still BUSY 2,000 cycles after the last held packet left
+   * - S2
+     - ``egress_buffer``: PMT accept on every PMT header (``header`` for ``accept``)
+     - scoreboard, then S2: video after a PMT that did not fit went out
+   * - S3
+     - ``session_lookup``: old version idle without its count
+     - S3: LEAVE answered OK while a packet of the old version waits
+   * - S4
+     - ``session_controller``: session busy never set in the check
+     - S4: JOIN on another channel while its LEAVE's PAT is stalled answered OK, then packets
+       missing on the new channel and its PAT without the session
+   * - L1
+     - ``session_controller``: channel flop set at the flip instead of before the row write
+     - scoreboard (packet on the old channel's lane), then L1: packet after the PAT that omits
+       the session
+   * - L4
+     - ``session_lookup``: old version idle with headers still in lookup cycles 1 and 2
+     - none, the run passes. A PAT takes 47 cycles, so no header is still in the lookup when the
+       mirror can run, and only the assertion in ``session_lookup`` can see this change
+
+Limits run
+----------
+
+``+test=limits`` goes through every session, channel, buffer slot and register once, at the
+limits that the other runs reach only for a few of them. Besides the scoreboard it has these
+checks of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Checks at the ports
+   * - session sweep
+     - Each of the 256 sessions is joined, queried, sent a PMT and a video packet, and left while
+       the eighth session after it joins. A second pass moves every session to a channel of
+       another egress lane and sends the PMT alone. Every JOIN and LEAVE is OK. Every channel then has at least 33 flips
+       (42 at 24 channels), and its last PAT names the last flip, so every PAT version from 0 to
+       31 and the wrap to 0 are seen.
+   * - slot caps
+     - With all egress lanes stalled, each ingress lane sends 5, 5, 3 and 1 packets for four
+       egress lanes. ``BUFFER_DROPS`` of every ingress lane rises by exactly 4, and exactly the
+       first 4, 4 and 2 packets go out after the release. The lane order turns in each of five
+       rounds, so every egress lane holds every slot of every buffer, and a slot that is never
+       freed shows in the next round.
+   * - stale drops
+     - On every channel, a session sends two packets into its stalled lane and leaves. The second
+       packet must not go out, and ``STALE_DROPS`` of the lane rises by the number of the two that
+       did not.
+   * - shared session
+     - One session sends 16 bursts of one to four video packets on different ingress lanes, with
+       headers in the same cycle or up to 6 cycles apart. Every packet goes out once on the
+       session's channel with only PID and continuity counter changed, and the counters of a burst
+       are the next ones after the previous burst, in any order.
+   * - registers
+     - Every count register is raised on every lane, every RW register is written, and after a
+       200 ns core reset every register of the map reads 0.
+
+Each check was seen to fail on a mutant of the sign-off draw, or, where no mutant reached it, on
+a copy of the bench whose expectation was changed (the shared session's output PID and channel,
+and the flip named by each channel's last PAT after the sweep). The bench's own guard that the
+sweep gave every channel 33 flips has not been seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First error in ``+test=limits``
+   * - TSID of one channel without reset
+     - register ``010D`` is not 0 after the core reset
+   * - PAT version bit 4 stuck at 0 on lane 3
+     - the PAT after flip 16 of channel 19 has version 0
+   * - channel bit 5 of session 114 stuck at 1
+     - QUERY of the session gives channel 48 instead of 16
+   * - slot release of one slot never matched in buffer 1
+     - ``BUFFER_DROPS[1]`` rises by 5 in the round after the slot was used
+   * - slot cap of buffer 1 read from the wrong egress lane
+     - a fifth packet for one egress lane goes out
+   * - counter queue search takes older entries too
+     - the counters of a burst are not the next ones
+   * - stale rule of channel 20 inverted (control draw)
+     - the second packet goes out after the LEAVE's PAT
 
 Run lengths
 -----------
 
 Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time on a loaded machine.
-The runs take 173,865 core cycles and 19.4 s together.
+The runs take 268,640 core cycles together. The wall times are from that loaded machine, except
+for ``models`` and ``limits``, which were added later. In its first sign-off run all eleven runs took 7.3 s
+together, ``models`` 1.1 s of it. In the first sign-off run with ``limits`` the twelve runs took
+9.7 s, ``limits`` 2.2 s of it.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +362,9 @@ The runs take 173,865 core cycles and 19.4 s together.
    * - ``stall``
      - 16,720
      - 1.9
+   * - ``models``
+     - 32,564
+     - 1.1
    * - ``errors``
      - 6,886
      - 0.8
@@ -221,6 +380,9 @@ The runs take 173,865 core cycles and 19.4 s together.
    * - ``random +seed=3``
      - 19,519
      - 2.3
+   * - ``limits``
+     - 62,211
+     - 2.2
 
 Readings of the specification
 -----------------------------
@@ -247,6 +409,16 @@ so that a change to the specification can be followed.
 * A read answered NAK leaves data bytes that are not checked. Bit 16 of ``COMMITTED`` may appear in
   byte 5.
 * The first periodic PAT after ``PAT_INTERVAL`` changes is not timed.
+* A packet looked up under the old tables has not been sent while none of its words has been
+  taken at the egress port. Its channel stays busy until then, so a LEAVE taken while the packet
+  waits behind a stalled ``tready`` is answered BUSY.
+* An egress lane that is stalled and holds nothing keeps exactly 4 packets of one ingress lane.
+  The packet in its output stage keeps its slot until its last word has left.
+* Packets of one session on several ingress lanes are looked up in some order, and each forwarded
+  packet with a payload takes the next continuity counter. The counters of packets whose headers
+  arrive together are therefore the next ones in any order.
+* A packet that has entered a stalled lane's output stage before a flip may still go out, so the
+  stale check of ``limits`` demands the drop of the second packet only.
 
 Bench notes
 -----------

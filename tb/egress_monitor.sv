@@ -94,6 +94,10 @@ module egress_monitor #(
         if (tlast !== (count == PACKET_WORDS - 1))
           fail($sformatf("egress lane %0d: tlast is %0d on word %0d", LANE, tlast, count));
         count++;
+        if (count == PACKET_WORDS && words[0][20:8] == 13'h0000 && stall_after_pat[LANE]) begin
+          stall_after_pat[LANE] = 0;
+          ready_percent[LANE] = 0;
+        end
         if (count == PACKET_WORDS || tlast === 1'b1) begin
           if (count == PACKET_WORDS) begin
             packets++;

@@ -142,6 +142,7 @@ package sdvmux_scoreboard_pkg;
     int             processed[SESSIONS];
     session_track   track[$];
     bit             session_broken[SESSIONS];
+    bit             checked_by_run[SESSIONS];   // the run compares this session's packets itself
 
     // Channels and PATs
     int        pat_seen_flips[MAX_CHANNELS];
@@ -158,6 +159,8 @@ package sdvmux_scoreboard_pkg;
     longint    capacity_window_start[MAX_CHANNELS];
     longint    capacity_window_end[MAX_CHANNELS];
     longint    lane_stalled_at[LANES];     // last cycle the bench held the lane's tready low
+    bit [31:0] last_pat[MAX_CHANNELS][PACKET_WORDS];
+    longint    last_pat_edge[MAX_CHANNELS];
 
     // Busy state of sessions and channels
     bit        session_busy[SESSIONS];
@@ -218,6 +221,7 @@ package sdvmux_scoreboard_pkg;
         session.branches.push_back(first);
         track.push_back(session);
         session_broken[s] = 0;
+        checked_by_run[s] = 0;
         session_busy[s] = 0;
         session_busy_channel[s] = 0;
         session_busy_flip[s] = 0;
@@ -241,6 +245,7 @@ package sdvmux_scoreboard_pkg;
         capacity_window_end[c] = -1;
         channel_busy[c] = 0;
         channel_busy_flip[c] = 0;
+        last_pat_edge[c] = -1;
       end
       for (int l = 0; l < LANES; l++) begin
         sync_errors[l] = 0;
@@ -337,6 +342,10 @@ package sdvmux_scoreboard_pkg;
           sync_errors[item.lane]++;
         processed[s] = item.position + 1;
         feed_session(s);
+        return;
+      end
+      if (checked_by_run[s]) begin
+        processed[s] = item.position + 1;
         return;
       end
       lowest = 0;
@@ -561,7 +570,7 @@ package sdvmux_scoreboard_pkg;
     function void feed_session(input int s);
       session_branch alive[$];
       string reason;
-      if (session_broken[s])
+      if (session_broken[s] || checked_by_run[s])
         return;
       for (int b = 0; b < track[s].branches.size(); b++) begin
         if (feed_branch(s, track[s].branches[b]))
@@ -692,6 +701,8 @@ package sdvmux_scoreboard_pkg;
                          lane, c, first_edge, gap, interval));
       end
       last_pat_start[c] = first_edge;
+      last_pat[c] = words;
+      last_pat_edge[c] = first_edge;
       last_pat_flip[c] = n;
       pat_seen_flips[c] = n;
       pat = new();
@@ -703,6 +714,20 @@ package sdvmux_scoreboard_pkg;
       deferred.push_back(pat);
       pat_count[c]++;
       check_deferred_pats();
+    endfunction
+
+    // Program entries of the channel's last PAT, read from the port
+    function bit pat_lists(input int c, input bit [15:0] program_number);
+      ts_packet packet;
+      int programs;
+      packet = new();
+      for (int w = 0; w < PACKET_WORDS; w++)
+        packet.set_word(w, last_pat[c][w]);
+      programs = (int'(packet.section_length()) - 9) / 4;
+      for (int k = 0; k < programs && k < 16; k++)
+        if ({packet.b[13 + 4 * k], packet.b[14 + 4 * k]} == program_number)
+          return 1;
+      return 0;
     endfunction
 
     // PAT contents once the flip it names is known to the model
@@ -927,7 +952,7 @@ package sdvmux_scoreboard_pkg;
       session_branch alive[$];
       string reason;
       for (int s = 0; s < SESSIONS; s++) begin
-        if (session_broken[s])
+        if (session_broken[s] || checked_by_run[s])
           continue;
         alive.delete();
         for (int b = 0; b < track[s].branches.size(); b++) begin

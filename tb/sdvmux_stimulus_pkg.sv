@@ -199,6 +199,7 @@ package sdvmux_stimulus_pkg;
   ring_frame   ring_queue[$];
 
   int  ready_percent[LANES];     // egress tready duty, 100 for a ready modulator
+  bit  stall_after_pat[LANES];   // the monitor sets ready_percent to 0 once the next PAT is taken
   longint first_header_edge[LANES];  // first header taken after the last core reset
   longint first_accept_edge;         // first command taken after the last core reset
   bit  status_ready_hold;        // hold session_status_ready low
@@ -427,6 +428,20 @@ package sdvmux_stimulus_pkg;
       layout.add_stream(8'h02, video_pid, 3);
       layout.add_stream(8'h04, audio_pid, (tag % 2 == 0) ? 0 : 6);
       layout.add_stream(8'h06, data_pid, 2);
+      pmt_counter++;
+      return pmt_packet(layout, pmt_counter, serial);
+    endfunction
+
+    // A PMT that the rewrite must refuse, since its section_length is past 180
+    function ts_packet pmt_unfit(input int serial);
+      pmt_layout layout;
+      layout = new();
+      layout.pid = pmt_pid;
+      layout.program_number = 16'h4000 | 16'(tag);
+      layout.version = upstream_version;
+      layout.pcr_pid = video_pid;
+      layout.add_stream(8'h02, video_pid, 3);
+      layout.force_section_length = 181;
       pmt_counter++;
       return pmt_packet(layout, pmt_counter, serial);
     endfunction

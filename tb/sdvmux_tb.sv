@@ -181,6 +181,7 @@ module sdvmux_tb;
     forward_every = 4;
     for (int l = 0; l < LANES; l++) begin
       ready_percent[l] = 100;
+      stall_after_pat[l] = 0;
       first_header_edge[l] = -1;
     end
     first_accept_edge = -1;
@@ -1967,6 +1968,599 @@ module sdvmux_tb;
     check_counters("random");
   endtask
 
+  // PROTOCOL MODEL COUNTEREXAMPLES
+  function automatic bit went_out(input ingress_item item);
+    return board.out_first.exists(item.serial);
+  endfunction
+
+  task automatic expect_out(input ingress_item item, input bit expected, input string what);
+    if (went_out(item) != expected)
+      fail($sformatf("%s: serial %0d (header at cycle %0d) %s", what, item.serial, item.header_edge,
+                     expected ? "never went out" : "went out, but it must be dropped"));
+  endtask
+
+  task automatic read_register(input bit [15:0] address, output int value);
+    bit [15:0] addresses[$];
+    bit [15:0] values[$];
+    addresses.push_back(address);
+    ring_read_all(addresses, values);
+    value = values[0];
+  endtask
+
+  task automatic wait_not_busy(input bit [7:0] tag, input int limit, input string what);
+    bit [31:0] status;
+    longint first;
+    first = cycle;
+    forever begin
+      command(simple_command(OP_QUERY, tag), status);
+      if (!status[14])
+        break;
+      if (cycle - first > limit) begin
+        fail($sformatf("%s: session %0d still busy after %0d cycles", what, tag, cycle - first));
+        break;
+      end
+      wait_cycles(10);
+    end
+  endtask
+
+  // JOIN with a program number of the test's choice, so that PATs can be searched for it
+  task automatic join_program(input session_source source, input int channel, input bit [15:0] program_number,
+                              output bit [3:0] code);
+    stage_row(source, 0);
+    command_code(join_command(source.tag, 6'(channel), program_number, 16'd1000, 5'(source.tag)), code);
+    if (code == CODE_OK) begin
+      source.channel = channel;
+      source.needs_pmt = 1;
+      source.generation++;
+    end
+  endtask
+
+  task automatic stall_lane(input int lane);
+    ready_percent[lane] = 0;
+    board.drop_from[lane] = cycle;
+    board.drop_until[lane] = -1;
+  endtask
+
+  task automatic release_lane(input int lane);
+    ready_percent[lane] = 100;
+    board.drop_until[lane] = cycle;
+  endtask
+
+  // No packet of the session on the channel with its first word in [from, to)
+  task automatic check_absent(input bit [7:0] tag, input int channel, input longint from, input longint to,
+                              input string what);
+    observed_packet seen;
+    for (int i = 0; i < board.track[tag].observed.size(); i++) begin
+      seen = board.track[tag].observed[i];
+      if (seen.lane == channel / lane_channels && seen.tdest == channel % lane_channels && seen.first_edge >= from
+          && seen.first_edge < to)
+        fail($sformatf("%s: serial %0d of session %0d went out on channel %0d at cycle %0d, after the PAT at cycle %0d that omits the session",
+                       what, seen.serial, tag, channel, seen.first_edge, from));
+    end
+  endtask
+
+  // S1: the mirror waits for the old version's count, which buffer drops must lower
+  task automatic model_s1();
+    session_source first;
+    session_source second;
+    ingress_item item;
+    ingress_item held[$];
+    bit [3:0] code;
+    int channel;
+    int lane;
+    int count_before;
+    int count_after;
+    int sent;
+    longint last_left;
+    longint deadline;
+    note("models S1: buffer drops behind a stall lower the count, so the channel frees");
+    first = sources[160];
+    second = sources[164];
+    channel = channel_of(0, 0);
+    lane = channel / lane_channels;
+    join_program(first, channel, 16'h5160, code);
+    if (code != CODE_OK)
+      fail($sformatf("S1: JOIN of session %0d answered %s", first.tag, code_name(code)));
+    item = send_pmt(first);
+    wait_item(item);
+    wait_cycles(100);
+    expect_out(item, 1, "S1: PMT of the first join");
+    wait_not_busy(first.tag, 2000, "S1");
+    read_register(REG_LANE_COUNTS + 16'(4 * first.lane + 3), count_before);
+    stall_lane(lane);
+    wait_cycles(20);
+    for (int k = 0; k < 8; k++)
+      held.push_back(send_es(first, k % 2));
+    wait_item(held[7]);
+    wait_cycles(60);
+    read_register(REG_LANE_COUNTS + 16'(4 * first.lane + 3), count_after);
+    if (count_after - count_before != 4)
+      fail($sformatf("S1: 8 packets for a stalled and empty lane raised BUFFER_DROPS[%0d] by %0d, the cap gives 4",
+                     first.lane, count_after - count_before));
+    join_program(second, channel, 16'h5164, code);
+    if (code != CODE_OK)
+      fail($sformatf("S1: JOIN on the stalled channel %0d answered %s, expected OK", channel, code_name(code)));
+    release_lane(lane);
+    wait_cycles(600);
+    last_left = -1;
+    sent = 0;
+    foreach (held[i])
+      if (went_out(held[i])) begin
+        sent++;
+        if (board.out_first[held[i].serial] + PACKET_WORDS > last_left)
+          last_left = board.out_first[held[i].serial] + PACKET_WORDS;
+      end
+    if (sent != 4)
+      fail($sformatf("S1: %0d of the 8 packets went out after the stall, expected the 4 that the cap kept", sent));
+    deadline = ((last_left < 0) ? cycle : last_left) + 2000;
+    forever begin
+      command_code(simple_command(OP_LEAVE, second.tag), code);
+      if (code != CODE_BUSY)
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("S1: LEAVE of session %0d still BUSY 2000 cycles after the last held packet left at cycle %0d",
+                       second.tag, last_left));
+        break;
+      end
+      wait_cycles(20);
+    end
+    if (code != CODE_OK)
+      fail($sformatf("S1: LEAVE of session %0d answered %s", second.tag, code_name(code)));
+    else
+      second.channel = -1;
+  endtask
+
+  // S2: PMT-seen comes from the buffer's accept, so a PMT dropped after the lookup lets no video through
+  task automatic model_s2();
+    session_source source;
+    session_source filler;
+    ingress_item item;
+    ingress_item video;
+    ingress_item good;
+    ingress_item last;
+    bit [3:0] code;
+    int channel;
+    int lane;
+    int serial;
+    int count_before;
+    int count_middle;
+    int count_after;
+    note("models S2: a PMT dropped after the lookup sets no PMT-seen");
+    source = sources[168];
+    filler = sources[172];
+    channel = channel_of(1, 0);
+    lane = channel / lane_channels;
+
+    // first PMT does not fit the rewrite
+    join_program(source, channel, 16'h5168, code);
+    if (code != CODE_OK)
+      fail($sformatf("S2: JOIN of session %0d answered %s", source.tag, code_name(code)));
+    read_register(REG_LANE_COUNTS + 16'(4 * source.lane + 2), count_before);
+    serial = new_serial();
+    source.sent++;
+    item = queue_packet(source.lane, source.tag, source.pmt_unfit(serial), serial);
+    video = send_es(source, 0);
+    wait_item(video);
+    wait_cycles(150);
+    read_register(REG_LANE_COUNTS + 16'(4 * source.lane + 2), count_after);
+    if (count_after - count_before != 1)
+      fail($sformatf("S2: a PMT with section_length 181 raised PMT_ERRORS[%0d] by %0d, expected 1", source.lane,
+                     count_after - count_before));
+    expect_out(item, 0, "S2: PMT that does not fit");
+    expect_out(video, 0, "S2: video after a PMT that did not fit");
+    good = send_pmt(source);
+    last = send_es(source, 0);
+    wait_item(last);
+    wait_cycles(150);
+    expect_out(good, 1, "S2: first good PMT");
+    expect_out(last, 1, "S2: video after the first good PMT");
+
+    // first PMT of a new join dropped at the slot cap
+    join_program(filler, channel_of(1, 1), 16'h5172, code);
+    if (code != CODE_OK)
+      fail($sformatf("S2: JOIN of session %0d answered %s", filler.tag, code_name(code)));
+    item = send_pmt(filler);
+    wait_item(item);
+    wait_cycles(100);
+    leave_source(source, 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("S2: LEAVE of session %0d answered %s", source.tag, code_name(code)));
+    wait_not_busy(source.tag, 3000, "S2");
+    join_program(source, channel, 16'h5168, code);
+    if (code != CODE_OK)
+      fail($sformatf("S2: second JOIN of session %0d answered %s", source.tag, code_name(code)));
+    wait_not_busy(source.tag, 3000, "S2");
+    wait_not_busy(filler.tag, 3000, "S2");
+    read_register(REG_LANE_COUNTS + 16'(4 * source.lane + 3), count_before);
+    stall_lane(lane);
+    wait_cycles(20);
+    for (int k = 0; k < 5; k++)
+      item = send_es(filler, 0);
+    wait_item(item);
+    wait_cycles(60);
+    read_register(REG_LANE_COUNTS + 16'(4 * source.lane + 3), count_middle);
+    if (count_middle - count_before != 1)
+      fail($sformatf("S2: 5 packets for a stalled and empty lane raised BUFFER_DROPS[%0d] by %0d, expected 1",
+                     source.lane, count_middle - count_before));
+    item = send_pmt(source);
+    wait_item(item);
+    wait_cycles(60);
+    read_register(REG_LANE_COUNTS + 16'(4 * source.lane + 3), count_after);
+    if (count_after - count_middle != 1)
+      fail($sformatf("S2: the first PMT of the join raised BUFFER_DROPS[%0d] by %0d, expected 1 at the cap",
+                     source.lane, count_after - count_middle));
+    release_lane(lane);
+    wait_cycles(400);
+    video = send_es(source, 0);
+    good = send_pmt(source);
+    last = send_es(source, 1);
+    wait_item(last);
+    wait_cycles(150);
+    expect_out(item, 0, "S2: PMT dropped at the cap");
+    expect_out(video, 0, "S2: video after a PMT dropped at the cap");
+    expect_out(good, 1, "S2: good PMT after the cap drop");
+    expect_out(last, 1, "S2: video after the good PMT");
+  endtask
+
+  // S3: the mirror waits for every old-version packet, so the LEAVE stays BUSY while one is held
+  task automatic model_s3();
+    session_source first;
+    session_source second;
+    ingress_item item;
+    ingress_item front;
+    ingress_item held;
+    ingress_item later[$];
+    bit [3:0] code;
+    int channel;
+    int lane;
+    int attempts;
+    int flip;
+    longint pat_done;
+    longint window_end;
+    longint guard;
+    longint pat_start;
+    note("models S3: a LEAVE stays BUSY while an old-version packet waits behind the flip's PAT");
+    first = sources[176];
+    second = sources[180];
+    channel = channel_of(2, 0);
+    lane = channel / lane_channels;
+    join_program(first, channel, 16'h5176, code);
+    if (code != CODE_OK)
+      fail($sformatf("S3: JOIN of session %0d answered %s", first.tag, code_name(code)));
+    item = send_pmt(first);
+    wait_item(item);
+    wait_cycles(100);
+    expect_out(item, 1, "S3: PMT of the first join");
+    wait_not_busy(first.tag, 2000, "S3");
+
+    // one packet in the output stage, one waiting in its slot
+    stall_lane(lane);
+    wait_cycles(20);
+    front = send_es(first, 0);
+    held = send_es(first, 1);
+    wait_item(held);
+    wait_cycles(40);
+    join_program(second, channel, 16'h5180, code);
+    if (code != CODE_OK)
+      fail($sformatf("S3: JOIN on the stalled channel %0d answered %s, expected OK", channel, code_name(code)));
+    for (int k = 0; k < 4; k++) begin
+      command_code(simple_command(OP_LEAVE, first.tag), code);
+      if (code != CODE_BUSY)
+        fail($sformatf("S3: LEAVE of session %0d while its channel's PAT is stalled answered %s, expected BUSY",
+                       first.tag, code_name(code)));
+      wait_cycles(30);
+    end
+
+    // let the front packet and the PAT go, then stall again with the old-version packet still held
+    stall_after_pat[lane] = 1;
+    ready_percent[lane] = 100;
+    guard = cycle + 2000;
+    while (ready_percent[lane] != 0 && cycle < guard)
+      @(negedge core_clk);
+    pat_done = cycle;
+    if (ready_percent[lane] != 0)
+      fail("S3: no PAT left the lane after the stall");
+    stall_lane(lane);
+    window_end = cycle + 300;
+    attempts = 0;
+    while (cycle < window_end) begin
+      command_code(simple_command(OP_LEAVE, first.tag), code);
+      attempts++;
+      if (code != CODE_BUSY)
+        fail($sformatf("S3: LEAVE of session %0d at cycle %0d answered %s while a packet of the old version waits, expected BUSY",
+                       first.tag, cycle, code_name(code)));
+      if (code == CODE_OK) begin
+        first.channel = -1;
+        break;
+      end
+      wait_cycles(random_range(0, 6));
+    end
+    note($sformatf("S3: %0d LEAVE attempts between the PAT and the held packet", attempts));
+    release_lane(lane);
+    wait_cycles(200);
+    if (!went_out(held))
+      fail("S3: the held packet never went out");
+    else if (board.out_first[held.serial] < pat_done)
+      fail("S3: bench: the held packet did not wait behind the PAT");
+    if (first.channel >= 0) begin
+      command_until(simple_command(OP_LEAVE, first.tag), 2000, code);
+      if (code != CODE_OK)
+        fail($sformatf("S3: LEAVE of session %0d after the held packet answered %s", first.tag, code_name(code)));
+      first.channel = -1;
+    end
+    flip = board.tables.flips[channel];
+
+    // the LEAVE's PAT omits the session, and no packet of it follows on the channel
+    later.push_back(send_es(first, 0));
+    later.push_back(send_pmt(first));
+    later.push_back(send_es(first, 1));
+    wait_item(later[2]);
+    wait_cycles(200);
+    pat_start = -1;
+    if (flip < board.chan[channel].pat_start_by_flip.size())
+      pat_start = board.chan[channel].pat_start_by_flip[flip];
+    if (pat_start < 0)
+      fail($sformatf("S3: no PAT of channel %0d for the LEAVE's flip %0d", channel, flip));
+    else
+      check_absent(first.tag, channel, pat_start, cycle, "S3");
+    if (board.pat_lists(channel, 16'h5176))
+      fail($sformatf("S3: the last PAT of channel %0d still lists session %0d", channel, first.tag));
+    if (!board.pat_lists(channel, 16'h5180))
+      fail($sformatf("S3: the last PAT of channel %0d does not list session %0d", channel, second.tag));
+    foreach (later[i])
+      expect_out(later[i], 0, "S3: packet after the LEAVE");
+  endtask
+
+  // S4: a session stays busy until its LEAVE's mirror, so its JOIN elsewhere cannot be overwritten
+  task automatic model_s4();
+    session_source source;
+    session_source other;
+    ingress_item item;
+    ingress_item items[$];
+    bit [3:0] code;
+    int from;
+    int to;
+    int lane;
+    longint join_status;
+    note("models S4: a JOIN on another channel waits for the LEAVE's mirror");
+    source = sources[184];
+    other = sources[188];
+    from = channel_of(3, 0);
+    to = channel_of(0, 2);
+    lane = from / lane_channels;
+    join_program(source, from, 16'h5184, code);
+    if (code != CODE_OK)
+      fail($sformatf("S4: JOIN of session %0d answered %s", source.tag, code_name(code)));
+    items.push_back(send_pmt(source));
+    items.push_back(send_es(source, 0));
+    wait_item(items[1]);
+    wait_cycles(100);
+    foreach (items[i])
+      expect_out(items[i], 1, "S4: packet of the first join");
+    wait_not_busy(source.tag, 2000, "S4");
+
+    stall_lane(lane);
+    wait_cycles(20);
+    expect_code(simple_command(OP_LEAVE, source.tag), CODE_OK, "S4: LEAVE on a stalled channel");
+    source.channel = -1;
+    stage_row(source, 0);
+    for (int k = 0; k < 2; k++) begin
+      command_code(join_command(source.tag, 6'(to), 16'h5284, 16'd1000, 5'd3), code);
+      if (code != CODE_BUSY)
+        fail($sformatf("S4: JOIN of session %0d on channel %0d while its LEAVE's PAT is stalled answered %s, expected BUSY",
+                       source.tag, to, code_name(code)));
+      wait_cycles(300);
+    end
+    release_lane(lane);
+    command_until(join_command(source.tag, 6'(to), 16'h5284, 16'd1000, 5'd3), 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("S4: JOIN of session %0d on channel %0d after the stall answered %s", source.tag, to,
+                     code_name(code)));
+    join_status = cycle;
+    source.channel = to;
+    source.needs_pmt = 1;
+    source.generation++;
+    items.delete();
+    items.push_back(send_pmt(source));
+    items.push_back(send_es(source, 0));
+    items.push_back(send_es(source, 1));
+    wait_item(items[2]);
+    wait_cycles(150);
+    foreach (items[i])
+      expect_out(items[i], 1, "S4: packet on the new channel");
+    wait_not_busy(source.tag, 2000, "S4");
+    if (board.last_pat_edge[to] < join_status - 64 || !board.pat_lists(to, 16'h5284))
+      fail($sformatf("S4: the PAT of channel %0d does not list session %0d", to, source.tag));
+    if (board.pat_lists(from, 16'h5184))
+      fail($sformatf("S4: the last PAT of channel %0d still lists session %0d", from, source.tag));
+
+    // a later change on the new channel leaves the session's traffic alone
+    join_program(other, to, 16'h5188, code);
+    if (code != CODE_OK)
+      fail($sformatf("S4: JOIN of session %0d on channel %0d answered %s", other.tag, to, code_name(code)));
+    wait_not_busy(other.tag, 2000, "S4");
+    items.delete();
+    for (int k = 0; k < 4; k++)
+      items.push_back(send_es(source, k % 2));
+    items.push_back(send_pmt(source));
+    items.push_back(send_es(source, 0));
+    wait_item(items[5]);
+    wait_cycles(150);
+    foreach (items[i]) begin
+      expect_out(items[i], 1, "S4: packet after another session's JOIN on the channel");
+      if (went_out(items[i]) && board.out_lane[items[i].serial] != to / lane_channels)
+        fail($sformatf("S4: serial %0d went out on lane %0d, expected %0d", items[i].serial,
+                       board.out_lane[items[i].serial], to / lane_channels));
+    end
+    if (!board.pat_lists(to, 16'h5284) || !board.pat_lists(to, 16'h5188))
+      fail($sformatf("S4: the last PAT of channel %0d does not list both sessions", to));
+  endtask
+
+  // L1 and L2: JOIN with the session's PMT headers back to back through it, at every offset
+  task automatic model_lookup_sweep();
+    session_source source;
+    session_source other;
+    command_item join_item;
+    ingress_item item;
+    ingress_item pmts[$];
+    bit [63:0] word;
+    bit [3:0] code;
+    int here;
+    int there;
+    int left_channel[$];
+    int left_flip[$];
+    longint join_status[$];
+    longint from;
+    longint to;
+    longint t;
+    string offsets;
+    note("models L1, L2: JOIN on a channel with another live version, headers of the session at offsets -2 to 17");
+    source = sources[196];
+    other = sources[192];
+    here = channel_of(1, 3);
+    there = channel_of(2, 3);
+    join_program(other, here, 16'h5192, code);
+    if (code != CODE_OK)
+      fail($sformatf("L1: JOIN of session %0d answered %s", other.tag, code_name(code)));
+    wait_not_busy(other.tag, 2000, "L1");
+    join_program(source, here, 16'h5196, code);
+    if (code != CODE_OK)
+      fail($sformatf("L1: JOIN of session %0d answered %s", source.tag, code_name(code)));
+    item = send_pmt(source);
+    wait_item(item);
+    wait_cycles(100);
+    offsets = "";
+    for (int k = -2; k <= 17; k++) begin
+      leave_source(source, 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("L1: LEAVE of session %0d answered %s", source.tag, code_name(code)));
+      left_channel.push_back(here);
+      left_flip.push_back(board.tables.flips[here]);
+      wait_not_busy(source.tag, 3000, "L1");
+      stage_row(source, 0);
+      wait_lanes_idle();
+      t = cycle + 60;
+      word = join_command(source.tag, 6'(there), 16'h5196, 16'd1000, 5'(k + 2));
+      join_item = new(word);
+      join_item.start_cycle = t;
+      command_queue.push_back(join_item);
+      pmts.delete();
+      for (int j = -1; j <= 2; j++) begin
+        item = send_pmt(source);
+        item.start_cycle = t + k + PACKET_WORDS * j;
+        pmts.push_back(item);
+      end
+      while (!join_item.done)
+        @(negedge core_clk);
+      code = join_item.status[27:24];
+      if (code == CODE_BUSY)
+        command_until(word, 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("L1: JOIN of session %0d on channel %0d answered %s", source.tag, there, code_name(code)));
+      join_status.push_back(cycle);
+      source.channel = there;
+      source.needs_pmt = 0;
+      source.generation++;
+      wait_item(pmts[3]);
+      wait_cycles(150);
+      offsets = {offsets, $sformatf(" %0d", pmts[1].header_edge - join_item.accept_edge)};
+      expect_out(pmts[3], 1, "L1: PMT two packets after the JOIN");
+      if (went_out(pmts[3]) && board.out_lane[pmts[3].serial] != there / lane_channels)
+        fail($sformatf("L1: serial %0d went out on lane %0d, expected %0d", pmts[3].serial,
+                       board.out_lane[pmts[3].serial], there / lane_channels));
+      here = there;
+      there = left_channel[left_channel.size() - 1];
+    end
+    note($sformatf("L1: PMT header offsets from the JOIN's transfer:%s", offsets));
+
+    // no packet of the session on a channel from the PAT of its LEAVE until it joins that channel again
+    foreach (left_channel[i]) begin
+      from = -1;
+      if (left_flip[i] < board.chan[left_channel[i]].pat_start_by_flip.size())
+        from = board.chan[left_channel[i]].pat_start_by_flip[left_flip[i]];
+      to = (i + 1 < join_status.size()) ? join_status[i + 1] : cycle;
+      if (from < 0)
+        fail($sformatf("L1: no PAT of channel %0d for flip %0d", left_channel[i], left_flip[i]));
+      else
+        check_absent(source.tag, left_channel[i], from, to, "L1");
+    end
+  endtask
+
+  // L4: LEAVE with a PMT header near the flip, then JOIN at once; no video of the new join before its PMT
+  task automatic model_l4();
+    session_source source;
+    command_item leave;
+    ingress_item item;
+    ingress_item video;
+    ingress_item good;
+    ingress_item last;
+    bit [63:0] word;
+    bit [3:0] code;
+    int channel;
+    longint t;
+    longint first;
+    note("models L4: LEAVE with a PMT header at offsets 2 to 16, then an immediate JOIN");
+    source = sources[200];
+    channel = channel_of(3, 3);
+    join_program(source, channel, 16'h5200, code);
+    if (code != CODE_OK)
+      fail($sformatf("L4: JOIN of session %0d answered %s", source.tag, code_name(code)));
+    item = send_pmt(source);
+    wait_item(item);
+    wait_cycles(100);
+    for (int k = 2; k <= 16; k++) begin
+      wait_not_busy(source.tag, 3000, "L4");
+      stage_row(source, 0);
+      wait_lanes_idle();
+      wait_cycles(60);
+      t = cycle + 30;
+      word = simple_command(OP_LEAVE, source.tag);
+      leave = new(word);
+      leave.start_cycle = t;
+      command_queue.push_back(leave);
+      item = send_pmt(source);
+      item.start_cycle = t + k;
+      while (!leave.done)
+        @(negedge core_clk);
+      if (leave.status[27:24] != CODE_OK)
+        fail($sformatf("L4: LEAVE of session %0d answered %s", source.tag, code_name(leave.status[27:24])));
+      source.channel = -1;
+      first = cycle;
+      forever begin
+        command_code(join_command(source.tag, 6'(channel), 16'h5200, 16'd1000, 5'(k)), code);
+        if (code != CODE_BUSY || cycle - first > 3000)
+          break;
+      end
+      if (code != CODE_OK)
+        fail($sformatf("L4: JOIN of session %0d after its LEAVE answered %s", source.tag, code_name(code)));
+      source.channel = channel;
+      source.generation++;
+      video = send_es(source, 0);
+      good = send_pmt(source);
+      last = send_es(source, 1);
+      wait_item(last);
+      wait_cycles(150);
+      expect_out(video, 0, "L4: video of the new join before its PMT");
+      expect_out(good, 1, "L4: PMT of the new join");
+      expect_out(last, 1, "L4: video after the PMT of the new join");
+    end
+  endtask
+
+  task automatic run_models();
+    watchdog_cycles = 90000;
+    configure(0, channels - 1, 16'd38800, 16'd0);
+    model_s1();
+    model_s2();
+    model_s3();
+    model_s4();
+    model_lookup_sweep();
+    model_l4();
+    quiesce(1500);
+    check_counters("models");
+  endtask
+
+  `include "limits_run.svh"
+
   // RUN SELECTION
   initial begin
     #0;
@@ -1983,6 +2577,8 @@ module sdvmux_tb;
       "reset": run_reset();
       "reset_sweep": run_reset_sweep();
       "random": run_random();
+      "limits": run_limits();
+      "models": run_models();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("run %s ends: %0d core cycles, %0d packets in, %0d forwarded out, %0d PATs, %0d errors",
