@@ -188,8 +188,11 @@ early: $(PNR)/6_place.odb
 early-ci: $(PNR)/5_global.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR)/5_global.def --out $(BUILD)/signoff/early-ci
 
+# The bench on the RTL, with coverage and the mutants, which repeat the runs many times
+BENCH_THREADS := 8
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # The whole sign-off on the routed layout, then the project's own checks of what it does not
 # measure. Every check runs, and the target fails at the end if any of them failed.

@@ -28,21 +28,7 @@ read_sdc $::env(IR_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# ACTIVITY
-if {[string match *.saif $::env(IR_ACTIVITY)]} {
-  read_saif -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
-} else {
-  read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
-}
-report_activity_annotation
-report_power
-
-# SUPPLY DROP
-# The solver takes each cell's current as its power over the VDD voltage. Each rail is solved
-# twice, at the supply and at the supply over the scale, which raises every current by exactly
-# that scale. Static drop is linear in current, so the second drop, and the map drawn from it,
-# is the drop at the scaled power, and the ratio of the two confirms it. Drops are judged
-# against the real supply.
+# SUPPLY TAPS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
@@ -53,7 +39,6 @@ foreach line [split [string trim [read $tap_file]] "\n"] {
 }
 close $tap_file
 
-# TAPS ON THEIR BUSES
 # The solver would take a source that misses its net's wires without a word, so each tap must
 # lie on a TopMetal1 shape of its own net.
 foreach net {VDD VSS} {
@@ -85,6 +70,16 @@ foreach net {VDD VSS} {
   }
 }
 
+# ACTIVITY
+if {[string match *.saif $::env(IR_ACTIVITY)]} {
+  read_saif -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
+} else {
+  read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
+}
+report_activity_annotation
+report_power
+
+# SOURCES AND PICTURE AREA
 # Sources in the solver's format: x, y, size and voltage a line
 proc write_sources {file net voltage} {
   set sources [open $file w]
@@ -102,6 +97,12 @@ set margin 10.0
 set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin}] \
   [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]]
 
+# SUPPLY DROP
+# The solver takes each cell's current as its power over the VDD voltage. Each rail is solved
+# twice, at the supply and at the supply over the scale, which raises every current by exactly
+# that scale. Static drop is linear in current, so the second drop, and the map drawn from it,
+# is the drop at the scaled power, and the ratio of the two confirms it. Drops are judged
+# against the real supply.
 foreach net {VDD VSS} {
   foreach pass {peak scaled} voltage [list $supply [expr {$supply / $scale}]] {
     # A solver that is kept from an earlier run keeps the currents of the voltage set before
