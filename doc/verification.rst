@@ -130,10 +130,11 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - 1
    * - ``+test=switchover``
      - LEAVE then an immediate JOIN on another channel (first answer BUSY, then OK); PMT and
-       packets at offsets -6 to +6 cycles around JOIN and LEAVE; JOIN to a new channel under
-       back-to-back packets; old-tag packets held behind a stalled lane across LEAVE and JOIN; a
-       flip while the lane's slots are full; JOIN on a stalled lane's channel while other lanes
-       switch
+       packets at offsets -6 to +6 cycles around JOIN and LEAVE, each of the ten answered OK, with
+       the PMT and video after the JOIN forwarded and video after the LEAVE dropped; JOIN to a new
+       channel under back-to-back packets; old-tag packets held behind a stalled lane across LEAVE
+       and JOIN; a flip while the lane's slots are full; JOIN on a stalled lane's channel while
+       other lanes switch
      - Channel tables, After the new PAT, Where requests meet
      - 2, 3, 4, 5, 8, 9
    * - ``+test=pmt``
@@ -336,7 +337,7 @@ Run lengths
 -----------
 
 Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time on a loaded machine.
-The runs take 268,640 core cycles together. The wall times are from that loaded machine, except
+The runs take 269,087 core cycles together. The wall times are from that loaded machine, except
 for ``models`` and ``limits``, which were added later. In its first sign-off run all eleven runs took 7.3 s
 together, ``models`` 1.1 s of it. In the first sign-off run with ``limits`` the twelve runs took
 9.7 s, ``limits`` 2.2 s of it.
@@ -354,7 +355,7 @@ together, ``models`` 1.1 s of it. In the first sign-off run with ``limits`` the 
      - 22,101
      - 2.5
    * - ``switchover``
-     - 23,929
+     - 24,376
      - 2.6
    * - ``pmt``
      - 5,105
@@ -427,6 +428,9 @@ Bench notes
   ``&&``, and can index a fixed array of queues wrongly (each seen in a short case of its own). The
   bench therefore tests handles on their own and keeps every per-session, per-channel and per-lane
   queue inside an object.
+* Verilator 5.046 constructs a class with a zero value in place of an argument that is a function
+  call, so ``new(join_command(...))`` sends a command word of 0, which is answered BAD_COMMAND. The
+  bench therefore puts every such result into a variable first and passes the variable to ``new``.
 * The kit's SRAM models carry timing checks that fire on zero-delay RTL; RTL runs in the simulator
   use ``+notimingchecks``.
 * ``+trace`` prints every transfer at the ports, and ``+errors=N`` shows up to N errors (40 by

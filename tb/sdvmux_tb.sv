@@ -885,6 +885,7 @@ module sdvmux_tb;
     ts_packet packet;
     int serial;
     command_item held;
+    bit [63:0] word;
     watchdog_cycles = 60000;
     addresses = '{REG_CAPACITY + 16'd2, REG_CAPACITY + 16'd3, REG_CAPACITY + 16'd4, REG_CAPACITY + 16'd12,
                   REG_CAPACITY + 16'd18};
@@ -985,7 +986,8 @@ module sdvmux_tb;
 
     // status held back: the command port stays closed
     status_ready_hold = 1;
-    held = new(simple_command(OP_QUERY, 8'd51));
+    word = simple_command(OP_QUERY, 8'd51);
+    held = new(word);
     command_queue.push_back(held);
     wait_cycles(150);
     if (held.done)
@@ -1374,8 +1376,12 @@ module sdvmux_tb;
     command_item leave;
     command_item join_item;
     ingress_item item;
+    ingress_item late_pmt;
+    ingress_item late_es;
     ingress_item held[$];
+    bit [63:0] word;
     longint t;
+    int answered;
     int stale_before;
     int low;
     int high;
@@ -1419,43 +1425,63 @@ module sdvmux_tb;
     stop_traffic = 1;
     wait_lanes_idle();
     source = sources[68];
+    answered = 0;
     for (int offset = -6; offset <= 6; offset += 3) begin
+      wait_not_busy(source.tag, 3000, "switchover");
       stage_row(source, 0);
       wait_lanes_idle();
       t = cycle + 20;
-      join_item = new(join_command(source.tag, 6'd17, 16'd77, 16'd1000, 5'(offset + 6)));
+      word = join_command(source.tag, 6'd17, 16'd77, 16'd1000, 5'(offset + 6));
+      join_item = new(word);
       join_item.start_cycle = t;
       command_queue.push_back(join_item);
       item = send_pmt(source);
       item.start_cycle = t + offset;
       item = send_es(source, 0);
       item = send_es(source, 1);
-      item = send_pmt(source);
-      item = send_es(source, 0);
+      late_pmt = send_pmt(source);
+      late_es = send_es(source, 0);
       while (!join_item.done)
         @(negedge core_clk);
-      if (join_item.status[27:24] == CODE_BUSY) begin
-        command_until(join_command(source.tag, 6'd17, 16'd77, 16'd1000, 5'(offset + 6)), 3000, code);
-      end
+      if (join_item.status[27:24] != CODE_OK)
+        fail($sformatf("switchover: JOIN with a PMT at offset %0d answered %s", offset,
+                       code_name(join_item.status[27:24])));
+      else
+        answered++;
       source.channel = 17;
       source.generation++;
-      wait_cycles(400);
+      wait_item(late_es);
+      wait_cycles(150);
+      expect_out(late_pmt, 1, "switchover: PMT after the JOIN's status");
+      expect_out(late_es, 1, "switchover: video after the JOIN's PMT");
+
+      wait_not_busy(source.tag, 3000, "switchover");
       wait_lanes_idle();
       t = cycle + 20;
-      leave = new(simple_command(OP_LEAVE, source.tag));
+      word = simple_command(OP_LEAVE, source.tag);
+      leave = new(word);
       leave.start_cycle = t;
       command_queue.push_back(leave);
       item = send_es(source, 0);
       item.start_cycle = t + offset - 47;
       item = send_pmt(source);
-      item = send_es(source, 0);
+      late_es = send_es(source, 0);
       while (!leave.done)
         @(negedge core_clk);
-      if (leave.status[27:24] == CODE_BUSY)
-        leave_source(source, 3000, code);
+      if (leave.status[27:24] != CODE_OK)
+        fail($sformatf("switchover: LEAVE with a PMT at offset %0d answered %s", offset,
+                       code_name(leave.status[27:24])));
+      else
+        answered++;
       source.channel = -1;
-      wait_cycles(400);
+      wait_item(late_es);
+      wait_cycles(150);
+      if (late_es.header_edge > leave.status_edge)
+        expect_out(late_es, 0, "switchover: video after the LEAVE's status");
+      wait_cycles(250);
     end
+    if (answered != 10)
+      fail($sformatf("switchover: %0d of 10 JOIN and LEAVE commands around a PMT answered OK", answered));
 
     // JOIN on a new channel while the session's packets arrive back to back
     note("switchover: JOIN on a new channel while the session's packets arrive back to back");
@@ -1666,6 +1692,7 @@ module sdvmux_tb;
     command_item query;
     ts_packet packet;
     int serial;
+    bit [63:0] word;
     for (int l = 0; l < LANES; l++) begin
       serial = new_serial();
       packet = es_packet(13'h0055, 2'b01, 4'd0, serial);
@@ -1675,7 +1702,8 @@ module sdvmux_tb;
       if (l == 1)
         items[l].shorten(12);
     end
-    query = new(simple_command(OP_QUERY, 8'd3));
+    word = simple_command(OP_QUERY, 8'd3);
+    query = new(word);
     command_queue.push_back(query);
     wait_sweep();
     for (int l = 0; l < LANES; l++)
