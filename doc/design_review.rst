@@ -111,7 +111,8 @@ run that covers it. Rows marked open are still open and are listed in the README
      - serious
      - Fixed. Every drop after the lookup (cap, no free slot, PMT that does not fit) gives a release
        pulse that lowers the count.
-     - switchover model (buffer drop, then JOIN), ``stall``
+     - switchover model (buffer drop, then JOIN), ``stall``, ``models`` step S1 (drops at the cap,
+       then a LEAVE answered OK within 2,000 cycles)
    * - S2
      - A PMT section that spans two packets cannot be rewritten, because no state is kept between
        packets.
@@ -124,7 +125,8 @@ run that covers it. Rows marked open are still open and are listed in the README
      - serious
      - Open. The cap and its consequence are derived in the plan, but no burst bound has been
        agreed with the headend and the modulators.
-     - not covered
+     - ``limits`` (slot caps): a burst of five packets for one stalled egress lane keeps exactly
+       four and counts one drop, so the case holds as stated
    * - S4
      - In capture, tester skew between the separate scan clocks breaks hold between groups.
      - serious
@@ -141,4 +143,5 @@ run that covers it. Rows marked open are still open and are listed in the README
      - PMT-seen is set even when the buffer drops the PMT, so video can precede the first PMT.
      - serious
      - Fixed. PMT-seen is set when the buffer accepts the PMT's slot.
-     - switchover model, ``stall``
+     - switchover model, ``stall``, ``models`` step S2 (a first PMT dropped at the cap, then video
+       that must not go out)

@@ -10,3 +10,9 @@ cts-2,clock tree,0.10,0.00,0.10,,,3257698,"macro leads 0.45 to 0.56 ns; 4,503 tr
 route-1,detailed route,,,,,0,,"on cts-1; routed clean, stopped on the router's note of LEF rules without a routing step"
 route-2,detailed route,-0.01,-0.01,0.04,0,0,3280262,"extracted by the router; 643 gcell edges over the adjusted capacity, none over the real one; 474 antenna bridges, 9 diodes"
 eco-1,ECO,0.12,0.00,0.07,0,0,,"one round for the one setup miss; hold buffers 4.70% of cell area"
+route-3,ECO,0.36,0.00,0.08,0,0,3271867,"commit ab829ed, die from synthesis (3109.92 x 2071.44 um); router's extraction; gave the frozen outline"
+signoff-1a,sign-off,0.40,0.00,0.10,0,0,3271867,"whole run on route-3: fails mutants (70%), electrical (scan_clk3 unbuffered), record"
+route-4,ECO,0.52,0.00,0.07,0,0,3268944,"commit 7cf9797, frozen outline 3201.12 x 2135.70 um; 89,793 cells; hold buffers 3.44% of cell area"
+signoff-1b,sign-off,0.51,0.00,0.07,0,0,3268944,"whole run on route-4: the same three fail; IR 0.26%, 54.2 mW"
+route-5,ECO,0.45,0.00,0.07,0,0,3267081,"commit 9e9ce9a: scan clock input buffers on the frozen outline; 89,709 cells; hold buffers 3.32% of cell area"
+signoff-2,sign-off,0.41,0.00,0.07,0,0,3267081,"whole run on route-5 with --record: SIGNOFF PASS; IR 0.26%, 54.6 mW; mutants 90% and 95%"
