@@ -84,14 +84,22 @@ The activity comes from the final netlist, never from typical toggle rates:
 The check fails when fewer than 90% of the pins take their activity from the simulation.
 
 Each tap is a source square of 10 um on its bus, about the via field under one of the chip's
-TopMetal2 straps. The figure depends on that size more than we would like. On the routed layout
-of commit 7cf9797 the functional VSS drop at 1.25 times was 20.6 mV (1.91%) with 10 um squares and
-8.6 mV (0.80%) with 40 um squares, while VDD stayed at 4.6 mV (0.43%) either way. With 10 um
-squares the solver fed the VSS rail almost nothing at the two western taps (the Metal1 rails
-nearest them read 10 mV at the peak, against 0.2 mV at the other four), although those taps lie
-on the bus. The sign-off's own solver, fed at the same points, gave 2.8 mV (0.26%) on each rail
-at the peak. We have not found why the western VSS taps connect so weakly in our run, so the
-10 um figure, the worst of them, is the one that we hold to the limit.
+TopMetal2 straps. The figure depends on where that square lands far more than it should. On the
+routed layout of commit 9e9ce9a the functional VSS drop at 1.25 times is 22.35 mV (2.07%, over the
+limit), while VDD is 4.69 mV (0.43%). The solve feeds the VSS rail almost nothing at its two
+western taps (x = 593.52 um), whose squares overlap the end of a VSS strap where it meets the bus;
+the Metal1 rails nearest them read about 10 mV at the peak, against 0.2 mV near the other four.
+Moved 23 um west, between two straps, the same taps give 10.50 mV (0.97%). With 40 um squares the
+layout of commit 7cf9797 gave 0.80%. The sign-off's own solver, fed at the six points of
+``signoff/sdvmux.toml``, gives 2.84 mV (0.26%) on each rail at the peak. We have not found the
+cause inside our solve, so the taps stay where the integration notes put them and the 2.07% is
+listed as a miss.
+
+The SRAM models and the replay bench hold real variables, whose values stopped the activity
+reader with a bare ``stoll`` message. ``scripts/vcd_window.py`` leaves real variables out, since
+they carry no switching, and ``scripts/ir_map.tcl`` exits when the reader stops, where it had
+waited in the GUI until the time limit. That exit has been seen only on the activity that caused
+it, which is not kept, and not yet on a bad input of the self-test.
 
 .. code-block:: sh
 

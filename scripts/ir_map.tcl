@@ -71,10 +71,11 @@ foreach net {VDD VSS} {
 }
 
 # ACTIVITY
-if {[string match *.saif $::env(IR_ACTIVITY)]} {
-  read_saif -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
-} else {
-  read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
+# Under the GUI an error does not end the session, so a reader that stops must exit here.
+set reader [expr {[string match *.saif $::env(IR_ACTIVITY)] ? "read_saif" : "read_vcd"}]
+if {[catch {$reader -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)} error]} {
+  puts "IR ACTIVITY UNREAD: $error"
+  exit 1
 }
 report_activity_annotation
 report_power

@@ -42,6 +42,10 @@ def main():
     tick_ns = int(timescale.group(1)) * TIME_UNITS[timescale.group(2)]
     start = int(round(arguments.from_ns / tick_ns))
     end = int(round(arguments.to_ns / tick_ns))
+    # Real variables (the SRAM models' access times, the replay's window bounds) carry no
+    # switching, and the power tool's reader stops on their values, so they are left out.
+    reals = set(re.findall(r"\$var\s+real\s+\d+\s+(\S+)", text))
+    text = "".join(line for line in header if not re.match(r"\s*\$var\s+real\s", line))
     identifiers = set(re.findall(r"\$var\s+\S+\s+\d+\s+(\S+)", text))
     if not identifiers:
         fail(f"{arguments.vcd} declares no signals")
@@ -81,6 +85,8 @@ def main():
             identifier = line[1:]
         else:
             fail(f"{arguments.vcd}:{number}: cannot read '{line[:60]}'")
+        if identifier in reals:
+            continue
         if identifier not in identifiers:
             fail(f"{arguments.vcd}:{number}: undeclared signal {identifier}")
         if inside:
