@@ -1,5 +1,5 @@
 Freeze pass: the final RTL to GDS, and the frozen outline
-=======================================================
+=========================================================
 
 Two layouts were built to GDS with ``make gds`` on eight threads for routing and four for the
 other stages, each in about 25 minutes from synthesis.

@@ -34,7 +34,7 @@ corners       pass
 slack         pass in all nine scenes (table below)
 clocks        pass: skew 1.01 ns over all registers, clock slew 73 ps at typical
 electrical    **fail**: ``scan_clk3`` meets its two clock muxes with no buffer
-sdc, constrained, exceptions  pass
+sdc           pass (with constrained and exceptions)
 goals         pass
 record        **error**: ``runs/signoff.csv`` has no row yet
 ============  =========================================================================
