@@ -94,3 +94,10 @@ max = 14
 [[goal]]
 figure = "bench_ingress_cycles_per_packet"
 max = 47.0
+
+# The outline fixed at RTL freeze by the chip floorplan: a 3:2 die of 3201.12 x 2135.70 um,
+# sized for 52% utilization from the cells and macros of the first routed layout.
+[[goal]]
+figure = "die_area_um2"
+min = 6836000
+max = 6837300
