@@ -16,7 +16,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 
-.PHONY: all synth floorplan place cts route eco final gds views handoff layout-picture ci-flow equiv equiv-ci early early-ci bench model signoff targets ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views handoff layout-picture ci-flow equiv equiv-ci early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,12 +204,18 @@ SIGNOFF_CHECKS := \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \
   "python3 scripts/check_hold_buffers.py --def $(PNR)/10_final.def" \
   "scripts/reset_xsim --work $(BUILD)/reset_xsim" \
-  "scripts/workload_activity --netlist $(PNR)/10_final.v --out $(BUILD)/ir_activity/func.vcd --threads $(THREADS) && \
-    scripts/ir_map --def $(PNR)/10_final.def --mode func --activity $(BUILD)/ir_activity/func.vcd --scope workload_replay/dut" \
+  "scripts/ir_map --def $(PNR)/10_final.def --mode func --signoff-ir $(BUILD)/signoff/full/ir" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --pattern-bits 160 \
     --work $(BUILD)/ir_activity/shift_sim --vcd $(BUILD)/ir_activity/shift.vcd && \
     python3 scripts/vcd_window.py $(BUILD)/ir_activity/shift.vcd $(BUILD)/ir_activity/shift_window.vcd --from-ns 100 --to-ns 8000 && \
-    scripts/ir_map --def $(PNR)/10_final.def --mode shift --activity $(BUILD)/ir_activity/shift_window.vcd --scope scan_shift_bench/dut"
+    scripts/ir_map --def $(PNR)/10_final.def --mode shift --spef $(PNR)/10_final_slow.spef \
+      --activity $(BUILD)/ir_activity/shift_window.vcd --scope scan_shift_bench/dut"
+
+# Our own solve of the functional mode, as a cross-check of the sign-off's maps
+ir-crosscheck: $(PNR)/10_final.gds
+	scripts/workload_activity --netlist $(PNR)/10_final.v --out $(BUILD)/ir_activity/func.vcd --threads $(THREADS)
+	scripts/ir_map --def $(PNR)/10_final.def --spef $(PNR)/10_final_slow.spef --mode func \
+	  --activity $(BUILD)/ir_activity/func.vcd --scope workload_replay/dut --images $(BUILD)/ir/func_own
 
 signoff: handoff $(PNR)/10_final.gds
 	@failed=0; for check in $(SIGNOFF_CHECKS); do \

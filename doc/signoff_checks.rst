@@ -55,16 +55,39 @@ Supply drop in both modes
 -------------------------
 
 Supply enters only at the six taps a rail that the grid stage writes to
-``build/pnr/supply_taps.txt``, on the north and south TopMetal1 buses. ``scripts/ir_map`` reads
-the layout's DEF with the slow-corner libraries (1.08 V, 125 C), the mode's SDC and the activity
-of a gate-level simulation, checks that every tap lies on a TopMetal1 shape of its own net, and
-solves each rail with those taps as the only sources. Because static drop is linear in current,
-the 1.25 times peak is reached by scaling the current: each rail is solved at 1.08 V and again
-with the solver's supply at 1.08 / 1.25 V, which raises every cell's current (its power over the
-supply) by exactly 1.25. The check requires the second drop to be 1.25 times the first within
-0.5%, judges it against 1.08 V, and draws the map from it. The maps show the drop at the Metal1
-rails under the TopMetal1 straps and buses and the Metal5 bridges, so the bridges and buses are
-part of the solved grid and of the picture.
+``build/pnr/supply_taps.txt``, the points of ``[power]`` in ``signoff/sdvmux.toml``, on the north
+and south TopMetal1 buses. Both modes are judged at 1.25 times their peak against 2% of 1.08 V.
+Static drop is linear in current, so the drop at 1.25 times is the drop at the peak times 1.25.
+
+The functional drop is taken from the sign-off, which solves the sustained run on the same layout
+and taps. ``scripts/ir_map --signoff-ir DIR`` reads its pin voltages in ``DIR/VDD.voltage.csv`` and
+``DIR/VSS.voltage.csv``, whose columns are ``Instance``, ``Terminal``, ``Layer``, ``X location``
+and ``Y location`` (um) and ``Voltage`` (V). The drop at a pin is 1.08 V less its voltage on VDD,
+and its voltage on VSS. The script prints the worst pin of each rail at the peak and at 1.25
+times, fails over 2%, and draws ``doc/ir_func_vdd.png`` and ``doc/ir_func_vss.png`` with the worst
+scaled drop in each 20 um square, the rail's taps as white squares and the macros dark, since the
+file gives each macro pin at a single point. It fails on a missing or empty file, a first line other than
+that header, a line that it cannot read, a pin outside the die of the DEF and a voltage outside
+0 to 1.08 V.
+
+.. code-block:: sh
+
+   scripts/ir_map --def build/pnr/LAYOUT.def --mode func --signoff-ir build/signoff/full/ir
+
+The sign-off cannot run the shift mode, so our own solve covers it. ``scripts/ir_map`` reads the
+layout's DEF and its slow-corner SPEF with the slow-corner libraries (1.08 V, 125 C), the mode's
+SDC and the activity of a gate-level simulation, checks that every tap lies on a TopMetal1 shape
+of its own net, and solves each rail with those taps as the only sources. Each tap is a source
+square of 10 um, about the via field under one of the chip's TopMetal2 straps. Each rail is solved
+at 1.08 V and again with the solver's supply at 1.08 / 1.25 V, which raises every cell's current
+(its power over the supply) by exactly 1.25. The check requires the second drop to be 1.25 times
+the first within 0.5%, judges it against 1.08 V, and draws the map from it. The maps show the
+drop at the Metal1 rails under the TopMetal1 straps and buses and the Metal5 bridges. The
+platform's RC settings are not read, because the solver then takes Metal1 at ten times and the
+vias at a tenth of the technology's resistance, even after the database's values are put back.
+Without ``--spef`` the wires are estimated from the placement, which gave about 15% less power
+than the extraction on the routed layout. The same solve still runs on the functional activity, as a
+cross-check of the sign-off.
 
 The activity comes from the final netlist, never from typical toggle rates:
 
@@ -83,18 +106,6 @@ The activity comes from the final netlist, never from typical toggle rates:
 
 The check fails when fewer than 90% of the pins take their activity from the simulation.
 
-Each tap is a source square of 10 um on its bus, about the via field under one of the chip's
-TopMetal2 straps. The figure depends on where that square lands far more than it should. On the
-routed layout of commit 9e9ce9a the functional VSS drop at 1.25 times is 22.35 mV (2.07%, over the
-limit), while VDD is 4.69 mV (0.43%). The solve feeds the VSS rail almost nothing at its two
-western taps (x = 593.52 um), whose squares overlap the end of a VSS strap where it meets the bus;
-the Metal1 rails nearest them read about 10 mV at the peak, against 0.2 mV near the other four.
-Moved 23 um west, between two straps, the same taps give 10.50 mV (0.97%). With 40 um squares the
-layout of commit 7cf9797 gave 0.80%. The sign-off's own solver, fed at the six points of
-``signoff/sdvmux.toml``, gives 2.84 mV (0.26%) on each rail at the peak. We have not found the
-cause inside our solve, so the taps stay where the integration notes put them and the 2.07% is
-listed as a miss.
-
 The SRAM models and the replay bench hold real variables, whose values stopped the activity
 reader with a bare ``stoll`` message. ``scripts/vcd_window.py`` leaves real variables out, since
 they carry no switching, and ``scripts/ir_map.tcl`` exits when the reader stops, where it had
@@ -103,21 +114,74 @@ it, which is not kept, and not yet on a bad input of the self-test.
 
 .. code-block:: sh
 
-   scripts/workload_activity --netlist build/pnr/LAYOUT.v --out build/ir_activity/func.vcd
-   scripts/ir_map --def build/pnr/LAYOUT.def --mode func --activity build/ir_activity/func.vcd \
-     --scope workload_replay/dut
-
    python3 scripts/scan_shift_sim.py --netlist build/pnr/LAYOUT.v --chains build/pnr/scan_chains.json \
      --pattern-bits 160 --work build/ir_activity/shift_sim --vcd build/ir_activity/shift.vcd
    python3 scripts/vcd_window.py build/ir_activity/shift.vcd build/ir_activity/shift_window.vcd \
      --from-ns 100 --to-ns 8000
-   scripts/ir_map --def build/pnr/LAYOUT.def --mode shift --activity build/ir_activity/shift_window.vcd \
-     --scope scan_shift_bench/dut
+   scripts/ir_map --def build/pnr/LAYOUT.def --spef build/pnr/LAYOUT_slow.spef --mode shift \
+     --activity build/ir_activity/shift_window.vcd --scope scan_shift_bench/dut
 
-The maps are written to ``doc/ir_MODE_RAIL.png``. The self-test needs a placed or routed DEF and
-a shift activity in the build folder, and runs the check with five taps on a rail, with a tap off
-its bus, with the taps bunched at one corner, with a missing activity file and with an activity
-of the wrong scope.
+   scripts/workload_activity --netlist build/pnr/LAYOUT.v --out build/ir_activity/func.vcd
+   scripts/ir_map --def build/pnr/LAYOUT.def --spef build/pnr/LAYOUT_slow.spef --mode func \
+     --activity build/ir_activity/func.vcd --scope workload_replay/dut --images build/ir/func
+
+The maps are written to ``doc/ir_MODE_RAIL.png`` unless ``--images`` names another folder. The
+self-test needs a placed or routed DEF and a shift activity in the build folder, and runs the
+check with five taps on a rail, with a tap off its bus, with the taps bunched at one corner, with
+a missing activity file and with an activity of the wrong scope. It then feeds the functional
+maps no voltage files, a file with another header, a line cut short and a VSS pin at 20 mV.
+
+Split edge buses
+~~~~~~~~~~~~~~~~
+
+Our solve once gave 2.07% on functional VSS at 1.25 times, against 0.26% from the sign-off at the
+peak, and fed almost nothing at the two western VSS taps. The grid stage ended every VSS strap,
+and every VDD landing on the outer bus, on the centre line of its bus. The solver cuts a
+TopMetal1 bus along the end of a shape that stops inside it and meshes each part on its own centre
+line, and the two halves met at a single node in the middle of the die. Only the core-side half
+met the straps. The 10 um square of a western VSS tap, which lies on the end of a strap, held
+just one node, on the other half (the north square held none, and the solver took a node just
+outside it, on the same half). The sign-off's 20 um source pins cover the strap's end, both halves and a
+node that the solver places on the cut at the tap, so its figures did not show the fault.
+
+Each strap is now one rectangle that ends on the far edge of its bus, and each VDD landing spans
+the whole outer bus. The drawn metal is unchanged but for 84 um2 at the east end of the inner
+buses, where the last VSS strap runs 4.2 um past the bus. The taps did not move. We measured on
+the routed layout of commit 9e9ce9a and on a copy of it whose grid shapes were replaced by those
+of the new grid stage, run on its floorplan. A rebuilt layout has not been measured yet.
+
+.. list-table:: Worst drop at the peak (mV)
+   :header-rows: 1
+
+   * - Solve
+     - Grid
+     - VDD
+     - VSS
+   * - sign-off
+     - as routed
+     - 2.84
+     - 2.73
+   * - sign-off's solver, its sources and powers
+     - redrawn
+     - 2.84
+     - 2.32
+   * - ours, functional, SPEF, no RC settings
+     - as routed
+     - 2.77
+     - 8.17
+   * - ours, functional, SPEF, no RC settings
+     - redrawn
+     - 2.77
+     - 2.43
+   * - ours, shift, SPEF, no RC settings
+     - redrawn
+     - 1.47
+     - 1.26
+
+On the redrawn grid both solvers find the worst VSS pin at the same cell (``_067402_``, 1237.55 um,
+979.27 um). The worst VDD pin is at 1144.32 um, 1421.28 um in ours and at the south edge
+(``input20580``, 1453.37 um, 75.32 um) in the sign-off. The two solves take their power from
+different activity and parasitics (56.1 mW against 54.6 mW).
 
 Reset in four states
 --------------------

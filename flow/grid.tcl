@@ -99,19 +99,25 @@ foreach net_name {VDD VSS} {
     foreach box [$existing getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $top_metal1} continue
       if {[$box yMax] - [$box yMin] > 0.9 * ($core_top - $core_bottom)} {
-        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        lappend straps [list $box [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
       }
     }
   }
 
+  # The supply-drop solver splits a TopMetal1 bus along the end of a strap piece that stops
+  # inside it, and joins the two halves at one node only. A strap that ended on the bus's centre
+  # line left the outer half of the bus, and any tap on it, fed through that node. Each strap is
+  # therefore redrawn as one rectangle with its end pieces, and every piece that meets a bus
+  # spans the whole bus.
   foreach strap $straps {
-    lassign $strap left right bottom top
+    lassign $strap box left right bottom top
     set width [expr {$right - $left}]
+    odb::dbSBox_destroy $box
     if {$net_name eq "VSS"} {
-      odb::dbSBox_create $wire $top_metal1 $left [expr {$inner_edge + $bus_width / 2}] $right $bottom STRIPE
-      odb::dbSBox_create $wire $top_metal1 $left $top $right [expr {$die_top - $inner_edge - $bus_width / 2}] STRIPE
+      odb::dbSBox_create $wire $top_metal1 $left $inner_edge $right [expr {$die_top - $inner_edge}] STRIPE
       continue
     }
+    odb::dbSBox_create $wire $top_metal1 $left [expr {$bottom - $stub}] $right [expr {$top + $stub}] STRIPE
     set via [bridge_via $width $stub]
     set landing_via [bridge_via $width $outer_landing]
     foreach side {south north} {
@@ -120,19 +126,15 @@ foreach net_name {VDD VSS} {
         set stub_high $bottom
         set landing_low [expr {$inner_edge - $outer_landing - [um 2.0]}]
         set landing_high [expr {$inner_edge - [um 2.0]}]
-        set bus_low [expr {$outer_edge + $bus_width / 2}]
-        odb::dbSBox_create $wire $top_metal1 $left $stub_low $right $stub_high STRIPE
         odb::dbSBox_create $wire $metal5 $left $landing_low $right $stub_high STRIPE
-        odb::dbSBox_create $wire $top_metal1 $left $bus_low $right $landing_high STRIPE
+        odb::dbSBox_create $wire $top_metal1 $left $outer_edge $right $landing_high STRIPE
       } else {
         set stub_low $top
         set stub_high [expr {$top + $stub}]
         set landing_low [expr {$die_top - $inner_edge + [um 2.0]}]
         set landing_high [expr {$landing_low + $outer_landing}]
-        set bus_high [expr {$die_top - $outer_edge - $bus_width / 2}]
-        odb::dbSBox_create $wire $top_metal1 $left $stub_low $right $stub_high STRIPE
         odb::dbSBox_create $wire $metal5 $left $stub_low $right $landing_high STRIPE
-        odb::dbSBox_create $wire $top_metal1 $left $landing_low $right $bus_high STRIPE
+        odb::dbSBox_create $wire $top_metal1 $left $landing_low $right [expr {$die_top - $outer_edge}] STRIPE
       }
       set centre_x [expr {($left + $right) / 2}]
       odb::dbSBox_create $wire $via $centre_x [expr {($stub_low + $stub_high) / 2}] STRIPE

@@ -25,8 +25,19 @@ foreach master $macro_masters {
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_def $::env(IR_DEF)
 read_sdc $::env(IR_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# WIRE PARASITICS
+# The platform's RC settings are not read, because the supply solver then takes the grid's
+# resistance from them as well (Metal1 at ten times and the vias at a tenth of the technology's
+# values), even after the database's values are put back. The wires take the layout's extraction
+# where one is given, else an estimate from the technology's values.
+if {$::env(IR_SPEF) ne ""} {
+  read_spef $::env(IR_SPEF)
+  puts "IR WIRES from $::env(IR_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "IR WIRES estimated from the placement"
+}
 
 # SUPPLY TAPS
 set block [ord::get_db_block]
