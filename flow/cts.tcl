@@ -164,6 +164,85 @@ detailed_placement
 define_mode_scenes
 estimate_parasitics -placement
 
+# GROUP BALANCE
+# The builder balances core_clk through the five muxes by its own delay model, and the scan clocks
+# not at all. By the timer the median register of group 2 came out 0.55 ns after the other groups'
+# in functional mode and 0.4 ns in test mode, and the ring's 1.2 ns early in test mode, so short
+# paths between groups took most of 6,100 hold buffers. Each tree's median register arrival is
+# brought to the latest one's by buffers on its mux input: core_clk's for the functional mode,
+# the scan clock's for the test modes.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        lappend sinks [$inst getName]
+      } elseif {[regexp {^sg13g2_(buf|inv|s?lgcp)_} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc scene_arrival {scene pin} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+  if {![regexp { r +(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at $pin in $scene: $text"
+  }
+  return $late
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set group_report [open $build/7_cts_groups.rpt w]
+puts $group_report [format "%-8s %-28s %8s %8s %8s %8s" mode mux pin before after buffers]
+foreach {mode pin muxes} {
+  func    A0 {u_core_clock_mux_0.u_mux u_core_clock_mux_1.u_mux u_core_clock_mux_2.u_mux u_core_clock_mux_3.u_mux}
+  capture A1 {u_core_clock_mux_0.u_mux u_core_clock_mux_1.u_mux u_core_clock_mux_2.u_mux u_core_clock_mux_3.u_mux u_ring_clock_mux.u_mux}
+} {
+  set scene ${mode}_slow
+  set latest 0.0
+  foreach mux $muxes {
+    set sinks [clock_sinks [[[$block findInst $mux] findITerm X] getNet]]
+    set step [expr {max(1, [llength $sinks] / 40)}]
+    set arrivals {}
+    for {set i 0} {$i < [llength $sinks]} {incr i $step} {
+      lappend arrivals [scene_arrival $scene [lindex $sinks $i]/CLK]
+    }
+    set output [scene_arrival $scene $mux/X]
+    dict set tree $mux [expr {[median $arrivals] - $output}]
+    dict set before $mux [median $arrivals]
+    set latest [expr {max($latest, [median $arrivals])}]
+  }
+  foreach mux $muxes {
+    set arrival [dict get $before $mux]
+    set count 0
+    while {$latest - $arrival > 0.04 && $count < 24} {
+      set box [[[$block findInst $mux] findITerm $pin] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $mux/$pin] \
+        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+        -buffer_name group_balance -net_name group_balance
+      estimate_parasitics -placement
+      set arrival [expr {[scene_arrival $scene $mux/X] + [dict get $tree $mux]}]
+      incr count
+    }
+    puts $group_report [format "%-8s %-28s %8s %8.3f %8.3f %8d" $mode $mux $pin [dict get $before $mux] $arrival $count]
+  }
+}
+close $group_report
+
+
 # REPAIR
 # Sizing and buffering only, as at placement. scan_en and test_mode are held by case analysis in
 # every mode, so their nets are buffered on request; the enable then reaches its 16,800 flops through a tree.

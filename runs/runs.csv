@@ -16,3 +16,4 @@ route-4,ECO,0.52,0.00,0.07,0,0,3268944,"commit 7cf9797, frozen outline 3201.12 x
 signoff-1b,sign-off,0.51,0.00,0.07,0,0,3268944,"whole run on route-4: the same three fail; IR 0.26%, 54.2 mW"
 route-5,ECO,0.45,0.00,0.07,0,0,3267081,"commit 9e9ce9a: scan clock input buffers on the frozen outline; 89,709 cells; hold buffers 3.32% of cell area"
 signoff-2,sign-off,0.41,0.00,0.07,0,0,3267081,"whole run on route-5 with --record: SIGNOFF PASS; IR 0.26%, 54.6 mW; mutants 90% and 95%"
+cts-balance,final stage,0.35,0.00,0.04,0,0,,"commit 9e9ce9a with the group balance of the tree stage; router extraction; hold buffers 5,421 (2.40% of cell area) against 7,680"
