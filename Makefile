@@ -145,8 +145,12 @@ $(VIEWS)/sdvmux_%.sdc: $(PNR)/10_final.odb
 
 views: $(foreach corner,$(CORNERS),$(VIEWS)/sdvmux_$(corner).lib) $(VIEWS)/sdvmux.lef
 
+$(VIEWS)/scan_chains.json: $(PNR)/10_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(PNR)/scan_chains.json $@
+
 handoff: views $(VIEWS)/sdvmux.gds $(VIEWS)/sdvmux.v $(foreach corner,slow fast,$(VIEWS)/sdvmux_$(corner).spef) \
-  $(foreach mode,$(MODES),$(VIEWS)/sdvmux_$(mode).sdc)
+  $(foreach mode,$(MODES),$(VIEWS)/sdvmux_$(mode).sdc) $(VIEWS)/scan_chains.json
 
 place: $(PNR)/6_place.odb $(foreach mode,$(MODES),$(PNR)/6_place_$(mode).done)
 	@cat $(PNR)/6_place_wns.rpt $(PNR)/6_place_tns.rpt
@@ -203,6 +207,7 @@ SIGNOFF_CHECKS := \
     --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/route.tcl $(if $(OUTLINE_FROZEN),--frozen)" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \
   "python3 scripts/check_hold_buffers.py --def $(PNR)/10_final.def" \
+  "python3 scripts/scan_table.py --chains $(PNR)/scan_chains.json --table doc/scan_chains.rst --check" \
   "scripts/reset_xsim --work $(BUILD)/reset_xsim" \
   "scripts/ir_map --def $(PNR)/10_final.def --mode func --signoff-ir $(BUILD)/signoff/full/ir" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --pattern-bits 160 \

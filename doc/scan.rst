@@ -18,7 +18,9 @@ Stagger groups
 
 A flop's group is that of the clock mux at the root of its clock, found by walking back
 from its clock pin through buffers, inverters and clock gates. In test mode each mux passes
-its scan clock.
+its scan clock. Lane g's units take group g's clock, and the top moves some units to other
+groups (its localparams under "STAGGER GROUPS") to even out the counts. Each SRAM takes the
+group of its read capture flops.
 
 .. list-table::
    :header-rows: 1
@@ -32,31 +34,31 @@ its scan clock.
      - ``u_core_clock_mux_0``
      - ``scan_clk0``
      - 0, 25
-     - ingress lane 0, its PMT rewrite and buffer, egress lane 0, part of the common units
+     - ingress lane 0, egress buffer 0, egress lane 0, session controller, program list,
+       crossbar, core reset synchronizer
    * - 1
      - ``u_core_clock_mux_1``
      - ``scan_clk1``
      - 6, 31
-     - lane 1 units, part of the common units
+     - lane 1 units with its PMT rewrite, the lookup without its session channel array
    * - 2
      - ``u_core_clock_mux_2``
      - ``scan_clk2``
      - 12, 37
-     - lane 2 units, part of the common units
+     - lane 2 units with its PMT rewrite, the PMT rewrite of lane 0, configuration registers
    * - 3
      - ``u_core_clock_mux_3``, ``u_ring_clock_mux``
      - ``scan_clk3``
      - 18, 43
-     - lane 3 units, part of the common units, the ring domain
+     - lane 3 units with its PMT rewrite, the lookup's session channel array, the ring domain
 
-The ring domain shifts on ``scan_clk3`` and counts in group 3, but it is a clock domain of
-its own, so chains enter and leave it through a lockup latch like any other crossing.
+The ring domain (ring node and ring reset synchronizer) shifts on ``scan_clk3`` and counts in
+group 3, but it is a clock domain of its own, so chains enter and leave it through a lockup
+latch like any other crossing.
 
-The groups are balanced in the RTL, by the clock that the flops of each common unit (lookup,
-session controller, crossbar, program list, configuration registers) take. The stitch prints
-the count of every group and of every unit within it, and when the groups differ by more than
-5% (largest less smallest, over the smallest) it also prints how many flops of common units
-must move from which group to which.
+The stitch prints the count of every group and of every unit within it, and when the groups
+differ by more than 5% (largest less smallest, over the smallest) it also prints how many
+flops of common units must move from which group to which.
 
 Chains
 ------
@@ -75,14 +77,40 @@ followed by its own second stage in the same chain. Its output then drives only 
 and no chain ends on it.
 
 ``scan_in[i]`` drives the SCD pin of chain i's first flop. The RTL drives ``scan_out`` from a
-constant through a port buffer; the stitch moves that buffer's input to the chain's last flop,
+constant through a port buffer. The stitch moves that buffer's input to the chain's last flop,
 or adds a buffer where there is none, and removes the constant once nothing else uses it.
 
+Chain description
+-----------------
+
 The stitch writes the chain description as JSON to the path in the Tcl variable
-``scan_chain_file``, which the placement stage sets to ``build/pnr/scan_chains.json``
-(``build/scan/chains.json`` where it is unset). It holds the group counts and, for
-each chain, its ports, groups, length in flops, lockup latches (with the domains they join)
-and the ordered elements, flops and latches, named as in the DEF.
+``scan_chain_file``, which the global placement stage sets to ``build/pnr/scan_chains.json``
+(``build/scan/chains.json`` where it is unset). It holds the shift period, the group offset,
+the group counts and, for each chain, its ports, groups, length in flops, lockup latches
+(with the domains they join) and the ordered elements from ``scan_in`` to ``scan_out``,
+flops and latches, named as in the DEF. This file is the scan order that a pattern generator
+or tester needs. It is rewritten by every layout, so it is handed off with the layout.
+
+``scripts/scan_table.py`` writes the tables below from it, into ``doc/scan_chains.rst``. A
+chain's shift clock follows from its groups, since the ring domain shifts on ``scan_clk3``.
+The domains are listed in chain order from ``scan_in`` with their flop counts, so a crossing
+lies after the first run's flops. The tables below come from the layout of run ``route-5``
+(commit 9e9ce9a).
+
+.. code-block:: sh
+
+   python3 scripts/scan_table.py --chains build/pnr/scan_chains.json --table doc/scan_chains.rst
+   python3 scripts/scan_table.py --chains build/pnr/scan_chains.json --table doc/scan_chains.rst \
+       --check
+
+With ``--check`` it compares the committed tables with the chain description, prints each
+chain or group that is missing or extra and each port, group, clock, length, domain split,
+lockup or group count that differs, and exits non-zero on any difference or on a file that it
+cannot read. Before it writes or checks, it requires the description to agree with itself: each
+length with the flops listed, the lockups with the lockup elements, the groups with the flops'
+domains and the group counts with the chains.
+
+.. include:: scan_chains.rst
 
 Lockup latches
 --------------
@@ -97,25 +125,44 @@ rising edge at 6a ns and the latch passes the new bit at 6a + 25 ns.
   has 25 + 6(b − a) ns to reach the next capture edge.
 * Into an earlier group, the path has 50 − 6(a − b) ns without a latch. With one it still has
   25 − 6(a − b) ns, at least 7 ns.
-* Between the ring domain and group 3, both on ``scan_clk3`` in shift, the two clock trees are
+* Between group 3 and the ring domain, both on ``scan_clk3`` in shift, the two clock trees are
   built apart, and the latch turns a race on one edge into half a period of margin.
 
-The latch does not add a shift cycle: a chain of n flops delivers its first bit at
+The latch does not add a shift cycle. A chain of n flops delivers its first bit at
 ``scan_out`` after exactly n shift edges, whatever its lockups.
 
 Shift and capture
 -----------------
 
-1. Set ``test_mode`` to 1. The clock muxes pass the scan clocks and the reset synchronizers
-   are bypassed, so ``core_rst_n`` and ``ring_rst_n`` reach the flops directly. Hold both
-   resets high.
+1. With ``core_clk``, ``ring_clk`` and every scan clock low, set ``test_mode`` to 1. The clock
+   muxes are plain multiplexers, so ``test_mode`` must not change while any clock runs. The
+   muxes then pass the scan clocks, and the reset synchronizers are bypassed, so ``core_rst_n``
+   and ``ring_rst_n`` reach the flops directly. Hold both resets high, since a reset clears
+   every flop at once.
 2. Set ``scan_en`` to 1. Every scan flop loads SCD, every clock gate is forced open through
    its SCE pin, and the SRAMs are held idle.
 3. Shift with ``scan_clk0`` to ``scan_clk3`` rising at 0, 6, 12 and 18 ns of the 50 ns period,
    each high for 25 ns, for as many cycles as the longest chain holds flops. Shorter chains
    take leading padding bits.
-4. Capture: set ``scan_en`` to 0 and pulse all four scan clocks in phase at 20 MHz.
+4. Set ``scan_en`` to 0 and capture. The scan clocks are timed in phase at 20 MHz in capture,
+   and each capture cycle pulses exactly one of them, rising at 0 ns of its period, while the
+   other three stay low. The four clocks come from separate tester channels, so their skew at
+   the pins is not under the block's control. With one clock a cycle, data launched by another
+   group is static while it is captured, and tester skew cannot cause a race. The resets may be
+   pulsed in a capture cycle, and are timed as inputs then.
 5. Set ``scan_en`` to 1 and shift the response out while the next pattern shifts in.
+6. To leave test mode, stop every scan clock low and set ``scan_en`` and ``test_mode`` to 0.
+   Every flop, the synchronizers' included, then holds scan data, so both resets must be applied
+   for their minimum lengths with the functional clocks running before functional use.
+
+``scan_en`` changes only between 25 and 40 ns of a period, in shift and capture alike. Group
+3's edge, the last of a period, leaves its pin at 18 ns and reaches its flops by about 20.6 ns at
+the slow corner (latest ``scan_clk3`` pin at 2.58 ns in the clock tree stage of ``route-5``), and
+the next edge, group 0's at 50 ns, reaches its first pins under 1 ns later. The window leaves
+at least 4 ns after the one and 10 ns before the other for the ``scan_en`` tree and the flops'
+setup and hold. A clock gate takes the new ``scan_en`` while its clock is low, and every group
+has a low phase between the window and its next rising edge. The window is derived, not timed,
+because each mode's constraints hold ``scan_en`` and ``test_mode`` constant.
 
 The test pins are timed against the scan clock of the flop behind them, with 40% of the
 period each way, as in the shift constraints.
@@ -132,9 +179,12 @@ period each way, as in the shift constraints.
    * - ``scan_out[i]``
      - clock of chain i's last flop
      - valid 30 ns after that clock's rising edge, held until its next one
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - ``scan_clk0``
-     - change between 0 and 20 ns after its rising edge
+     - changes between 25 and 40 ns after its rising edge (derived above, not timed)
+   * - ``test_mode``
+     - none
+     - changes only while every clock is low
 
 A tester that drives every scan input at one time can do so between 18 and 20 ns of the
 period, which lies in every group's window. It can strobe every scan output between 48 and
@@ -204,54 +254,52 @@ settings against the floorplan and scan targets:
        --chains build/pnr/scan_chains.json --settings flow/floorplan.tcl [--frozen]
 
 It prints each check with PASS or FAIL and its figure, and exits non-zero on a failure or on
-input that it cannot read. Both scripts were seen to fail on bad inputs kept in
+input that it cannot read. All three scripts were seen to fail on bad inputs kept in
 ``tests/cases``. The layout in ``tests/cases/targets/bad.def`` fails all eleven checks, and
 ``--expect-fail tests/cases/targets/bad_failures.txt`` turns that into a self-test that passes
 only when exactly those checks fail. The netlist in ``tests/cases/scan_shift`` passes the
 simulation, while its copy without one lockup and a chain file with one length wrong each fail
-it.
+it. ``tests/cases/scan_table/self_test`` writes the tables from a small chain description and
+checks them, then expects the check to fail on a copy of the tables with a chain missing, an
+extra chain and a wrong port, group, length, lockup and group count, seven differences in all,
+and on a chain description whose length disagrees with its flops, a table without the
+generator's note and missing files.
 
 Results
 -------
 
-The figures below come from the first placement of the full design by the flow (stages
-``5_global`` and ``6_place`` in ``build/pnr``), at a point where the ring node held no flops
-yet. They will move as the units fill in.
+On the routed layout of ``route-5`` (commit 9e9ce9a), in the project's own checks of its
+sign-off run ``signoff-2``:
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - scan flops
-     - units
-   * - 0
-     - 2,316
-     - lane 0 (2,290), ``u_crossbar`` (24), ``u_core_reset_sync`` (2)
-   * - 1
-     - 5,791
-     - ``u_lookup`` (3,501), lane 1 (2,290)
-   * - 2
-     - 4,607
-     - ``u_session_controller`` (2,317), lane 2 (2,290)
-   * - 3
-     - 2,361
-     - lane 3 (2,290), ``u_program_list`` (71)
+   * - target
+     - limit
+     - result
+   * - chains
+     - at most 12, lengths within 1%
+     - 12 chains of 1,406 or 1,407 flops, 0.07% apart
+   * - stagger groups
+     - within 5%
+     - 4,126, 4,285, 4,314 and 4,148 flops, 4.56% apart
+   * - crossings
+     - a lockup latch at each
+     - 4 crossings, 4 lockup latches
+   * - scan shift through every chain
+     - every bit out after the chain's length
+     - 12 of 12 chains pass
 
-The groups differ by 150%, far over the 5% limit, so the stagger target is not met. The mean
-is 3,769 flops, and each lane slice brings 2,290 of them, so every group needs about 1,480
-flops of common units. The lookup and the session controller must be split between groups.
-The stitch's plan moves 1,453 flops from group 1 to group 0, 569 from group 1 to group 3 and
-838 from group 2 to group 3.
-
-The 12 chains hold 1,256 or 1,257 flops each (0.08% apart). Chains 1, 6 and 10 cross from
-one group into the next through ``scan_lockup_1_0``, ``scan_lockup_6_0`` and
-``scan_lockup_10_0``, and the chain wire between flops is 294 mm after global placement.
-The target check passes every check but the stagger groups on ``6_place.def``, and the scan
-shift simulation of ``6_place.v`` passes all 12 chains.
+The groups leave 0.44 points to the 5% limit, so a change of RTL that adds flops to group 2
+(the largest) or takes them from group 0 (the smallest) can break the stagger target. The
+section contexts added after RTL freeze put flops into every lane, so the closure layout will
+change these figures.
 
 Not covered
 -----------
 
 * Patterns and fault coverage: no ATPG has been run.
-* The ``scan_en`` buffer tree is left to the flow's repair after stitching.
+* Capture, the ``scan_en`` change and ``test_mode`` switching are not simulated, and no timing
+  run checks the ``scan_en`` and ``test_mode`` changes.
+* The ``scan_en`` buffer tree is built by the clock tree stage's electrical repair.
 * Hold on scan paths within a group rests on the flow's hold repair in the shift mode.
