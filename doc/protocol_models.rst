@@ -303,13 +303,15 @@ assertion in the RTL is to cover it.
        checks at the match that a forwarded row belongs to the channel read from the flop.
      - ``+test=models``, step L1 and L2. S moves between two channels 20 times, so every JOIN
        meets the other channel's live version, with PMT headers at -2 to 17 cycles from the
-       JOIN's transfer. The assertion at the match has not been written.
+       JOIN's transfer. The assertion ``forwarded_row_channel`` checks the match, and was seen to fail
+       on a copy whose controller sets the channel flop at the flip.
    * - L2
      - JOIN S with a header of S taken by the lookup in each of the first eight cycles after the
        command, one run for each offset. An assertion in ``session_lookup`` compares the state word
        and counters used at the match with a shadow copy written in queue order.
      - ``+test=models``, the same sweep, with each offset as one step of the run. The ports show
-       only the outcome. The shadow-copy assertion has not been written.
+       only the outcome. The assertions ``newest_state_read`` and ``newest_counter_read`` check the
+       shadow copies, and were seen to fail on copies whose queues drain in a read's capture cycle.
    * - L3
      - As L2, and also a video header of S captured in the cycle that the buffer accepts S's first
        PMT. The video must be forwarded, since the bypass carries PMT-seen to its match.

@@ -825,4 +825,63 @@ module session_lookup
     end
   end
 
+  // ROW CHANNEL CHECK
+  // Each PID-map row is marked with its session's channel flop at the write. A forwarded packet's
+  // row must carry the channel that its lookup read from the flop (model case L1). The marks feed
+  // only the check, so synthesis removes them.
+  logic [5:0] row_channel [2][256];
+  logic [5:0] s2_row_channel;
+  logic [5:0] s3_row_channel;
+
+  always_ff @(posedge clk) begin
+    if (row_write_go) begin
+      row_channel[row_write_version][row_write_session] <= session_channel[row_write_session];
+    end
+    s2_row_channel <= row_channel[lookup_version][lookup_session];
+    s3_row_channel <= s2_row_channel;
+  end
+
+  forwarded_row_channel : assert property (@(posedge clk) disable iff (!rst_n)
+    s3_valid && forward |-> s3_row_channel == s3_channel);
+
+  // NEWEST VALUE CHECKS
+  // Shadow copies take every push into the two write queues, which is the order of the writes. A
+  // read at the match must see the newest value pushed before its match cycle (model case L2).
+  // Only words pushed since the core reset are compared, and the copies too are removed in
+  // synthesis.
+  logic [63:0]  state_shadow [256];
+  logic [31:0]  counter_shadow [256];
+  logic [255:0] state_shadow_valid;
+  logic [255:0] counter_shadow_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_shadow_valid <= '0;
+      counter_shadow_valid <= '0;
+    end else begin
+      if (state_push) begin
+        state_shadow_valid[state_push_session] <= 1'b1;
+      end
+      if (counter_push) begin
+        counter_shadow_valid[counter_push_session] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_push) begin
+      state_shadow[state_push_session] <= state_push_data;
+    end
+    if (counter_push) begin
+      counter_shadow[counter_push_session] <= counter_push_data;
+    end
+  end
+
+  newest_state_read : assert property (@(posedge clk) disable iff (!rst_n)
+    (s3_valid || s3_pmt_valid || s3_state_read) && state_shadow_valid[s3_session]
+      |-> state_newest == state_shadow[s3_session]);
+
+  newest_counter_read : assert property (@(posedge clk) disable iff (!rst_n)
+    s3_valid && counter_shadow_valid[s3_session] |-> counter_newest == counter_shadow[s3_session]);
+
 endmodule

@@ -4,6 +4,8 @@
   localparam int LIMITS_CAP_FIRST = 200;       // sessions 200 to 215 serve the slot caps
   localparam int LIMITS_STALE_FIRST = 236;     // sessions 236 to 239 serve the stale drops
   localparam int LIMITS_SHARED = 252;          // session sent on every ingress lane
+  localparam int LIMITS_BURST = 225;           // bursts on ingress lane 1 for egress lane 2
+  localparam int LIMITS_BURST_FLIP = 229;      // sessions 229 and 233 join during a burst, for a PAT
 
   task automatic limits_register_map(output bit [15:0] addresses[$]);
     addresses.delete();
@@ -369,6 +371,127 @@
     end
   endtask
 
+  // BURST BOUND
+  // One session sends back-to-back packets from ingress lane 1 to a channel of egress lane 2, so
+  // the headers are 47 cycles apart. Packet j keeps its slot under the cap when the egress port
+  // has taken word 41 of packet j-4 by cycle 47j + 3 after the first header. The pattern below
+  // sets tready for the next sampling edge 1 ns after this one, so the monitor never races it.
+  int     burst_lane;                          // egress lane under the pattern, -1 for none
+  longint burst_start;                         // bench cycle of the first header's transfer
+  int     burst_period;                        // tready high in one cycle of every burst_period
+  int     burst_late;                          // tready low before this cycle
+
+  task automatic limits_ready_pattern();
+    longint offset;
+    forever begin
+      @(negedge core_clk);
+      #1;
+      if (burst_lane >= 0) begin
+        offset = cycle + 1 - burst_start;
+        ready_percent[burst_lane] = (offset >= burst_late && offset % burst_period == 0) ? 100 : 0;
+      end
+    end
+  endtask
+
+  // A dropped index of -1 expects no drop, and one of -2 expects one drop at any packet from 4 on.
+  // A flip session, when given, joins after the fifth header, so that its PAT goes between packets.
+  task automatic limits_burst(input session_source source, input int period, input int late, input int count,
+                              input int dropped, input int flip);
+    ingress_item items[$];
+    bit kept[$];
+    int drops_before[LANES];
+    int drops_after[LANES];
+    int egress;
+    int missing;
+    int lost;
+    string what;
+    bit [3:0] code;
+    egress = source.channel / lane_channels;
+    what = $sformatf("limits: burst of %0d with tready 1 in %0d from cycle %0d", count, period, late);
+    if (flip >= 0)
+      what = {what, " and a PAT"};
+    wait_lanes_idle();
+    wait_cycles(3 * PACKET_WORDS);
+    limits_read_lanes(REG_LANE_COUNTS + 16'd3, 4, drops_before);
+    burst_start = cycle + 20;
+    burst_period = period;
+    burst_late = late;
+    burst_lane = egress;
+    if (dropped != -1) begin
+      board.drop_from[egress] = burst_start;
+      board.drop_until[egress] = -1;
+    end
+    for (int k = 0; k < count; k++) begin
+      items.push_back(send_es(source, 0));
+      kept.push_back(dropped == -2 || k != dropped);
+    end
+    items[0].start_cycle = burst_start;
+    if (flip >= 0) begin
+      wait_item(items[4]);
+      limits_join(sources[flip], channel_of(egress, 0), 16'd100, 0, code);
+      if (code != CODE_OK)
+        fail($sformatf("%s: JOIN of session %0d answered %s", what, flip, code_name(code)));
+    end
+    foreach (items[n])
+      wait_item(items[n]);
+    if (items[0].header_edge - 1 != burst_start || items[count - 1].header_edge - items[0].header_edge != 47 * (count - 1))
+      fail($sformatf("%s: bench: headers from cycle %0d to %0d, expected %0d and 47 apart", what,
+                     items[0].header_edge - 1, items[count - 1].header_edge - 1, burst_start));
+    limits_wait_out(items, kept, (count + 4) * PACKET_WORDS * period + late);
+    burst_lane = -1;
+    ready_percent[egress] = 100;
+    wait_cycles(3 * PACKET_WORDS);
+    if (dropped != -1)
+      board.drop_until[egress] = cycle;
+    limits_read_lanes(REG_LANE_COUNTS + 16'd3, 4, drops_after);
+    if (drops_after[source.lane] - drops_before[source.lane] != (dropped == -1 ? 0 : 1))
+      fail($sformatf("%s: BUFFER_DROPS[%0d] rose by %0d, expected %0d", what, source.lane,
+                     drops_after[source.lane] - drops_before[source.lane], dropped == -1 ? 0 : 1));
+    missing = 0;
+    lost = -1;
+    foreach (items[n])
+      if (!board.out_first.exists(items[n].serial)) begin
+        missing++;
+        lost = n;
+      end
+    if (dropped == -2) begin
+      if (missing != 1 || lost < 4)
+        fail($sformatf("%s: %0d packets missing, the last at %0d, expected one from packet 4 on", what, missing, lost));
+    end else begin
+      foreach (items[n])
+        limits_expect_out(items[n], kept[n], $sformatf("%s, packet %0d", what, n));
+    end
+  endtask
+
+  // Rows of the bound: tready in every cycle, from the start or from cycle 150 (91 with a PAT of 59
+  // cycles), and tready one cycle in 2 and in 3. The stalled lane's row, 4 packets, is the slot caps
+  // step.
+  task automatic limits_burst_bound();
+    session_source source;
+    ingress_item pmt;
+    bit [3:0] code;
+    note("limits: burst bound of one ingress and egress lane pair");
+    source = sources[LIMITS_BURST];
+    limits_join(source, channel_of(2, lane_channels - 2), 16'd500, 1, code);
+    if (code != CODE_OK)
+      fail($sformatf("limits: JOIN of session %0d answered %s", source.tag, code_name(code)));
+    pmt = send_pmt(source);
+    wait_item(pmt);
+    burst_lane = -1;
+    fork
+      limits_ready_pattern();
+    join_none
+    limits_burst(source, 1, 0, 24, -1, -1);
+    limits_burst(source, 1, 150, 12, -1, -1);
+    limits_burst(source, 1, 151, 12, 4, -1);
+    limits_burst(source, 1, 91, 20, -1, LIMITS_BURST_FLIP);
+    limits_burst(source, 1, 92, 20, -2, LIMITS_BURST_FLIP + 4);
+    limits_burst(source, 2, 0, 7, -1, -1);
+    limits_burst(source, 2, 0, 8, 7, -1);
+    limits_burst(source, 3, 0, 5, -1, -1);
+    limits_burst(source, 3, 0, 6, 5, -1);
+  endtask
+
   // A bad sync byte, a PMT that does not fit and a short packet on every lane
   task automatic limits_counted_errors();
     session_source source;
@@ -389,7 +512,7 @@
       layout.version = source.upstream_version;
       layout.pcr_pid = source.video_pid;
       layout.add_stream(8'h02, source.video_pid, 3);
-      layout.force_section_length = 181;
+      layout.force_section_length = 1022;
       source.pmt_counter++;
       serial = new_serial();
       void'(queue_packet(l, source.tag, pmt_packet(layout, source.pmt_counter, serial), serial));
@@ -442,6 +565,7 @@
     limits_slot_caps();
     limits_stale_drops();
     limits_shared_session();
+    limits_burst_bound();
     limits_counted_errors();
     stop_traffic = 1;
     quiesce(1000);
