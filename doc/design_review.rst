@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show. A second review
-of the plan added six cases (rows S1 to S6). The table keeps each failing case, its severity, the
+of the plan added six cases (rows S1 to S6), and the review of the change for PMT sections over
+several packets added rows S7 to S19. The table keeps each failing case, its severity, the
 fix or the reason for none, and the bench run (``+test=NAME`` of ``sdvmux_tb``), model or layout
 run that covers it. Rows marked open are still open and are listed in the README.
 
@@ -123,10 +124,16 @@ run that covers it. Rows marked open are still open and are listed in the README
    * - S3
      - Bursts overflow the slot cap although the average bandwidth is within capacity.
      - serious
-     - Open. The cap and its consequence are derived in the plan, but no burst bound has been
-       agreed with the headend and the modulators.
-     - ``limits`` (slot caps): a burst of five packets for one stalled egress lane keeps exactly
-       four and counts one drop, so the case holds as stated
+     - Fixed in the specification. The bound is derived in the plan and stated in the interface
+       specification as a requirement: modulators that take a word every cycle, with which a lane
+       pair keeps bursts of any length and 139 cycles of slack, or else at most 4 packets back to
+       back for a lane pair. The cap stays at 4, since a larger one gives up the isolation and adds
+       about one packet of burst a slot for a slow modulator.
+     - ``limits`` (burst bound): 24 packets kept with ``tready`` always high. 12 packets kept
+       with ``tready`` low to cycle 149, and packet 4 dropped with it low to cycle 150, and the same
+       at cycles 90 and 91 with a PAT in the burst. 7 packets kept and 8 with one drop at one cycle
+       in 2, and 5 and 6 at one cycle in 3. ``BUFFER_DROPS`` rises by exactly 0 or 1 each time.
+       ``limits`` (slot caps) keeps 4 for a stalled lane.
    * - S4
      - In capture, tester skew between the separate scan clocks breaks hold between groups.
      - serious
@@ -145,3 +152,94 @@ run that covers it. Rows marked open are still open and are listed in the README
      - Fixed. PMT-seen is set when the buffer accepts the PMT's slot.
      - switchover model, ``stall``, ``models`` step S2 (a first PMT dropped at the cap, then video
        that must not go out)
+   * - S7
+     - Two start packets of different sessions decided back to back on one lane both find the same context
+       free, because the table is written only at the first packet's last word. One section is
+       overwritten and lost at every repetition.
+     - serious
+     - Fixed in the plan. The context is allocated (valid and session) at the fit decision, and the write-
+       back goes by index.
+     - ``pmt`` (section scenarios)
+   * - S8
+     - A middle packet dropped at the buffer rule closes its section in cycle 7, and its own write-back 40
+       cycles later opens it again, so the next packet completes a section that the receiver never
+       got whole and PMT-seen is set.
+     - serious
+     - Fixed in the plan. The buffer flags the lane's packet in flight, whose write-back becomes a close,
+       and only for a PMT packet of an open section.
+     - ``pmt`` (section scenarios)
+   * - S9
+     - An elementary_PID whose first byte ends a packet closes the section. The layout repeats with every
+       repetition of the PMT, so the program never shows video.
+     - serious
+     - Fixed in the specification. The first byte is written from the map's top five output bits where the
+       candidate entries agree, and the second byte is checked in the next packet. Only disagreeing
+       candidates still close the section, and the headend requirement says so.
+     - ``pmt`` (section scenarios)
+   * - S10
+     - The mirror copy of a LEAVE can finish while a packet of the session, dropped at the buffer, is still
+       passing the lane behind a source gap. Its write-back after the free leaves a context open for
+       a session that is not joined.
+     - moderate
+     - Fixed in the plan. A free for the session of the packet in flight waits for that packet's write-back
+       and turns it into a close.
+     - ``pmt`` (section scenarios)
+   * - S11
+     - A section completed by the packet in the rewrite still counts as open for the next start packet of
+       another session, which is then dropped although the bound is kept.
+     - moderate
+     - Fixed in the plan. A packet known at its fit decision to complete its section marks the context free
+       for the next decision. A close found only at the last word frees the context one packet
+       later, as the specification states.
+     - ``pmt`` (section scenarios)
+   * - S12
+     - A single-packet PMT needs a free context under the proposed fit rule, so it is dropped while four
+       long sections are open.
+     - moderate
+     - Fixed in the specification. A section that ends in its start packet needs no context.
+     - ``pmt`` (section scenarios)
+   * - S13
+     - A packet of the section accepted and then dropped as stale at the egress lane after a flip leaves a
+       record and PMT-seen for a section that the receiver never got whole.
+     - moderate
+     - Stated in the specification as a residual case, the same as for a single-packet PMT today. Moving
+       the record to the egress lane would break the ordering of the state queue.
+     - ``pmt`` (section scenarios)
+   * - S14
+     - The change's 5,000 cells are judged against the cell ceiling, but the frozen outline is the binding
+       limit: at 1.37 routed cells a synthesized cell it adds about 2 points of utilization.
+     - moderate
+     - The cell count table removes cells that the function does not need, the context is trimmed, and the
+       utilization is measured at placement and stated in the run record.
+     - ``pmt`` (section scenarios)
+   * - S15
+     - A close found at the end of a packet is worded by session, so it would drop the session's video
+       packet behind it, or count a packet twice.
+     - minor
+     - Fixed in the plan. Only a continuation packet of that section judged fitting is turned into a drop,
+       and a packet already dropped is not counted again.
+     - ``pmt`` (section scenarios)
+   * - S16
+     - A short packet inside a section leaves the byte count of the section undefined.
+     - minor
+     - Fixed in the specification. A PMT packet of other than 47 words closes its session's section.
+     - ``pmt`` (section scenarios)
+   * - S17
+     - A packet on the PMT PID with adaptation_field_control 10 closes the section, although it carries no
+       section bytes.
+     - minor
+     - Fixed in the specification. It is forwarded and leaves the section open.
+     - ``pmt`` (section scenarios)
+   * - S18
+     - PMT_ERRORS counts the continuation packets after a JOIN in mid-section, which is normal traffic, so
+       the counter cannot show a fault.
+     - minor
+     - Fixed in the specification. A continuation packet that finds no open section is dropped without a
+       count.
+     - ``pmt`` (section scenarios)
+   * - S19
+     - One buffer drop now loses a whole section, and the specification gave no spacing for a section's
+       packets.
+     - minor
+     - The packets of a section are a burst and must keep to the burst bound under Egress (row S3).
+     - ``pmt`` (section scenarios)

@@ -7,7 +7,7 @@ one address or resource, the outcome is given, or the order is stated to be free
 
 The block has one parameter, ``CHANNELS`` (24 to 48, a multiple of 4). Each egress lane carries
 ``CHANNELS/4`` channels, so the channel width within a lane is ``clog2(CHANNELS/4)`` bits. The
-figures below are for the planned ``CHANNELS = 32``: eight channels a lane and a 3-bit ``tdest``.
+figures below are for the build, ``CHANNELS = 24``: six channels a lane and a 3-bit ``tdest``.
 
 Conventions
 -----------
@@ -172,8 +172,8 @@ Tables and sessions
 -------------------
 
 A session is one switched program, named by its 8-bit tag (256 sessions). While joined, a session
-belongs to one channel (0 to ``CHANNELS-1``), and channel c is carried on egress lane ``c / 8``
-with ``tdest = c mod 8``. A session's packets must all arrive on one ingress lane. Packets of one
+belongs to one channel (0 to ``CHANNELS-1``), and channel c is carried on egress lane ``c / 6``
+with ``tdest = c mod 6``. A session's packets must all arrive on one ingress lane. Packets of one
 session on different lanes are processed, but their relative order is not kept.
 
 Each joined session has a PID map of up to eight entries. An entry holds an input PID, an output
@@ -214,7 +214,7 @@ Each packet is handled in this order. The first rule that applies decides.
    * - the entry is not of kind PMT and the session's PMT-seen flag is clear
      - dropped
      - not counted
-   * - the entry is of kind PMT and the section does not fit the rewrite (below)
+   * - the entry is of kind PMT and the packet does not fit the rewrite (below)
      - dropped
      - ``PMT_ERRORS``
    * - the egress lane already holds 4 slots of this ingress lane's buffer, or the buffer has no
@@ -248,10 +248,83 @@ channel within the lane. Its header is rewritten and every other byte is kept, e
   carries the new counter. So the first packet with payload after a join carries 1.
 * All other header bits are unchanged.
 
-A PMT packet fits the rewrite when it has ``payload_unit_start_indicator`` set,
-``adaptation_field_control`` = 01, ``pointer_field`` = 0, ``table_id`` = 0x02,
-``section_syntax_indicator`` = 1 and a ``section_length`` from 13 to 180, so that the fixed
-fields and the CRC are there and the whole section lies in this packet. The rewrite then changes these fields of the section.
+**PMT sections.** A PMT section takes 3 + ``section_length`` bytes, up to 1,024 (``section_length``
+up to 1,021, ISO/IEC 13818-1, section 2.4.4.8), so it may span up to six packets. The packets of a
+session's PMT PID are of three sorts, and each is checked against the fit rule when it is looked
+up:
+
+* A *start packet* has ``payload_unit_start_indicator`` set. It fits when
+  ``adaptation_field_control`` = 01, ``pointer_field`` = 0, ``table_id`` = 0x02,
+  ``section_syntax_indicator`` = 1 and ``section_length`` is from 13 to 1,021, and, for a section
+  longer than one packet (``section_length`` above 180), its lane has a free section context
+  (below). Its section starts at byte 5 of the packet. A section of up to 183 bytes ends in its
+  start packet and needs no context.
+* A *continuation packet* has ``payload_unit_start_indicator`` clear and ``adaptation_field_control``
+  01 or 11. It fits when its lane holds an open section of its session, its
+  ``adaptation_field_control`` is 01, and its ``continuity_counter`` at the ingress port is one
+  more (modulo 16) than that of the section's packet before it. Its payload, bytes 4 to 187,
+  continues the section.
+* A packet with ``payload_unit_start_indicator`` clear and ``adaptation_field_control`` 10 carries
+  no payload. It is forwarded unchanged apart from its header, and leaves any open section of its
+  session as it is.
+
+A section is open from its start packet until the packet that holds its last CRC byte, which
+closes it. A packet of 47 words that does not fit is dropped and counted in ``PMT_ERRORS``, once,
+except a continuation packet that finds no open section of its session, which is dropped and not
+counted. A PMT packet of other than 47 words is handled as in "Ingress" and closes any open section
+of its session.
+
+**What the headend may send.** These are assumptions about the headend, and the block's behaviour
+beyond each is stated.
+
+* All packets of a section come on one ingress lane, as all packets of a session do. A continuation
+  packet on another lane finds no open section there and is dropped.
+* On each ingress lane, at most four sessions have a section of more than one packet open at once.
+  Each lane has four section contexts (16 over the block). A start packet that fits the other rules
+  on a lane whose four contexts hold sections of other sessions is dropped and counted. Its
+  continuation packets then find no open section and are dropped. A context that its packet's last
+  word frees is free for the lane's start packets from the packet after next, since the next
+  packet's fit is decided while that word is still in the rewrite.
+* An ``elementary_PID`` field that spans a packet boundary is rewritten when the map allows it. The
+  first PID byte, the last byte of its packet, leaves before the second arrives, so it is written
+  from the five PID bits that it holds. When no valid entry of the session has those five bits
+  as the top of its input PID, its five PID bits are written as 1s, since the PID maps to 0x1FFF
+  whatever its second byte is. When every such entry has the same top five bits of its output PID, those are
+  written. The second byte is then mapped in the next packet, and if the whole PID maps to an
+  output PID with other top bits (no entry has it, or a different one), the section closes there
+  without being completed. When the entries differ in their top output bits, the section closes at
+  the packet that holds the first byte, which is forwarded with that byte unchanged. The headend
+  must therefore not give two input PIDs with the same top five bits output PIDs whose top five
+  bits differ, where such a PID can fall across a packet boundary.
+* After a section's CRC, a packet holds only stuffing. A second section starting in the same
+  packet is not supported; its bytes are kept, as every byte after the CRC is.
+* The packets of a section are a burst from one ingress lane to one egress lane, and must keep to
+  the burst bound under "Egress". A packet of the section lost at the buffer rule loses the
+  section.
+
+A section that closes without being completed never reaches a receiver whole: its later packets
+are dropped, and the continuity counter of the entry has advanced for each of them, so a receiver
+discards the section at the gap.
+
+**Closing a section early.** A section closes without being completed when
+
+* a start packet of its session comes on its lane, fitting or not (the new packet is then judged
+  with the context free);
+* a continuation packet of its session does not fit (an adaptation field with payload or a
+  continuity gap), or is not 47 words long;
+* its ``elementary_PID`` rule above closes it;
+* one of its packets is dropped at the buffer rule;
+* its session's LEAVE completes (the mirror copy is done), or the last packet of the session that
+  was looked up before the LEAVE has left the rewrite, whichever is later;
+* the core is reset.
+
+A packet of the session that was looked up before its LEAVE is handled under the old tables as
+usual. Packets looked up after the LEAVE are dropped as for any session not joined. After a JOIN a
+session has no open section, so its continuation packets are dropped until a start packet comes.
+A section that is never continued holds its context until its session's next start packet, its
+LEAVE or a core reset.
+
+The rewrite changes these fields of the section.
 
 .. list-table::
    :header-rows: 1
@@ -276,14 +349,21 @@ the one with the lower index is used, for the lookup and for the rewrite alike. 
 end of the program descriptors, each 5 bytes plus its ``ES_info_length``. An entry whose PID bytes
 would reach into the last four bytes of the section is left unchanged. Bytes after the CRC are kept.
 
+Positions count over the whole section, across packets: the entries are parsed from the end of
+the program descriptors through every packet of the section, and the CRC covers the rewritten bytes
+of all its packets. An entry whose PID bytes would reach into the last four bytes of the section is
+left unchanged even where its first byte ends a packet, and the section does not close for it.
+
 The output PMT version of a session is set by its JOIN command. The session also records the
 ``version_number`` of the last PMT it forwarded. When a forwarded PMT carries a version other than
 the recorded one, the output version is increased by 1 (modulo 32) before it is written into that
-PMT. The first PMT after a join always carries the JOIN's version. The record is made, and the
-session's PMT-seen flag is set, when the PMT has been accepted into its buffer. A PMT dropped at
-the buffer rule therefore changes neither.
-
-Sections that span two packets are not rewritten. Such a PMT is dropped at the fit rule.
+PMT. The first PMT after a join always carries the JOIN's version. ``version_number`` lies in the
+start packet, so the output version is decided there. The record is made, and the session's
+PMT-seen flag is set, when the packet that closes a completed section has been accepted into its
+buffer. A section closed early, or a PMT packet dropped at the buffer rule, therefore changes
+neither, and no video of a session is forwarded before its first completed PMT section has been
+accepted. A packet of the section that is accepted and later dropped as stale at the egress lane
+(under "After the new PAT") does not undo the record. This is the same for a PMT of one packet.
 
 Egress
 ------
@@ -344,6 +424,52 @@ most 16 sessions. The PAT version of every channel is 0 after a core reset and i
 **After the new PAT.** A packet looked up under the old tables of the changed session is dropped
 and counted in ``STALE_DROPS`` of its egress lane. A packet of any other session looked up under
 the old tables is sent, because the other sessions' entries are the same in both versions.
+
+**Burst bound.** The buffer rule is the only limit on bursts. Take the packets of one ingress and
+egress lane pair, and let the header of packet j of the pair be taken in cycle h. The packet takes
+its slot in cycle h + 7, and a slot counts against the cap until 2 cycles after the egress lane has
+read word 46 of its packet. The lane reads one word a cycle at most, never ahead of the buffer's
+writer and at most five words ahead of its port, so it reads word 46 two cycles after the port has
+taken word 41. Packet j therefore keeps its slot when the port has taken word 41 of packet j - 4 by
+cycle h + 3. This is exact while no other egress lane reads the same buffer. Two lanes reading one
+buffer share its read port cycle by cycle, which can delay the read further. Where the other egress
+lanes hold more than 6 of the buffer's 10 slots, the rule looks back as many packets as the pair
+can still hold instead of 4.
+
+At the full ingress rate the headers are 47 cycles apart (h = 47j from the first header). With
+``tready`` high in every cycle the lane reads each word one cycle behind the writer, and the port
+takes word 41 of packet j in cycle 47j + 52, 139 cycles before the rule needs it. A pair then holds
+at most 2 slots, and a burst of any length keeps every packet as long as the lane falls no more
+than those 139 cycles behind. The lane falls behind by 47 cycles for each packet of another
+ingress lane that it sends in between, and by 59 cycles for each PAT and 3 more for each pair of
+programs after the first two, with the program list free for it. ``tready`` low up to cycle 149
+and high from then on keeps every packet of a burst, and low up to cycle 150 drops packet 4. With
+``tready`` high in one cycle of every n, the port takes word 41 of packet j in cycle
+t + 41n + 47nj, where t is the first cycle from 11 on with ``tready`` high. For every phase of the
+pattern this gives these bursts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tready`` high
+     - Largest burst kept whole
+   * - every cycle
+     - no limit
+   * - one cycle in 2
+     - 7 packets
+   * - one cycle in 3 or 4
+     - 5 packets
+   * - one cycle in 5 or more, or never
+     - 4 packets
+
+The block needs the headend and the modulators to keep to one of two rules. Either the modulator
+takes a word in every cycle in which its lane offers one, within the 139 cycles above, which is the
+lowest ready rate at which a burst of any length loses no packet, since one ingress lane alone
+fills an egress lane at that rate. Or the headend sends at most 4 packets back to back for one lane
+pair, the largest burst that no modulator can break, and each later packet of the pair only after
+the port has taken word 41 of the packet four before it. A modulator paced at its channels' rate
+(six channels of 38.8 Mbit/s are 0.06 words a cycle) keeps to neither without a buffer of its own that takes the lane's words
+at one a cycle.
 
 Latency and throughput
 ----------------------

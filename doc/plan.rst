@@ -5,7 +5,7 @@ The block is the video core of an edge QAM chip. Four ingress lanes carry every 
 of a headend multicast as 188-byte transport packets tagged with an 8-bit session. A shared lookup
 keeps the packets of joined sessions, remaps their PIDs and continuity counters, and the lane
 rewrites PMTs in line. Each ingress lane writes its forwarded packets into its own two-port buffer,
-and a crossbar feeds four egress lanes of eight QAM channels from the four buffers. Each egress
+and a crossbar feeds four egress lanes of six QAM channels each from the four buffers. Each egress
 lane inserts regenerated PATs. A session controller joins and leaves sessions and switches each
 channel's tables atomically. What is seen at the ports is specified in ``doc/interface.rst``.
 
@@ -17,9 +17,12 @@ Rates
 
 * An ingress lane moves one 32-bit word a cycle, so a 188-byte packet takes 47 cycles. That is
   3.84 Gbit/s a lane and 15.36 Gbit/s for the four.
-* 32 channels of 38.8 Mbit/s carry 1.24 Gbit/s, so at full load about 8% of the ingress packets
+* The block is built with ``CHANNELS = 24``. Each egress lane carries ``CHANNELS/4`` = 6
+  channels, so channel c goes out on egress lane c / 6.
+* 24 channels of 38.8 Mbit/s carry 931.2 Mbit/s, so at full load about 6% of the ingress packets
   are forwarded.
-* An egress lane carries 8 x 38.8 = 310.4 Mbit/s, one packet every 581 cycles on average.
+* An egress lane carries 6 x 38.8 = 232.8 Mbit/s. A packet is 1,504 bits, so that is one packet
+  every 775 cycles on average.
 * The lookup serves four headers in 47 cycles on average, but takes one a cycle in bursts, since
   all four lanes can present a header in the same cycle.
 
@@ -210,19 +213,25 @@ Sizes and margins
 
 **Buffer slots.** Each egress buffer is one two-port 512 x 32 macro, so it holds 10 slots of 48
 words (480 words, the 48th word of a slot unused so that a slot address is ``slot x 48 + word``).
-A packet takes its slot in cycle 7 and frees it when its egress lane has read word 46. With every
-modulator taking one word a cycle, a slot is held for about 47 cycles plus the wait behind other
-packets of its egress lane.
+A packet takes its slot in cycle 7, and the slot is free for another packet two cycles after its
+egress lane has read word 46. With every modulator taking one word a cycle, a slot is held for 49
+cycles (cycles 7 to 55) plus the wait behind other packets of its egress lane.
 
 **Slot cap.** One egress lane may hold at most 4 of the 10 slots of a buffer. Two stalled egress
 lanes then hold 8, and the remaining two lanes still find 2 slots, so a stalled modulator never
-stops another lane. The cap is the price of that isolation. A burst of more than 4 packets from one
-ingress lane to one egress lane, faster than the modulator drains them, loses packets at the
-buffer rule even when the average bandwidth is within capacity. With modulators that take a word
-every cycle, an egress lane drains a packet in 47 cycles, which is the rate at which one ingress
-lane can fill it, so no packet is lost while at most 4 ingress-lane bursts to one egress lane
-overlap. We have not agreed a burst bound with the headend. This is listed as open in the review
-table.
+stops another lane. The cap is the price of that isolation, and it bounds bursts. The interface
+specification gives the bound under "Burst bound" as a requirement on the headend and the
+modulators. With a modulator that takes a word every cycle, a packet's slot is taken in cycle 7
+and can be taken again from cycle 56, two cycles after its egress lane has read word 46 one word
+behind the writer. That is 49 cycles for one packet every 47 cycles, so one lane pair needs 2
+slots at the full ingress rate, and the other 2 of its 4 give 139 cycles (3 x 47 - 2) of slack
+for the PATs and other packets that its egress lane sends meanwhile. A slower modulator keeps each
+slot until 2 cycles after its port has taken word 41, so at r words a cycle the pair falls behind
+by 47(1/r - 1) cycles a packet, and the largest burst kept whole falls from 7 packets at ``tready``
+high one cycle in 2 to 4 for a stalled lane. A larger cap would not mend that. Each slot more
+lengthens the burst by 1/(1 - r) packets, about one for a modulator paced at its channels' rate,
+and a cap of 5 lets two stalled lanes take all 10 slots. We keep the cap at 4 and ask for the rate
+on the modulator side.
 
 **Latency.** 11 cycles for a packet alone and 14 for the last of four aligned headers (table
 above). The lookup serves one header a cycle, so three cycles of wait is the worst case without
@@ -242,6 +251,144 @@ the egress outputs and ``tready`` have 5.4 ns outside the block each way. Inside
 remain 8.333 - 0.25 - 5.4 = 2.68 ns, less the clock insertion delay. Every egress output comes
 straight from a flop, and ``tready`` feeds only the control of a two-entry skid register at the
 east edge.
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimate about 30,000 cells and 11 SRAMs. Synthesis of the RTL at
+``CHANNELS = 24``, with every unit and macro at full size, gives 62,427 cells and 16,873
+registers beside the 11 macros. Cells are counted as the sign-off's size check counts them, with
+registers and clock gates and without buffers, ties and macros. Synthesis adds 3,571 buffers and
+2 ties, for 66,011 cells in all with the macros. We therefore plan the block at 62,500 cells and
+17,000 registers (66,000 cells with buffers and ties), about twice the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells each
+     - Registers each
+     - Cells
+     - Registers
+   * - Session lookup
+     - 1
+     - 13,560
+     - 3,423
+     - 13,560
+     - 3,423
+   * - Egress lane
+     - 4
+     - 3,346
+     - 763
+     - 13,384
+     - 3,052
+   * - PMT rewrite
+     - 4
+     - 2,660
+     - 422
+     - 10,640
+     - 1,688
+   * - Session controller
+     - 1
+     - 7,360
+     - 2,053
+     - 7,360
+     - 2,053
+   * - Egress buffer
+     - 4
+     - 1,507
+     - 487
+     - 6,029
+     - 1,948
+   * - Ingress lane
+     - 4
+     - 1,317
+     - 726
+     - 5,267
+     - 2,904
+   * - Configuration registers
+     - 1
+     - 3,956
+     - 1,494
+     - 3,956
+     - 1,494
+   * - Between units
+     -
+     -
+     -
+     - 1,596
+     - 0
+   * - Ring node
+     - 1
+     - 471
+     - 212
+     - 471
+     - 212
+   * - Program list
+     - 1
+     - 185
+     - 71
+     - 185
+     - 71
+   * - Crossbar
+     - 1
+     - 39
+     - 24
+     - 39
+     - 24
+   * - Clock muxes, reset synchronizers
+     - 5 + 2
+     -
+     -
+     - 11
+     - 4
+   * - Total
+     -
+     -
+     -
+     - 62,498
+     - 16,873
+
+The four instances of a lane unit differ by under 2%, and the table gives their mean. The large
+units are set by the following:
+
+* The lookup is mostly its session channel array: 256 entries of 6 bits in flops, each behind its
+  own clock gate, and five 256-way selects of it. Each ingress lane has a select of its own, so
+  that the channel is found in parallel with the arbitration, and the fifth answers the
+  controller's channel query. One select takes about 1,570 cells, so the array and its selects
+  come to about 9,600 cells. The 48 in-flight counts, the row capture, the result register and
+  the two write queues make up most of the rest.
+* An egress lane holds the PAT builder with its CRC-32 and the program-list reads, 45 flops of
+  PAT and version state for each of its six channels (among them a 16-bit period count with its
+  compare against ``PAT_INTERVAL``), and the three-word output FIFO with the skid and output
+  registers.
+* A PMT rewrite has three CRC-32 networks (the word update, the late PID change and the tail
+  change), the match of a PID against the 8 map entries, and 232 flops of map context.
+* The controller keeps 33 flops of committed bandwidth and used program slots for each channel
+  (792 in all), the 256 joined flags with their select and write decode, the staging row and the
+  mirror row hold (232 flops each) and four change records.
+* An egress buffer is mostly its four egress queues of four 19-bit entries (304 flops). An
+  ingress lane is mostly its held lookup result (269 flops, with the PMT context) and its
+  8-word FIFO (272 flops).
+* The configuration registers hold 1,152 flops of capacity, stream ID and PAT interval, twenty
+  16-bit saturating counters and the 116-way read select over them.
+
+The table comes from the same synthesis with the module hierarchy kept, where the cells of the
+flat optimization are grouped back into their modules. Cells that the optimization shares across
+a border stay at the top (the row "Between units"). Most of them are the crossbar's request
+checks and read selects, which take 1,078 cells when the crossbar is built alone. The grouped
+run has the same 16,873 registers and 62,498 cells, 71 more than the flat count. The difference
+is 71 inverters, and the grouped run also has 907 more buffers at the module borders. Every other
+cell type has the same count. With closed borders, where each module is built where it stands,
+the units add up to 66,514 cells and 17,025 registers instead, 6.5% more, because no constant or
+shared term crosses a border and registers that nothing reads are kept.
+
+Every figure here comes from a clean export of commit 9bb8443 in ``build/h_size/src``, with four
+threads. The flat count is from ``make synth THREADS=4 BUILD=../flat`` run in that folder, and
+the table from the synthesis script of ``tools/`` with one line added to keep the hierarchy and
+its reports and netlist written by module (``build/h_size/across``). The closed-border figures
+are from the same script with closed borders (``build/h_size/in_place``).
 
 Clocks, resets and modes
 ------------------------
@@ -312,6 +459,98 @@ set by what each reset must clear.
 After the core reset the controller sweeps every table, one address a cycle, for 512 cycles. The
 lanes hold ``tready`` low and the session port holds ``session_command_ready`` low until the sweep
 ends.
+
+PMT sections over several packets
+---------------------------------
+
+This is a change after the RTL freeze, for review case S2 (``doc/design_review.rst``): a PMT
+section may span up to six packets, and the requirements ask for every PMT to be rewritten in line.
+What the ports see, and what the headend may send, is in ``doc/interface.rst`` under "PMT
+sections". The change was reviewed before its RTL (rows S7 to S19 of the review table).
+
+**Section contexts.** Each ingress lane gets a table of four section contexts in flops. A section
+that ends in its start packet takes none. A context holds what the rewrite needs to take up a
+section where the last packet left it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - valid, session
+     - 1 + 8
+     - which session's section is open
+   * - input continuity counter
+     - 4
+     - the continuation check
+   * - section bytes done
+     - 10
+     - position of the next packet's first payload byte in the section
+   * - section end
+     - 10
+     - position of the first CRC byte, ``section_length`` - 1
+   * - next entry
+     - 10
+     - position of the next elementary stream entry, or none
+   * - split length
+     - 5
+     - flag and top four bits of an ``ES_info_length`` whose first byte ended the last packet
+   * - split PID
+     - 11
+     - flag, the five input and the five written output PID bits of an ``elementary_PID`` whose
+       first byte ended the last packet
+   * - running CRC
+     - 32
+     - CRC register after the last byte of the last packet, the late PID change included
+   * - input and output version
+     - 10
+     - for the version record when the section is completed
+
+That is 101 bits a context, 404 a lane and 1,616 for the block. With the selection, match and
+write-back logic we estimate 4,000 to 5,000 synthesized cells. The limits' ceiling counts
+synthesized cells, and the frozen outline's utilization rises with the routed area, so the change
+is measured at synthesis and placement before it is accepted (runs/ names the figures). The cell
+count table under "Sizes and margins" removes about 2,400 cells that the function does not need, to
+make room.
+
+**Allocation and release.** The lane matches the session tag against its four contexts when it
+takes a header, in the cycles in which the lookup answers, so the latency of 11 and 14 cycles is
+unchanged. With the lookup result it decides the fit and, for a start packet that needs one, writes
+valid and session into a free context at once, so the next header's match and free check see it.
+A packet that is known at its fit decision to complete its section (its payload reaches the last
+CRC byte) marks its context as freed with it, and the next decision may take that context for
+another session; the write-back of the completing packet then leaves the new owner alone.
+
+**Parse state.** The chosen context's parse fields go with the first word to ``pmt_rewrite`` in
+``packet_info``. ``pmt_rewrite`` takes up the parse and the CRC from them instead of from the
+start of a section, and with the packet's last word returns the updated fields, or a close, which
+the lane writes back by context index. Section byte s is in byte lane (s + 1) mod 4 in start and
+continuation packets alike, so the word CRC continues without realignment, and the late PID change
+of a packet's last word folds into the CRC before the write-back. At most one packet of a lane is
+in ``pmt_rewrite`` at a time, but the next packet's fit is decided while the last one is still
+passing through. When the next packet continues the same section, the lane takes the parse fields
+that ``pmt_rewrite`` is about to write back instead of the table's. A close found only at the end
+of a packet (the ``elementary_PID`` rule) turns a following continuation packet of that section,
+judged fitting, into a drop in ``pmt_rewrite``'s output register, counted there. A packet that the
+lane had already dropped is not counted again.
+
+**Buffer drop.** The buffer decides in cycle 7 of a packet, long before that packet's last word
+leaves ``pmt_rewrite``. It tells its lane when it drops a packet of an open section, and the lane
+flags its packet in flight, whose write-back then becomes a close. The version record is made
+when the packet that completes a section is accepted (``pmt_accept_valid``, with the versions that
+the start packet carried), and the lookup merges them into the state word as before. The session's
+next packet is looked up at least 47 cycles later, so it sees the record.
+
+**LEAVE and reset.** When the mirror copy of a LEAVE is done, the controller gives the session tag
+to every lane. A lane frees a context of that session at once, unless its packet in flight is of
+that session: a packet dropped at the buffer releases its count long before its last word leaves
+the lane, and a source may leave gaps, so such a packet can still be passing through after the
+mirror copy. The free then waits for that packet's write-back and turns it into a close. The core
+reset clears every context.
+
+**Throughput.** A lane still takes one packet every 47 cycles, since the context is read while the
+header waits for the lookup and is written back with the last word.
 
 Floorplan
 ---------
