@@ -12,6 +12,7 @@
     "rtl/sram_2p_512x32.sv",
     "rtl/crc32_word.sv",
     "rtl/lookup_write_queue.sv",
+    "rtl/section_table.sv",
     "rtl/ingress_lane.sv",
     "rtl/pmt_rewrite.sv",
     "rtl/session_lookup.sv",

@@ -17,12 +17,18 @@ module egress_buffer #(
   input  logic                              packet_first,
   input  logic                              packet_last,
   input  sdvmux_pkg::packet_info_t          packet_info,
+  input  logic                              packet_cancel,        // with word 1: no section completes
 
   // DROP RELEASE AND COUNT
   output logic                              release_valid,
   output logic [5:0]                        release_channel,
   output logic                              release_version,
   output logic                              buffer_drop,
+
+  // DROP OF A SECTION PACKET
+  output logic                              section_drop_valid,
+  output logic [1:0]                        section_drop_index,
+  output logic                              section_drop_serial,
 
   // PMT ACCEPT
   output logic                              pmt_accept_valid,
@@ -67,7 +73,10 @@ module egress_buffer #(
   logic [31:0]  stage_data;
   logic         stage_first;
   logic         stage_last;
-  packet_info_t stage_info;
+  logic         stage_cancel;
+  /* verilator lint_off UNUSEDSIGNAL */
+  packet_info_t stage_info;                 // the parse position of a continuation is not needed here
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]   stage_lane;
   logic [1:0]   input_lane;
 
@@ -85,10 +94,12 @@ module egress_buffer #(
       stage_valid <= 1'b0;
       stage_first <= 1'b0;
       stage_last <= 1'b0;
+      stage_cancel <= 1'b0;
     end else begin
       stage_valid <= packet_valid;
       stage_first <= packet_first;
       stage_last <= packet_last;
+      stage_cancel <= packet_cancel;
     end
   end
 
@@ -321,12 +332,21 @@ module egress_buffer #(
   end
 
   // DROP AND ACCEPT PULSES
+  // The versions are recorded when the packet that completes a section takes its slot. The accept
+  // waits a cycle for word 1, which can still cancel it. A section packet dropped here closes its
+  // context in the lane.
+  logic accept_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
       release_channel <= 6'd0;
       release_version <= 1'b0;
       buffer_drop <= 1'b0;
+      section_drop_valid <= 1'b0;
+      section_drop_index <= 2'd0;
+      section_drop_serial <= 1'b0;
+      accept_pending <= 1'b0;
       pmt_accept_valid <= 1'b0;
       pmt_accept_session <= 8'd0;
       pmt_accept_input_version <= 5'd0;
@@ -336,10 +356,16 @@ module egress_buffer #(
       release_channel <= stage_info.channel;
       release_version <= stage_info.version;
       buffer_drop <= drop & ~stage_info.drop;
-      pmt_accept_valid <= accept & stage_info.pmt;
-      pmt_accept_session <= stage_info.session;
-      pmt_accept_input_version <= stage_info.input_version;
-      pmt_accept_output_version <= stage_info.output_version;
+      section_drop_valid <= drop & ~stage_info.drop & stage_info.section & stage_info.rewrite;
+      section_drop_index <= stage_info.context_index;
+      section_drop_serial <= stage_info.context_serial;
+      accept_pending <= accept & stage_info.completes;
+      pmt_accept_valid <= accept_pending & ~stage_cancel;
+      if (accept) begin
+        pmt_accept_session <= stage_info.session;
+        pmt_accept_input_version <= stage_info.input_version;
+        pmt_accept_output_version <= stage_info.output_version;
+      end
     end
   end
 

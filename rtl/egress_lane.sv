@@ -306,10 +306,13 @@ module egress_lane #(
   logic [1:0]            data_buffer;
   logic [3:0]            data_slot;
   logic [5:0]            data_word;
-  logic [8:0]            data_address;
+  logic [8:4]            data_address;          // bits 3 to 0 are those of data_word, since slot bases are multiples of 16
   logic [DEST_WIDTH-1:0] data_dest;
   logic                  data_version;
   logic                  data_last_read;
+  logic [8:0]            chosen_base;
+
+  assign chosen_base = slot_base(chosen_entry.slot);
 
   always_comb begin
     // Word 0 is never ahead of an open writer, whose count is at least 1, so the registered slot
@@ -319,13 +322,13 @@ module egress_lane #(
       read_request_buffer = chosen_buffer;
       read_request_slot = data_slot;
       read_request_word = 6'd0;
-      read_request_address = slot_base(chosen_entry.slot);
+      read_request_address = chosen_base;
     end else begin
       read_request_valid = state == STATE_DATA && credit_ok;
       read_request_buffer = data_buffer;
       read_request_slot = data_slot;
       read_request_word = data_word;
-      read_request_address = data_address;
+      read_request_address = {data_address, data_word[3:0]};
     end
   end
 
@@ -359,20 +362,15 @@ module egress_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_word <= 6'd0;
-      data_address <= 9'd0;
+      data_address <= 5'd0;
       last_buffer <= 2'd3;
     end else begin
       if (packet_take) begin
-        if (read_grant) begin
-          data_word <= 6'd1;
-          data_address <= slot_base(chosen_entry.slot) | 9'd1;
-        end else begin
-          data_word <= 6'd0;
-          data_address <= slot_base(chosen_entry.slot);
-        end
+        data_word <= read_grant ? 6'd1 : 6'd0;
+        data_address <= chosen_base[8:4];
       end else if (state == STATE_DATA && read_grant) begin
         data_word <= data_word + 6'd1;
-        data_address <= data_address + 9'd1;
+        data_address <= data_address + 5'(data_word[3:0] == 4'hF);
       end
       if (stale_take || packet_take) begin
         last_buffer <= chosen_buffer;
@@ -400,6 +398,8 @@ module egress_lane #(
   // PAT CONTROL
   logic [DEST_WIDTH-1:0] pat_channel;
   logic [5:0]            pat_channel_number;
+
+  assign pat_channel_number = 6'(FIRST_CHANNEL) + 6'(pat_channel);
   logic                  pat_flip;
   logic [4:0]            pat_version_value;
   logic                  pat_table_version;
@@ -536,14 +536,12 @@ module egress_lane #(
   always_ff @(posedge start_clock or negedge rst_n) begin
     if (!rst_n) begin
       pat_channel <= '0;
-      pat_channel_number <= 6'd0;
       pat_flip <= 1'b0;
       pat_version_value <= 5'd0;
       pat_continuity_value <= 4'd0;
       pat_table_version <= 1'b0;
     end else begin
       pat_channel <= due_channel;
-      pat_channel_number <= 6'(FIRST_CHANNEL) + 6'(due_channel);
       pat_flip <= flip_due[due_channel];
       pat_version_value <= pat_version[due_channel];
       pat_continuity_value <= pat_continuity[due_channel];
@@ -711,7 +709,7 @@ module egress_lane #(
   word_tag_t  read_tag_1;
   word_tag_t  read_tag_2;
   logic       pat_stage;
-  lane_word_t pat_stage_word;
+  logic [31:0] pat_stage_data;                // its tag is read_tag_1, loaded from the same issue_tag
 
   always_comb begin
     if (state == STATE_EMIT) begin
@@ -739,15 +737,14 @@ module egress_lane #(
       read_tag_1 <= '0;
       read_tag_2 <= '0;
       pat_stage <= 1'b0;
-      pat_stage_word <= '0;
+      pat_stage_data <= '0;
     end else begin
       read_stage_1 <= issue_read;
       read_stage_2 <= read_stage_1;
       read_tag_1 <= issue_tag;
       read_tag_2 <= read_tag_1;
       pat_stage <= issue_pat;
-      pat_stage_word.data <= pat_data;
-      pat_stage_word.tag <= issue_tag;
+      pat_stage_data <= pat_data;
     end
   end
 
@@ -769,7 +766,7 @@ module egress_lane #(
   logic                             skid_valid;
 
   assign in_valid = read_stage_2 | pat_stage;
-  assign in_word = read_stage_2 ? {read_data, read_tag_2} : pat_stage_word;
+  assign in_word = read_stage_2 ? {read_data, read_tag_2} : {pat_stage_data, read_tag_1};
   assign fifo_empty = fifo_count == 2'd0;
   assign forward_valid = ~skid_valid & (~fifo_empty | in_valid);
   assign forward_word = fifo_empty ? in_word : fifo_entries[fifo_read];

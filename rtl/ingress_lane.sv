@@ -40,6 +40,27 @@ module ingress_lane
   output packet_info_t   packet_info,
   output pmt_context_t   packet_context,      // with the first word
   output logic [31:0]    lookahead_data,      // word after packet_data, unless packet_last
+  output logic           packet_length_error, // with packet_last, when the packet is not 47 words
+
+  // SECTION CONTEXTS
+  output logic [7:0]     match_session,
+  input  logic [SECTION_CONTEXTS-1:0] context_valid,
+  input  logic [SECTION_CONTEXTS-1:0] context_serial,
+  input  logic [SECTION_CONTEXTS-1:0] match_hit,
+  input  logic [3:0]     match_continuity,
+  input  logic [9:0]     match_end,
+  input  logic [4:0]     match_input_version,
+  input  logic [4:0]     match_output_version,
+  output logic           close_valid,
+  output logic [1:0]     close_index,
+  output logic           open_valid,
+  output logic           open_new,
+  output logic [1:0]     open_index,
+  output logic [7:0]     open_session,
+  output logic [3:0]     open_continuity,
+  output logic [9:0]     open_end,
+  output logic [4:0]     open_input_version,
+  output logic [4:0]     open_output_version,
 
   // COUNT PULSES
   output logic           sync_error,
@@ -50,8 +71,10 @@ module ingress_lane
   localparam int FIFO_DEPTH = 8;
   localparam logic [5:0] LAST_INDEX = 6'(PACKET_WORDS - 1);
   localparam logic [5:0] CUT_INDEX = 6'(PACKET_WORDS);
-  localparam logic [11:0] MIN_SECTION_LENGTH = 12'd13;  // fixed fields and CRC, no loop
-  localparam logic [11:0] MAX_SECTION_LENGTH = 12'd180;
+  localparam logic [11:0] MIN_SECTION_LENGTH = 12'd13;    // fixed fields and CRC, no loop
+  localparam logic [11:0] MAX_SECTION_LENGTH = 12'd1021;
+  localparam logic [11:0] SINGLE_SECTION_LENGTH = 12'd180; // ends in its start packet
+  localparam logic [9:0]  LAST_CRC_START = 10'd184;        // CRC that ends in the packet
 
   // PORT REGISTER
   logic        ready;
@@ -189,6 +212,7 @@ module ingress_lane
   logic [FIFO_DEPTH-1:0][31:0] fifo_data;
   logic [FIFO_DEPTH-1:0]       fifo_first;
   logic [FIFO_DEPTH-1:0]       fifo_last;
+  logic [FIFO_DEPTH-1:0]       fifo_error;
   logic [FIFO_DEPTH-1:0]       fifo_clock;
   logic [2:0]                  write_pointer;
   logic [2:0]                  read_pointer;
@@ -208,16 +232,19 @@ module ingress_lane
     logic [31:0] entry_data;
     logic        entry_first;
     logic        entry_last;
+    logic        entry_error;
 
     always_ff @(posedge fifo_clock[i]) begin
       entry_data <= port_data;
       entry_first <= port_index == 6'd0;
       entry_last <= port_last || port_index == LAST_INDEX;
+      entry_error <= port_last != (port_index == LAST_INDEX);
     end
 
     assign fifo_data[i] = entry_data;
     assign fifo_first[i] = entry_first;
     assign fifo_last[i] = entry_last;
+    assign fifo_error[i] = entry_error;
   end
 
   assign second_pointer = read_pointer + 3'd1;
@@ -245,6 +272,7 @@ module ingress_lane
   logic [31:0] head_data;
   logic        head_first;
   logic        head_last;
+  logic        head_error;
   logic        forwarding;                    // body words of the head packet go out
   logic        next_present;
   logic        pmt_words_present;
@@ -277,12 +305,14 @@ module ingress_lane
       head_valid <= 1'b0;
       head_first <= 1'b0;
       head_last <= 1'b0;
+      head_error <= 1'b0;
       forwarding <= 1'b0;
     end else begin
       if (advance || !head_valid) begin
         head_valid <= next_present;
         head_first <= fifo_first[read_pointer];
         head_last <= fifo_last[read_pointer];
+        head_error <= fifo_error[read_pointer];
       end
       if (header_leaves) begin
         forwarding <= result_now.forward;
@@ -299,36 +329,136 @@ module ingress_lane
 
   assign lookahead_data = head_data;
 
-  // PMT FIT AND VERSION
+  // PMT FIELDS
   logic [15:0] section_head;                  // pointer_field and table_id in word 1
   logic        syntax_indicator;
   logic [11:0] section_length;
-  logic        section_fits;
+  logic        start_packet;                  // payload_unit_start_indicator
+  logic [1:0]  adaptation;
+  logic [3:0]  continuity_in;
+  logic        words_present;                 // words 1 and 2 belong to the packet
   logic [4:0]  input_version;
-  logic [4:0]  output_version;
+  logic [4:0]  start_output_version;
 
   assign section_head = fifo_data[read_pointer][31:16];
   assign syntax_indicator = fifo_data[read_pointer][15];
   assign section_length = fifo_data[read_pointer][11:0];
-
-  assign section_fits = head_data[22]
-                     && head_data[5:4] == 2'b01
-                     && !head_last
-                     && !fifo_last[read_pointer]
-                     && section_head == 16'h0002
-                     && syntax_indicator
-                     && section_length >= MIN_SECTION_LENGTH
-                     && section_length <= MAX_SECTION_LENGTH;
-
+  assign start_packet = head_data[22];
+  assign adaptation = head_data[5:4];
+  assign continuity_in = head_data[3:0];
+  assign words_present = !head_last && !fifo_last[read_pointer];
   assign input_version = fifo_data[second_pointer][13:9];
 
   always_comb begin
     if (result_now.pmt_context.input_version_valid && result_now.pmt_context.input_version != input_version) begin
-      output_version = result_now.pmt_context.output_version + 5'd1;
+      start_output_version = result_now.pmt_context.output_version + 5'd1;
     end else begin
-      output_version = result_now.pmt_context.output_version;
+      start_output_version = result_now.pmt_context.output_version;
     end
   end
+
+  // SECTION MATCH
+  // The session's open section, if any, and the lowest free context. A start packet closes its
+  // own session's section first, so that context counts as free for it.
+  logic                        hit_any;
+  logic [1:0]                  hit_index;
+  logic                        hit_serial;
+  logic [SECTION_CONTEXTS-1:0] context_free;
+  logic                        free_any;
+  logic [1:0]                  free_index;
+
+  assign match_session = request_session;
+
+  always_comb begin
+    hit_any = |match_hit;
+    hit_index = 2'd0;
+    hit_serial = 1'b0;
+    for (int k = 0; k < SECTION_CONTEXTS; k++) begin
+      if (match_hit[k]) begin
+        hit_index = hit_index | 2'(k);
+        hit_serial = context_serial[k];
+      end
+    end
+    context_free = ~context_valid | (match_hit & {SECTION_CONTEXTS{start_packet}});
+    free_any = |context_free;
+    free_index = 2'd0;
+    for (int k = SECTION_CONTEXTS - 1; k >= 0; k--) begin
+      if (context_free[k]) begin
+        free_index = 2'(k);
+      end
+    end
+  end
+
+  // FIT RULE
+  logic start_form;
+  logic long_section;
+  logic start_fits;
+  logic no_payload;
+  logic continuation_fits;
+  logic fits;
+  logic counted;
+  logic completes;
+  logic holds_context;
+  logic rewrite;
+  logic decide;
+
+  assign start_form = start_packet
+                   && adaptation == 2'b01
+                   && words_present
+                   && section_head == 16'h0002
+                   && syntax_indicator
+                   && section_length >= MIN_SECTION_LENGTH
+                   && section_length <= MAX_SECTION_LENGTH;
+  assign long_section = section_length > SINGLE_SECTION_LENGTH;
+  assign start_fits = start_form && (!long_section || free_any);
+
+  // A packet without payload carries no section bytes and leaves the section as it is.
+  assign no_payload = !start_packet && adaptation == 2'b10;
+  assign continuation_fits = !start_packet
+                          && hit_any
+                          && adaptation == 2'b01
+                          && words_present
+                          && continuity_in == match_continuity + 4'd1;
+
+  assign fits = start_packet ? start_fits : (no_payload || continuation_fits);
+  assign counted = !fits && (start_packet || hit_any);
+  assign completes = start_packet ? !long_section : match_end <= LAST_CRC_START;
+  assign rewrite = fits && !no_payload;
+  assign holds_context = start_packet ? start_fits && long_section : hit_any && (continuation_fits || no_payload);
+  assign decide = header_leaves && result_now.pmt;
+
+  // CONTEXT WRITES
+  // The decision is written into the table in the cycle after it, from the descriptor register, so
+  // the table's enables stay off the path from the lookup result. The next header's match comes at
+  // least four cycles later and sees it.
+  logic [1:0] context_index;
+  logic [4:0] section_input_version;
+  logic [4:0] section_output_version;
+
+  assign context_index = start_packet ? free_index : hit_index;
+  assign section_input_version = start_packet ? input_version : match_input_version;
+  assign section_output_version = start_packet ? start_output_version : match_output_version;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+      close_index <= 2'd0;
+      open_valid <= 1'b0;
+      open_continuity <= 4'd0;
+    end else begin
+      close_valid <= decide && hit_any && (start_packet || (!no_payload && (!continuation_fits || completes)));
+      close_index <= hit_index;
+      open_valid <= decide && (start_packet ? start_fits && long_section : continuation_fits && !completes);
+      open_continuity <= continuity_in;
+    end
+  end
+
+  assign open_new = !packet_info.resume;
+  assign open_index = packet_info.context_index;
+  assign open_session = packet_info.session;
+  assign open_end = packet_info.resume ? packet_info.section_end - 10'(CONTINUATION_BYTES) : packet_info.section_end;
+  assign open_input_version = packet_info.input_version;
+  assign open_output_version = packet_info.output_version;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -341,7 +471,7 @@ module ingress_lane
       packet_valid <= emit;
       packet_first <= emit && head_first;
       packet_last <= emit && head_last;
-      pmt_error <= emit && head_first && result_now.pmt && !section_fits;
+      pmt_error <= emit && head_first && result_now.pmt && counted;
     end
   end
 
@@ -352,13 +482,20 @@ module ingress_lane
     end else begin
       packet_data <= head_data;
     end
+    packet_length_error <= head_error;
     packet_info.channel <= result_now.channel;
     packet_info.version <= result_now.version;
     packet_info.session <= request_session;
-    packet_info.pmt <= result_now.pmt;
-    packet_info.drop <= result_now.pmt && !section_fits;
-    packet_info.input_version <= input_version;
-    packet_info.output_version <= output_version;
+    packet_info.drop <= result_now.pmt && !fits;
+    packet_info.rewrite <= result_now.pmt && rewrite;
+    packet_info.resume <= !start_packet;
+    packet_info.section <= result_now.pmt && holds_context;
+    packet_info.completes <= result_now.pmt && rewrite && completes;
+    packet_info.context_index <= context_index;
+    packet_info.context_serial <= start_packet ? !context_serial[free_index] : hit_serial;
+    packet_info.section_end <= start_packet ? section_length[9:0] - 10'd180 : match_end;
+    packet_info.input_version <= section_input_version;
+    packet_info.output_version <= section_output_version;
   end
 
 endmodule

@@ -95,6 +95,7 @@ module sdvmux #(
   localparam int CROSSBAR_GROUP = 0;
   localparam int CONFIG_GROUP = 2;
   localparam int REWRITE_GROUP [4] = '{2, 1, 2, 3};
+  localparam int SECTION_PARSE_GROUP [4] = '{0, 1, 0, 3}; // lane 2's parse state, since group 2 has two rewrites
 
   // CLOCK MUXES
   // One mux per stagger group, so each group's tree starts from its own root at the die centre.
@@ -233,6 +234,8 @@ module sdvmux #(
   logic [63:0]                 program_write_data;
   logic [63:0]                 program_write_mask;
   logic                        program_write_ready;
+  logic                        section_free_valid;
+  logic [7:0]                  section_free_session;
 
   // CONFIGURATION NETS
   logic [CHANNELS-1:0][15:0] capacity;
@@ -303,60 +306,160 @@ module sdvmux #(
     packet_info_t packet_info;
     pmt_context_t packet_context;
     logic [31:0]  lookahead_data;
+    logic         packet_length_error;
     logic         rewritten_valid;
     logic [31:0]  rewritten_data;
     logic         rewritten_first;
     logic         rewritten_last;
     packet_info_t rewritten_info;
+    logic         rewritten_cancel;
+
+    // section context nets
+    logic [7:0]                  match_session;
+    logic [SECTION_CONTEXTS-1:0] context_valid;
+    logic [SECTION_CONTEXTS-1:0] context_serial;
+    logic [SECTION_CONTEXTS-1:0] match_hit;
+    logic [3:0]                  match_continuity;
+    logic [9:0]                  match_end;
+    logic [4:0]                  match_input_version;
+    logic [4:0]                  match_output_version;
+    logic                        close_valid;
+    logic [1:0]                  close_index;
+    logic                        open_valid;
+    logic                        open_new;
+    logic [1:0]                  open_index;
+    logic [7:0]                  open_session;
+    logic [3:0]                  open_continuity;
+    logic [9:0]                  open_end;
+    logic [4:0]                  open_input_version;
+    logic [4:0]                  open_output_version;
+    logic [1:0]                  parse_index;
+    section_parse_t              parse_state;
+    logic                        writeback_valid;
+    logic [1:0]                  writeback_index;
+    logic                        writeback_serial;
+    logic                        writeback_close;
+    logic [7:0]                  writeback_session;
+    section_parse_t              writeback_state;
+    logic                        section_drop_valid;
+    logic [1:0]                  section_drop_index;
+    logic                        section_drop_serial;
 
     ingress_lane #(
       .LANE     (lane),
       .CHANNELS (CHANNELS)
     ) u_ingress_lane (
-      .clk             (group_clock[lane]),
-      .rst_n           (core_reset_n),
-      .test_enable     (scan_en),
-      .enable          (~sweep_active),
-      .ingress_tdata   (ingress_tdata[lane]),
-      .ingress_tuser   (ingress_tuser[lane]),
-      .ingress_tlast   (ingress_tlast[lane]),
-      .ingress_tvalid  (ingress_tvalid[lane]),
-      .ingress_tready  (ingress_tready[lane]),
-      .request_valid   (request_valid[lane]),
-      .request_session (request_session[lane]),
-      .request_pid     (request_pid[lane]),
-      .request_payload (request_payload[lane]),
-      .request_grant   (request_grant[lane]),
-      .result_valid    (result_valid[lane]),
-      .result          (result),
-      .packet_valid    (packet_valid),
-      .packet_data     (packet_data),
-      .packet_first    (packet_first),
-      .packet_last     (packet_last),
-      .packet_info     (packet_info),
-      .packet_context  (packet_context),
-      .lookahead_data  (lookahead_data),
-      .sync_error      (sync_error[lane]),
-      .length_error    (length_error[lane]),
-      .pmt_error       (pmt_error[lane])
+      .clk                  (group_clock[lane]),
+      .rst_n                (core_reset_n),
+      .test_enable          (scan_en),
+      .enable               (~sweep_active),
+      .ingress_tdata        (ingress_tdata[lane]),
+      .ingress_tuser        (ingress_tuser[lane]),
+      .ingress_tlast        (ingress_tlast[lane]),
+      .ingress_tvalid       (ingress_tvalid[lane]),
+      .ingress_tready       (ingress_tready[lane]),
+      .request_valid        (request_valid[lane]),
+      .request_session      (request_session[lane]),
+      .request_pid          (request_pid[lane]),
+      .request_payload      (request_payload[lane]),
+      .request_grant        (request_grant[lane]),
+      .result_valid         (result_valid[lane]),
+      .result               (result),
+      .packet_valid         (packet_valid),
+      .packet_data          (packet_data),
+      .packet_first         (packet_first),
+      .packet_last          (packet_last),
+      .packet_info          (packet_info),
+      .packet_context       (packet_context),
+      .lookahead_data       (lookahead_data),
+      .packet_length_error  (packet_length_error),
+      .match_session        (match_session),
+      .context_valid        (context_valid),
+      .context_serial       (context_serial),
+      .match_hit            (match_hit),
+      .match_continuity     (match_continuity),
+      .match_end            (match_end),
+      .match_input_version  (match_input_version),
+      .match_output_version (match_output_version),
+      .close_valid          (close_valid),
+      .close_index          (close_index),
+      .open_valid           (open_valid),
+      .open_new             (open_new),
+      .open_index           (open_index),
+      .open_session         (open_session),
+      .open_continuity      (open_continuity),
+      .open_end             (open_end),
+      .open_input_version   (open_input_version),
+      .open_output_version  (open_output_version),
+      .sync_error           (sync_error[lane]),
+      .length_error         (length_error[lane]),
+      .pmt_error            (pmt_error[lane])
     );
 
     pmt_rewrite u_pmt_rewrite (
-      .clk             (group_clock[REWRITE_GROUP[lane]]),
-      .rst_n           (core_reset_n),
-      .test_enable     (scan_en),
-      .packet_valid    (packet_valid),
-      .packet_data     (packet_data),
-      .packet_first    (packet_first),
-      .packet_last     (packet_last),
-      .packet_info     (packet_info),
-      .packet_context  (packet_context),
-      .lookahead_data  (lookahead_data),
-      .rewritten_valid (rewritten_valid),
-      .rewritten_data  (rewritten_data),
-      .rewritten_first (rewritten_first),
-      .rewritten_last  (rewritten_last),
-      .rewritten_info  (rewritten_info)
+      .clk                 (group_clock[REWRITE_GROUP[lane]]),
+      .rst_n               (core_reset_n),
+      .test_enable         (scan_en),
+      .packet_valid        (packet_valid),
+      .packet_data         (packet_data),
+      .packet_first        (packet_first),
+      .packet_last         (packet_last),
+      .packet_info         (packet_info),
+      .packet_context      (packet_context),
+      .lookahead_data      (lookahead_data),
+      .packet_length_error (packet_length_error),
+      .parse_index         (parse_index),
+      .parse_state         (parse_state),
+      .writeback_valid     (writeback_valid),
+      .writeback_index     (writeback_index),
+      .writeback_serial    (writeback_serial),
+      .writeback_close     (writeback_close),
+      .writeback_session   (writeback_session),
+      .writeback_state     (writeback_state),
+      .rewritten_valid     (rewritten_valid),
+      .rewritten_data      (rewritten_data),
+      .rewritten_first     (rewritten_first),
+      .rewritten_last      (rewritten_last),
+      .rewritten_info      (rewritten_info),
+      .rewritten_cancel    (rewritten_cancel)
+    );
+
+    section_table u_section_table (
+      .clk                  (group_clock[lane]),
+      .parse_clk            (group_clock[SECTION_PARSE_GROUP[lane]]),
+      .rst_n                (core_reset_n),
+      .test_enable          (scan_en),
+      .match_session        (match_session),
+      .context_valid        (context_valid),
+      .context_serial       (context_serial),
+      .match_hit            (match_hit),
+      .match_continuity     (match_continuity),
+      .match_end            (match_end),
+      .match_input_version  (match_input_version),
+      .match_output_version (match_output_version),
+      .close_valid          (close_valid),
+      .close_index          (close_index),
+      .open_valid           (open_valid),
+      .open_new             (open_new),
+      .open_index           (open_index),
+      .open_session         (open_session),
+      .open_continuity      (open_continuity),
+      .open_end             (open_end),
+      .open_input_version   (open_input_version),
+      .open_output_version  (open_output_version),
+      .parse_index          (parse_index),
+      .parse_state          (parse_state),
+      .writeback_valid      (writeback_valid),
+      .writeback_index      (writeback_index),
+      .writeback_serial     (writeback_serial),
+      .writeback_close      (writeback_close),
+      .writeback_session    (writeback_session),
+      .writeback_state      (writeback_state),
+      .drop_valid           (section_drop_valid),
+      .drop_index           (section_drop_index),
+      .drop_serial          (section_drop_serial),
+      .free_valid           (section_free_valid),
+      .free_session         (section_free_session)
     );
 
     egress_buffer #(
@@ -372,10 +475,14 @@ module sdvmux #(
       .packet_first              (rewritten_first),
       .packet_last               (rewritten_last),
       .packet_info               (rewritten_info),
+      .packet_cancel             (rewritten_cancel),
       .release_valid             (release_valid[lane]),
       .release_channel           (release_channel[lane]),
       .release_version           (release_version[lane]),
       .buffer_drop               (buffer_drop[lane]),
+      .section_drop_valid        (section_drop_valid),
+      .section_drop_index        (section_drop_index),
+      .section_drop_serial       (section_drop_serial),
       .pmt_accept_valid          (pmt_accept_valid[lane]),
       .pmt_accept_session        (pmt_accept_session[lane]),
       .pmt_accept_input_version  (pmt_accept_input_version[lane]),
@@ -559,6 +666,8 @@ module sdvmux #(
     .old_version_idle      (old_version_idle),
     .pat_sent_valid        (pat_sent_valid),
     .pat_sent_channel      (pat_sent_channel),
+    .section_free_valid    (section_free_valid),
+    .section_free_session  (section_free_session),
     .program_write_valid   (program_write_valid),
     .program_write_address (program_write_address),
     .program_write_data    (program_write_data),

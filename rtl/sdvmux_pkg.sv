@@ -54,14 +54,32 @@ package sdvmux_pkg;
     pmt_context_t pmt_context;
   } lookup_result_t;
 
+  // PMT SECTION CONTEXTS
+  localparam int SECTION_CONTEXTS = 4;     // sections of several packets open on one lane
+  localparam int CONTINUATION_BYTES = 184; // section bytes in every packet after the start packet
+
+  // Parse state that a packet of a section leaves for the next one, in byte positions of that packet
+  typedef struct packed {
+    logic [9:0]  entry;                    // next elementary stream entry, 1023 for none
+    logic        entry_rewrite;            // its PID lies before the CRC
+    logic [9:0]  split;                    // bits of the field that the packet boundary cut
+    logic [31:0] crc;
+  } section_parse_t;
+
   // PACKET DESCRIPTOR
   // Travels with the first word of a forwarded packet from the ingress lane to the buffer.
   typedef struct packed {
     logic [5:0] channel;
     logic       version;
     logic [7:0] session;
-    logic       pmt;
     logic       drop;                      // PMT that does not fit the rewrite
+    logic       rewrite;                   // PMT section bytes to rewrite
+    logic       resume;                    // section continued from the context
+    logic       section;                   // the packet holds a section context
+    logic       completes;                 // holds the last CRC byte of its section
+    logic [1:0] context_index;
+    logic       context_serial;
+    logic [9:0] section_end;               // first CRC byte of a continued section, or in the next packet
     logic [4:0] input_version;             // PMT only
     logic [4:0] output_version;            // PMT only
   } packet_info_t;

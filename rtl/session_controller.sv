@@ -76,6 +76,10 @@ module session_controller
   input  logic [3:0]                        pat_sent_valid,
   input  logic [3:0][5:0]                   pat_sent_channel,
 
+  // SECTION CONTEXT FREE AFTER A LEAVE
+  output logic                              section_free_valid,
+  output logic [7:0]                        section_free_session,
+
   // PROGRAM LIST WRITE
   output logic                              program_write_valid,
   output logic [$clog2(CHANNELS)+3:0]       program_write_address, // {version, channel, word}
@@ -538,7 +542,7 @@ module session_controller
   logic command_start;
   logic mirror_owed;
   logic finish;
-  logic [31:0] finish_status;
+  logic [31:8] finish_status;
 
   assign writes_done = ~row_pending & ~state_pending & ~counter_pending & ~program_pending;
   assign mirror_start = (state == STATE_IDLE) & candidate_any & (~command_pending | mirror_owed);
@@ -841,13 +845,18 @@ module session_controller
     .gated_clock (status_clock)
   );
 
+  // Bits 7 to 0 are reserved and always read 0.
+  logic [31:8] status_word;
+
   always_ff @(posedge status_clock or negedge rst_n) begin
     if (!rst_n) begin
-      session_status <= '0;
+      status_word <= '0;
     end else begin
-      session_status <= finish_status;
+      status_word <= finish_status;
     end
   end
+
+  assign session_status = {status_word, 8'd0};
 
   logic status_take;
   logic command_pending_next;
@@ -922,6 +931,18 @@ module session_controller
   assign program_write_address = sweeping ? sweep_program : {operation_version, operation_channel[CHANNEL_BITS-1:0], operation_slot[3:1]};
   assign program_write_data = sweeping ? 64'd0 : {operation_entry, operation_entry};
   assign program_write_mask = (sweeping | operation_slot[0]) ? {{32{1'b1}}, (sweeping ? 32'hffff_ffff : 32'd0)} : {32'd0, {32{1'b1}}};
+
+  // SECTION FREE
+  // The lanes free the session's section contexts when the mirror copy of its LEAVE is done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      section_free_valid <= 1'b0;
+      section_free_session <= 8'd0;
+    end else begin
+      section_free_valid <= (state == STATE_MIRROR_WRITE) && writes_done && !operation_join;
+      section_free_session <= operation_session;
+    end
+  end
 
   // LOOKUP NOTICES
   assign set_channel_valid = set_channel_pulse;
