@@ -16,7 +16,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 
-.PHONY: all synth floorplan place cts route eco final gds views handoff layout-picture ci-flow equiv equiv-ci early early-ci bench model signoff ir-crosscheck targets ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -149,8 +149,13 @@ $(VIEWS)/scan_chains.json: $(PNR)/10_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(PNR)/scan_chains.json $@
 
-handoff: views $(VIEWS)/sdvmux.gds $(VIEWS)/sdvmux.v $(foreach corner,slow fast,$(VIEWS)/sdvmux_$(corner).spef) \
+handoff: views $(VIEWS)/sdvmux.gds $(VIEWS)/sdvmux.v $(VIEWS)/sdvmux_nom.spef \
   $(foreach mode,$(MODES),$(VIEWS)/sdvmux_$(mode).sdc) $(VIEWS)/scan_chains.json
+
+# The views held to the routed layout: pins, obstructions and supply taps, arcs against the port
+# budgets, instances and nets
+handoff-check: handoff
+	python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/10_final.def --config $(SIGNOFF_CONFIG) --spef-corners nom
 
 place: $(PNR)/6_place.odb $(foreach mode,$(MODES),$(PNR)/6_place_$(mode).done)
 	@cat $(PNR)/6_place_wns.rpt $(PNR)/6_place_tns.rpt
@@ -207,19 +212,20 @@ SIGNOFF_CHECKS := \
     --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/route.tcl $(if $(OUTLINE_FROZEN),--frozen)" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \
   "python3 scripts/check_hold_buffers.py --def $(PNR)/10_final.def" \
+  "python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/10_final.def --config $(SIGNOFF_CONFIG) --spef-corners nom" \
   "python3 scripts/scan_table.py --chains $(PNR)/scan_chains.json --table doc/scan_chains.rst --check" \
   "scripts/reset_xsim --work $(BUILD)/reset_xsim" \
   "scripts/ir_map --def $(PNR)/10_final.def --mode func --signoff-ir $(BUILD)/signoff/full/ir" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --pattern-bits 160 \
     --work $(BUILD)/ir_activity/shift_sim --vcd $(BUILD)/ir_activity/shift.vcd && \
     python3 scripts/vcd_window.py $(BUILD)/ir_activity/shift.vcd $(BUILD)/ir_activity/shift_window.vcd --from-ns 100 --to-ns 8000 && \
-    scripts/ir_map --def $(PNR)/10_final.def --mode shift --spef $(PNR)/10_final_slow.spef \
+    scripts/ir_map --def $(PNR)/10_final.def --mode shift --spef $(PNR)/10_final_nom.spef \
       --activity $(BUILD)/ir_activity/shift_window.vcd --scope scan_shift_bench/dut"
 
 # Our own solve of the functional mode, as a cross-check of the sign-off's maps
 ir-crosscheck: $(PNR)/10_final.gds
 	scripts/workload_activity --netlist $(PNR)/10_final.v --out $(BUILD)/ir_activity/func.vcd --threads $(THREADS)
-	scripts/ir_map --def $(PNR)/10_final.def --spef $(PNR)/10_final_slow.spef --mode func \
+	scripts/ir_map --def $(PNR)/10_final.def --spef $(PNR)/10_final_nom.spef --mode func \
 	  --activity $(BUILD)/ir_activity/func.vcd --scope workload_replay/dut --images $(BUILD)/ir/func_own
 
 signoff: handoff $(PNR)/10_final.gds

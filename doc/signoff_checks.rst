@@ -118,11 +118,11 @@ it, which is not kept, and not yet on a bad input of the self-test.
      --pattern-bits 160 --work build/ir_activity/shift_sim --vcd build/ir_activity/shift.vcd
    python3 scripts/vcd_window.py build/ir_activity/shift.vcd build/ir_activity/shift_window.vcd \
      --from-ns 100 --to-ns 8000
-   scripts/ir_map --def build/pnr/LAYOUT.def --spef build/pnr/LAYOUT_slow.spef --mode shift \
+   scripts/ir_map --def build/pnr/LAYOUT.def --spef build/pnr/LAYOUT_nom.spef --mode shift \
      --activity build/ir_activity/shift_window.vcd --scope scan_shift_bench/dut
 
    scripts/workload_activity --netlist build/pnr/LAYOUT.v --out build/ir_activity/func.vcd
-   scripts/ir_map --def build/pnr/LAYOUT.def --spef build/pnr/LAYOUT_slow.spef --mode func \
+   scripts/ir_map --def build/pnr/LAYOUT.def --spef build/pnr/LAYOUT_nom.spef --mode func \
      --activity build/ir_activity/func.vcd --scope workload_replay/dut --images build/ir/func
 
 The maps are written to ``doc/ir_MODE_RAIL.png`` unless ``--images`` names another folder. The

@@ -9,12 +9,10 @@ write_def $build/10_final.def
 write_verilog -remove_cells {sg13g2_fill_*} $build/10_final.v
 
 # PARASITICS
-# The kit's extraction rules hold one RC model, so both corners' files are that one extraction.
+# The kit's extraction rules hold one RC model, its nominal corner, so one file is written.
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics
-foreach corner {slow fast} {
-  write_spef $build/10_final_$corner.spef
-}
+write_spef $build/10_final_nom.spef
 
 # CONSTRAINTS AS TIMED
 # Each mode as the final layout resolves it, with the port budgets on the tree's mean arrival.
