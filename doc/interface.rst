@@ -260,7 +260,7 @@ up:
   (below). Its section starts at byte 5 of the packet. A section of up to 183 bytes ends in its
   start packet and needs no context.
 * A *continuation packet* has ``payload_unit_start_indicator`` clear and ``adaptation_field_control``
-  01 or 11. It fits when its lane holds an open section of its session, its
+  other than 10. It fits when its lane holds an open section of its session, its
   ``adaptation_field_control`` is 01, and its ``continuity_counter`` at the ingress port is one
   more (modulo 16) than that of the section's packet before it. Its payload, bytes 4 to 187,
   continues the section.
@@ -292,7 +292,8 @@ beyond each is stated.
   whatever its second byte is. When every such entry has the same top five bits of its output PID, those are
   written. The second byte is then mapped in the next packet, and if the whole PID maps to an
   output PID with other top bits (no entry has it, or a different one), the section closes there
-  without being completed. When the entries differ in their top output bits, the section closes at
+  without being completed, and that packet is forwarded with the second byte mapped. When the
+  entries differ in their top output bits, the section closes at
   the packet that holds the first byte, which is forwarded with that byte unchanged. The headend
   must therefore not give two input PIDs with the same top five bits output PIDs whose top five
   bits differ, where such a PID can fall across a packet boundary.
@@ -363,7 +364,9 @@ PMT-seen flag is set, when the packet that closes a completed section has been a
 buffer. A section closed early, or a PMT packet dropped at the buffer rule, therefore changes
 neither, and no video of a session is forwarded before its first completed PMT section has been
 accepted. A packet of the section that is accepted and later dropped as stale at the egress lane
-(under "After the new PAT") does not undo the record. This is the same for a PMT of one packet.
+(under "After the new PAT") does not undo the record. This is the same for a PMT of one packet. A
+completing packet of other than 47 words is found too late to hold back the record, which is
+made, although the packet closes the section.
 
 Egress
 ------

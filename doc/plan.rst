@@ -468,9 +468,10 @@ section may span up to six packets, and the requirements ask for every PMT to be
 What the ports see, and what the headend may send, is in ``doc/interface.rst`` under "PMT
 sections". The change was reviewed before its RTL (rows S7 to S19 of the review table).
 
-**Section contexts.** Each ingress lane gets a table of four section contexts in flops. A section
-that ends in its start packet takes none. A context holds what the rewrite needs to take up a
-section where the last packet left it:
+**Section contexts.** Each ingress lane gets a table of four section contexts in flops
+(``section_table``). A section that ends in its start packet takes none. A context holds what the
+rewrite needs to take up a section where the last packet left it. Positions count from the next
+packet's first payload byte, so no count of the bytes done is kept.
 
 .. list-table::
    :header-rows: 1
@@ -478,76 +479,74 @@ section where the last packet left it:
    * - Field
      - Bits
      - Use
-   * - valid, session
-     - 1 + 8
-     - which session's section is open
+   * - valid, serial, session
+     - 1 + 1 + 8
+     - which session's section is open; the serial changes at every allocation
    * - input continuity counter
      - 4
      - the continuation check
-   * - section bytes done
+   * - CRC position
      - 10
-     - position of the next packet's first payload byte in the section
-   * - section end
-     - 10
-     - position of the first CRC byte, ``section_length`` - 1
-   * - next entry
-     - 10
-     - position of the next elementary stream entry, or none
-   * - split length
-     - 5
-     - flag and top four bits of an ``ES_info_length`` whose first byte ended the last packet
-   * - split PID
-     - 11
-     - flag, the five input and the five written output PID bits of an ``elementary_PID`` whose
-       first byte ended the last packet
-   * - running CRC
-     - 32
-     - CRC register after the last byte of the last packet, the late PID change included
+     - first CRC byte, counted from the next packet
    * - input and output version
      - 10
      - for the version record when the section is completed
+   * - next entry, and whether its PID lies before the CRC
+     - 10 + 1
+     - the parse of the elementary stream loop
+   * - split field
+     - 10
+     - the top four bits of a cut ``ES_info_length``, or the five input and five written bits of a
+       cut ``elementary_PID``
+   * - running CRC
+     - 32
+     - CRC register after the last byte of the last packet, the late PID change included
 
-That is 101 bits a context, 404 a lane and 1,616 for the block. With the selection, match and
-write-back logic we estimate 4,000 to 5,000 synthesized cells. The limits' ceiling counts
-synthesized cells, and the frozen outline's utilization rises with the routed area, so the change
-is measured at synthesis and placement before it is accepted (runs/ names the figures). The cell
-count table under "Sizes and margins" removes about 2,400 cells that the function does not need, to
-make room.
+That is 87 bits a context, 348 flops a lane and 1,392 for the block. Lane 2's parse fields run on
+group 0's clock, which keeps the stagger groups within 5%. The change measured 7,108 synthesized
+cells and 1,609 registers (flat synthesis, ``runs/closure-1.rst``), over the estimate of 4,000 to
+5,000 of the review: the second matcher and the prediction for a cut ``elementary_PID`` take
+about 500 cells a lane.
 
 **Allocation and release.** The lane matches the session tag against its four contexts when it
-takes a header, in the cycles in which the lookup answers, so the latency of 11 and 14 cycles is
-unchanged. With the lookup result it decides the fit and, for a start packet that needs one, writes
-valid and session into a free context at once, so the next header's match and free check see it.
-A packet that is known at its fit decision to complete its section (its payload reaches the last
-CRC byte) marks its context as freed with it, and the next decision may take that context for
-another session; the write-back of the completing packet then leaves the new owner alone.
+takes a header, in the cycles in which the lookup answers, and decides the fit in the same cycle as
+before, so the latency of 11 and 14 cycles is unchanged. A start packet closes its own session's
+context and counts it free. For a start packet that needs one, the decision allocates a free
+context, and its writes reach the table one cycle later, at least three cycles before the next
+decision. A packet known at its fit decision to complete its section frees its context there, and
+the next decision may take it for another session.
 
-**Parse state.** The chosen context's parse fields go with the first word to ``pmt_rewrite`` in
-``packet_info``. ``pmt_rewrite`` takes up the parse and the CRC from them instead of from the
-start of a section, and with the packet's last word returns the updated fields, or a close, which
-the lane writes back by context index. Section byte s is in byte lane (s + 1) mod 4 in start and
-continuation packets alike, so the word CRC continues without realignment, and the late PID change
-of a packet's last word folds into the CRC before the write-back. At most one packet of a lane is
-in ``pmt_rewrite`` at a time, but the next packet's fit is decided while the last one is still
-passing through. When the next packet continues the same section, the lane takes the parse fields
-that ``pmt_rewrite`` is about to write back instead of the table's. A close found only at the end
-of a packet (the ``elementary_PID`` rule) turns a following continuation packet of that section,
-judged fitting, into a drop in ``pmt_rewrite``'s output register, counted there. A packet that the
-lane had already dropped is not counted again.
+**Parse state.** ``pmt_rewrite`` reads the parse fields from the table by the context index that
+comes with the first word. It takes up the parse and the CRC from them instead of from the start
+of a section, and in the cycle after the packet's last word writes the updated fields back, or a
+close, by index and serial. A completing packet writes nothing back. Section byte s is in byte
+lane (s + 1) mod 4 in start and continuation packets alike, so the word CRC continues without
+realignment, and the late PID change of the last word folds into the CRC before the write-back.
+A continuation whose first word arrives in the write-back cycle takes its state from the
+rewrite's own registers. A write-back carries the serial of its decision and never sets valid, so
+one that comes after its section was closed and the context given to another session leaves the
+new owner alone.
+
+A close found only at the end of a packet (a cut ``elementary_PID`` whose candidates disagree)
+turns a following continuation packet of that section, judged fitting, into a drop in
+``pmt_rewrite``'s output register, which is not counted. The second byte of a cut PID is mapped
+with the continuation's own row at word 0 and checked at word 1. When it contradicts the written
+bits, the rewrite raises ``rewritten_cancel`` with word 1, the section is closed, and the buffer
+gives ``pmt_accept_valid`` one cycle later than before, so that a completion can be withdrawn.
+The lane marks a packet of other than 47 words with ``packet_length_error``, which closes its
+section.
 
 **Buffer drop.** The buffer decides in cycle 7 of a packet, long before that packet's last word
-leaves ``pmt_rewrite``. It tells its lane when it drops a packet of an open section, and the lane
-flags its packet in flight, whose write-back then becomes a close. The version record is made
-when the packet that completes a section is accepted (``pmt_accept_valid``, with the versions that
-the start packet carried), and the lookup merges them into the state word as before. The session's
-next packet is looked up at least 47 cycles later, so it sees the record.
+leaves ``pmt_rewrite``. When it drops a packet of an open section, it closes that context at once
+by index and serial. The version record is made when the packet that completes a section is
+accepted (``pmt_accept_valid``, with the versions that the start packet carried), and the lookup
+merges them into the state word as before. The session's next packet is looked up at least 47
+cycles later, so it sees the record.
 
 **LEAVE and reset.** When the mirror copy of a LEAVE is done, the controller gives the session tag
-to every lane. A lane frees a context of that session at once, unless its packet in flight is of
-that session: a packet dropped at the buffer releases its count long before its last word leaves
-the lane, and a source may leave gaps, so such a packet can still be passing through after the
-mirror copy. The free then waits for that packet's write-back and turns it into a close. The core
-reset clears every context.
+to every lane, and a lane frees a context of that session at once. A packet of the session may
+still be passing through, behind a source gap after a buffer drop, but its write-back finds the
+context closed or with another serial and changes nothing. The core reset clears every context.
 
 **Throughput.** A lane still takes one packet every 47 cycles, since the context is read while the
 header waits for the lookup and is written back with the last word.
