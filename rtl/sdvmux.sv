@@ -95,7 +95,7 @@ module sdvmux #(
   localparam int CROSSBAR_GROUP = 0;
   localparam int CONFIG_GROUP = 2;
   localparam int REWRITE_GROUP [4] = '{2, 1, 2, 3};
-  localparam int SECTION_PARSE_GROUP [4] = '{0, 1, 0, 3}; // lane 2's parse state, since group 2 has two rewrites
+  localparam int SECTION_PARSE_GROUP [4] = '{0, 1, 3, 3}; // lane 2's parse state, since group 2 has two rewrites
 
   // CLOCK MUXES
   // One mux per stagger group, so each group's tree starts from its own root at the die centre.

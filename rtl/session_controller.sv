@@ -542,7 +542,7 @@ module session_controller
   logic command_start;
   logic mirror_owed;
   logic finish;
-  logic [31:8] finish_status;
+  logic [31:0] finish_status;
 
   assign writes_done = ~row_pending & ~state_pending & ~counter_pending & ~program_pending;
   assign mirror_start = (state == STATE_IDLE) & candidate_any & (~command_pending | mirror_owed);
@@ -845,18 +845,14 @@ module session_controller
     .gated_clock (status_clock)
   );
 
-  // Bits 7 to 0 are reserved and always read 0.
-  logic [31:8] status_word;
-
+  // Every output leaves from a register, the reserved bits too, so that its port has a timing arc.
   always_ff @(posedge status_clock or negedge rst_n) begin
     if (!rst_n) begin
-      status_word <= '0;
+      session_status <= '0;
     end else begin
-      status_word <= finish_status;
+      session_status <= finish_status;
     end
   end
-
-  assign session_status = {status_word, 8'd0};
 
   logic status_take;
   logic command_pending_next;

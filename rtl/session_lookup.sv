@@ -24,7 +24,9 @@ module session_lookup
   // SESSION CHANNEL
   input  logic                  set_channel_valid,
   input  logic [7:0]            set_channel_session,
-  input  logic [5:0]            set_channel_value,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0]            set_channel_value,   // bit 5 is read only above 32 channels
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]            channel_query_session,
   output logic [5:0]            channel_query_value,
 
@@ -81,11 +83,14 @@ module session_lookup
   localparam int LANE_CHANNELS = CHANNELS / 4;
 
   // SESSION CHANNEL ARRAY
+  // Each session keeps only the bits that a channel number of this build needs.
+  localparam int CHANNEL_BITS = $clog2(CHANNELS);
+
   logic [5:0]   session_channel [256];
 
   for (genvar session = 0; session < 256; session++) begin : g_session
-    logic       channel_clock;
-    logic [5:0] channel;
+    logic                    channel_clock;
+    logic [CHANNEL_BITS-1:0] channel;
 
     clock_gate u_channel_gate (
       .clock       (array_clk),
@@ -99,11 +104,11 @@ module session_lookup
       if (!rst_n) begin
         channel <= '0;
       end else begin
-        channel <= set_channel_value;
+        channel <= set_channel_value[CHANNEL_BITS-1:0];
       end
     end
 
-    assign session_channel[session] = channel;
+    assign session_channel[session] = 6'(channel);
   end
 
   assign channel_query_value = session_channel[channel_query_session];
