@@ -315,8 +315,9 @@ discards the section at the gap.
   continuity gap), or is not 47 words long;
 * its ``elementary_PID`` rule above closes it;
 * one of its packets is dropped at the buffer rule;
-* its session's LEAVE completes (the mirror copy is done), or the last packet of the session that
-  was looked up before the LEAVE has left the rewrite, whichever is later;
+* its session's LEAVE completes (the mirror copy is done). A packet of the session that is still
+  passing through then, behind a buffer drop and a source gap, is handled as it was decided and
+  leaves the freed context alone;
 * the core is reset.
 
 A packet of the session that was looked up before its LEAVE is handled under the old tables as

@@ -18,10 +18,11 @@ Structure
      - MPEG-2 CRC-32, one bit at a time, independent of the RTL's word-wide CRC
    * - ``model/sdvmux_model_pkg.sv``
      - reference model: command checks in their order, staging row, sessions, channel program
-       lists and their snapshot at every flip, PMT fit rule and rewrite, PAT builder
+       lists and their snapshot at every flip, PMT fit rule, the open sections of each session by
+       lane and their rewrite across packets, PAT builder
    * - ``tb/sdvmux_stimulus_pkg.sv``
-     - transaction items, packet builders (elementary stream and PMT sections with descriptors and
-       their CRC), the upstream program of each session
+     - transaction items, packet builders (elementary stream, and PMT sections of one to six packets
+       with descriptors and their CRC), the upstream program of each session
    * - ``tb/sdvmux_scoreboard_pkg.sv``
      - scoreboard: per-session matching of egress packets against the model, PAT checks, busy
        rules, drop counts
@@ -49,10 +50,21 @@ How the scoreboard decides
 --------------------------
 
 Every packet carries a serial number in bytes that the block keeps: word 46 of an elementary
-stream packet, the last word of a short packet, and a private descriptor at word 5 of a PMT. The
-scoreboard names each egress packet by its serial and compares it word by word with the model's
-version: output PID, continuity counter, the PMT's program number, version, PCR and elementary
-PIDs (mapped or 0x1FFF) and recomputed CRC, and every other byte unchanged.
+stream packet or of a PMT packet without payload, the last word of a short packet, and a private
+descriptor at word 5 of a PMT. A continuation packet of a PMT section carries it in the first word
+that lies in descriptor bytes or in the stuffing after the CRC. The scoreboard names each egress packet by its serial and
+compares it word by word with the model's version: output PID, continuity counter, the PMT's
+program number, version, PCR and elementary PIDs (mapped or 0x1FFF) and recomputed CRC, and every
+other byte unchanged.
+
+The model keeps each session's open section on each lane, so every packet of a section is
+compared with the bytes that the rewrite of the whole section puts into it. A packet that does not
+fit is expected to be dropped and counted, and a continuation packet that finds no open section to
+be dropped uncounted. Apart from the model, the scoreboard collects every
+PMT section that leaves whole from the egress packets of the session's PMT PID and checks its CRC
+with a byte-wise table CRC of its own: over the section and its CRC it must give zero. At start-up
+both this CRC and the model's bit-serial one must give the check value 0x0376E6E7 over the ASCII
+digits 1 to 9.
 
 Where the specification leaves an outcome to timing that the ports do not show, the scoreboard
 keeps every allowed outcome as a hypothesis for the session and drops those that an egress packet
@@ -61,7 +73,10 @@ contradicts. This covers:
 * the lookup of a packet whose header arrives between a JOIN or LEAVE being taken and its status
   (old or new tables);
 * a buffer drop, while a test stalls a lane, which for a PMT decides whether the version record and
-  PMT-seen flag were set;
+  PMT-seen flag were set, and whether the packet's section stays open;
+* whether a lane has a free section context, while a session that holds one has a LEAVE whose
+  mirror copy has not been shown done by a later answer, and for the lane's next packet after one
+  whose last word closed a section;
 * a stale drop of an old-table packet of a session that left, after the new PAT.
 
 Orders the specification leaves free (between sessions, between ingress lanes) are not checked.
@@ -141,7 +156,9 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - remapped PCR and ES PIDs, kinds 2 and 3, PIDs not in the row (0x1FFF), descriptors,
        a 180-byte section, ES entries whose PID bytes end just before or reach into the CRC, bytes
        after the CRC, version kept, stepped and wrapped, second PMT entry, and the PMTs that do not
-       fit (section length 181 and 1000, pointer field, PUSI, table_id, syntax, adaptation field)
+       fit (section length 12, 1022 and 4095, pointer field, table_id, syntax, adaptation field),
+       and a continuation packet with no open section, which is dropped uncounted; then sections
+       of two to six packets (section below)
      - Forwarded packets
      - 6
    * - ``+test=stall``
@@ -190,8 +207,10 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
    * - ``+test=limits``
      - every session joined, queried and left on two lanes, PAT versions past 31 on every channel,
        exact slot caps of every buffer and egress lane, a stale drop on every channel, one session
-       on all ingress lanes at once, every register cleared by a core reset (section below)
-     - Tables and sessions, PAT, Ingress drop rules, After the new PAT, Register ring, Resets
+       on all ingress lanes at once, the burst bound of one lane pair, every register cleared by a
+       core reset (section below)
+     - Tables and sessions, PAT, Ingress drop rules, After the new PAT, Burst bound, Register ring,
+       Resets
      -
 
 Protocol model cases
@@ -210,7 +229,7 @@ scoreboard, every step has checks of its own, each of which prints an error on a
        of a second session on the stalled channel is OK. The 4 kept packets go out after the
        stall, and a LEAVE of the second session is OK within 2,000 cycles after the last of them.
    * - S2
-     - A PMT with ``section_length`` 181 raises ``PMT_ERRORS`` by 1. Five packets for a stalled,
+     - A PMT with ``section_length`` 1022 raises ``PMT_ERRORS`` by 1. Five packets for a stalled,
        empty lane raise ``BUFFER_DROPS`` by 1, and the session's first PMT then raises it by 1
        more. In both cases the video that follows does not go out, and the next good PMT and the
        video right behind it do.
@@ -271,6 +290,148 @@ but the last made ``+test=models`` end in ``BENCH FAIL``.
      - none, the run passes. A PAT takes 47 cycles, so no header is still in the lookup when the
        mirror can run, and only the assertion in ``session_lookup`` can see this change
 
+Assertions
+----------
+
+The assertions in ``session_lookup`` cover the model cases that the ports show late or not at all.
+They are checked in every run, in Verilator and in the simulator, and a failure ends the run. The
+checks for L1 and L2 compare with marks and shadow copies that only they read, so synthesis
+removes them, and the synthesized netlist has the same cells with them as without.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Checks
+     - Seen to fail on a copy of the RTL
+   * - ``held_release_kept``
+     - a buffer's release pulse never finds its holder full unless the holder is applied in that
+       cycle
+     - no failing copy recorded
+   * - ``old_version_idle_exact`` (L4)
+     - a channel's old version reads idle only with its count at zero and no lookup of that version
+       in the match stages
+     - a mirror that ignored the match stages, in ``models`` and ``workload``
+   * - ``inflight_in_range``
+     - no in-flight count passes 20, so none has fallen below zero
+     - counts that missed version 1
+   * - ``forwarded_row_channel`` (L1)
+     - a forwarded packet's PID-map row was written while the session's channel flop held the
+       channel that the lookup read from it
+     - ``session_controller`` setting the channel flop at the flip instead of before the row write:
+       fails in step S2 of ``models``, at the first packet forwarded after a JOIN that moved its
+       session (43.6 us)
+   * - ``newest_state_read`` (L2)
+     - the state word that a lookup, a PMT merge or a controller read uses at the match is the
+       newest pushed into the state queue before the match cycle
+     - ``session_lookup`` draining the state queue in the capture cycle of a read: fails in step L1,
+       L2 of ``models`` (132.9 us)
+   * - ``newest_counter_read`` (L2)
+     - the counters that a lookup uses at the match are the newest pushed into the counter queue
+       before the match cycle
+     - ``session_lookup`` draining the counter queue in the capture cycle of a lookup: fails in the
+       shared session step of ``limits`` (422.8 us)
+
+The three new checks failed so in Verilator and in the simulator, and pass on the RTL in all twelve
+runs.
+
+PMT sections run
+----------------
+
+The second part of ``+test=pmt`` sends PMT sections that span packets, up to six with a
+``section_length`` of 1,021. Besides the scoreboard, each step reads ``PMT_ERRORS`` of its lane
+before and after and demands the exact rise, and checks for every packet whether it went out. At
+the end, the number of sections of several packets whose CRC was checked at the egress must equal
+the number that the steps complete (33). ``LENGTH_ERRORS`` and ``BUFFER_DROPS`` are read against
+the model after the last step before the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Checks at the ports
+   * - interleaved
+     - On one lane, a two-packet and a six-packet section (1,024 bytes) of two sessions are
+       interleaved with each other and with a third session's one-packet PMTs and video. Every
+       section packet goes out rewritten, video of a session before its first section is complete
+       does not, and video after it does. The second sections step the output version of one
+       session and keep that of the other. ``PMT_ERRORS`` does not rise.
+   * - every lane
+     - A section of three or four packets is open on each of the four lanes, with the four start
+       packets taken in one cycle. All go out, and no ``PMT_ERRORS`` rises.
+   * - bound
+     - Four sessions open sections on lane 3. A fifth session's one-packet PMT and its video go
+       out while the four are open, and its start packet of a longer section is dropped and
+       counted, with its continuation dropped uncounted. The packet that completes a section
+       frees its context for the start packet right behind it. A section closed at the end of a
+       packet (the ``elementary_PID`` rule) frees its context for the start packet that comes two
+       packets later. With four sections open again, a fifth start packet is dropped and counted.
+       A LEAVE of a session with its section open frees its context for the next start packet
+       once the session answers as not busy, and the session's continuations are dropped
+       uncounted, before and after its new JOIN. Every section that is not closed goes out whole.
+       ``PMT_ERRORS[3]`` rises by exactly 2.
+   * - split fields
+     - With a fifth row entry whose input PID has the video PID's top five bits and whose output
+       PID has others: one section of four packets holds an ``ES_info_length`` across the first
+       boundary, a ``stream_type`` as the last byte of the second packet and the CRC two and two
+       across the third. Further sections put the CRC one and three, and three and one, across a
+       boundary, wholly into the continuation packet, and end exactly at the end of their second
+       packet. An ``elementary_PID`` across the first boundary of a three-packet section is
+       rewritten and the section completed when one entry has its top bits, and written as 0x1FFF
+       when none has. When the PID is the video PID, whose top bits the fifth entry shares, the
+       first packet goes out with that byte unchanged and the section's later packets are dropped
+       uncounted, whether they come right behind it or after the session's video, and a new start
+       packet right behind it goes out. When the second byte makes a PID that no entry has, against
+       the top bits written, the packet that holds it goes out with that byte mapped (0xFF) and the
+       next is dropped uncounted. An entry whose first PID byte ends the start packet and whose
+       second byte is the first CRC byte is kept, and its section goes out whole.
+       ``PMT_ERRORS[0]`` does not rise.
+   * - early close
+     - A continuity gap, an adaptation field and ``adaptation_field_control`` 00 on a continuation
+       packet each drop that packet, counted, and the next one of the section, uncounted. A fitting
+       start packet of the same session closes an open section, so the old section's last packet
+       is dropped uncounted, and so does one with ``table_id`` 0x03, which is dropped and counted
+       itself. The section closed at the gap carried a new upstream version with the next output version, and the PMT after it,
+       with the old upstream version, keeps the output version, so the record was not made.
+       ``PMT_ERRORS[1]`` rises by exactly 4.
+   * - no payload
+     - Packets of the PMT PID with an adaptation field and no payload go out with only PID and
+       continuity counter changed, before any section and inside one. The section's next
+       continuation fits on the counter of its last packet with payload, whether the packet without
+       payload repeats that counter or carries another. A short continuation packet of 30 words
+       goes out (its 30 words checked) and closes its section, whose next packet is dropped
+       uncounted. A short last packet of 10 words that holds the whole CRC goes out and makes the
+       version record, so the next section with the same upstream version keeps its output
+       version. ``PMT_ERRORS[1]`` does not rise, and ``LENGTH_ERRORS[1]`` rises by exactly 2.
+   * - buffer drop
+     - With egress lane 0 stalled and holding four packets of lane 0, a section's start packet is
+       dropped at the buffer rule, and with three held, its first continuation packet is. Each
+       time ``BUFFER_DROPS[0]`` rises by exactly 1, the section's later packets are dropped
+       uncounted, and after the release the next section goes out. ``PMT_ERRORS[0]`` does not rise.
+   * - core reset
+     - Four sections are open on lane 2 when the core is reset. After the sweep and new JOINs their
+       continuations are dropped uncounted (``PMT_ERRORS[2]`` reads 0), and a fifth session's
+       section and a new section of the first session go out.
+
+The steps were seen to fail on the RTL of commit fad807e, from before sections of several packets,
+which drops every such section: every step from interleaved on fails, in Verilator and in the
+simulator. On that RTL ``random +seed=3`` fails too, because it counts continuation packets with
+no open section (the random rows give some sessions an audio entry of kind PMT), and the other ten
+runs pass. Each of these copies of the model, with one rule changed, failed ``+test=pmt`` in
+Verilator on the RTL of commit b82f402:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the model
+     - First error
+   * - entries with the same top input bits and different top output bits taken as agreeing
+     - split fields: the last byte of the packet with the first PID byte is not the one expected
+   * - a short continuation packet leaves its section open
+     - no payload: the section's next packet is missing
+   * - a packet without payload sets the section's continuity counter
+     - no payload: the section's next continuation goes out, which the model drops
+
 Limits run
 ----------
 
@@ -304,6 +465,16 @@ checks of its own.
        headers in the same cycle or up to 6 cycles apart. Every packet goes out once on the
        session's channel with only PID and continuity counter changed, and the counters of a burst
        are the next ones after the previous burst, in any order.
+   * - burst bound
+     - One session sends bursts from ingress lane 1 to a channel of egress lane 2, with headers 47
+       cycles apart, while the step sets egress lane 2's ``tready`` cycle by cycle from the first
+       header: 24 packets with ``tready`` always high, 12 with it low to cycle 149 and to cycle
+       150, 20 with it low to cycle 90 and to 91 and a JOIN on the lane that puts a PAT of 59
+       cycles into the burst, 7 and 8 with it high one cycle in 2, and 5 and 6 one cycle in 3. At
+       the bound ``BUFFER_DROPS[1]`` does not change and every packet goes out. One step past it,
+       ``BUFFER_DROPS[1]`` rises by exactly 1 and only the packet that the bound names (4, 7 or 5)
+       is missing, or with the PAT one packet from packet 4 on. The bench checks that the headers
+       came 47 cycles apart from the planned cycle.
    * - registers
      - Every count register is raised on every lane, every RW register is written, and after a
        200 ns core reset every register of the map reads 0.
@@ -333,14 +504,65 @@ sweep gave every channel 33 flips has not been seen to fail.
    * - stale rule of channel 20 inverted (control draw)
      - the second packet goes out after the LEAVE's PAT
 
+Every mutant of the draw that ``limits`` catches fails in an earlier step, so the burst bound step
+was seen to fail on two copies of ``egress_buffer`` with the cap moved by one. With a cap of 5 every step past the bound fails
+(first: the burst of 12 with ``tready`` from cycle 151 raises ``BUFFER_DROPS[1]`` by 0, and its
+packet 4 goes out), and with a cap of 3 every step but the burst of 24 fails (first: the burst of 12
+with ``tready`` from cycle 150 drops packet 3). Both copies failed so in Verilator and in the
+simulator.
+
+Surviving mutants
+-----------------
+
+In the sign-off's mutant check on the bench with the burst bound step and the assertions for L1
+and L2, 27 of the 30 mutants over all modules (90%, with 2 more proved equivalent and replaced) and
+19 of the 20 in control logic (95%) were caught, by the same runs as before those changes. The four
+survivors are those of the previous runs. Mutants 16, 18 and 103 change no output in functional
+mode, whatever the inputs, and 26 shows only after 16.7 million cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the ports do not show it
+   * - 16
+     - bit 5 of the state word stuck at 1 at the state macro's data input
+     - Bit 5 is a reserved bit of ``session_state_t``. The PMT merge keeps it, but no field that
+       reaches an output holds it, and the controller reads only the bandwidth and program slot of
+       a state word.
+   * - 18
+     - the program list macro's enable stuck at 1
+     - The macro then also reads in idle cycles. Reads never change its contents, and an egress lane
+       takes the captured word only in the cycle that its read-data valid marks, two cycles after
+       its own grant. A read in the cycle after a grant changes the macro's output only after that
+       capture, so no pattern of writes and reads gives another output.
+   * - 26
+     - bit 7 of the PAT period count of channel 10 (lane 1, channel 4 of the lane) taken as 1 in
+       the count's saturation check
+     - The count then stops at 0xFF7F instead of 0xFFFF. With ``PAT_INTERVAL`` 0xFF7F both counts
+       make the PAT due in the same cycle, so only an interval of 0xFF80 or more shows the change,
+       after 0xFF80 x 256 = 16,744,448 cycles without a PAT on the channel. The bench runs about
+       20,000 cycles a second in Verilator and 50,000 in the simulator, so that one step would take
+       over 5 minutes against 40 s for all runs.
+   * - 103 (control)
+     - ``stage_valid`` taken as 1 in buffer 1's writer finish term
+     - ``pmt_rewrite`` gives its first and last flags only with valid, so in the buffer's transport
+       register neither is ever set without ``stage_valid``, and the term is the same.
+
 Run lengths
 -----------
 
 Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time on a loaded machine.
-The runs take 269,087 core cycles together. The wall times are from that loaded machine, except
+The runs take 284,542 core cycles together. The wall times are from that loaded machine, except
 for ``models`` and ``limits``, which were added later. In its first sign-off run all eleven runs took 7.3 s
 together, ``models`` 1.1 s of it. In the first sign-off run with ``limits`` the twelve runs took
-9.7 s, ``limits`` 2.2 s of it.
+9.7 s, ``limits`` 2.2 s of it. In the sign-off bench run with the burst bound step the twelve runs
+took 12.8 s together, four at a time on a loaded machine, and ``limits`` 3.7 s of it. The same
+``limits`` run took 1.5 s in the simulator. With sections of several packets, ``pmt`` takes 28,047
+cycles, and the sign-off bench run on the RTL of commit b82f402 took 1.3 s for it and 18.6 s for
+all twelve runs. In the simulator the same ``pmt`` run took 3.0 s, compilation from its cache
+included.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +580,8 @@ together, ``models`` 1.1 s of it. In the first sign-off run with ``limits`` the 
      - 24,376
      - 2.6
    * - ``pmt``
-     - 5,105
-     - 0.6
+     - 28,047
+     - 1.3
    * - ``stall``
      - 16,720
      - 1.9
@@ -382,8 +604,8 @@ together, ``models`` 1.1 s of it. In the first sign-off run with ``limits`` the 
      - 19,519
      - 2.3
    * - ``limits``
-     - 62,211
-     - 2.2
+     - 77,666
+     - 3.7
 
 Readings of the specification
 -----------------------------
@@ -414,7 +636,30 @@ so that a change to the specification can be followed.
   taken at the egress port. Its channel stays busy until then, so a LEAVE taken while the packet
   waits behind a stalled ``tready`` is answered BUSY.
 * An egress lane that is stalled and holds nothing keeps exactly 4 packets of one ingress lane.
-  The packet in its output stage keeps its slot until its last word has left.
+  The packet in its output stage keeps its slot until its egress lane has read word 46, which
+  is only its last word's departure when the lane is stalled.
+* When the second byte of an ``elementary_PID`` across a boundary gives a PID whose top bits are
+  not those written, the packet that holds it goes out with that byte mapped and closes the
+  section. Its bytes after that byte are not given and are not checked.
+* A context freed at a packet's fit decision (a packet that completes its section, a continuation
+  that does not fit, the session's own start packet) is free for the lane's next packet. One freed
+  by a packet's last word (a close at an ``elementary_PID``, a packet of other than 47 words) may
+  be held for the lane's next packet and is free from the one after. No cycle is given at the
+  ports for the close at a buffer drop, which the design makes at the buffer's decision, so the
+  bench takes it as one at the last word. Only the completion and the ``elementary_PID`` close are
+  tested.
+* A PMT packet of other than 47 words is judged by the fit rule like one of 47 words, by its
+  header. One that does not fit is counted as one of 47 words would be.
+* Whether a packet without payload that is dropped at the buffer rule closes its session's open
+  section is not stated, and the scoreboard keeps both outcomes. This is not tested.
+* The section context belongs to the session, so a continuation packet on a second PMT entry of
+  the session would continue the section. This is not tested.
+* A LEAVE frees the session's context when its mirror copy is done and the last packet of the
+  session looked up before it has left the rewrite. The bench counts the context as free from the
+  status of the first command or QUERY that answers the session as not busy, once 47 cycles have
+  passed since the last word of every packet of the session whose header came up to 2 cycles
+  after the LEAVE's status, and as maybe held from the LEAVE until then. A lane that frees it at
+  the mirror copy alone therefore passes too. The second condition is not tested on its own.
 * Packets of one session on several ingress lanes are looked up in some order, and each forwarded
   packet with a payload takes the next continuity counter. The counters of packets whose headers
   arrive together are therefore the next ones in any order.

@@ -175,8 +175,36 @@ package sdvmux_model_pkg;
     endfunction
   endclass
 
-  // PMT FIT RULE
-  function automatic bit pmt_fits(input ts_packet packet);
+  // PMT SECTIONS
+  localparam int SECTION_LENGTH_MAX = 1021;
+  localparam int SECTION_CONTEXTS = 4;       // open sections a lane can hold
+  localparam int START_PAYLOAD = 183;        // section bytes in a start packet, from byte 5
+  localparam int CONTINUATION_PAYLOAD = 184; // section bytes in a continuation packet, from byte 4
+
+  typedef enum int {
+    PMT_DROPPED,      // does not fit, counted
+    PMT_IGNORED,      // continuation with no open section, dropped and not counted
+    PMT_PASSED,       // no payload, forwarded with only its header rewritten
+    PMT_OPEN,         // forwarded, its section stays open
+    PMT_COMPLETED,    // forwarded, it holds the section's last CRC byte
+    PMT_CLOSED        // forwarded, its section closes without being completed
+  } pmt_outcome_t;
+
+  // Section position of the first byte that a packet of the section carries; part 0 is the start packet
+  function automatic int section_first(input int part);
+    if (part == 0)
+      return 0;
+    return START_PAYLOAD + CONTINUATION_PAYLOAD * (part - 1);
+  endfunction
+
+  function automatic int section_parts(input int length);
+    if (length <= START_PAYLOAD)
+      return 1;
+    return 1 + (length - START_PAYLOAD + CONTINUATION_PAYLOAD - 1) / CONTINUATION_PAYLOAD;
+  endfunction
+
+  // Every rule of a start packet except the free context
+  function automatic bit pmt_start_fits(input ts_packet packet);
     if (!packet.pusi())
       return 0;
     if (packet.afc() != 2'b01)
@@ -187,9 +215,14 @@ package sdvmux_model_pkg;
       return 0;
     if (!packet.b[6][7])
       return 0;
-    if (packet.section_length() < 13 || packet.section_length() > 180)
+    if (packet.section_length() < 13 || packet.section_length() > SECTION_LENGTH_MAX)
       return 0;
     return 1;
+  endfunction
+
+  // Only a section that goes on past its start packet takes a context
+  function automatic bit pmt_needs_context(input ts_packet packet);
+    return 3 + int'(packet.section_length()) > START_PAYLOAD;
   endfunction
 
   function automatic bit [12:0] map_pid(input map_row_t row, input bit [12:0] pid);
@@ -199,36 +232,275 @@ package sdvmux_model_pkg;
     return 13'h1FFF;
   endfunction
 
+  // Top five output bits for the first byte of an elementary_PID whose second byte is in the next
+  // packet. known is clear when the valid entries with these top input bits differ in their output.
+  function automatic void map_pid_top(input map_row_t row, input bit [4:0] top, output bit [4:0] written,
+                                      output bit known);
+    bit found;
+    found = 0;
+    known = 1;
+    written = 5'h1F;
+    for (int i = 0; i < 8; i++)
+      if (row[i].valid && row[i].in_pid[12:8] == top) begin
+        if (found && row[i].out_pid[12:8] != written)
+          known = 0;
+        written = row[i].out_pid[12:8];
+        found = 1;
+      end
+  endfunction
+
+  function automatic bit [4:0] pmt_output_version(input bit [4:0] out_version, input bit record_valid,
+                                                  input bit [4:0] record, input bit [4:0] upstream);
+    if (record_valid && upstream != record)
+      return out_version + 5'd1;
+    return out_version;
+  endfunction
+
   // PMT REWRITE
-  // The packet has passed pmt_fits; header rewrite is separate.
-  function automatic void rewrite_pmt(input ts_packet packet, input map_row_t row,
-                                      input bit [15:0] program_number, input bit [4:0] version);
+  // Rewrites the section bytes that have arrived, with positions counted over the whole section and
+  // every elementary_PID mapped whole. split is the position of an elementary_PID's first byte when
+  // it is the last byte that has arrived, else -1.
+  function automatic void rewrite_section(input bit [7:0] received[$], input int length, input map_row_t row,
+                                          input bit [15:0] program_number, input bit [4:0] version,
+                                          output bit [7:0] rewritten[$], output int split);
+    bit [7:0] value;
+    bit [12:0] pid;
+    int have;
     int crc_at;
     int position;
-    bit [12:0] pid;
-    int info_length;
-    crc_at = 8 + packet.section_length() - 4;
-    packet.b[8] = program_number[15:8];
-    packet.b[9] = program_number[7:0];
-    packet.b[10][5:1] = version;
-    if (15 <= crc_at) begin
-      pid = map_pid(row, {packet.b[13][4:0], packet.b[14]});
-      packet.b[13][4:0] = pid[12:8];
-      packet.b[14] = pid[7:0];
+    rewritten = received;
+    have = received.size();
+    crc_at = length - 4;
+    split = -1;
+    rewritten[3] = program_number[15:8];
+    rewritten[4] = program_number[7:0];
+    value = rewritten[5];
+    value[5:1] = version;
+    rewritten[5] = value;
+    if (10 <= crc_at) begin
+      pid = map_pid(row, {received[8][4:0], received[9]});
+      value = rewritten[8];
+      value[4:0] = pid[12:8];
+      rewritten[8] = value;
+      rewritten[9] = pid[7:0];
     end
-    position = 17 + {packet.b[15][3:0], packet.b[16]};
+
+    // elementary stream entries
+    position = 12 + {received[10][3:0], received[11]};
     while (position + 2 < crc_at) begin
-      pid = map_pid(row, {packet.b[position+1][4:0], packet.b[position+2]});
-      packet.b[position+1][4:0] = pid[12:8];
-      packet.b[position+2] = pid[7:0];
-      if (position + 4 < PACKET_BYTES)
-        info_length = {packet.b[position+3][3:0], packet.b[position+4]};
-      else
-        info_length = 0;
-      position = position + 5 + info_length;
+      if (position + 1 >= have)
+        break;
+      if (position + 2 >= have) begin
+        split = position + 1;
+        break;
+      end
+      pid = map_pid(row, {received[position+1][4:0], received[position+2]});
+      value = rewritten[position+1];
+      value[4:0] = pid[12:8];
+      rewritten[position+1] = value;
+      rewritten[position+2] = pid[7:0];
+      if (position + 4 >= have)
+        break;
+      position = position + 5 + {received[position+3][3:0], received[position+4]};
     end
-    packet.set_crc();
   endfunction
+
+  // One open section of a session on one lane
+  class pmt_section;
+    int        lane;
+    int        length;           // 3 + section_length
+    int        parts;            // packets taken so far
+    bit [3:0]  counter;          // ingress continuity counter of its last packet with payload
+    bit [4:0]  input_version;
+    bit [4:0]  output_version;
+    bit [7:0]  received[$];      // section bytes as they came
+    bit [7:0]  written[$];       // section bytes as they went out
+    int        split_at;         // first byte of an elementary_PID that ended the last packet, else -1
+
+    function new();
+      split_at = -1;
+    endfunction
+
+    function pmt_section copy();
+      pmt_section other;
+      other = new();
+      other.lane = lane;
+      other.length = length;
+      other.parts = parts;
+      other.counter = counter;
+      other.input_version = input_version;
+      other.output_version = output_version;
+      other.received = received;
+      other.written = written;
+      other.split_at = split_at;
+      return other;
+    endfunction
+
+    // Takes the packet's payload and rewrites the packet's section bytes in place. check_bytes is
+    // the number of leading packet bytes whose value is specified.
+    function pmt_outcome_t take(input ts_packet packet, input map_row_t row, input bit [15:0] program_number,
+                                output int check_bytes);
+      bit [7:0] rewritten[$];
+      bit [7:0] value;
+      bit [4:0] top;
+      bit [31:0] crc;
+      byte unsigned covered[$];
+      bit known;
+      int split;
+      int first;
+      int offset;
+      int crc_at;
+      check_bytes = PACKET_BYTES;
+      first = received.size();
+      offset = (parts == 0) ? 5 - first : 4 - first;
+      for (int i = offset + first; i < PACKET_BYTES && received.size() < length; i++)
+        received.push_back(packet.b[i]);
+      counter = packet.cc();
+      parts++;
+      rewrite_section(received, length, row, program_number, output_version, rewritten, split);
+
+      // The second byte of a split elementary_PID ends the section when the whole PID's top bits are
+      // not those written. It is still mapped, and the bytes after it are not specified.
+      if (split_at >= 0 && rewritten[split_at][4:0] != written[split_at][4:0]) begin
+        packet.b[split_at + 1 + offset] = rewritten[split_at + 1];
+        check_bytes = split_at + 2 + offset;
+        return PMT_CLOSED;
+      end
+      split_at = -1;
+      for (int p = first; p < received.size(); p++)
+        written.push_back(rewritten[p]);
+
+      // a split elementary_PID's first byte is written from its five PID bits
+      if (split >= 0) begin
+        map_pid_top(row, received[split][4:0], top, known);
+        if (!known) begin
+          written[split] = received[split];
+          for (int p = first; p < received.size(); p++)
+            packet.b[p + offset] = written[p];
+          return PMT_CLOSED;
+        end
+        value = written[split];
+        value[4:0] = top;
+        written[split] = value;
+        split_at = split;
+      end
+
+      // CRC bytes in this packet, over the bytes as they went out
+      crc_at = length - 4;
+      if (received.size() > crc_at) begin
+        for (int i = 0; i < crc_at; i++)
+          covered.push_back(written[i]);
+        crc = crc32_mpeg(covered);
+        for (int k = 0; k < 4; k++)
+          if (crc_at + k >= first && crc_at + k < received.size())
+            written[crc_at+k] = crc[31-8*k -: 8];
+      end
+      for (int p = first; p < received.size(); p++)
+        packet.b[p + offset] = written[p];
+      if (received.size() == length)
+        return PMT_COMPLETED;
+      return PMT_OPEN;
+    endfunction
+  endclass
+
+  // The sections that a session has open, one a lane at most
+  class pmt_session_sections;
+    pmt_section open[$];
+
+    function pmt_session_sections copy();
+      pmt_session_sections other;
+      other = new();
+      foreach (open[i])
+        other.open.push_back(open[i].copy());
+      return other;
+    endfunction
+
+    function int find(input int lane);
+      foreach (open[i])
+        if (open[i].lane == lane)
+          return i;
+      return -1;
+    endfunction
+
+    function bit holds(input int lane);
+      return find(lane) >= 0;
+    endfunction
+
+    function void close(input int lane);
+      int index;
+      index = find(lane);
+      if (index >= 0)
+        open.delete(index);
+    endfunction
+
+    function void close_all();
+      open.delete();
+    endfunction
+
+    function string key();
+      string text;
+      text = "";
+      foreach (open[i])
+        text = {text, $sformatf("s%0d,%0d,%0d,%0d,%0d,%0d", open[i].lane, open[i].received.size(), open[i].counter,
+                                open[i].output_version, open[i].input_version, open[i].split_at)};
+      return text;
+    endfunction
+
+    // A packet on the session's PMT PID, looked up on lane. whole is clear for a packet of other than
+    // 47 words, context_free says whether the lane has a context that no other session holds. A
+    // forwarded packet is rewritten in place, apart from its header, and only its first check_bytes
+    // bytes are specified. finished is the section that the packet completed, for the version
+    // record. late is set when the packet frees a context with its last word.
+    function pmt_outcome_t judge(input ts_packet packet, input int lane, input bit whole, input bit context_free,
+                                 input map_row_t row, input bit [15:0] program_number, input bit [4:0] version,
+                                 output pmt_section finished, output int check_bytes, output bit late);
+      pmt_section section;
+      pmt_outcome_t outcome;
+      int index;
+      finished = null;
+      check_bytes = PACKET_BYTES;
+      late = 0;
+      index = find(lane);
+      if (packet.pusi()) begin
+        // a start packet closes the session's open section first, fitting or not
+        close(lane);
+        if (!pmt_start_fits(packet))
+          return PMT_DROPPED;
+        if (pmt_needs_context(packet) && !context_free)
+          return PMT_DROPPED;
+        section = new();
+        section.lane = lane;
+        section.length = 3 + packet.section_length();
+        section.parts = 0;
+        section.input_version = packet.b[10][5:1];
+        section.output_version = version;
+      end else if (packet.afc() == 2'b10) begin
+        // no payload: the section stays as it is, unless the packet's length is wrong
+        if (!whole && index >= 0) begin
+          close(lane);
+          late = 1;
+        end
+        return PMT_PASSED;
+      end else begin
+        if (index < 0)
+          return PMT_IGNORED;
+        section = open[index];
+        close(lane);
+        if (packet.afc() != 2'b01 || packet.cc() != section.counter + 4'd1)
+          return PMT_DROPPED;
+      end
+      outcome = section.take(packet, row, program_number, check_bytes);
+      if (outcome == PMT_OPEN && !whole)
+        outcome = PMT_CLOSED;
+      if (outcome == PMT_OPEN)
+        open.push_back(section);
+      if (outcome == PMT_CLOSED)
+        late = 1;
+      if (outcome == PMT_COMPLETED)
+        finished = section;
+      return outcome;
+    endfunction
+  endclass
 
   // SESSION EPOCH
   // One state of a session's tables, from a successful JOIN or LEAVE to the next.
@@ -243,6 +515,11 @@ package sdvmux_model_pkg;
     int        channel_flip;      // flip number of the channel made by this command
     longint    accept_cycle;
     longint    status_cycle;
+    longint    settled_cycle;     // a command answered after the mirror copy, else -1
+
+    function new();
+      settled_cycle = -1;
+    endfunction
   endclass
 
   class pat_snapshot;

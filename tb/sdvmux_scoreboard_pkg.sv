@@ -24,6 +24,7 @@ package sdvmux_scoreboard_pkg;
     int        channel;
     bit [31:0] words[PACKET_WORDS];
     int        check_words;
+    int        check_bytes = PACKET_BYTES;   // leading bytes whose value is specified
     bit        buffer_possible;
     int        epoch;
     int        min_flips;
@@ -58,6 +59,9 @@ package sdvmux_scoreboard_pkg;
     int           stale_sure[LANES];
     int           stale_maybe[LANES];
     int           pmt_errors[LANES];
+    pmt_session_sections sections;
+    int           late_close[LANES];   // lane index of the packet whose last word freed a context, else -1
+    int           leave_hold[LANES];   // epoch of the LEAVE that closes a section on the lane, else -1
     string        death;
 
     function new();
@@ -75,7 +79,10 @@ package sdvmux_scoreboard_pkg;
         stale_sure[l] = 0;
         stale_maybe[l] = 0;
         pmt_errors[l] = 0;
+        late_close[l] = -1;
+        leave_hold[l] = -1;
       end
+      sections = new();
       death = "";
     endfunction
 
@@ -95,6 +102,9 @@ package sdvmux_scoreboard_pkg;
       other.stale_sure = stale_sure;
       other.stale_maybe = stale_maybe;
       other.pmt_errors = pmt_errors;
+      other.late_close = late_close;
+      other.leave_hold = leave_hold;
+      other.sections = sections.copy();
       return other;
     endfunction
 
@@ -106,8 +116,9 @@ package sdvmux_scoreboard_pkg;
       foreach (pending[i])
         text = {text, $sformatf("p%0d%0d", pending[i].serial, pending[i].buffer_possible)};
       for (int l = 0; l < LANES; l++)
-        text = {text, $sformatf("|%0d,%0d,%0d,%0d,%0d", buffer_sure[l], buffer_maybe[l], stale_sure[l],
-                                stale_maybe[l], pmt_errors[l])};
+        text = {text, $sformatf("|%0d,%0d,%0d,%0d,%0d,%0d,%0d", buffer_sure[l], buffer_maybe[l], stale_sure[l],
+                                stale_maybe[l], pmt_errors[l], late_close[l], leave_hold[l])};
+      text = {text, sections.key()};
       return text;
     endfunction
   endclass
@@ -117,11 +128,19 @@ package sdvmux_scoreboard_pkg;
   class session_track;
     observed_packet observed[$];
     session_branch  branches[$];
+    ingress_item    items[$];
   endclass
 
   class channel_track;
     longint flip_status_edge[$];
     longint pat_start_by_flip[$];
+  endclass
+
+  // Output bytes of a PMT section as it leaves, for the CRC check of the egress side
+  class section_collector;
+    int        length;           // 0 while no section is being collected
+    int        parts;
+    bit [7:0]  bytes[$];
   endclass
 
   class deferred_pat;
@@ -140,6 +159,7 @@ package sdvmux_scoreboard_pkg;
     ingress_item    by_serial[int];
     int             session_packets[SESSIONS];
     int             processed[SESSIONS];
+    int             lane_headers[LANES];
     session_track   track[$];
     bit             session_broken[SESSIONS];
     bit             checked_by_run[SESSIONS];   // the run compares this session's packets itself
@@ -189,9 +209,15 @@ package sdvmux_scoreboard_pkg;
     int        forwarded_count;
     int        pat_total;
     int        packets_in;
+    section_collector collectors[$];      // one a session
+    int        sections_verified;           // forwarded sections whose CRC was checked at egress
+    int        long_sections_verified;      // those of them that spanned packets
 
     function new();
       tables = new();
+      crc_self_test();
+      sections_verified = 0;
+      long_sections_verified = 0;
       for (int l = 0; l < LANES; l++) begin
         drop_from[l] = -1;
         drop_until[l] = -1;
@@ -213,6 +239,14 @@ package sdvmux_scoreboard_pkg;
       unprocessed.delete();
       deferred.delete();
       track.delete();
+      collectors.delete();
+      for (int s = 0; s < SESSIONS; s++) begin
+        section_collector collector;
+        collector = new();
+        collector.length = 0;
+        collector.parts = 0;
+        collectors.push_back(collector);
+      end
       for (int s = 0; s < SESSIONS; s++) begin
         session_packets[s] = 0;
         processed[s] = 0;
@@ -248,6 +282,7 @@ package sdvmux_scoreboard_pkg;
         last_pat_edge[c] = -1;
       end
       for (int l = 0; l < LANES; l++) begin
+        lane_headers[l] = 0;
         sync_errors[l] = 0;
         length_errors[l] = 0;
         sync_errors_maybe[l] = 0;
@@ -261,6 +296,9 @@ package sdvmux_scoreboard_pkg;
     function void ingress_header(input ingress_item item);
       item.position = session_packets[item.tag];
       session_packets[item.tag]++;
+      item.lane_index = lane_headers[item.lane];
+      lane_headers[item.lane]++;
+      track[item.tag].items.push_back(item);
       if (by_serial.exists(item.serial) || item.serial > 16'hFFFF)
         fail($sformatf("bench: serial %0d is used twice or does not fit its 16 bits", item.serial));
       by_serial[item.serial] = item;
@@ -377,7 +415,16 @@ package sdvmux_scoreboard_pkg;
       session_epoch epoch;
       for (int k = branch.epoch + 1; k <= j; k++) begin
         epoch = tables.history[s].epochs[k];
+        // A LEAVE closes the session's sections, and its contexts free when it completes. A JOIN starts with none.
+        if (!epoch.is_join)
+          foreach (branch.sections.open[i])
+            branch.leave_hold[branch.sections.open[i].lane] = k;
+        branch.sections.close_all();
         if (epoch.is_join) begin
+          for (int l = 0; l < LANES; l++) begin
+            branch.leave_hold[l] = -1;
+            branch.late_close[l] = -1;
+          end
           foreach (branch.cc[i])
             branch.cc[i] = 0;
           branch.pmt_seen = 0;
@@ -395,10 +442,8 @@ package sdvmux_scoreboard_pkg;
       int index;
       bit is_pmt;
       bit [3:0] counter;
-      bit [4:0] upstream;
-      bit [4:0] version;
       expected_item expected;
-      session_branch dropped;
+      int context_level;
       epoch = tables.history[item.tag].epochs[branch.epoch];
       packet = item.packet;
       if (!epoch.joined) begin
@@ -418,10 +463,17 @@ package sdvmux_scoreboard_pkg;
         next.push_back(branch);
         return;
       end
-      if (is_pmt && !pmt_fits(packet)) begin
-        branch.cc[index] = branch.cc[index] + 4'(packet.has_payload());
-        branch.pmt_errors[item.lane]++;
-        next.push_back(branch);
+      if (is_pmt) begin
+        context_level = 2;
+        if (packet.pusi() && pmt_start_fits(packet) && pmt_needs_context(packet))
+          context_level = free_context(item, item.lane, item.tag);
+        // whether another session's section is still open is not known, so both outcomes are kept
+        if (context_level == 1) begin
+          apply_pmt(branch.copy(), item, index, 0, next);
+          apply_pmt(branch, item, index, 1, next);
+        end else begin
+          apply_pmt(branch, item, index, context_level == 2, next);
+        end
         return;
       end
       counter = branch.cc[index] + 4'(packet.has_payload());
@@ -429,6 +481,15 @@ package sdvmux_scoreboard_pkg;
       out = packet.copy();
       out.set_pid(epoch.row[index].out_pid);
       out.b[3][3:0] = counter;
+      expected = expect_packet(branch, item, epoch, out);
+      expected.buffer_possible = buffer_drop_window(expected.out_lane, item.header_edge);
+      branch.pending.push_back(expected);
+      next.push_back(branch);
+    endfunction
+
+    function expected_item expect_packet(input session_branch branch, input ingress_item item, input session_epoch epoch,
+                                         input ts_packet out);
+      expected_item expected;
       expected = new();
       expected.serial = item.serial;
       expected.position = item.position;
@@ -442,28 +503,156 @@ package sdvmux_scoreboard_pkg;
       expected.min_flips = flips_surely_before(epoch.channel, item.header_edge);
       if (epoch.channel_flip > expected.min_flips)
         expected.min_flips = epoch.channel_flip;
-      expected.buffer_possible = buffer_drop_window(expected.out_lane, item.header_edge);
-      if (is_pmt) begin
-        if (expected.buffer_possible) begin
-          dropped = branch.copy();
-          dropped.buffer_sure[item.lane]++;
-          next.push_back(dropped);
+      for (int w = 0; w < PACKET_WORDS; w++)
+        expected.words[w] = out.word(w);
+      return expected;
+    endfunction
+
+    // PMT PACKETS
+    // The fit rule against the session's open section on the lane, the rewrite, the buffer drop and
+    // the version record, which only the packet that completes a section makes.
+    function void apply_pmt(input session_branch branch, input ingress_item item, input int index, input bit context_free,
+                            ref session_branch next[$]);
+      session_epoch epoch;
+      ts_packet out;
+      pmt_section finished;
+      pmt_outcome_t outcome;
+      expected_item expected;
+      session_branch dropped;
+      bit [4:0] version;
+      bit whole;
+      bit late;
+      bit was_open;
+      int check_bytes;
+      epoch = tables.history[item.tag].epochs[branch.epoch];
+      out = item.packet.copy();
+      whole = (item.word_count == PACKET_WORDS);
+      was_open = branch.sections.holds(item.lane);
+      version = pmt_output_version(branch.out_version, branch.record_valid, branch.record, out.b[10][5:1]);
+      outcome = branch.sections.judge(out, item.lane, whole, context_free, epoch.row, epoch.program_number, version,
+                                      finished, check_bytes, late);
+      if (trace_on)
+        note($sformatf("trace: model, PMT serial %0d of session %0d on lane %0d is %s", item.serial, item.tag, item.lane,
+                       outcome.name()));
+      branch.cc[index] = branch.cc[index] + 4'(item.packet.has_payload());
+      if (outcome == PMT_DROPPED) begin
+        branch.pmt_errors[item.lane]++;
+        next.push_back(branch);
+        return;
+      end
+      if (outcome == PMT_IGNORED) begin
+        next.push_back(branch);
+        return;
+      end
+      if (late)
+        branch.late_close[item.lane] = item.lane_index;
+      out.set_pid(epoch.row[index].out_pid);
+      out.b[3][3:0] = branch.cc[index];
+      expected = expect_packet(branch, item, epoch, out);
+      expected.check_bytes = check_bytes;
+      expected.buffer_possible = 0;
+
+      // A buffer drop loses the section, and its close is given the slack of one at the last word.
+      // Whether a packet without payload is one of the section's packets is not stated, so both are kept.
+      if (buffer_drop_window(expected.out_lane, item.header_edge)) begin
+        dropped = branch.copy();
+        dropped.buffer_sure[item.lane]++;
+        if (outcome == PMT_PASSED && was_open && whole)
+          next.push_back(dropped.copy());
+        if (dropped.sections.holds(item.lane) || (outcome == PMT_PASSED && was_open)) begin
+          dropped.sections.close(item.lane);
+          dropped.late_close[item.lane] = item.lane_index;
         end
-        expected.buffer_possible = 0;
-        upstream = packet.b[10][5:1];
-        version = branch.out_version;
-        if (branch.record_valid && upstream != branch.record)
-          version = branch.out_version + 5'd1;
-        rewrite_pmt(out, epoch.row, epoch.program_number, version);
-        branch.out_version = version;
-        branch.record = upstream;
+        next.push_back(dropped);
+      end
+      branch.pending.push_back(expected);
+
+      // A packet of the wrong length that completes its section makes the record too
+      if (finished != null) begin
+        branch.out_version = finished.output_version;
+        branch.record = finished.input_version;
         branch.record_valid = 1;
         branch.pmt_seen = 1;
       end
-      for (int w = 0; w < PACKET_WORDS; w++)
-        expected.words[w] = out.word(w);
-      branch.pending.push_back(expected);
       next.push_back(branch);
+    endfunction
+
+    // 0 no free context on the lane, 1 not known, 2 free. The session's own section does not count,
+    // since its start packet closes it first.
+    function int free_context(input ingress_item query, input int lane, input int session);
+      int sure;
+      int maybe;
+      int level;
+      int highest;
+      sure = 0;
+      maybe = 0;
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (s == session)
+          continue;
+        highest = 0;
+        level = 2;
+        for (int b = 0; b < track[s].branches.size(); b++) begin
+          int holds;
+          holds = section_held(s, track[s].branches[b], lane, query);
+          if (holds > highest)
+            highest = holds;
+          if (holds < level)
+            level = holds;
+        end
+        if (track[s].branches.size() == 0)
+          continue;
+        if (level == 2)
+          sure++;
+        else if (highest > 0)
+          maybe++;
+      end
+      if (sure >= SECTION_CONTEXTS)
+        return 0;
+      if (sure + maybe >= SECTION_CONTEXTS)
+        return 1;
+      return 2;
+    endfunction
+
+    // 0 no, 1 maybe, 2 surely: the branch holds a context on the lane when the query packet is
+    // judged. A context that a packet's last word frees may still be held for the lane's next packet.
+    function int section_held(input int s, input session_branch branch, input int lane, input ingress_item query);
+      if (branch.sections.holds(lane)) begin
+        for (int k = branch.epoch + 1; k < tables.history[s].epochs.size(); k++)
+          if (!tables.history[s].epochs[k].is_join)
+            return leave_level(s, k, query.header_edge);
+        return 2;
+      end
+      if (branch.leave_hold[lane] >= 0)
+        return leave_level(s, branch.leave_hold[lane], query.header_edge);
+      if (branch.late_close[lane] >= 0 && query.lane_index == branch.late_close[lane] + 1)
+        return 1;
+      return 0;
+    endfunction
+
+    // A LEAVE closes the session's section when its mirror copy is done, which a later answer shows, and
+    // the session's last packet looked up before it has left the rewrite, whichever is later
+    function int leave_level(input int s, input int k, input longint at_cycle);
+      session_epoch epoch;
+      epoch = tables.history[s].epochs[k];
+      if (epoch.settled_cycle >= 0 && epoch.settled_cycle <= at_cycle && old_packets_left(s, epoch, at_cycle))
+        return 0;
+      if (epoch.accept_cycle + 1 <= at_cycle + LOOKUP_LATEST)
+        return 1;
+      return 2;
+    endfunction
+
+    function bit old_packets_left(input int s, input session_epoch epoch, input longint at_cycle);
+      ingress_item item;
+      for (int i = track[s].items.size() - 1; i >= 0; i--) begin
+        item = track[s].items[i];
+        if (item.header_edge > epoch.status_cycle + FLIP_SLACK)
+          continue;
+        if (item.header_edge < epoch.accept_cycle - 2 * PACKET_WORDS)
+          break;
+        if (!item.done || item.last_edge + PACKET_WORDS > at_cycle)
+          return 0;
+      end
+      return 1;
     endfunction
 
     function void store_branches(input int s, ref session_branch next[$]);
@@ -516,7 +705,7 @@ package sdvmux_scoreboard_pkg;
         return $sformatf("serial %0d of session %0d went out on lane %0d tdest %0d, expected lane %0d tdest %0d",
                          expected.serial, s, seen.lane, seen.tdest, expected.out_lane, expected.tdest);
       for (int w = 0; w < expected.check_words; w++)
-        if (seen.words[w] != expected.words[w])
+        if ((seen.words[w] ^ expected.words[w]) & byte_mask(w, expected.check_bytes))
           return $sformatf("serial %0d of session %0d (lane %0d tdest %0d, first word at cycle %0d): word %0d is %08h, expected %08h",
                            expected.serial, s, seen.lane, seen.tdest, seen.first_edge, w, seen.words[w],
                            expected.words[w]);
@@ -530,6 +719,13 @@ package sdvmux_scoreboard_pkg;
                            expected.serial, s, expected.channel);
       end
       return "";
+    endfunction
+
+    function bit [31:0] byte_mask(input int w, input int check_bytes);
+      bit [31:0] mask;
+      for (int k = 0; k < 4; k++)
+        mask[31-8*k -: 8] = (4 * w + k < check_bytes) ? 8'hFF : 8'h00;
+      return mask;
     endfunction
 
     // Match a branch's expectations against the session's observed packets
@@ -625,7 +821,98 @@ package sdvmux_scoreboard_pkg;
       out_first[serial] = first_edge;
       out_lane[serial] = lane;
       forwarded_count++;
+      if (is_pmt_pid(item.tag, item.packet.pid()))
+        check_section_crc(item, words, first_edge);
       feed_session(item.tag);
+    endfunction
+
+    // CRC OF FORWARDED SECTIONS
+    // A byte-wise table CRC, kept apart from the model's bit-serial one, checks that every PMT
+    // section that leaves whole gives zero over itself and its CRC.
+    bit [31:0] crc_table[256];
+
+    function void crc_self_test();
+      bit [31:0] value;
+      bit [7:0] digits[$];
+      byte unsigned same[$];
+      for (int i = 0; i < 256; i++) begin
+        value = 32'(i) << 24;
+        for (int b = 0; b < 8; b++)
+          value = value[31] ? ((value << 1) ^ 32'h04C1_1DB7) : (value << 1);
+        crc_table[i] = value;
+      end
+      // check value of the MPEG-2 CRC-32 over the ASCII digits 1 to 9
+      for (int i = 0; i < 9; i++) begin
+        digits.push_back(8'h31 + 8'(i));
+        same.push_back(8'h31 + 8'(i));
+      end
+      if (table_crc(digits) != 32'h0376_E6E7 || crc32_mpeg(same) != 32'h0376_E6E7)
+        fail($sformatf("bench: CRC of 123456789 is %08h (table) and %08h (model), expected 0376E6E7",
+                       table_crc(digits), crc32_mpeg(same)));
+    endfunction
+
+    function bit [31:0] table_crc(input bit [7:0] data[$]);
+      bit [31:0] crc;
+      crc = 32'hFFFF_FFFF;
+      foreach (data[i])
+        crc = (crc << 8) ^ crc_table[crc[31:24] ^ data[i]];
+      return crc;
+    endfunction
+
+    // A PID is the session's PMT if the lowest valid entry with it is of kind PMT in some joined row
+    function bit is_pmt_pid(input int s, input bit [12:0] pid);
+      session_epoch epoch;
+      for (int k = 0; k < tables.history[s].epochs.size(); k++) begin
+        epoch = tables.history[s].epochs[k];
+        if (!epoch.joined)
+          continue;
+        for (int i = 0; i < 8; i++)
+          if (epoch.row[i].valid && epoch.row[i].in_pid == pid) begin
+            if (epoch.row[i].kind == 2'd1)
+              return 1;
+            break;
+          end
+      end
+      return 0;
+    endfunction
+
+    function void check_section_crc(input ingress_item item, input bit [31:0] words[PACKET_WORDS],
+                                    input longint first_edge);
+      ts_packet packet;
+      section_collector collector;
+      int first;
+      collector = collectors[item.tag];
+      if (item.word_count != PACKET_WORDS) begin
+        collector.length = 0;
+        return;
+      end
+      packet = new();
+      for (int w = 0; w < PACKET_WORDS; w++)
+        packet.set_word(w, words[w]);
+      if (!packet.has_payload())
+        return;
+      if (packet.pusi()) begin
+        collector.bytes.delete();
+        collector.length = 3 + packet.section_length();
+        collector.parts = 0;
+        first = 5;
+      end else begin
+        if (collector.length == 0)
+          return;
+        first = 4;
+      end
+      for (int i = first; i < PACKET_BYTES && collector.bytes.size() < collector.length; i++)
+        collector.bytes.push_back(packet.b[i]);
+      collector.parts++;
+      if (collector.bytes.size() < collector.length)
+        return;
+      if (table_crc(collector.bytes) != 0)
+        fail($sformatf("egress lane %0d: PMT section of session %0d ending in serial %0d at cycle %0d (%0d bytes, %0d packets) fails its CRC",
+                       out_lane[item.serial], item.tag, item.serial, first_edge, collector.length, collector.parts));
+      sections_verified++;
+      if (collector.parts > 1)
+        long_sections_verified++;
+      collector.length = 0;
     endfunction
 
     // A flip's PAT goes at the lane's next packet boundary
@@ -876,6 +1163,7 @@ package sdvmux_scoreboard_pkg;
         check_query(item, name);
       if (opcode == OP_JOIN || opcode == OP_LEAVE) begin
         if (level == 1) begin
+          session_settled(s, item.status_edge);
           session_busy[s] = 0;
           if (c >= 0 && c < channels)
             channel_busy[c] = 0;
@@ -910,8 +1198,20 @@ package sdvmux_scoreboard_pkg;
         fail($sformatf("%s: QUERY says not busy while the session's flip PAT has not started", name));
       if (level == 0 && item.status[14])
         fail($sformatf("%s: QUERY says busy for a session that no change keeps busy", name));
-      if (level == 1 && !item.status[14])
+      if (level == 1 && !item.status[14]) begin
+        session_settled(s, item.status_edge);
         session_busy[s] = 0;
+      end
+    endfunction
+
+    // An answer that the session is not busy shows that the mirror copy of its last change is done
+    function void session_settled(input int s, input longint at_cycle);
+      int last;
+      if (!session_busy[s])
+        return;
+      last = tables.history[s].epochs.size() - 1;
+      if (tables.history[s].epochs[last].settled_cycle < 0)
+        tables.history[s].epochs[last].settled_cycle = at_cycle;
     endfunction
 
     function bit is_busy_known_free(input int s);

@@ -43,6 +43,7 @@ package sdvmux_stimulus_pkg;
     int       idle_percent;      // chance of an idle cycle inside the packet
     int       serial;
     int       position;          // index among its session's packets
+    int       lane_index;        // index among its lane's packets
     longint   header_edge;
     longint   header_word;       // words taken on the lane before this header
     longint   last_edge;
@@ -58,6 +59,7 @@ package sdvmux_stimulus_pkg;
       idle_percent = 0;
       serial = -1;
       position = -1;
+      lane_index = -1;
       header_edge = -1;
       header_word = -1;
       may_be_lost = 0;
@@ -309,6 +311,33 @@ package sdvmux_stimulus_pkg;
       entry.info_length = info_length;
       streams.push_back(entry);
     endfunction
+
+    // Section position of stream k, or of the CRC for k = streams.size()
+    function int entry_position(input int k);
+      int position;
+      position = 12 + 7 + extra_program_info;
+      for (int i = 0; i < k; i++)
+        position += 5 + streams[i].info_length;
+      return position;
+    endfunction
+
+    function int natural_length();
+      return entry_position(streams.size()) + 4;
+    endfunction
+
+    // Puts stream k at section position at[k] and the section end at length, through the
+    // program descriptors and the ES_info_length of each stream
+    function bit place(input int at[$], input int length);
+      if (at.size() != streams.size() || at.size() == 0 || at[0] < 19)
+        return 0;
+      extra_program_info = at[0] - 19;
+      for (int k = 0; k < at.size(); k++) begin
+        streams[k].info_length = ((k + 1 < at.size()) ? at[k+1] : length - 4) - at[k] - 5;
+        if (streams[k].info_length < 0)
+          return 0;
+      end
+      return 1;
+    endfunction
   endclass
 
   // A serial descriptor (tag 0xF0, length 5, pad, serial) leads the program info, so the serial is word 5.
@@ -381,6 +410,183 @@ package sdvmux_stimulus_pkg;
     return packet;
   endfunction
 
+  // PMT SECTION OVER SEVERAL PACKETS
+  // The section is laid out byte by byte. Each packet then takes its serial in descriptor bytes, or
+  // in the stuffing after the CRC, at the first word that has room, and the CRC is made last.
+  class pmt_section_stimulus;
+    bit [7:0] bytes[$];          // the section, CRC included
+    bit       opaque[$];         // descriptor contents, free for a serial
+    int       serial_at[$];      // word of each packet's serial
+    ts_packet packets[$];
+    int       serials[$];
+    bit [12:0] pid;
+    bit [3:0] counter;           // continuity counter of the start packet
+    bit       scramble_tail;
+
+    function int length();
+      return bytes.size();
+    endfunction
+
+    function void add_fixed(input bit [7:0] value);
+      bytes.push_back(value);
+      opaque.push_back(0);
+    endfunction
+
+    function void add_opaque(input int count);
+      for (int i = 0; i < count; i++) begin
+        bytes.push_back(filler_byte());
+        opaque.push_back(1);
+      end
+    endfunction
+
+    function void add_descriptors(input int count, input bit [7:0] tag);
+      int size;
+      while (count > 0) begin
+        if (count == 1) begin
+          add_opaque(1);
+          count = 0;
+        end else begin
+          size = (count - 2 > 255) ? 255 : count - 2;
+          add_fixed(tag);
+          add_fixed(8'(size));
+          add_opaque(size);
+          count -= size + 2;
+        end
+      end
+    endfunction
+
+    // Sets a descriptor byte, away from the serials, and makes the CRC and the packets again
+    function void poke(input int position, input bit [7:0] value);
+      int part;
+      int word;
+      part = (position < START_PAYLOAD) ? 0 : 1 + (position - START_PAYLOAD) / CONTINUATION_PAYLOAD;
+      word = (position - section_first(part) + ((part == 0) ? 5 : 4)) / 4;
+      if (!opaque[position] || word == serial_at[part])
+        fail($sformatf("bench: section byte %0d holds a field or a serial", position));
+      bytes[position] = value;
+      seal();
+    endfunction
+
+    function void seal();
+      ts_packet packet;
+      byte unsigned covered[$];
+      bit [31:0] crc;
+      int start;
+      int position;
+      for (int i = 0; i < length() - 4; i++)
+        covered.push_back(bytes[i]);
+      crc = crc32_mpeg(covered);
+      for (int i = 0; i < 4; i++)
+        bytes[length() - 4 + i] = crc[31-8*i -: 8];
+      packets.delete();
+      for (int part = 0; part < serials.size(); part++) begin
+        packet = new();
+        start = (part == 0) ? 5 : 4;
+        packet.b[0] = 8'h47;
+        packet.b[1] = {1'b0, part == 0, 1'b0, pid[12:8]};
+        packet.b[2] = pid[7:0];
+        packet.b[3] = {2'b00, 2'b01, counter + 4'(part)};
+        packet.b[4] = 8'h00;
+        for (int i = start; i < PACKET_BYTES; i++) begin
+          position = section_first(part) + i - start;
+          if (position < length())
+            packet.b[i] = bytes[position];
+          else if (scramble_tail)
+            packet.b[i] = filler_byte();
+        end
+        packet.set_word(serial_at[part], serial_word(serials[part]));
+        packets.push_back(packet);
+      end
+    endfunction
+  endclass
+
+  function automatic pmt_section_stimulus pmt_section_build(input pmt_layout layout, input bit [3:0] counter,
+                                                            input bit scramble_tail);
+    pmt_section_stimulus section;
+    int program_info;
+    int info;
+    int length;
+    int parts;
+    int start;
+    int position;
+    int found;
+    bit room;
+    bit [31:0] word;
+    section = new();
+    section.pid = layout.pid;
+    section.counter = counter;
+    section.scramble_tail = scramble_tail;
+    program_info = 7 + layout.extra_program_info;
+
+    // fixed fields and the serial descriptor
+    section.add_fixed(layout.table_id);
+    section.add_fixed(8'h00);
+    section.add_fixed(8'h00);
+    section.add_fixed(layout.program_number[15:8]);
+    section.add_fixed(layout.program_number[7:0]);
+    section.add_fixed({2'b11, layout.version, 1'b1});
+    section.add_fixed(8'h00);
+    section.add_fixed(8'h00);
+    section.add_fixed({3'b111, layout.pcr_pid[12:8]});
+    section.add_fixed(layout.pcr_pid[7:0]);
+    section.add_fixed({4'hF, 4'(program_info >> 8)});
+    section.add_fixed(8'(program_info));
+    section.add_fixed(8'hF0);
+    section.add_fixed(8'h05);
+    section.add_fixed(8'h00);
+    section.add_opaque(4);
+    section.add_descriptors(layout.extra_program_info, 8'h0E);
+
+    // stream entries and the CRC's place
+    foreach (layout.streams[k]) begin
+      info = layout.streams[k].info_length;
+      if (k == layout.force_es_info_at)
+        info = layout.forced_es_info;
+      section.add_fixed(layout.streams[k].stream_type);
+      section.add_fixed({3'b111, layout.streams[k].pid[12:8]});
+      section.add_fixed(layout.streams[k].pid[7:0]);
+      section.add_fixed({4'hF, 4'(info >> 8)});
+      section.add_fixed(8'(info));
+      section.add_descriptors(layout.streams[k].info_length, 8'h0A);
+    end
+    for (int i = 0; i < 4; i++)
+      section.add_fixed(8'h00);
+    length = section.bytes.size();
+    section.bytes[1] = {layout.syntax, 1'b0, 2'b11, 4'((length - 3) >> 8)};
+    section.bytes[2] = 8'(length - 3);
+    parts = section_parts(length);
+
+    // a serial for every packet
+    for (int part = 0; part < parts; part++) begin
+      start = (part == 0) ? 5 : 4;
+      found = -1;
+      for (int w = 1; w < PACKET_WORDS && found < 0; w++) begin
+        room = (4 * w >= start);
+        for (int i = 4 * w; i < 4 * w + 4; i++) begin
+          position = section_first(part) + i - start;
+          if (position >= 0 && position < length && !section.opaque[position])
+            room = 0;
+        end
+        if (room)
+          found = w;
+      end
+      if (found < 0) begin
+        fail($sformatf("bench: packet %0d of a PMT section of %0d bytes has no room for its serial", part, length));
+        found = 1;
+      end
+      section.serials.push_back(new_serial());
+      section.serial_at.push_back(found);
+      word = serial_word(section.serials[part]);
+      for (int i = 0; i < 4; i++) begin
+        position = section_first(part) + 4 * found + i - start;
+        if (position < length)
+          section.bytes[position] = word[31-8*i -: 8];
+      end
+    end
+    section.seal();
+    return section;
+  endfunction
+
   // ONE SESSION'S UPSTREAM PROGRAM
   class session_source;
     bit [7:0]  tag;
@@ -432,7 +638,7 @@ package sdvmux_stimulus_pkg;
       return pmt_packet(layout, pmt_counter, serial);
     endfunction
 
-    // A PMT that the rewrite must refuse, since its section_length is past 180
+    // A PMT that the rewrite must refuse, since its section_length is past 1,021
     function ts_packet pmt_unfit(input int serial);
       pmt_layout layout;
       layout = new();
@@ -441,7 +647,7 @@ package sdvmux_stimulus_pkg;
       layout.version = upstream_version;
       layout.pcr_pid = video_pid;
       layout.add_stream(8'h02, video_pid, 3);
-      layout.force_section_length = 181;
+      layout.force_section_length = 1022;
       pmt_counter++;
       return pmt_packet(layout, pmt_counter, serial);
     endfunction

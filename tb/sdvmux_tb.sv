@@ -1160,10 +1160,13 @@ module sdvmux_tb;
 
     // PMTs that do not fit are dropped and counted
     layout = base_layout(13'h0100, 5'd4);
-    layout.force_section_length = 181;
+    layout.force_section_length = 1022;
     send_layout(lane, tag, layout, 4'd6, 0);
     layout = base_layout(13'h0100, 5'd4);
-    layout.force_section_length = 1000;
+    layout.force_section_length = 4095;
+    send_layout(lane, tag, layout, 4'd6, 0);
+    layout = base_layout(13'h0100, 5'd4);
+    layout.force_section_length = 12;
     send_layout(lane, tag, layout, 4'd6, 0);
     layout = base_layout(13'h0100, 5'd4);
     layout.pointer_field = 1;
@@ -1208,7 +1211,10 @@ module sdvmux_tb;
 
     quiesce(600);
     check_counters("pmt");
+    run_pmt_sections();
   endtask
+
+  `include "pmt_sections_run.svh"
 
   // REGISTER RING
   task automatic run_ring();
@@ -2172,7 +2178,7 @@ module sdvmux_tb;
     wait_cycles(150);
     read_register(REG_LANE_COUNTS + 16'(4 * source.lane + 2), count_after);
     if (count_after - count_before != 1)
-      fail($sformatf("S2: a PMT with section_length 181 raised PMT_ERRORS[%0d] by %0d, expected 1", source.lane,
+      fail($sformatf("S2: a PMT with section_length 1022 raised PMT_ERRORS[%0d] by %0d, expected 1", source.lane,
                      count_after - count_before));
     expect_out(item, 0, "S2: PMT that does not fit");
     expect_out(video, 0, "S2: video after a PMT that did not fit");
