@@ -256,11 +256,15 @@ Cell count
 ~~~~~~~~~~
 
 The requirements estimate about 30,000 cells and 11 SRAMs. Synthesis of the RTL at
-``CHANNELS = 24``, with every unit and macro at full size, gives 62,427 cells and 16,873
+``CHANNELS = 24``, with every unit and macro at full size, gives 68,022 cells and 18,234
 registers beside the 11 macros. Cells are counted as the sign-off's size check counts them, with
-registers and clock gates and without buffers, ties and macros. Synthesis adds 3,571 buffers and
-2 ties, for 66,011 cells in all with the macros. We therefore plan the block at 62,500 cells and
-17,000 registers (66,000 cells with buffers and ties), about twice the estimate.
+registers and clock gates and without buffers, ties and macros. Synthesis adds 3,549 buffers and
+2 ties, for 71,584 cells in all with the macros. We therefore plan the block at 68,000 cells and
+18,500 registers (71,500 cells with buffers and ties), about 2.3 times the estimate. Since the
+table of commit 9bb8443, ``late_change`` in the PMT rewrite was narrowed (614 cells fewer), three
+duplicate registers of the egress lane were removed (130 fewer), both measured on 9bb8443, and the
+lookup's session channel array holds ``clog2(CHANNELS)`` bits (1,636 cells and 256 registers
+fewer in the flat count of aceed89).
 
 .. list-table::
    :header-rows: 1
@@ -271,65 +275,71 @@ registers and clock gates and without buffers, ties and macros. Synthesis adds 3
      - Registers each
      - Cells
      - Registers
-   * - Session lookup
-     - 1
-     - 13,560
-     - 3,423
-     - 13,560
-     - 3,423
-   * - Egress lane
-     - 4
-     - 3,346
-     - 763
-     - 13,384
-     - 3,052
    * - PMT rewrite
      - 4
-     - 2,660
-     - 422
-     - 10,640
-     - 1,688
+     - 3,361
+     - 447
+     - 13,444
+     - 1,788
+   * - Egress lane
+     - 4
+     - 3,293
+     - 747
+     - 13,172
+     - 2,988
+   * - Session lookup
+     - 1
+     - 12,347
+     - 3,167
+     - 12,347
+     - 3,167
    * - Session controller
      - 1
-     - 7,360
-     - 2,053
-     - 7,360
-     - 2,053
-   * - Egress buffer
-     - 4
-     - 1,507
-     - 487
-     - 6,029
-     - 1,948
+     - 7,163
+     - 2,062
+     - 7,163
+     - 2,062
    * - Ingress lane
      - 4
-     - 1,317
-     - 726
-     - 5,267
-     - 2,904
+     - 1,620
+     - 760
+     - 6,478
+     - 3,040
+   * - Egress buffer
+     - 4
+     - 1,545
+     - 498
+     - 6,178
+     - 1,992
    * - Configuration registers
      - 1
-     - 3,956
+     - 3,924
      - 1,494
-     - 3,956
+     - 3,924
      - 1,494
    * - Between units
      -
      -
      -
-     - 1,596
+     - 2,787
      - 0
+   * - Section table
+     - 4
+     - 472
+     - 348
+     - 1,888
+     - 1,392
    * - Ring node
      - 1
-     - 471
+     - 481
      - 212
-     - 471
+     - 481
      - 212
    * - Program list
      - 1
-     - 185
+     - 176
      - 71
-     - 185
+     - 176
      - 71
    * - Crossbar
      - 1
@@ -347,48 +357,59 @@ registers and clock gates and without buffers, ties and macros. Synthesis adds 3
      -
      -
      -
-     - 62,498
-     - 16,873
+     - 68,088
+     - 18,234
 
 The four instances of a lane unit differ by under 2%, and the table gives their mean. The large
 units are set by the following:
 
-* The lookup is mostly its session channel array: 256 entries of 6 bits in flops, each behind its
-  own clock gate, and five 256-way selects of it. Each ingress lane has a select of its own, so
-  that the channel is found in parallel with the arbitration, and the fifth answers the
-  controller's channel query. One select takes about 1,570 cells, so the array and its selects
-  come to about 9,600 cells. The 48 in-flight counts, the row capture, the result register and
-  the two write queues make up most of the rest.
+* Over half of the lookup is its session channel array: 256 entries of 5 bits in flops, each
+  behind its own clock gate, and five 256-way selects of it. Each ingress lane has a select of its
+  own, so that the channel is found in parallel with the arbitration, and the fifth answers the
+  controller's channel query. One select takes about 1,020 cells (the flat count falls by 1,017
+  without the query select), so the array and its selects come to about 6,600 cells. The 48
+  in-flight counts, the row capture, the result register and the two write queues make up most
+  of the rest.
 * An egress lane holds the PAT builder with its CRC-32 and the program-list reads, 45 flops of
   PAT and version state for each of its six channels (among them a 16-bit period count with its
   compare against ``PAT_INTERVAL``), and the three-word output FIFO with the skid and output
   registers.
 * A PMT rewrite has three CRC-32 networks (the word update, the late PID change and the tail
-  change), the match of a PID against the 8 map entries, and 232 flops of map context.
+  change), two matches against the 8 map entries (the PID in the current word, and the PID cut by
+  the packet boundary against the lane's row), the resume of a section's parse state with the
+  bypass of its own write-back, and 232 flops of map context among its 447.
+* A section table holds four contexts of 87 flops (session, input continuity counter, section
+  end, both versions, the 53-bit parse state with the running CRC, valid and serial). Its session
+  match and parse state select are shared across the borders with the ingress lane and the
+  rewrite, so its own row is little more than the 348 flops and 8 clock gates.
 * The controller keeps 33 flops of committed bandwidth and used program slots for each channel
   (792 in all), the 256 joined flags with their select and write decode, the staging row and the
   mirror row hold (232 flops each) and four change records.
 * An egress buffer is mostly its four egress queues of four 19-bit entries (304 flops). An
-  ingress lane is mostly its held lookup result (269 flops, with the PMT context) and its
-  8-word FIFO (272 flops).
+  ingress lane is mostly its held lookup result (269 flops, with the PMT context), its 8-word
+  FIFO (280 flops) and the fit decision for sections over several packets.
 * The configuration registers hold 1,152 flops of capacity, stream ID and PAT interval, twenty
   16-bit saturating counters and the 116-way read select over them.
 
-The table comes from the same synthesis with the module hierarchy kept, where the cells of the
-flat optimization are grouped back into their modules. Cells that the optimization shares across
-a border stay at the top (the row "Between units"). Most of them are the crossbar's request
-checks and read selects, which take 1,078 cells when the crossbar is built alone. The grouped
-run has the same 16,873 registers and 62,498 cells, 71 more than the flat count. The difference
-is 71 inverters, and the grouped run also has 907 more buffers at the module borders. Every other
-cell type has the same count. With closed borders, where each module is built where it stands,
-the units add up to 66,514 cells and 17,025 registers instead, 6.5% more, because no constant or
-shared term crosses a border and registers that nothing reads are kept.
+The table comes from the same synthesis with the module hierarchy kept, where the cells of the flat
+optimization are grouped back into their modules. Cells that the optimization shares across a
+border stay at the top (the row "Between units"). Most of them are the crossbar's request checks
+and read selects, which take 1,046 cells when the crossbar is built alone, and the section tables'
+session matches and parse state selects. A section table built alone has about 780 cells, some 300
+more than its row. The grouped run has the same 18,234 registers and 68,088 cells, 66 more than the
+flat count. The difference is 66 inverters, and the grouped run also has 882 more buffers at the
+module borders. Every other cell type has the same count. With closed borders, where each module is
+built where it stands, the units add up to 72,945 cells and 18,494 registers instead, 7.2% more,
+because no constant or shared term crosses a border and registers that nothing reads are kept.
 
-Every figure here comes from a clean export of commit 9bb8443 in ``build/h_size/src``, with four
-threads. The flat count is from ``make synth THREADS=4 BUILD=../flat`` run in that folder, and
-the table from the synthesis script of ``tools/`` with one line added to keep the hierarchy and
-its reports and netlist written by module (``build/h_size/across``). The closed-border figures
-are from the same script with closed borders (``build/h_size/in_place``).
+Every figure here comes from a clean export of commit aceed89 in ``build/h_size2/src``, with four
+threads, except the two fixes measured on 9bb8443. The flat count is from
+``make synth THREADS=4 BUILD=../flat`` run in that folder, and the table from the synthesis script
+of ``tools/`` with one line added to keep the hierarchy and its reports and netlist written by
+module (``build/h_size2/across``). The closed-border figures are from the same script with closed
+borders (``build/h_size2/in_place``). The channel array and the query select were measured by the
+same flat run on copies of the export with the array back at 6 bits (``build/h_size2/channel6``)
+and with the query select left out (``build/h_size2/no_query``).
 
 Clocks, resets and modes
 ------------------------
