@@ -118,9 +118,11 @@ run that covers it. Rows marked open are still open and are listed in the README
      - A PMT section that spans two packets cannot be rewritten, because no state is kept between
        packets.
      - serious
-     - Open. Such a PMT is dropped and counted in ``PMT_ERRORS``. Keeping a session's open-section
-       context needs storage that the design does not have yet.
-     - ``pmt`` (the drop and its count)
+     - Fixed after the RTL freeze. Each ingress lane keeps four section contexts, and sections of
+       up to six packets are rewritten in line with their CRC (specification "PMT sections"). The
+       change had its own review (rows S7 to S19).
+     - ``pmt``, steps interleaved, every lane, bound, split fields, early close, no payload,
+       buffer drop and core reset; 33 sections of several packets pass an independent CRC check
    * - S3
      - Bursts overflow the slot cap although the average bandwidth is within capacity.
      - serious
@@ -159,7 +161,7 @@ run that covers it. Rows marked open are still open and are listed in the README
      - serious
      - Fixed in the plan. The context is allocated (valid and session) at the fit decision, and the write-
        back goes by index.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step bound (a start packet right behind a completing one takes the freed context)
    * - S8
      - A middle packet dropped at the buffer rule closes its section in cycle 7, and its own write-back 40
        cycles later opens it again, so the next packet completes a section that the receiver never
@@ -167,7 +169,7 @@ run that covers it. Rows marked open are still open and are listed in the README
      - serious
      - Fixed in the plan. The buffer flags the lane's packet in flight, whose write-back becomes a close,
        and only for a PMT packet of an open section.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step buffer drop
    * - S9
      - An elementary_PID whose first byte ends a packet closes the section. The layout repeats with every
        repetition of the PMT, so the program never shows video.
@@ -175,7 +177,7 @@ run that covers it. Rows marked open are still open and are listed in the README
      - Fixed in the specification. The first byte is written from the map's top five output bits where the
        candidate entries agree, and the second byte is checked in the next packet. Only disagreeing
        candidates still close the section, and the headend requirement says so.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step split fields (agreeing, absent, disagreeing and contradicted candidates)
    * - S10
      - The mirror copy of a LEAVE can finish while a packet of the session, dropped at the buffer, is still
        passing the lane behind a source gap. Its write-back after the free leaves a context open for
@@ -183,7 +185,7 @@ run that covers it. Rows marked open are still open and are listed in the README
      - moderate
      - Fixed in the plan. A free for the session of the packet in flight waits for that packet's write-back
        and turns it into a close.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step bound (LEAVE with a section open, re-JOIN); the serial check of ``section_table``
    * - S11
      - A section completed by the packet in the rewrite still counts as open for the next start packet of
        another session, which is then dropped although the bound is kept.
@@ -191,55 +193,55 @@ run that covers it. Rows marked open are still open and are listed in the README
      - Fixed in the plan. A packet known at its fit decision to complete its section marks the context free
        for the next decision. A close found only at the last word frees the context one packet
        later, as the specification states.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step bound
    * - S12
      - A single-packet PMT needs a free context under the proposed fit rule, so it is dropped while four
        long sections are open.
      - moderate
      - Fixed in the specification. A section that ends in its start packet needs no context.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step bound (a one-packet PMT of a fifth session with four sections open)
    * - S13
      - A packet of the section accepted and then dropped as stale at the egress lane after a flip leaves a
        record and PMT-seen for a section that the receiver never got whole.
      - moderate
      - Stated in the specification as a residual case, the same as for a single-packet PMT today. Moving
        the record to the egress lane would break the ordering of the state queue.
-     - ``pmt`` (section scenarios)
+     - none at the ports; stated in the specification
    * - S14
      - The change's 5,000 cells are judged against the cell ceiling, but the frozen outline is the binding
        limit: at 1.37 routed cells a synthesized cell it adds about 2 points of utilization.
      - moderate
      - The cell count table removes cells that the function does not need, the context is trimmed, and the
        utilization is measured at placement and stated in the run record.
-     - ``pmt`` (section scenarios)
+     - ``runs/closure-1.rst`` and ``runs/closure-2.rst`` (utilization 54.29%, then 53.74%)
    * - S15
      - A close found at the end of a packet is worded by session, so it would drop the session's video
        packet behind it, or count a packet twice.
      - minor
      - Fixed in the plan. Only a continuation packet of that section judged fitting is turned into a drop,
        and a packet already dropped is not counted again.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step split fields (a start packet and video right behind a closed section)
    * - S16
      - A short packet inside a section leaves the byte count of the section undefined.
      - minor
      - Fixed in the specification. A PMT packet of other than 47 words closes its session's section.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step no payload (a 30-word continuation)
    * - S17
      - A packet on the PMT PID with adaptation_field_control 10 closes the section, although it carries no
        section bytes.
      - minor
      - Fixed in the specification. It is forwarded and leaves the section open.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` step no payload
    * - S18
      - PMT_ERRORS counts the continuation packets after a JOIN in mid-section, which is normal traffic, so
        the counter cannot show a fault.
      - minor
      - Fixed in the specification. A continuation packet that finds no open section is dropped without a
        count.
-     - ``pmt`` (section scenarios)
+     - ``pmt`` steps bound and core reset (continuations without a section are not counted)
    * - S19
      - One buffer drop now loses a whole section, and the specification gave no spacing for a section's
        packets.
      - minor
      - The packets of a section are a burst and must keep to the burst bound under Egress (row S3).
-     - ``pmt`` (section scenarios)
+     - ``limits`` (burst bound) and ``pmt`` step buffer drop
