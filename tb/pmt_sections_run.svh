@@ -146,6 +146,19 @@
     return queue_packet(lane, tag, es_packet(section_pid(tag, 1), 2'b01, 4'(serial), serial), serial);
   endfunction
 
+  // Video without payload_unit_start_indicator, cut to 30 words
+  function automatic ingress_item section_video_short(input int lane, input bit [7:0] tag);
+    ingress_item item;
+    ts_packet packet;
+    int serial;
+    serial = new_serial();
+    packet = es_packet(section_pid(tag, 1), 2'b01, 4'(serial), serial);
+    packet.b[1][6] = 1'b0;
+    item = queue_packet(lane, tag, packet, serial);
+    item.shorten(30);
+    return item;
+  endfunction
+
   // A packet of the PMT PID with an adaptation field and no payload
   function automatic ingress_item section_empty(input int lane, input bit [7:0] tag, input bit [3:0] counter);
     ts_packet packet;
@@ -355,6 +368,41 @@
     expect_parts(items, expected, "bound");
   endtask
 
+  // Short video packets of lane 3 inside an open section, once with each serial of its context
+  task automatic sections_short_video();
+    pmt_section_stimulus section;
+    ingress_item items[$];
+    bit expected[$];
+    bit [7:0] owner;
+    bit [7:0] other;
+    int count_before;
+    int length_before;
+    int length_after;
+    note("pmt: short video packets inside a section on lane 3");
+    owner = 8'd77;
+    other = 8'd78;
+    read_pmt_errors(3, count_before);
+    read_register(REG_LANE_COUNTS + 16'd13, length_before);
+
+    // the context is allocated again in the second round, so its serial differs
+    for (int round = 0; round < 2; round++) begin
+      section = section_of(owner, 5'(10 + round), 420, 3);
+      items.push_back(send_part(3, owner, section, 0));  expected.push_back(1);
+      items.push_back(section_video_short(3, owner));    expected.push_back(1);
+      items.push_back(section_video_short(3, other));    expected.push_back(1);
+      items.push_back(send_part(3, owner, section, 1));  expected.push_back(1);
+      items.push_back(section_video_short(3, owner));    expected.push_back(1);
+      items.push_back(send_part(3, owner, section, 2));  expected.push_back(1);
+      items.push_back(section_video(3, owner));          expected.push_back(1);
+      sections_expected++;
+    end
+    expect_pmt_errors(3, count_before, 0, "short video");
+    read_register(REG_LANE_COUNTS + 16'd13, length_after);
+    if (length_after - length_before != 6)
+      fail($sformatf("short video: LENGTH_ERRORS[3] rose by %0d, expected 6", length_after - length_before));
+    expect_parts(items, expected, "short video");
+  endtask
+
   // Fields across packet boundaries, and elementary_PIDs across one
   task automatic sections_split_fields();
     pmt_section_stimulus section;
@@ -504,6 +552,56 @@
     sections_expected++;
     expect_pmt_errors(1, count_before, 4, "early close");
     expect_parts(items, expected, "early close");
+  endtask
+
+  // The closes made at the write-back, on lane 1
+  task automatic sections_writeback_close();
+    pmt_section_stimulus section;
+    ingress_item items[$];
+    bit expected[$];
+    bit [7:0] tag;
+    int count_before;
+    note("pmt: sections closed at the write-back on lane 1");
+    tag = 8'd90;
+    section_join(tag, channel_of(1, 5), 5'd11, "write-back close", 1);
+    read_pmt_errors(1, count_before);
+    section = section_of(tag, 5'd2, 300, 3);
+    items.push_back(send_whole(1, tag, section));       expected.push_back(1);
+    sections_expected++;
+
+    // a cut elementary_PID whose entries disagree on the top bits, after video and right behind
+    section = section_layout(tag, 5'd3, positions(100, 181, 300), 450, 1,
+                             stream_pids(section_pid(tag, 2), section_pid(tag, 1), section_pid(tag, 3)));
+    items.push_back(send_part(1, tag, section, 0));     expected.push_back(1);
+    items.push_back(section_video(1, tag));             expected.push_back(1);
+    items.push_back(send_part(1, tag, section, 1));     expected.push_back(0);
+    items.push_back(send_part(1, tag, section, 2));     expected.push_back(0);
+    section = section_layout(tag, 5'd3, positions(100, 181, 300), 450, 0,
+                             stream_pids(section_pid(tag, 2), section_pid(tag, 1), section_pid(tag, 3)));
+    for (int part = 0; part < 3; part++) begin
+      items.push_back(send_part(1, tag, section, part)); expected.push_back(part == 0);
+    end
+
+    // a second PID byte against the top bits written, after video and right behind
+    section = section_layout(tag, 5'd4, positions(100, 181, 300), 450, 1,
+                             stream_pids(section_pid(tag, 1), section_pid(tag ^ 8'h01, 3), section_pid(tag, 3)));
+    items.push_back(send_part(1, tag, section, 0));     expected.push_back(1);
+    items.push_back(send_part(1, tag, section, 1));     expected.push_back(1);
+    items.push_back(section_video(1, tag));             expected.push_back(1);
+    items.push_back(send_part(1, tag, section, 2));     expected.push_back(0);
+    section = section_layout(tag, 5'd4, positions(100, 181, 300), 450, 0,
+                             stream_pids(section_pid(tag, 1), section_pid(tag ^ 8'h01, 3), section_pid(tag, 3)));
+    for (int part = 0; part < 3; part++) begin
+      items.push_back(send_part(1, tag, section, part)); expected.push_back(part < 2);
+    end
+
+    // the closed context is free again
+    section = section_of(tag, 5'd4, 500, 3);
+    items.push_back(send_whole(1, tag, section));       expected.push_back(1);
+    items.push_back(section_video(1, tag));             expected.push_back(1);
+    sections_expected++;
+    expect_pmt_errors(1, count_before, 0, "write-back close");
+    expect_parts(items, expected, "write-back close");
   endtask
 
   // Packets without payload inside a section, and a short continuation packet
@@ -666,8 +764,10 @@
     sections_interleaved();
     sections_on_every_lane();
     sections_bound();
+    sections_short_video();
     sections_split_fields();
     sections_early_close();
+    sections_writeback_close();
     sections_without_payload();
     sections_buffer_drop();
     quiesce(600);
