@@ -95,38 +95,129 @@
   endtask
 
   // SESSION SWEEP
-  // Every session is joined, sent its PMT and left again, and each pass moves the sessions to
-  // channels of another egress lane. The first pass also queries each session and sends it a video
-  // packet. A pass gives every channel about 21 flips at 24 channels.
-  task automatic limits_session_sweep(input int pass);
-    ingress_item last[SESSIONS];
+  // Every session is joined, sent its PMT and left again. The first passes move every session to
+  // channels of another egress lane, and the first also queries each session and sends it a video
+  // packet. A pass gives every channel about 21 flips at 24 channels. The cover passes then take
+  // each session that has not yet been seen with every channel bit at 0 and at 1, on the channel
+  // that gives most of the missing values, so a stuck bit of any session's channel sends one of
+  // its PMTs elsewhere or nowhere.
+  bit [5:0] limits_seen_low[SESSIONS];         // channel bits a session has had at 0
+  bit [5:0] limits_seen_high[SESSIONS];        // and at 1
+
+  // The packet must have gone out once, on its channel
+  task automatic limits_expect_route(input ingress_item item, input int channel, input string what);
+    observed_packet seen;
+    int hits;
+    for (int t = 0; t < 40 * PACKET_WORDS && !board.out_first.exists(item.serial); t++)
+      @(negedge core_clk);
+    hits = 0;
+    for (int i = board.track[item.tag].observed.size() - 1; i >= 0; i--) begin
+      seen = board.track[item.tag].observed[i];
+      if (seen.serial != item.serial)
+        continue;
+      hits++;
+      if (seen.lane != channel / lane_channels || seen.tdest != channel % lane_channels)
+        fail($sformatf("%s: serial %0d went out on lane %0d tdest %0d, expected channel %0d (lane %0d tdest %0d)", what,
+                       item.serial, seen.lane, seen.tdest, channel, channel / lane_channels, channel % lane_channels));
+    end
+    if (hits != 1)
+      fail($sformatf("%s: serial %0d (header at cycle %0d) went out %0d times before the LEAVE, expected once on channel %0d",
+                     what, item.serial, item.header_edge, hits, channel));
+  endtask
+
+  task automatic limits_session_sweep(input int pass, input int members[$], input int targets[$]);
+    ingress_item last[$];
     bit [31:0] status;
     bit [3:0] code;
     bit full;
     int channel;
     int s;
     full = (pass == 0);
-    for (int k = 0; k < SESSIONS + LIMITS_LAG; k++) begin
+    for (int k = 0; k < members.size() + LIMITS_LAG; k++) begin
       if (k >= LIMITS_LAG) begin
-        s = k - LIMITS_LAG;
-        wait_item(last[s]);
+        s = members[k - LIMITS_LAG];
+        wait_item(last[k - LIMITS_LAG]);
+        limits_expect_route(last[k - LIMITS_LAG], targets[k - LIMITS_LAG],
+                            $sformatf("limits: sweep %0d, session %0d", pass, s));
         leave_source(sources[s], 3000, code);
         if (code != CODE_OK)
           fail($sformatf("limits: sweep %0d, LEAVE of session %0d answered %s", pass, s, code_name(code)));
       end
-      if (k < SESSIONS) begin
-        channel = channel_of((k + pass) % LANES, (k / LANES + 3 * pass) % lane_channels);
-        limits_join(sources[k], channel, 16'd100, full, code);
+      if (k < members.size()) begin
+        s = members[k];
+        channel = targets[k];
+        limits_join(sources[s], channel, 16'd100, full, code);
         if (code != CODE_OK)
-          fail($sformatf("limits: sweep %0d, JOIN of session %0d on channel %0d answered %s", pass, k, channel,
+          fail($sformatf("limits: sweep %0d, JOIN of session %0d on channel %0d answered %s", pass, s, channel,
                          code_name(code)));
-        last[k] = send_pmt(sources[k]);
+        limits_seen_low[s] |= ~6'(channel);
+        limits_seen_high[s] |= 6'(channel);
+        last.push_back(send_pmt(sources[s]));
         if (full) begin
-          command(simple_command(OP_QUERY, 8'(k)), status);
-          last[k] = send_es(sources[k], 0);
+          command(simple_command(OP_QUERY, 8'(s)), status);
+          last[k] = send_es(sources[s], 0);
         end
       end
     end
+  endtask
+
+  // Rotation passes first, then cover passes until every session has seen every channel bit both ways
+  task automatic limits_session_sweeps();
+    int members[$];
+    int targets[$];
+    int rotations;
+    int bits;
+    int best;
+    int gain;
+    int most;
+    int candidate;
+    bit [5:0] mask;
+    bit [5:0] missing_low;
+    bit [5:0] missing_high;
+    rotations = (LIMITS_FLIPS + 2 * (SESSIONS / LANES / lane_channels) - 1) / (2 * (SESSIONS / LANES / lane_channels));
+    bits = 0;
+    while ((1 << bits) < channels)
+      bits++;
+    mask = 6'((1 << bits) - 1);
+    for (int s = 0; s < SESSIONS; s++) begin
+      limits_seen_low[s] = ~mask;
+      limits_seen_high[s] = ~mask;
+    end
+    for (int pass = 0; pass < rotations + bits; pass++) begin
+      members.delete();
+      targets.delete();
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (pass < rotations) begin
+          members.push_back(s);
+          targets.push_back(channel_of((s + pass) % LANES, (s / LANES + 3 * pass) % lane_channels));
+          continue;
+        end
+        missing_low = ~limits_seen_low[s];
+        missing_high = ~limits_seen_high[s];
+        if ((missing_low | missing_high) == 0)
+          continue;
+        best = 0;
+        most = -1;
+        for (int i = 0; i < channels; i++) begin
+          candidate = (s + 5 * pass + i) % channels;
+          gain = $countones((~6'(candidate) & missing_low) | (6'(candidate) & missing_high));
+          if (gain > most) begin
+            most = gain;
+            best = candidate;
+          end
+        end
+        members.push_back(s);
+        targets.push_back(best);
+      end
+      if (members.size() == 0)
+        break;
+      note($sformatf("limits: sweep %0d with %0d sessions", pass, members.size()));
+      limits_session_sweep(pass, members, targets);
+    end
+    for (int s = 0; s < SESSIONS; s++)
+      if (limits_seen_low[s] != 6'h3F || limits_seen_high[s] != 6'h3F)
+        fail($sformatf("limits: bench: session %0d saw channel bits %02h only at 0 and %02h only at 1", s,
+                       ~limits_seen_high[s] & mask, ~limits_seen_low[s] & mask));
   endtask
 
   // Every flip must have shown its PAT, and every channel must have passed version 31
@@ -273,7 +364,10 @@
 
   // ONE SESSION ON EVERY INGRESS LANE
   // Its headers meet in the lookup in the same and in neighbouring cycles. The order between lanes
-  // is free, so the continuity counters of a burst must be the next ones in some order.
+  // is free, so the continuity counters of a burst must be the next ones in some order. The last
+  // 16 bursts of three push three counter write-backs each, so over every eight of them the
+  // counter queue's tail stops once at each entry while the session's own write-backs wait in the
+  // queue, and every entry's newest match is searched with older entries behind it.
   task automatic limits_shared_session();
     session_source source;
     ingress_item burst[$];
@@ -308,6 +402,12 @@
     // offsets in cycles by lane, 15 for no packet
     offsets = '{16'h0000, 16'h3210, 16'h0123, 16'h1100, 16'h0202, 16'hFF00, 16'h00FF, 16'hF0F0, 16'h0F0F, 16'h1000,
                 16'h0001, 16'h2222, 16'h3300, 16'h6420, 16'h0000, 16'h1010};
+    for (int round = 0; round < 4; round++) begin
+      offsets.push_back(16'hF000);
+      offsets.push_back(16'h0F00);
+      offsets.push_back(16'h00F0);
+      offsets.push_back(16'h000F);
+    end
     base = 0;
     foreach (offsets[p]) begin
       wait_lanes_idle();
@@ -549,16 +649,13 @@
   task automatic run_limits();
     bit [15:0] addresses[$];
     bit [15:0] values[$];
-    int passes;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 160000;
     for (int c = 0; c < channels; c++) begin
       addresses.push_back(REG_CAPACITY + 16'(c));
       values.push_back(16'd38800);
     end
     ring_write_all(addresses, values);
-    passes = (LIMITS_FLIPS + 2 * (SESSIONS / LANES / lane_channels) - 1) / (2 * (SESSIONS / LANES / lane_channels));
-    for (int pass = 0; pass < passes; pass++)
-      limits_session_sweep(pass);
+    limits_session_sweeps();
     wait_lanes_idle();
     wait_cycles(300);
     limits_check_flips();
