@@ -205,10 +205,10 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - all
      -
    * - ``+test=limits``
-     - every session joined, queried and left on two lanes, PAT versions past 31 on every channel,
-       exact slot caps of every buffer and egress lane, a stale drop on every channel, one session
-       on all ingress lanes at once, the burst bound of one lane pair, every register cleared by a
-       core reset (section below)
+     - every session joined, queried and left on channels that give each of its channel bits both
+       values, PAT versions past 31 on every channel, exact slot caps of every buffer and egress
+       lane, a stale drop on every channel, one session on all ingress lanes at once, the burst
+       bound of one lane pair, every register cleared by a core reset (section below)
      - Tables and sessions, PAT, Ingress drop rules, After the new PAT, Burst bound, Register ring,
        Resets
      -
@@ -342,7 +342,7 @@ The second part of ``+test=pmt`` sends PMT sections that span packets, up to six
 ``section_length`` of 1,021. Besides the scoreboard, each step reads ``PMT_ERRORS`` of its lane
 before and after and demands the exact rise, and checks for every packet whether it went out. At
 the end, the number of sections of several packets whose CRC was checked at the egress must equal
-the number that the steps complete (33). ``LENGTH_ERRORS`` and ``BUFFER_DROPS`` are read against
+the number that the steps complete (37). ``LENGTH_ERRORS`` and ``BUFFER_DROPS`` are read against
 the model after the last step before the core reset.
 
 .. list-table::
@@ -370,6 +370,13 @@ the model after the last step before the core reset.
        once the session answers as not busy, and the session's continuations are dropped
        uncounted, before and after its new JOIN. Every section that is not closed goes out whole.
        ``PMT_ERRORS[3]`` rises by exactly 2.
+   * - short video
+     - On lane 3, a session opens a three-packet section twice, so its context is allocated once with
+       each serial. In each round the session's own video and another session's video, both without
+       ``payload_unit_start_indicator`` and cut to 30 words, come between the section's packets, and
+       every packet goes out with the section whole. Such a video packet holds no section, so its
+       wrong length must not close the context that its header matched. ``PMT_ERRORS[3]`` does not
+       rise, and ``LENGTH_ERRORS[3]`` rises by exactly 6.
    * - split fields
      - With a fifth row entry whose input PID has the video PID's top five bits and whose output
        PID has others: one section of four packets holds an ``ES_info_length`` across the first
@@ -394,6 +401,13 @@ the model after the last step before the core reset.
        itself. The section closed at the gap carried a new upstream version with the next output version, and the PMT after it,
        with the old upstream version, keeps the output version, so the record was not made.
        ``PMT_ERRORS[1]`` rises by exactly 4.
+   * - write-back close
+     - On lane 1, with the same fifth row entry as in split fields, the two closes that the rewrite
+       makes at the end of a packet are repeated: a cut video ``elementary_PID`` whose candidate
+       entries disagree on the top bits, and a second PID byte against the top bits written. For
+       each close, the section's later packets are dropped uncounted, once after the session's video
+       and once right behind the closing packet. A new section of the session then goes out whole.
+       ``PMT_ERRORS[1]`` does not rise.
    * - no payload
      - Packets of the PMT PID with an adaptation field and no payload go out with only PID and
        continuity counter changed, before any section and inside one. The section's next
@@ -432,6 +446,14 @@ Verilator on the RTL of commit b82f402:
    * - a packet without payload sets the section's continuity counter
      - no payload: the section's next continuation goes out, which the model drops
 
+The short video and write-back close steps were seen to fail on two copies of the RTL, each with
+one change made by hand, in Verilator and in the simulator. With ``packet_info.section`` held at 1
+on ingress lane 3, the short video step fails in both rounds, because the section's next two
+packets are missing after the short video. With the write-back of ``pmt_rewrite`` on lane 1 closing a
+context only for a wrong length, the write-back close step fails at all four closes, because the
+packets after each close go out. The unchanged RTL passes ``+test=pmt`` with both steps, in
+30,538 core cycles, 1.4 s in Verilator and 3.4 s in the simulator with compilation.
+
 Limits run
 ----------
 
@@ -447,9 +469,14 @@ checks of its own.
    * - session sweep
      - Each of the 256 sessions is joined, queried, sent a PMT and a video packet, and left while
        the eighth session after it joins. A second pass moves every session to a channel of
-       another egress lane and sends the PMT alone. Every JOIN and LEAVE is OK. Every channel then has at least 33 flips
-       (42 at 24 channels), and its last PAT names the last flip, so every PAT version from 0 to
-       31 and the wrap to 0 are seen.
+       another egress lane and sends the PMT alone. Cover passes then join each session that has
+       not yet had every bit of its channel number at 0 and at 1, on the channel that gives most
+       of the missing values, and send the PMT alone (256 and then 21 sessions at 24 channels).
+       Before each LEAVE the session's last packet must have gone out exactly once, on the lane
+       and ``tdest`` of its channel, so a stuck bit of any session's channel flop shows at the
+       ports. Every JOIN and LEAVE is OK. Every channel then has at least 33 flips (42 at 24
+       channels), and its last PAT names the last flip, so every PAT version from 0 to 31 and the
+       wrap to 0 are seen.
    * - slot caps
      - With all egress lanes stalled, each ingress lane sends 5, 5, 3 and 1 packets for four
        egress lanes. ``BUFFER_DROPS`` of every ingress lane rises by exactly 4, and exactly the
@@ -462,9 +489,12 @@ checks of its own.
        did not.
    * - shared session
      - One session sends 16 bursts of one to four video packets on different ingress lanes, with
-       headers in the same cycle or up to 6 cycles apart. Every packet goes out once on the
-       session's channel with only PID and continuity counter changed, and the counters of a burst
-       are the next ones after the previous burst, in any order.
+       headers in the same cycle or up to 6 cycles apart, and then 16 bursts of three with headers
+       in the same cycle. Each of the last 16 pushes three counter write-backs, so over eight of
+       them the counter queue's tail stands once at each of its eight entries while the session's
+       earlier write-backs wait in the queue. Every packet goes out once on the session's channel
+       with only PID and continuity counter changed, and the counters of a burst are the next
+       ones after the previous burst, in any order.
    * - burst bound
      - One session sends bursts from ingress lane 1 to a channel of egress lane 2, with headers 47
        cycles apart, while the step sets egress lane 2's ``tready`` cycle by cycle from the first
@@ -482,7 +512,9 @@ checks of its own.
 Each check was seen to fail on a mutant of the sign-off draw, or, where no mutant reached it, on
 a copy of the bench whose expectation was changed (the shared session's output PID and channel,
 and the flip named by each channel's last PAT after the sweep). The bench's own guard that the
-sweep gave every channel 33 flips has not been seen to fail.
+sweep gave every channel 33 flips has not been seen to fail. The guard that every session had
+each channel bit at 0 and at 1 failed for all 256 sessions on a copy of the bench without the
+cover passes.
 
 .. list-table::
    :header-rows: 1
@@ -493,13 +525,15 @@ sweep gave every channel 33 flips has not been seen to fail.
      - register ``010D`` is not 0 after the core reset
    * - PAT version bit 4 stuck at 0 on lane 3
      - the PAT after flip 16 of channel 19 has version 0
-   * - channel bit 5 of session 114 stuck at 1
-     - QUERY of the session gives channel 48 instead of 16
+   * - channel bit 4 of session 114 stuck at 1
+     - in the first cover pass, the session's PMT for channel 12 has not gone out by its LEAVE
    * - slot release of one slot never matched in buffer 1
      - ``BUFFER_DROPS[1]`` rises by 5 in the round after the slot was used
    * - slot cap of buffer 1 read from the wrong egress lane
      - a fifth packet for one egress lane goes out
    * - counter queue search takes older entries too
+     - the counters of a burst are not the next ones
+   * - newest flag of counter queue entry 2 set behind a newer match in entry 1
      - the counters of a burst are not the next ones
    * - stale rule of channel 20 inverted (control draw)
      - the second packet goes out after the LEAVE's PAT
@@ -514,11 +548,34 @@ simulator.
 Surviving mutants
 -----------------
 
-In the sign-off's mutant check on the bench with the burst bound step and the assertions for L1
-and L2, 27 of the 30 mutants over all modules (90%, with 2 more proved equivalent and replaced) and
-19 of the 20 in control logic (95%) were caught, by the same runs as before those changes. The four
-survivors are those of the previous runs. Mutants 16, 18 and 103 change no output in functional
-mode, whatever the inputs, and 26 shows only after 16.7 million cycles:
+In the sign-off's mutant check of the current draw, on the bench before the cover passes of the
+session sweep and the bursts of three of the shared session, 23 of the 30 mutants over all modules
+(77%, with 1 more proved equivalent and replaced) and 19 of the 20 in control logic (95%) were
+caught. Mutants 5 and 9 of that draw survived, and fail in ``limits`` now:
+
+* Mutant 5 holds bit 4 of session 114's channel flop at 1. The sweep of before gave the session
+  channels 16 and 19, both with bit 4 set, so the flop always held what was written. The first
+  cover pass joins it to channel 12, and its lookups then read channel 28.
+* Mutant 9 sets the newest flag of counter queue entry 2 while entry 1 holds a newer write-back
+  of the searched session, so the counters of entry 2, stale or of another session, are ORed into
+  the search result. This happens only with the tail at entry 2 and the session's newest
+  write-back in entry 1, which no burst of the shared session met in the earlier runs.
+
+Both were seen to fail in Verilator and in the simulator on copies of the RTL with the change made
+by hand, while the bench of before passes on both copies in the simulator, as in the sign-off. Mutant 5 fails first at the route check of the first
+cover pass (core cycle 43,217). Mutant 9 fails first in burst 1 of the shared session, because
+the new sweep moves the tail. To show that the bursts of three catch it from any tail position,
+nine more copies of the bench were run on it in the simulator: one with the sweep of before and
+the bursts of three added, and eight with the new sweep and only the bursts of three, sent after
+none to seven single packets. Every one failed within the first five bursts of three.
+``newest_counter_read`` fails on mutant 9 too, and Verilator stops there. With
+``+verilator+noassert``, as for the netlist of the mutant check, which holds no assertions, the
+port checks fail on their own, from burst 1 on. A sign-off run of the mutant check with these
+steps has not been made yet.
+
+Mutants 0 and 30 change the PMT section handling of one lane and are left to the PMT sections
+run. Mutants 17 and 19 change no output in functional mode, whatever the inputs, 28 shows only
+after 16.7 million cycles, and mutant 107 of the control draw changes no output:
 
 .. list-table::
    :header-rows: 1
@@ -526,18 +583,18 @@ mode, whatever the inputs, and 26 shows only after 16.7 million cycles:
    * - Mutant
      - Change
      - Why the ports do not show it
-   * - 16
+   * - 17
      - bit 5 of the state word stuck at 1 at the state macro's data input
      - Bit 5 is a reserved bit of ``session_state_t``. The PMT merge keeps it, but no field that
        reaches an output holds it, and the controller reads only the bandwidth and program slot of
        a state word.
-   * - 18
+   * - 19
      - the program list macro's enable stuck at 1
      - The macro then also reads in idle cycles. Reads never change its contents, and an egress lane
        takes the captured word only in the cycle that its read-data valid marks, two cycles after
        its own grant. A read in the cycle after a grant changes the macro's output only after that
        capture, so no pattern of writes and reads gives another output.
-   * - 26
+   * - 28
      - bit 7 of the PAT period count of channel 10 (lane 1, channel 4 of the lane) taken as 1 in
        the count's saturation check
      - The count then stops at 0xFF7F instead of 0xFFFF. With ``PAT_INTERVAL`` 0xFF7F both counts
@@ -545,7 +602,7 @@ mode, whatever the inputs, and 26 shows only after 16.7 million cycles:
        after 0xFF80 x 256 = 16,744,448 cycles without a PAT on the channel. The bench runs about
        20,000 cycles a second in Verilator and 50,000 in the simulator, so that one step would take
        over 5 minutes against 40 s for all runs.
-   * - 103 (control)
+   * - 107 (control)
      - ``stage_valid`` taken as 1 in buffer 1's writer finish term
      - ``pmt_rewrite`` gives its first and last flags only with valid, so in the buffer's transport
        register neither is ever set without ``stage_valid``, and the term is the same.
@@ -554,14 +611,18 @@ Run lengths
 -----------
 
 Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time on a loaded machine.
-The runs take 284,542 core cycles together. The wall times are from that loaded machine, except
-for ``models`` and ``limits``, which were added later. In its first sign-off run all eleven runs took 7.3 s
+The runs took 284,542 core cycles together before the steps for PMT sections and the later
+limits steps, 336,392 with the figures of the table. The wall times are from that loaded machine,
+except for ``models``, ``pmt`` and ``limits``, which changed later. In its first sign-off run all eleven runs took 7.3 s
 together, ``models`` 1.1 s of it. In the first sign-off run with ``limits`` the twelve runs took
 9.7 s, ``limits`` 2.2 s of it. In the sign-off bench run with the burst bound step the twelve runs
 took 12.8 s together, four at a time on a loaded machine, and ``limits`` 3.7 s of it. The same
-``limits`` run took 1.5 s in the simulator. With sections of several packets, ``pmt`` takes 28,047
+``limits`` run took 1.5 s in the simulator. With the cover passes and the bursts of three,
+``limits`` takes 104,083 cycles, 8.3 s in Verilator, three runs at a time, and 2.2 s in the
+simulator. With sections of several packets, ``pmt`` took 28,047
 cycles, and the sign-off bench run on the RTL of commit b82f402 took 1.3 s for it and 18.6 s for
-all twelve runs. In the simulator the same ``pmt`` run took 3.0 s, compilation from its cache
+all twelve runs. With the steps for a short video between a section's packets and for the
+write-back closes on lane 1 it takes 30,538 cycles, 1.4 s in Verilator and 3.4 s in the simulator. In the simulator the same ``pmt`` run took 3.0 s, compilation from its cache
 included.
 
 .. list-table::
@@ -580,8 +641,8 @@ included.
      - 24,376
      - 2.6
    * - ``pmt``
-     - 28,047
-     - 1.3
+     - 30,538
+     - 1.4
    * - ``stall``
      - 16,720
      - 1.9
@@ -604,8 +665,8 @@ included.
      - 19,519
      - 2.3
    * - ``limits``
-     - 77,666
-     - 3.7
+     - 104,083
+     - 8.3
 
 Readings of the specification
 -----------------------------
