@@ -17,3 +17,8 @@ signoff-1b,sign-off,0.51,0.00,0.07,0,0,3268944,"whole run on route-4: the same t
 route-5,ECO,0.45,0.00,0.07,0,0,3267081,"commit 9e9ce9a: scan clock input buffers on the frozen outline; 89,709 cells; hold buffers 3.32% of cell area"
 signoff-2,sign-off,0.41,0.00,0.07,0,0,3267081,"whole run on route-5 with --record: SIGNOFF PASS; IR 0.26%, 54.6 mW; mutants 90% and 95%"
 cts-balance,final stage,0.35,0.00,0.04,0,0,,"commit 9e9ce9a with the group balance of the tree stage; router extraction; hold buffers 5,421 (2.40% of cell area) against 7,680"
+pre-1,sign-off (layout checks),,,,0,0,3250281,"commit 3214441: 9e9ce9a's RTL with the redrawn grid and the group balance; grid, DRC, LVS, IR, slack and routing checks of the sign-off pass"
+closure-1,final stage,0.48,0.00,0.01,0,0,,"commit b82f402, PMT sections over several packets; router extraction; hold buffers 2.08%; utilization 54.29%, over 54%"
+closure-1-signoff,sign-off (layout checks),0.55,0.00,0.02,0,0,3419000,"layout checks of closure-1: structure fails (constant session_status[7:0]); IR 0.24% at 58.6 mW"
+closure-2,final stage,0.19,0.00,0.09,0,0,3383852,"commit 91453d2; router extraction; 94,971 cells, hold buffers 2.23%, utilization 53.74%; own checks pass"
+ci-b50d395,CI,,,,,,,"bench step fails: mutants 23 of 30 (bar 85%) on the new RTL; flow, equivalence, early and targets pass"
