@@ -53,17 +53,19 @@ Functional setup
 The worst functional path of the final stage runs from ``egress0_tready`` into
 ``g_lane[0].u_egress_lane.out_word[31]``, at +0.189 ns:
 
-* the input delay of 5.4 ns counts from the port registers' reference clock, a lane 1 ingress
-  register that the clock reaches at 2.893 ns at the slow corner, while the output word flop is
-  reached at 2.458 ns, so the path loses 0.435 ns to the spread of the tree inside a group;
+* in the layout's own constraints the input delay of 5.4 ns counts from a lane 1 ingress register
+  that the clock reaches at 2.893 ns at the slow corner, while the output word flop is reached at
+  2.458 ns, so the path loses 0.435 ns to the spread of the tree (the sign-off picks its own
+  reference register, 0.29 ns after the output flop with its derates);
 * six hold buffers (``hold30301`` to ``hold30306``) after the port's input buffer add 0.61 ns.
   They were put in for the test modes, where the reference register of ``scan_clk0`` is reached
   0.155 ns before ``ready_seen`` at the fast corner (+0.180 ns of hold left there), and they sit
   before the net splits, so the setup path to the output word takes them too.
 
-So the functional setup margin fell below the +0.41 ns of ``signoff-2``. A repair that moved the
-hold buffers onto the ``ready_seen`` branch alone would give back about 0.6 ns on this path; it
-was not tried in this closure.
+This path fell below the +0.41 ns of ``signoff-2``. The sign-off of this layout (``signoff-3``)
+puts it at +0.369 ns and finds another path worst, at +0.185 ns (``runs/signoff-3.rst``). A repair
+that moved the hold buffers onto the ``ready_seen`` branch alone would give back about 0.6 ns on
+this path; it was not tried in this closure.
 
 Own checks
 ----------
