@@ -50,7 +50,8 @@ group of its read capture flops.
      - ``u_core_clock_mux_3``, ``u_ring_clock_mux``
      - ``scan_clk3``
      - 18, 43
-     - lane 3 units with its PMT rewrite, the lookup's session channel array, the ring domain
+     - lane 3 units with its PMT rewrite, the lookup's session channel array, the section parse
+       fields of lane 2, the ring domain
 
 The ring domain (ring node and ring reset synchronizer) shifts on ``scan_clk3`` and counts in
 group 3, but it is a clock domain of its own, so chains enter and leave it through a lockup
