@@ -23,3 +23,4 @@ closure-1-signoff,sign-off (layout checks),0.55,0.00,0.02,0,0,3419000,"layout ch
 closure-2,final stage,0.19,0.00,0.09,0,0,3383852,"commit 91453d2; router extraction; 94,971 cells, hold buffers 2.23%, utilization 53.74%; own checks pass"
 ci-b50d395,CI,,,,,,,"bench step fails: mutants 23 of 30 (bar 85%) on the new RTL; flow, equivalence, early and targets pass"
 signoff-3,sign-off,0.18,0.00,0.08,0,1,3383852,"whole run on closure-2 with the bench of aceed89: FAIL on mutants (23 of 30) and routing (one Metal1 spacing marker on a clock net); IR 0.24% at 58.1 mW"
+mutants-1,sign-off (bench checks),,,,,,,"commit 09d4381 (tb only changed since aceed89): lock, design, bench, coverage and mutants pass; mutants 27 of 30 (survivors 17, 19, 28) and 19 of 20 (107); 56 min"
