@@ -205,9 +205,14 @@ bench:
 
 # The whole sign-off on the routed layout, then the project's own checks of what it does not
 # measure. Every check runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS adds options to the whole run: a release is 'make signoff SIGNOFF_ARGS="--release
+# --record"', which applies the release bars and writes the run's figures to runs/signoff.csv.
+# SIGNOFF_JOBS sets the sign-off's cores only, so the layout stages keep their pinned thread counts.
 OUTLINE_FROZEN := $(wildcard flow/outline.tcl)
+SIGNOFF_JOBS := $(THREADS)
+SIGNOFF_ARGS :=
 SIGNOFF_CHECKS := \
-  "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full" \
+  "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full" \
   "python3 scripts/check_targets.py --def $(PNR)/10_final.def --chains $(PNR)/scan_chains.json \
     --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/route.tcl $(if $(OUTLINE_FROZEN),--frozen)" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \

@@ -21,24 +21,159 @@ with_output_to_variable limits {report_check_types -max_slew -max_capacitance -m
 if {[regexp {VIOLATED} $limits]} {
   lappend misses limits
 }
+
+# SETUP MARGIN
+# The functional mode keeps a setup margin at the slow corner (at least +0.41 ns in the sign-off,
+# whose extraction and reference registers differ a little from the router's), so a margin under
+# the target starts a round too, whose setup repair aims at the target.
+set setup_target 0.45
+set func_setup [expr {[sta::worst_slack_scene [sta::find_scene func_slow] max] * 1e9}]
+if {$func_setup < $setup_target} {
+  lappend misses [format "func_slow setup margin %.3f ns under %.2f ns" $func_setup $setup_target]
+}
 puts "eco: [expr {[llength $misses] ? [join $misses {, }] : {nothing to repair}}]"
 
+# MOVED HOLD BUFFERS
+# Hold buffers that an earlier stage put on a port's input ahead of the point where the net splits
+# come out in a round, so that the hold repair puts its delay on the branch that needs it and the
+# setup paths of the other branches lose it.
+#
+# egress0_tready (closure-2): six buffers after the port's input buffer, 0.61 ns at the slow corner,
+# carried the setup path to the output word (+0.369 ns in signoff-3) as well as the hold path to
+# ready_seen, which alone needs them (+0.186 ns of hold at the fast corner with them).
+set moved_hold_buffers {hold30301 hold30302 hold30303 hold30304 hold30305 hold30306}
+
+# MARKED NETS
+# A net on which the sign-off's routing check left a marker is routed again. Its wire is destroyed,
+# and a Metal1 obstruction, removed after routing, covers the spot where the marked via sat, so
+# that the router reaches the pin elsewhere. Each entry: net, layer, and the obstruction's corners
+# in um.
+#
+# clknet_6_6__f__000931_ (closure-2, signoff-3): the via on the output of clkbuf_6_6__f__000931_
+# (sg13g2_buf_8) sat 15 nm below the pin's horizontal bar, and the router filled the gap with a
+# 125 x 15 nm patch; the check marked Metal1 spacing there. The obstruction fills the corner
+# between the pin's bars, left of the upright bar and below the horizontal one, so the via moves
+# to the pin's own access shape, where no patch is needed.
+set marked_nets {
+  {clknet_6_6__f__000931_ Metal1 1340.30 1366.42 1340.62 1366.80}
+}
+
+# Via1 positions of a net, for the log
+proc net_vias {net} {
+  set points {}
+  set point {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      if {[string match Via1* [[$decoder getTechVia] getName]]} {
+        lappend points [lrange $point 0 1]
+      }
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      if {[string match Via1* [[$decoder getVia] getName]]} {
+        lappend points [lrange $point 0 1]
+      }
+    }
+  }
+  return $points
+}
+
+# Each net's pins and their cells' places and masters, to find the nets that a round changed
+proc net_terminals {block} {
+  set terminals [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set terminals [$net getName] [lsort $pins]
+  }
+  return $terminals
+}
+
 # REPAIR ROUND
-# Fill comes out so that new cells find room; the nets whose pins changed or moved lose their
-# wires and are routed again, and the rest keeps its routes.
-if {[llength $misses]} {
-  remove_fillers
+# Fill comes out so that new cells find room. Every net whose pins changed or moved, and each
+# marked net, loses its wire and is routed again; the rest keeps its routes.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+if {[llength $misses] || [llength $marked_nets]} {
+  set before [net_terminals $block]
+  if {[llength $misses]} {
+    remove_fillers
+  }
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning
-  detailed_placement
+  if {[llength $misses]} {
+    set found {}
+    foreach name $moved_hold_buffers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        error "eco: hold buffer $name is not in the layout"
+      }
+      lappend found $name
+    }
+    if {[llength $found]} {
+      puts "eco: removing hold buffers $found"
+      remove_buffers {*}$found
+    }
+    repair_design
+    # On a routed layout the repair leaves the clock tree as it is, and the stage's repair hook
+    # adds the options that keep the other cells in place, so that only the nets that the repair
+    # touches are routed again.
+    set ::eco_repair_options {}
+    stage_hook eco_repair
+    repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning \
+      -skip_last_gasp {*}$::eco_repair_options
+    repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning {*}$::eco_repair_options
+    detailed_placement
+  }
+  set after [net_terminals $block]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed $name
+    }
+  }
+  puts "eco: [llength $changed] nets changed by the repair lose their wires"
+  set keepouts {}
+  foreach entry $marked_nets {
+    lassign $entry name layer x0 y0 x1 y1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: marked net $name is not in the layout"
+    }
+    puts "eco: $name Via1 before: [net_vias $net]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  }
   global_route -end_incremental
   set_thread_count $::env(FLOW_ROUTE_THREADS)
   stage_hook router
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $build/9_eco_drc.rpt -droute_stop_file $build/9_eco.stop -verbose 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  foreach entry $marked_nets {
+    set net [$block findNet [lindex $entry 0]]
+    puts "eco: [lindex $entry 0] Via1 after: [net_vias $net]"
+  }
+  if {[llength $misses]} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  }
   global_connect
   check_placement -verbose
 }
