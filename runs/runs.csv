@@ -24,3 +24,7 @@ closure-2,final stage,0.19,0.00,0.09,0,0,3383852,"commit 91453d2; router extract
 ci-b50d395,CI,,,,,,,"bench step fails: mutants 23 of 30 (bar 85%) on the new RTL; flow, equivalence, early and targets pass"
 signoff-3,sign-off,0.18,0.00,0.08,0,1,3383852,"whole run on closure-2 with the bench of aceed89: FAIL on mutants (23 of 30) and routing (one Metal1 spacing marker on a clock net); IR 0.24% at 58.1 mW"
 mutants-1,sign-off (bench checks),,,,,,,"commit 09d4381 (tb only changed since aceed89): lock, design, bench, coverage and mutants pass; mutants 27 of 30 (survivors 17, 19, 28) and 19 of 20 (107); 56 min"
+eco-2,ECO,0.19,0.00,0.09,0,0,,"closure-2's routes with the marked clock net clknet_6_6__f__000931_ routed again off its 15 nm patch; router extraction; the sign-off's routing check passes (--only routing)"
+eco-3,ECO,0.39,0.00,0.10,0,0,,"the committed ECO stage on closure-2's routes: the marked net, egress0_tready's six hold buffers moved to the ready_seen branch, setup repair to 0.45 ns (274 buffers, 235 sized), 424 hold buffers; --only routing,slack pass, func slow setup +0.415 ns"
+closure-3,final stage,0.39,0.00,0.10,0,0,3389856,"commit 7e04006 from a fresh clone; the DEF of eco-3 byte for byte; 95,665 cells, hold buffers 2.38%, utilization 53.84%"
+signoff-4,sign-off,0.42,0.00,0.09,0,0,3389856,"whole run on closure-3 with --record (make signoff, fresh clone of 7e04006): SIGNOFF PASS, 29 checks, 65 min; IR 0.24% at 58.1 mW; mutants 90% and 95%; own checks pass"
