@@ -6,10 +6,12 @@ These notes give what the chip needs to place it, feed it, clock it, time its po
 The behaviour at the ports is specified in the interface specification, and the floorplan and
 clocking are derived in the plan.
 
-Unless a row says otherwise, figures come from the closure layout, run ``closure-2`` (the layout of
-commit 91453d2, with PMT sections over several packets), and its whole sign-off run
-``signoff-3``. The project's own checks (see "Sign-off checks of our own") ran on the same
-layout.
+Unless a row says otherwise, figures come from the layout of release 1.0, run ``closure-3`` (the
+layout of commit 7e04006, with PMT sections over several packets), and its whole sign-off run
+``signoff-4``, which passed. The project's own checks (see "Sign-off checks of our own") ran on
+the same layout in the same ``make signoff``. ``closure-3`` is ``closure-2`` (commit 91453d2) up
+to detailed routing, byte for byte, followed by the ECO stage, so the figures of the stages before
+it that are named ``closure-2`` below hold for it too.
 
 Views
 -----
@@ -47,7 +49,7 @@ Views
 ``scripts/check_views.py`` holds the abstract, the timing views, the netlist and the SPEF to the
 routed DEF: outline, pins, obstructions and supply taps, the arcs of each corner against the port
 budgets, instances and nets. It runs in ``make handoff-check`` and in ``make signoff``, and every
-view check passed on ``closure-2``. ``scan_chains.json`` is a copy of the chain file that our
+view check passed on ``closure-3``. ``scan_chains.json`` is a copy of the chain file that our
 floorplan and scan check holds to the layout.
 
 Outline and pins
@@ -68,16 +70,17 @@ and the closure layout keeps it.
    * - margins
      - 20.16 um east and west (pins), 71.82 um north and south (supply buses)
    * - utilization
-     - 53.74% of the core (our floorplan check on ``closure-2``)
+     - 53.84% of the core (our floorplan check on ``closure-3``)
 
 The outline was sized for 52% at freeze. The PMT sections over several packets, a change after
-freeze, added cells and brought it to 53.74%, which is within the project's window of 50 to 54%.
+freeze, added cells and brought it to 53.74%, and the ECO stage's repairs to 53.84%, which is
+within the project's window of 50 to 54%.
 
 Every pin sits on the die edge. West and east pins are on Metal3 at a pitch of 0.84 um, south and
 north pins on Metal2 at 0.96 um, each 0.72 um deep by 0.20 um wide. ``flow/pins.tcl`` fixes the
 region and the order of each group, and the pins are placed within the region. The positions below
-are those of ``closure-2``. They can move within their regions in a later layout, so the LEF of
-each hand-off is the reference.
+are those of ``closure-2``, which ``closure-3`` keeps, since the ECO stage moves no pin. They can
+move within their regions in a later layout, so the LEF of each hand-off is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -193,20 +196,21 @@ from our own solve.
      - Run
    * - functional (the sustained run)
      - 58.1 mW (whole run on the final netlist, slow corner)
-     - 2.63 mV (0.24%) / 2.60 mV (0.24%)
-     - 3.28 mV (0.30%) / 3.25 mV (0.30%)
-     - ``signoff-3``
+     - 2.64 mV (0.24%) / 2.60 mV (0.24%)
+     - 3.29 mV (0.30%) / 3.25 mV (0.30%)
+     - ``signoff-4``
    * - shift (random data on every chain)
      - 41.5 mW (final netlist, slow corner)
      - 1.55 mV (0.14%) / 1.38 mV (0.13%)
-     - 1.93 mV (0.18%) / 1.72 mV (0.16%)
-     - ``scripts/ir_map`` on ``closure-2``
+     - 1.94 mV (0.18%) / 1.73 mV (0.16%)
+     - ``scripts/ir_map`` on ``closure-3`` (``signoff-4``'s ``make signoff``)
 
 Shift draws less than the functional peak, by 16.6 mW (41.5 mW against 58.1 mW, 29% less), on
 the same final netlist at the slow corner.
 
 Our own solve also runs the functional mode, as a cross-check of the sign-off
-(``make ir-crosscheck``). On ``closure-2`` it gives 2.71 mV on VDD and 2.59 mV on VSS at the peak
+(``make ir-crosscheck``). It was run on ``closure-2``, not again on ``closure-3``, and gave 2.71 mV
+on VDD and 2.59 mV on VSS at the peak
 (0.31% and 0.30% at 1.25 times), within 0.1 mV of the sign-off on both rails, at 60.1 mW. The two
 solves take their power from different activity and parasitics.
 
@@ -220,7 +224,7 @@ and our solve reads the layout's SPEF instead. ``closure-2`` is built with that 
 
 The maps below show the drop at 1.25 times the peak, in this order: functional VDD, functional
 VSS, shift VDD, shift VSS. The functional maps are drawn by ``scripts/ir_map`` from the sign-off's
-pin voltages (``signoff-3``), and the shift maps come from our solve on ``closure-2``.
+pin voltages (``signoff-4``), and the shift maps come from our solve on ``closure-3``.
 
 .. image:: ir_func_vdd.png
    :width: 300
@@ -249,7 +253,7 @@ Clocks
      - 8.333 ns (120 MHz)
      - asynchronous to ``ring_clk``
      - functional
-     - 2.77 / 1.74 / 1.17
+     - 2.77 / 1.75 / 1.17
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - asynchronous to ``core_clk``
@@ -259,9 +263,9 @@ Clocks
      - 50 ns (20 MHz)
      - one tester at fixed offsets, rising at 0, 6, 12 and 18 ns in shift and in phase in capture
      - shift, capture
-     - 2.45, 2.46, 2.49 and 2.46 / 1.53, 1.55, 1.51 and 1.54 / 1.03, 1.03, 0.96 and 1.03
+     - 2.45, 2.46, 2.51 and 2.46 / 1.53, 1.55, 1.52 and 1.54 / 1.03, 1.03, 0.96 and 1.03
 
-The arrivals are those of the sign-off on the routed layout (``signoff-3``). In functional mode the
+The arrivals are those of the sign-off on the routed layout (``signoff-4``). In functional mode the
 scan clocks must be held low, and in test mode ``core_clk`` and ``ring_clk`` must be held low.
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The register ring's accesses
 cross into the core domain as a request and acknowledge handshake through two-flop synchronizers
@@ -392,7 +396,7 @@ the stage's own, from placement estimates (``7_cts_groups.rpt`` of ``closure-2``
      - 2.770
      - 11
 
-With the balance, the four scan clocks' mean arrivals in the sign-off lie within 0.05 ns of each
+With the balance, the four scan clocks' mean arrivals in the sign-off lie within 0.07 ns of each
 other at the slow corner (clocks table above), and every scan clock's port registers lie within
 0.18 ns of their mean (limit 1.5 ns). On ``route-5``, which was built before this step, the ring
 domain's port registers were 0.87 ns ahead of the mean of ``scan_clk3``'s.
@@ -443,28 +447,28 @@ registers, and an output changes no earlier than that edge.
      - Ports
      - Clock
      - Budget outside the block
-     - Worst setup slack, in and out (``signoff-3``, slow corner)
+     - Worst setup slack, in and out (``signoff-4``, slow corner)
    * - ingress lanes
      - ``ingressN_tdata``, ``tuser``, ``tlast``, ``tvalid`` in, ``tready`` out
      - ``core_clk``
      - 3.8 ns each way
-     - +0.642 ns, +2.88 ns
+     - +0.941 ns, +2.88 ns
    * - egress lanes
      - ``egressN_tdata``, ``tdest``, ``tlast``, ``tvalid`` out, ``tready`` in
      - ``core_clk``
      - 5.4 ns each way
-     - +0.369 ns (``egress0_tready`` into the output word), +0.96 ns
+     - +0.559 ns (``egress3_tready`` into the output word), +0.95 ns
    * - session port
      - ``session_command``, ``session_command_valid``, ``session_status_ready`` in, the others
        out
      - ``core_clk``
      - 3.3 ns each way
-     - +1.86 ns, +3.20 ns
+     - +1.85 ns, +3.21 ns
    * - register ring
      - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``, ``ring_out_frame`` out
      - ``ring_clk``
      - 16 ns each way
-     - +21.39 ns, +21.83 ns
+     - +21.38 ns, +21.81 ns
    * - test pins in functional mode
      - ``scan_in`` in, ``scan_out`` out
      - the clock of the register behind the pin
@@ -504,13 +508,13 @@ The interface specification states each of these bounds with the outcome beyond 
   section takes up to 1,024 bytes (six packets), and at most four sessions of an ingress lane have
   a section of more than one packet open at once, since each lane has four section contexts. This
   is the change after RTL freeze for review case S2, and the four contexts of each lane are in the
-  layout of ``closure-2``.
+  layout of ``closure-3``.
 
 Test
 ----
 
 The scan description gives the stagger groups, the chains with their lockup latches and the
-whole protocol. ``closure-2`` has 12 chains of 1,519 or 1,520 flops between ``scan_in[i]`` and
+whole protocol. ``closure-3`` has 12 chains of 1,519 or 1,520 flops between ``scan_in[i]`` and
 ``scan_out[i]``, four stagger groups of 4,512, 4,687, 4,529 and 4,506 flops (groups 0 to 3, 4.02%
 apart) and four lockup latches, one at each change of group or domain along a chain. The chip must
 give the tester these pins directly or through its test multiplexing:
@@ -542,41 +546,38 @@ The kit gives every SRAM of the block in Liberty at the slow (1.08 V, 125 C), ty
 the cells. No figure here rests on a typical-only SRAM model. These rest on the SRAMs' abstract
 models and are estimates:
 
-* The macros' part of the power (9.1 mW of the 58.1 mW in ``signoff-3``) comes from the
+* The macros' part of the power (9.1 mW of the 58.1 mW in ``signoff-4``) comes from the
   Liberty's scalar internal power at each pin and its leakage, not from the macros' circuits.
 * Both supply-drop solves take each macro's current at its supply pins and do not model the grid
   inside the macro.
-* DRC and LVS treat the SRAMs as the kit's black boxes (``signoff-3``).
+* DRC and LVS treat the SRAMs as the kit's black boxes (``signoff-4``).
 * The fast-corner figures, hold among them, pair the cells at -40 C with the SRAMs at -55 C, the
   only fast corner of the kit's SRAMs.
 
 Not checked and open
 --------------------
 
-* The block is not signed off. ``signoff-3`` ended with ``SIGNOFF FAIL`` on two checks, routing
-  and mutants, and passed the other 27. The router's checker finds one Metal1 spacing violation, on
-  the clock net ``clknet_6_6__f__000931_`` at (1340.69, 1366.79) um, where the DRC run reports
-  none. Our own checks passed on ``closure-2``.
-* The mutants over all modules are caught at 76.7% (23 of 30) against the 85% that the sign-off
-  requires, so seven of them survive the bench. In control logic 19 of 20 are caught.
-* The functional setup margin at the slow corner is +0.185 ns in ``signoff-3``, below the
-  +0.41 ns of ``signoff-2``. Its worst path runs from lane 0's request register
-  (``g_lane[0].u_ingress_lane.request_session[4]``) to the address of ``u_lookup.u_pid_map_0``,
-  and it has not been analysed yet.
-* The egress ``tready`` inputs have +0.369 ns of setup at the slow corner in ``signoff-3``, against
-  +0.569 ns in ``signoff-2``. On ``closure-2`` each of them carries about 0.6 ns of hold buffers
-  (six buffers, 0.64 ns on the worst path), which the repair put in for the port timing of the
-  test modes, where their reference register's clock is earlier than the capture flop's. In
-  functional mode the layout's constraints and the timing views take
-  ``g_lane[1].u_ingress_lane.head_data[8]`` as the reference register of the inputs, and its clock
-  is about 0.43 ns later than that of the egress output word flops that ``tready`` reaches, so the
-  slow timing view leaves 0.173 ns of setup on ``egress0_tready``. The sign-off takes its own
-  reference register at the mean arrival, whose late clock is 0.29 ns after the output word flop's
-  early clock.
+* The block is signed off: ``signoff-4`` ended with ``SIGNOFF PASS`` on 29 checks, and the
+  release run ``release-1.0`` (``runs/release-1.0.rst``) built and judged it again from a fresh
+  clone. Nothing stands in ``signoff/pending``.
+* The functional setup margin at the slow corner is +0.415 ns, 5 ps above the +0.41 ns that the
+  closure keeps. Its worst paths run from the ingress lanes' request registers through the
+  lookup's channel select into the address pins of the PID-map SRAMs.
+* The egress ``tready`` inputs have +0.559 ns of setup at the slow corner (``egress3_tready`` into
+  lane 3's output word). Their hold buffers for the test modes' port timing sit on the branch to
+  ``ready_seen`` alone (``runs/closure-3.rst``). On ``closure-2``, whose clock tree ``closure-3``
+  keeps, the layout's constraints and the timing views took
+  ``g_lane[1].u_ingress_lane.head_data[8]`` as the reference register of the inputs in functional
+  mode, whose clock is about 0.43 ns later than that of the egress output word flops that
+  ``tready`` reaches; the sign-off takes its own reference register at the mean arrival. This was
+  not read out again on ``closure-3``.
+* Three mutants over all modules (17, 19, 28) and one of control logic (107) survive the bench;
+  the verification notes give why no test at the ports shows them. The scores are 90% and 95%
+  against the 85% and 70% required.
 * The burst bound (review case S3) is a requirement on the chip's headend and modulators. The
   block counts the drops beyond it but does not check it.
 * The design holds 68,022 synthesized cells with buffers and ties aside (71,573 with them,
-  ``signoff-3``), against 68,000 (71,500) in the plan.
+  ``signoff-4``), against 68,000 (71,500) in the plan.
 * The kit's extra DRC rules were not run, nor was density checked. The insides of the SRAMs are not
   checked by DRC or LVS.
 * No test patterns have been generated, so fault coverage is not known. The scan shift simulation

@@ -570,8 +570,9 @@ the bursts of three added, and eight with the new sweep and only the bursts of t
 none to seven single packets. Every one failed within the first five bursts of three.
 ``newest_counter_read`` fails on mutant 9 too, and Verilator stops there. With
 ``+verilator+noassert``, as for the netlist of the mutant check, which holds no assertions, the
-port checks fail on their own, from burst 1 on. A sign-off run of the mutant check with these
-steps has not been made yet.
+port checks fail on their own, from burst 1 on. The whole sign-off ``signoff-4``
+(``runs/signoff-4.rst``) ran the mutant check with these steps: it caught 27 of 30 mutants (90%)
+and 19 of 20 of control logic (95%), the survivors being 17, 19, 28 and 107 below.
 
 Mutants 0 and 30 change the PMT section handling of one lane and are left to the PMT sections
 run. Mutants 17 and 19 change no output in functional mode, whatever the inputs, 28 shows only

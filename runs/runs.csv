@@ -28,3 +28,5 @@ eco-2,ECO,0.19,0.00,0.09,0,0,,"closure-2's routes with the marked clock net clkn
 eco-3,ECO,0.39,0.00,0.10,0,0,,"the committed ECO stage on closure-2's routes: the marked net, egress0_tready's six hold buffers moved to the ready_seen branch, setup repair to 0.45 ns (274 buffers, 235 sized), 424 hold buffers; --only routing,slack pass, func slow setup +0.415 ns"
 closure-3,final stage,0.39,0.00,0.10,0,0,3389856,"commit 7e04006 from a fresh clone; the DEF of eco-3 byte for byte; 95,665 cells, hold buffers 2.38%, utilization 53.84%"
 signoff-4,sign-off,0.42,0.00,0.09,0,0,3389856,"whole run on closure-3 with --record (make signoff, fresh clone of 7e04006): SIGNOFF PASS, 29 checks, 65 min; IR 0.24% at 58.1 mW; mutants 90% and 95%; own checks pass"
+ci-7e04006,CI,,,,,,,"clean checkout of 7e04006, empty HOME, beside signoff-4: bench, flow, equivalence, early and targets pass; 60 min, 56 in the bench step"
+release-1.0,sign-off (release),0.42,0.00,0.09,0,0,3389856,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 3716969 (layout inputs of 7e04006), empty build: same DEF as closure-3; SIGNOFF PASS, 30 checks, record equal; own checks pass; 119 min"
