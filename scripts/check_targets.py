@@ -13,7 +13,7 @@ MACRO_LEF = os.path.join(KIT, "sg13g2_sram", "lef", "{}.lef")
 
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
-UTILIZATION = (50.0, 54.0)
+UTILIZATION_CEILING = 52.0
 MAX_CHAINS = 12
 CHAIN_SPREAD_PCT = 1.0
 GROUP_SPREAD_PCT = 5.0
@@ -236,9 +236,9 @@ def check_outline(design, library, report, frozen):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
     figure = (f"{utilization:.2f}% of a core of {core_area / 1e6:.3f} mm2 (cells {cell_area / 1e6:.3f} mm2, "
-              f"macros {macro_area / 1e6:.3f} mm2), target {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%")
+              f"macros {macro_area / 1e6:.3f} mm2), at most {UTILIZATION_CEILING:.1f}%")
     if frozen:
-        report.result("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1], figure)
+        report.result("utilization", round(utilization, 2) <= UTILIZATION_CEILING, figure)
     else:
         report.info("utilization", figure + " (outline not frozen: reported only)")
 
@@ -670,7 +670,7 @@ def main():
     parser.add_argument("--chains", help="chain description (JSON) written by the stitch")
     parser.add_argument("--settings", action="append", default=[], help="flow settings that set the routing layers")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (the kit's are read anyway)")
-    parser.add_argument("--frozen", action="store_true", help="the outline is frozen: utilization fails outside 50-54%%")
+    parser.add_argument("--frozen", action="store_true", help="the outline is frozen: utilization fails above 52.0%%")
     parser.add_argument("--expect-fail", help="file of check names that must fail, and no other (self-test)")
     arguments = parser.parse_args()
 

@@ -124,8 +124,10 @@ ROW ROW_116 CoreSite 20160 461160 N DO 1791 BY 1 STEP 480 0 ;
 ROW ROW_117 CoreSite 20160 464940 FS DO 1791 BY 1 STEP 480 0 ;
 ROW ROW_118 CoreSite 20160 468720 N DO 1791 BY 1 STEP 480 0 ;
 ROW ROW_119 CoreSite 20160 472500 FS DO 1791 BY 1 STEP 480 0 ;
-COMPONENTS 21 ;
+COMPONENTS 23 ;
     - u_table.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 200160 300240 ) FS ;
+    - u_map.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 40320 40320 ) N ;
+    - u_state.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 40320 260400 ) N ;
     - u_core_clock_mux_0.u_mux sg13g2_mux2_2 + PLACED ( 440000 200340 ) N ;
     - u_core_clock_mux_1.u_mux sg13g2_mux2_2 + PLACED ( 446000 200340 ) N ;
     - u_core_clock_mux_2.u_mux sg13g2_mux2_2 + PLACED ( 452000 200340 ) N ;
