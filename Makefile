@@ -209,12 +209,16 @@ bench:
 # --record"', which applies the release bars and writes the run's figures to runs/signoff.csv.
 # SIGNOFF_JOBS sets the sign-off's cores only, so the layout stages keep their pinned thread counts.
 OUTLINE_FROZEN := $(wildcard flow/outline.tcl)
+# A target that misses stands in signoff/pending as targets.NAME, and the check must then fail on
+# exactly those, so a miss that is mended has to leave the list.
+TARGET_MISSES := $(shell awk '$$1 ~ /^targets\./ {sub(/^targets\./, "", $$1); print $$1}' signoff/pending 2>/dev/null)
 SIGNOFF_JOBS := $(THREADS)
 SIGNOFF_ARGS :=
 SIGNOFF_CHECKS := \
   "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full" \
   "python3 scripts/check_targets.py --def $(PNR)/10_final.def --chains $(PNR)/scan_chains.json \
-    --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/route.tcl $(if $(OUTLINE_FROZEN),--frozen)" \
+    --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/route.tcl $(if $(OUTLINE_FROZEN),--frozen) \
+    $(if $(TARGET_MISSES),--expect-fail $(BUILD)/target_misses.txt)" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \
   "python3 scripts/check_hold_buffers.py --def $(PNR)/10_final.def" \
   "python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/10_final.def --config $(SIGNOFF_CONFIG) --spef-corners nom" \
@@ -234,6 +238,7 @@ ir-crosscheck: $(PNR)/10_final.gds
 	  --activity $(BUILD)/ir_activity/func.vcd --scope workload_replay/dut --images $(BUILD)/ir/func_own
 
 signoff: handoff $(PNR)/10_final.gds
+	@printf '%s\n' $(TARGET_MISSES) | tr _ ' ' > $(BUILD)/target_misses.txt
 	@failed=0; for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$check"; start=$$(date +%s); \
 	  if sh -c "$$check"; then echo "=== passed in $$(( $$(date +%s) - start )) s"; \
@@ -241,16 +246,15 @@ signoff: handoff $(PNR)/10_final.gds
 	done; [ $$failed -eq 0 ]
 
 # FLOORPLAN AND SCAN TARGETS
-# A target that misses stands in signoff/pending as targets.NAME, and the check must then fail on
-# exactly those, so a miss that is mended has to leave the list.
-TARGET_MISSES := $(shell awk '$$1 ~ /^targets\./ {sub(/^targets\./, "", $$1); print $$1}' signoff/pending 2>/dev/null)
+# The placed layout is checked without the utilization ceiling, which holds the routed one.
+PLACED_TARGET_MISSES := $(filter-out utilization,$(TARGET_MISSES))
 
 targets: $(PNR)/5_global.odb
 	@mkdir -p $(BUILD)
-	@printf '%s\n' $(TARGET_MISSES) | tr _ ' ' > $(BUILD)/target_misses.txt
+	@printf '%s\n' $(PLACED_TARGET_MISSES) | tr _ ' ' > $(BUILD)/placed_target_misses.txt
 	python3 scripts/check_targets.py --def $(PNR)/5_global.def --chains $(PNR)/scan_chains.json \
 	  --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/detail.tcl \
-	  $(if $(TARGET_MISSES),--expect-fail $(BUILD)/target_misses.txt)
+	  $(if $(PLACED_TARGET_MISSES),--expect-fail $(BUILD)/placed_target_misses.txt)
 
 # MODELS
 ifneq ($(wildcard model/murphi/model.mk),)

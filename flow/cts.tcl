@@ -246,9 +246,15 @@ close $group_report
 # REPAIR
 # Sizing and buffering only, as at placement. scan_en and test_mode are held by case analysis in
 # every mode, so their nets are buffered on request; the enable then reaches its 16,800 flops through a tree.
+mark_cells
 repair_design -case_ports
+name_new_cells cts_drc_
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning
+name_new_cells cts_setup_
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
+set_dont_use $flow_dont_use
+name_new_cells cts_hold_
 detailed_placement
 check_placement -verbose
 

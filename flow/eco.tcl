@@ -37,11 +37,10 @@ puts "eco: [expr {[llength $misses] ? [join $misses {, }] : {nothing to repair}}
 # Hold buffers that an earlier stage put on a port's input ahead of the point where the net splits
 # come out in a round, so that the hold repair puts its delay on the branch that needs it and the
 # setup paths of the other branches lose it.
-#
-# egress0_tready (closure-2): six buffers after the port's input buffer, 0.61 ns at the slow corner,
-# carried the setup path to the output word (+0.369 ns in signoff-3) as well as the hold path to
-# ready_seen, which alone needs them (+0.186 ns of hold at the fast corner with them).
-set moved_hold_buffers {hold30301 hold30302 hold30303 hold30304 hold30305 hold30306}
+# None stands on the present layout. On closure-2, six buffers after egress0_tready's input buffer
+# (hold30301 to hold30306, 0.61 ns at the slow corner) carried the setup path to the output word
+# as well as the hold path to ready_seen, which alone needed them.
+set moved_hold_buffers {}
 
 # MARKED NETS
 # A net on which the sign-off's routing check left a marker is routed again. Its wire is destroyed,
@@ -49,14 +48,12 @@ set moved_hold_buffers {hold30301 hold30302 hold30303 hold30304 hold30305 hold30
 # that the router reaches the pin elsewhere. Each entry: net, layer, and the obstruction's corners
 # in um.
 #
-# clknet_6_6__f__000931_ (closure-2, signoff-3): the via on the output of clkbuf_6_6__f__000931_
-# (sg13g2_buf_8) sat 15 nm below the pin's horizontal bar, and the router filled the gap with a
-# 125 x 15 nm patch; the check marked Metal1 spacing there. The obstruction fills the corner
-# between the pin's bars, left of the upright bar and below the horizontal one, so the via moves
-# to the pin's own access shape, where no patch is needed.
-set marked_nets {
-  {clknet_6_6__f__000931_ Metal1 1340.30 1366.42 1340.62 1366.80}
-}
+# None stands on the present layout. On closure-2 (signoff-3) the via on the output of
+# clkbuf_6_6__f__000931_ (sg13g2_buf_8) sat 15 nm below the pin's horizontal bar, the router filled
+# the gap with a 125 x 15 nm patch, and the check marked Metal1 spacing there; an obstruction in
+# the corner between the pin's bars (1340.30 1366.42 1340.62 1366.80) moved the via to the pin's
+# own access shape.
+set marked_nets {}
 
 # Via1 positions of a net, for the log
 proc net_vias {net} {
@@ -122,7 +119,9 @@ if {[llength $misses] || [llength $marked_nets]} {
       puts "eco: removing hold buffers $found"
       remove_buffers {*}$found
     }
+    mark_cells
     repair_design
+    name_new_cells eco_drc_
     # On a routed layout the repair leaves the clock tree as it is, and the stage's repair hook
     # adds the options that keep the other cells in place, so that only the nets that the repair
     # touches are routed again.
@@ -130,7 +129,11 @@ if {[llength $misses] || [llength $marked_nets]} {
     stage_hook eco_repair
     repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning \
       -skip_last_gasp {*}$::eco_repair_options
+    name_new_cells eco_setup_
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning {*}$::eco_repair_options
+    set_dont_use $flow_dont_use
+    name_new_cells eco_hold_
     detailed_placement
   }
   set after [net_terminals $block]

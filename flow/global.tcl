@@ -11,7 +11,9 @@ source $platform/setRC.tcl
 set_dont_use $flow_dont_use
 
 # GLOBAL PLACEMENT
+mark_cells
 global_placement -timing_driven -density 0.65
+name_new_cells gpl_
 
 # SCAN STITCH
 set ::scan_chain_file $build/scan_chains.json

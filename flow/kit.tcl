@@ -99,3 +99,29 @@ proc report_scenes {file} {
   close $out
   puts [read [set in [open $file]]][close $in]
 }
+
+# STAGE NAMES
+# Cells that a repair adds take the name of the step that made it, so that the area table can
+# tell the steps apart. mark_cells notes the cells present; name_new_cells prefixes the rest.
+proc mark_cells {} {
+  set ::known_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::known_cells [$inst getName] 1
+  }
+}
+
+proc name_new_cells {prefix} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::known_cells [$inst getName]]} {
+      $inst rename $prefix[$inst getName]
+      incr count
+    }
+  }
+  puts "names: $count new cells take the prefix $prefix"
+  mark_cells
+}
+
+# Hold repair may use the delay cells, which carry three to five buffers' delay in the area of
+# two; the logic and the other repairs keep to buffers.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

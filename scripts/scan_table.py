@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -128,7 +129,19 @@ def list_table(header, rows):
     return lines
 
 
+def project_path(path):
+    # The note names the chain file by its path in the project, not by where this checkout lies.
+    relative = os.path.relpath(os.path.abspath(path))
+    if not relative.startswith(".."):
+        return relative
+    parts = os.path.abspath(path).split(os.sep)
+    if "build" in parts:
+        return "/".join(parts[len(parts) - 1 - parts[::-1].index("build"):])
+    return os.path.basename(path)
+
+
 def write_table(path, source, chains, groups):
+    source = project_path(source)
     chain_rows = [[str(index)] + [chains[index][name] for name in CHAIN_HEADER[1:]] for index in sorted(chains)]
     group_rows = [[str(group)] + [groups[group][name] for name in GROUP_HEADER[1:]] for group in sorted(groups)]
     lines = [f"{GENERATED} {source}; run it again rather than editing.", ""]
