@@ -221,8 +221,11 @@ settings against the floorplan and scan targets:
    * - outline
      - die width over height is 1.5 within 0.5%
    * - utilization
-     - cell and macro area over the core area (the rows' extent), 50 to 54%. It fails only
-       with ``--frozen``, once the outline is frozen, and is reported before that.
+     - cell and macro area over the core area (the rows' extent), at most 52.0%, the
+       requirement's figure at which the outline was frozen. It fails only with ``--frozen``,
+       once the outline is frozen, and is reported before that. ``make signoff`` runs it on the
+       routed layout; a miss listed in ``signoff/pending`` as ``targets.utilization`` must then
+       fail, and nothing else.
    * - pin sides
      - ``ingress*`` west, ``egress*`` east, ``session_*``, ``ring_*``, ``core_clk`` and
        ``core_rst_n`` south, ``scan_*`` and ``test_mode`` north, and no port without a rule

@@ -34,9 +34,10 @@ it to fail.
 Hold buffers
 ------------
 
-The repair names every buffer it inserts for hold ``holdN`` (instances ``hold27146`` and on in
-the placed and clock-tree databases, with ``+ SOURCE TIMING`` in the DEF). The check reads the
-DEF and the cell LEF, counts the instances whose whole name matches ``hold[0-9]+``, and compares
+The repair names every buffer or delay cell it inserts for hold ``holdN``, and the flow then
+prefixes it with its stage (``cts_hold_hold27146``, ``grt_hold_``, ``eco_hold_``). The check
+reads the DEF and the cell LEF, counts the instances whose whole name matches
+``((cts|grt|eco)_hold_)?hold[0-9]+``, and compares
 their area with the area of all standard cells. Fill, decap and tap cells (LEF class
 ``CORE SPACER`` or ``CORE WELLTAP``, or a fill, decap or tap master) and macros are left out of
 the cell area. Macro LEFs are found by name in the platform and then in the kit. RTL names that
@@ -47,9 +48,10 @@ match the whole name.
 
    python3 scripts/check_hold_buffers.py --def build/pnr/LAYOUT.def
 
-The self-test runs it on four small layouts: one over the limit (which would pass if fill and
-decap were counted), one within it, one whose component count disagrees with its header, and
-one with a cell that no LEF defines, and once on a missing file.
+The self-test runs it on five small layouts: one over the limit (which would pass if fill and
+decap were counted), the same with its delay cells named by stage (which the bare ``hold[0-9]+``
+pattern reads as 0.00%), one within the limit, one whose component count disagrees with its
+header, and one with a cell that no LEF defines, and once on a missing file.
 
 Supply drop in both modes
 -------------------------
