@@ -30,3 +30,12 @@ closure-3,final stage,0.39,0.00,0.10,0,0,3389856,"commit 7e04006 from a fresh cl
 signoff-4,sign-off,0.42,0.00,0.09,0,0,3389856,"whole run on closure-3 with --record (make signoff, fresh clone of 7e04006): SIGNOFF PASS, 29 checks, 65 min; IR 0.24% at 58.1 mW; mutants 90% and 95%; own checks pass"
 ci-7e04006,CI,,,,,,,"clean checkout of 7e04006, empty HOME, beside signoff-4: bench, flow, equivalence, early and targets pass; 60 min, 56 in the bench step"
 release-1.0,sign-off (release),0.42,0.00,0.09,0,0,3389856,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 3716969 (layout inputs of 7e04006), empty build: same DEF as closure-3; SIGNOFF PASS, 30 checks, record equal; own checks pass; 119 min"
+route-3-rebuilt,ECO,0.36,0.00,0.24,0,0,3271867,"commit ab829ed built again from synthesis for the area table (runs/area.rst): the freeze figures again, 90,365 cells"
+trial-notd,detailed placement,0.84,0.00,,,,3273195,"closure-3's flow with global placement keeping none of its repair: the design repair after it adds the buffers back (10,164 in 3,276 nets); -1,277 um2 of cells"
+trial-ties,detailed placement,0.84,0.00,,,,3260917,"macro pins with one constant share ties (2,237 pins on 364 ties, dont_touch): -13,556 um2 of cells; taken"
+trial-fence,detailed placement,0.60,0.00,,,,,"the channel array and its select tree fenced south of centre, between the map pairs and there at 50%: PID-map address slack +0.61 to +1.04 ns against +1.06 ns, 6.9k to 12.2k um2 more; not taken"
+trial-hold-delay,clock tree,0.09,0.00,0.10,,,3354067,"closure-3's flow, hold repair with the delay cells: 1,340 hold cells against 3,762, -13,241 um2; taken"
+trial-leaf-buf2,clock tree,0.56,0.00,0.10,,,3362449,"closure-3's flow, sg13g2_buf_2 tree leaves: -4,859 um2; on closure-4's placement +12.7k um2 (6,604 clock cells), not taken"
+trial-hold-margin,clock tree,0.87,0.00,0.05,,,3336821,"closure-4's placement, hold margin 0.05 ns: -6,777 um2 against closure-4's tree stage; gives hold margin away, not taken"
+closure-4,final stage,0.41,0.00,0.10,0,0,3360419,"commit 9cde36c (flow of 833371f): shared ties and delay cells for hold; router extraction; 90,112 cells, hold cells 1.29%, utilization 53.37%"
+signoff-5,sign-off,0.50,0.00,0.10,0,0,3360419,"whole run on closure-4 with --record (make signoff on the build of 9cde36c): SIGNOFF PASS, 29 checks, 70 min; IR 0.23% at 57.2 mW; mutants 90% and 95%; own checks pass, utilization 53.37% the one listed miss"
