@@ -47,8 +47,9 @@ considered do not apply here:
 * drive strengths: logic cells above size 1 add 1,767 um2 over size 1 at placement;
 * inverter pairs: 470 of the 6,807 inverters of synthesis follow another inverter;
 * margin: the repair aims at 0 ns at placement, and setting slack free for area
-  (``set_opt_config -spend_slack 1``) took 1.5k um2 for 0.27 ns, power recovery
-  (``repair_timing -recover_power 100``) 4.2k um2 for 0.54 ns.
+  (``trial-spend-slack``, ``set_opt_config -spend_slack 1``) took 1.5k um2 for 0.27 ns, power
+  recovery after the setup repair (``trial-recover-power``, ``repair_timing -recover_power 100``)
+  4.5k um2 for 0.51 ns, both on ``closure-4``'s flow.
 
 Trials
 ------
@@ -56,7 +57,11 @@ Trials
 Standard-cell area at the stage where each trial was judged, against the flow of ``closure-3``
 (1,778,691 um2 after placement, 1,871,526 um2 after the tree stage). Slack is the stage's own
 functional setup at the slow corner, against +0.84 ns after placement and +0.061 ns after the tree
-stage in that flow.
+stage in that flow; the PID maps' address slack at placement is +1.06 ns in ``closure-4``'s flow.
+The spend-slack, power and fence trials ran on ``closure-4``'s flow with tie sharing, whose
+placement takes 1,765,135 um2. ``runs/area.csv`` holds each trial's rows under its label; the
+buffers of the power recovery are counted with the setup repair at placement there, since the
+script has no rule for their prefix.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +87,41 @@ stage in that flow.
      - 13,556
      - +0.84
      - yes
+   * - ``trial-spend-slack``
+     - repairs give slack beyond their target for area
+     - placement
+     - 1,763,630
+     - 15,061 (1,505 against tie sharing alone)
+     - +0.57
+     - no, 0.27 ns for 1.5k um2
+   * - ``trial-recover-power``
+     - power recovery after the setup repair at placement
+     - placement
+     - 1,760,601
+     - 18,090 (4,534 against tie sharing alone)
+     - +0.33
+     - no, 0.51 ns for 4.5k um2
+   * - ``trial-fence-south``
+     - channel array and select tree fenced south of centre, 60% density
+     - placement
+     - 1,777,361
+     - 1,330 (12,226 lost against tie sharing)
+     - +0.60, address +0.61
+     - no
+   * - ``trial-fence-maps``
+     - the same fence between the two pairs of PID maps
+     - placement
+     - 1,772,054
+     - 6,637 (6,919 lost)
+     - +0.84, address +1.04
+     - no
+   * - ``trial-fence-maps-50``
+     - the fence between the map pairs at 50% density
+     - placement
+     - 1,774,962
+     - 3,729 (9,827 lost)
+     - +0.60, address +0.76
+     - no
    * - ``trial-leaf-buf2``
      - tree leaves of ``sg13g2_buf_2``
      - tree stage
