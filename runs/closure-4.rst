@@ -203,7 +203,10 @@ twice, from the lanes down to the array and up to the northern PID maps.
 In ``closure-4`` the path has +0.746 ns in the sign-off's slack check, because the launching
 lane's tree comes 0.67 ns after the map's clock against 0.76 ns before. The select still holds a
 ``sg13g2_nand4_1`` that drives 98 fF, and at its ``sg13g2_or4_1`` load stands the worst data slew
-at the slow corner, 1.757 ns (limit 2.507 ns), so the cause is not mended; it stays open.
+at the slow corner, 1.757 ns (limit 2.507 ns), so the cause is not mended; it stays open. The
+slew is the largest at any data input in our timing session on ``closure-4``'s routed database
+(slow corner, nominal SPEF, propagated clocks); the sign-off's electrical check reports no slew
+over its limit.
 
 Closure-4
 ---------
