@@ -215,8 +215,9 @@ Committed flow (833371f):
 
 * ``flow/detail.tcl`` "TIE SHARING": after the design repair, the ties of one macro's data, mask and
   address pins with the same constant are merged, up to eight pins within 40 um along the edge, and
-  the shared nets are set ``dont_touch``, since later repairs would split them again (RSZ-9918
-  names the 356 that they keep). Enables, clocks and delay pins keep their own ties.
+  the shared nets are set ``dont_touch``, since later repairs would split them again (the tree
+  stage's repair reports the 356 that it leaves whole). Enables, clocks and delay pins keep their
+  own ties.
 * ``flow/kit.tcl`` ``hold_cells``: each hold repair may use the three delay cells, which the logic
   and the other repairs keep out.
 * ``flow/kit.tcl`` ``mark_cells`` and ``name_new_cells``: every repair step prefixes the cells that
