@@ -187,35 +187,51 @@ module session_lookup
     end
   end
 
-  // LANE CHANNEL AND VERSION
-  // Each lane selects its own channel, so the 256-way select runs in parallel with arbitration.
-  logic [3:0][5:0] lane_channel;
-  logic [3:0]      lane_version;
-  logic [7:0]      lookup_session;
-  logic [12:0]     lookup_pid;
-  logic            lookup_payload;
-  logic [5:0]      lookup_channel;
-  logic            lookup_version;
+  // CHANNEL AND VERSION
+  // One select of the channel array serves the lookup. Its index is the session of the lane that
+  // the rotation picks among the requests, which is the lane granted whenever a grant is made; the
+  // queue room and PMT hold only decide whether the grant is made, so they stay out of the
+  // select's index. One read port on the array, not one for each lane, keeps the array and the
+  // select's collecting wires small (the PID maps' address path of release 1.0).
+  logic [3:0]  pick;
+  logic [7:0]  pick_session;
+  logic [5:0]  pick_channel;
+  logic        pick_version;
+  logic [7:0]  lookup_session;
+  logic [12:0] lookup_pid;
+  logic        lookup_payload;
+  logic [5:0]  lookup_channel;
+  logic        lookup_version;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_channel[lane] = session_channel[request_session[lane]];
-      lane_version[lane] = live_select[lane_channel[lane]];
+    pick = '0;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (request_valid[first_lane + 2'(offset)]) begin
+        pick = 4'd1 << (first_lane + 2'(offset));
+      end
     end
+
+    pick_session = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      pick_session = pick_session | ({8{pick[lane]}} & request_session[lane]);
+    end
+    pick_channel = session_channel[pick_session];
+    pick_version = live_select[pick_channel];
 
     lookup_session = '0;
     lookup_pid = '0;
     lookup_payload = 1'b0;
-    lookup_channel = '0;
-    lookup_version = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       lookup_session = lookup_session | ({8{request_grant[lane]}} & request_session[lane]);
       lookup_pid = lookup_pid | ({13{request_grant[lane]}} & request_pid[lane]);
       lookup_payload = lookup_payload | (request_grant[lane] & request_payload[lane]);
-      lookup_channel = lookup_channel | ({6{request_grant[lane]}} & lane_channel[lane]);
-      lookup_version = lookup_version | (request_grant[lane] & lane_version[lane]);
     end
+    lookup_channel = {6{grant_any}} & pick_channel;
+    lookup_version = grant_any & pick_version;
   end
+
+  // A grant is always the picked lane.
+  grant_is_pick : assert property (@(posedge clk) disable iff (!rst_n) grant_any |-> request_grant == pick);
 
   // PMT ACCEPT HOLDING
   logic [3:0]      pmt_pending;
