@@ -16,7 +16,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 
-.PHONY: all synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci early early-ci bench model signoff ir-crosscheck targets ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -191,6 +191,18 @@ equiv: $(BUILD)/equiv/6_place/passed
 equiv-ci: $(BUILD)/equiv/5_global/passed
 
 # SIGN-OFF
+# The placed netlist against release 1.0's RTL (commit 143c47d, read from the repository's
+# history), for an RTL change made after that release: with the proof of the same netlist against
+# the present RTL (equiv), it shows that the ports behave as in release 1.0.
+RELEASE_RTL_COMMIT := 143c47d
+RELEASE_RTL := $(BUILD)/release_rtl
+
+equiv-release: $(PNR)/6_place.odb
+	rm -rf $(RELEASE_RTL) $(BUILD)/equiv/release
+	mkdir -p $(RELEASE_RTL)/rtl $(BUILD)/equiv/release
+	for file in $(RTL); do git show $(RELEASE_RTL_COMMIT):$$file > $(RELEASE_RTL)/$$file || exit 1; done
+	$(call logged,$(EQUIVALENCE) $(PNR)/6_place.v $(BUILD)/equiv/release $(THREADS) $(addprefix $(RELEASE_RTL)/,$(RTL)),$(BUILD)/equiv/release.log)
+
 early: $(PNR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR)/6_place.def --out $(BUILD)/signoff/early
 
