@@ -6,13 +6,14 @@ These notes give what the chip needs to place it, feed it, clock it, time its po
 The behaviour at the ports is specified in the interface specification, and the floorplan and
 clocking are derived in the plan.
 
-Unless a row says otherwise, figures come from the layout of release 1.1, run ``closure-4`` (the
-layout of commit 9cde36c), and its whole sign-off run ``signoff-5``, which passed. The project's
+Unless a row says otherwise, figures come from the layout of release 1.2, run ``closure-5`` (the
+layout of commit ab4459a), and its whole sign-off run ``signoff-6``, which passed. The project's
 own checks (see "Sign-off checks of our own") ran on the same layout in the same ``make signoff``.
-``closure-4`` has the RTL, constraints, macros, outline, pins and supply taps of release 1.0
-(``closure-3``); only the layout flow from global placement on changed, to recover cell area
-(``runs/closure-4.rst``). Figures of the floorplan stages that are named ``closure-2`` below hold
-for both releases.
+``closure-5`` has the constraints, macros, outline, supply taps and layout flow of release 1.1
+(``closure-4``), and one RTL change: the lookup reads its session channel array with one select
+for all lanes (``runs/closure-5.rst``). Its placed netlist is proved equal to release 1.0's RTL,
+so the ports behave as in 1.0 and 1.1. Figures of the floorplan stages that are named
+``closure-2`` below hold for every release.
 
 Views
 -----
@@ -50,7 +51,7 @@ Views
 ``scripts/check_views.py`` holds the abstract, the timing views, the netlist and the SPEF to the
 routed DEF: outline, pins, obstructions and supply taps, the arcs of each corner against the port
 budgets, instances and nets. It runs in ``make handoff-check`` and in ``make signoff``, and every
-view check passed on ``closure-4``. ``scan_chains.json`` is a copy of the chain file that our
+view check passed on ``closure-5``. ``scan_chains.json`` is a copy of the chain file that our
 floorplan and scan check holds to the layout.
 
 Outline and pins
@@ -71,18 +72,21 @@ and the closure layout keeps it.
    * - margins
      - 20.16 um east and west (pins), 71.82 um north and south (supply buses)
    * - utilization
-     - 53.37% of the core (our floorplan check on ``closure-4``), 53.84% in release 1.0
+     - 52.86% of the core (our floorplan check on ``closure-5``), 53.37% in release 1.1, 53.84% in
+       release 1.0
 
 The outline was sized for 52% at freeze. The PMT sections over several packets, a change after
 freeze, added 106,839 um2 of cells in synthesis, and release 1.0 stood at 53.84%. Release 1.1
-takes 29,437 um2 back in the layout (``runs/area.rst``) and stands at 53.37%, over the
-requirement's 52.0%, which is listed as open. The outline does not change.
+took 29,437 um2 back in the layout and release 1.2 31,939 um2 more with the lookup's single channel
+select (``runs/area.rst``); it stands at 52.86%, over the requirement's 52.0%, which is listed as
+open. The outline does not change.
 
 Every pin sits on the die edge. West and east pins are on Metal3 at a pitch of 0.84 um, south and
 north pins on Metal2 at 0.96 um, each 0.72 um deep by 0.20 um wide. ``flow/pins.tcl`` fixes the
-region and the order of each group, and the pins are placed within the region. The positions below
-are those of ``closure-2``, which ``closure-3`` and ``closure-4`` keep, since no later stage moves a pin. They can
-move within their regions in a later layout, so the LEF of each hand-off is the reference.
+region and the order of each group, and the pins are placed within the region by the netlist that
+they serve. The spans below are those of ``closure-5``: its new netlist moved 244 of the 476 pins
+within their regions against ``closure-2`` to ``closure-4``, which had the same positions. They can
+move again within their regions in a later layout, so the LEF of each hand-off is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -90,18 +94,18 @@ move within their regions in a later layout, so the LEF of each hand-off is the 
    * - Edge
      - Group, in order along the edge
      - Region (um)
-     - Span in ``closure-2`` (um)
+     - Span in ``closure-5`` (um)
    * - west
      - lane N: ``ingressN_tdata[0]`` to ``[31]``, ``ingressN_tuser[0]`` to ``[7]``, ``tlast``,
        ``tvalid``, ``tready``, from south to north
      - y from 533.93 N + 60 to 533.93 (N + 1) - 60
-     - lane 0: 438.06 to 473.34, lane 1: 947.94 to 983.22, lane 2: 1151.22 to 1186.50,
-       lane 3: 1661.94 to 1697.22
+     - lane 0: 401.10 to 436.38, lane 1: 972.30 to 1007.58, lane 2: 1146.18 to 1181.46,
+       lane 3: 1710.66 to 1745.94
    * - east
      - lane N: ``egressN_tdata[0]`` to ``[31]``, ``egressN_tdest[0]`` to ``[2]``, ``tlast``,
        ``tvalid``, ``tready``, from south to north
      - as on the west edge
-     - lane 0: 442.26 to 473.34, lane 1: 940.38 to 971.46, lane 2: 1128.54 to 1159.62,
+     - lane 0: 442.26 to 473.34, lane 1: 923.58 to 954.66, lane 2: 1128.54 to 1159.62,
        lane 3: 1661.94 to 1693.02
    * - south
      - ``session_command[0]`` to ``[63]``, ``session_command_ready``, ``session_command_valid``,
@@ -112,12 +116,12 @@ move within their regions in a later layout, so the LEF of each hand-off is the 
    * - south
      - ``core_clk``, ``core_rst_n``
      - x 1568.55 to 1632.57
-     - 1631.52, 1632.48
+     - 1602.72, 1603.68
    * - south
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0]`` to ``[7]``, ``ring_in_frame``,
        ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``, from west to east
      - x 1664.58 to 1920.67
-     - 1902.24 to 1920.48
+     - 1897.44 to 1915.68
    * - north
      - ``scan_in[0]`` to ``[11]``, from west to east
      - x 960.34 to 1472.52
@@ -129,7 +133,7 @@ move within their regions in a later layout, so the LEF of each hand-off is the 
    * - north
      - ``scan_out[0]`` to ``[11]``, from west to east
      - x 1728.60 to 2240.78
-     - 1731.36 to 1741.92
+     - 1730.40 to 1740.96
 
 Signals are routed on Metal1 to Metal5 inside the block, and the block's grid uses Metal5 and
 TopMetal1. The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip must
@@ -197,21 +201,23 @@ from our own solve.
      - At 1.25 times the peak, VDD / VSS
      - Run
    * - functional (the sustained run)
-     - 57.2 mW (whole run on the final netlist, slow corner)
-     - 2.39 mV (0.22%) / 2.49 mV (0.23%)
-     - 2.99 mV (0.28%) / 3.11 mV (0.29%)
-     - ``signoff-5``
+     - 56.4 mW (whole run on the final netlist, slow corner)
+     - 2.27 mV (0.21%) / 1.99 mV (0.18%)
+     - 2.84 mV (0.26%) / 2.49 mV (0.23%)
+     - ``signoff-6``
    * - shift (random data on every chain)
-     - 41.5 mW (final netlist, slow corner)
-     - 1.56 mV (0.14%) / 1.38 mV (0.13%)
-     - 1.95 mV (0.18%) / 1.73 mV (0.16%)
-     - ``scripts/ir_map`` on ``closure-4`` (``signoff-5``'s ``make signoff``)
+     - 39.9 mW (final netlist, slow corner)
+     - 1.53 mV (0.14%) / 1.35 mV (0.13%)
+     - 1.91 mV (0.18%) / 1.68 mV (0.16%)
+     - ``scripts/ir_map`` on ``closure-5`` (``signoff-6``'s ``make signoff``)
 
-Shift draws less than the functional peak, by 15.7 mW (41.5 mW against 57.2 mW, 27% less), on
-the same final netlist at the slow corner. Release 1.0 drew 58.1 mW and 41.5 mW.
+Shift draws less than the functional peak, by 16.5 mW (39.9 mW against 56.4 mW, 29% less), on
+the same final netlist at the slow corner. Release 1.0 drew 58.1 mW and 41.5 mW, release 1.1
+57.2 mW and 41.5 mW.
 
 Our own solve also runs the functional mode, as a cross-check of the sign-off
-(``make ir-crosscheck``). It was run on ``closure-2``, not again on ``closure-3`` or ``closure-4``, and gave 2.71 mV
+(``make ir-crosscheck``). It was run on ``closure-2``, not again on ``closure-3``, ``closure-4`` or
+``closure-5``, and gave 2.71 mV
 on VDD and 2.59 mV on VSS at the peak
 (0.31% and 0.30% at 1.25 times), within 0.1 mV of the sign-off on both rails, at 60.1 mW. The two
 solves take their power from different activity and parasitics.
@@ -226,7 +232,7 @@ and our solve reads the layout's SPEF instead. ``closure-2`` is built with that 
 
 The maps below show the drop at 1.25 times the peak, in this order: functional VDD, functional
 VSS, shift VDD, shift VSS. The functional maps are drawn by ``scripts/ir_map`` from the sign-off's
-pin voltages (``signoff-5``), and the shift maps come from our solve on ``closure-4``.
+pin voltages (``signoff-6``), and the shift maps come from our solve on ``closure-5``.
 
 .. image:: ir_func_vdd.png
    :width: 300
@@ -255,27 +261,31 @@ Clocks
      - 8.333 ns (120 MHz)
      - asynchronous to ``ring_clk``
      - functional
-     - 2.30 / 1.46 / 0.99
+     - 2.72 / 1.70 / 1.13
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - asynchronous to ``core_clk``
      - functional
-     - 1.51 / 0.94 / 0.61
+     - 1.33 / 0.83 / 0.54
    * - ``scan_clk0`` to ``scan_clk3``
      - 50 ns (20 MHz)
      - one tester at fixed offsets, rising at 0, 6, 12 and 18 ns in shift and in phase in capture
      - shift, capture
-     - 2.34, 2.35, 2.31 and 2.27 / 1.46, 1.47, 1.45 and 1.42 / 0.97, 0.97, 0.96 and 0.94
+     - 2.42, 2.51, 2.51 and 2.36 / 1.51, 1.56, 1.53 and 1.47 / 0.99, 1.04, 0.97 and 0.98
 
-The arrivals are those of the sign-off on the routed layout (``signoff-5``). In functional mode the
+The arrivals are those of the sign-off on the routed layout (``signoff-6``). ``core_clk`` arrives
+0.42 ns later than in release 1.1 (2.30 ns at the slow corner), because the group balance of
+``closure-5`` brought three of the four core groups 0.50 ns later to meet the fourth (table
+below); the chip's clock at the registers on the other side of the core ports must be balanced to
+the new figure. In functional mode the
 scan clocks must be held low, and in test mode ``core_clk`` and ``ring_clk`` must be held low.
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The register ring's accesses
 cross into the core domain as a request and acknowledge handshake through two-flop synchronizers
 of each side, so the chip needs no phase relation between the two functional clocks.
 
 Each clock port drives one tree through five clock muxes at the die centre, one for each stagger
-group of the core and one for the ring domain. The sign-off measured 0.37 ns of skew over all
-registers, the core's port registers within 0.22 ns of their mean at the slow corner (limit
+group of the core and one for the ring domain. The sign-off measured 0.41 ns of skew over all
+registers, the core's port registers within 0.24 ns of their mean at the slow corner (limit
 0.5 ns) and a clock slew of 74 ps at the typical corner. The clock tree stage of ``closure-2``
 reports ``core_clk`` from 0.82 ns at its earliest pin, a macro clock, to 3.15 ns at its latest
 flop, and ``ring_clk`` from 0.66 to 1.59 ns. The timing views give the insertion delay as the
@@ -283,7 +293,7 @@ clock tree path of each clock pin.
 
 Each SRAM's clock pins hang on their own buffer higher up the tree than its read capture flops,
 so that the read and the macro's input hold both gain. The stage keeps each lead within 0.3 to
-0.8 ns. Figures at the slow corner from the clock tree stage of ``closure-4``
+0.8 ns. Figures at the slow corner from the clock tree stage of ``closure-5``
 (``7_cts_macros.rpt``):
 
 .. list-table::
@@ -294,55 +304,55 @@ so that the read and the macro's input hold both gain. The stage keeps each lead
      - Macro clock (ns)
      - Lead (ns)
    * - ``g_lane[0].u_egress_buffer``
-     - 2.456
-     - 1.960
-     - 0.495
-   * - ``g_lane[1].u_egress_buffer``
-     - 2.426
+     - 2.399
      - 1.952
-     - 0.475
+     - 0.447
+   * - ``g_lane[1].u_egress_buffer``
+     - 2.397
+     - 1.910
+     - 0.487
    * - ``g_lane[2].u_egress_buffer``
-     - 2.461
-     - 1.943
-     - 0.518
+     - 2.375
+     - 1.855
+     - 0.521
    * - ``g_lane[3].u_egress_buffer``
-     - 2.457
-     - 1.919
-     - 0.538
+     - 2.406
+     - 1.850
+     - 0.556
    * - ``u_lookup.u_counter_ram``
-     - 2.439
-     - 1.869
-     - 0.570
+     - 2.383
+     - 1.856
+     - 0.527
    * - ``u_lookup.u_pid_map_0``
-     - 2.448
-     - 1.988
-     - 0.460
+     - 2.412
+     - 2.052
+     - 0.360
    * - ``u_lookup.u_pid_map_1``
-     - 2.591
-     - 2.176
-     - 0.415
+     - 2.409
+     - 1.928
+     - 0.481
    * - ``u_lookup.u_pid_map_2``
-     - 2.450
-     - 1.930
-     - 0.520
+     - 2.404
+     - 1.921
+     - 0.483
    * - ``u_lookup.u_pid_map_3``
-     - 2.489
-     - 1.965
-     - 0.524
+     - 2.424
+     - 1.938
+     - 0.486
    * - ``u_lookup.u_state_ram``
-     - 2.515
-     - 2.118
-     - 0.397
+     - 2.396
+     - 1.816
+     - 0.580
    * - ``u_program_list``
-     - 2.452
-     - 1.874
-     - 0.578
+     - 2.388
+     - 1.995
+     - 0.393
 
 The stage then brings each group's tree to the latest group's median register arrival at the slow
 corner, within 0.04 ns, with buffers on the input of each earlier tree's mux. In functional mode
 it balances the four core groups on ``core_clk``, and in test mode the four groups and the ring
 domain on the scan clocks, which take the same mux inputs in shift and in capture. The arrivals are
-the stage's own, from placement estimates (``7_cts_groups.rpt`` of ``closure-4``):
+the stage's own, from placement estimates (``7_cts_groups.rpt`` of ``closure-5``):
 
 .. list-table::
    :header-rows: 1
@@ -354,53 +364,53 @@ the stage's own, from placement estimates (``7_cts_groups.rpt`` of ``closure-4``
      - Buffers
    * - functional
      - group 0
-     - 2.466
-     - 2.466
-     - 0
+     - 2.395
+     - 2.893
+     - 5
    * - functional
      - group 1
-     - 2.478
-     - 2.478
-     - 0
+     - 2.398
+     - 2.895
+     - 5
    * - functional
      - group 2
-     - 2.464
-     - 2.464
+     - 2.891
+     - 2.891
      - 0
    * - functional
      - group 3
-     - 2.472
-     - 2.472
-     - 0
+     - 2.399
+     - 2.896
+     - 5
    * - test
      - group 0
-     - 2.631
-     - 2.631
-     - 0
+     - 2.574
+     - 2.768
+     - 2
    * - test
      - group 1
-     - 2.437
-     - 2.634
+     - 2.574
+     - 2.774
      - 2
    * - test
      - group 2
-     - 2.415
-     - 2.611
-     - 2
+     - 2.799
+     - 2.799
+     - 0
    * - test
      - group 3
-     - 2.540
-     - 2.639
-     - 1
+     - 2.458
+     - 2.761
+     - 3
    * - test
      - ring domain
-     - 1.795
-     - 2.593
-     - 8
+     - 1.779
+     - 2.773
+     - 10
 
-With the balance, the four scan clocks' mean arrivals in the sign-off lie within 0.08 ns of each
+With the balance, the four scan clocks' mean arrivals in the sign-off lie within 0.15 ns of each
 other at the slow corner (clocks table above), and the sign-off's port skew over every clock is
-0.22 ns (limit 0.5 ns on ``core_clk``, 1.5 ns on the scan clocks). On ``route-5``, which was built before this step, the ring
+0.24 ns (limit 0.5 ns on ``core_clk``, 1.5 ns on the scan clocks). On ``route-5``, which was built before this step, the ring
 domain's port registers were 0.87 ns ahead of the mean of ``scan_clk3``'s.
 
 Resets
@@ -449,39 +459,43 @@ registers, and an output changes no earlier than that edge.
      - Ports
      - Clock
      - Budget outside the block
-     - Worst setup slack at the slow corner, in and out (1.0 in brackets)
+     - Worst setup slack at the slow corner, in and out (1.1 in brackets)
    * - ingress lanes
      - ``ingressN_tdata``, ``tuser``, ``tlast``, ``tvalid`` in, ``tready`` out
      - ``core_clk``
      - 3.8 ns each way
-     - +1.306 ns, +3.095 ns (+0.941, +2.88)
+     - +0.505 ns, +2.621 ns (+1.356, +3.095)
    * - egress lanes
      - ``egressN_tdata``, ``tdest``, ``tlast``, ``tvalid`` out, ``tready`` in
      - ``core_clk``
      - 5.4 ns each way
-     - +0.504 ns (``egress0_tready`` into the output word), +1.297 ns (+0.559, +0.95)
+     - +0.485 ns (``egress1_tready`` into the output word), +1.310 ns (+0.504, +1.297)
    * - session port
      - ``session_command``, ``session_command_valid``, ``session_status_ready`` in, the others
        out
      - ``core_clk``
      - 3.3 ns each way
-     - +2.064 ns, +3.968 ns (+1.85, +3.21)
+     - +3.058 ns, +3.412 ns (+2.115, +3.968)
    * - register ring
      - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``, ``ring_out_frame`` out
      - ``ring_clk``
      - 16 ns each way
-     - +21.416 ns, +21.737 ns (+21.38, +21.81)
+     - +38.868 ns, +21.792 ns (+39.026, +21.737)
    * - test pins in functional mode
      - ``scan_in`` in, ``scan_out`` out
      - the clock of the register behind the pin
      - 40% of its period
-     - +2.610 ns, +1.874 ns (+2.64, +1.96)
+     - +2.735 ns, +2.166 ns (+2.684, +1.874)
 
-The input slacks and the egress output slack are the sign-off's (``signoff-5``); the other output
-slacks come from our timing session on ``closure-4`` with the nominal SPEF, which gives the egress
-outputs 38 ps less than the sign-off does. The egress input path is the worst functional path of
-the block: the port buffer of ``egress0_tready`` is a delay cell for the hold budget of the
-``ready_seen`` branch, and the output word's path passes through it too.
+The egress slacks are the sign-off's (``signoff-6``); the others come from our timing session on
+each layout's routed database with the nominal SPEF (slow corner, propagated clocks), which gives
+the egress input 53 ps and the egress outputs 273 ps less than the sign-off does; the ring input
+is its reset pin. The egress input path is the worst functional path of the block: the port buffer
+of ``egress1_tready`` is a delay cell for the hold budget of the ``ready_seen`` branch, and the
+output word's path passes through it too. The ingress inputs lost 0.85 ns against release 1.1:
+the path from ``ingress1_tdata[30]`` into ``request_pid`` holds three delay cells of the hold
+repair (1.84 ns at the slow corner) for the ports' hold budget. Why the hold repair needed them
+here was not analysed; the inputs keep 0.5 ns within the 3.8 ns budget.
 
 The egress budget rests on the modulators sitting across the die behind a repeater channel with no
 register in it. The 5.4 ns must hold the whole channel, the modulator's setup and the clock skew
@@ -516,13 +530,13 @@ The interface specification states each of these bounds with the outcome beyond 
   section takes up to 1,024 bytes (six packets), and at most four sessions of an ingress lane have
   a section of more than one packet open at once, since each lane has four section contexts. This
   is the change after RTL freeze for review case S2, and the four contexts of each lane are in the
-  layouts of ``closure-3`` and ``closure-4``.
+  layouts of ``closure-3``, ``closure-4`` and ``closure-5``.
 
 Test
 ----
 
 The scan description gives the stagger groups, the chains with their lockup latches and the
-whole protocol. ``closure-4``, like ``closure-3``, has 12 chains of 1,519 or 1,520 flops between ``scan_in[i]`` and
+whole protocol. ``closure-5``, like ``closure-3`` and ``closure-4``, has 12 chains of 1,519 or 1,520 flops between ``scan_in[i]`` and
 ``scan_out[i]``, four stagger groups of 4,512, 4,687, 4,529 and 4,506 flops (groups 0 to 3, 4.02%
 apart) and four lockup latches, one at each change of group or domain along a chain. The chip must
 give the tester these pins directly or through its test multiplexing:
@@ -554,41 +568,41 @@ The kit gives every SRAM of the block in Liberty at the slow (1.08 V, 125 C), ty
 the cells. No figure here rests on a typical-only SRAM model. These rest on the SRAMs' abstract
 models and are estimates:
 
-* The macros' part of the power (9.1 mW of the 57.2 mW in ``signoff-5``) comes from the
+* The macros' part of the power (9.1 mW of the 56.4 mW in ``signoff-6``) comes from the
   Liberty's scalar internal power at each pin and its leakage, not from the macros' circuits.
 * Both supply-drop solves take each macro's current at its supply pins and do not model the grid
   inside the macro.
-* DRC and LVS treat the SRAMs as the kit's black boxes (``signoff-5``).
+* DRC and LVS treat the SRAMs as the kit's black boxes (``signoff-6``).
 * The fast-corner figures, hold among them, pair the cells at -40 C with the SRAMs at -55 C, the
   only fast corner of the kit's SRAMs.
 
 Not checked and open
 --------------------
 
-* The block is signed off: ``signoff-5`` ended with ``SIGNOFF PASS`` on 29 checks, and the
-  release run ``release-1.1`` (``runs/release-1.1.rst``) built and judged it again from a fresh
-  clone. The sign-off has nothing pending; our own row ``targets.utilization`` stands in
-  ``signoff/pending``.
-* The utilization is 53.37% of the outline, over the requirement's 52.0%, because of the change
-  after freeze (``runs/area.rst``, ``runs/closure-4.rst``).
-* The functional setup margin at the slow corner is +0.504 ns. Its worst path runs from
-  ``egress0_tready`` through the port's input buffer, which the hold repair made a delay cell for
-  the ``ready_seen`` branch, into lane 0's output word. The paths from the ingress lanes' request
-  registers through the lookup's channel select into the PID maps' address pins, the worst of
-  release 1.0, have +0.746 ns; a ``sg13g2_nand4_1`` of the select there drives a long wire (the
-  worst data slew at the slow corner, 1.757 ns), and that cause is not mended.
+* The block is signed off: ``signoff-6`` ended with ``SIGNOFF PASS`` on 29 checks. The release
+  run of 1.2 from a fresh clone has not been made at this commit (release 1.1's is
+  ``runs/release-1.1.rst``). The sign-off has nothing pending; our own row ``targets.utilization``
+  stands in ``signoff/pending``.
+* The utilization is 52.86% of the outline, over the requirement's 52.0%, because of the change
+  after freeze (``runs/area.rst``, ``runs/closure-4.rst``, ``runs/closure-5.rst``).
+* The functional setup margin at the slow corner is +0.485 ns. Its worst path runs from
+  ``egress1_tready`` through the port's input buffer, which the hold repair made a delay cell for
+  the ``ready_seen`` branch, into lane 1's output word. The paths from the lookup's lane pick
+  through its one channel select into the PID maps' address pins, the worst of release 1.0, have
+  +0.584 ns in our session and no slew above 0.23 ns; the wire that a ``sg13g2_nand4_1`` of a
+  lane's select drove across the channel array in 1.0 and 1.1 is gone.
 * On ``closure-2``, the layout's constraints and the timing views took
   ``g_lane[1].u_ingress_lane.head_data[8]`` as the reference register of the inputs in functional
   mode, whose clock is about 0.43 ns later than that of the egress output word flops that
   ``tready`` reaches; the sign-off takes its own reference register at the mean arrival. This was
-  not read out again on ``closure-3`` or ``closure-4``.
+  not read out again on ``closure-3``, ``closure-4`` or ``closure-5``.
 * Three mutants over all modules (17, 19, 28) and one of control logic (107) survive the bench;
   the verification notes give why no test at the ports shows them. The scores are 90% and 95%
   against the 85% and 70% required.
 * The burst bound (review case S3) is a requirement on the chip's headend and modulators. The
   block counts the drops beyond it but does not check it.
-* The design holds 68,022 synthesized cells with buffers and ties aside (71,573 with them,
-  ``signoff-5``), against 68,000 (71,500) in the plan.
+* The design holds 65,572 synthesized cells with buffers and ties aside (68,153 with them,
+  ``signoff-6``), against 68,000 (71,500) in the plan.
 * The kit's extra DRC rules were not run, nor was density checked. The insides of the SRAMs are not
   checked by DRC or LVS.
 * No test patterns have been generated, so fault coverage is not known. The scan shift simulation

@@ -369,7 +369,9 @@ units are set by the following:
   controller's channel query. One select takes about 1,020 cells (the flat count falls by 1,017
   without the query select), so the array and its selects come to about 6,600 cells. The 48
   in-flight counts, the row capture, the result register and the two write queues make up most
-  of the rest.
+  of the rest. Since release 1.2 one select serves all four lanes (section "Lookup channel select"
+  below), which takes 2,450 cells out of the count and 970 buffers out of synthesis (65,572
+  cells and 2,579 buffers at fbe8611).
 * An egress lane holds the PAT builder with its CRC-32 and the program-list reads, 45 flops of
   PAT and version state for each of its six channels (among them a 16-bit period count with its
   compare against ``PAT_INTERVAL``), and the three-word output FIFO with the skid and output
@@ -571,6 +573,32 @@ context closed or with another serial and changes nothing. The core reset clears
 
 **Throughput.** A lane still takes one packet every 47 cycles, since the context is read while the
 header waits for the lookup and is written back with the last word.
+
+Lookup channel select
+---------------------
+
+This is a change after the RTL freeze and after release 1.1, with two reasons from the record: the
+``u_lookup`` logic row of the area table (85,377 um2 at placement of ``closure-4``,
+``runs/area.rst``) and the worst path of release 1.0, the channel select into the PID maps'
+``A_ADDR`` (``runs/closure-4.rst``, "The channel array").
+
+Release 1.0 gave each ingress lane a 256-way select of the session channel array of its own, so
+that the channel was found in parallel with the arbitration (section "Cell count" above counts five
+selects, four for the lanes and one for the controller's channel query). Only one lookup is
+granted a cycle, and the grant always goes to the lane that the rotation picks among the requests;
+the queue room and the PMT hold only decide whether that lane is granted. The lookup now picks the
+lane from ``request_valid`` and ``first_lane`` alone, selects that lane's session and reads the
+array once, and the channel and version of a lookup are gated by ``grant_any`` as before. The
+query select stays, so the array has two read ports instead of five. Registers, latency (11 and
+14 cycles) and every port's behaviour are unchanged: the placed netlist is proved equal to release
+1.0's RTL (``make equiv-release``), and the assertion ``grant_is_pick`` checks that a grant is the
+picked lane.
+
+Gain, measured on ``closure-5`` (``runs/closure-5.rst``): synthesis 65,572 cells without buffers,
+ties and macros (68,022 before), 2,579 buffers (3,549) and 35,684 um2 less area; the ``u_lookup`` logic row at placement 56,749 um2; the
+routed layout 31,939 um2 smaller, utilization 52.86% against 53.37%. The collecting gate of the
+select that drove a wire across the array (98 to 114 fF) drives 4 fF, and the address path is set
+by its logic depth instead of a slew.
 
 Floorplan
 ---------

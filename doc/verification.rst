@@ -308,6 +308,11 @@ removes them, and the synthesized netlist has the same cells with them as withou
      - a buffer's release pulse never finds its holder full unless the holder is applied in that
        cycle
      - no failing copy recorded
+   * - ``grant_is_pick``
+     - a grant goes to the lane that the rotation picked, whose session indexes the one channel
+       select (release 1.2, ``doc/plan.rst`` "Lookup channel select")
+     - a pick that ignores ``first_lane``: ``+test=latency`` stops at 10,405 ns (four aligned
+       headers)
    * - ``old_version_idle_exact`` (L4)
      - a channel's old version reads idle only with its count at zero and no lookup of that version
        in the match stages

@@ -41,3 +41,5 @@ closure-4,final stage,0.41,0.00,0.10,0,0,3360419,"commit 9cde36c (flow of 833371
 signoff-5,sign-off,0.50,0.00,0.10,0,0,3360419,"whole run on closure-4 with --record (make signoff on the build of 9cde36c): SIGNOFF PASS, 29 checks, 70 min; IR 0.23% at 57.2 mW; mutants 90% and 95%; own checks pass, utilization 53.37% the one listed miss"
 ci-b06f868,CI,,,,,,,"clean checkout of b06f868, empty HOME, beside release-1.1: bench, flow, equivalence, early and targets pass; 57 min, 53 in the bench step"
 release-1.1,sign-off (release),0.50,0.00,0.10,0,0,3360419,"make signoff SIGNOFF_ARGS=--release on a fresh clone of b06f868 (layout inputs of 9cde36c), empty build: same DEF as closure-4; SIGNOFF PASS, 30 checks, record 17 of 17; own checks pass with utilization the listed miss; 116 min"
+closure-5,final stage,0.46,0.00,0.07,0,0,3328480,"commit ab4459a (RTL of fbe8611): one select of the lookup's channel array; router extraction; 88,334 cells, hold cells 1.66%, utilization 52.86%"
+signoff-6,sign-off,0.48,0.00,0.10,0,0,3328480,"whole run on closure-5 with --record (make signoff on the build of ab4459a): SIGNOFF PASS, 29 checks, 111 min; IR 0.21% at 56.4 mW; mutants 90% and 95%; own checks pass, utilization 52.86% the one listed miss"
