@@ -43,3 +43,4 @@ ci-b06f868,CI,,,,,,,"clean checkout of b06f868, empty HOME, beside release-1.1: 
 release-1.1,sign-off (release),0.50,0.00,0.10,0,0,3360419,"make signoff SIGNOFF_ARGS=--release on a fresh clone of b06f868 (layout inputs of 9cde36c), empty build: same DEF as closure-4; SIGNOFF PASS, 30 checks, record 17 of 17; own checks pass with utilization the listed miss; 116 min"
 closure-5,final stage,0.46,0.00,0.07,0,0,3328480,"commit ab4459a (RTL of fbe8611): one select of the lookup's channel array; router extraction; 88,334 cells, hold cells 1.66%, utilization 52.86%"
 signoff-6,sign-off,0.48,0.00,0.10,0,0,3328480,"whole run on closure-5 with --record (make signoff on the build of ab4459a): SIGNOFF PASS, 29 checks, 111 min; IR 0.21% at 56.4 mW; mutants 90% and 95%; own checks pass, utilization 52.86% the one listed miss"
+ci-ab4459a,CI,,,,,,,"clean checkout of ab4459a, empty HOME, beside signoff-6: bench, flow, equivalence, early and targets pass; 65 min, 60 in the bench step"
