@@ -216,11 +216,12 @@ the same final netlist at the slow corner. Release 1.0 drew 58.1 mW and 41.5 mW,
 57.2 mW and 41.5 mW.
 
 Our own solve also runs the functional mode, as a cross-check of the sign-off
-(``make ir-crosscheck``). It was run on ``closure-2``, not again on ``closure-3``, ``closure-4`` or
-``closure-5``, and gave 2.71 mV
-on VDD and 2.59 mV on VSS at the peak
-(0.31% and 0.30% at 1.25 times), within 0.1 mV of the sign-off on both rails, at 60.1 mW. The two
-solves take their power from different activity and parasitics.
+(``make ir-crosscheck``). On ``closure-5`` (run ``irx-closure-5``, ``make ir-crosscheck
+THREADS=2`` on the build of ab4459a, 64 minutes) it gave 2.37 mV on VDD and 2.11 mV on VSS at
+the peak (0.27% and 0.24% at 1.25 times) at 58.4 mW, within 0.12 mV of the sign-off's 2.27 and
+1.99 mV on both rails. The two solves take their power from different activity and parasitics
+(our replay of the sustained run on the routed netlist with the nominal SPEF, against the
+sign-off's own). It was last run before on ``closure-2``.
 
 On ``route-5`` our functional map missed on VSS (2.07% at 1.25 times), where the sign-off found
 0.25% at the peak. The cause was found and fixed, as the sign-off checks of our own describe under
