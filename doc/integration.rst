@@ -581,8 +581,7 @@ Not checked and open
 --------------------
 
 * The block is signed off: ``signoff-6`` ended with ``SIGNOFF PASS`` on 29 checks. The release
-  run of 1.2 from a fresh clone has not been made at this commit (release 1.1's is
-  ``runs/release-1.1.rst``). The sign-off has nothing pending; our own row ``targets.utilization``
+  run ``release-1.2`` (``runs/release-1.2.rst``) built and judged it again from a fresh clone. The sign-off has nothing pending; our own row ``targets.utilization``
   stands in ``signoff/pending``.
 * The utilization is 52.86% of the outline, over the requirement's 52.0%, because of the change
   after freeze (``runs/area.rst``, ``runs/closure-4.rst``, ``runs/closure-5.rst``).

@@ -45,3 +45,4 @@ closure-5,final stage,0.46,0.00,0.07,0,0,3328480,"commit ab4459a (RTL of fbe8611
 signoff-6,sign-off,0.48,0.00,0.10,0,0,3328480,"whole run on closure-5 with --record (make signoff on the build of ab4459a): SIGNOFF PASS, 29 checks, 111 min; IR 0.21% at 56.4 mW; mutants 90% and 95%; own checks pass, utilization 52.86% the one listed miss"
 ci-ab4459a,CI,,,,,,,"clean checkout of ab4459a, empty HOME, beside signoff-6: bench, flow, equivalence, early and targets pass; 65 min, 60 in the bench step"
 irx-closure-5,supply drop (own),,,,,,3328480,"make ir-crosscheck THREADS=2 on the build of ab4459a: our functional solve at 58.4 mW, VDD 2.37 / VSS 2.11 mV at the peak (0.27% / 0.24% at 1.25 times), within 0.12 mV of signoff-6; 64 min"
+release-1.2,sign-off (release),0.48,0.00,0.10,0,0,3328480,"make signoff SIGNOFF_ARGS=--release on a fresh clone of fe21ff2 (layout inputs of ab4459a), empty build: same DEF as closure-5; SIGNOFF PASS, 30 checks, record 17 of 17; own checks pass with utilization the listed miss; 139 min"
