@@ -19,10 +19,16 @@ done
 mkdir -p "$out/in"
 work=$(realpath "$out")
 rm -rf "$work/in/stages"
-cp -r build/synth/stages "$work/in/stages"
+cp -r "${EQUIV_STAGES:?EQUIV_STAGES names the synthesis stages of the build}" "$work/in/stages"
+
+# The build's defines (the channel count), as for synthesis
+define_args=()
+for define in ${EQUIV_DEFINES:?EQUIV_DEFINES holds the build's defines}; do
+  define_args+=(-D "$define")
+done
 
 # The RTL leaves scan_out tied low and the layout drives it from the chains, so both lose it.
-gatesyn ref --top sdvmux "${lib_args[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
+gatesyn ref --top sdvmux "${lib_args[@]}" "${define_args[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/reference.v" "$@"
 laypnr_script="$work/in/strip.tcl"
 cat > "$laypnr_script" <<TCL

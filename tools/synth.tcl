@@ -48,7 +48,17 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top sdvmux $rtl_files
+# The build's defines (SYNTH_DEFINES, NAME=VALUE words) come from its design JSON.
+set define_args {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend define_args -define $define
+  }
+}
+if {![llength $define_args]} {
+  error "synthesis: SYNTH_DEFINES is empty, so the build's channel count is unknown"
+}
+read_rtl -top sdvmux {*}$define_args $rtl_files
 link_design sdvmux
 read_sdc -read_dir /opt/signoff $sdc_file
 
