@@ -89,14 +89,13 @@ dict for {name pins} $macro_clock_pins {
   set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
   # Branch from the first capture flop up to the clock mux. Only nets of the leaf's polarity
-  # are candidates, since the macro's buffer does not invert.
+  # are candidates, since the macro's buffer does not invert. The mux's own output, the root of
+  # the group's tree, is none: on closure-5 egress buffer 2's clock buffer hung there, 1.5 mm from
+  # the die centre, and the wire slowed the mux so that all of group 2 was 0.5 ns late.
   set branch {}
   set inversions 0
   set net [[[lindex $flops 0] findITerm CLK] getNet]
   while {$net ne "NULL"} {
-    if {$inversions % 2 == 0} {
-      lappend branch $net
-    }
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -104,6 +103,9 @@ dict for {name pins} $macro_clock_pins {
     if {$driver eq "NULL"} break
     set master [[[$driver getInst] getMaster] getName]
     if {![regexp {^sg13g2_(buf|inv|s?lgcp)_} $master]} break
+    if {$inversions % 2 == 0} {
+      lappend branch $net
+    }
     if {[string match sg13g2_inv_* $master]} {
       incr inversions
     }
@@ -251,9 +253,7 @@ repair_design -case_ports
 name_new_cells cts_drc_
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning
 name_new_cells cts_setup_
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
-set_dont_use $flow_dont_use
+repair_hold 0.1
 name_new_cells cts_hold_
 detailed_placement
 check_placement -verbose

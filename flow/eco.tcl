@@ -33,15 +33,6 @@ if {$func_setup < $setup_target} {
 }
 puts "eco: [expr {[llength $misses] ? [join $misses {, }] : {nothing to repair}}]"
 
-# MOVED HOLD BUFFERS
-# Hold buffers that an earlier stage put on a port's input ahead of the point where the net splits
-# come out in a round, so that the hold repair puts its delay on the branch that needs it and the
-# setup paths of the other branches lose it.
-# None stands on the present layout. On closure-2, six buffers after egress0_tready's input buffer
-# (hold30301 to hold30306, 0.61 ns at the slow corner) carried the setup path to the output word
-# as well as the hold path to ready_seen, which alone needed them.
-set moved_hold_buffers {}
-
 # MARKED NETS
 # A net on which the sign-off's routing check left a marker is routed again. Its wire is destroyed,
 # and a Metal1 obstruction, removed after routing, covers the spot where the marked via sat, so
@@ -107,18 +98,6 @@ if {[llength $misses] || [llength $marked_nets]} {
   }
   global_route -start_incremental
   if {[llength $misses]} {
-    set found {}
-    foreach name $moved_hold_buffers {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        error "eco: hold buffer $name is not in the layout"
-      }
-      lappend found $name
-    }
-    if {[llength $found]} {
-      puts "eco: removing hold buffers $found"
-      remove_buffers {*}$found
-    }
     mark_cells
     repair_design
     name_new_cells eco_drc_
@@ -130,9 +109,7 @@ if {[llength $misses] || [llength $marked_nets]} {
     repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning \
       -skip_last_gasp {*}$::eco_repair_options
     name_new_cells eco_setup_
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning {*}$::eco_repair_options
-    set_dont_use $flow_dont_use
+    repair_hold 0.05 {*}$::eco_repair_options
     name_new_cells eco_hold_
     detailed_placement
   }

@@ -125,3 +125,40 @@ proc name_new_cells {prefix} {
 # Hold repair may use the delay cells, which carry three to five buffers' delay in the area of
 # two; the logic and the other repairs keep to buffers.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# HOLD REPAIR
+# A port's hold delay belongs on the branch that needs it. Left free, the hold repair resized a
+# ready port's input buffer into a delay cell (egress0_tready in closure-4, egress1_tready in
+# closure-5), and the setup path of every other branch behind that buffer carried the delay too:
+# each was its layout's worst path. So the nets of the signal ports and the buffers on them are
+# kept out of every hold repair; the repair then puts its delay cells on the loads that need them,
+# behind the port's buffer. They are free again for the other repairs.
+proc port_buffers {} {
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lappend kept $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend kept $inst
+      }
+    }
+  }
+  return $kept
+}
+
+proc repair_hold {margin args} {
+  set kept [port_buffers]
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  puts "hold repair: [llength $kept] port nets and port buffers kept out"
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning {*}$args
+  set_dont_use $::flow_dont_use
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
+}

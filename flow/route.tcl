@@ -21,9 +21,7 @@ repair_design
 name_new_cells grt_drc_
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 name_new_cells grt_setup_
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
-set_dont_use $flow_dont_use
+repair_hold 0.1
 name_new_cells grt_hold_
 detailed_placement
 check_placement -verbose
