@@ -2,19 +2,45 @@ include tools/tools.mk
 
 THREADS := 4
 ROUTE_THREADS := 8
-BUILD := build
+
+# BUILDS
+# sdvmux is the block at 24 channels, sdvmux32 the derivative at 32. Each build has its design
+# JSON, sign-off configuration, build folder, outline, chain table and view name; the RTL, bench,
+# constraints and flow are shared. 'make TARGET' is sdvmux's, 'make TARGET-sdvmux32' (or
+# 'make DESIGN=sdvmux32 TARGET') the derivative's, and both can run at once.
+BUILDS := sdvmux sdvmux32
+DESIGN := sdvmux
+ifeq ($(filter $(DESIGN),$(BUILDS)),)
+$(error DESIGN is $(DESIGN), not one of $(BUILDS))
+endif
+DESIGN_JSON := designs/$(DESIGN).json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+BUILD := build/$(DESIGN)
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 MODES := func shift capture
 SDC_FILES := $(foreach mode,$(MODES),constraints/$(mode).sdc)
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG := signoff/sdvmux.toml
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+# The build's defines (the channel count) as NAME=VALUE words, for synthesis and the equivalence
+DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1]))["defines"].items()))' $(DESIGN_JSON))
+CHANNELS := $(patsubst SDVMUX_CHANNELS=%,%,$(filter SDVMUX_CHANNELS=%,$(DEFINES)))
+ifeq ($(CHANNELS),)
+$(error $(DESIGN_JSON) sets no SDVMUX_CHANNELS)
+endif
+OUTLINE := flow/outline_$(DESIGN).tcl
+CHAIN_TABLE := doc/scan_chains_$(DESIGN).rst
+VIEW := $(DESIGN)
+
+# A target of another build: make TARGET-NAME runs make DESIGN=NAME TARGET
+$(foreach build,$(BUILDS),%-$(build)):
+	@$(MAKE) --no-print-directory DESIGN=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
 export FLOW_BUILD := $(PNR)
 export FLOW_THREADS := $(THREADS)
 export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
+export FLOW_OUTLINE := $(OUTLINE)
 
 .PHONY: all synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
@@ -36,13 +62,14 @@ define logged
 endef
 
 # SYNTHESIS
-$(STAMPS)/synth: design.json $(RTL) constraints/func.sdc $(SYNTH_TOOL_FILES) FORCE
+$(STAMPS)/synth: $(DESIGN_JSON) $(RTL) constraints/func.sdc scripts/check_channels.py $(SYNTH_TOOL_FILES) FORCE
 	$(stamp)
 
 $(SYNTH)/sdvmux.v: $(STAMPS)/synth
 	rm -rf $(SYNTH)
 	mkdir -p $(SYNTH)
-	$(call logged,$(SYNTHESIZE) $(SYNTH) $(THREADS) constraints/func.sdc $(RTL),$(SYNTH)/synth.log)
+	$(call logged,SYNTH_DEFINES="$(DEFINES)" $(SYNTHESIZE) $(SYNTH) $(THREADS) constraints/func.sdc $(RTL),$(SYNTH)/synth.log)
+	$(call logged,python3 scripts/check_channels.py --registers $(SYNTH)/registers.txt --channels $(CHANNELS),$(SYNTH)/channels.log)
 
 synth: $(SYNTH)/sdvmux.v
 	@cat $(SYNTH)/reports/area.txt
@@ -58,7 +85,7 @@ $(PNR)/$(1).odb: $(STAMPS)/$(1)
 	$$(call logged,$(LAYOUT) flow/$(2).tcl,$(PNR)/$(1).log)
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/sdvmux.v constraints/func.sdc $(wildcard flow/outline.tcl)))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/sdvmux.v constraints/func.sdc $(wildcard $(OUTLINE))))
 $(eval $(call layout_stage,2_macros,macros,$(PNR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pins,pins,$(PNR)/2_macros.odb constraints/func.sdc))
 $(eval $(call layout_stage,4_grid,grid,$(PNR)/3_pins.odb))
@@ -113,49 +140,53 @@ $(PNR)/10_final.gds: $(PNR)/10_final.odb flow/gds.py
 gds: $(PNR)/10_final.gds
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session with that corner alone loaded.
+# Each corner's timing view is written in a session with that corner alone loaded. The views carry
+# the build's name (VIEW): sdvmux's are sdvmux.*, the derivative's sdvmux32.* with its cell, macro,
+# module and design named sdvmux32 (scripts/rename_view.py).
 VIEWS := $(BUILD)/views
 CORNERS := slow typ fast
+RENAME_VIEW = python3 scripts/rename_view.py --name $(VIEW)
 
-$(VIEWS)/sdvmux_%.lib: $(PNR)/10_final.odb flow/views.tcl flow/kit.tcl constraints/func.sdc $(LAYOUT_TOOL_FILES)
+$(VIEWS)/$(VIEW)_%.lib: $(PNR)/10_final.odb flow/views.tcl flow/kit.tcl constraints/func.sdc $(LAYOUT_TOOL_FILES)
 	@mkdir -p $(VIEWS)
-	$(call logged,FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS) $(LAYOUT) flow/views.tcl,$(VIEWS)/sdvmux_$*.log)
+	$(call logged,FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS) FLOW_VIEW_NAME=$(VIEW) $(LAYOUT) flow/views.tcl,$(VIEWS)/$(VIEW)_$*.log)
 
 # The router's abstract writer stops with an internal error on this block, so OpenROAD writes the
 # abstract from the final DEF.
-$(VIEWS)/sdvmux.lef: $(PNR)/10_final.odb flow/abstract.tcl flow/kit.tcl
+$(VIEWS)/$(VIEW).lef: $(PNR)/10_final.odb flow/abstract.tcl flow/kit.tcl scripts/rename_view.py
 	@mkdir -p $(VIEWS)
-	$(call logged,FLOW_VIEWS=$(VIEWS) openroad -exit -no_init flow/abstract.tcl,$(VIEWS)/sdvmux_lef.log)
+	$(call logged,FLOW_VIEWS=$(VIEWS) openroad -exit -no_init flow/abstract.tcl,$(VIEWS)/$(VIEW)_lef.log)
+	$(RENAME_VIEW) --kind lef $(VIEWS)/layout.lef $@
 
-$(VIEWS)/sdvmux.gds: $(PNR)/10_final.gds
+$(VIEWS)/$(VIEW).gds: $(PNR)/10_final.gds scripts/rename_view.py
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	$(RENAME_VIEW) --kind gds $< $@
 
-$(VIEWS)/sdvmux.v: $(PNR)/10_final.odb
+$(VIEWS)/$(VIEW).v: $(PNR)/10_final.odb scripts/rename_view.py
 	@mkdir -p $(VIEWS)
-	cp $(PNR)/10_final.v $@
+	$(RENAME_VIEW) --kind verilog $(PNR)/10_final.v $@
 
-$(VIEWS)/sdvmux_%.spef: $(PNR)/10_final.odb
+$(VIEWS)/$(VIEW)_%.spef: $(PNR)/10_final.odb scripts/rename_view.py
 	@mkdir -p $(VIEWS)
-	cp $(PNR)/10_final_$*.spef $@
+	$(RENAME_VIEW) --kind spef $(PNR)/10_final_$*.spef $@
 
-$(VIEWS)/sdvmux_%.sdc: $(PNR)/10_final.odb
+$(VIEWS)/$(VIEW)_%.sdc: $(PNR)/10_final.odb scripts/rename_view.py
 	@mkdir -p $(VIEWS)
-	cp $(PNR)/10_final_$*.sdc $@
+	$(RENAME_VIEW) --kind sdc $(PNR)/10_final_$*.sdc $@
 
-views: $(foreach corner,$(CORNERS),$(VIEWS)/sdvmux_$(corner).lib) $(VIEWS)/sdvmux.lef
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(VIEW)_$(corner).lib) $(VIEWS)/$(VIEW).lef
 
 $(VIEWS)/scan_chains.json: $(PNR)/10_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(PNR)/scan_chains.json $@
 
-handoff: views $(VIEWS)/sdvmux.gds $(VIEWS)/sdvmux.v $(VIEWS)/sdvmux_nom.spef \
-  $(foreach mode,$(MODES),$(VIEWS)/sdvmux_$(mode).sdc) $(VIEWS)/scan_chains.json
+handoff: views $(VIEWS)/$(VIEW).gds $(VIEWS)/$(VIEW).v $(VIEWS)/$(VIEW)_nom.spef \
+  $(foreach mode,$(MODES),$(VIEWS)/$(VIEW)_$(mode).sdc) $(VIEWS)/scan_chains.json
 
 # The views held to the routed layout: pins, obstructions and supply taps, arcs against the port
 # budgets, instances and nets
 handoff-check: handoff
-	python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/10_final.def --config $(SIGNOFF_CONFIG) --spef-corners nom
+	python3 scripts/check_views.py --views $(VIEWS) --name $(VIEW) --def $(PNR)/10_final.def --config $(SIGNOFF_CONFIG) --spef-corners nom
 
 place: $(PNR)/6_place.odb $(foreach mode,$(MODES),$(PNR)/6_place_$(mode).done)
 	@cat $(PNR)/6_place_wns.rpt $(PNR)/6_place_tns.rpt
@@ -167,19 +198,20 @@ picture: $(PNR)/6_place.odb
 # The routed layout for the README, small enough to commit
 layout-picture: $(PNR)/10_final.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen FLOW_STAGE=10_final openroad -exit -no_init flow/picture.tcl,$(PNR)/10_final_picture.log)
-	convert $(PNR)/10_final.png -colors 32 doc/layout.png
+	@mkdir -p $(IR_IMAGES)
+	convert $(PNR)/10_final.png -colors 32 $(IR_IMAGES)/layout.png
 
 # EQUIVALENCE
 # The last netlist of the layout against the RTL, with scan_en held low.
 # $(call equivalence,DATABASE)
 define equivalence
-$(STAMPS)/equiv_$(1): $(PNR)/$(1).odb $(SYNTH)/sdvmux.v $(RTL) $(EQUIV_TOOL_FILES) FORCE
+$(STAMPS)/equiv_$(1): $(PNR)/$(1).odb $(SYNTH)/sdvmux.v $(DESIGN_JSON) $(RTL) $(EQUIV_TOOL_FILES) FORCE
 	$$(stamp)
 
 $(BUILD)/equiv/$(1)/passed: $(STAMPS)/equiv_$(1)
 	rm -rf $(BUILD)/equiv/$(1)
 	mkdir -p $(BUILD)/equiv/$(1)
-	$$(call logged,$(EQUIVALENCE) $(PNR)/$(1).v $(BUILD)/equiv/$(1) $(THREADS) $(RTL),$(BUILD)/equiv/$(1).log)
+	$$(call logged,EQUIV_STAGES=$(SYNTH)/stages EQUIV_DEFINES="$(DEFINES)" $(EQUIVALENCE) $(PNR)/$(1).v $(BUILD)/equiv/$(1) $(THREADS) $(RTL),$(BUILD)/equiv/$(1).log)
 	touch $$@
 endef
 
@@ -201,7 +233,7 @@ equiv-release: $(PNR)/6_place.odb
 	rm -rf $(RELEASE_RTL) $(BUILD)/equiv/release
 	mkdir -p $(RELEASE_RTL)/rtl $(BUILD)/equiv/release
 	for file in $(RTL); do git show $(RELEASE_RTL_COMMIT):$$file > $(RELEASE_RTL)/$$file || exit 1; done
-	$(call logged,$(EQUIVALENCE) $(PNR)/6_place.v $(BUILD)/equiv/release $(THREADS) $(addprefix $(RELEASE_RTL)/,$(RTL)),$(BUILD)/equiv/release.log)
+	$(call logged,EQUIV_STAGES=$(SYNTH)/stages EQUIV_DEFINES="$(DEFINES)" $(EQUIVALENCE) $(PNR)/6_place.v $(BUILD)/equiv/release $(THREADS) $(addprefix $(RELEASE_RTL)/,$(RTL)),$(BUILD)/equiv/release.log)
 
 early: $(PNR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR)/6_place.def --out $(BUILD)/signoff/early
@@ -212,18 +244,21 @@ early-ci: $(PNR)/5_global.odb
 # The bench on the RTL, with coverage and the mutants, which repeat the runs many times
 BENCH_THREADS := 8
 
+BENCH_CHECKS := lock,design,bench,coverage,mutants
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # The whole sign-off on the routed layout, then the project's own checks of what it does not
 # measure. Every check runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS adds options to the whole run: a release is 'make signoff SIGNOFF_ARGS="--release
 # --record"', which applies the release bars and writes the run's figures to runs/signoff.csv.
 # SIGNOFF_JOBS sets the sign-off's cores only, so the layout stages keep their pinned thread counts.
-OUTLINE_FROZEN := $(wildcard flow/outline.tcl)
+OUTLINE_FROZEN := $(wildcard $(OUTLINE))
 # A target that misses stands in signoff/pending as targets.NAME, and the check must then fail on
 # exactly those, so a miss that is mended has to leave the list.
-TARGET_MISSES := $(shell awk '$$1 ~ /^targets\./ {sub(/^targets\./, "", $$1); print $$1}' signoff/pending 2>/dev/null)
+# Our own rows are keyed by the build, as NAME.targets.CHECK, and each build takes only its own.
+TARGET_MISSES := $(shell awk -v key='$(DESIGN).targets.' 'index($$1, key) == 1 {print substr($$1, length(key) + 1)}' signoff/pending 2>/dev/null)
 SIGNOFF_JOBS := $(THREADS)
 SIGNOFF_ARGS :=
 SIGNOFF_CHECKS := \
@@ -233,20 +268,22 @@ SIGNOFF_CHECKS := \
     $(if $(TARGET_MISSES),--expect-fail $(BUILD)/target_misses.txt)" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \
   "python3 scripts/check_hold_buffers.py --def $(PNR)/10_final.def" \
-  "python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/10_final.def --config $(SIGNOFF_CONFIG) --spef-corners nom" \
-  "python3 scripts/scan_table.py --chains $(PNR)/scan_chains.json --table doc/scan_chains.rst --check" \
-  "scripts/reset_xsim --work $(BUILD)/reset_xsim" \
-  "scripts/ir_map --def $(PNR)/10_final.def --mode func --signoff-ir $(BUILD)/signoff/full/ir" \
+  "python3 scripts/check_views.py --views $(VIEWS) --name $(VIEW) --def $(PNR)/10_final.def --config $(SIGNOFF_CONFIG) --spef-corners nom" \
+  "python3 scripts/scan_table.py --chains $(PNR)/scan_chains.json --table $(CHAIN_TABLE) --check" \
+  "scripts/reset_xsim --design $(DESIGN_JSON) --work $(BUILD)/reset_xsim" \
+  "scripts/ir_map --def $(PNR)/10_final.def --mode func --signoff-ir $(BUILD)/signoff/full/ir --taps $(PNR)/supply_taps.txt --out $(BUILD)/ir/func --images $(IR_IMAGES)" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --pattern-bits 160 \
     --work $(BUILD)/ir_activity/shift_sim --vcd $(BUILD)/ir_activity/shift.vcd && \
     python3 scripts/vcd_window.py $(BUILD)/ir_activity/shift.vcd $(BUILD)/ir_activity/shift_window.vcd --from-ns 100 --to-ns 8000 && \
-    scripts/ir_map --def $(PNR)/10_final.def --mode shift --spef $(PNR)/10_final_nom.spef \
-      --activity $(BUILD)/ir_activity/shift_window.vcd --scope scan_shift_bench/dut"
+    scripts/ir_map --def $(PNR)/10_final.def --mode shift --spef $(PNR)/10_final_nom.spef --taps $(PNR)/supply_taps.txt \
+      --out $(BUILD)/ir/shift --images $(IR_IMAGES) --activity $(BUILD)/ir_activity/shift_window.vcd --scope scan_shift_bench/dut"
 
 # Our own solve of the functional mode, as a cross-check of the sign-off's maps
 ir-crosscheck: $(PNR)/10_final.gds
-	scripts/workload_activity --netlist $(PNR)/10_final.v --out $(BUILD)/ir_activity/func.vcd --threads $(THREADS)
-	scripts/ir_map --def $(PNR)/10_final.def --spef $(PNR)/10_final_nom.spef --mode func \
+	scripts/workload_activity --design $(DESIGN_JSON) --netlist $(PNR)/10_final.v --out $(BUILD)/ir_activity/func.vcd \
+	  --work $(BUILD)/ir_activity/workload --threads $(THREADS)
+	scripts/ir_map --def $(PNR)/10_final.def --spef $(PNR)/10_final_nom.spef --mode func --taps $(PNR)/supply_taps.txt \
+	  --out $(BUILD)/ir/func_own \
 	  --activity $(BUILD)/ir_activity/func.vcd --scope workload_replay/dut --images $(BUILD)/ir/func_own
 
 signoff: handoff $(PNR)/10_final.gds
@@ -268,6 +305,9 @@ targets: $(PNR)/5_global.odb
 	  --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/detail.tcl \
 	  $(if $(PLACED_TARGET_MISSES),--expect-fail $(BUILD)/placed_target_misses.txt)
 
+# The drop maps: doc/ir_*.png for sdvmux, doc/sdvmux32/ir_*.png for the derivative
+IR_IMAGES := $(if $(filter sdvmux,$(DESIGN)),doc,doc/$(DESIGN))
+
 # MODELS
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
@@ -278,4 +318,6 @@ model:
 endif
 
 # CONTINUOUS INTEGRATION
+# Each build's bench, flow to global placement, equivalence, early checks and floorplan targets.
+# The RTL is the same, so the mutant draw runs for sdvmux32 alone (.ci/run).
 ci: bench ci-flow equiv-ci early-ci targets

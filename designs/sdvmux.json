@@ -26,16 +26,53 @@
     "rtl/sdvmux.sv"
   ],
   "inc": [],
+  "defines": {
+    "SDVMUX_CHANNELS": "24"
+  },
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "scan_clk0", "period_ns": null, "target_ns": 50.0},
-    {"port": "scan_clk1", "period_ns": null, "target_ns": 50.0},
-    {"port": "scan_clk2", "period_ns": null, "target_ns": 50.0},
-    {"port": "scan_clk3", "period_ns": null, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": null,
+      "target_ns": 50.0
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": null,
+      "target_ns": 50.0
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": null,
+      "target_ns": 50.0
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": null,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sdvmux_tb",
     "files": [
@@ -66,7 +103,10 @@
       "+test=reset_sweep",
       "+test=random +seed=3",
       "+test=limits"
-    ]
+    ],
+    "defines": {
+      "SDVMUX_EXPECTED_CHANNELS": "24"
+    }
   },
   "spec": "doc/plan.rst",
   "model": "model/",
@@ -77,7 +117,17 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["Parallel progressive multiplier reduction over binary extension fields, sections 2 and 3.2"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Parallel progressive multiplier reduction over binary extension fields, sections 2 and 3.2"
+    ]
+  }
 }

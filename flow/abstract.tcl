@@ -3,4 +3,4 @@ foreach lef $lef_files {
   read_lef $lef
 }
 read_def $build/10_final.def
-write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEWS)/sdvmux.lef
+write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEWS)/layout.lef

@@ -8,7 +8,9 @@ link_design sdvmux
 read_sdc constraints/func.sdc
 
 # CORE SIZE
-# Macros plus the cells with a fifth more for repair and the clock tree, at 52% utilization of the core.
+# Before a build's outline is frozen: macros plus the cells with the growth that sdvmux's cells
+# showed from synthesis to the routed layout of closure-5 (1,390,884 to 1,832,698 um2, 1.32
+# times), at 51.75% utilization of the core, the middle of the band 51.5% to 52.0%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,7 +24,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($macro_area + 1.2 * $cell_area) / 0.52}]
+set core_area [expr {($macro_area + 1.32 * $cell_area) / 0.5175}]
 
 # The north and south margins hold the two TopMetal1 supply buses, the east and west ones only pins.
 # Margins are whole sites and rows, so the core sits on the cell grid with the die at the origin.
@@ -35,13 +37,15 @@ set bus_margin [expr {19 * $row_height}]
 set b [expr {1.5 * 2 * $bus_margin + 2 * $side_margin}]
 set c [expr {4 * $side_margin * $bus_margin - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
-set rows [expr {int(round(($die_height - 2 * $bus_margin) / $row_height))}]
-set sites [expr {int(round((1.5 * $die_height - 2 * $side_margin) / $site_width))}]
+set rows [expr {int(ceil(($die_height - 2 * $bus_margin) / $row_height))}]
+set sites [expr {int(ceil((1.5 * $die_height - 2 * $side_margin) / $site_width))}]
 
 # FROZEN OUTLINE
-# From RTL freeze the outline comes from the routed layout of the freeze pass, not from synthesis.
-if {[file exists flow/outline.tcl]} {
-  source flow/outline.tcl
+# Once frozen, a build's outline comes from a routed layout of that build (FLOW_OUTLINE, the
+# build's flow/outline_NAME.tcl), not from synthesis.
+if {[info exists ::env(FLOW_OUTLINE)] && [file exists $::env(FLOW_OUTLINE)]} {
+  puts "floorplan: frozen outline $::env(FLOW_OUTLINE)"
+  source $::env(FLOW_OUTLINE)
   set rows $outline_rows
   set sites $outline_sites
 }

@@ -23,5 +23,6 @@ read_sdc $sdc_file
 # TIMING VIEW
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
-write_timing_model -library_name sdvmux_$corner -cell_name sdvmux $views/sdvmux_$corner.lib
+set view_name $::env(FLOW_VIEW_NAME)
+write_timing_model -library_name ${view_name}_$corner -cell_name $view_name $views/${view_name}_$corner.lib
 

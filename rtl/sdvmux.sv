@@ -1,6 +1,8 @@
 // Switched digital video session multiplexer, four ingress and four egress lanes.
+// The channel count is the build's: each build's design JSON sets SDVMUX_CHANNELS for synthesis,
+// the equivalence reference and the bench, and the RTL has no count of its own to fall back on.
 module sdvmux #(
-  parameter int CHANNELS = 24
+  parameter int CHANNELS = `SDVMUX_CHANNELS
 ) (
   // CORE CLOCK AND RESET
   input  logic        core_clk,
@@ -87,15 +89,21 @@ module sdvmux #(
 
   // STAGGER GROUPS
   // Lane g's units run on group g's clock, except where a unit is moved to even out the groups'
-  // flop counts for the scan stagger. The counts come from the first synthesis at 24 channels.
+  // flop counts for the scan stagger. The assignment follows the channel count, since the
+  // configuration registers (group 2), the controller (group 0), the lookup (group 1) and each
+  // egress lane grow with it. At 24 channels (first synthesis) group 2 holds lane 0's rewrite and
+  // group 3 lane 2's parse state. From 32 channels group 2's configuration registers have grown by
+  // 384 flops, so lane 0's rewrite (447) moves to group 3 and lane 2's parse state (212) back to
+  // its own lane's group 2 (doc/plan.rst, "Stagger groups at 32 channels").
+  localparam bit WIDE_GROUPS = CHANNELS > 24;
   localparam int LOOKUP_GROUP = 1;
   localparam int CHANNEL_ARRAY_GROUP = 3;
   localparam int CONTROLLER_GROUP = 0;
   localparam int PROGRAM_LIST_GROUP = 0;
   localparam int CROSSBAR_GROUP = 0;
   localparam int CONFIG_GROUP = 2;
-  localparam int REWRITE_GROUP [4] = '{2, 1, 2, 3};
-  localparam int SECTION_PARSE_GROUP [4] = '{0, 1, 3, 3}; // lane 2's parse state, since group 2 has two rewrites
+  localparam int REWRITE_GROUP [4] = '{WIDE_GROUPS ? 3 : 2, 1, 2, 3};
+  localparam int SECTION_PARSE_GROUP [4] = '{0, 1, WIDE_GROUPS ? 2 : 3, 3};
 
   // CLOCK MUXES
   // One mux per stagger group, so each group's tree starts from its own root at the die centre.

@@ -451,9 +451,9 @@ def pin_side(rects, die):
 
 def check_lef(arguments, design, report):
     macros = read_lef(arguments.lef)
-    if list(macros) != ["sdvmux"]:
-        raise ParseError(f"{arguments.lef} holds the macros {sorted(macros)}, not sdvmux alone")
-    macro = macros["sdvmux"]
+    if list(macros) != [arguments.name]:
+        raise ParseError(f"{arguments.lef} holds the macros {sorted(macros)}, not {arguments.name} alone")
+    macro = macros[arguments.name]
     scale = design["scale"]
     die = tuple(value / scale for value in design["die"])
     width, height = die[2] - die[0], die[3] - die[1]
@@ -834,8 +834,8 @@ def liberty_figures(corner, library, sdc, driver):
     """The figures that the checks compare: per port its arcs at the SDC's drive and load."""
     templates = {group.names[0]: group for group in library.all("lu_table_template")}
     cells = library.all("cell")
-    if len(cells) != 1 or cells[0].names != ["sdvmux"]:
-        raise ParseError(f"the {corner} view holds the cells {[cell.names for cell in cells]}, not sdvmux alone")
+    if len(cells) != 1 or cells[0].names != [arguments.name]:
+        raise ParseError(f"the {corner} view holds the cells {[cell.names for cell in cells]}, not {arguments.name} alone")
     pins = liberty_pins(cells[0])
 
     def slew(port, edge):
@@ -900,7 +900,7 @@ foreach library $libraries {
   read_liberty $library
 }
 read_verilog $netlist
-link_design sdvmux
+link_design $top
 read_spef $parasitics
 read_sdc $constraints
 foreach pin $references {
@@ -928,7 +928,7 @@ def start_timer(arguments, corners, pins, macros, work):
         # One extraction written once serves every corner.
         extraction = corner if corner in arguments.spef_corners or len(arguments.spef_corners) != 1 \
             else arguments.spef_corners[0]
-        parasitics = os.path.join(arguments.views, f"sdvmux_{extraction}.spef")
+        parasitics = os.path.join(arguments.views, f"{arguments.name}_{extraction}.spef")
         for path in libraries + [parasitics]:
             if not os.path.exists(path):
                 raise ParseError(f"the {corner} corner's reference arrival needs {path}, which is missing")
@@ -941,6 +941,7 @@ def start_timer(arguments, corners, pins, macros, work):
         with open(script, "w") as stream:
             stream.write(f"set libraries {{{' '.join(libraries)}}}\n")
             stream.write(f"set netlist {{{os.path.abspath(arguments.netlist)}}}\n")
+            stream.write(f"set top {{{arguments.name}}}\n")
             stream.write(f"set parasitics {{{os.path.abspath(parasitics)}}}\n")
             stream.write(f"set constraints {{{constraints}}}\n")
             stream.write("set references [list " + " ".join(f"{{{pin}}}" for pin in pins) + "]\n")
@@ -1000,7 +1001,7 @@ def check_liberty(arguments, design, report):
     cell, pin = cells.pop()
     views = {}
     for corner in arguments.liberty_corners:
-        path = os.path.join(arguments.views, f"sdvmux_{corner}.lib")
+        path = os.path.join(arguments.views, f"{arguments.name}_{corner}.lib")
         library = read_liberty(path)
         views[corner] = (path, library, liberty_figures(corner, library, sdc, Driver(corner, cell, pin)))
     budget_corners = [corner for corner in arguments.liberty_corners
@@ -1016,8 +1017,8 @@ def check_liberty(arguments, design, report):
 
     for corner, (path, library, figures) in views.items():
         problems = []
-        if library.names != [f"sdvmux_{corner}"]:
-            problems.append(f"library is named {library.names}, not sdvmux_{corner}")
+        if library.names != [f"{arguments.name}_{corner}"]:
+            problems.append(f"library is named {library.names}, not {arguments.name}_{corner}")
         _, voltage, temperature, _ = CORNERS[corner]
         for key, value in (("nom_voltage", voltage), ("nom_temperature", temperature)):
             found = library.attributes.get(key)
@@ -1258,9 +1259,9 @@ def read_verilog(path):
 
 def check_netlist(arguments, design, report):
     modules = read_verilog(arguments.netlist)
-    if list(modules) != ["sdvmux"]:
-        raise ParseError(f"{arguments.netlist} holds the modules {sorted(modules)}, not sdvmux alone")
-    module = modules["sdvmux"]
+    if list(modules) != [arguments.name]:
+        raise ParseError(f"{arguments.netlist} holds the modules {sorted(modules)}, not {arguments.name} alone")
+    module = modules[arguments.name]
     problems = []
 
     # Ports
@@ -1391,11 +1392,11 @@ def check_spef(arguments, design, report):
              if entry["wired"] or any(instance == "PIN" for instance, _ in entry["terminals"])}
     digests = {}
     for corner in arguments.spef_corners:
-        path = os.path.join(arguments.views, f"sdvmux_{corner}.spef")
+        path = os.path.join(arguments.views, f"{arguments.name}_{corner}.spef")
         header, nets = read_spef(path)
         problems = []
-        if header.get("*DESIGN", "").strip('"') != "sdvmux":
-            problems.append(f"*DESIGN is {header.get('*DESIGN')}, not sdvmux")
+        if header.get("*DESIGN", "").strip('"') != arguments.name:
+            problems.append(f"*DESIGN is {header.get('*DESIGN')}, not {arguments.name}")
         for name in sorted(set(wired) - set(nets)):
             problems.append(f"net {name} has metal in the routed DEF and no *D_NET")
         for name in sorted(set(nets) - set(wired)):
@@ -1428,15 +1429,16 @@ def check_spef(arguments, design, report):
 def main():
     parser = argparse.ArgumentParser(description="The hand-off views held to the routed layout.")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--name", default="sdvmux", help="the build's view name: views NAME.lef, NAME.v, NAME_CORNER.lib ..., of a cell NAME")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--config", required=True, help="sign-off configuration with the [power] sources")
     parser.add_argument("--only", default="lef,liberty,netlist,spef", help="checks to run, comma separated")
     parser.add_argument("--liberty-corners", default="slow,typ,fast")
     parser.add_argument("--spef-corners", default="nom")
     arguments = parser.parse_args()
-    arguments.lef = os.path.join(arguments.views, "sdvmux.lef")
-    arguments.netlist = os.path.join(arguments.views, "sdvmux.v")
-    arguments.sdc = os.path.join(arguments.views, "sdvmux_func.sdc")
+    arguments.lef = os.path.join(arguments.views, f"{arguments.name}.lef")
+    arguments.netlist = os.path.join(arguments.views, f"{arguments.name}.v")
+    arguments.sdc = os.path.join(arguments.views, f"{arguments.name}_func.sdc")
     arguments.liberty_corners = [corner for corner in arguments.liberty_corners.split(",") if corner]
     arguments.spef_corners = [corner for corner in arguments.spef_corners.split(",") if corner]
     for corner in arguments.liberty_corners:
