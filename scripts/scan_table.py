@@ -229,7 +229,7 @@ def compare(kind, expected, table, source, path):
 def main():
     parser = argparse.ArgumentParser(description="Scan chain and stagger group tables from the chain description.")
     parser.add_argument("--chains", default="build/pnr/scan_chains.json", help="chain description of the scan stitch")
-    parser.add_argument("--table", default="doc/scan_chains.rst", help="table fragment to write or check")
+    parser.add_argument("--table", default="doc/scan_chains_sdvmux.rst", help="table fragment to write or check")
     parser.add_argument("--check", action="store_true", help="compare the table with the chain description")
     arguments = parser.parse_args()
 
