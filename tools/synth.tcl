@@ -62,11 +62,20 @@ read_rtl -top sdvmux {*}$define_args $rtl_files
 link_design sdvmux
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# For the size table by unit (doc/plan.rst, "Cell count"), SYNTH_BY_UNIT keeps the module
+# hierarchy, with the cells shared across a border at the top.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy -all -across
+}
+
 synthesize -stages $out_dir/stages
 
 # REPORTS
 file mkdir $out_dir/reports
 report_cell_usage -flat > $out_dir/reports/cells.txt
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  report_cell_usage > $out_dir/reports/cells_by_module.txt
+}
 report_design_area > $out_dir/reports/area.txt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/reports/timing.txt
 report_wns > $out_dir/reports/wns.txt
