@@ -927,7 +927,7 @@ def self_test():
             path = os.path.join(folder, name)
             with open(path, "w") as handle:
                 handle.write(text)
-            return path
+            return name
 
         lef = write("cells.lef", test_lef())
         global_def = write("5_global.def", test_def(synthesized, nets[:6]))
@@ -937,14 +937,14 @@ def self_test():
         def run(*arguments):
             completed = subprocess.run([sys.executable, os.path.abspath(__file__), *arguments[-1:], "--lef", lef,
                                         *arguments[:-1]],
-                                       capture_output=True, text=True)
+                                       capture_output=True, text=True, cwd=folder)
             return completed.returncode, completed.stdout + completed.stderr
 
-        table = os.path.join(folder, "area.csv")
+        table = "area.csv"
         code, output = run("--stages", global_def, cts_def, "--label", "case", "--csv", table, eco_def)
         got = {}
         if code == 0:
-            for row in read_csv_file(table)[1]:
+            for row in read_csv_file(os.path.join(folder, table))[1]:
                 title = row_title(row["group"], row["row"])
                 got[title] = (int(row["cells"]) if row["cells"] else None, float(row["area_um2"]))
         wrong = [f"{title}: {got.get(title)} against {want}" for title, want in expected.items()
@@ -1003,6 +1003,10 @@ def main():
     if (arguments.rst or arguments.compare) and not arguments.csv:
         parser.error("--rst and --compare need --csv")
     label = arguments.label or os.path.splitext(os.path.basename(arguments.final))[0]
+    # The record names its inputs as the command line did, so they must be relative to the checkout.
+    inputs = [arguments.final, *(arguments.stages or []), arguments.netlist]
+    if arguments.csv and any(path and os.path.isabs(path) for path in inputs):
+        parser.error("name the layouts and the netlist relative to the checkout (build/...), since the record keeps the paths")
     command = "python3 scripts/area_split.py " + shlex.join(sys.argv[1:])
     try:
         table, summary, stages = split_area(arguments.final, arguments.stages, arguments.netlist,
