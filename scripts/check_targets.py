@@ -13,6 +13,7 @@ MACRO_LEF = os.path.join(KIT, "sg13g2_sram", "lef", "{}.lef")
 
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
+UTILIZATION_FLOOR = 51.5
 UTILIZATION_CEILING = 52.0
 MAX_CHAINS = 12
 CHAIN_SPREAD_PCT = 1.0
@@ -236,9 +237,9 @@ def check_outline(design, library, report, frozen):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
     figure = (f"{utilization:.2f}% of a core of {core_area / 1e6:.3f} mm2 (cells {cell_area / 1e6:.3f} mm2, "
-              f"macros {macro_area / 1e6:.3f} mm2), at most {UTILIZATION_CEILING:.1f}%")
+              f"macros {macro_area / 1e6:.3f} mm2), band {UTILIZATION_FLOOR:.1f}% to {UTILIZATION_CEILING:.1f}%")
     if frozen:
-        report.result("utilization", round(utilization, 2) <= UTILIZATION_CEILING, figure)
+        report.result("utilization", UTILIZATION_FLOOR <= round(utilization, 2) <= UTILIZATION_CEILING, figure)
     else:
         report.info("utilization", figure + " (outline not frozen: reported only)")
 
@@ -670,7 +671,7 @@ def main():
     parser.add_argument("--chains", help="chain description (JSON) written by the stitch")
     parser.add_argument("--settings", action="append", default=[], help="flow settings that set the routing layers")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (the kit's are read anyway)")
-    parser.add_argument("--frozen", action="store_true", help="the outline is frozen: utilization fails above 52.0%%")
+    parser.add_argument("--frozen", action="store_true", help="the outline is frozen: utilization fails outside 51.5%% to 52.0%%")
     parser.add_argument("--expect-fail", help="file of check names that must fail, and no other (self-test)")
     arguments = parser.parse_args()
 
