@@ -48,6 +48,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# For the size table by unit (doc/plan.rst, "Cell count"), SYNTH_BY_UNIT keeps the module
+# hierarchy, with the cells shared across a border at the top.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy -all -across
+}
+
 # The build's defines (SYNTH_DEFINES, NAME=VALUE words) come from its design JSON.
 set define_args {}
 if {[info exists ::env(SYNTH_DEFINES)]} {
@@ -61,12 +67,6 @@ if {![llength $define_args]} {
 read_rtl -top sdvmux {*}$define_args $rtl_files
 link_design sdvmux
 read_sdc -read_dir /opt/signoff $sdc_file
-
-# For the size table by unit (doc/plan.rst, "Cell count"), SYNTH_BY_UNIT keeps the module
-# hierarchy, with the cells shared across a border at the top.
-if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
-  set_keep_hierarchy -all -across
-}
 
 synthesize -stages $out_dir/stages
 
