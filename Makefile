@@ -42,7 +42,7 @@ export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 export FLOW_OUTLINE := $(OUTLINE)
 
-.PHONY: all synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release early early-ci bench model signoff ir-crosscheck targets ci FORCE
+.PHONY: all size-table synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,6 +73,14 @@ $(SYNTH)/sdvmux.v: $(STAMPS)/synth
 
 synth: $(SYNTH)/sdvmux.v
 	@cat $(SYNTH)/reports/area.txt
+
+# The size table by unit of doc/plan.rst, "Cell count": synthesis of both builds with the
+# hierarchy kept, in build/sizes/NAME
+size-table:
+	$(foreach build,$(BUILDS),rm -rf build/sizes/$(build) && mkdir -p build/sizes/$(build) && \
+	  $(call logged,SYNTH_BY_UNIT=1 SYNTH_DEFINES="$(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in json.load(open("designs/$(build).json"))["defines"].items()))')" \
+	  $(SYNTHESIZE) build/sizes/$(build) $(THREADS) constraints/func.sdc $(RTL),build/sizes/$(build)/synth.log) &&) true
+	python3 scripts/size_by_unit.py $(foreach build,$(BUILDS),--build $(build) build/sizes/$(build)/reports/cells_by_module.txt)
 
 # LAYOUT STAGES
 # $(call layout_stage,DATABASE,SCRIPT,INPUTS)
