@@ -42,7 +42,7 @@ export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 export FLOW_OUTLINE := $(OUTLINE)
 
-.PHONY: all size-table synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release early early-ci bench model signoff ir-crosscheck targets ci FORCE
+.PHONY: all size-table freeze-outline synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -103,6 +103,11 @@ $(eval $(call layout_stage,7_cts,cts,$(PNR)/6_place.odb $(SDC_FILES)))
 $(eval $(call layout_stage,8_route,route,$(PNR)/7_cts.odb $(SDC_FILES)))
 $(eval $(call layout_stage,9_eco,eco,$(PNR)/8_route.odb $(SDC_FILES)))
 $(eval $(call layout_stage,10_final,finish,$(PNR)/9_eco.odb $(SDC_FILES)))
+
+# The build's outline, frozen once from its routed layout made with the whole flow
+freeze-outline: $(PNR)/10_final.odb
+	@test ! -e $(OUTLINE) || { echo "$(OUTLINE) is frozen already"; exit 1; }
+	python3 scripts/freeze_outline.py --def $(PNR)/10_final.def --commit $$(git rev-parse --short HEAD) --out $(OUTLINE)
 
 # MODE CHECKS
 # Each mode's constraints on a placed database, in a session of their own: every endpoint
