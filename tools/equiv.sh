@@ -23,7 +23,7 @@ cp -r "${EQUIV_STAGES:?EQUIV_STAGES names the synthesis stages of the build}" "$
 
 # The build's defines (the channel count), as for synthesis
 define_args=()
-for define in ${EQUIV_DEFINES:?EQUIV_DEFINES holds the build's defines}; do
+for define in ${EQUIV_DEFINES:?EQUIV_DEFINES holds the defines of the build}; do
   define_args+=(-D "$define")
 done
 
