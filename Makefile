@@ -42,7 +42,7 @@ export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 export FLOW_OUTLINE := $(OUTLINE)
 
-.PHONY: all synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release early early-ci bench model signoff ir-crosscheck targets ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release equiv-faults early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -234,6 +234,31 @@ equiv-release: $(PNR)/6_place.odb
 	mkdir -p $(RELEASE_RTL)/rtl $(BUILD)/equiv/release
 	for file in $(RTL); do git show $(RELEASE_RTL_COMMIT):$$file > $(RELEASE_RTL)/$$file || exit 1; done
 	$(call logged,EQUIV_STAGES=$(SYNTH)/stages EQUIV_DEFINES="$(DEFINES)" $(EQUIVALENCE) $(PNR)/6_place.v $(BUILD)/equiv/release $(THREADS) $(addprefix $(RELEASE_RTL)/,$(RTL)),$(BUILD)/equiv/release.log)
+
+# FAULT CASES
+# Every patch in tests/cases/equiv/NAME/ is a deliberate bug, applied to a copy of the RTL under the
+# build folder: release_*.patch to release 1.0's RTL, the others to the present RTL. The placed
+# netlist is proved against each copy with the job of equiv, and the target passes only when every
+# proof ends in a difference that names where the designs part. A proof that runs out of its
+# budget fails the target, since it names no difference.
+EQUIV_FAULT_CASES := $(sort $(wildcard tests/cases/equiv/$(DESIGN)/*.patch))
+EQUIV_FAULT_BUILD := $(BUILD)/equiv_faults
+
+equiv-faults: $(PNR)/6_place.odb
+	@test -n "$(EQUIV_FAULT_CASES)" || { echo "tests/cases/equiv/$(DESIGN) holds no fault case"; exit 1; }
+	rm -rf $(EQUIV_FAULT_BUILD)
+	@failed=0; for case in $(EQUIV_FAULT_CASES); do \
+	  name=$$(basename $$case .patch); copy=$(EQUIV_FAULT_BUILD)/$$name; \
+	  mkdir -p $$copy/rtl; \
+	  for file in $(RTL); do \
+	    if [ "$${name#release_}" != "$$name" ]; then git show $(RELEASE_RTL_COMMIT):$$file > $$copy/$$file || exit 1; \
+	    else cp $$file $$copy/$$file || exit 1; fi; \
+	  done; \
+	  patch --quiet --batch --no-backup-if-mismatch -p1 -d $$copy < $$case || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  result=$$(EQUIV_STAGES=$(SYNTH)/stages EQUIV_DEFINES="$(DEFINES)" $(EQUIVALENCE_FAULT) $(PNR)/6_place.v $$copy/proof $(THREADS) \
+	    $(addprefix $$copy/,$(RTL))) || failed=$$((failed + 1)); \
+	  echo "$$name: $$result" | tee -a $(EQUIV_FAULT_BUILD)/results.txt; \
+	done; [ $$failed -eq 0 ]
 
 early: $(PNR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR)/6_place.def --out $(BUILD)/signoff/early
