@@ -256,7 +256,7 @@ equiv-faults: $(PNR)/6_place.odb
 	  done; \
 	  patch --quiet --batch --no-backup-if-mismatch -p1 -d $$copy < $$case || { echo "$$name: the patch does not apply"; exit 1; }; \
 	  result=$$(EQUIV_STAGES=$(SYNTH)/stages EQUIV_DEFINES="$(DEFINES)" $(EQUIVALENCE_FAULT) $(PNR)/6_place.v $$copy/proof $(THREADS) \
-	    $(addprefix $$copy/,$(RTL))) || failed=$$((failed + 1)); \
+	    $(addprefix $$copy/,$(RTL))) || { failed=$$((failed + 1)); result="$$result (see $$copy/proof.log)"; }; \
 	  echo "$$name: $$result" | tee -a $(EQUIV_FAULT_BUILD)/results.txt; \
 	done; [ $$failed -eq 0 ]
 
