@@ -751,6 +751,29 @@ Bench notes
   the RTL from a state other than zero, which shows control state that the reset does not clear.
   The simulator's four-state runs show it as unknown values.
 
+Equivalence
+-----------
+
+The placed netlist of each build is proved equal to the RTL with ``scan_en`` held low and the
+scan outputs left out. Each target passes only on the checker's own verdict, and an undecided
+proof fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Proves
+     - Result
+   * - ``make equiv-faults`` (``-sdvmux32``)
+     - the netlist against copies of the RTL with deliberate bugs (``tests/cases/equiv/NAME``):
+       for ``sdvmux``, release 1.0's RTL with the ring node's pass-through bit 0 inverted and with
+       the sweep writing 1 into the session state. For ``sdvmux32``, the present RTL with periodic
+       PATs due on TDEST 6 and 7 without an interval, and the reference built at 24 channels.
+       Every case must be decided not equivalent at a named point
+     - all four decided in 155 to 178 s each, at ``ring_out_data[0]``, the state macro's
+       ``A_DIN[0]``, the program list macro's ``A_ADDR[7]`` and ``egress1_tdest[1]``, within 40
+       cycles of reset (``runs/equiv-faults.rst``)
+
 Not covered
 -----------
 
