@@ -99,9 +99,9 @@ $(eval $(call layout_stage,3_pins,pins,$(PNR)/2_macros.odb constraints/func.sdc)
 $(eval $(call layout_stage,4_grid,grid,$(PNR)/3_pins.odb))
 $(eval $(call layout_stage,5_global,global,$(PNR)/4_grid.odb constraints/func.sdc $(wildcard flow/scan_*.tcl)))
 $(eval $(call layout_stage,6_place,detail,$(PNR)/5_global.odb constraints/func.sdc))
-$(eval $(call layout_stage,7_cts,cts,$(PNR)/6_place.odb $(SDC_FILES)))
-$(eval $(call layout_stage,8_route,route,$(PNR)/7_cts.odb $(SDC_FILES)))
-$(eval $(call layout_stage,9_eco,eco,$(PNR)/8_route.odb $(SDC_FILES)))
+$(eval $(call layout_stage,7_cts,cts,$(PNR)/6_place.odb $(SDC_FILES) flow/hold.tcl))
+$(eval $(call layout_stage,8_route,route,$(PNR)/7_cts.odb $(SDC_FILES) flow/hold.tcl))
+$(eval $(call layout_stage,9_eco,eco,$(PNR)/8_route.odb $(SDC_FILES) flow/hold.tcl))
 $(eval $(call layout_stage,10_final,finish,$(PNR)/9_eco.odb $(SDC_FILES)))
 
 # The build's outline, frozen once from its routed layout made with the whole flow

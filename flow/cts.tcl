@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/hold.tcl
 read_db $build/6_place.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl

@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/hold.tcl
 read_db $build/7_cts.odb
 define_mode_scenes
 source $platform/setRC.tcl
