@@ -42,7 +42,7 @@ export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 export FLOW_OUTLINE := $(OUTLINE)
 
-.PHONY: all size-table freeze-outline synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release equiv-faults early early-ci bench model signoff ir-crosscheck targets ci FORCE
+.PHONY: all size-table freeze-outline group-latency synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release equiv-faults early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -213,6 +213,11 @@ layout-picture: $(PNR)/10_final.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen FLOW_STAGE=10_final openroad -exit -no_init flow/picture.tcl,$(PNR)/10_final_picture.log)
 	@mkdir -p $(IR_IMAGES)
 	convert $(PNR)/10_final.png -colors 32 $(IR_IMAGES)/layout.png
+
+# Clock arrival of every register by stagger group on the routed layout
+group-latency: $(PNR)/10_final.odb
+	$(call logged,$(LAYOUT) flow/group_latency.tcl,$(PNR)/10_final_groups.log)
+	@cat $(PNR)/10_final_groups.rpt
 
 # EQUIVALENCE
 # The last netlist of the layout against the RTL, with scan_en held low.

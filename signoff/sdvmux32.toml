@@ -5,12 +5,12 @@ design = "designs/sdvmux32.json"
 # VSS one strap pitch east of VDD. The grid stage writes them to build/sdvmux32/pnr/supply_taps.txt.
 [power]
 sources.VDD = [
-  ["TopMetal1", 533.52, 15.00], ["TopMetal1", 1600.56, 15.00], ["TopMetal1", 2667.60, 15.00],
-  ["TopMetal1", 533.52, 2120.00], ["TopMetal1", 1600.56, 2120.00], ["TopMetal1", 2667.60, 2120.00],
+  ["TopMetal1", 547.28, 15.00], ["TopMetal1", 1641.84, 15.00], ["TopMetal1", 2736.40, 15.00],
+  ["TopMetal1", 547.28, 2177.00], ["TopMetal1", 1641.84, 2177.00], ["TopMetal1", 2736.40, 2177.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 593.52, 47.00], ["TopMetal1", 1660.56, 47.00], ["TopMetal1", 2727.60, 47.00],
-  ["TopMetal1", 593.52, 2088.00], ["TopMetal1", 1660.56, 2088.00], ["TopMetal1", 2727.60, 2088.00],
+  ["TopMetal1", 607.28, 47.00], ["TopMetal1", 1701.84, 47.00], ["TopMetal1", 2796.40, 47.00],
+  ["TopMetal1", 607.28, 2145.00], ["TopMetal1", 1701.84, 2145.00], ["TopMetal1", 2796.40, 2145.00],
 ]
 
 # LAYOUT
