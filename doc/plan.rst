@@ -497,25 +497,10 @@ units are set by the following:
 * The configuration registers hold 1,152 flops of capacity, stream ID and PAT interval, twenty
   16-bit saturating counters and the 116-way read select over them.
 
-The table comes from the same synthesis with the module hierarchy kept, where the cells of the flat
-optimization are grouped back into their modules. Cells that the optimization shares across a
-border stay at the top (the row "Between units"). Most of them are the crossbar's request checks
-and read selects, which take 1,046 cells when the crossbar is built alone, and the section tables'
-session matches and parse state selects. A section table built alone has about 780 cells, some 300
-more than its row. The grouped run has the same 18,234 registers and 68,088 cells, 66 more than the
-flat count. The difference is 66 inverters, and the grouped run also has 882 more buffers at the
-module borders. Every other cell type has the same count. With closed borders, where each module is
-built where it stands, the units add up to 72,945 cells and 18,494 registers instead, 7.2% more,
-because no constant or shared term crosses a border and registers that nothing reads are kept.
-
-Every figure here comes from a clean export of commit aceed89 in ``build/h_size2/src``, with four
-threads, except the two fixes measured on 9bb8443. The flat count is from
-``make synth THREADS=4 BUILD=../flat`` run in that folder, and the table from the synthesis script
-of ``tools/`` with one line added to keep the hierarchy and its reports and netlist written by
-module (``build/h_size2/across``). The closed-border figures are from the same script with closed
-borders (``build/h_size2/in_place``). The channel array and the query select were measured by the
-same flat run on copies of the export with the array back at 6 bits (``build/h_size2/channel6``)
-and with the query select left out (``build/h_size2/no_query``).
+The first table of this section (commit aceed89, with the PMT sections over several packets not
+yet in) was made the same way. Its grouped run had 66 cells more than the flat count, all of them
+inverters, and with closed borders, where each module is built where it stands, the units added up
+to 7.2% more, because no constant or shared term crosses a border.
 
 Clocks, resets and modes
 ------------------------
@@ -716,11 +701,80 @@ The outline was frozen with the RTL from the first routed layout (commit ab829ed
 holds 1,495,782 um2 of macros and 90,365 cells of 1,776,085 um2, with fill left out and no decap.
 Their sum over 0.52 is a core of 3160.80 x 1992.06 um (6585 sites by 527 rows, 51.96%), and the
 margins of 20.16 um east and west (pins) and 71.82 um north and south (the supply buses) give a
-die of 3201.12 x 2135.70 um, 6.837 mm2, with an aspect ratio of 1.4989. ``flow/outline.tcl``
+die of 3201.12 x 2135.70 um, 6.837 mm2, with an aspect ratio of 1.4989. ``flow/outline_sdvmux.tcl``
 holds the frozen core size, written by ``scripts/freeze_outline.py``. Before the freeze the core
 was sized from the synthesized cells with a fifth added for repair and the clock tree, which came
 out 2.9% too small in each direction (die 3109.92 x 2071.44 um), because the routed cells were
 35% larger than the synthesized ones.
+
+Outline of sdvmux32
+~~~~~~~~~~~~~~~~~~~
+
+The derivative has an outline of its own, sized from a routed layout of its own made with the
+whole flow (``runs/sizing-32.rst``). Before the freeze the floorplan stage takes the synthesized
+cells with the growth that ``sdvmux`` showed from synthesis to its routed ``closure-5`` (1,390,884
+to 1,832,698 um2, 1.32 times) and sizes the core for 51.75%, the middle of the band of 51.5% to
+52.0%, rounding rows and sites up. For 1,474,537 um2 of synthesized cells that gave a die of
+3288.00 x 2192.40 um. The routed layout ``sizing-32`` of commit 312443f held 91,389 cells of
+1,936,471 um2 and read 51.58%.
+
+``make freeze-outline-sdvmux32`` then sized the core from that layout for 51.75% and rounded it up,
+to 6757 sites by 542 rows (3243.36 x 2048.76 um, 51.65%) in a die of 3283.68 x 2192.40 um, 7.199
+mm2, with an aspect ratio of 1.4978. ``flow/outline_sdvmux32.tcl`` holds it. From then on the
+frozen floorplan check holds the derivative's routed layout to the band, and ``sdvmux``'s outline
+is untouched, since each build reads only its own file (``sdvmux``'s floorplan DEF is byte for
+byte that of ``closure-5``).
+
+Edges, layers, margins, orientation and the supply-tap rule are those of ``sdvmux``. The macro
+placement is the same rule on the larger core: the lookup's macros stay at a tenth of the core
+width from the west, the egress buffers and the program list at 9% of it from the east, and the
+northern macros keep their distance from the top edge. So against ``closure-5`` the lookup's
+macros move 8.16 um east, the egress buffers and the program list 75.36 um east, and the macros of
+the northern half 52.92 um north (the southern half 3.78 um, one row). The pins follow their edges
+by the same rule, and the six taps a rail stand at a sixth, a half and five sixths of the new die
+width.
+
+Stagger groups at 32 channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 24 channels the groups count 4,512 / 4,687 / 4,529 / 4,506 flops (4.02% apart). The registers
+that 32 channels add fall unevenly: 384 configuration registers in group 2, 264 controller
+registers in group 0, 112 lookup registers in group 1 and 90 in each egress lane, which would leave
+the groups 8.9% apart. From 32 channels the top therefore moves lane 0's PMT rewrite (447 flops)
+from group 2 to group 3, and lane 2's section parse state (212 flops) from group 3 back to its own
+lane's group 2. The stitched chains of ``sizing-32`` count 4,866 / 4,889 / 4,768 / 4,831 (2.54%),
+and ``sdvmux`` keeps its assignment and its counts.
+
+Widths that follow the channel count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 24 channels
+     - 32 channels
+     - Shown by
+   * - Channel field of a session (``clog2(CHANNELS)``)
+     - 5 bits, channels 0 to 23
+     - 5 bits, channels 0 to 31
+     - bench, channels 24 to 31 joined; equivalence
+   * - Program-list address (channel, version, word)
+     - 384 of 512 words used
+     - all 512 words used
+     - bench, programs of channels 24 to 31; equivalence
+   * - Channel count of the register ring (``CAPACITY[c]`` answered NAK from c = CHANNELS)
+     - 24
+     - 32
+     - bench (the count found from the ports, which must equal the build's)
+   * - TDEST on each egress lane
+     - 3 bits, values 0 to 5
+     - 3 bits, values 0 to 7
+     - bench (TDEST 6 and 7 carried on every lane); ``make equiv-faults-sdvmux32``
+   * - Registers of channel state
+     - 18,234 in all
+     - 19,354 in all
+     - ``scripts/check_channels.py`` on synthesis's register record
 
 RTL freeze
 ----------
