@@ -1,7 +1,7 @@
 Scan chains and shift stagger
 =============================
 
-Every flop of ``sdvmux`` is a mux-D scan flop with asynchronous reset, and the flops form
+Every flop of ``sdvmux`` and of its derivative ``sdvmux32`` is a mux-D scan flop with asynchronous reset, and the flops form
 12 chains between ``scan_in[11:0]`` and ``scan_out[11:0]``. Shift runs in four stagger
 groups whose clocks rise 6 ns apart in the 50 ns shift period, so that the tester supply
 never sees every flop switch on one edge. Chains are balanced within 1% and the groups
@@ -53,6 +53,36 @@ group of its read capture flops.
      - lane 3 units with its PMT rewrite, the lookup's session channel array, the section parse
        fields of lane 2, the ring domain
 
+The table is that of ``sdvmux``. From 32 channels (``sdvmux32``) lane 0's PMT rewrite moves from
+group 2 to group 3, and lane 2's section parse fields from group 3 back to group 2, because the
+configuration registers of group 2 grow by 384 flops (``doc/plan.rst``, "Stagger groups at 32
+channels"). The top's localparams choose the assignment by ``CHANNELS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - group 0
+     - group 1
+     - group 2
+     - group 3
+     - spread
+   * - ``sdvmux``
+     - 4,512
+     - 4,687
+     - 4,529
+     - 4,506
+     - 4.02%
+   * - ``sdvmux32``
+     - 4,866
+     - 4,889
+     - 4,768
+     - 4,831
+     - 2.54%
+
+The counts are those of the stitched chains (``scripts/check_targets.py``); group 3 holds the ring
+domain's 214 flops.
+
 The ring domain (ring node and ring reset synchronizer) shifts on ``scan_clk3`` and counts in
 group 3, but it is a clock domain of its own, so chains enter and leave it through a lockup
 latch like any other crossing.
@@ -85,14 +115,14 @@ Chain description
 -----------------
 
 The stitch writes the chain description as JSON to the path in the Tcl variable
-``scan_chain_file``, which the global placement stage sets to ``build/pnr/scan_chains.json``
+``scan_chain_file``, which the global placement stage sets to ``build/NAME/pnr/scan_chains.json``
 (``build/scan/chains.json`` where it is unset). It holds the shift period, the group offset,
 the group counts and, for each chain, its ports, groups, length in flops, lockup latches
 (with the domains they join) and the ordered elements from ``scan_in`` to ``scan_out``,
 flops and latches, named as in the DEF. This file is the scan order that a pattern generator
 or tester needs. It is rewritten by every layout, so it is handed off with the layout.
 
-``scripts/scan_table.py`` writes the tables below from it, into ``doc/scan_chains.rst``. A
+``scripts/scan_table.py`` writes the tables below from it, into ``doc/scan_chains_sdvmux.rst`` (``doc/scan_chains_sdvmux32.rst`` for the derivative). A
 chain's shift clock follows from its groups, since the ring domain shifts on ``scan_clk3``.
 The domains are listed in chain order from ``scan_in`` with their flop counts, so a crossing
 lies after the first run's flops. The tables below come from the layout of run ``route-5``
@@ -100,8 +130,8 @@ lies after the first run's flops. The tables below come from the layout of run `
 
 .. code-block:: sh
 
-   python3 scripts/scan_table.py --chains build/pnr/scan_chains.json --table doc/scan_chains.rst
-   python3 scripts/scan_table.py --chains build/pnr/scan_chains.json --table doc/scan_chains.rst \
+   python3 scripts/scan_table.py --chains build/sdvmux/pnr/scan_chains.json --table doc/scan_chains_sdvmux.rst
+   python3 scripts/scan_table.py --chains build/sdvmux/pnr/scan_chains.json --table doc/scan_chains_sdvmux.rst \
        --check
 
 With ``--check`` it compares the committed tables with the chain description, prints each
@@ -111,7 +141,7 @@ cannot read. Before it writes or checks, it requires the description to agree wi
 length with the flops listed, the lockups with the lockup elements, the groups with the flops'
 domains and the group counts with the chains.
 
-.. include:: scan_chains.rst
+.. include:: scan_chains_sdvmux.rst
 
 Lockup latches
 --------------
@@ -204,7 +234,7 @@ group shows as a chain one cycle short.
 
 .. code-block:: sh
 
-   python3 scripts/scan_shift_sim.py --netlist NETLIST.v --chains build/pnr/scan_chains.json
+   python3 scripts/scan_shift_sim.py --netlist NETLIST.v --chains build/sdvmux/pnr/scan_chains.json
 
 With ``--vcd FILE`` it also writes the netlist's activity over the shift, which gives the
 shift peak for the IR maps (random data on every chain).
@@ -254,8 +284,8 @@ settings against the floorplan and scan targets:
 
 .. code-block:: sh
 
-   python3 scripts/check_targets.py --def build/pnr/5_global.def \
-       --chains build/pnr/scan_chains.json --settings flow/floorplan.tcl [--frozen]
+   python3 scripts/check_targets.py --def build/sdvmux/pnr/5_global.def \
+       --chains build/sdvmux/pnr/scan_chains.json --settings flow/floorplan.tcl [--frozen]
 
 It prints each check with PASS or FAIL and its figure, and exits non-zero on a failure or on
 input that it cannot read. All three scripts were seen to fail on bad inputs kept in
