@@ -142,6 +142,9 @@ module sdvmux_tb;
     .out_frame (ring_out_frame)
   );
 
+  // The build names the count it was made for, as it does for the RTL
+  localparam int EXPECTED_CHANNELS = `SDVMUX_EXPECTED_CHANNELS;
+
   // RUN SETTINGS
   string  test_name;
   int     seed;
@@ -357,21 +360,38 @@ module sdvmux_tb;
     find_channels();
   endtask
 
-  // CHANNELS from the ports: CAPACITY[c] is answered NAK exactly when c is CHANNELS or more
+  // CHANNELS from the ports: CAPACITY[c] is answered NAK exactly when c is CHANNELS or more.
+  // Two reads settle the expected count. A block of another count stops the run, because every
+  // channel number and lane split of the runs follows from the count.
   task automatic find_channels();
     bit [1:0] response;
     bit [15:0] value;
+    bit last_mapped;
+    bit next_mapped;
     int count;
-    count = MAX_CHANNELS;
-    for (int c = 24; c < MAX_CHANNELS; c += 4) begin
-      ring_access(0, REG_CAPACITY + 16'(c), 16'h0000, EXPECT_EITHER, response, value);
-      if (response != 2'b01) begin
-        count = c;
-        break;
+    ring_access(0, REG_CAPACITY + 16'(EXPECTED_CHANNELS - 1), 16'h0000, EXPECT_EITHER, response, value);
+    last_mapped = response == 2'b01;
+    ring_access(0, REG_CAPACITY + 16'(EXPECTED_CHANNELS), 16'h0000, EXPECT_EITHER, response, value);
+    next_mapped = response == 2'b01;
+    count = EXPECTED_CHANNELS;
+    if (!last_mapped || next_mapped) begin
+      count = MAX_CHANNELS;
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        ring_access(0, REG_CAPACITY + 16'(c), 16'h0000, EXPECT_EITHER, response, value);
+        if (response != 2'b01) begin
+          count = c;
+          break;
+        end
       end
     end
+    if (count != EXPECTED_CHANNELS) begin
+      fail($sformatf("the block has %0d channels (%0d a lane), the bench was built for %0d (SDVMUX_EXPECTED_CHANNELS)",
+                     count, count / LANES, EXPECTED_CHANNELS));
+      $display("BENCH FAIL");
+      $finish;
+    end
     set_channels(count);
-    note($sformatf("the block has %0d channels", channels));
+    note($sformatf("the block has %0d channels, %0d a lane, as the bench expects", channels, lane_channels));
   endtask
 
   // SESSION PORT
