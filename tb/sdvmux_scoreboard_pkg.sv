@@ -210,6 +210,13 @@ package sdvmux_scoreboard_pkg;
     int        pat_total;
     int        packets_in;
     section_collector collectors[$];      // one a session
+
+    // Channel activity of the whole run, kept across core resets
+    int        carried_data[MAX_CHANNELS];  // forwarded packets other than PMTs
+    int        carried_pmt[MAX_CHANNELS];   // rewritten PMT packets
+    int        carried_pat[MAX_CHANNELS];
+    int        joins_done[MAX_CHANNELS];    // JOINs answered OK
+    int        leaves_done[MAX_CHANNELS];   // LEAVEs answered OK, by the channel left
     int        sections_verified;           // forwarded sections whose CRC was checked at egress
     int        long_sections_verified;      // those of them that spanned packets
 
@@ -226,6 +233,13 @@ package sdvmux_scoreboard_pkg;
       forwarded_count = 0;
       pat_total = 0;
       packets_in = 0;
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        carried_data[c] = 0;
+        carried_pmt[c] = 0;
+        carried_pat[c] = 0;
+        joins_done[c] = 0;
+        leaves_done[c] = 0;
+      end
       reset_state(0);
     endfunction
 
@@ -821,8 +835,12 @@ package sdvmux_scoreboard_pkg;
       out_first[serial] = first_edge;
       out_lane[serial] = lane;
       forwarded_count++;
-      if (is_pmt_pid(item.tag, item.packet.pid()))
+      if (is_pmt_pid(item.tag, item.packet.pid())) begin
+        carried_pmt[lane * lane_channels + tdest]++;
         check_section_crc(item, words, first_edge);
+      end else begin
+        carried_data[lane * lane_channels + tdest]++;
+      end
       feed_session(item.tag);
     endfunction
 
@@ -965,6 +983,7 @@ package sdvmux_scoreboard_pkg;
       c = lane * lane_channels + tdest;
       n = flip_of_version(c, words[2][13:9]);
       pat_total++;
+      carried_pat[c]++;
       if (n < 0) begin
         fail($sformatf("egress lane %0d: PAT of channel %0d at cycle %0d has version %0d, expected flip %0d to %0d",
                        lane, c, first_edge, words[2][13:9], pat_seen_flips[c], tables.flips[c]));
@@ -1169,6 +1188,10 @@ package sdvmux_scoreboard_pkg;
             channel_busy[c] = 0;
         end
       end
+      if (code == CODE_OK && opcode == OP_JOIN && c >= 0 && c < channels)
+        joins_done[c]++;
+      if (code == CODE_OK && opcode == OP_LEAVE && tables.joined[s])
+        leaves_done[tables.session_channel[s]]++;
       flipped = tables.apply(item.word, code, item.accept_edge, item.status_edge);
       if (flipped >= 0) begin
         chan[flipped].flip_status_edge.push_back(item.status_edge);
@@ -1248,6 +1271,43 @@ package sdvmux_scoreboard_pkg;
 
     // END OF TRAFFIC
     // Every open expectation must be one that may be dropped; counts are summed over sessions.
+    function bit carried(input int c);
+      return carried_data[c] + carried_pmt[c] + carried_pat[c] > 0;
+    endfunction
+
+    // CHANNEL SUMMARY
+    // One line a lane with the counts by tdest, then the tdest values that each lane carried
+    function void report_channels(input string run);
+      string counts[5];
+      string dests;
+      string lanes;
+      int found;
+      int channel;
+      lanes = "";
+      found = 0;
+      for (int l = 0; l < LANES; l++) begin
+        foreach (counts[k])
+          counts[k] = "";
+        dests = "";
+        for (int t = 0; t < lane_channels; t++) begin
+          channel = l * lane_channels + t;
+          counts[0] = {counts[0], $sformatf(" %0d", carried_data[channel])};
+          counts[1] = {counts[1], $sformatf(" %0d", carried_pmt[channel])};
+          counts[2] = {counts[2], $sformatf(" %0d", carried_pat[channel])};
+          counts[3] = {counts[3], $sformatf(" %0d", joins_done[channel])};
+          counts[4] = {counts[4], $sformatf(" %0d", leaves_done[channel])};
+          if (carried(channel)) begin
+            dests = {dests, $sformatf(" %0d", t)};
+            found++;
+          end
+        end
+        note($sformatf("%s: egress lane %0d by tdest 0 to %0d: data%s, PMT%s, PAT%s, JOIN%s, LEAVE%s", run, l,
+                       lane_channels - 1, counts[0], counts[1], counts[2], counts[3], counts[4]));
+        lanes = {lanes, $sformatf(", lane %0d tdest%s", l, (dests == "") ? " none" : dests)};
+      end
+      note($sformatf("%s: carried %0d of %0d channels%s", run, found, channels, lanes));
+    endfunction
+
     function void settle();
       session_branch alive[$];
       string reason;

@@ -2635,6 +2635,7 @@ module sdvmux_tb;
       "models": run_models();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    board.report_channels(test_name);
     note($sformatf("run %s ends: %0d core cycles, %0d packets in, %0d forwarded out, %0d PATs, %0d errors",
                    test_name, cycle, board.packets_in, board.forwarded_count, board.pat_total, error_count));
     if (error_count == 0)
