@@ -839,6 +839,10 @@ module sdvmux_tb;
     int c;
     int lane;
     int target;
+    int on_channel[$];
+    int pats_before[MAX_CHANNELS];
+    int joins_before[MAX_CHANNELS];
+    int leaves_before[MAX_CHANNELS];
     longint load_start;
     real rate;
     real worst;
@@ -862,13 +866,29 @@ module sdvmux_tb;
     end
     note("workload: every session joined");
     load_start = cycle;
-    for (int i = 0; i < 24; i++) begin
-      s = random_range(0, SESSIONS - 1);
+    for (int k = 0; k < channels; k++) begin
+      pats_before[k] = board.carried_pat[k];
+      joins_before[k] = board.joins_done[k];
+      leaves_before[k] = board.leaves_done[k];
+    end
+
+    // One session of each channel leaves and joins the next channel of the lane, so every channel has
+    // a LEAVE and a JOIN under load and none holds more than one session above its share.
+    for (int i = 0; i < channels; i++) begin
+      on_channel.delete();
+      for (int k = 0; k < SESSIONS; k++)
+        if (sources[k].channel == i)
+          on_channel.push_back(k);
+      if (on_channel.size() == 0) begin
+        fail($sformatf("workload: no session left on channel %0d", i));
+        continue;
+      end
+      s = on_channel[random_range(0, on_channel.size() - 1)];
       leave_source(sources[s], 3000, code);
       if (code != CODE_OK)
         fail($sformatf("workload: LEAVE of session %0d answered %s", s, code_name(code)));
-      c = s % channels;
-      target = channel_of(c / lane_channels, random_range(0, lane_channels - 1));
+      c = i;
+      target = channel_of(i / lane_channels, (i + 1) % lane_channels);
       join_source(sources[s], target, bandwidth, 3000, code);
       if (code != CODE_OK && code != CODE_OVER_CAPACITY && code != CODE_LIST_FULL)
         fail($sformatf("workload: JOIN of session %0d on channel %0d answered %s", s, target, code_name(code)));
@@ -891,6 +911,42 @@ module sdvmux_tb;
       fail($sformatf("workload: ingress took %0.3f cycles per packet, limit 47", worst));
     quiesce(1500);
     check_counters("workload");
+    check_workload_channels(pats_before, joins_before, leaves_before);
+  endtask
+
+  // Every channel must have had its sessions joined, a LEAVE and a JOIN under load, a rewritten PMT
+  // and PATs under load, and every lane must have carried every tdest of its channels. The forwarded
+  // candidates are mostly the PMTs that follow each JOIN, so data packets are counted but not required.
+  task automatic check_workload_channels(input int pats_before[MAX_CHANNELS], input int joins_before[MAX_CHANNELS],
+                                         input int leaves_before[MAX_CHANNELS]);
+    string lacking;
+    int missing;
+    missing = 0;
+    for (int c = 0; c < channels; c++) begin
+      lacking = "";
+      if (joins_before[c] == 0)
+        lacking = {lacking, " JOIN before the load,"};
+      if (board.leaves_done[c] == leaves_before[c])
+        lacking = {lacking, " LEAVE under load,"};
+      if (board.joins_done[c] == joins_before[c])
+        lacking = {lacking, " JOIN under load,"};
+      if (board.carried_pmt[c] == 0)
+        lacking = {lacking, " rewritten PMT,"};
+      if (board.carried_pat[c] == pats_before[c])
+        lacking = {lacking, " PAT under load,"};
+      if (!board.carried(c))
+        fail($sformatf("workload: egress lane %0d never carried tdest %0d", c / lane_channels, c % lane_channels));
+      if (lacking != "") begin
+        fail($sformatf("workload: channel %0d (lane %0d, tdest %0d) had no%s", c, c / lane_channels, c % lane_channels,
+                       lacking.substr(0, lacking.len() - 2)));
+        missing++;
+      end
+    end
+    if (missing == 0)
+      note($sformatf("workload: all %0d channels joined, left and joined under load, with rewritten PMTs and PATs; every lane carried tdest 0 to %0d",
+                     channels, lane_channels - 1));
+    else
+      note($sformatf("workload: %0d of %0d channels lacked a JOIN, LEAVE, PMT or PAT", missing, channels));
   endtask
 
   // ERRORS
