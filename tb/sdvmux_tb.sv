@@ -388,7 +388,11 @@ module sdvmux_tb;
       fail($sformatf("the block has %0d channels (%0d a lane), the bench was built for %0d (SDVMUX_EXPECTED_CHANNELS)",
                      count, count / LANES, EXPECTED_CHANNELS));
       $display("BENCH FAIL");
+
+      // The run stops at its next wait, so nothing of it may follow the verdict
       $finish;
+      forever
+        @(negedge core_clk);
     end
     set_channels(count);
     note($sformatf("the block has %0d channels, %0d a lane, as the bench expects", channels, lane_channels));
