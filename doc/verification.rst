@@ -34,10 +34,15 @@ Structure
    * - ``tb/sdvmux_tb.sv``
      - clocks, resets, reset-time port rules, and the runs
 
-At start-up the bench finds ``CHANNELS`` from the ports, without overriding or reading the
-parameter: a ring read of ``CAPACITY[c]`` for c = 24, 28, ... is answered NAK from c = ``CHANNELS``
-on. Every channel number, lane split and ``tdest`` width follows from it, so the bench runs any
-legal ``CHANNELS``. Stimulus comes from the bench's own generator, seeded by ``+seed``.
+The bench is built for one channel count, which the build's design JSON gives as
+``SDVMUX_EXPECTED_CHANNELS`` under the bench's defines (24 for ``sdvmux``, 32 for ``sdvmux32``).
+The define is required, so a bench built without it does not compile. At start-up the bench checks
+the count at the ports, without overriding or reading the parameter: a ring read of ``CAPACITY[c]``
+is answered NAK exactly from c = ``CHANNELS`` on, so reads of ``CAPACITY`` at the expected count
+minus one and at the expected count settle it. When they do not match, the bench finds the count
+from c = 0 upwards, prints it beside the expected one and ends the run with ``BENCH FAIL``. Every
+channel number, lane split and ``tdest`` width follows from the count, and every run prints it with
+the channels a lane. Stimulus comes from the bench's own generator, seeded by ``+seed``.
 
 Inputs are driven and outputs sampled on the falling edge, half a cycle from the edges on which
 the block samples and drives, so the bench behaves the same on RTL and on netlists without
@@ -105,8 +110,8 @@ Rules checked in every run
        release (600 and the reset synchronizer), with every ``tready`` and
        ``session_command_ready`` rising in one cycle
    * - Egress
-     - 47 words a packet, ``tlast`` on word 46 only, ``tdest`` constant, a word held until taken,
-       no ``tvalid`` in reset
+     - 47 words a packet, ``tlast`` on word 46 only, ``tdest`` constant and below the channels a
+       lane, a word held until taken, no ``tvalid`` in reset
    * - Session port
      - one status a command, in order, within 64 cycles, held until taken;
        ``session_command_ready`` low while a status is owed; status fields and reserved bits
@@ -116,6 +121,96 @@ Rules checked in every run
        reset
    * - All
      - no control output unknown once its domain's reset has acted
+
+Channel count
+-------------
+
+The two builds share the RTL and the bench and differ in the channel count alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``SDVMUX_CHANNELS`` and ``SDVMUX_EXPECTED_CHANNELS``
+     - Channels a lane
+     - ``tdest`` values
+   * - ``sdvmux``
+     - 24
+     - 6
+     - 0 to 5
+   * - ``sdvmux32``
+     - 32
+     - 8
+     - 0 to 7
+
+``tdest`` is 3 bits wide in both builds. Every run prints the count that it found at start-up with
+the channels a lane. At its end it prints one line for each egress lane with the number of
+forwarded data packets, rewritten PMT packets, PATs, JOINs and LEAVEs answered OK for each
+``tdest``, and a line with the ``tdest`` values that each lane carried, so each log shows which
+channels the run reached at its count.
+
+The workload ends with a check of every channel, and fails the run when a channel lacks any of
+these:
+
+* a JOIN answered OK before the load phase (all 256 sessions join, on channel s mod ``CHANNELS``);
+* a LEAVE and a JOIN under load (each channel in turn gives one of its sessions to the next channel
+  of its lane);
+* a rewritten PMT packet on its lane and ``tdest``;
+* a PAT under load.
+
+A lane that never carried one of its ``tdest`` values fails on its own. When every channel passes,
+the run prints ``workload: all 32 channels joined, left and joined under load, with rewritten PMTs
+and PATs`` (24 at 24 channels) beside the note that every session joined. The check was seen to
+fail on two copies of the bench at 32 channels. With the load phase stopped one channel early,
+channel 31 had no LEAVE and channel 24 no JOIN under load. With the monitor reading only the low
+two bits of ``tdest``, the scoreboard failed from the first PAT on, and the end check found 16 of
+the 32 channels without PMTs or PATs and every lane with only ``tdest`` 0 to 3.
+
+A bench built for one count fails every run on RTL built at the other. We ran the sign-off's bench
+check with a copy of ``designs/sdvmux32.json`` whose ``SDVMUX_CHANNELS`` was 24 (the bench still
+expecting 32) and a configuration that pointed at it, neither kept. All twelve runs failed, each
+with::
+
+    the block has 24 channels (6 a lane), the bench was built for 32 (SDVMUX_EXPECTED_CHANNELS)
+
+That run was made on the bench before the wait that follows ``$finish``, so the start-up note was
+printed after ``BENCH FAIL``. With the wait, ``BENCH FAIL`` is the last line. Both directions were
+then built by hand with the sign-off's Verilator options (the C++ at ``-O0``), and all twelve runs of each failed with
+that line as their last but one, and with ``the block has 32 channels (8 a lane), the bench was
+built for 24`` for the bench of 24 on RTL at 32.
+
+The sign-off's bench and coverage checks at 32 channels
+(``signoff run signoff/sdvmux32.toml --only lock,design,bench,coverage``) ran on commit 6760ca3,
+whose bench differs from the current one only in the wait after ``$finish`` above, and the mutant
+check on commit 0a0f3c8 (section on surviving mutants below). At 24 channels
+the twelve runs of the current bench passed in Verilator by hand (at ``-O0``, so their times are not
+given), and the sign-off's bench, coverage and mutant checks have not been run on it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Runs passed
+     - Simulation (s)
+     - Lines covered
+     - Branches covered
+     - Mutants caught (all, control)
+   * - ``sdvmux32``
+     - 12 of 12
+     - 24.9
+     - 99.5% (1,983 of 1,993)
+     - 98.7% (755 of 765)
+     - 27 of 30, 18 of 20
+   * - ``sdvmux``
+     - 12 of 12, by hand
+     - not measured
+     - not run
+     - not run
+     - not run
+
+At 32 channels ``workload``, ``random +seed=3``, ``stall``, ``switchover`` and ``limits`` carried
+every ``tdest`` from 0 to 7 on every lane. The other runs aim at fewer channels (``reset_sweep``
+sends no packets).
 
 Runs
 ----
@@ -137,10 +232,11 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - Latency and throughput
      - 7
    * - ``+test=workload``
-     - all lanes full without gaps, all 256 sessions joined (11 a channel at 24 channels), one packet
-       in 16 forwarded (within the committed bandwidth), PMTs on every channel, PATs every 4 to 7 x 256
-       cycles, 24 LEAVE and JOIN pairs under load; prints
-       ``FIGURE ingress_cycles_per_packet`` and fails above 47 or on any buffer drop
+     - all lanes full without gaps, all 256 sessions joined (11 a channel at 24 channels, 8 at 32),
+       one packet in 16 forwarded (within the committed bandwidth), PMTs on every channel, PATs every
+       4 to 7 x 256 cycles, one LEAVE and JOIN pair under load for each channel; prints
+       ``FIGURE ingress_cycles_per_packet`` and fails above 47, on any buffer drop, and on any channel
+       without the activity that the channel count section lists
      - Ingress, Egress, PAT
      - 1
    * - ``+test=switchover``
@@ -579,6 +675,22 @@ port checks fail on their own, from burst 1 on. The whole sign-off ``signoff-4``
 (``runs/signoff-4.rst``) ran the mutant check with these steps: it caught 27 of 30 mutants (90%)
 and 19 of 20 of control logic (95%), the survivors being 17, 19, 28 and 107 below.
 
+The mutant check of ``sdvmux32`` (``signoff run signoff/sdvmux32.toml --only mutants`` on commit
+0a0f3c8) caught 27 of 30 mutants over all modules (90%, with 1 more proved equivalent and
+replaced) and 18 of 20 in control logic (90%). Its draw differs from that of ``sdvmux`` in places,
+because the expressions that depend on the count differ. Mutants 16 and 94 of that draw make
+``CAPACITY`` of every channel answer NAK, and the start-up check stops every run on them. The
+survivors are 17, 19 and 107 as at 24 channels, 28 on channel 12 (lane 1, channel 4 of the lane),
+and 109 of the control draw:
+
+* Mutant 109 inverts ``close_next`` where ``pmt_rewrite`` of ingress lane 2 registers
+  ``close_found``. The flag then alternates from word to word, so a close found at word 1 of a
+  continuation packet (a second ``elementary_PID`` byte against the top bits written) is lost by
+  word 46, and the section stays open. The split fields step makes that close on lane 0 and the
+  write-back close step on lane 1, and no step makes it on lanes 2 and 3. A run of the write-back
+  close step on lane 2 would reach the mutant. It has not been added, so mutant 109 stays a
+  survivor of the draw at 32 channels.
+
 Mutants 0 and 30 change the PMT section handling of one lane and are left to the PMT sections
 run. Mutants 17 and 19 change no output in functional mode, whatever the inputs, 28 shows only
 after 16.7 million cycles, and mutant 107 of the control draw changes no output:
@@ -601,8 +713,8 @@ after 16.7 million cycles, and mutant 107 of the control draw changes no output:
        its own grant. A read in the cycle after a grant changes the macro's output only after that
        capture, so no pattern of writes and reads gives another output.
    * - 28
-     - bit 7 of the PAT period count of channel 10 (lane 1, channel 4 of the lane) taken as 1 in
-       the count's saturation check
+     - bit 7 of the PAT period count of channel 10 at 24 channels, 12 at 32 (lane 1, channel 4 of
+       the lane), taken as 1 in the count's saturation check
      - The count then stops at 0xFF7F instead of 0xFFFF. With ``PAT_INTERVAL`` 0xFF7F both counts
        make the PAT due in the same cycle, so only an interval of 0xFF80 or more shows the change,
        after 0xFF80 x 256 = 16,744,448 cycles without a PAT on the channel. The bench runs about
@@ -617,6 +729,10 @@ Run lengths
 -----------
 
 Measured in Verilator 5.046 on the RTL at ``CHANNELS`` = 24, one run at a time on a loaded machine.
+The columns at 32 are from the sign-off's bench check of ``sdvmux32`` on commit 6760ca3, four runs at
+a time, 24.9 s for all twelve. Its ``workload`` has a LEAVE and JOIN pair for each of the 32
+channels, where the bench of before had 24 pairs at either count (23,411 cycles at 32). At 24
+channels the new ``workload`` takes 22,883 cycles.
 The runs took 284,542 core cycles together before the steps for PMT sections and the later
 limits steps, 336,392 with the figures of the table. The wall times are from that loaded machine,
 except for ``models``, ``pmt`` and ``limits``, which changed later. In its first sign-off run all eleven runs took 7.3 s
@@ -637,42 +753,68 @@ included.
    * - Run
      - Core cycles
      - Wall time (s)
+     - Core cycles at 32
+     - Wall time at 32 (s)
    * - ``latency``
      - 6,502
      - 0.7
+     - 6,934
+     - 0.4
    * - ``workload``
      - 22,101
      - 2.5
+     - 25,916
+     - 1.8
    * - ``switchover``
      - 24,376
      - 2.6
+     - 25,835
+     - 1.4
    * - ``pmt``
      - 30,538
      - 1.4
+     - 31,594
+     - 2.2
    * - ``stall``
      - 16,720
      - 1.9
+     - 17,805
+     - 1.0
    * - ``models``
      - 32,564
      - 1.1
+     - 33,941
+     - 3.3
    * - ``errors``
      - 6,886
      - 0.8
+     - 7,198
+     - 0.5
    * - ``ring``
      - 17,939
      - 1.9
+     - 20,214
+     - 1.2
    * - ``reset``
      - 26,680
      - 3.0
+     - 28,523
+     - 2.0
    * - ``reset_sweep``
      - 28,484
      - 3.1
+     - 28,931
+     - 2.3
    * - ``random +seed=3``
      - 19,519
      - 2.3
+     - 20,886
+     - 1.7
    * - ``limits``
      - 104,083
      - 8.3
+     - 98,909
+     - 7.1
 
 Readings of the specification
 -----------------------------
@@ -755,6 +897,6 @@ Not covered
 -----------
 
 * Saturation of the 16-bit counters, which needs 65,535 events.
-* ``CHANNELS`` other than the block's own value, since the bench does not override parameters. The
-  bench follows whatever value the block has.
+* A ``CHANNELS`` other than that of the two builds, since the bench does not override parameters
+  and each build compiles the bench for its own count.
 * Scan and test mode, which the scan shift simulation covers.
