@@ -35,9 +35,11 @@ Hold buffers
 ------------
 
 The repair names every buffer or delay cell it inserts for hold ``holdN``, and the flow then
-prefixes it with its stage (``cts_hold_hold27146``, ``grt_hold_``, ``eco_hold_``). The check
-reads the DEF and the cell LEF, counts the instances whose whole name matches
-``((cts|grt|eco)_hold_)?hold[0-9]+``, and compares
+prefixes it with its stage (``cts_hold_hold27146``, ``grt_hold_``, ``eco_hold_``). The buffers
+that the hold repair puts behind an input port's split first (``port_branchN``), and which it may
+then make delay cells, count as hold cells too. The check reads the DEF and the cell LEF, counts
+the instances whose whole name matches ``((cts|grt|eco)_hold_)?(hold|port_branch)[0-9]+``, and
+compares
 their area with the area of all standard cells. Fill, decap and tap cells (LEF class
 ``CORE SPACER`` or ``CORE WELLTAP``, or a fill, decap or tap master) and macros are left out of
 the cell area. Macro LEFs are found by name in the platform and then in the kit. RTL names that

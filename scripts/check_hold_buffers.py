@@ -10,7 +10,7 @@ KIT_MACRO_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2
 DEFAULT_LEFS = [os.path.join(PLATFORM_LEF, "sg13g2_stdcell.lef")]
 
 LIMIT_PCT = 10.0
-HOLD_NAME = r"((cts|grt|eco)_hold_)?hold[0-9]+"
+HOLD_NAME = r"((cts|grt|eco)_hold_)?(hold|port_branch)[0-9]+"
 EXCLUDED_CLASSES = {"CORE SPACER", "CORE WELLTAP", "ENDCAP"}
 EXCLUDED_MASTER = re.compile(r"(^|_)(fill|filler|decap|tap|tapcell)(_|$)", re.I)
 
