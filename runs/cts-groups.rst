@@ -76,7 +76,7 @@ The group balance now has nothing to do in functional mode.
      - 2.891
      - 2.399
      - 15
-   * - ``sdvmux`` now
+   * - ``sdvmux``, ``closure-6``
      - 2.395
      - 2.398
      - 2.383
@@ -88,12 +88,54 @@ The group balance now has nothing to do in functional mode.
      - 2.458
      - 2.462
      - 18
-   * - ``sdvmux32`` now
+   * - ``sdvmux32``, ``sizing-32``
      - 2.455
      - 2.493
      - 2.458
      - 2.462
      - 0
+   * - ``sdvmux32``, ``closure32-1``
+     - 2.537
+     - 2.540
+     - 2.532
+     - 2.531
+     - 0
 
 In test mode the scan clocks' trees still differ by up to 0.3 ns before the balance, which brings
 them within 0.04 ns, as before.
+
+On the routed layouts (``make group-latency``, slow corner, functional mode, the router's
+extraction) every register's clock arrival gives, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean (median) arrival, ns
+     - Group 0
+     - Group 1
+     - Group 2
+     - Group 3
+     - Ring
+   * - ``closure-5``
+     - 2.727 (2.728)
+     - 2.818 (2.810)
+     - 2.760 (2.758)
+     - 2.749 (2.740)
+     - 1.338
+   * - ``closure-6`` (``sdvmux``)
+     - 2.214 (2.213)
+     - 2.281 (2.270)
+     - 2.264 (2.266)
+     - 2.219 (2.210)
+     - 1.354
+   * - ``closure32-1`` (``sdvmux32``)
+     - 2.333 (2.334)
+     - 2.386 (2.381)
+     - 2.347 (2.348)
+     - 2.335 (2.321)
+     - 1.366
+
+So ``core_clk``'s registers arrive about 0.5 ns earlier than on ``closure-5``, below release
+1.1's 2.30 ns. The hold cells fell from 30,446 to 26,376 um2 on ``sdvmux`` with the port rule in
+as well (``runs/closure-6.rst``). The sign-off's own figures for the clock latency and the port
+slack are in ``runs/signoff-7.rst`` and ``runs/signoff32-1.rst``.
