@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show. A second review
 of the plan added six cases (rows S1 to S6), and the review of the change for PMT sections over
-several packets added rows S7 to S19. The table keeps each failing case, its severity, the
+several packets added rows S7 to S19, and the review of the plan for the derivative ``sdvmux32``
+rows D1 to D5. The table keeps each failing case, its severity, the
 fix or the reason for none, and the bench run (``+test=NAME`` of ``sdvmux_tb``), model or layout
 run that covers it. Rows marked open are still open and are listed in the README.
 
@@ -245,3 +246,48 @@ run that covers it. Rows marked open are still open and are listed in the README
      - minor
      - The packets of a section are a burst and must keep to the burst bound under Egress (row S3).
      - ``limits`` (burst bound) and ``pmt`` step buffer drop
+   * - D1
+     - Only the sign-off's design JSON would carry the channel count. Synthesis, the equivalence
+       reference and the bench would build 24 channels for ``sdvmux32``, and every port has the same
+       width at 24 and 32, so CI would pass on the wrong design and the outline would be sized from it.
+     - serious
+     - One define, ``SDVMUX_CHANNELS``, which ``rtl/sdvmux.sv`` requires for its parameter, passed
+       from each build's design JSON to synthesis, the equivalence and the bench. Synthesis checks its
+       register record for the count (``scripts/check_channels.py``), and each bench run is told the
+       count it expects (``SDVMUX_EXPECTED_CHANNELS``) and fails on another.
+     - ``check_channels.py`` fails on the 24-channel record for 32 and the converse; every bench run
+       fails at 32 on RTL built at 24 and the converse; ``make equiv-faults-sdvmux32`` decides the
+       reference built at 24 as not equivalent
+   * - D2
+     - The stagger groups are fixed in ``rtl/sdvmux.sv``, counted at 24 channels. At 32 the added
+       registers leave the groups about 8.9% apart, and no one assignment meets 5% for both builds.
+     - serious
+     - The assignment follows ``CHANNELS``: from 32 channels lane 0's PMT rewrite moves to group 3
+       and lane 2's parse state to group 2. At 24 the assignment is unchanged.
+     - stitched chains of both builds in ``scripts/check_targets.py`` (4.02% and 2.54%)
+   * - D3
+     - Every ``targets.`` row of ``signoff/pending`` was an expected failure of whichever build ran,
+       so ``sdvmux``'s utilization row would let ``sdvmux32`` pass above the band and fail inside
+       it, and a row of one build breaks the other's CI.
+     - serious
+     - Our own rows are keyed ``NAME.targets.CHECK``, and each build's targets take only its own.
+     - ``make targets-sdvmux32`` and the floorplan check of ``make signoff-sdvmux32`` pass with
+       ``sdvmux.targets.utilization`` in the list, and ``sdvmux``'s still fail on exactly that row
+   * - D4
+     - The frozen outline, the supply-tap file of the drop maps, the equivalence's synthesis stages,
+       the chain table and the view check's name sat at one fixed path each, so ``sdvmux32`` would
+       be floorplanned on ``sdvmux``'s die, and freezing its outline would move ``sdvmux`` off its
+       locked die area.
+     - serious
+     - Each build has its own outline (``flow/outline_NAME.tcl``), taps (``build/NAME/pnr``),
+       stages, chain table (``doc/scan_chains_NAME.rst``) and view name, chosen by the build.
+     - ``sdvmux``'s floorplan, pins, grid and placement DEFs after the derivative's freeze are
+       byte for byte those of ``closure-5``; ``lock`` passes for both builds
+   * - D5
+     - The outline tool aims at 52.00% and rounds to the nearest row and site, so a layout can read
+       52.01 to 52.05% on the very run that sized it, and nothing checks the floor of the band.
+     - minor
+     - The tool aims at 51.75% and rounds up, and the frozen check holds the band of 51.5% to
+       52.0%.
+     - ``tests/cases/targets/self_test`` (layouts below and above the band fail); ``closure32-1``
+       at 51.63%
