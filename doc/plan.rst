@@ -17,12 +17,14 @@ Rates
 
 * An ingress lane moves one 32-bit word a cycle, so a 188-byte packet takes 47 cycles. That is
   3.84 Gbit/s a lane and 15.36 Gbit/s for the four.
-* The block is built with ``CHANNELS = 24``. Each egress lane carries ``CHANNELS/4`` = 6
-  channels, so channel c goes out on egress lane c / 6.
-* 24 channels of 38.8 Mbit/s carry 931.2 Mbit/s, so at full load about 6% of the ingress packets
-  are forwarded.
-* An egress lane carries 6 x 38.8 = 232.8 Mbit/s. A packet is 1,504 bits, so that is one packet
-  every 775 cycles on average.
+* ``sdvmux`` is built with ``CHANNELS = 24`` and ``sdvmux32`` with 32. Each egress lane carries
+  ``CHANNELS/4`` channels (6 or 8), so channel c goes out on egress lane c / (CHANNELS/4).
+* 24 channels of 38.8 Mbit/s carry 931.2 Mbit/s and 32 channels 1,241.6 Mbit/s, so at full load
+  about 6% or 8% of the ingress packets are forwarded.
+* An egress lane carries 6 x 38.8 = 232.8 Mbit/s at 24 channels and 8 x 38.8 = 310.4 Mbit/s at
+  32. A packet is 1,504 bits, so that is one packet every 775 or 581 cycles on average, against
+  the one packet every 49 cycles that a lane can send, so each channel's 38.8 Mbit/s is carried
+  with room at both counts.
 * The lookup serves four headers in 47 cycles on average, but takes one a cycle in bursts, since
   all four lanes can present a header in the same cycle.
 
