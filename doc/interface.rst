@@ -5,9 +5,13 @@ This document specifies everything that can be seen at the ports of ``sdvmux`` a
 registers, fully enough to verify the block from its ports alone. Where two requests can meet on
 one address or resource, the outcome is given, or the order is stated to be free.
 
-The block has one parameter, ``CHANNELS`` (24 to 48, a multiple of 4). Each egress lane carries
-``CHANNELS/4`` channels, so the channel width within a lane is ``clog2(CHANNELS/4)`` bits. The
-figures below are for the build, ``CHANNELS = 24``: six channels a lane and a 3-bit ``tdest``.
+The block has one parameter, ``CHANNELS`` (24 to 48, a multiple of 4), which each build sets
+through the define ``SDVMUX_CHANNELS``. Each egress lane carries ``CHANNELS/4`` channels, so the
+channel width within a lane is ``clog2(CHANNELS/4)`` bits. Two builds are released: ``sdvmux``
+with ``CHANNELS = 24`` (six channels a lane, ``tdest`` 0 to 5) and ``sdvmux32`` with
+``CHANNELS = 32`` (eight a lane, ``tdest`` 0 to 7), both with a 3-bit ``tdest``. The figures below
+are given for 24 channels; at 32, channel c is carried on egress lane ``c / 8`` and every
+per-channel register and count runs to channel 31.
 
 Conventions
 -----------
@@ -172,7 +176,7 @@ Tables and sessions
 -------------------
 
 A session is one switched program, named by its 8-bit tag (256 sessions). While joined, a session
-belongs to one channel (0 to ``CHANNELS-1``), and channel c is carried on egress lane ``c / 6``
+belongs to one channel (0 to ``CHANNELS-1``), and channel c is carried on egress lane ``c / 6`` (``c / 8`` at 32 channels)
 with ``tdest = c mod 6``. A session's packets must all arrive on one ingress lane. Packets of one
 session on different lanes are processed, but their relative order is not kept.
 
