@@ -31,6 +31,8 @@ endif
 OUTLINE := flow/outline_$(DESIGN).tcl
 CHAIN_TABLE := doc/scan_chains_$(DESIGN).rst
 VIEW := $(DESIGN)
+# The layout picture and the drop maps: doc/ for sdvmux, doc/sdvmux32/ for the derivative
+IR_IMAGES := $(if $(filter sdvmux,$(DESIGN)),doc,doc/$(DESIGN))
 
 # A target of another build: make TARGET-NAME runs make DESIGN=NAME TARGET
 $(foreach build,$(BUILDS),%-$(build)):
@@ -347,9 +349,6 @@ targets: $(PNR)/5_global.odb
 	python3 scripts/check_targets.py --def $(PNR)/5_global.def --chains $(PNR)/scan_chains.json \
 	  --settings flow/kit.tcl --settings flow/floorplan.tcl --settings flow/detail.tcl \
 	  $(if $(PLACED_TARGET_MISSES),--expect-fail $(BUILD)/placed_target_misses.txt)
-
-# The drop maps: doc/ir_*.png for sdvmux, doc/sdvmux32/ir_*.png for the derivative
-IR_IMAGES := $(if $(filter sdvmux,$(DESIGN)),doc,doc/$(DESIGN))
 
 # MODELS
 ifneq ($(wildcard model/murphi/model.mk),)

@@ -830,12 +830,12 @@ def table_worst(timing, kinds, templates, conditions, worst):
     return worst(values) if values else None
 
 
-def liberty_figures(corner, library, sdc, driver):
+def liberty_figures(corner, library, sdc, driver, name):
     """The figures that the checks compare: per port its arcs at the SDC's drive and load."""
     templates = {group.names[0]: group for group in library.all("lu_table_template")}
     cells = library.all("cell")
-    if len(cells) != 1 or cells[0].names != [arguments.name]:
-        raise ParseError(f"the {corner} view holds the cells {[cell.names for cell in cells]}, not {arguments.name} alone")
+    if len(cells) != 1 or cells[0].names != [name]:
+        raise ParseError(f"the {corner} view holds the cells {[cell.names for cell in cells]}, not {name} alone")
     pins = liberty_pins(cells[0])
 
     def slew(port, edge):
@@ -1003,7 +1003,7 @@ def check_liberty(arguments, design, report):
     for corner in arguments.liberty_corners:
         path = os.path.join(arguments.views, f"{arguments.name}_{corner}.lib")
         library = read_liberty(path)
-        views[corner] = (path, library, liberty_figures(corner, library, sdc, Driver(corner, cell, pin)))
+        views[corner] = (path, library, liberty_figures(corner, library, sdc, Driver(corner, cell, pin), arguments.name))
     budget_corners = [corner for corner in arguments.liberty_corners
                       if corner == BUDGET_CORNER or corner in HOLD_CORNERS]
     arrivals = reference_arrivals(arguments, design, sdc, budget_corners)
