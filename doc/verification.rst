@@ -916,6 +916,24 @@ proof fails it.
        ``A_DIN[0]``, the program list macro's ``A_ADDR[7]`` and ``egress1_tdest[1]``, within 40
        cycles of reset (``runs/equiv-faults.rst``)
 
+Open failure: switchover from the all-ones start
+-------------------------------------------------
+
+The sign-off's gate-level check of ``sdvmux`` (``signoff-7``) runs every run from three random
+starts and from all ones. The switchover run from all ones (``+verilator+rand+reset+1``,
+``+verilator+seed+1``) fails on the synthesized and on the final netlist::
+
+  ERROR at 163480 ns, core cycle 19616: egress lane 1: data packet at cycle 19570 went ahead of
+  the PAT of channel 8 flip 3 (status at cycle 19212)
+
+The RTL fails it in the same way with the same arguments, so the layout is not the cause. The RTL
+of ``sdvmux`` is that of release 1.2, which passed every gate-level run with the bench of its
+release. This bench's shorter start-up puts every later stimulus into other cycles, and this start
+reaches the case for the first time, in the step where a JOIN on a stalled lane answers in time.
+It has not been analysed whether the block sends the data packet before the flip PAT, against the
+ordering rule of the interface specification, or whether the scoreboard misjudges the case. The
+run stays as it is. ``sdvmux32`` passed all 24 gate-level items of ``signoff32-1``.
+
 Not covered
 -----------
 
