@@ -272,9 +272,9 @@ corner.
      - 2.74 mV (0.25%) / 2.44 mV (0.23%)
    * - ``sdvmux``
      - shift (random data on every chain)
-     - @@S7:shift peak power@@
-     - @@S7:shift drop at the peak, VDD / VSS@@
-     - @@S7:shift drop at 1.25 times, VDD / VSS@@
+     - 39.7 mW (final netlist, slow corner)
+     - 1.53 mV (0.14%) / 1.34 mV (0.12%)
+     - 1.91 mV (0.18%) / 1.68 mV (0.16%)
    * - ``sdvmux32``
      - functional (the sustained run)
      - 58.6 mW (whole run on the final netlist, slow corner)
@@ -282,9 +282,9 @@ corner.
      - 3.30 mV (0.31%) / 3.13 mV (0.29%)
    * - ``sdvmux32``
      - shift (random data on every chain)
-     - @@S32:shift peak power@@
-     - @@S32:shift drop at the peak, VDD / VSS@@
-     - @@S32:shift drop at 1.25 times, VDD / VSS@@
+     - 42.8 mW (final netlist, slow corner)
+     - 1.66 mV (0.15%) / 1.42 mV (0.13%)
+     - 2.08 mV (0.19%) / 1.78 mV (0.16%)
 
 Release 1.2 drew 56.4 mW in the sustained run and 39.9 mW in shift, release 1.1 57.2 mW and
 41.5 mW, and release 1.0 58.1 mW and 41.5 mW.
@@ -353,19 +353,19 @@ Clocks
      - 8.333 ns (120 MHz)
      - asynchronous to ``ring_clk``
      - functional
-     - @@S7:core_clk mean arrival, slow / typ / fast@@
+     - 2.21 / 1.39 / 0.93
      - 2.34 / 1.49 / 1.00
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - asynchronous to ``core_clk``
      - functional
-     - @@S7:ring_clk mean arrival, slow / typ / fast@@
+     - 1.35 / 0.84 / 0.55
      - 1.37 / 0.86 / 0.56
    * - ``scan_clk0`` to ``scan_clk3``
      - 50 ns (20 MHz)
      - one tester at fixed offsets, rising at 0, 6, 12 and 18 ns in shift and in phase in capture
      - shift, capture
-     - @@S7:scan_clk0 to 3 mean arrivals, slow / typ / fast@@
+     - 2.22, 2.28, 2.29 and 2.23 / 1.38, 1.43, 1.43 and 1.38 / 0.91, 0.95, 0.94 and 0.92
      - 2.25, 2.28, 2.25 and 2.39 / 1.41, 1.43, 1.40 and 1.49 / 0.94, 0.96, 0.93 and 1.00
 
 The arrivals are those of the sign-off on the routed layouts. The chip's clock at the registers on
@@ -426,14 +426,14 @@ group of the core and one for the ring domain. The sign-off measures these figur
      - ``sdvmux``
      - ``sdvmux32``
    * - skew over all registers
-     - @@S7:clock skew over all registers@@
+     - 0.433 ns
      - 0.337 ns
    * - port skew, the port registers from their mean at the slow corner (limit 0.5 ns on
        ``core_clk``, 1.5 ns on the scan clocks)
-     - @@S7:port skew@@
+     - 0.265 ns
      - 0.182 ns
    * - clock slew at the typical corner
-     - @@S7:clock slew, typical corner@@
+     - 72 ps
      - 77 ps
 
 The timing views give the insertion delay as the clock tree path of each clock pin.

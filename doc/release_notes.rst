@@ -1,38 +1,213 @@
-Release notes: sdvmux 1.2
+Release notes: sdvmux 2.0
 =========================
 
-Release 1.2 hands ``sdvmux``, the video core of the edge QAM chip, to chip integration as one
-flat hard block in IHP SG13G2 at 120 MHz, on the outline of release 1.0. Like 1.1 it recovers cell
-area on that outline; where 1.1 changed only the layout flow, 1.2 also changes the lookup's RTL,
-and the placed netlist is proved equal to release 1.0's RTL, so its function at the ports is that
-of 1.0 and 1.1. The integration notes (``doc/integration.rst``) are the document to read first.
+Release 2.0, in preparation, hands two builds of the video core of the edge QAM chip to chip integration, each one
+flat hard block in IHP SG13G2 at 120 MHz with 11 SRAMs. ``sdvmux`` carries 24 channels, six on
+each egress lane, on the outline of release 1.0. The new derivative ``sdvmux32`` carries the 32
+channels of the requirements, eight a lane, from the same RTL on an outline of its own. The
+integration notes (``doc/integration.rst``) are the document to read first.
 
 Release
 -------
 
-=======================  ====================================================================
-Item                     Value
-=======================  ====================================================================
-layout                   ``closure-5``, the layout of commit ab4459a (``runs/closure-5.rst``)
-release run              ``release-1.2`` (``runs/release-1.2.rst``):
-                         ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
-                         fe21ff2 with an empty ``build/``: ``SIGNOFF PASS``, 30 checks, the
-                         same DEF as ``closure-5``, every own check passed with utilization
-                         the listed miss
-whole sign-off           ``signoff-6`` (``runs/signoff-6.rst``): ``SIGNOFF PASS``, 29 checks,
-                         with ``--record``; ``runs/signoff.csv`` holds its figures
-pending items            ``targets.utilization`` (52.86% against 52.0%), our own row; the
-                         sign-off has nothing pending
-release 1.1              commit b06f868, layout ``closure-4`` (``runs/release-1.1.rst``)
-release 1.0              commit 143c47d, layout ``closure-3``
-=======================  ====================================================================
+.. list-table::
+   :header-rows: 1
 
-``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of a release commit rebuilds that
-release. Commits after ab4459a change records and documents only; the layout's inputs (RTL,
-constraints, flow, tool files) are those of ab4459a.
+   * - Item
+     - ``sdvmux``
+     - ``sdvmux32``
+   * - layout
+     - ``closure-6`` (``runs/closure-6.rst``)
+     - ``closure32-1`` (``runs/closure32-1.rst``)
+   * - whole sign-off, with ``--record``
+     - ``signoff-7`` (``runs/signoff-7.rst``): failed ``gatesim`` on the switchover run from the
+       all-ones start; not signed off
+     - ``signoff32-1`` (``runs/signoff32-1.rst``): ``SIGNOFF PASS``
+   * - release run from a fresh clone
+     - not run for 2.0 (release 1.2's was ``release-1.2``)
+     - not run (open)
+   * - pending items
+     - ``sdvmux.targets.utilization`` (our own row)
+     - none
+   * - views
+     - ``sdvmux.*`` in ``build/sdvmux/views``
+     - ``sdvmux32.*`` in ``build/sdvmux32/views``, with the cell, macro, module and design named
+       ``sdvmux32``
 
-What changed from 1.1
----------------------
+Both layouts were built from commit 0d019f1; later commits change records, documents and checks
+that do not touch the layout. Release 1.2 (commit fe21ff2, layout ``closure-5``), 1.1 (b06f868)
+and 1.0 (143c47d) stay buildable from their release commits, with the lock file of ``sdvmux32``
+taken from main first (README, "Release").
+
+New in 2.0: the derivative sdvmux32
+-----------------------------------
+
+* The channel count is one define, ``SDVMUX_CHANNELS``, set by each build's design JSON
+  (``designs/``) for synthesis, the equivalence and the bench. The RTL has no default, synthesis
+  checks the count in its register record, and the bench is told the count it expects and fails
+  on another.
+* At 32 channels synthesis gives 69,084 cells and 19,354 registers (65,572 and 18,234 at 24).
+  The egress lanes, the configuration registers, the controller and the lookup grow
+  (``doc/plan.rst``, "Cell count").
+* The stagger groups follow the count: from 32 channels lane 0's PMT rewrite and lane 2's parse
+  state change groups, and the groups lie 2.54% apart.
+* The outline was sized from a routed layout of the derivative made with the whole flow
+  (``runs/sizing-32.rst``) and frozen at 3283.68 x 2192.40 um; the closing layout sits at 51.63%.
+  Edges, layers, macro orientation and the tap rule are those of ``sdvmux``.
+* Every view carries the build's name, so a chip can hold both builds.
+
+What changed for sdvmux since 1.2
+---------------------------------
+
+* The hold repair keeps each input port's net, its buffer and the point where the port's fanout
+  splits out of its reach, after giving each load behind the split a buffer of its own
+  (``flow/hold.tcl``). A port's hold delay now stands only on the branch that needs it: on every
+  ready port the delay cell feeds ``ready_seen`` alone. In 1.1 and 1.2 the port's buffer was
+  itself the delay cell, shared with the path to the output word, and that was the worst path.
+* The tree stage no longer hangs an SRAM's clock buffer on a clock mux's output. On ``closure-5``
+  egress buffer 2's clock buffer hung there, 1.5 mm from the mux, and made all of group 2 0.5 ns
+  late, so the group balance delayed the other three groups to match (``runs/cts-groups.rst``).
+  The balance now adds nothing in functional mode, and the registers' clock arrives about 0.5 ns
+  earlier.
+* The floorplan check holds the band of 51.5% to 52.0% once a build's outline is frozen, and the
+  outline tool aims at 51.75% and rounds up.
+* ``make equiv-faults`` decides deliberate bugs in release 1.0's RTL and in the RTL at 32 channels
+  as not equivalent (``runs/equiv-faults.rst``), where ``make equiv-release`` had failed on bad
+  copies only by running out of time.
+* The bench reports what each run carried on each lane and channel, and the workload checks every
+  channel for a join, a leave and join under load, a rewritten PMT and a PAT.
+* The RTL, constraints, macros, outline and taps are those of release 1.2, and the 24-channel
+  netlist of synthesis is byte for byte 1.2's.
+
+Sign-off figures
+----------------
+
+From the whole sign-off of each layout and the own checks of the same ``make signoff``:
+``signoff-6`` (1.2), ``signoff-7`` (2.0, ``sdvmux``) and ``signoff32-1`` (2.0, ``sdvmux32``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2, ``sdvmux`` (``closure-5``)
+     - 2.0, ``sdvmux`` (``closure-6``)
+     - 2.0, ``sdvmux32`` (``closure32-1``)
+   * - worst setup / hold, func, slow corner
+     - +0.485 / +0.316 ns
+     - +0.831 / +0.265 ns
+     - +0.818 / +0.262 ns
+   * - worst hold, fast corner, func / shift / capture
+     - +0.099 / +0.113 / +0.099 ns
+     - +0.084 / +0.097 / +0.076 ns
+     - +0.078 / +0.084 / +0.078 ns
+   * - latency, throughput
+     - 14 cycles; 47.0 a packet
+     - 14 cycles; 47.0 a packet
+     - 14 cycles; 47.0 a packet
+   * - power at the functional peak
+     - 56.4 mW
+     - 56.1 mW
+     - 58.6 mW
+   * - power at the shift peak
+     - 39.9 mW
+     - 39.7 mW
+     - 42.8 mW
+   * - static drop at 1.25 times the peak, func, VDD / VSS
+     - 0.26% / 0.23%
+     - 0.25% / 0.23%
+     - 0.31% / 0.29%
+   * - static drop at 1.25 times the peak, shift, VDD / VSS
+     - 0.18% / 0.16%
+     - 0.18% / 0.16%
+     - 0.19% / 0.16%
+   * - clock skew, slew, port skew, ``core_clk`` mean latency
+     - 0.406 ns, 74 ps, 0.241 ns, 2.72 ns
+     - 0.433 ns, 72 ps, 0.265 ns, 2.29 ns
+     - 0.337 ns, 77 ps, 0.182 ns, 2.39 ns
+   * - synthesized cells (without buffers), registers
+     - 65,572, 18,234
+     - 65,572, 18,234
+     - 69,084, 19,354
+   * - cells in the layout
+     - 88,334
+     - 87,384
+     - 91,075
+   * - cell area, utilization
+     - 1.833 mm2, 52.86%
+     - 1.823 mm2, 52.71%
+     - 1.935 mm2, 51.63%
+   * - hold cells (with the port branch buffers in 2.0)
+     - 3,114, 30,446 um2, 1.66%
+     - 2,547, 26,376 um2, 1.45%
+     - 2,578, 25,556 um2, 1.32%
+   * - worst data slew, slow corner (our session)
+     - 1.368 ns (session controller)
+     - 1.529 ns (input C of ``_055606_``, a ``sg13g2_nand3b_1``)
+     - 1.510 ns (``GATE`` of a clock gate of the lookup's counter queue)
+   * - scan
+     - 12 chains of 1,519 or 1,520 flops, groups within 4.02%, 4 lockups
+     - the same
+     - 12 chains of 1,612 or 1,613 flops, groups within 2.54%, 4 lockups
+   * - coverage, mutants
+     - 99.35% / 98.43%; 90%, 95%
+     - 99.35% / 98.56%; 90%, 95%
+     - 99.50% / 98.69%; 90%, 90%
+   * - DRC, LVS, antennas, routing
+     - clean (extra DRC rules out)
+     - clean (extra DRC rules out)
+     - clean (extra DRC rules out)
+
+The worst data slews are the largest slew at any data input in our timing session on the routed
+layout (slow corner, nominal SPEF, propagated clocks); the sign-off's electrical check finds no
+slew over its limit.
+
+Open items and known limits
+---------------------------
+
+* ``sdvmux`` is not signed off on ``closure-6``: ``signoff-7`` failed ``gatesim`` on the switchover
+  run from the all-ones start, on both netlists, and the RTL fails the same run. A data packet of
+  channel 8 leaves egress lane 1 ahead of the PAT of the channel's third flip at core cycle 19,616.
+  The RTL is release 1.2's; the 2.0 bench reaches the case for the first time. It has not been
+  analysed whether the RTL or the scoreboard is at fault (``runs/signoff-7.rst``). Release 1.2
+  stays the signed-off ``sdvmux`` until this is closed.
+* Three figures of ``closure-6`` are worse than release 1.2's, though within their limits: the
+  worst hold (+0.076 ns, capture, fast corner, against +0.099 ns), the clock skew (0.433 against
+  0.406 ns) and the port skew (0.265 against 0.241 ns).
+* The release run of ``sdvmux32`` from a fresh clone with an empty build has not been run.
+* ``sdvmux``'s utilization is 52.71% of the outline fixed at freeze, against the requirement's
+  52.0%, our own listed miss (``sdvmux.targets.utilization``). The change for PMT sections over
+  several packets, made after the freeze, added 1.70 points; 1.1, 1.2 and 2.0 took back 0.47, 0.51
+  and 0.15.
+* Mutants: 17, 19, 28 and 107 survive at both counts, with the reasons in
+  ``doc/verification.rst``. At 32 channels mutant 109 (``close_next`` of lane 2's PMT rewrite)
+  survives too, and no test for it has been added yet.
+* The sustained run forwards almost no elementary-stream packets: its random data packets carry
+  PIDs that are not in the sessions' rows, so the egress lanes carry mostly PMTs and PATs. The
+  functional power peak and its supply drop may therefore be understated, in every release so far.
+* ``make equiv-faults`` decides faults that show within about 40 cycles of reset; a fault that shows
+  only after the 600-cycle sweep that follows every reset still ends undecided.
+* Our own functional supply-drop solve (``make ir-crosscheck``) was not run on the new layouts.
+* DRC: the kit's extra rules and the density rules are not run by the sign-off at this size; the
+  SRAMs are black boxes to DRC and LVS.
+* Test: no test patterns are generated, so the fault coverage is not known. The scan shift
+  simulation checks shift through every chain; capture, the change of ``scan_en`` and the switching
+  of ``test_mode`` are not simulated.
+* Extraction: the kit's rules are nominal only, so there is one SPEF, and the sign-off's slow and
+  fast corners scale its capacitance by 1.12 and 0.88.
+* Power leaves out glitches, since the activity comes from a simulation without cell delays; the
+  macros' power comes from their Liberty models.
+* The timing views hold the functional mode only.
+* The burst bound and the open PMT section bound of ``doc/interface.rst`` are requirements on the
+  headend and the modulators; the block counts what goes past them and does not check them.
+* Channel counts other than 24 and 32 are neither built nor tested, and the stagger-group
+  assignment was balanced for those two alone.
+
+Earlier releases
+----------------
+
+
+Release 1.2: what changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The lookup reads its session channel array with one 256-way select, indexed by the session of
   the lane that the rotation picks, instead of one select for each lane
@@ -48,8 +223,8 @@ What changed from 1.1
 * The hand-off views are written from the new layout, with the same pins and the same 916 timing
   arcs; the scan chain order and its table are unchanged.
 
-What changed from 1.0 in 1.1
-----------------------------
+Release 1.1: what changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Macro pins with one constant share a tie cell again, up to eight pins within 40 um of one
   SRAM's edge, and the shared nets are kept whole. Ties fell from 2,349 to 476.
@@ -62,47 +237,8 @@ What changed from 1.0 in 1.1
 * The ECO stage's two repairs for ``closure-2`` (a rerouted clock net and six moved hold buffers)
   are retired, since their cells and nets are gone from the new layout.
 
-What it holds
--------------
-
-``make handoff`` builds the views from the checkout into ``build/views``; ``make signoff``
-builds them and checks them against the routed layout (``scripts/check_views.py``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Deliverable
-     - Where
-   * - layout, merged with the kit's cells and SRAMs
-     - ``sdvmux.gds``
-   * - abstract
-     - ``sdvmux.lef``
-   * - timing views at the slow, typical and fast corners, functional mode, each written with one
-       corner loaded
-     - ``sdvmux_slow.lib``, ``sdvmux_typ.lib``, ``sdvmux_fast.lib``
-   * - final netlist, fill left out
-     - ``sdvmux.v``
-   * - parasitics, the kit's one (nominal) extraction corner
-     - ``sdvmux_nom.spef``
-   * - constraints of each mode as the layout resolves them
-     - ``sdvmux_func.sdc``, ``sdvmux_shift.sdc``, ``sdvmux_capture.sdc``
-   * - scan chain order
-     - ``scan_chains.json``; ``doc/scan_chains.rst`` is its table, generated by
-       ``scripts/scan_table.py`` and checked against it
-   * - integration notes
-     - ``doc/integration.rst``
-   * - interface specification, plan, scan description, verification, design review, sign-off
-       checks of our own
-     - ``doc/interface.rst``, ``doc/plan.rst``, ``doc/scan.rst``, ``doc/verification.rst``,
-       ``doc/design_review.rst``, ``doc/signoff_checks.rst``
-   * - supply-drop maps at 1.25 times each mode's peak
-     - ``doc/ir_func_vdd.png``, ``doc/ir_func_vss.png``, ``doc/ir_shift_vdd.png``,
-       ``doc/ir_shift_vss.png``
-   * - RTL, bench, reference model, constraints, layout flow
-     - ``rtl/``, ``tb/``, ``model/``, ``constraints/``, ``flow/``
-
-Sign-off figures
-----------------
+Figures of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the whole sign-off of each release's layout and the own checks of the same ``make signoff``:
 ``signoff-4`` (1.0), ``signoff-5`` (1.1) and ``signoff-6`` (1.2).
@@ -136,39 +272,3 @@ The 2.04 ns of 1.0 is the slew at the channel select's ``sg13g2_nand4_1`` on its
 session on the routed layout (slow corner, nominal SPEF, propagated clocks). The sign-off's electrical check finds no slew over its
 limit in any of the three.
 
-Open items and known limits
----------------------------
-
-The first is the one listed miss of our own checks; none of the others fails a check of the
-sign-off or of our own, and each is a limit of what was checked or a margin to know of.
-
-* Utilization: 52.86% of the outline fixed at freeze, against the requirement's 52.0%. The change
-  for PMT sections over several packets, made after the freeze, added 106,839 um2 of cells in
-  synthesis (1.70 points). Release 1.1's flow took 29,437 um2 back (``runs/closure-4.rst``: the
-  repair after placement stands at the fanout limit's floor, shared ties gained 13.6k um2, delay
-  cells for hold and the tree 16.0k um2), and 1.2's single channel select 31,939 um2 more
-  (``runs/closure-5.rst``).
-* The port buffer of ``egress1_tready`` is a delay cell that holds the hold budget of its
-  ``ready_seen`` branch and also lies on the path to the output word, the worst functional path
-  (+0.485 ns). The same hazard stood on ``egress0_tready`` in 1.1 and on ``closure-2`` with six
-  buffers.
-* Hold cells take 30,446 um2, more than 1.1's 24,035 um2 and less than 1.0's 45,160 um2.
-* ``make equiv-release`` proves the netlist equal to 1.0's RTL; on two bad copies of that RTL it
-  ran out of its budget (``INCONCLUSIVE``, so the target failed) without naming the difference.
-* Mutants: 17, 19 and 28 over all modules and 107 in control logic survive the bench. 17, 19
-  and 107 change no output in functional mode, and 28 shows only after 16.7 million cycles,
-  beyond the bench's limits (``doc/verification.rst``).
-* DRC: the kit's extra rules and the density rules are not run by the sign-off at this size; the
-  SRAMs are black boxes to DRC and LVS.
-* Test: no test patterns are generated, so the fault coverage is not known. The scan shift
-  simulation checks shift through every chain; capture, the change of ``scan_en`` and the switching
-  of ``test_mode`` are not simulated.
-* Extraction: the kit's rules are nominal only, so there is one SPEF, and the sign-off's slow and
-  fast corners scale its capacitance by 1.12 and 0.88.
-* Power leaves out glitches, since the activity comes from a simulation without cell delays; the
-  macros' power comes from their Liberty models.
-* The timing views hold the functional mode only; the test modes are timed on the netlist with its
-  parasitics and constraints.
-* The burst bound and the open PMT section bound of ``doc/interface.rst`` are requirements on the
-  headend and the modulators; the block counts what goes past them and does not check them.
-* Other values of ``CHANNELS`` than 24, and counter saturation, are not tested.

@@ -1,5 +1,5 @@
 closure-6: sdvmux with the hold repair's port rule and the tree's mux fix
-========================================================================
+=========================================================================
 
 Release 1.2's layout ``closure-5`` had two faults of the flow, both found on it. Its worst path
 (+0.485 ns at the sign-off) ran from ``egress1_tready`` through the port's input buffer, which the

@@ -1,5 +1,5 @@
 closure32-1: the closing layout of sdvmux32
-==========================================
+===========================================
 
 ``closure32-1`` is the derivative ``sdvmux32`` (32 channels) on its frozen outline
 (``flow/outline_sdvmux32.tcl``, 3283.68 x 2192.40 um, sized from ``sizing-32``), built with the

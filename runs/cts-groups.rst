@@ -1,5 +1,5 @@
 cts-groups: why group 2's tree was late on closure-5
-===================================================
+====================================================
 
 On ``closure-5`` the tree stage found group 2's median register 0.50 ns after the other groups'
 in functional mode, and the group balance delayed groups 0, 1 and 3 to match. ``core_clk``'s mean

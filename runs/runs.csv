@@ -46,3 +46,8 @@ signoff-6,sign-off,0.48,0.00,0.10,0,0,3328480,"whole run on closure-5 with --rec
 ci-ab4459a,CI,,,,,,,"clean checkout of ab4459a, empty HOME, beside signoff-6: bench, flow, equivalence, early and targets pass; 65 min, 60 in the bench step"
 irx-closure-5,supply drop (own),,,,,,3328480,"make ir-crosscheck THREADS=2 on the build of ab4459a: our functional solve at 58.4 mW, VDD 2.37 / VSS 2.11 mV at the peak (0.27% / 0.24% at 1.25 times), within 0.12 mV of signoff-6; 64 min"
 release-1.2,sign-off (release),0.48,0.00,0.10,0,0,3328480,"make signoff SIGNOFF_ARGS=--release on a fresh clone of fe21ff2 (layout inputs of ab4459a), empty build: same DEF as closure-5; SIGNOFF PASS, 30 checks, record 17 of 17; own checks pass with utilization the listed miss; 139 min"
+sizing-32,routed layout (sdvmux32),0.34,0.00,0.10,0,0,3432253,"make final-sdvmux32 on 312443f at the unfrozen outline (3288.00 x 2192.40 um): 91,389 cells, 51.58%; our session; sized the frozen outline (runs/sizing-32.rst)"
+closure-6,routed layout (sdvmux),0.72,0.00,0.08,0,0,3318876,"make final on 0d019f1: the hold repair's port rule and the tree's mux fix; 87,384 cells, 52.71%, hold cells 1.45%; our session (runs/closure-6.rst)"
+closure32-1,routed layout (sdvmux32),0.78,0.00,0.07,0,0,3430505,"make final-sdvmux32 on 0d019f1 on the frozen outline: 91,075 cells, 51.63%, hold cells 1.32%; our session (runs/closure32-1.rst)"
+signoff32-1,sign-off (sdvmux32),0.82,0.00,0.08,0,0,3430505,"make signoff-sdvmux32 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 on the build of 3e00536: SIGNOFF PASS, 29 checks, 118 min; own checks rerun after two script faults (runs/signoff32-1.rst)"
+signoff-7,sign-off (sdvmux),0.83,0.00,0.08,0,0,3318876,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on the build of 3e00536: gatesim fails the switchover run from the all-ones start on both netlists (the RTL too); not signed off (runs/signoff-7.rst)"

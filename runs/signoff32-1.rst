@@ -63,7 +63,39 @@ counter queue.
 Own checks
 ----------
 
-@OWN32@
+``make signoff-sdvmux32`` ran every own check after the sign-off. Three of them failed on faults of
+our own scripts, not of the layout: the drop maps' image folder was set in the Makefile after the
+list of checks that uses it, so both maps got an empty ``--images`` and stopped, and the Liberty
+part of the view check read the build's name from outside its scope. Both faults were mended in
+commit 7de1ee4, and the three checks were run again by hand on the same layout and run, with the
+commands of the Makefile. ``make`` itself ended with status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan targets (``scripts/check_targets.py --frozen``)
+     - pass: outline 1.4978, utilization 51.63% inside the band, 172 / 152 / 122 / 30 pins, macro
+       keep-outs and orientation, 12 chains of 1,612 or 1,613 flops (0.06%), groups
+       4,866 / 4,889 / 4,768 / 4,831 (2.54%), 4 lockups, Metal1 to Metal5
+   * - scan shift through all 12 chains
+     - pass, 19,354 flops
+   * - hold cells
+     - pass, 2,578 cells, 25,556 um2, 1.32% of cell area
+   * - views (``scripts/check_views.py --name sdvmux32``), run again
+     - pass, every check; 476 pins, 916 arcs; least clock-to-output margin at the slow corner
+       1.562 ns (``egress0_tdest[0]``), least early clock-to-output margin at the fast corner
+       0.078 ns (``egress0_tdata[27]``), least hold margin at the fast corner 0.114 ns
+       (``ingress1_tdata[17]``)
+   * - chain table (``scripts/scan_table.py --check``)
+     - pass
+   * - four-state reset simulation
+     - pass, 3,340 core and 696 ring samples
+   * - functional maps from the sign-off's voltage files, run again
+     - pass: VDD 2.64 / 3.30 mV (0.31%), VSS 2.50 / 3.13 mV (0.29%) at the peak / at 1.25 times
+   * - shift supply drop at 1.25 times its peak, run again
+     - pass: 42.8 mW at the peak, analysed at 53.5 mW; VDD 2.08 mV (0.19%), VSS 1.78 mV (0.16%)
 
 The layout picture ``doc/sdvmux32/layout.png`` and the four maps of ``doc/sdvmux32/`` are drawn
 from this layout and this run.

@@ -1,5 +1,5 @@
 sizing-32: the layout that sized sdvmux32's outline
-=================================================
+===================================================
 
 The derivative ``sdvmux32`` has no outline of its own until one of its routed layouts sizes it.
 We built it once with the whole flow (scan, trees, hold repair and the ECO stage) on the outline
