@@ -421,7 +421,10 @@ most 16 sessions. The PAT version of every channel is 0 after a core reset and i
 **When a PAT is sent.**
 
 * After a flip of channel c, its PAT with the new version is sent at the lane's next packet
-  boundary, and before any packet of channel c looked up under the new tables.
+  boundary, and before any packet of channel c looked up under the new tables. The boundary is
+  that of the lane's reads, which can be up to five words ahead of its port (see the burst bound
+  below). A packet that the lane chose before the flip, while its port was stalled in the last
+  words of the packet ahead, therefore still goes out ahead of the PAT.
 * If ``PAT_INTERVAL[c]`` is not 0, a PAT of channel c is due ``PAT_INTERVAL[c] x 256`` cycles after
   the first word of the channel's last PAT entered the lane's output stage. A new value of
   ``PAT_INTERVAL[c]`` applies at once, counted from that same PAT. With ``PAT_INTERVAL[c]`` = 0 only

@@ -86,8 +86,8 @@ contradicts. This covers:
 
 Orders the specification leaves free (between sessions, between ingress lanes) are not checked.
 Order within a session is. Per channel, the PAT contents, version, continuity counter and CRC are
-checked, and so are these timing rules: a flip's PAT goes before any data packet that starts 24
-cycles after the flip's status on that lane, no packet looked up under new tables goes before their
+checked, and so are these timing rules: a flip's PAT goes before any data packet that the lane
+must have chosen after the flip (see below), no packet looked up under new tables goes before their
 PAT, no old-table packet of a session that left goes after the new PAT, and periodic PATs keep to
 ``PAT_INTERVAL`` x 256 cycles within a packet boundary's wait.
 
@@ -828,6 +828,11 @@ so that a change to the specification can be followed.
   shown in cycle k + 64 for a command taken in cycle k is in time.
 * A flip happens no later than two cycles after the status of its command is on the port, and a
   packet is looked up within 12 cycles of its header.
+* An egress lane has chosen a data packet ahead of a flip's PAT when the packet's first word shows
+  at the port more than 24 cycles after the flip's status, counting off each cycle since the
+  status in which the port held a word against a low ``tready``. The lane also cannot have chosen
+  it before the port took word 41 of the packet ahead of it. A data packet that is surely chosen
+  later than 24 cycles after the status, by either bound, fails when it goes ahead of the PAT.
 * A JOIN or LEAVE is surely busy until the first word of the flip's PAT has been taken.
 * A QUERY always answers OK, with the busy bit; a MAP always answers OK.
 * A LEAVE of a session that is not joined may answer BUSY while channel 0 or the session's last
@@ -916,23 +921,34 @@ proof fails it.
        ``A_DIN[0]``, the program list macro's ``A_ADDR[7]`` and ``egress1_tdest[1]``, within 40
        cycles of reset (``runs/equiv-faults.rst``)
 
-Open failure: switchover from the all-ones start
--------------------------------------------------
+Switchover from the all-ones start
+----------------------------------
 
-The sign-off's gate-level check of ``sdvmux`` (``signoff-7``) runs every run from three random
-starts and from all ones. The switchover run from all ones (``+verilator+rand+reset+1``,
-``+verilator+seed+1``) fails on the synthesized and on the final netlist::
+The sign-off's gate-level check of ``sdvmux`` (``signoff-7``) failed the switchover run from all
+ones (``+verilator+rand+reset+1``, ``+verilator+seed+1``), on both netlists and on the RTL::
 
   ERROR at 163480 ns, core cycle 19616: egress lane 1: data packet at cycle 19570 went ahead of
   the PAT of channel 8 flip 3 (status at cycle 19212)
 
-The RTL fails it in the same way with the same arguments, so the layout is not the cause. The RTL
-of ``sdvmux`` is that of release 1.2, which passed every gate-level run with the bench of its
-release. This bench's shorter start-up puts every later stimulus into other cycles, and this start
-reaches the case for the first time, in the step where a JOIN on a stalled lane answers in time.
-It has not been analysed whether the block sends the data packet before the flip PAT, against the
-ordering rule of the interface specification, or whether the scoreboard misjudges the case. The
-run stays as it is. ``sdvmux32`` passed all 24 gate-level items of ``signoff32-1``.
+The trace (``+trace``) shows the cause. Egress lane 1 had been stalled since cycle 17973, in the
+step where a flip comes while the lane's buffer slots are full, with its port in the last words of
+a packet that started at cycle 17912. The lane had already read that packet's last word and chosen
+the next one, a data packet of channel 7, before the flip of channel 8 at cycle 19212. When the
+stall ended, the held packet left at cycle 19569, the chosen one at cycle 19570 and the flip's PAT
+at cycle 19628, as the interface specification allows, since the lane's boundary is that of its
+reads. The scoreboard took the port's first word as the time of the choice, which holds only while
+the port is not stalled. It now allows one cycle for each cycle of backpressure since the status,
+and also fails a packet whose choice was surely later, because the port took word 41 of the packet
+ahead of it more than 24 cycles after the status (see "Rules checked in every run"). The design was
+not changed.
+
+The mended check passed the failing run and every switchover run from three seeds, from all ones
+and from a random start, on the RTL at 24 channels. On a copy of the RTL whose egress lanes choose a
+waiting data packet ahead of a due flip PAT (``tests/cases/bench/data_ahead_of_flip_pat.patch``), it failed 16 times in the switchover run, first with::
+
+  ERROR at 148512 ns, core cycle 17820: egress lane 2: data packet at cycle 17774 went ahead of
+  the PAT of channel 14 flip 4 (status at cycle 17256, 446 cycles of backpressure since, word 41
+  of the packet before at cycle 17763)
 
 Not covered
 -----------

@@ -20,6 +20,8 @@ module egress_monitor #(
   int        packet_dest;
   longint    first_edge;
   longint    visible_edge;
+  longint    tail_edge;                // cycle the port took word 41 of the last packet
+  longint    choice_floor;
   bit        held;
   bit [31:0] held_data;
   bit [3:0]  held_dest;
@@ -39,6 +41,8 @@ module egress_monitor #(
     packet_dest = 0;
     first_edge = -1;
     visible_edge = -1;
+    tail_edge = -1;
+    choice_floor = -1;
     held = 0;
     held_data = 0;
     held_dest = 0;
@@ -79,6 +83,7 @@ module egress_monitor #(
         if (count == 0) begin
           packet_dest = dest;
           first_edge = visible_edge;
+          choice_floor = tail_edge;
           if (dest >= lane_channels)
             fail($sformatf("egress lane %0d: tdest %0d names no channel", LANE, dest));
           if (tdata[20:8] == 13'h0000)
@@ -91,6 +96,8 @@ module egress_monitor #(
         if (count == 2 && words[0][20:8] == 13'h0000)
           board.pat_version(LANE, packet_dest, tdata[13:9], cycle);
         words_moved++;
+        if (count == PACKET_WORDS - 6)
+          tail_edge = cycle;
         if (tlast !== (count == PACKET_WORDS - 1))
           fail($sformatf("egress lane %0d: tlast is %0d on word %0d", LANE, tlast, count));
         count++;
@@ -105,12 +112,14 @@ module egress_monitor #(
               note($sformatf("trace: egress %0d tdest %0d from cycle %0d: %08h %08h %08h %08h %08h %08h ... %08h", LANE,
                              packet_dest, first_edge, words[0], words[1], words[2], words[3], words[4], words[5],
                              words[46]));
-            board.observe(LANE, packet_dest, words, first_edge, cycle + 1);
+            board.observe(LANE, packet_dest, words, first_edge, cycle + 1, choice_floor);
           end
           count = 0;
         end
       end
       held = (tvalid === 1'b1) && !ready_now;
+      if (held)
+        board.backpressure_edges[LANE].push_back(cycle);
       held_data = tdata;
       held_dest = dest;
       held_last = tlast;

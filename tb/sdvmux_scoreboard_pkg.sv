@@ -179,6 +179,7 @@ package sdvmux_scoreboard_pkg;
     longint    capacity_window_start[MAX_CHANNELS];
     longint    capacity_window_end[MAX_CHANNELS];
     longint    lane_stalled_at[LANES];     // last cycle the bench held the lane's tready low
+    longint    backpressure_edges[LANES][$];  // cycles with tvalid high and tready low
     bit [31:0] last_pat[MAX_CHANNELS][PACKET_WORDS];
     longint    last_pat_edge[MAX_CHANNELS];
 
@@ -798,7 +799,7 @@ package sdvmux_scoreboard_pkg;
 
     // EGRESS
     function void observe(input int lane, input int tdest, input bit [31:0] words[PACKET_WORDS],
-                          input longint first_edge, input longint end_edge);
+                          input longint first_edge, input longint end_edge, input longint choice_floor);
       observed_packet seen;
       ingress_item item;
       int serial;
@@ -806,7 +807,7 @@ package sdvmux_scoreboard_pkg;
         observe_pat(lane, tdest, words, first_edge);
         return;
       end
-      check_flip_pats(lane, first_edge);
+      check_flip_pats(lane, first_edge, choice_floor);
       // The first serial word wins, because a short packet's unspecified tail may hold an older one
       serial = -1;
       for (int w = 1; w < PACKET_WORDS; w++)
@@ -934,16 +935,37 @@ package sdvmux_scoreboard_pkg;
     endfunction
 
     // A flip's PAT goes at the lane's next packet boundary
-    function void check_flip_pats(input int lane, input longint first_edge);
+    // That boundary is where the lane has read word 46, up to five words ahead of the port. A
+    // stalled port therefore holds a packet chosen before the flip, and each cycle of backpressure
+    // since the status can delay its first word by one cycle. The lane cannot have chosen the packet
+    // before the port took word 41 of the one ahead of it (choice_floor).
+    function void check_flip_pats(input int lane, input longint first_edge, input longint choice_floor);
       int c;
       int n;
+      longint status_edge;
+      int held;
       for (int t = 0; t < lane_channels; t++) begin
         c = lane * lane_channels + t;
         n = tables.flips[c];
-        if (n > pat_seen_flips[c] && chan[c].flip_status_edge[n] + PAT_NOTICE < first_edge)
-          fail($sformatf("egress lane %0d: data packet at cycle %0d went ahead of the PAT of channel %0d flip %0d (status at cycle %0d)",
-                         lane, first_edge, c, n, chan[c].flip_status_edge[n]));
+        if (n <= pat_seen_flips[c])
+          continue;
+        status_edge = chan[c].flip_status_edge[n];
+        if (status_edge + PAT_NOTICE >= first_edge)
+          continue;
+        held = backpressure_between(lane, status_edge, first_edge);
+        if (first_edge - held > status_edge + PAT_NOTICE || choice_floor > status_edge + PAT_NOTICE)
+          fail($sformatf("egress lane %0d: data packet at cycle %0d went ahead of the PAT of channel %0d flip %0d (status at cycle %0d, %0d cycles of backpressure since, word 41 of the packet before at cycle %0d)",
+                         lane, first_edge, c, n, status_edge, held, choice_floor));
       end
+    endfunction
+
+    function int backpressure_between(input int lane, input longint from_edge, input longint to_edge);
+      int count;
+      count = 0;
+      for (int i = backpressure_edges[lane].size() - 1; i >= 0 && backpressure_edges[lane][i] >= from_edge; i--)
+        if (backpressure_edges[lane][i] < to_edge)
+          count++;
+      return count;
     endfunction
 
     function void pat_started(input int lane, input int tdest, input longint at_cycle);
