@@ -43,6 +43,8 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH)/sdvmux.v
 export FLOW_OUTLINE := $(OUTLINE)
+# The build's own ECO entries, where it has any
+export FLOW_ECO_ENTRIES := $(wildcard flow/eco_$(DESIGN).tcl)
 
 .PHONY: all size-table freeze-outline group-latency synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release equiv-faults early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
@@ -103,7 +105,7 @@ $(eval $(call layout_stage,5_global,global,$(PNR)/4_grid.odb constraints/func.sd
 $(eval $(call layout_stage,6_place,detail,$(PNR)/5_global.odb constraints/func.sdc))
 $(eval $(call layout_stage,7_cts,cts,$(PNR)/6_place.odb $(SDC_FILES) flow/hold.tcl))
 $(eval $(call layout_stage,8_route,route,$(PNR)/7_cts.odb $(SDC_FILES) flow/hold.tcl))
-$(eval $(call layout_stage,9_eco,eco,$(PNR)/8_route.odb $(SDC_FILES) flow/hold.tcl))
+$(eval $(call layout_stage,9_eco,eco,$(PNR)/8_route.odb $(SDC_FILES) flow/hold.tcl $(FLOW_ECO_ENTRIES)))
 $(eval $(call layout_stage,10_final,finish,$(PNR)/9_eco.odb $(SDC_FILES)))
 
 # The build's outline, frozen once from its routed layout made with the whole flow
