@@ -122,9 +122,8 @@ proc feed_clock_gates {block name source_name} {
 }
 
 # BUILD ENTRIES
-# A build's own entries stand in flow/eco_NAME.tcl: a hold margin that starts a round, clock
-# buffers taken out of the tree, and clock gates fed from a new buffer on an earlier net.
-set hold_target 0.0
+# A build's own entries stand in flow/eco_NAME.tcl: clock buffers taken out of the tree, and clock
+# gates fed from a new buffer on an earlier net.
 set clock_bypasses {}
 set clock_feeds {}
 if {[info exists ::env(FLOW_ECO_ENTRIES)] && $::env(FLOW_ECO_ENTRIES) ne ""} {
@@ -184,17 +183,6 @@ set func_setup [expr {[sta::worst_slack_scene [sta::find_scene func_slow] max] *
 if {$func_setup < $setup_target} {
   lappend misses [format "func_slow setup margin %.3f ns under %.2f ns" $func_setup $setup_target]
 }
-
-# HOLD MARGIN
-# A build's hold target starts a round too, whose hold repair aims at it.
-if {$hold_target > 0.0} {
-  foreach scene [sta::scenes] {
-    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
-    if {$hold < $hold_target} {
-      lappend misses [format "%s hold margin %.3f ns under %.2f ns" [$scene name] $hold $hold_target]
-    }
-  }
-}
 puts "eco: [expr {[llength $misses] ? [join $misses {, }] : {nothing to repair}}]"
 
 # MARKED NETS
@@ -231,7 +219,7 @@ if {[llength $misses] || [llength $marked_nets]} {
     repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning \
       -skip_last_gasp {*}$::eco_repair_options
     name_new_cells eco_setup_
-    repair_hold [expr {max(0.05, $hold_target)}] {*}$::eco_repair_options
+    repair_hold 0.05 {*}$::eco_repair_options
     name_new_cells eco_hold_
     detailed_placement
   }

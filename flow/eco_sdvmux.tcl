@@ -10,8 +10,3 @@ set clock_bypasses {clkbuf_6_3_0__001311_}
 # later, at 2.44 to 2.49 ns, the latest of the layout. A buffer at their centre, fed from
 # clknet_4_1_0__001311_, clocks them about 0.25 ns earlier.
 set clock_feeds {clknet_leaf_2__001311_ clknet_4_1_0__001311_}
-
-# HOLD
-# Release 1.2's least hold slack at the fast corner was +0.099 ns. The router's extraction read
-# hold within 2 ps of the sign-off's on closure-6.
-set hold_target 0.105
