@@ -503,12 +503,13 @@ the model after the last step before the core reset.
        with the old upstream version, keeps the output version, so the record was not made.
        ``PMT_ERRORS[1]`` rises by exactly 4.
    * - write-back close
-     - On lane 1, with the same fifth row entry as in split fields, the two closes that the rewrite
-       makes at the end of a packet are repeated: a cut video ``elementary_PID`` whose candidate
-       entries disagree on the top bits, and a second PID byte against the top bits written. For
-       each close, the section's later packets are dropped uncounted, once after the session's video
-       and once right behind the closing packet. A new section of the session then goes out whole.
-       ``PMT_ERRORS[1]`` does not rise.
+     - On each ingress lane in turn (1, 0, 2, 3), with one session of the lane that has the same
+       fifth row entry as in split fields, the two closes that the rewrite makes at the end of a
+       packet are repeated: a cut video ``elementary_PID`` whose candidate entries disagree on the
+       top bits, and a second PID byte against the top bits written. For each close, the section's
+       later packets are dropped uncounted, once after the session's video and once right behind
+       the closing packet. A new section of the session then goes out whole. The lane's
+       ``PMT_ERRORS`` does not rise.
    * - no payload
      - Packets of the PMT PID with an adaptation field and no payload go out with only PID and
        continuity counter changed, before any section and inside one. The section's next
@@ -686,10 +687,13 @@ and 109 of the control draw:
 * Mutant 109 inverts ``close_next`` where ``pmt_rewrite`` of ingress lane 2 registers
   ``close_found``. The flag then alternates from word to word, so a close found at word 1 of a
   continuation packet (a second ``elementary_PID`` byte against the top bits written) is lost by
-  word 46, and the section stays open. The split fields step makes that close on lane 0 and the
-  write-back close step on lane 1, and no step makes it on lanes 2 and 3. A run of the write-back
-  close step on lane 2 would reach the mutant. It has not been added, so mutant 109 stays a
-  survivor of the draw at 32 channels.
+  word 46, and the section stays open. At that draw the split fields step made that close on lane
+  0 and the write-back close step on lane 1 only, and no step made it on lanes 2 and 3. The
+  write-back close step now runs on every ingress lane. On a copy of the RTL with the inversion
+  made in lane 2 only, ``+test=pmt`` at 32 channels fails in Verilator, because the third packet
+  of each section closed by the second PID byte goes out (serials 280 and 284, after the video and
+  right behind), and 45 sections of several packets leave whole against 43 expected. The other
+  eleven runs pass on that copy. The mutant check has not been run again since.
 
 Mutants 0 and 30 change the PMT section handling of one lane and are left to the PMT sections
 run. Mutants 17 and 19 change no output in functional mode, whatever the inputs, 28 shows only
@@ -746,6 +750,9 @@ cycles, and the sign-off bench run on the RTL of commit b82f402 took 1.3 s for i
 all twelve runs. With the steps for a short video between a section's packets and for the
 write-back closes on lane 1 it takes 30,538 cycles, 1.4 s in Verilator and 3.4 s in the simulator. In the simulator the same ``pmt`` run took 3.0 s, compilation from its cache
 included.
+With the write-back close step on every ingress lane, ``pmt`` takes 34,709 cycles at 24 channels
+and 35,640 at 32, 1.5 s and 1.8 s in Verilator, one run at a time. The table keeps the figures
+from before that step.
 
 .. list-table::
    :header-rows: 1

@@ -554,54 +554,54 @@
     expect_parts(items, expected, "early close");
   endtask
 
-  // The closes made at the write-back, on lane 1
-  task automatic sections_writeback_close();
+  // The closes made at the write-back, on the given ingress lane
+  task automatic sections_writeback_close(input int lane, input bit [7:0] tag);
     pmt_section_stimulus section;
     ingress_item items[$];
     bit expected[$];
-    bit [7:0] tag;
     int count_before;
-    note("pmt: sections closed at the write-back on lane 1");
-    tag = 8'd90;
-    section_join(tag, channel_of(1, 5), 5'd11, "write-back close", 1);
-    read_pmt_errors(1, count_before);
+    string what;
+    what = $sformatf("write-back close on lane %0d", lane);
+    note($sformatf("pmt: sections closed at the write-back on lane %0d", lane));
+    section_join(tag, channel_of(lane, 5), 5'd11, what, 1);
+    read_pmt_errors(lane, count_before);
     section = section_of(tag, 5'd2, 300, 3);
-    items.push_back(send_whole(1, tag, section));       expected.push_back(1);
+    items.push_back(send_whole(lane, tag, section));    expected.push_back(1);
     sections_expected++;
 
     // a cut elementary_PID whose entries disagree on the top bits, after video and right behind
     section = section_layout(tag, 5'd3, positions(100, 181, 300), 450, 1,
                              stream_pids(section_pid(tag, 2), section_pid(tag, 1), section_pid(tag, 3)));
-    items.push_back(send_part(1, tag, section, 0));     expected.push_back(1);
-    items.push_back(section_video(1, tag));             expected.push_back(1);
-    items.push_back(send_part(1, tag, section, 1));     expected.push_back(0);
-    items.push_back(send_part(1, tag, section, 2));     expected.push_back(0);
+    items.push_back(send_part(lane, tag, section, 0));  expected.push_back(1);
+    items.push_back(section_video(lane, tag));          expected.push_back(1);
+    items.push_back(send_part(lane, tag, section, 1));  expected.push_back(0);
+    items.push_back(send_part(lane, tag, section, 2));  expected.push_back(0);
     section = section_layout(tag, 5'd3, positions(100, 181, 300), 450, 0,
                              stream_pids(section_pid(tag, 2), section_pid(tag, 1), section_pid(tag, 3)));
     for (int part = 0; part < 3; part++) begin
-      items.push_back(send_part(1, tag, section, part)); expected.push_back(part == 0);
+      items.push_back(send_part(lane, tag, section, part)); expected.push_back(part == 0);
     end
 
     // a second PID byte against the top bits written, after video and right behind
     section = section_layout(tag, 5'd4, positions(100, 181, 300), 450, 1,
                              stream_pids(section_pid(tag, 1), section_pid(tag ^ 8'h01, 3), section_pid(tag, 3)));
-    items.push_back(send_part(1, tag, section, 0));     expected.push_back(1);
-    items.push_back(send_part(1, tag, section, 1));     expected.push_back(1);
-    items.push_back(section_video(1, tag));             expected.push_back(1);
-    items.push_back(send_part(1, tag, section, 2));     expected.push_back(0);
+    items.push_back(send_part(lane, tag, section, 0));  expected.push_back(1);
+    items.push_back(send_part(lane, tag, section, 1));  expected.push_back(1);
+    items.push_back(section_video(lane, tag));          expected.push_back(1);
+    items.push_back(send_part(lane, tag, section, 2));  expected.push_back(0);
     section = section_layout(tag, 5'd4, positions(100, 181, 300), 450, 0,
                              stream_pids(section_pid(tag, 1), section_pid(tag ^ 8'h01, 3), section_pid(tag, 3)));
     for (int part = 0; part < 3; part++) begin
-      items.push_back(send_part(1, tag, section, part)); expected.push_back(part < 2);
+      items.push_back(send_part(lane, tag, section, part)); expected.push_back(part < 2);
     end
 
     // the closed context is free again
     section = section_of(tag, 5'd4, 500, 3);
-    items.push_back(send_whole(1, tag, section));       expected.push_back(1);
-    items.push_back(section_video(1, tag));             expected.push_back(1);
+    items.push_back(send_whole(lane, tag, section));    expected.push_back(1);
+    items.push_back(section_video(lane, tag));          expected.push_back(1);
     sections_expected++;
-    expect_pmt_errors(1, count_before, 0, "write-back close");
-    expect_parts(items, expected, "write-back close");
+    expect_pmt_errors(lane, count_before, 0, what);
+    expect_parts(items, expected, what);
   endtask
 
   // Packets without payload inside a section, and a short continuation packet
@@ -767,7 +767,10 @@
     sections_short_video();
     sections_split_fields();
     sections_early_close();
-    sections_writeback_close();
+    sections_writeback_close(1, 8'd90);
+    sections_writeback_close(0, 8'd91);
+    sections_writeback_close(2, 8'd92);
+    sections_writeback_close(3, 8'd93);
     sections_without_payload();
     sections_buffer_drop();
     quiesce(600);
