@@ -693,7 +693,11 @@ and 109 of the control draw:
   made in lane 2 only, ``+test=pmt`` at 32 channels fails in Verilator, because the third packet
   of each section closed by the second PID byte goes out (serials 280 and 284, after the video and
   right behind), and 45 sections of several packets leave whole against 43 expected. The other
-  eleven runs pass on that copy. The mutant check has not been run again since.
+  eleven runs pass on that copy. The sign-off's mutant check of ``sdvmux32`` was run again with
+  this step in CI's bench step on commit 504389f (``signoff run signoff/sdvmux32.toml --only
+  lock,design,bench,coverage,mutants``): it caught 27 of 30 mutants (90%, 1 more proved
+  equivalent) and 19 of 20 in control logic (95%), and mutant 109 no longer survives. The
+  survivors are 17, 19, 28 and 107, as at 24 channels.
 
 Mutants 0 and 30 change the PMT section handling of one lane and are left to the PMT sections
 run. Mutants 17 and 19 change no output in functional mode, whatever the inputs, 28 shows only

@@ -51,3 +51,8 @@ closure-6,routed layout (sdvmux),0.72,0.00,0.08,0,0,3318876,"make final on 0d019
 closure32-1,routed layout (sdvmux32),0.78,0.00,0.07,0,0,3430505,"make final-sdvmux32 on 0d019f1 on the frozen outline: 91,075 cells, 51.63%, hold cells 1.32%; our session (runs/closure32-1.rst)"
 signoff32-1,sign-off (sdvmux32),0.82,0.00,0.08,0,0,3430505,"make signoff-sdvmux32 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 on the build of 3e00536: SIGNOFF PASS, 29 checks, 118 min; own checks rerun after two script faults (runs/signoff32-1.rst)"
 signoff-7,sign-off (sdvmux),0.83,0.00,0.08,0,0,3318876,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on the build of 3e00536: gatesim fails the switchover run from the all-ones start on both netlists (the RTL too); not signed off (runs/signoff-7.rst)"
+hold-target-1,routed layout (sdvmux),,,,,,,"ECO stage of 447a71e on closure-6 with a hold round to +0.13 ns at the fast corner: 4,250 delay cells, 34,062 um2 more cell area, 53.25%, hold cells 3.25%; with +0.105 ns, 2,866 cells; rejected (runs/closure-7.rst)"
+closure-7,routed layout (sdvmux),0.72,0.00,0.08,0,0,3318876,"make final on 8e61f7d (ECO stage on closure-6 with sdvmux's two clock entries): core register clock spread 0.381 to 0.321 ns, group 1's latest 2.490 to 2.429 ns; 87,384 cells, 52.71%; DEF sha256 c1d395f1..., the same on a fresh build of 504389f; our session (runs/closure-7.rst)"
+ci-504389f,CI,,,,,,,"clean checkout of 504389f, empty HOME, on a new machine, beside signoff-9 and release-2.0: every step of both builds passes; sdvmux32's mutants 90% and 95% (109 caught); 75 min, 72 in the bench step"
+irx-closure-7,supply drop (own),,,,,,3318876,"make ir-crosscheck on the build of 504389f: our functional solve at 58.2 mW, VDD 2.32 / VSS 2.10 mV at the peak (0.27% / 0.24% at 1.25 times); 54 min"
+signoff-9,sign-off (sdvmux),0.84,0.00,0.08,0,0,3318876,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on a fresh clone of 504389f with an empty build: SIGNOFF PASS, 29 checks, 125 min; every own check passes; skew 0.336 ns, port skew 0.187 ns (runs/signoff-9.rst)"

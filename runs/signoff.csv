@@ -6,14 +6,14 @@ sdvmux,core_area_um2,6.2965e+06
 sdvmux,die_area_um2,6.83663e+06
 sdvmux,excepted_endpoints,8510
 sdvmux,exceptions,25
-sdvmux,hold_slack_ns,0.075544
+sdvmux,hold_slack_ns,0.079181
 sdvmux,max_delays_ns,98.333
 sdvmux,period_ns,8.333
-sdvmux,power_mw,56.0911
-sdvmux,setup_slack_ns,0.830569
+sdvmux,power_mw,56.0893
+sdvmux,setup_slack_ns,0.83566
 sdvmux,synth_cells,68153
 sdvmux,timed_endpoints,137003
-sdvmux,wire_length_um,7.02577e+06
+sdvmux,wire_length_um,7.02572e+06
 sdvmux32,bench_ingress_cycles_per_packet,47
 sdvmux32,bench_latency_cycles,14
 sdvmux32,cell_area_um2,1.93472e+06
