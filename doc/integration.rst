@@ -8,10 +8,12 @@ sign-off. These notes give what the chip needs to place either build, feed it, c
 ports and test it. The behaviour at the ports is specified in the interface specification, and the
 floorplan and clocking are derived in the plan.
 
-Unless a row says otherwise, figures of ``sdvmux`` come from its layout ``closure-6`` and its whole
-sign-off run ``signoff-7``, and figures of ``sdvmux32`` from ``closure32-1`` and ``signoff32-1``.
-Both layouts were built from commit 0d019f1. The project's own checks (see "Sign-off checks of our
-own") ran on the same layouts in the same ``make signoff`` and ``make signoff-sdvmux32``. Figures
+Unless a row says otherwise, figures of ``sdvmux`` come from its layout ``closure-7`` and its whole
+sign-off run ``signoff-9``, and figures of ``sdvmux32`` from ``closure32-1`` and its sign-off
+``signoff32-1``, whose figures the release run ``release-2.0`` repeated. ``signoff-9`` and
+``release-2.0`` rebuilt both layouts from commit 504389f on fresh clones. The project's own checks
+(see "Sign-off checks of our own") ran on the same layouts in the same ``make signoff`` and
+``make signoff-sdvmux32``. Figures
 from our own timing session or from the clock tree stage are marked as such.
 
 ``closure-6`` replaces ``closure-5`` of release 1.2. It keeps release 1.2's RTL, constraints,
@@ -19,7 +21,10 @@ macros, outline and supply taps, and its floorplan, pins, grid, scan stitch and 
 for byte those of ``closure-5``. From the clock tree on it differs by two fixes of the flow. The
 hold repair puts its delay cells only on the branches behind an input port, and the tree no longer
 takes an SRAM's early clock from the output of a clock mux (``runs/closure-6.rst``,
-``runs/cts-groups.rst``). The netlist synthesized at 24 channels is byte for byte release 1.2's
+``runs/cts-groups.rst``). ``closure-7`` is ``closure-6`` after two clock entries of the ECO stage:
+one tree buffer with a single load taken out of group 1's branch, and seven clock gates of group 1
+fed from an earlier tree net (``runs/closure-7.rst``). No data net, pin or other cell moved. The
+netlist synthesized at 24 channels is byte for byte release 1.2's
 (``runs/builds.rst``), so the ports of ``sdvmux`` behave as in releases 1.0 to 1.2.
 
 ``sdvmux32`` carries the eight channels a lane of the requirements. At its ports it differs from
@@ -81,7 +86,9 @@ them by cell name.
 ``scripts/check_views.py`` holds the abstract, the timing views, the netlist and the SPEF to the
 routed DEF: outline, pins, obstructions and supply taps, the arcs of each corner against the port
 budgets, instances and nets. It runs in ``make handoff-check`` (``make handoff-check-sdvmux32``)
-and in ``make signoff``. On ``closure-6`` it gave every check passed, with least margins of 1.387 ns of clock-to-output at the slow corner (``egress2_tdata[15]``), 0.089 ns of early clock-to-output at the fast corner (``egress1_tdest[1]``) and 0.107 ns of hold at the fast corner (``ingress2_tuser[6]``), and
+and in ``make signoff``. On ``closure-7`` it gave every check passed, with least margins of 1.361 ns of clock-to-output at
+the slow corner (``egress2_tdata[15]``), 0.103 ns of early clock-to-output at the fast corner
+(``egress1_tdest[1]``) and 0.096 ns of hold at the fast corner (``ingress2_tuser[6]``), and
 on ``closure32-1`` every check passed too, with 1.562 ns (``egress0_tdest[0]``), 0.078 ns (``egress0_tdata[27]``) and 0.114 ns (``ingress1_tdata[17]``). ``scan_chains.json`` is a copy of
 the chain file that our floorplan and scan check holds to the layout.
 
@@ -294,8 +301,10 @@ ir-crosscheck``). It last ran on ``closure-5`` (run ``irx-closure-5``, ``make ir
 THREADS=2`` on the build of ab4459a, 64 minutes) and gave 2.37 mV on VDD and 2.11 mV on VSS at the
 peak at 58.4 mW, within 0.12 mV of ``signoff-6``'s 2.27 and 1.99 mV on both rails. The two solves
 take their power from different activity and parasitics (our replay of the sustained run on the
-routed netlist with the nominal SPEF, against the sign-off's own). It has not been run on
-``closure-6`` or ``closure32-1``.
+routed netlist with the nominal SPEF, against the sign-off's own). On ``closure-7`` (run
+``irx-closure-7``, ``make ir-crosscheck`` on the build of 504389f, 54 minutes) it gave 2.32 mV on
+VDD and 2.10 mV on VSS at the peak at 58.2 mW (0.27% and 0.24% at 1.25 times), within 0.15 mV of
+``signoff-9``'s 2.19 and 1.95 mV. It has not been run on ``closure32-1``.
 
 On ``route-5`` our functional map missed on VSS (2.07% at 1.25 times), where the sign-off found
 0.25% at the peak. The grid stage ended each VSS strap on the centre line of the inner bus, so the
@@ -309,7 +318,7 @@ The maps below show the drop at 1.25 times the peak, in this order: functional V
 VSS, shift VDD, shift VSS. The functional maps are drawn by ``scripts/ir_map`` from the sign-off's
 pin voltages, and the shift maps come from our solve, both in the ``make signoff`` of each build.
 
-``sdvmux`` (``signoff-7``):
+``sdvmux`` (``signoff-9``):
 
 .. image:: ir_func_vdd.png
    :width: 300
@@ -382,8 +391,9 @@ delayed the other three core groups to match, and the sign-off's mean arrival of
 to 2.72 ns at the slow corner, against 2.30 ns in release 1.1. The tree stage now takes an early
 macro clock only from a net that a tree buffer, inverter or clock gate drives
 (``runs/cts-groups.rst``). In our session on the routed layouts (``make group-latency``, slow
-corner, functional mode, the router's extraction) the core registers arrive at 2.245 ns on average
-on ``closure-6`` and 2.351 ns on ``closure32-1``, against 2.764 ns on ``closure-5``:
+corner, functional mode, the router's extraction) the core registers arrive at 2.240 ns on average
+on ``closure-7`` (2.245 ns on ``closure-6``) and 2.351 ns on ``closure32-1``, against 2.764 ns on
+``closure-5``:
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +416,12 @@ on ``closure-6`` and 2.351 ns on ``closure32-1``, against 2.764 ns on ``closure-
      - 2.264 (2.266)
      - 2.219 (2.210)
      - 1.354
+   * - ``closure-7``, ``sdvmux``
+     - 2.214 (2.213)
+     - 2.263 (2.261)
+     - 2.264 (2.266)
+     - 2.219 (2.210)
+     - 1.354
    * - ``closure32-1``, ``sdvmux32``
      - 2.333 (2.334)
      - 2.386 (2.381)
@@ -413,8 +429,9 @@ on ``closure-6`` and 2.351 ns on ``closure32-1``, against 2.764 ns on ``closure-
      - 2.335 (2.321)
      - 1.366
 
-The core registers span 2.109 to 2.490 ns on ``closure-6`` and 2.192 to 2.569 ns on
-``closure32-1`` in that session, and the ring domain's 1.349 to 1.359 ns and 1.351 to 1.371 ns.
+The core registers span 2.109 to 2.429 ns on ``closure-7`` (2.490 ns at most on ``closure-6``,
+where seven clock gates of group 1 and a one-load tree buffer made group 1's branch late) and 2.192
+to 2.569 ns on ``closure32-1`` in that session, and the ring domain's 1.349 to 1.359 ns and 1.351 to 1.371 ns.
 
 Each clock port drives one tree through five clock muxes at the die centre, one for each stagger
 group of the core and one for the ring domain. The sign-off measures these figures of the trees:
@@ -426,11 +443,11 @@ group of the core and one for the ring domain. The sign-off measures these figur
      - ``sdvmux``
      - ``sdvmux32``
    * - skew over all registers
-     - 0.433 ns
+     - 0.336 ns (0.433 ns on ``closure-6``)
      - 0.337 ns
    * - port skew, the port registers from their mean at the slow corner (limit 0.5 ns on
        ``core_clk``, 1.5 ns on the scan clocks)
-     - 0.265 ns
+     - 0.187 ns (0.265 ns on ``closure-6``)
      - 0.182 ns
    * - clock slew at the typical corner
      - 72 ps
@@ -823,16 +840,18 @@ models and are estimates:
 Not checked and open
 --------------------
 
-* ``signoff32-1`` ended with ``SIGNOFF PASS sdvmux32: 29 passed``, and ``sdvmux32`` has no row in
-  ``signoff/pending``. ``signoff-7`` failed ``gatesim`` on ``sdvmux``: the switchover run from the
-  all-ones start fails on both netlists, and the RTL fails it too (``runs/signoff-7.rst``), so
-  ``sdvmux`` is not signed off at this commit and release 1.2's views stay the signed-off ones.
-  Our own row ``sdvmux.targets.utilization`` stands in ``signoff/pending``.
+* ``signoff32-1`` ended with ``SIGNOFF PASS sdvmux32: 29 passed`` and the release run
+  ``release-2.0`` with ``SIGNOFF PASS sdvmux32: 30 passed``, and ``sdvmux32`` has no row in
+  ``signoff/pending``. ``signoff-9`` ended with ``SIGNOFF PASS sdvmux: 29 passed``; our own row
+  ``sdvmux.targets.utilization`` stands in ``signoff/pending``.
+* The worst hold of ``sdvmux`` is +0.079 ns (capture, fast corner) and +0.087 ns in functional
+  mode, against +0.099 ns in release 1.2; ``sdvmux32``'s is +0.078 ns. Both are positive in every
+  mode and corner (``runs/closure-7.rst``, "Hold").
 * The utilization of ``sdvmux`` is 52.71% of its outline, over the requirement's 52.0%, because of
   the change after freeze (``runs/area.rst``, ``runs/closure-6.rst``).
-* Functional setup at the slow corner is +0.831 ns on
+* Functional setup at the slow corner is +0.836 ns on
   ``sdvmux`` and +0.818 ns on ``sdvmux32``. Our session
-  on the routed layouts gives +0.718 ns on ``closure-6``, in lane 3's PMT rewrite
+  on the routed layouts gives +0.718 ns on ``closure-6`` and ``closure-7``, in lane 3's PMT rewrite
   (``rewritten_data[19]``) with lane 1's output word next at +0.74 ns, and +0.784 ns on
   ``closure32-1``, into lane 0's output word. The paths from the lookup's lane pick through its
   one channel select into the PID maps' address pins, the worst of release 1.0, had +0.584 ns on

@@ -1,7 +1,7 @@
 Release notes: sdvmux 2.0
 =========================
 
-Release 2.0, in preparation, hands two builds of the video core of the edge QAM chip to chip integration, each one
+Release 2.0 hands two builds of the video core of the edge QAM chip to chip integration, each one
 flat hard block in IHP SG13G2 at 120 MHz with 11 SRAMs. ``sdvmux`` carries 24 channels, six on
 each egress lane, on the outline of release 1.0. The new derivative ``sdvmux32`` carries the 32
 channels of the requirements, eight a lane, from the same RTL on an outline of its own. The
@@ -17,15 +17,15 @@ Release
      - ``sdvmux``
      - ``sdvmux32``
    * - layout
-     - ``closure-6`` (``runs/closure-6.rst``)
+     - ``closure-7`` (``runs/closure-7.rst``)
      - ``closure32-1`` (``runs/closure32-1.rst``)
    * - whole sign-off, with ``--record``
-     - ``signoff-7`` (``runs/signoff-7.rst``): failed ``gatesim`` on the switchover run from the
-       all-ones start; not signed off
-     - ``signoff32-1`` (``runs/signoff32-1.rst``): ``SIGNOFF PASS``
-   * - release run from a fresh clone
+     - ``signoff-9`` (``runs/signoff-9.rst``), on a fresh clone of 504389f with an empty build:
+       ``SIGNOFF PASS``, 29 checks
+     - ``signoff32-1`` (``runs/signoff32-1.rst``): ``SIGNOFF PASS``, 29 checks
+   * - release run from a fresh clone, with ``--release``
      - not run for 2.0 (release 1.2's was ``release-1.2``)
-     - not run (open)
+     - ``release-2.0`` (``runs/release-2.0.rst``), commit 504389f: ``SIGNOFF PASS``, 30 checks
    * - pending items
      - ``sdvmux.targets.utilization`` (our own row)
      - none
@@ -34,8 +34,9 @@ Release
      - ``sdvmux32.*`` in ``build/sdvmux32/views``, with the cell, macro, module and design named
        ``sdvmux32``
 
-Both layouts were built from commit 0d019f1; later commits change records, documents and checks
-that do not touch the layout. Release 1.2 (commit fe21ff2, layout ``closure-5``), 1.1 (b06f868)
+``sdvmux32``'s layout was built from commit 0d019f1 and again, with the same figures, by the
+release run on 504389f; ``sdvmux``'s ``closure-7`` comes from commit 8e61f7d and was rebuilt byte for
+byte by ``signoff-9`` on 504389f. Later commits change records and documents only. Release 1.2 (commit fe21ff2, layout ``closure-5``), 1.1 (b06f868)
 and 1.0 (143c47d) stay buildable from their release commits, with the lock file of ``sdvmux32``
 taken from main first (README, "Release").
 
@@ -76,6 +77,16 @@ What changed for sdvmux since 1.2
   copies only by running out of time.
 * The bench reports what each run carried on each lane and channel, and the workload checks every
   channel for a join, a leave and join under load, a rewritten PMT and a PAT.
+* The ECO stage takes a build's own entries from ``flow/eco_NAME.tcl``. ``sdvmux``'s two entries
+  take a one-load buffer out of group 1's clock branch and feed seven clock gates of that group
+  from an earlier tree net (``runs/closure-7.rst``). The clock skew fell from 0.433 to 0.336 ns
+  and the port skew from 0.265 to 0.187 ns, below release 1.2's 0.406 and 0.241 ns.
+* The bench judges the order of a flip PAT and a data packet by when the egress lane can have
+  chosen the packet, allowing for backpressure since the status. The switchover run from the
+  all-ones start, which the RTL and both netlists failed in ``signoff-7``, passes, and a copy of
+  the RTL that sends data ahead of a due flip PAT fails it (``doc/verification.rst``).
+* The PMT sections run makes the write-back close on every ingress lane, which catches mutant 109
+  at 32 channels.
 * The RTL, constraints, macros, outline and taps are those of release 1.2, and the 24-channel
   netlist of synthesis is byte for byte 1.2's.
 
@@ -83,22 +94,23 @@ Sign-off figures
 ----------------
 
 From the whole sign-off of each layout and the own checks of the same ``make signoff``:
-``signoff-6`` (1.2), ``signoff-7`` (2.0, ``sdvmux``) and ``signoff32-1`` (2.0, ``sdvmux32``).
+``signoff-6`` (1.2), ``signoff-9`` (2.0, ``sdvmux``) and ``release-2.0`` (2.0, ``sdvmux32``,
+whose figures equal ``signoff32-1``'s).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.2, ``sdvmux`` (``closure-5``)
-     - 2.0, ``sdvmux`` (``closure-6``)
+     - 2.0, ``sdvmux`` (``closure-7``)
      - 2.0, ``sdvmux32`` (``closure32-1``)
    * - worst setup / hold, func, slow corner
      - +0.485 / +0.316 ns
-     - +0.831 / +0.265 ns
+     - +0.836 / +0.265 ns
      - +0.818 / +0.262 ns
    * - worst hold, fast corner, func / shift / capture
      - +0.099 / +0.113 / +0.099 ns
-     - +0.084 / +0.097 / +0.076 ns
+     - +0.087 / +0.097 / +0.079 ns
      - +0.078 / +0.084 / +0.078 ns
    * - latency, throughput
      - 14 cycles; 47.0 a packet
@@ -122,7 +134,7 @@ From the whole sign-off of each layout and the own checks of the same ``make sig
      - 0.19% / 0.16%
    * - clock skew, slew, port skew, ``core_clk`` mean latency
      - 0.406 ns, 74 ps, 0.241 ns, 2.72 ns
-     - 0.433 ns, 72 ps, 0.265 ns, 2.29 ns
+     - 0.336 ns, 72 ps, 0.187 ns, 2.29 ns
      - 0.337 ns, 77 ps, 0.182 ns, 2.39 ns
    * - synthesized cells (without buffers), registers
      - 65,572, 18,234
@@ -142,7 +154,7 @@ From the whole sign-off of each layout and the own checks of the same ``make sig
      - 2,578, 25,556 um2, 1.32%
    * - worst data slew, slow corner (our session)
      - 1.368 ns (session controller)
-     - 1.529 ns (input C of ``_055606_``, a ``sg13g2_nand3b_1``)
+     - 1.529 ns (input C of ``_055606_``, a ``sg13g2_nand3b_1``; on ``closure-6``)
      - 1.510 ns (``GATE`` of a clock gate of the lookup's counter queue)
    * - scan
      - 12 chains of 1,519 or 1,520 flops, groups within 4.02%, 4 lockups
@@ -151,7 +163,7 @@ From the whole sign-off of each layout and the own checks of the same ``make sig
    * - coverage, mutants
      - 99.35% / 98.43%; 90%, 95%
      - 99.35% / 98.56%; 90%, 95%
-     - 99.50% / 98.69%; 90%, 90%
+     - 99.50% / 98.69%; 90%, 95%
    * - DRC, LVS, antennas, routing
      - clean (extra DRC rules out)
      - clean (extra DRC rules out)
@@ -164,29 +176,26 @@ slew over its limit.
 Open items and known limits
 ---------------------------
 
-* ``sdvmux`` is not signed off on ``closure-6``: ``signoff-7`` failed ``gatesim`` on the switchover
-  run from the all-ones start, on both netlists, and the RTL fails the same run. A data packet of
-  channel 8 leaves egress lane 1 ahead of the PAT of the channel's third flip at core cycle 19,616.
-  The RTL is release 1.2's; the 2.0 bench reaches the case for the first time. It has not been
-  analysed whether the RTL or the scoreboard is at fault (``runs/signoff-7.rst``). Release 1.2
-  stays the signed-off ``sdvmux`` until this is closed.
-* Three figures of ``closure-6`` are worse than release 1.2's, though within their limits: the
-  worst hold (+0.076 ns, capture, fast corner, against +0.099 ns), the clock skew (0.433 against
-  0.406 ns) and the port skew (0.265 against 0.241 ns).
-* The release run of ``sdvmux32`` from a fresh clone with an empty build has not been run.
+* The worst hold of ``sdvmux`` is +0.079 ns (capture, fast corner; +0.087 ns in functional mode),
+  below release 1.2's +0.099 ns, though positive in every mode and corner. A hold round to
+  +0.105 ns put in 2,866 delay cells, and one to +0.13 ns 4,250 (53.25% utilization), either of
+  which would take utilization above 1.2's 52.86%, so it was not made (``runs/closure-7.rst``).
+* ``sdvmux``'s worst data slew at the slow corner in our session is 1.529 ns (input C of
+  ``_055606_``, measured on ``closure-6``; ``closure-7`` changed clock nets only), above release
+  1.2's 1.368 ns; the sign-off's electrical check finds no slew over its limit.
 * ``sdvmux``'s utilization is 52.71% of the outline fixed at freeze, against the requirement's
   52.0%, our own listed miss (``sdvmux.targets.utilization``). The change for PMT sections over
   several packets, made after the freeze, added 1.70 points; 1.1, 1.2 and 2.0 took back 0.47, 0.51
   and 0.15.
 * Mutants: 17, 19, 28 and 107 survive at both counts, with the reasons in
-  ``doc/verification.rst``. At 32 channels mutant 109 (``close_next`` of lane 2's PMT rewrite)
-  survives too, and no test for it has been added yet.
+  ``doc/verification.rst``.
 * The sustained run forwards almost no elementary-stream packets: its random data packets carry
   PIDs that are not in the sessions' rows, so the egress lanes carry mostly PMTs and PATs. The
   functional power peak and its supply drop may therefore be understated, in every release so far.
 * ``make equiv-faults`` decides faults that show within about 40 cycles of reset; a fault that shows
   only after the 600-cycle sweep that follows every reset still ends undecided.
-* Our own functional supply-drop solve (``make ir-crosscheck``) was not run on the new layouts.
+* Our own functional supply-drop solve (``make ir-crosscheck``) ran on ``closure-7``
+  (``irx-closure-7``, 0.27% / 0.24% at 1.25 times 58.2 mW) but not on ``closure32-1``.
 * DRC: the kit's extra rules and the density rules are not run by the sign-off at this size; the
   SRAMs are black boxes to DRC and LVS.
 * Test: no test patterns are generated, so the fault coverage is not known. The scan shift

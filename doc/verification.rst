@@ -182,9 +182,9 @@ built for 24`` for the bench of 24 on RTL at 32.
 The sign-off's bench and coverage checks at 32 channels
 (``signoff run signoff/sdvmux32.toml --only lock,design,bench,coverage``) ran on commit 6760ca3,
 whose bench differs from the current one only in the wait after ``$finish`` above, and the mutant
-check on commit 0a0f3c8 (section on surviving mutants below). At 24 channels
-the twelve runs of the current bench passed in Verilator by hand (at ``-O0``, so their times are not
-given), and the sign-off's bench, coverage and mutant checks have not been run on it yet.
+check on commit 0a0f3c8 (section on surviving mutants below). The current bench (commit
+504389f) passed the sign-off's bench, coverage and mutant checks at both counts, in the whole
+sign-off of ``sdvmux`` (``signoff-9``) and in the release run of ``sdvmux32`` (``release-2.0``).
 
 .. list-table::
    :header-rows: 1
@@ -195,18 +195,18 @@ given), and the sign-off's bench, coverage and mutant checks have not been run o
      - Lines covered
      - Branches covered
      - Mutants caught (all, control)
-   * - ``sdvmux32``
+   * - ``sdvmux32`` (``release-2.0``)
      - 12 of 12
-     - 24.9
+     - 18.2
      - 99.5% (1,983 of 1,993)
      - 98.7% (755 of 765)
-     - 27 of 30, 18 of 20
-   * - ``sdvmux``
-     - 12 of 12, by hand
-     - not measured
-     - not run
-     - not run
-     - not run
+     - 27 of 30, 19 of 20
+   * - ``sdvmux`` (``signoff-9``)
+     - 12 of 12
+     - 15.1
+     - 99.3% (1,980 of 1,993)
+     - 98.6% (754 of 765)
+     - 27 of 30, 19 of 20
 
 At 32 channels ``workload``, ``random +seed=3``, ``stall``, ``switchover`` and ``limits`` carried
 every ``tdest`` from 0 to 7 on every lane. The other runs aim at fewer channels (``reset_sweep``

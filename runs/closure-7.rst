@@ -90,3 +90,28 @@ the worst hold are many short paths at the fast corner; most of the worst five o
 ``closure-6`` end at scan inputs (``SCD``). Either round
 would have taken utilization above release 1.2's 52.86%, so the hold target was dropped, and the
 worst hold stays +0.076 ns, below 1.2's.
+
+After ``signoff-9`` we counted the ends below a hold slack in our own session on the routed layout
+(fast corner alone loaded, nominal SPEF, one mode a session, ``find_timing_paths`` with one path an
+end):
+
+========  ===========  ===========  ===========  ===========
+Mode      < 0.080 ns   < 0.090 ns   < 0.099 ns   < 0.105 ns
+========  ===========  ===========  ===========  ===========
+func      8            46           125          212
+shift     8            41           91           168
+capture   8            42           92           172
+========  ===========  ===========  ===========  ===========
+
+So the round to +0.105 ns put in far more than one delay cell for each end that misses it. The
+two corners of the ECO stage's session are not the cause: in a session with the fast corner alone
+and the functional constraints, with the fill cells taken out, the same repair (margin +0.10 ns)
+found 139 ends and put in 2,811 cells, about 20 an end. Of those 139 ends, 95 are scan data inputs
+(``SCD``), which the flow's functional constraints time because they leave ``scan_en`` free, 22 are
+output ports of egress lane 1, 21 are data inputs of flops and one is an SRAM data input. The
+sign-off holds ``scan_en`` by case analysis in functional mode, and its worst hold ends there are
+SRAM data inputs (egress buffer 0's ``A_DIN[14]`` at +0.087 ns in functional mode,
+``u_lookup.u_pid_map_1``'s ``A_DIN[0]`` at +0.079 ns in capture mode). A round aimed at the few
+ends that the sign-off's modes show below +0.099 ns, rather than at every end of the flow's
+constraints, might bring the worst hold to release 1.2's for far fewer cells; it was not tried.
+These were sessions of ours on the build of ``signoff-9``; no layout was written.

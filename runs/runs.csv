@@ -56,3 +56,4 @@ closure-7,routed layout (sdvmux),0.72,0.00,0.08,0,0,3318876,"make final on 8e61f
 ci-504389f,CI,,,,,,,"clean checkout of 504389f, empty HOME, on a new machine, beside signoff-9 and release-2.0: every step of both builds passes; sdvmux32's mutants 90% and 95% (109 caught); 75 min, 72 in the bench step"
 irx-closure-7,supply drop (own),,,,,,3318876,"make ir-crosscheck on the build of 504389f: our functional solve at 58.2 mW, VDD 2.32 / VSS 2.10 mV at the peak (0.27% / 0.24% at 1.25 times); 54 min"
 signoff-9,sign-off (sdvmux),0.84,0.00,0.08,0,0,3318876,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on a fresh clone of 504389f with an empty build: SIGNOFF PASS, 29 checks, 125 min; every own check passes; skew 0.336 ns, port skew 0.187 ns (runs/signoff-9.rst)"
+release-2.0,release (sdvmux32),0.82,0.00,0.08,0,0,3430505,"make signoff-sdvmux32 SIGNOFF_ARGS=--release SIGNOFF_JOBS=6 on a fresh clone of 504389f with an empty build: SIGNOFF PASS, 30 checks (record 17 of 17), every own check passes; figures those of signoff32-1, mutants 90% and 95%; 193 min (runs/release-2.0.rst)"
