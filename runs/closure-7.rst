@@ -114,4 +114,10 @@ SRAM data inputs (egress buffer 0's ``A_DIN[14]`` at +0.087 ns in functional mod
 ``u_lookup.u_pid_map_1``'s ``A_DIN[0]`` at +0.079 ns in capture mode). A round aimed at the few
 ends that the sign-off's modes show below +0.099 ns, rather than at every end of the flow's
 constraints, might bring the worst hold to release 1.2's for far fewer cells; it was not tried.
-These were sessions of ours on the build of ``signoff-9``; no layout was written.
+
+Of the 2,811 cells of that one-corner round, 2,788 were ``sg13g2_buf_1``, and the old pins that
+they drive are 1,636 scan data inputs, 466 flop data inputs, 58 output ports and a few others: far
+more than the 139 ends below the margin before the round. Nor does the placement estimate explain
+it, since with it only 28 ends are below +0.10 ns. Why the repair buffers so many ends that meet
+the margin was not found. These were sessions of ours on the build of ``signoff-9``; no layout was
+written.
