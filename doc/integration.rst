@@ -304,7 +304,10 @@ take their power from different activity and parasitics (our replay of the susta
 routed netlist with the nominal SPEF, against the sign-off's own). On ``closure-7`` (run
 ``irx-closure-7``, ``make ir-crosscheck`` on the build of 504389f, 54 minutes) it gave 2.32 mV on
 VDD and 2.10 mV on VSS at the peak at 58.2 mW (0.27% and 0.24% at 1.25 times), within 0.15 mV of
-``signoff-9``'s 2.19 and 1.95 mV. It has not been run on ``closure32-1``.
+``signoff-9``'s 2.19 and 1.95 mV. On ``closure32-1`` (run ``irx-closure32-1``, ``make
+ir-crosscheck-sdvmux32`` on the build of ``release-2.0``, 54 minutes) it gave 2.73 mV on VDD and
+2.46 mV on VSS at the peak at 60.7 mW (0.32% and 0.28% at 1.25 times), within 0.09 mV of the
+sign-off's 2.64 and 2.50 mV.
 
 On ``route-5`` our functional map missed on VSS (2.07% at 1.25 times), where the sign-off found
 0.25% at the peak. The grid stage ended each VSS strap on the centre line of the inner bus, so the

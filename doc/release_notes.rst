@@ -194,8 +194,6 @@ Open items and known limits
   functional power peak and its supply drop may therefore be understated, in every release so far.
 * ``make equiv-faults`` decides faults that show within about 40 cycles of reset; a fault that shows
   only after the 600-cycle sweep that follows every reset still ends undecided.
-* Our own functional supply-drop solve (``make ir-crosscheck``) ran on ``closure-7``
-  (``irx-closure-7``, 0.27% / 0.24% at 1.25 times 58.2 mW) but not on ``closure32-1``.
 * DRC: the kit's extra rules and the density rules are not run by the sign-off at this size; the
   SRAMs are black boxes to DRC and LVS.
 * Test: no test patterns are generated, so the fault coverage is not known. The scan shift
