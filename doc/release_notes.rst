@@ -154,7 +154,7 @@ whose figures equal ``signoff32-1``'s).
      - 2,578, 25,556 um2, 1.32%
    * - worst data slew, slow corner (our session)
      - 1.368 ns (session controller)
-     - 1.529 ns (input C of ``_055606_``, a ``sg13g2_nand3b_1``; on ``closure-6``)
+     - 1.529 ns (input C of ``_055606_``, a ``sg13g2_nand3b_1``)
      - 1.510 ns (``GATE`` of a clock gate of the lookup's counter queue)
    * - scan
      - 12 chains of 1,519 or 1,520 flops, groups within 4.02%, 4 lockups
@@ -181,7 +181,7 @@ Open items and known limits
   +0.105 ns put in 2,866 delay cells, and one to +0.13 ns 4,250 (53.25% utilization), either of
   which would take utilization above 1.2's 52.86%, so it was not made (``runs/closure-7.rst``).
 * ``sdvmux``'s worst data slew at the slow corner in our session is 1.529 ns (input C of
-  ``_055606_``, measured on ``closure-6``; ``closure-7`` changed clock nets only), above release
+  ``_055606_``, a ``sg13g2_nand3b_1``, on ``closure-6`` and ``closure-7`` alike), above release
   1.2's 1.368 ns; the sign-off's electrical check finds no slew over its limit.
 * ``sdvmux``'s utilization is 52.71% of the outline fixed at freeze, against the requirement's
   52.0%, our own listed miss (``sdvmux.targets.utilization``). The change for PMT sections over

@@ -93,8 +93,9 @@ The two clock entries of the ECO stage brought the clock skew from 0.433 to 0.33
 skew from 0.265 to 0.187 ns, both now better than release 1.2's 0.406 and 0.241 ns. The latest
 port register is still ``g_lane[1].u_ingress_lane.request_session[0]``, now at 2.392 ns against a
 mean of 2.205 ns. ``core_clk``'s mean arrival at the slow corner is 2.205 ns, and the scan clocks'
-(the stagger groups') 2.223, 2.269, 2.289 and 2.229 ns. The worst data slew of our session on the
-routed layout was not measured again; the ECO stage changed clock nets only.
+(the stagger groups') 2.223, 2.269, 2.289 and 2.229 ns. The worst data slew in our session on the
+routed layout (slow corner, functional mode, nominal SPEF, the largest slew at any input pin that
+is not a clock pin) is 1.529 ns at input C of ``_055606_``, as on ``closure-6``.
 
 Own checks
 ----------
