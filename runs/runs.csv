@@ -58,3 +58,4 @@ irx-closure-7,supply drop (own),,,,,,3318876,"make ir-crosscheck on the build of
 signoff-9,sign-off (sdvmux),0.84,0.00,0.08,0,0,3318876,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on a fresh clone of 504389f with an empty build: SIGNOFF PASS, 29 checks, 125 min; every own check passes; skew 0.336 ns, port skew 0.187 ns (runs/signoff-9.rst)"
 release-2.0,release (sdvmux32),0.82,0.00,0.08,0,0,3430505,"make signoff-sdvmux32 SIGNOFF_ARGS=--release SIGNOFF_JOBS=6 on a fresh clone of 504389f with an empty build: SIGNOFF PASS, 30 checks (record 17 of 17), every own check passes; figures those of signoff32-1, mutants 90% and 95%; 193 min (runs/release-2.0.rst)"
 irx-closure32-1,supply drop (own),,,,,,3430505,"make ir-crosscheck-sdvmux32 on the build of release-2.0 (504389f): our functional solve at 60.7 mW, VDD 2.73 / VSS 2.46 mV at the peak (0.32% / 0.28% at 1.25 times), within 0.09 mV of release-2.0; 54 min"
+ci-6629ef0,CI,,,,,,,"clean checkout of 6629ef0, empty HOME, alone on the machine: every step of both builds passes; sdvmux32's mutants survivors 17, 19, 28, 107; 76 min, 71 in the bench step"
