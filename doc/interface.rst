@@ -190,7 +190,9 @@ Channel tables exist in two versions, and each channel has a live version. A cha
 is written into the version that is not live and then made live in one cycle (a flip). The flip
 is followed by a mirror copy into the other version. A session and a channel are busy from the
 command that changes them until the mirror copy is done, which needs the channel's new PAT to have
-been sent and every packet looked up under the old version to have been sent or dropped.
+been sent and every packet looked up under the old version to have been sent or dropped. An egress
+lane is busy while one of its channels is busy, so each lane has at most one change waiting for its
+mirror copy, and a change that waits on one lane never holds a command for another.
 
 Ingress
 -------
@@ -564,7 +566,7 @@ row when it succeeds. Its checks, in this order:
 
    * - Check
      - Code when it fails
-   * - the session or the channel is busy, or four changes already wait for their mirror copy
+   * - the session is busy, or the channel's egress lane is busy
      - BUSY
    * - the channel is ``CHANNELS`` or more
      - BAD_CHANNEL
@@ -585,9 +587,9 @@ packet looked up under the old tables has been sent or dropped. The session and 
 busy at least until the first word of that PAT is taken at the egress port. The
 PMT output PID in the PAT is the output PID of the lowest valid PMT entry of the row.
 
-**LEAVE** answers BUSY if the session or its channel is busy, or four changes already wait for
-their mirror copy, and NOT_JOINED if the session is not joined. A session that is not joined has
-no channel, so only its own busy flag and the four changes count for it. Otherwise the session's entries become invalid in the new version, its program leaves the
+**LEAVE** answers BUSY if the session is busy or the egress lane of its channel is busy, and
+NOT_JOINED if the session is not joined. A session that is not joined has no channel, so only its
+own busy flag counts for it. Otherwise the session's entries become invalid in the new version, its program leaves the
 channel's PAT, its bandwidth is released, the channel is flipped and OK is given.
 
 **QUERY** answers OK with the detail below.
@@ -620,8 +622,8 @@ answer BUSY.
 
 **Where requests meet.**
 
-* A JOIN or LEAVE on a busy session or channel is answered BUSY at once, and changes nothing. Up to four
-  channels can be busy at once, each with one change.
+* A JOIN or LEAVE on a busy session, or on a channel of a busy egress lane, is answered BUSY at
+  once, and changes nothing. Up to four channels can be busy at once, one on each egress lane.
 * A JOIN or LEAVE and a packet of that session in the same cycle: a packet looked up before the
   flip uses the old tables, and one looked up in the flip cycle or after uses the new ones.
 * A flip and a packet in flight: the packet keeps the version it was looked up under. The rules

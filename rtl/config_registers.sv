@@ -246,11 +246,11 @@ module config_registers #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_read_data <= '0;
-      access_error <= 1'b0;
-    end else if (access_event) begin
+  // The result has no reset, so that a core reset cannot change it while the ring node takes it
+  // behind an acknowledge that it has already seen. It changes only at the next request, which the
+  // ring node raises after it has seen the acknowledge fall.
+  always_ff @(posedge clk) begin
+    if (access_event) begin
       access_error <= access_refused;
       access_read_data <= access_refused ? 16'd0 : read_value;
     end

@@ -169,13 +169,10 @@ module ring_node (
     end
   end
 
-  // Fields change only while the request is low
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_write_data <= '0;
-    end else if (frame_accepted) begin
+  // Fields change only while the request is low. They have no reset, so that a ring reset cannot
+  // change them while the core takes them behind a request that it has already seen.
+  always_ff @(posedge clk) begin
+    if (frame_accepted) begin
       access_write <= line[7].data[7];
       access_address <= {line[6].data, line[5].data};
       access_write_data <= {line[2].data, input_byte.data};

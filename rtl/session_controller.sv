@@ -90,7 +90,8 @@ module session_controller
 
   localparam int CHANNEL_BITS = $clog2(CHANNELS);
   localparam int PROGRAM_ADDRESS_BITS = CHANNEL_BITS + 4;
-  localparam int RECORDS = 4;
+  localparam int LANE_CHANNELS = CHANNELS / LANES;
+  localparam int RECORDS = LANES;          // one change record for each egress lane
   localparam int CHECK_STEPS = 6;
   localparam logic [5:0] CHANNEL_COUNT = 6'(CHANNELS);
 
@@ -243,7 +244,7 @@ module session_controller
   logic [RECORDS-1:0] record_pat_hit;
   logic [RECORDS-1:0] record_candidate;
   change_record_t record_new;
-  logic [1:0] record_free_index;
+  logic [1:0] record_lane;
   logic [1:0] mirror_index;
   logic [1:0] candidate_index;
   logic candidate_any;
@@ -269,14 +270,7 @@ module session_controller
 
     assign record[index] = record_value;
 
-    always_comb begin
-      record_pat_hit[index] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (pat_sent_valid[lane] && pat_sent_channel[lane] == record[index].channel) begin
-          record_pat_hit[index] = 1'b1;
-        end
-      end
-    end
+    assign record_pat_hit[index] = pat_sent_valid[index] & (pat_sent_channel[index] == record[index].channel);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -307,17 +301,23 @@ module session_controller
   always_comb begin
     candidate_any = 1'b0;
     candidate_index = '0;
-    record_free_index = '0;
     for (int index = RECORDS - 1; index >= 0; index--) begin
       if (record_candidate[index]) begin
         candidate_any = 1'b1;
         candidate_index = 2'(index);
       end
-      if (!record_valid[index]) begin
-        record_free_index = 2'(index);
-      end
     end
   end
+
+  // Egress lane of a channel
+  function automatic logic [1:0] lane_of(input logic [5:0] channel);
+    lane_of = 2'd0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (channel >= 6'(lane * LANE_CHANNELS)) begin
+        lane_of = 2'(lane);
+      end
+    end
+  endfunction
 
   // SESSION AND CHANNEL STATE
   logic [SESSIONS-1:0] joined;
@@ -372,7 +372,7 @@ module session_controller
   // CHECK PIPELINE
   logic check_joined;
   logic check_session_busy;
-  logic check_records_full;
+  logic check_lane_busy;
   logic check_staging_match;
   logic check_staging_pmt;
   logic [12:0] check_pmt_pid;
@@ -382,25 +382,19 @@ module session_controller
   logic [15:0] check_capacity;
   logic [15:0] check_used;
   logic check_version;
-  logic check_channel_busy;
   logic [16:0] check_sum;
   logic [3:0] check_slot;
   logic check_list_full;
   logic check_over;
   logic [CHANNEL_BITS-1:0] check_index;
-  logic channel_busy;
   logic session_busy;
 
   assign check_index = check_channel[CHANNEL_BITS-1:0];
   assign channel_query_session = command_session;
 
   always_comb begin
-    channel_busy = 1'b0;
     session_busy = 1'b0;
     for (int index = 0; index < RECORDS; index++) begin
-      if (record_valid[index] && record[index].channel == check_channel) begin
-        channel_busy = 1'b1;
-      end
       if (record_valid[index] && record[index].session == command_session) begin
         session_busy = 1'b1;
       end
@@ -411,7 +405,7 @@ module session_controller
     if (!rst_n) begin
       check_joined <= 1'b0;
       check_session_busy <= 1'b0;
-      check_records_full <= 1'b0;
+      check_lane_busy <= 1'b0;
       check_staging_match <= 1'b0;
       check_staging_pmt <= 1'b0;
       check_pmt_pid <= '0;
@@ -421,7 +415,6 @@ module session_controller
       check_capacity <= '0;
       check_used <= '0;
       check_version <= 1'b0;
-      check_channel_busy <= 1'b0;
       check_sum <= '0;
       check_slot <= '0;
       check_list_full <= 1'b0;
@@ -431,7 +424,6 @@ module session_controller
         3'd0: begin
           check_joined <= joined[command_session];
           check_session_busy <= session_busy;
-          check_records_full <= &record_valid;
           check_staging_match <= staging_session == command_session;
           check_staging_pmt <= staging_has_pmt;
           check_pmt_pid <= staging_pmt_pid;
@@ -446,7 +438,8 @@ module session_controller
           check_capacity <= capacity[check_index];
           check_used <= used_slots[check_index];
           check_version <= live_version[check_index];
-          check_channel_busy <= channel_busy;
+          // A busy channel holds its lane's record, so the record stands for the channel too
+          check_lane_busy <= record_valid[lane_of(check_channel)] & (check_channel < CHANNEL_COUNT);
         end
         3'd3: begin
           check_sum <= check_committed + {1'b0, command_bandwidth};
@@ -482,7 +475,7 @@ module session_controller
       COMMAND_QUERY: begin
       end
       COMMAND_JOIN: begin
-        if (check_session_busy || check_channel_busy || check_records_full) begin
+        if (check_session_busy || check_lane_busy) begin
           decision_code = STATUS_BUSY;
         end else if (check_bad_channel) begin
           decision_code = STATUS_BAD_CHANNEL;
@@ -500,7 +493,7 @@ module session_controller
       end
       COMMAND_LEAVE: begin
         // A session that is not joined has no channel to be busy
-        if (check_session_busy || (check_joined && check_channel_busy) || check_records_full) begin
+        if (check_session_busy || (check_joined && check_lane_busy)) begin
           decision_code = STATUS_BUSY;
         end else if (!check_joined) begin
           decision_code = STATUS_NOT_JOINED;
@@ -799,7 +792,7 @@ module session_controller
     record_allocate = '0;
     record_free = '0;
     for (int record_index = 0; record_index < RECORDS; record_index++) begin
-      if (state == STATE_FLIP && record_free_index == $bits(record_free_index)'(record_index)) begin
+      if (state == STATE_FLIP && record_lane == $bits(record_lane)'(record_index)) begin
         record_allocate[record_index] = 1'b1;
       end
       if (state == STATE_MIRROR_WRITE && writes_done && mirror_index == $bits(mirror_index)'(record_index)) begin
@@ -807,6 +800,8 @@ module session_controller
       end
     end
   end
+
+  assign record_lane = lane_of(operation_channel);
 
   assign record_new.joining = operation_join;
   assign record_new.session = operation_session;
