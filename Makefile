@@ -315,6 +315,7 @@ SIGNOFF_CHECKS := \
     $(if $(TARGET_MISSES),--expect-fail $(BUILD)/target_misses.txt)" \
   "python3 scripts/scan_shift_sim.py --netlist $(PNR)/10_final.v --chains $(PNR)/scan_chains.json --work $(BUILD)/scan_sim" \
   "python3 scripts/check_hold_buffers.py --def $(PNR)/10_final.def" \
+  "python3 scripts/check_reset_crossings.py --netlist $(PNR)/10_final.v --clock core_clk --clock ring_clk" \
   "python3 scripts/check_views.py --views $(VIEWS) --name $(VIEW) --def $(PNR)/10_final.def --config $(SIGNOFF_CONFIG) --spef-corners nom" \
   "python3 scripts/scan_table.py --chains $(PNR)/scan_chains.json --table $(CHAIN_TABLE) --check" \
   "scripts/reset_xsim --design $(DESIGN_JSON) --work $(BUILD)/reset_xsim" \

@@ -24,6 +24,10 @@ it to fail.
    * - no control output unknown after reset, none off its value in reset
      - ``scripts/reset_xsim``
      - ``tests/cases/reset_xsim/self_test``
+   * - no register takes data across the clock domains from a register that the other domain's
+       reset clears, but for first synchronizer stages
+     - ``scripts/check_reset_crossings.py``
+     - ``tests/cases/reset_crossings/self_test``
    * - scan shift through every chain under staggered clocks
      - ``scripts/scan_shift_sim.py`` (see the scan description)
      - ``tests/cases/scan_shift``
@@ -54,6 +58,30 @@ The self-test runs it on five small layouts: one over the limit (which would pas
 decap were counted), the same with its delay cells named by stage (which the bare ``hold[0-9]+``
 pattern reads as 0.00%), one within the limit, one whose component count disagrees with its
 header, and one with a cell that no LEF defines, and once on a missing file.
+
+Reset crossings
+---------------
+
+The sign-off's crossing check judges the structure of each clock-domain crossing, not what a reset
+of the sending domain does to it. Each reset asserts with no relation to the other clock, so a
+register that the sending domain's reset clears can change while the receiving domain takes it.
+The check reads the final netlist and the kit's Liberty, puts every register and clock gate into
+the domain of the functional clock that reaches its clock pin through the tree and the clock gates,
+and gives each register the domain of the reset synchronizer that drives its reset pin. It then
+follows every data and enable input back through logic to the registers that drive it (scan pins
+aside) and lists each register that takes data from another domain's register with an
+asynchronous reset. A first synchronizer stage (its input a buffered copy of one register, its
+output the next stage's only load) may take such a level, since it is built for an asynchronous
+change, and is printed without failing. Every other entry fails.
+
+.. code-block:: sh
+
+   python3 scripts/check_reset_crossings.py --netlist build/NAME/pnr/10_final.v --clock core_clk --clock ring_clk
+
+The self-test runs it on four small netlists: a core register that takes a ring field that the ring
+reset clears, the same field without reset (which passes, with its request synchronizer printed),
+a request taken through a gate instead of a synchronizer, and a cell that no Liberty file holds,
+and once on a missing file.
 
 Supply drop in both modes
 -------------------------

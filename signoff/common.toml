@@ -85,12 +85,12 @@ reason = "the register ring's request and the core's acknowledge are levels of a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
-reason = "the access fields change only while the request is low and are taken in the core behind the synchronized request"
+reason = "the access fields have no reset and change only when a frame is accepted while the request is low, so a ring reset cannot move them while the core takes them behind its synchronized request; after a ring reset the next frame takes at least eight ring cycles, longer than the core needs to see the request fall"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_registers.access_read_data", "u_config_registers.access_error"]
-reason = "the result is held while the acknowledge is high and is taken in the ring node only behind the synchronized acknowledge"
+reason = "the result has no reset and changes only at the core's next access, which follows a new request that the ring node raises only after it has seen the acknowledge fall, so a core reset cannot move it while the ring node takes it behind its synchronized acknowledge"
 
 [decks]
 # Over 10,000 cells the kit's extra rules are left out, as at a release; the main rules all run.
