@@ -139,8 +139,10 @@ the egress lane from the program list and inserted between packets. After the PA
 flip it gives ``pat_sent`` with the channel to the controller.
 
 **session_controller.** It owns the session port, the staging row, each session's joined and busy
-flags, each channel's busy flag, free program slots and committed bandwidth, up to four records of
-changes that wait for their mirror copy, and the sweep after reset. It writes the tables through
+flags, each channel's busy flag, free program slots and committed bandwidth, one record for each
+egress lane of a change that waits for its mirror copy, and the sweep after reset. A change waits
+for its channel's new PAT, which a stalled modulator can hold back without end, so each lane has
+a record of its own and a stalled lane holds only the changes of its own channels. It writes the tables through
 the lookup's write ports (row, state and counter, each with ``valid`` and ``ready``) and the
 program list's write port (half-word enables, one program a half), reads a session's state word
 and a PID-map row through the lookup's read ports, reads a session's channel from the lookup's
@@ -492,7 +494,7 @@ units are set by the following:
   rewrite, so its own row is little more than the 348 flops and 8 clock gates.
 * The controller keeps 33 flops of committed bandwidth and used program slots for each channel
   (792 in all), the 256 joined flags with their select and write decode, the staging row and the
-  mirror row hold (232 flops each) and four change records.
+  mirror row hold (232 flops each) and four change records, one for each egress lane.
 * An egress buffer is mostly its four egress queues of four 19-bit entries (304 flops). An
   ingress lane is mostly its held lookup result (269 flops, with the PMT context), its 8-word
   FIFO (280 flops) and the fit decision for sections over several packets.
