@@ -667,11 +667,13 @@ under "Resets". They are the same in both builds.
      - 24 ``core_clk`` cycles and at least 5 ``ring_clk`` cycles (200 ns)
      - clears the datapath, buffers, sessions, configuration and count registers, then sweeps every
        table in at most 600 cycles. Ingress ``tready`` and ``session_command_ready`` stay low until
-       the sweep ends, and every ring access meanwhile is answered NAK. The ring node is left alone.
+       the sweep ends, and every ring access meanwhile is answered NAK. The ring node is left alone,
+       and an access under way is answered NAK or with its own result.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (160 ns)
      - clears the ring node and its bytes in flight. ``ring_out_frame`` is low during it and for two
-       ``ring_clk`` cycles after. The core keeps its registers and traffic.
+       ``ring_clk`` cycles after. The core keeps its registers and traffic, and a write under way is
+       either done with its value or not done.
 
 After a core reset every register reads 0, so the chip's ring master must write the configuration
 again.

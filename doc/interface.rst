@@ -744,7 +744,8 @@ rising edges of its clock after its pin rises.
 
 **Core reset.** While ``core_rst_n`` is low and for the sweep after it, ``ingressN_tready`` and
 ``session_command_ready`` are low, ``egressN_tvalid`` and ``session_status_valid`` are low, and
-every ring access is answered NAK. A packet that was being received or sent is lost, and an egress
+every ring access is answered NAK. An access under way when the core reset asserts is answered
+NAK, or ACK with its own result. A packet that was being received or sent is lost, and an egress
 packet may end without its ``tlast``. After the reset ends, the sweep clears the PID maps, state,
 counters and program lists in at most 600 cycles. Then ``tready`` and ``session_command_ready``
 rise together, and the first word or command can be taken in that same cycle. After a core reset
@@ -755,5 +756,7 @@ write the configuration again.
 synchronizer after it rises, ``ring_out_frame`` is low. The core keeps its registers and traffic. A
 frame that was passing the node is lost, and so are bytes that arrive in those two cycles. The
 ring reset ends with the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a frame
-whose first byte arrives in the cycle after that edge, or later, is handled normally. A handshake that the ring reset cut off is finished by the core
-domain on its own, and the ring node starts no new access until the core has finished it.
+whose first byte arrives in the cycle after that edge, or later, is handled normally. A handshake
+that the ring reset cut off is finished by the core domain on its own, and the ring node starts no
+new access until the core has finished it. A write cut off in this way is either done with its
+value or not done, and no other register changes.
