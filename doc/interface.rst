@@ -235,9 +235,17 @@ already advanced for a packet dropped at the PMT or buffer rules.
 A packet of other than 47 words is handled by its first 47 words and counted in
 ``LENGTH_ERRORS``. For a long packet, the words after the 47th are discarded up to its ``tlast``.
 A short packet that is forwarded still goes out as 47 words, and the words after its last word are
-unspecified. A lane holds one header at a time while it waits for the lookup, so a packet whose
-header arrives less than 8 cycles after the header of a short packet may be dropped, and is then
-not counted. Every later packet is handled normally.
+unspecified.
+
+A lane holds one header at a time while it waits for the lookup, and up to 8 words behind it. The
+lookup serves a header a cycle in a burst, but each lookup writes its counter back in a cycle of
+its own, so it sustains at most one header in 3 cycles, and only short packets can bring it more.
+A header waits for it up to 3 cycles, and up to 8 while short packets bring the four lanes together more
+than one header in 3 cycles. A packet whose header arrives less than 8 cycles after the header of a
+short packet, or less than 12 cycles under that load, may be dropped. It is then not counted, and
+its entry's continuity counter does not advance. Under that load a packet of any lane may also be
+forwarded with some of its words replaced by later words of its lane, when its header waits more
+than 6 cycles while its source sends on without a gap.
 
 Forwarded packets
 -----------------
@@ -273,10 +281,11 @@ up:
   session as it is.
 
 A section is open from its start packet until the packet that holds its last CRC byte, which
-closes it. A packet of 47 words that does not fit is dropped and counted in ``PMT_ERRORS``, once,
+closes it. A packet of any length that does not fit is dropped and counted in ``PMT_ERRORS``, once,
 except a continuation packet that finds no open section of its session, which is dropped and not
-counted. A PMT packet of other than 47 words is handled as in "Ingress" and closes any open section
-of its session.
+counted. A start or continuation packet of fewer than 3 words never fits. A PMT packet of other
+than 47 words is judged by its first words like one of 47, is also counted in ``LENGTH_ERRORS``,
+and closes any open section of its session.
 
 **What the headend may send.** These are assumptions about the headend, and the block's behaviour
 beyond each is stated.
@@ -286,9 +295,11 @@ beyond each is stated.
 * On each ingress lane, at most four sessions have a section of more than one packet open at once.
   Each lane has four section contexts (16 over the block). A start packet that fits the other rules
   on a lane whose four contexts hold sections of other sessions is dropped and counted. Its
-  continuation packets then find no open section and are dropped. A context that its packet's last
-  word frees is free for the lane's start packets from the packet after next, since the next
-  packet's fit is decided while that word is still in the rewrite.
+  continuation packets then find no open section and are dropped. A context freed at its packet's
+  fit decision (the packet that completes the section, a continuation that does not fit, the
+  session's own start packet) is free for the lane's next packet. One freed at a packet's last word
+  (the ``elementary_PID`` rule, a packet of other than 47 words) is free from the packet after
+  next, since the next packet's fit is decided while that word is still in the rewrite.
 * An ``elementary_PID`` field that spans a packet boundary is rewritten when the map allows it. The
   first PID byte, the last byte of its packet, leaves before the second arrives, so it is written
   from the five PID bits that it holds. When no valid entry of the session has those five bits
@@ -378,9 +389,10 @@ Egress
 
 An egress lane sends whole packets of 47 words, never interleaved, with ``tlast`` on word 46 and
 ``tdest`` constant over the packet. ``tvalid`` may fall between words, also within a packet, and
-each word is held until ``tready`` takes it. A stalled modulator (``tready`` low) holds only its own
-lane. The block never stalls ingress for it, and packets for a stalled lane beyond the cap are
-dropped at the buffer rule.
+each word is held until ``tready`` takes it. Up to two stalled modulators (``tready`` low) hold only
+their own lanes. With three, the fourth lane's packets from a buffer that the three fill are
+dropped at the buffer rule. The block never stalls ingress for a stalled lane, and packets for a
+stalled lane beyond the cap are dropped at the buffer rule.
 
 Packets of one session go out in the order in which they arrived. The order between sessions, and
 between packets from different ingress lanes, is free. PATs are inserted between packets.
@@ -426,24 +438,46 @@ most 16 sessions. The PAT version of every channel is 0 after a core reset and i
   below). A packet that the lane chose before the flip, while its port was stalled in the last
   words of the packet ahead, therefore still goes out ahead of the PAT.
 * If ``PAT_INTERVAL[c]`` is not 0, a PAT of channel c is due ``PAT_INTERVAL[c] x 256`` cycles after
-  the first word of the channel's last PAT entered the lane's output stage. A new value of
-  ``PAT_INTERVAL[c]`` applies at once, counted from that same PAT. With ``PAT_INTERVAL[c]`` = 0 only
-  flips send PATs.
+  the first word of the channel's last PAT entered the lane's output stage. A channel that has sent
+  no PAT since the core reset counts as if one had entered it in the second cycle after the edge
+  that ends the reset. A new value of ``PAT_INTERVAL[c]`` applies at once, counted from that same
+  PAT. With ``PAT_INTERVAL[c]`` = 0 only flips send PATs.
 * At each packet boundary every due PAT goes before any data packet. Due PATs of one lane go out in
-  channel order.
+  channel order. The lane chooses a data packet in the cycle in which its reads have room for the
+  packet's first word. A PAT that falls due later goes after it, also while that read waits for a
+  shared read port.
+
+A flip's PAT falls due in the cycle in which its command's status is first valid. On an idle lane
+with ``tready`` high, the first word of a PAT is on the port 14 cycles after it falls due, so the
+periodic PATs of a channel alone on its lane start ``PAT_INTERVAL[c] x 256 + 14`` cycles apart. In
+those 14 cycles the lane first reads the channel's program list 8 times through a read port that the
+four lanes share in turn, so each of these reads can wait up to 3 cycles for other lanes' reads,
+and the first also for one table write.
+
+With ``PAT_INTERVAL`` values of 1 and 2, which are not supported, PATs can fill a lane. A PAT of 16
+programs takes 80 cycles of its lane (see "Burst bound"), so eight such channels at 2 fill it with
+PATs alone. The lowest due channels then take the lane, so that its highest channel can get no
+PAT, data for the lane is dropped at the buffer rule, and a channel without PATs stays busy after
+a JOIN or LEAVE.
 
 **After the new PAT.** A packet looked up under the old tables of the changed session is dropped
 and counted in ``STALE_DROPS`` of its egress lane. A packet of any other session looked up under
-the old tables is sent, because the other sessions' entries are the same in both versions.
+the old tables is sent, because the other sessions' entries are the same in both versions. A
+packet dropped as stale gives its slot back 2 cycles after its lane takes it at a packet boundary
+of its reads, which can be before the new PAT has left the port, or once its last word has been
+written into the buffer, if that is later.
 
 **Burst bound.** The buffer rule is the only limit on bursts. Take the packets of one ingress and
 egress lane pair, and let the header of packet j of the pair be taken in cycle h. The packet takes
-its slot in cycle h + 7, and a slot counts against the cap until 2 cycles after the egress lane has
-read word 46 of its packet. The lane reads one word a cycle at most, never ahead of the buffer's
-writer and at most five words ahead of its port, so it reads word 46 two cycles after the port has
-taken word 41. Packet j therefore keeps its slot when the port has taken word 41 of packet j - 4 by
-cycle h + 3. This is exact while no other egress lane reads the same buffer. Two lanes reading one
-buffer share its read port cycle by cycle, which can delay the read further. Where the other egress
+its slot in cycle h + 7, later by any delay of its first word under "Latency and throughput", and a
+slot counts against the cap until 2 cycles after the egress lane has read word 46 of its packet.
+The lane reads one word a cycle at most, never ahead of the buffer's writer and at most five words
+ahead of its port, so it reads word 46 two cycles after the port has taken word 41. Packet j therefore keeps its slot when the port has taken word 41 of packet j - 4 by
+cycle h + 3, later by the delay of packet j. This is exact while no other egress lane reads the same
+buffer. Two lanes reading one buffer share its read port cycle by cycle, which can delay the read
+further. The outcome is then free unless the port has taken word 46 of packet j - 4 by cycle h + 8
+(later by the same delay), which keeps the slot in every case, since a word reaches the port at
+least 3 cycles after it is read. Where the other egress
 lanes hold more than 6 of the buffer's 10 slots, the rule looks back as many packets as the pair
 can still hold instead of 4.
 
@@ -487,8 +521,14 @@ Latency and throughput
 
 With an idle egress lane (no packet and no due PAT waiting) and ``tready`` high, the first word of
 a forwarded packet is on the egress port 11 cycles after its first word was taken at the ingress
-port. When all four lanes take a header in the same cycle, the lookup serves them one a cycle and
-the last of the four goes out after 14 cycles. Latency never exceeds 14 cycles without contention.
+port, or 9 cycles after word 1 was taken if that is later (word 2 for a packet of a PMT entry),
+since a lane passes each word on when the next has come. When all four lanes take a header in the
+same cycle, the lookup serves them one a cycle and the last of the four goes out after 14 cycles.
+A header that waits for the lookup delays its packet by the wait, and each later packet of its lane
+by as much until the source has left as many cycles idle, because the lane moves one word a cycle.
+A later packet's own wait overlaps that delay and does not add to it. Latency never exceeds 14
+cycles without contention when the source sends words 0 to 2 of each packet without a gap, outside
+the load of short packets under "Ingress".
 
 Every ingress lane takes one packet every 47 cycles, all four at once and without end.
 
@@ -618,6 +658,8 @@ answer BUSY.
    * - [7:0]
      - reserved
 
+Bits [15:8] are 0 for commands other than QUERY.
+
 **Where requests meet.**
 
 * A JOIN or LEAVE on a busy session or channel is answered BUSY at once, and changes nothing. Up to four
@@ -660,11 +702,15 @@ in bytes 4 to 7. A write, and any access answered NAK, leaves its data bytes as 
 
 An access is answered NAK, and has no effect, when the address is not in the map below, when a
 write names a read-only register, when the core is in reset or in its table sweep, or when the
-node's previous access is still in progress. Frames may follow each other with no gap. Each access
-reaches the core domain through a request and acknowledge handshake.
+node's previous access is still in progress. At the rated clocks an access is finished before the
+next frame's begins, so frames with no gap are all served. Each access reaches the core domain
+through a request and acknowledge handshake, and is judged when its request reaches the core
+domain. A write whose frame spans the end of the sweep is therefore either answered NAK without
+effect or done and answered ACK.
 
 **Register map.** Registers are 16 bits wide and read back in bytes 6 and 7, with bytes 4 and 5 at
-0. They live in the core domain and are cleared by the core reset.
+0. A write takes bytes 6 and 7 and ignores bytes 4 and 5. The registers live in the core domain and
+are cleared by the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -684,11 +730,13 @@ reaches the core domain through a request and acknowledge handshake.
    * - 0x0200 + c
      - ``PAT_INTERVAL[c]``
      - RW
-     - PAT period in units of 256 core cycles, 0 for PATs at flips only
+     - PAT period in units of 256 core cycles, 0 for PATs at flips only. The smallest other value
+       supported is 3
    * - 0x0300 + c
      - ``COMMITTED[c]``
      - RO
-     - bandwidth committed on the channel in kbit/s, never above ``CAPACITY[c]``
+     - bandwidth committed on the channel in kbit/s. A capacity written below it leaves it as it
+       is, and every JOIN on the channel then fails the capacity check, even one of bandwidth 0
    * - 0x1000 + 4 x lane
      - ``SYNC_ERRORS[lane]``
      - RO

@@ -866,15 +866,9 @@ so that a change to the specification can be followed.
 * When the second byte of an ``elementary_PID`` across a boundary gives a PID whose top bits are
   not those written, the packet that holds it goes out with that byte mapped and closes the
   section. Its bytes after that byte are not given and are not checked.
-* A context freed at a packet's fit decision (a packet that completes its section, a continuation
-  that does not fit, the session's own start packet) is free for the lane's next packet. One freed
-  by a packet's last word (a close at an ``elementary_PID``, a packet of other than 47 words) may
-  be held for the lane's next packet and is free from the one after. No cycle is given at the
-  ports for the close at a buffer drop, which the design makes at the buffer's decision, so the
-  bench takes it as one at the last word. Only the completion and the ``elementary_PID`` close are
-  tested.
-* A PMT packet of other than 47 words is judged by the fit rule like one of 47 words, by its
-  header. One that does not fit is counted as one of 47 words would be.
+* No cycle is given at the ports for the close of a section context at a buffer drop, which the
+  design makes at the buffer's decision, so the bench takes it as one at the last word. Of the
+  closes, only the completion and the ``elementary_PID`` close are tested.
 * Whether a packet without payload that is dropped at the buffer rule closes its session's open
   section is not stated, and the scoreboard keeps both outcomes. This is not tested.
 * The section context belongs to the session, so a continuation packet on a second PMT entry of
