@@ -220,8 +220,9 @@ egress lane has read word 46. With every modulator taking one word a cycle, a sl
 cycles (cycles 7 to 55) plus the wait behind other packets of its egress lane.
 
 **Slot cap.** One egress lane may hold at most 4 of the 10 slots of a buffer. Two stalled egress
-lanes then hold 8, and the remaining two lanes still find 2 slots, so a stalled modulator never
-stops another lane. The cap is the price of that isolation, and it bounds bursts. The interface
+lanes then hold 8, and the remaining two lanes still find 2 slots, so up to two stalled modulators
+never stop another lane. A third stalled lane takes those 2 slots, and the fourth lane then finds
+none in that buffer. The cap is the price of that isolation, and it bounds bursts. The interface
 specification gives the bound under "Burst bound" as a requirement on the headend and the
 modulators. With a modulator that takes a word every cycle, a packet's slot is taken in cycle 7
 and can be taken again from cycle 56, two cycles after its egress lane has read word 46 one word
@@ -236,8 +237,12 @@ and a cap of 5 lets two stalled lanes take all 10 slots. We keep the cap at 4 an
 on the modulator side.
 
 **Latency.** 11 cycles for a packet alone and 14 for the last of four aligned headers (table
-above). The lookup serves one header a cycle, so three cycles of wait is the worst case without
-contention at the egress side.
+above). The lookup serves one header a cycle in a burst, so a header waits at most three cycles
+while long packets pace the lanes. Each lookup also takes a cycle of its own for the counter
+write-back, so over longer runs the lookup sustains one header in 3 cycles. Only short packets can
+bring it more, and a header then waits up to 8 cycles. A source gap in the first three words of a
+packet delays it too, since a lane passes each word on when the next has come. The interface
+specification gives the outcome of both.
 
 **SRAM read paths.** The kit gives clock-to-data at the slow corner of 6.4 ns (512 x 64), 6.6 ns
 (two-port 512 x 32) and 5.2 ns (256 x 64). Against 8.333 ns less 0.25 ns of uncertainty and 5% of
