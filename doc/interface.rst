@@ -242,8 +242,8 @@ unspecified.
 A lane holds one header at a time while it waits for the lookup, and up to 8 words behind it. The
 lookup serves a header a cycle in a burst, but each lookup writes its counter back in a cycle of
 its own, so it sustains at most one header in 3 cycles, and only short packets can bring it more.
-A header waits for it up to 3 cycles, and up to 8 while short packets bring the four lanes together more
-than one header in 3 cycles. A packet whose header arrives less than 8 cycles after the header of a
+A header waits for it up to 3 cycles, and up to 8 while short packets bring the four lanes together
+more than one header in 3 cycles. A packet whose header arrives less than 8 cycles after the header of a
 short packet, or less than 12 cycles under that load, may be dropped. It is then not counted, and
 its entry's continuity counter does not advance. Under that load a packet of any lane may also be
 forwarded with some of its words replaced by later words of its lane, when its header waits more
@@ -474,9 +474,9 @@ egress lane pair, and let the header of packet j of the pair be taken in cycle h
 its slot in cycle h + 7, later by any delay of its first word under "Latency and throughput", and a
 slot counts against the cap until 2 cycles after the egress lane has read word 46 of its packet.
 The lane reads one word a cycle at most, never ahead of the buffer's writer and at most five words
-ahead of its port, so it reads word 46 two cycles after the port has taken word 41. Packet j therefore keeps its slot when the port has taken word 41 of packet j - 4 by
-cycle h + 3, later by the delay of packet j. This is exact while no other egress lane reads the same
-buffer. Two lanes reading one buffer share its read port cycle by cycle, which can delay the read
+ahead of its port, so it reads word 46 two cycles after the port has taken word 41. Packet j
+therefore keeps its slot when the port has taken word 41 of packet j - 4 by cycle h + 3, later by
+the delay of packet j. This is exact while no other egress lane reads the same buffer. Two lanes reading one buffer share its read port cycle by cycle, which can delay the read
 further. The outcome is then free unless the port has taken word 46 of packet j - 4 by cycle h + 8
 (later by the same delay), which keeps the slot in every case, since a word reaches the port at
 least 3 cycles after it is read. Where the other egress
