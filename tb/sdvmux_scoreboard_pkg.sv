@@ -1130,6 +1130,41 @@ package sdvmux_scoreboard_pkg;
       return flip_busy_level(c, channel_busy_flip[c], accept);
     endfunction
 
+    // An egress lane is busy while any of its channels is
+    function int lane_level(input int c, input longint accept);
+      int level;
+      int first;
+      level = 0;
+      if (c < 0 || c >= channels)
+        return 0;
+      first = (c / lane_channels) * lane_channels;
+      for (int k = first; k < first + lane_channels; k++)
+        if (channel_level(k, accept) > level)
+          level = channel_level(k, accept);
+      return level;
+    endfunction
+
+    // The mirror copy of the channel's last change is done, which frees the session of that change too
+    function void channel_settled(input int c, input longint at_cycle);
+      if (c < 0 || c >= channels || !channel_busy[c])
+        return;
+      for (int s = 0; s < SESSIONS; s++)
+        if (session_busy[s] && session_busy_channel[s] == c && session_busy_flip[s] == channel_busy_flip[c]) begin
+          session_settled(s, at_cycle);
+          session_busy[s] = 0;
+        end
+      channel_busy[c] = 0;
+    endfunction
+
+    function void lane_settled(input int c, input longint at_cycle);
+      int first;
+      if (c < 0 || c >= channels)
+        return;
+      first = (c / lane_channels) * lane_channels;
+      for (int k = first; k < first + lane_channels; k++)
+        channel_settled(k, at_cycle);
+    endfunction
+
     function void command_done(input command_item item);
       bit [3:0] opcode;
       bit [7:0] s;
@@ -1161,14 +1196,14 @@ package sdvmux_scoreboard_pkg;
       if (opcode == OP_JOIN) begin
         c = item.word[51:46];
         level = session_level(s, item.accept_edge);
-        if (channel_level(c, item.accept_edge) > level)
-          level = channel_level(c, item.accept_edge);
+        if (lane_level(c, item.accept_edge) > level)
+          level = lane_level(c, item.accept_edge);
       end else if (opcode == OP_LEAVE) begin
         level = session_level(s, item.accept_edge);
         if (tables.joined[s]) begin
           c = tables.session_channel[s];
-          if (channel_level(c, item.accept_edge) > level)
-            level = channel_level(c, item.accept_edge);
+          if (lane_level(c, item.accept_edge) > level)
+            level = lane_level(c, item.accept_edge);
         end else begin
           // The specification does not name the channel of a session that is not joined
           if (channel_level(tables.last_channel[s], item.accept_edge) > 0 && level == 0)
@@ -1183,12 +1218,13 @@ package sdvmux_scoreboard_pkg;
 
       if (code == CODE_BUSY) begin
         if (level == 0)
-          fail($sformatf("%s: BUSY, but neither the session nor the channel is busy", name));
+          fail($sformatf("%s: BUSY, but neither the session nor the egress lane of the channel is busy", name));
         return;
       end
       if (level == 2)
         fail($sformatf("%s: answered %s while the %s is busy (its flip PAT has not started)", name, code_name(code),
-                       (session_level(s, item.accept_edge) == 2) ? "session" : "channel"));
+                       (session_level(s, item.accept_edge) == 2) ? "session"
+                       : (channel_level(c, item.accept_edge) == 2) ? "channel" : "egress lane of the channel"));
 
       // outcome
       expected = tables.check(item.word, (c >= 0 && c < channels) ? tables.capacity[c] : 16'd0);
@@ -1206,8 +1242,7 @@ package sdvmux_scoreboard_pkg;
         if (level == 1) begin
           session_settled(s, item.status_edge);
           session_busy[s] = 0;
-          if (c >= 0 && c < channels)
-            channel_busy[c] = 0;
+          lane_settled(c, item.status_edge);
         end
       end
       if (code == CODE_OK && opcode == OP_JOIN && c >= 0 && c < channels)
@@ -1244,6 +1279,8 @@ package sdvmux_scoreboard_pkg;
       if (level == 0 && item.status[14])
         fail($sformatf("%s: QUERY says busy for a session that no change keeps busy", name));
       if (level == 1 && !item.status[14]) begin
+        if (channel_busy[session_busy_channel[s]] && channel_busy_flip[session_busy_channel[s]] == session_busy_flip[s])
+          channel_settled(session_busy_channel[s], item.status_edge);
         session_settled(s, item.status_edge);
         session_busy[s] = 0;
       end

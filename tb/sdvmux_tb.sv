@@ -1042,6 +1042,7 @@ module sdvmux_tb;
       fail($sformatf("errors: 17th JOIN answered %s", code_name(code)));
 
     // BUSY while the flip PAT cannot leave a stalled lane
+    wait_not_busy(8'd47, 3000, "errors");
     ready_percent[0] = 0;
     wait_cycles(100);
     expect_code(map_command(8'd50, 0, 1, 2'd1, 13'h0100, 13'h0350), CODE_OK, "MAP");
@@ -1654,6 +1655,69 @@ module sdvmux_tb;
   endtask
 
   // STALLED MODULATOR
+  // A change held by a stalled lane may keep only that lane's JOIN and LEAVE waiting
+  task automatic stall_before_traffic();
+    bit [3:0] code;
+    bit [3:0] wanted;
+    int free_channel;
+    int attempts;
+    longint first;
+    note("stall: changes held by stalled egress lane 1 leave the JOIN and LEAVE of lanes 0 and 2 free");
+    free_channel = channel_of(2, 0);
+    stage_row(sources[6], 0);
+    expect_code(join_command(8'd6, 6'(channel_of(0, 2)), 16'h0106, 16'd1000, 5'd6), CODE_OK,
+                "stall: JOIN on lane 0 before the stall");
+    wait_not_busy(8'd6, 3000, "stall");
+    stall_lane(1);
+    wait_cycles(20);
+
+    // lane 1 takes one change, and its PAT cannot leave
+    for (int k = 0; k < 4; k++) begin
+      stage_row(sources[1 + k], 0);
+      command_code(join_command(8'(1 + k), 6'(channel_of(1, k)), 16'h0101 + 16'(k), 16'd1000, 5'(1 + k)), code);
+      wanted = (k == 0) ? CODE_OK : CODE_BUSY;
+      if (code != wanted)
+        fail($sformatf("stall: JOIN of session %0d on channel %0d of the stalled lane 1 answered %s, expected %s",
+                       1 + k, channel_of(1, k), code_name(code), code_name(wanted)));
+    end
+
+    // lane 2 has nothing waiting
+    stage_row(sources[5], 0);
+    first = cycle;
+    attempts = 0;
+    forever begin
+      command_code(join_command(8'd5, 6'(free_channel), 16'h0105, 16'd1000, 5'd5), code);
+      attempts++;
+      if (code != CODE_BUSY || cycle - first > 20000)
+        break;
+      wait_cycles(random_range(200, 400));
+    end
+    if (code != CODE_OK)
+      fail($sformatf("stall: JOIN of session 5 on channel %0d of lane 2 answered %s after %0d attempts in %0d cycles, while lane 1 holds a change",
+                     free_channel, code_name(code), attempts, cycle - first));
+    expect_code(simple_command(OP_LEAVE, 8'd6), CODE_OK, "stall: LEAVE on lane 0 while lane 1 holds a change");
+    command_until(simple_command(OP_LEAVE, 8'd5), 3000, code);
+    if (code != CODE_OK)
+      fail($sformatf("stall: LEAVE of session 5 on lane 2 while lane 1 holds a change answered %s", code_name(code)));
+    stage_row(sources[2], 0);
+    expect_code(join_command(8'd2, 6'(channel_of(1, 1)), 16'h0102, 16'd1000, 5'd2), CODE_BUSY,
+                "stall: JOIN on lane 1 while its PAT is still held");
+
+    // after the stall every held JOIN goes through, one change at a time
+    release_lane(1);
+    for (int k = 1; k < 4; k++) begin
+      stage_row(sources[1 + k], 0);
+      command_until(join_command(8'(1 + k), 6'(channel_of(1, k)), 16'h0101 + 16'(k), 16'd1000, 5'(1 + k)), 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("stall: JOIN of session %0d on lane 1 after the stall answered %s", 1 + k, code_name(code)));
+    end
+    for (int k = 0; k < 4; k++) begin
+      command_until(simple_command(OP_LEAVE, 8'(1 + k)), 3000, code);
+      if (code != CODE_OK)
+        fail($sformatf("stall: LEAVE of session %0d on lane 1 after the stall answered %s", 1 + k, code_name(code)));
+    end
+  endtask
+
   task automatic run_stall();
     bit [3:0] code;
     int low;
@@ -1664,8 +1728,9 @@ module sdvmux_tb;
     int held;
     longint stall_start;
     longint stall_end;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 110000;
     configure(0, channels - 1, 16'd38800, 16'd0);
+    stall_before_traffic();
     for (int s = 128; s < 160; s++) begin
       join_source(sources[s], s % channels, 16'd2000, 3000, code);
       if (code != CODE_OK)
@@ -2270,6 +2335,7 @@ module sdvmux_tb;
     expect_out(last, 1, "S2: video after the first good PMT");
 
     // first PMT of a new join dropped at the slot cap
+    wait_not_busy(source.tag, 3000, "S2");
     join_program(filler, channel_of(1, 1), 16'h5172, code);
     if (code != CODE_OK)
       fail($sformatf("S2: JOIN of session %0d answered %s", filler.tag, code_name(code)));
