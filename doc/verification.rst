@@ -91,9 +91,10 @@ must have chosen after the flip (see below), no packet looked up under new table
 PAT, no old-table packet of a session that left goes after the new PAT, and periodic PATs keep to
 ``PAT_INTERVAL`` x 256 cycles within a packet boundary's wait.
 
-A JOIN or LEAVE must be answered BUSY while its session or channel waits for a flip PAT that has
-not started, may be answered BUSY after that until the mirror copy, and must not be answered BUSY
-otherwise. Drop counters are read over the ring after the traffic drains and must lie within the
+A JOIN, or a LEAVE of a joined session, must be answered BUSY while its session or a channel of
+its egress lane waits for a flip PAT that has not started, may be answered BUSY after that until
+the mirror copy, and must not be answered BUSY otherwise. A QUERY that finds a session free frees
+the channel of its last change too. Drop counters are read over the ring after the traffic drains and must lie within the
 range of the surviving hypotheses. ``SYNC_ERRORS``, ``LENGTH_ERRORS`` and ``COMMITTED`` must match
 exactly.
 
@@ -261,8 +262,12 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - egress lane 3 stalled for 4000 cycles under load and a burst for it from every ingress lane:
        the other lanes lose nothing and stay within 1000 cycles of latency, no ingress lane keeps
        more than 4 packets for the stalled lane, drops are counted in ``BUFFER_DROPS``, a JOIN on
-       the stalled lane answers in time, and LEAVE and JOIN on its channels succeed after the stall
-     - Egress, Ingress drop rules
+       the stalled lane answers in time, and LEAVE and JOIN on its channels succeed after the stall.
+       Before the traffic, egress lane 1 is stalled with no traffic: of four JOINs on its channels
+       the first answers OK and the others BUSY, a JOIN on lane 2 retried for up to 20,000 cycles
+       must answer OK, LEAVEs on lanes 0 and 2 succeed while lane 1 holds its change, and after the
+       stall the held JOINs and LEAVEs succeed one change at a time
+     - Egress, Ingress drop rules, Where requests meet
      - 1, 9
    * - ``+test=models``
      - the counterexamples of the protocol models, one step each (table below): buffer drops that
@@ -954,6 +959,29 @@ waiting data packet ahead of a due flip PAT (``tests/cases/bench/data_ahead_of_f
   ERROR at 148512 ns, core cycle 17820: egress lane 2: data packet at cycle 17774 went ahead of
   the PAT of channel 14 flip 4 (status at cycle 17256, 446 cycles of backpressure since, word 41
   of the packet before at cycle 17763)
+
+A stalled lane and the session port
+-----------------------------------
+
+The stall run's first part is the case of a stalled modulator holding every JOIN and LEAVE of the
+block, which release 2.0 had: its controller kept four change records for the whole block, and a
+stalled lane could fill them with changes whose PATs could not leave. On release 2.0's RTL (commit
+6f72ff9) the run fails at 24 and at 32 channels, first with::
+
+  stall: JOIN of session 2 on channel 7 of the stalled lane 1 answered OK, expected BUSY
+  stall: JOIN of session 5 on channel 12 of lane 2 answered BUSY after 66 attempts in 20131 cycles,
+  while lane 1 holds a change
+  stall: LEAVE on lane 0 while lane 1 holds a change: command 3060000000000000 answered BUSY, the
+  test expects OK
+
+and the scoreboard adds 66 answers of BUSY with neither the session nor its egress lane busy. At
+32 channels lane 2 starts at channel 16, which the run uses in place of 12. On the RTL with one
+record for each egress lane every run passes at both counts.
+
+A reset of one clock domain during a ring access is not simulated, since a simulation without
+delays clears every register of a reset at once. The own check of reset crossings
+(``doc/signoff_checks.rst``) stands in for it: on release 2.0's netlist it lists 12 registers that
+take data which the other domain's reset clears, and on the present one none.
 
 Not covered
 -----------
