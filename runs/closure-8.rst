@@ -62,9 +62,9 @@ Our session on the routed layout (the router's extraction), slack in ns:
    * - hold cells
      - 1.45%
      - 1.71%
-   * - register clock arrival, min / max over the four groups (ns, ``make group-latency``)
-     - 2.109 / 2.429 (our session)
-     - 2.209 / 2.518
+   * - core registers' clock arrival, earliest / latest (ns, ``make group-latency``)
+     - 2.109 / 2.429
+     - 2.209 / 2.518 (group means 2.370 / 2.386 / 2.378 / 2.327)
    * - worst data slew, slow corner, our session
      - 1.529 ns, input C of ``_055606_``
      - 1.613 ns, input A of ``_087199_``

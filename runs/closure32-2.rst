@@ -48,8 +48,8 @@ Our session on the routed layout (the router's extraction), slack in ns:
    * - hold cells
      - 1.32%
      - 1.17%
-   * - register clock arrival, min / max over the four groups (ns, ``make group-latency``)
-     - 2.333 / 2.386 (group means)
+   * - core registers' clock arrival, earliest / latest (ns, ``make group-latency``)
+     - 2.192 / 2.569
      - 2.150 / 2.439 (group means 2.258 / 2.321 / 2.324 / 2.241)
    * - worst data slew, slow corner, our session
      - 1.510 ns (``GATE`` of a clock gate of the lookup's counter queue)
