@@ -59,3 +59,6 @@ signoff-9,sign-off (sdvmux),0.84,0.00,0.08,0,0,3318876,"make signoff SIGNOFF_ARG
 release-2.0,release (sdvmux32),0.82,0.00,0.08,0,0,3430505,"make signoff-sdvmux32 SIGNOFF_ARGS=--release SIGNOFF_JOBS=6 on a fresh clone of 504389f with an empty build: SIGNOFF PASS, 30 checks (record 17 of 17), every own check passes; figures those of signoff32-1, mutants 90% and 95%; 193 min (runs/release-2.0.rst)"
 irx-closure32-1,supply drop (own),,,,,,3430505,"make ir-crosscheck-sdvmux32 on the build of release-2.0 (504389f): our functional solve at 60.7 mW, VDD 2.73 / VSS 2.46 mV at the peak (0.32% / 0.28% at 1.25 times), within 0.09 mV of release-2.0; 54 min"
 ci-6629ef0,CI,,,,,,,"clean checkout of 6629ef0, empty HOME, alone on the machine: every step of both builds passes; sdvmux32's mutants survivors 17, 19, 28, 107; 76 min, 71 in the bench step"
+eco-closure-8-1,ECO stage (sdvmux),0.64,0.00,,0,0,,"make final on 0aa843b (RTL of release 2.1), whole flow on the frozen outline: stopped in the ECO stage, whose clock entries of closure-7 name a buffer that drives two loads in the new tree (runs/closure-8.rst)"
+closure-8,routed layout (sdvmux),0.64,0.00,0.08,0,0,3331751,"ECO and final stages again on 5f46940 without clock entries: 87,330 cells, 52.91%, hold cells 1.71%, core register clock spread 0.309 ns; placed netlist equal to the RTL; DEF sha256 8e5cee7c...; our session (runs/closure-8.rst)"
+closure32-2,routed layout (sdvmux32),0.53,0.00,0.07,0,0,3431481,"make final-sdvmux32 on 0aa843b (RTL of release 2.1) on the frozen outline: 91,848 cells, 51.64%, hold cells 1.17%; placed netlist equal to the RTL; DEF sha256 4d88b339...; our session (runs/closure32-2.rst)"
