@@ -1,11 +1,12 @@
-Release notes: sdvmux 2.0
+Release notes: sdvmux 2.1
 =========================
 
-Release 2.0 hands two builds of the video core of the edge QAM chip to chip integration, each one
+Release 2.1 hands two builds of the video core of the edge QAM chip to chip integration, each one
 flat hard block in IHP SG13G2 at 120 MHz with 11 SRAMs. ``sdvmux`` carries 24 channels, six on
-each egress lane, on the outline of release 1.0. The new derivative ``sdvmux32`` carries the 32
-channels of the requirements, eight a lane, from the same RTL on an outline of its own. The
-integration notes (``doc/integration.rst``) are the document to read first.
+each egress lane, on the outline of release 1.0, and ``sdvmux32`` carries the 32 channels of the
+requirements, eight a lane, on its own outline. Both come from one RTL. Release 2.1 mends two faults
+of release 2.0's RTL and lays both builds out again. The integration notes (``doc/integration.rst``)
+are the document to read first.
 
 Release
 -------
@@ -17,15 +18,14 @@ Release
      - ``sdvmux``
      - ``sdvmux32``
    * - layout
-     - ``closure-7`` (``runs/closure-7.rst``)
-     - ``closure32-1`` (``runs/closure32-1.rst``)
+     - ``closure-8`` (``runs/closure-8.rst``)
+     - ``closure32-2`` (``runs/closure32-2.rst``)
    * - whole sign-off, with ``--record``
-     - ``signoff-9`` (``runs/signoff-9.rst``), on a fresh clone of 504389f with an empty build:
-       ``SIGNOFF PASS``, 29 checks
-     - ``signoff32-1`` (``runs/signoff32-1.rst``): ``SIGNOFF PASS``, 29 checks
+     - ``signoff-10`` (``runs/signoff-10.rst``), commit b04d304: {{S24}}
+     - ``signoff32-2`` (``runs/signoff32-2.rst``), commit b04d304: {{S32}}
    * - release run from a fresh clone, with ``--release``
-     - not run for 2.0 (release 1.2's was ``release-1.2``)
-     - ``release-2.0`` (``runs/release-2.0.rst``), commit 504389f: ``SIGNOFF PASS``, 30 checks
+     - not run for 2.1
+     - not run for 2.1
    * - pending items
      - ``sdvmux.targets.utilization`` (our own row)
      - none
@@ -34,14 +34,87 @@ Release
      - ``sdvmux32.*`` in ``build/sdvmux32/views``, with the cell, macro, module and design named
        ``sdvmux32``
 
-``sdvmux32``'s layout was built from commit 0d019f1 and again, with the same figures, by the
-release run on 504389f; ``sdvmux``'s ``closure-7`` comes from commit 8e61f7d and was rebuilt byte for
-byte by ``signoff-9`` on 504389f. Later commits change records and documents only. Release 1.2 (commit fe21ff2, layout ``closure-5``), 1.1 (b06f868)
-and 1.0 (143c47d) stay buildable from their release commits, with the lock file of ``sdvmux32``
-taken from main first (README, "Release").
+Both layouts were built with the whole flow from commit 0aa843b (the ECO and final stages of
+``sdvmux`` again on 5f46940) and signed off on b04d304, which changes the bench, records and
+documents only. Later commits change records and documents only. Release 2.0 (commit 6f72ff9,
+layouts ``closure-7`` and ``closure32-1``), 1.2 (fe21ff2), 1.1 (b06f868) and 1.0 (143c47d) stay
+buildable from their release commits (README, "Release").
 
-New in 2.0: the derivative sdvmux32
------------------------------------
+What changed in 2.1
+-------------------
+
+* **A stalled modulator no longer holds the session port.** Release 2.0 kept four records of
+  changes that wait for their mirror copy for the whole block. A record is freed only by its
+  mirror copy, which waits for the channel's new PAT, so a stalled egress lane could fill all four,
+  and every JOIN and LEAVE of the block then answered BUSY for as long as the lane stayed stalled.
+  The controller now keeps one record for each egress lane. A JOIN answers BUSY when its session or
+  its channel's egress lane is busy, and a LEAVE when its session or the egress lane of its channel
+  is busy (interface specification, "Session port"). A lane therefore takes one change at a time,
+  where 2.0 let four changes of any lanes wait at once. The record count, and with it the area,
+  is unchanged. The stall run now stalls lane 1 and checks that JOINs and LEAVEs on the other lanes
+  succeed; it fails on release 2.0's RTL at both counts (``doc/verification.rst``).
+* **A reset of one clock domain no longer tears a ring access of the other.** The ring node's access
+  fields and the core's access result had asynchronous resets, so a ring reset could clear the
+  fields while the core took them (a write of partly cleared data, or to another register), and a
+  core reset could clear the result while the ring node took it. Both now have no reset and
+  change only between handshakes. A write that a ring reset cuts off is either done with its value
+  or not done, and an access that a core reset cuts off is answered NAK or with its own result.
+  The two crossing waivers of the sign-off configuration give reasons that hold under either reset.
+* A new own check, ``scripts/check_reset_crossings.py``, fails on any register that takes data
+  across the clock domains from a register that the other domain's reset clears. It fails on 12
+  registers of release 2.0's netlist and passes on both 2.1 layouts (``doc/signoff_checks.rst``).
+* The interface specification corrects five statements that the ports contradict (latency after a
+  source gap and after a lookup wait, packets after short packets, ``COMMITTED`` below a new
+  capacity, three stalled modulators) and adds the rules that a reader checking the ports needs
+  (section contexts, PMT packets of other lengths, slot release, PAT timing, the smallest
+  ``PAT_INTERVAL``, ring accesses, write data bytes, status bits).
+* Both layouts were made again with the whole flow. ``sdvmux``'s ECO clock entries of
+  ``closure-7`` name cells of release 2.0's tree and moved to ``eco/closure-7/``, outside the flow.
+  The new tree of ``sdvmux`` spreads its core registers' clock over 0.309 ns without them (0.321 ns
+  on ``closure-7`` with them).
+
+{{FIGURES}}
+Open items and known limits
+---------------------------
+
+* The worst hold of ``sdvmux`` is +0.079 ns (capture, fast corner; +0.087 ns in functional mode),
+  below release 1.2's +0.099 ns, though positive in every mode and corner. A hold round to
+  +0.105 ns put in 2,866 delay cells, and one to +0.13 ns 4,250 (53.25% utilization), either of
+  which would take utilization above 1.2's 52.86%, so it was not made (``runs/closure-7.rst``).
+* ``sdvmux``'s worst data slew at the slow corner in our session is 1.529 ns (input C of
+  ``_055606_``, a ``sg13g2_nand3b_1``, on ``closure-6`` and ``closure-7`` alike), above release
+  1.2's 1.368 ns; the sign-off's electrical check finds no slew over its limit.
+* ``sdvmux``'s utilization is 52.71% of the outline fixed at freeze, against the requirement's
+  52.0%, our own listed miss (``sdvmux.targets.utilization``). The change for PMT sections over
+  several packets, made after the freeze, added 1.70 points; 1.1, 1.2 and 2.0 took back 0.47, 0.51
+  and 0.15.
+* Mutants: 17, 19, 28 and 107 survive at both counts, with the reasons in
+  ``doc/verification.rst``.
+* The sustained run forwards almost no elementary-stream packets: its random data packets carry
+  PIDs that are not in the sessions' rows, so the egress lanes carry mostly PMTs and PATs. The
+  functional power peak and its supply drop may therefore be understated, in every release so far.
+* ``make equiv-faults`` decides faults that show within about 40 cycles of reset; a fault that shows
+  only after the 600-cycle sweep that follows every reset still ends undecided.
+* DRC: the kit's extra rules and the density rules are not run by the sign-off at this size; the
+  SRAMs are black boxes to DRC and LVS.
+* Test: no test patterns are generated, so the fault coverage is not known. The scan shift
+  simulation checks shift through every chain; capture, the change of ``scan_en`` and the switching
+  of ``test_mode`` are not simulated.
+* Extraction: the kit's rules are nominal only, so there is one SPEF, and the sign-off's slow and
+  fast corners scale its capacitance by 1.12 and 0.88.
+* Power leaves out glitches, since the activity comes from a simulation without cell delays; the
+  macros' power comes from their Liberty models.
+* The timing views hold the functional mode only.
+* The burst bound and the open PMT section bound of ``doc/interface.rst`` are requirements on the
+  headend and the modulators; the block counts what goes past them and does not check them.
+* Channel counts other than 24 and 32 are neither built nor tested, and the stagger-group
+  assignment was balanced for those two alone.
+
+Earlier releases
+----------------
+
+Release 2.0: the derivative sdvmux32
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The channel count is one define, ``SDVMUX_CHANNELS``, set by each build's design JSON
   (``designs/``) for synthesis, the equivalence and the bench. The RTL has no default, synthesis
@@ -57,8 +130,8 @@ New in 2.0: the derivative sdvmux32
   Edges, layers, macro orientation and the tap rule are those of ``sdvmux``.
 * Every view carries the build's name, so a chip can hold both builds.
 
-What changed for sdvmux since 1.2
----------------------------------
+Release 2.0: what changed for sdvmux from 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The hold repair keeps each input port's net, its buffer and the point where the port's fanout
   splits out of its reach, after giving each load behind the split a buffer of its own
@@ -90,8 +163,8 @@ What changed for sdvmux since 1.2
 * The RTL, constraints, macros, outline and taps are those of release 1.2, and the 24-channel
   netlist of synthesis is byte for byte 1.2's.
 
-Sign-off figures
-----------------
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 From the whole sign-off of each layout and the own checks of the same ``make signoff``:
 ``signoff-6`` (1.2), ``signoff-9`` (2.0, ``sdvmux``) and ``release-2.0`` (2.0, ``sdvmux32``,
@@ -173,44 +246,6 @@ The worst data slews are the largest slew at any data input in our timing sessio
 layout (slow corner, nominal SPEF, propagated clocks); the sign-off's electrical check finds no
 slew over its limit.
 
-Open items and known limits
----------------------------
-
-* The worst hold of ``sdvmux`` is +0.079 ns (capture, fast corner; +0.087 ns in functional mode),
-  below release 1.2's +0.099 ns, though positive in every mode and corner. A hold round to
-  +0.105 ns put in 2,866 delay cells, and one to +0.13 ns 4,250 (53.25% utilization), either of
-  which would take utilization above 1.2's 52.86%, so it was not made (``runs/closure-7.rst``).
-* ``sdvmux``'s worst data slew at the slow corner in our session is 1.529 ns (input C of
-  ``_055606_``, a ``sg13g2_nand3b_1``, on ``closure-6`` and ``closure-7`` alike), above release
-  1.2's 1.368 ns; the sign-off's electrical check finds no slew over its limit.
-* ``sdvmux``'s utilization is 52.71% of the outline fixed at freeze, against the requirement's
-  52.0%, our own listed miss (``sdvmux.targets.utilization``). The change for PMT sections over
-  several packets, made after the freeze, added 1.70 points; 1.1, 1.2 and 2.0 took back 0.47, 0.51
-  and 0.15.
-* Mutants: 17, 19, 28 and 107 survive at both counts, with the reasons in
-  ``doc/verification.rst``.
-* The sustained run forwards almost no elementary-stream packets: its random data packets carry
-  PIDs that are not in the sessions' rows, so the egress lanes carry mostly PMTs and PATs. The
-  functional power peak and its supply drop may therefore be understated, in every release so far.
-* ``make equiv-faults`` decides faults that show within about 40 cycles of reset; a fault that shows
-  only after the 600-cycle sweep that follows every reset still ends undecided.
-* DRC: the kit's extra rules and the density rules are not run by the sign-off at this size; the
-  SRAMs are black boxes to DRC and LVS.
-* Test: no test patterns are generated, so the fault coverage is not known. The scan shift
-  simulation checks shift through every chain; capture, the change of ``scan_en`` and the switching
-  of ``test_mode`` are not simulated.
-* Extraction: the kit's rules are nominal only, so there is one SPEF, and the sign-off's slow and
-  fast corners scale its capacitance by 1.12 and 0.88.
-* Power leaves out glitches, since the activity comes from a simulation without cell delays; the
-  macros' power comes from their Liberty models.
-* The timing views hold the functional mode only.
-* The burst bound and the open PMT section bound of ``doc/interface.rst`` are requirements on the
-  headend and the modulators; the block counts what goes past them and does not check them.
-* Channel counts other than 24 and 32 are neither built nor tested, and the stagger-group
-  assignment was balanced for those two alone.
-
-Earlier releases
-----------------
 
 
 Release 1.2: what changed from 1.1
