@@ -68,20 +68,20 @@ channels"). The top's localparams choose the assignment by ``CHANNELS``.
      - group 3
      - spread
    * - ``sdvmux``
-     - 4,512
+     - 4,511
      - 4,687
      - 4,529
      - 4,506
      - 4.02%
    * - ``sdvmux32``
-     - 4,866
+     - 4,865
      - 4,889
      - 4,768
      - 4,831
      - 2.54%
 
-The counts are those of the stitched chains (``scripts/check_targets.py``); group 3 holds the ring
-domain's 214 flops.
+The counts are those of the stitched chains of release 2.1's layouts (``scripts/check_targets.py``
+in ``signoff-10`` and ``signoff32-2``); group 3 holds the ring domain's 214 flops.
 
 The ring domain (ring node and ring reset synchronizer) shifts on ``scan_clk3`` and counts in
 group 3, but it is a clock domain of its own, so chains enter and leave it through a lockup
