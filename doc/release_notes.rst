@@ -21,8 +21,8 @@ Release
      - ``closure-8`` (``runs/closure-8.rst``)
      - ``closure32-2`` (``runs/closure32-2.rst``)
    * - whole sign-off, with ``--record``
-     - ``signoff-10`` (``runs/signoff-10.rst``), commit b04d304: {{S24}}
-     - ``signoff32-2`` (``runs/signoff32-2.rst``), commit b04d304: {{S32}}
+     - ``signoff-10`` (``runs/signoff-10.rst``), commit b04d304: ``SIGNOFF PASS``, 29 checks
+     - ``signoff32-2`` (``runs/signoff32-2.rst``), commit b04d304: ``SIGNOFF PASS``, 29 checks
    * - release run from a fresh clone, with ``--release``
      - not run for 2.1
      - not run for 2.1
@@ -73,21 +73,149 @@ What changed in 2.1
   The new tree of ``sdvmux`` spreads its core registers' clock over 0.309 ns without them (0.321 ns
   on ``closure-7`` with them).
 
-{{FIGURES}}
+Sign-off figures
+----------------
+
+From the whole sign-off of each layout and the own checks of the same ``make signoff``:
+``signoff-9`` and ``release-2.0`` (2.0) and ``signoff-10`` and ``signoff32-2`` (2.1). A figure of
+2.1 in bold is worse than 2.0's; its cause is given below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0, ``sdvmux``
+     - 2.1, ``sdvmux`` (``closure-8``)
+     - 2.0, ``sdvmux32``
+     - 2.1, ``sdvmux32`` (``closure32-2``)
+   * - worst setup / hold, func, slow corner
+     - +0.836 / +0.265 ns
+     - +0.843 / +0.308 ns
+     - +0.818 / +0.262 ns
+     - **+0.660** / +0.277 ns
+   * - worst hold, fast corner, func / shift / capture
+     - +0.087 / +0.097 / +0.079 ns
+     - +0.093 / **+0.093** / **+0.078** ns
+     - +0.078 / +0.084 / +0.078 ns
+     - **+0.077** / **+0.077** / **+0.077** ns
+   * - latency, throughput
+     - 14 cycles; 47.0 a packet
+     - the same
+     - the same
+     - the same
+   * - power at the functional peak
+     - 56.1 mW
+     - **57.9 mW**
+     - 58.6 mW
+     - **59.8 mW**
+   * - static drop at 1.25 times the peak, func, VDD / VSS
+     - 0.25% / 0.23%
+     - **0.29% / 0.28%**
+     - 0.31% / 0.29%
+     - 0.27% / 0.27%
+   * - static drop at 1.25 times the peak, shift, VDD / VSS (our solve)
+     - 0.18% / 0.16%
+     - {{SH24}}
+     - 0.19% / 0.16%
+     - {{SH32}}
+   * - clock skew, slew, port skew, ``core_clk`` mean latency
+     - 0.336 ns, 72 ps, 0.187 ns, 2.29 ns
+     - 0.336 ns, **78 ps, 0.189 ns, 2.36 ns**
+     - 0.337 ns, 77 ps, 0.182 ns, 2.39 ns
+     - 0.292 ns, 72 ps, 0.166 ns, 2.26 ns
+   * - synthesized cells (without buffers), registers
+     - 65,572, 18,234
+     - 65,531, 18,233
+     - 69,084, 19,354
+     - 69,072, 19,353
+   * - cells in the layout
+     - 87,384
+     - 87,330
+     - 91,075
+     - 91,848
+   * - cell area, utilization
+     - 1.823 mm2, 52.71%
+     - **1.836 mm2, 52.91%**
+     - 1.935 mm2, 51.63%
+     - 1.936 mm2, 51.64%
+   * - hold cells
+     - 2,547, 26,376 um2, 1.45%
+     - **3,002, 31,362 um2, 1.71%**
+     - 2,578, 25,556 um2, 1.32%
+     - 2,139, 22,618 um2, 1.17%
+   * - worst data slew, slow corner (our session)
+     - 1.529 ns
+     - **1.613 ns** (input A of ``_087199_``)
+     - 1.510 ns
+     - 1.465 ns (input A2 of ``_077815_``)
+   * - least margins of the timing views: clock-to-output slow, early clock-to-output fast, hold fast
+     - 1.361 / 0.103 / 0.096 ns
+     - **1.236 / 0.093** / 0.108 ns
+     - 1.562 / 0.078 / 0.114 ns
+     - **1.345 / 0.056** / 0.129 ns
+   * - scan
+     - 12 chains of 1,519 or 1,520 flops, groups within 4.02%, 4 lockups
+     - the same
+     - 12 chains of 1,612 or 1,613 flops, groups within 2.54%, 4 lockups
+     - the same
+   * - coverage, mutants
+     - 99.35% / 98.56%; 90%, 95%
+     - 99.34% / 98.55%; 90%, 95%
+     - 99.50% / 98.69%; 90%, 95%
+     - 99.49% / 98.68%; 90%, 95%
+   * - DRC, LVS, antennas, routing
+     - clean (extra DRC rules out)
+     - clean (extra DRC rules out)
+     - clean (extra DRC rules out)
+     - clean (extra DRC rules out)
+
+Why figures got worse:
+
+* The RTL change adds 1,216 um2 in synthesis (0.02 points of ``sdvmux``'s utilization) and one
+  register fewer. Every other difference comes from laying both builds out again from new
+  netlists, which places and repairs differently; no worst path runs through the changed logic.
+* ``sdvmux``: the ECO clock entries of ``closure-7`` could not be applied to the new tree, which
+  arrives 0.07 ns later on average with a little more clock slew. The clock power rose from 15.3
+  to 16.8 mW with the tree and the hold cells, the power at the peak by 1.8 mW, and the drop with
+  it. The hold repair put in 455 cells more (1.71% of cell area), and with them the utilization
+  rose 0.20 points. The worst data slew is at an inverter of the session controller's row write
+  data, driven by a ``sg13g2_buf_1`` that the placement's rebuffering put in. The least early
+  clock-to-output margin fell from 0.103 to 0.093 ns, within the budget.
+* ``sdvmux32``: the hold repair put ``egress1_tready``'s hold delay cell on the branch toward lane
+  1's output word, so the worst functional setup path runs through it (+0.660 ns, above the
+  requirement's +0.41 ns). The power rose by 1.2 mW, with the clock's share at 18.1 mW, yet the
+  drop fell. The least early clock-to-output margin is 0.056 ns (``session_status[28]``), within
+  the budget.
+* The hold slack at the fast corner fell by 0.001 to 0.007 ns in five of the six figures and rose
+  in one; it stays positive in every mode and corner of both builds.
+
 Open items and known limits
 ---------------------------
 
-* The worst hold of ``sdvmux`` is +0.079 ns (capture, fast corner; +0.087 ns in functional mode),
-  below release 1.2's +0.099 ns, though positive in every mode and corner. A hold round to
-  +0.105 ns put in 2,866 delay cells, and one to +0.13 ns 4,250 (53.25% utilization), either of
-  which would take utilization above 1.2's 52.86%, so it was not made (``runs/closure-7.rst``).
-* ``sdvmux``'s worst data slew at the slow corner in our session is 1.529 ns (input C of
-  ``_055606_``, a ``sg13g2_nand3b_1``, on ``closure-6`` and ``closure-7`` alike), above release
-  1.2's 1.368 ns; the sign-off's electrical check finds no slew over its limit.
-* ``sdvmux``'s utilization is 52.71% of the outline fixed at freeze, against the requirement's
+* The worst hold of ``sdvmux`` is +0.078 ns (capture, fast corner; +0.093 ns in functional and
+  shift mode), below release 1.2's +0.099 ns, though positive in every mode and corner. On release
+  2.0's layout a hold round to +0.105 ns put in 2,866 delay cells, and one to +0.13 ns 4,250 (53.25%
+  utilization), so neither was made (``runs/closure-7.rst``); a round aimed at the sign-off's few
+  worst ends was not tried.
+* ``sdvmux``'s worst data slew at the slow corner in our session is 1.613 ns (input A of
+  ``_087199_``), above release 1.2's 1.368 ns; the sign-off's electrical check finds no slew over
+  its limit.
+* ``sdvmux``'s utilization is 52.91% of the outline fixed at freeze, against the requirement's
   52.0%, our own listed miss (``sdvmux.targets.utilization``). The change for PMT sections over
   several packets, made after the freeze, added 1.70 points; 1.1, 1.2 and 2.0 took back 0.47, 0.51
-  and 0.15.
+  and 0.15, and 2.1's new layout added 0.20.
+* A lane takes one session change at a time: a JOIN or LEAVE answers BUSY while another change of
+  its egress lane waits for its mirror copy, which needs the channel's new PAT. Release 2.0 let four
+  changes of any lanes wait. Four records for each lane would have kept that, at about
+  50,000 um2, which would take ``sdvmux32`` out of its utilization band.
+* Under a load of short packets that brings the lookup more than one header in 3 cycles, a lane
+  keeps only 8 words behind a header that waits up to 8 cycles, so a well-formed packet of any lane
+  can be forwarded with some words replaced by later words of its lane (seen in a simulation of
+  our own). The interface specification states it ("Ingress"); room for 10 words would mend it and
+  was not made in 2.1.
+* ``make equiv-release`` proves a netlist against release 1.0's RTL. Release 2.1's BUSY rule and
+  resets differ from it at the ports, so it cannot pass on 2.1's netlists and was not run.
+* Our own functional supply-drop solve (``make ir-crosscheck``) was not run on the 2.1 layouts.
 * Mutants: 17, 19, 28 and 107 survive at both counts, with the reasons in
   ``doc/verification.rst``.
 * The sustained run forwards almost no elementary-stream packets: its random data packets carry
