@@ -63,3 +63,5 @@ eco-closure-8-1,ECO stage (sdvmux),0.64,0.00,,0,0,,"make final on 0aa843b (RTL o
 closure-8,routed layout (sdvmux),0.64,0.00,0.08,0,0,3331751,"ECO and final stages again on 5f46940 without clock entries: 87,330 cells, 52.91%, hold cells 1.71%, core register clock spread 0.309 ns; placed netlist equal to the RTL; DEF sha256 8e5cee7c...; our session (runs/closure-8.rst)"
 closure32-2,routed layout (sdvmux32),0.53,0.00,0.07,0,0,3431481,"make final-sdvmux32 on 0aa843b (RTL of release 2.1) on the frozen outline: 91,848 cells, 51.64%, hold cells 1.17%; placed netlist equal to the RTL; DEF sha256 4d88b339...; our session (runs/closure32-2.rst)"
 ci-b04d304,CI,,,,,,,"clean checkout of b04d304 (fix23), empty HOME, beside both sign-offs of release 2.1: every step of both builds passes; sdvmux32's mutants survivors 17, 19, 28, 107; 98 min, 89 and 91 in the bench steps"
+signoff-10,sign-off (sdvmux),0.84,0.00,0.08,0,0,3331751,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on b04d304 in the build of closure-8: SIGNOFF PASS, 29 checks, 179 min; every own check passes but the scan chain table, which was release 2.0's and was written again (e6ce626); skew 0.336 ns, port skew 0.189 ns (runs/signoff-10.rst)"
+signoff32-2,sign-off (sdvmux32),0.66,0.00,0.08,0,0,3431481,"make signoff-sdvmux32 SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on b04d304 in the build of closure32-2: SIGNOFF PASS, 29 checks, 175 min; every own check passes but the scan chain table, written again (e6ce626); skew 0.292 ns, port skew 0.166 ns (runs/signoff32-2.rst)"

@@ -1,31 +1,31 @@
 name,figure,value
 sdvmux,bench_ingress_cycles_per_packet,47
 sdvmux,bench_latency_cycles,14
-sdvmux,cell_area_um2,1.82309e+06
+sdvmux,cell_area_um2,1.83597e+06
 sdvmux,core_area_um2,6.2965e+06
 sdvmux,die_area_um2,6.83663e+06
 sdvmux,excepted_endpoints,8510
 sdvmux,exceptions,25
-sdvmux,hold_slack_ns,0.079181
+sdvmux,hold_slack_ns,0.077897
 sdvmux,max_delays_ns,98.333
 sdvmux,period_ns,8.333
-sdvmux,power_mw,56.0893
-sdvmux,setup_slack_ns,0.83566
-sdvmux,synth_cells,68153
-sdvmux,timed_endpoints,137003
-sdvmux,wire_length_um,7.02572e+06
+sdvmux,power_mw,57.8816
+sdvmux,setup_slack_ns,0.842592
+sdvmux,synth_cells,68253
+sdvmux,timed_endpoints,136895
+sdvmux,wire_length_um,7.21137e+06
 sdvmux32,bench_ingress_cycles_per_packet,47
 sdvmux32,bench_latency_cycles,14
-sdvmux32,cell_area_um2,1.93472e+06
+sdvmux32,cell_area_um2,1.9357e+06
 sdvmux32,core_area_um2,6.64487e+06
 sdvmux32,die_area_um2,7.19914e+06
 sdvmux32,excepted_endpoints,9022
 sdvmux32,exceptions,25
-sdvmux32,hold_slack_ns,0.077803
+sdvmux32,hold_slack_ns,0.077121
 sdvmux32,max_delays_ns,98.333
 sdvmux32,period_ns,8.333
-sdvmux32,power_mw,58.6283
-sdvmux32,setup_slack_ns,0.818361
-sdvmux32,synth_cells,71989
-sdvmux32,timed_endpoints,146095
-sdvmux32,wire_length_um,7.6956e+06
+sdvmux32,power_mw,59.8249
+sdvmux32,setup_slack_ns,0.660203
+sdvmux32,synth_cells,71868
+sdvmux32,timed_endpoints,145987
+sdvmux32,wire_length_um,7.2483e+06
