@@ -206,7 +206,7 @@ Open items and known limits
   and 0.15, and 2.1's new layout added 0.20.
 * A lane takes one session change at a time: a JOIN or LEAVE answers BUSY while another change of
   its egress lane waits for its mirror copy, which needs the channel's new PAT. Release 2.0 let four
-  changes of any lanes wait. Four records for each lane would have kept that, at about
+  changes of any lanes wait. Four records for each lane would have kept that, at an estimated
   50,000 um2, which would take ``sdvmux32`` out of its utilization band.
 * Under a load of short packets that brings the lookup more than one header in 3 cycles, a lane
   keeps only 8 words behind a header that waits up to 8 cycles, so a well-formed packet of any lane
