@@ -117,7 +117,7 @@ From the whole sign-off of each layout and the own checks of the same ``make sig
      - 0.18% / 0.16%
      - {{SH24}}
      - 0.19% / 0.16%
-     - {{SH32}}
+     - 0.19% / 0.16%
    * - clock skew, slew, port skew, ``core_clk`` mean latency
      - 0.336 ns, 72 ps, 0.187 ns, 2.29 ns
      - 0.336 ns, **78 ps, 0.189 ns, 2.36 ns**

@@ -13,7 +13,8 @@ The sign-off took 10,499 s (175 minutes) and ended::
 ``record`` wrote the figures of ``sdvmux32`` to ``runs/signoff.csv``. ``sdvmux32`` is signed off on
 ``closure32-2``.
 
-Every own check passed but the check of the scan chain table, which found
+``make`` ended with exit status 1 on that one check. Every own check passed but the check of the
+scan chain table, which found
 ``doc/scan_chains_sdvmux32.rst`` to be release 2.0's (group 0 has one flop fewer). The table was
 written again from ``closure32-2``'s chain file (commit e6ce626), and the check passes on it.
 
@@ -95,4 +96,4 @@ Own checks
    * - functional drop at 1.25 times the peak
      - VDD 2.92 mV (0.27%), VSS 2.92 mV (0.27%)
    * - shift drop at 1.25 times the peak (our solve)
-     - see below
+     - VDD 2.01 mV (0.19%), VSS 1.77 mV (0.16%) at 1.25 times 42.7 mW
