@@ -13,10 +13,10 @@ The sign-off took 10,499 s (175 minutes) and ended::
 ``record`` wrote the figures of ``sdvmux32`` to ``runs/signoff.csv``. ``sdvmux32`` is signed off on
 ``closure32-2``.
 
-``make`` ended with exit status 1 on that one check. Every own check passed but the check of the
-scan chain table, which found
-``doc/scan_chains_sdvmux32.rst`` to be release 2.0's (group 0 has one flop fewer). The table was
-written again from ``closure32-2``'s chain file (commit e6ce626), and the check passes on it.
+Every own check passed but the check of the scan chain table, which found
+``doc/scan_chains_sdvmux32.rst`` to be release 2.0's (group 0 has one flop fewer), so ``make`` ended
+with exit status 1 on that one check. The table was written again from ``closure32-2``'s chain file
+(commit e6ce626), and the check passes on it.
 
 Figures
 -------
