@@ -8,24 +8,21 @@ sign-off. These notes give what the chip needs to place either build, feed it, c
 ports and test it. The behaviour at the ports is specified in the interface specification, and the
 floorplan and clocking are derived in the plan.
 
-Unless a row says otherwise, figures of ``sdvmux`` come from its layout ``closure-7`` and its whole
-sign-off run ``signoff-9``, and figures of ``sdvmux32`` from ``closure32-1`` and its sign-off
-``signoff32-1``, whose figures the release run ``release-2.0`` repeated. ``signoff-9`` and
-``release-2.0`` rebuilt both layouts from commit 504389f on fresh clones. The project's own checks
-(see "Sign-off checks of our own") ran on the same layouts in the same ``make signoff`` and
-``make signoff-sdvmux32``. Figures
-from our own timing session or from the clock tree stage are marked as such.
+Unless a row says otherwise, figures of ``sdvmux`` come from its layout ``closure-8`` and its whole
+sign-off run ``signoff-10``, and figures of ``sdvmux32`` from ``closure32-2`` and its sign-off
+``signoff32-2``. Both sign-offs are ``make signoff`` and ``make signoff-sdvmux32`` with
+``SIGNOFF_ARGS=--record`` on commit b04d304, and the project's own checks (see "Sign-off checks of
+our own") ran on the same layouts in the same runs. Figures from our own timing session or from the
+clock tree stage are marked as such.
 
-``closure-6`` replaces ``closure-5`` of release 1.2. It keeps release 1.2's RTL, constraints,
-macros, outline and supply taps, and its floorplan, pins, grid, scan stitch and placement are byte
-for byte those of ``closure-5``. From the clock tree on it differs by two fixes of the flow. The
-hold repair puts its delay cells only on the branches behind an input port, and the tree no longer
-takes an SRAM's early clock from the output of a clock mux (``runs/closure-6.rst``,
-``runs/cts-groups.rst``). ``closure-7`` is ``closure-6`` after two clock entries of the ECO stage:
-one tree buffer with a single load taken out of group 1's branch, and seven clock gates of group 1
-fed from an earlier tree net (``runs/closure-7.rst``). No data net, pin or other cell moved. The
-netlist synthesized at 24 channels is byte for byte release 1.2's
-(``runs/builds.rst``), so the ports of ``sdvmux`` behave as in releases 1.0 to 1.2.
+Release 2.1 changes the RTL in two places. The session controller keeps one change record for each
+egress lane, so a JOIN or LEAVE answers BUSY when its session or its channel's egress lane is busy
+(the interface specification, "Session port"), and a stalled lane holds only its own commands. The
+ring node's access fields and the core's access result have no asynchronous reset (see "Resets").
+Both layouts were made again from this RTL with the whole flow, on their frozen outlines and supply
+taps (``runs/closure-8.rst``, ``runs/closure32-2.rst``). Release 2.0's layout of ``sdvmux`` needed
+two clock entries of the ECO stage, and the new tree needs none, so the ECO stage of neither build
+has an entry.
 
 ``sdvmux32`` carries the eight channels a lane of the requirements. At its ports it differs from
 ``sdvmux`` in the channel count alone. Channel c leaves on egress lane c / 8, ``egressN_tdest``
@@ -85,11 +82,12 @@ them by cell name.
 
 ``scripts/check_views.py`` holds the abstract, the timing views, the netlist and the SPEF to the
 routed DEF: outline, pins, obstructions and supply taps, the arcs of each corner against the port
-budgets, instances and nets. It runs in ``make handoff-check`` (``make handoff-check-sdvmux32``)
-and in ``make signoff``. On ``closure-7`` it gave every check passed, with least margins of 1.361 ns of clock-to-output at
-the slow corner (``egress2_tdata[15]``), 0.103 ns of early clock-to-output at the fast corner
-(``egress1_tdest[1]``) and 0.096 ns of hold at the fast corner (``ingress2_tuser[6]``), and
-on ``closure32-1`` every check passed too, with 1.562 ns (``egress0_tdest[0]``), 0.078 ns (``egress0_tdata[27]``) and 0.114 ns (``ingress1_tdata[17]``). ``scan_chains.json`` is a copy of
+budgets, instances and nets. It runs in ``make handoff-check`` (``make handoff-check-sdvmux32``) and
+in ``make signoff``. On ``closure-8`` every check passed, with least margins of 1.236 ns of
+clock-to-output at the slow corner (``egress0_tdest[2]``), 0.093 ns of early clock-to-output at the
+fast corner (``egress0_tdata[19]``) and 0.108 ns of hold at the fast corner (``scan_in[2]``), and on
+``closure32-2`` every check passed too, with 1.345 ns (``egress1_tdata[11]``), 0.056 ns
+(``session_status[28]``) and 0.129 ns (``session_command[9]``). ``scan_chains.json`` is a copy of
 the chain file that our floorplan and scan check holds to the layout.
 
 Outline and pins
@@ -114,24 +112,28 @@ Outline and pins
      - ``route-3`` (commit ab829ed), at RTL freeze
      - ``sizing-32`` (commit 312443f), frozen on commit cec718b
    * - utilization (our floorplan check)
-     - 52.71% of the core, 52.86% in release 1.2, 53.84% in release 1.0
-     - 51.63% of the core, inside the band of 51.5% to 52.0%
+     - 52.91% of the core
+     - 51.64% of the core, inside the band of 51.5% to 52.0%
 
 The outline of ``sdvmux`` was sized for 52% at freeze. The PMT sections over several packets, a
 change after freeze, added 106,839 um2 of cells in synthesis, and release 1.0 stood at 53.84%.
-Releases 1.1 and 1.2 took 61,376 um2 back (``runs/area.rst``), and ``closure-6`` took 9,603 um2 more
-with its new clock tree and hold repair. ``sdvmux`` stands at 52.71%, over the requirement's 52.0%,
-which is listed as open, and its outline does not change. ``sdvmux32`` was sized from a routed
-layout of its own made with the whole flow, for the middle of a band of 51.5% to 52.0% (the plan,
-"Outline of sdvmux32"), and its frozen floorplan check holds the layout to that band.
+Releases 1.1 and 1.2 took 61,376 um2 back (``runs/area.rst``). Release 2.1's RTL adds 1,216 um2 in
+synthesis, and the hold repair of ``closure-8`` about 13,000 um2 more than that of release 2.0
+(``runs/closure-8.rst``). ``sdvmux`` stands at 52.91% (52.71% in release 2.0), over the
+requirement's 52.0%, which is listed as open, and its outline does not change. ``sdvmux32`` was
+sized from a routed layout of its own made with the whole flow, for the middle of a band of 51.5% to
+52.0% (the plan, "Outline of sdvmux32"), and its frozen floorplan check holds the layout to that
+band.
 
 Every pin sits on the die edge. West and east pins are on Metal3 at a pitch of 0.84 um, south and
 north pins on Metal2 at 0.96 um, each 0.72 um deep by 0.20 um wide. Both builds have the same 476
 pins. ``flow/pins.tcl`` fixes the region of each group as a fraction of the die and the order
 within it, and the pins are placed within the region by the netlist that they serve, so the
-regions of ``sdvmux32`` follow its larger die. ``closure-6`` places every pin where ``closure-5``
-did. The pins can move within their regions in a later layout, so the LEF of each hand-off is the
-reference.
+regions of ``sdvmux32`` follow its larger die. The pins can move within their regions in a later
+layout, so the LEF of each hand-off is the reference. Against release 2.0, the new netlists moved
+the pins of west lanes 0, 2 and 3, east lane 1, ``core_clk`` and ``core_rst_n`` and the ring group
+on ``sdvmux``, and those of west lanes 2 and 3, east lane 1, the session port and ``scan_out`` on
+``sdvmux32``.
 
 In the table, W and H are the die's width and height. The figures of a region are given for
 ``sdvmux`` and then for ``sdvmux32``, and on the west and east edges H / 4 is 533.93 um and
@@ -143,23 +145,23 @@ In the table, W and H are the die's width and height. The figures of a region ar
    * - Edge
      - Group, in order along the edge
      - Region (um)
-     - Span in ``closure-6`` (um)
-     - Span in ``closure32-1`` (um)
+     - Span in ``closure-8`` (um)
+     - Span in ``closure32-2`` (um)
    * - west
      - lane N: ``ingressN_tdata[0]`` to ``[31]``, ``ingressN_tuser[0]`` to ``[7]``, ``tlast``,
        ``tvalid``, ``tready``, from south to north
      - y from H/4 N + 60 to H/4 (N + 1) - 60
-     - lane 0: 401.10 to 436.38, lane 1: 972.30 to 1007.58, lane 2: 1146.18 to 1181.46,
-       lane 3: 1710.66 to 1745.94
-     - lane 0: 452.34 to 487.62, lane 1: 1000.86 to 1036.14, lane 2: 1194.06 to 1229.34,
-       lane 3: 1704.78 to 1740.06
+     - lane 0: 425.46 to 460.74, lane 1: 972.30 to 1007.58, lane 2: 1155.42 to 1190.70,
+       lane 3: 1730.82 to 1766.10
+     - lane 0: 452.34 to 487.62, lane 1: 1000.86 to 1036.14, lane 2: 1201.62 to 1236.90,
+       lane 3: 1764.42 to 1799.70
    * - east
      - lane N: ``egressN_tdata[0]`` to ``[31]``, ``egressN_tdest[0]`` to ``[2]``, ``tlast``,
        ``tvalid``, ``tready``, from south to north
      - as on the west edge
-     - lane 0: 442.26 to 473.34, lane 1: 923.58 to 954.66, lane 2: 1128.54 to 1159.62,
+     - lane 0: 442.26 to 473.34, lane 1: 910.14 to 941.22, lane 2: 1128.54 to 1159.62,
        lane 3: 1661.94 to 1693.02
-     - lane 0: 456.54 to 487.62, lane 1: 1000.86 to 1031.94, lane 2: 1156.26 to 1187.34,
+     - lane 0: 456.54 to 487.62, lane 1: 971.46 to 1002.54, lane 2: 1156.26 to 1187.34,
        lane 3: 1704.78 to 1735.86
    * - south
      - ``session_command[0]`` to ``[63]``, ``session_command_ready``, ``session_command_valid``,
@@ -167,17 +169,17 @@ In the table, W and H are the die's width and height. The figures of a region ar
        from west to east
      - x from 0.34 W to 0.48 W (1088.38 to 1536.54, 1116.45 to 1576.17)
      - 1441.44 to 1536.48
-     - 1476.00 to 1571.04
+     - 1478.88 to 1573.92
    * - south
      - ``core_clk``, ``core_rst_n``
      - x from 0.49 W to 0.51 W (1568.55 to 1632.57, 1609.00 to 1674.68)
-     - 1602.72, 1603.68
+     - 1631.52, 1632.48
      - 1672.80, 1673.76
    * - south
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0]`` to ``[7]``, ``ring_in_frame``,
        ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``, from west to east
      - x from 0.52 W to 0.60 W (1664.58 to 1920.67, 1707.51 to 1970.21)
-     - 1897.44 to 1915.68
+     - 1902.24 to 1920.48
      - 1951.20 to 1969.44
    * - north
      - ``scan_in[0]`` to ``[11]``, from west to east
@@ -193,7 +195,7 @@ In the table, W and H are the die's width and height. The figures of a region ar
      - ``scan_out[0]`` to ``[11]``, from west to east
      - x from 0.54 W to 0.70 W (1728.60 to 2240.78, 1773.19 to 2298.58)
      - 1730.40 to 1740.96
-     - 1775.52 to 1786.08
+     - 1776.48 to 1787.04
 
 Signals are routed on Metal1 to Metal5 inside the block, and the block's grid uses Metal5 and
 TopMetal1. The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip must
@@ -274,40 +276,32 @@ corner.
      - At 1.25 times the peak, VDD / VSS
    * - ``sdvmux``
      - functional (the sustained run)
-     - 56.1 mW (whole run on the final netlist, slow corner)
-     - 2.19 mV (0.20%) / 1.95 mV (0.18%)
-     - 2.74 mV (0.25%) / 2.44 mV (0.23%)
+     - 57.9 mW (whole run on the final netlist, slow corner)
+     - 2.51 mV (0.23%) / 2.41 mV (0.22%)
+     - 3.14 mV (0.29%) / 3.01 mV (0.28%)
    * - ``sdvmux``
      - shift (random data on every chain)
-     - 39.7 mW (final netlist, slow corner)
-     - 1.53 mV (0.14%) / 1.34 mV (0.12%)
-     - 1.91 mV (0.18%) / 1.68 mV (0.16%)
+     - 40.7 mW (final netlist, slow corner)
+     - 1.61 mV (0.15%) / 1.37 mV (0.13%)
+     - 2.01 mV (0.19%) / 1.72 mV (0.16%)
    * - ``sdvmux32``
      - functional (the sustained run)
-     - 58.6 mW (whole run on the final netlist, slow corner)
-     - 2.64 mV (0.24%) / 2.50 mV (0.23%)
-     - 3.30 mV (0.31%) / 3.13 mV (0.29%)
+     - 59.8 mW (whole run on the final netlist, slow corner)
+     - 2.34 mV (0.22%) / 2.34 mV (0.22%)
+     - 2.92 mV (0.27%) / 2.92 mV (0.27%)
    * - ``sdvmux32``
      - shift (random data on every chain)
-     - 42.8 mW (final netlist, slow corner)
-     - 1.66 mV (0.15%) / 1.42 mV (0.13%)
-     - 2.08 mV (0.19%) / 1.78 mV (0.16%)
+     - 42.7 mW (final netlist, slow corner)
+     - 1.61 mV (0.15%) / 1.41 mV (0.13%)
+     - 2.01 mV (0.19%) / 1.77 mV (0.16%)
 
-Release 1.2 drew 56.4 mW in the sustained run and 39.9 mW in shift, release 1.1 57.2 mW and
-41.5 mW, and release 1.0 58.1 mW and 41.5 mW.
+Release 2.0 drew 56.1 mW in the sustained run and 39.7 mW in shift, release 1.2 56.4 mW and
+39.9 mW, release 1.1 57.2 mW and 41.5 mW, and release 1.0 58.1 mW and 41.5 mW.
 
 Our own solve also runs the functional mode, as a cross-check of the sign-off (``make
-ir-crosscheck``). It last ran on ``closure-5`` (run ``irx-closure-5``, ``make ir-crosscheck
-THREADS=2`` on the build of ab4459a, 64 minutes) and gave 2.37 mV on VDD and 2.11 mV on VSS at the
-peak at 58.4 mW, within 0.12 mV of ``signoff-6``'s 2.27 and 1.99 mV on both rails. The two solves
-take their power from different activity and parasitics (our replay of the sustained run on the
-routed netlist with the nominal SPEF, against the sign-off's own). On ``closure-7`` (run
-``irx-closure-7``, ``make ir-crosscheck`` on the build of 504389f, 54 minutes) it gave 2.32 mV on
-VDD and 2.10 mV on VSS at the peak at 58.2 mW (0.27% and 0.24% at 1.25 times), within 0.15 mV of
-``signoff-9``'s 2.19 and 1.95 mV. On ``closure32-1`` (run ``irx-closure32-1``, ``make
-ir-crosscheck-sdvmux32`` on the build of ``release-2.0``, 54 minutes) it gave 2.73 mV on VDD and
-2.46 mV on VSS at the peak at 60.7 mW (0.32% and 0.28% at 1.25 times), within 0.09 mV of the
-sign-off's 2.64 and 2.50 mV.
+ir-crosscheck``). It takes its power from other activity and parasitics than the sign-off's (our
+replay of the sustained run on the routed netlist with the nominal SPEF). It has not been run on
+``closure-8`` or ``closure32-2``.
 
 On ``route-5`` our functional map missed on VSS (2.07% at 1.25 times), where the sign-off found
 0.25% at the peak. The grid stage ended each VSS strap on the centre line of the inner bus, so the
@@ -321,7 +315,7 @@ The maps below show the drop at 1.25 times the peak, in this order: functional V
 VSS, shift VDD, shift VSS. The functional maps are drawn by ``scripts/ir_map`` from the sign-off's
 pin voltages, and the shift maps come from our solve, both in the ``make signoff`` of each build.
 
-``sdvmux`` (``signoff-9``):
+``sdvmux`` (``signoff-10``):
 
 .. image:: ir_func_vdd.png
    :width: 300
@@ -335,7 +329,7 @@ pin voltages, and the shift maps come from our solve, both in the ``make signoff
 .. image:: ir_shift_vss.png
    :width: 300
 
-``sdvmux32`` (``signoff32-1``):
+``sdvmux32`` (``signoff32-2``):
 
 .. image:: sdvmux32/ir_func_vdd.png
    :width: 300
@@ -365,20 +359,20 @@ Clocks
      - 8.333 ns (120 MHz)
      - asynchronous to ``ring_clk``
      - functional
-     - 2.21 / 1.39 / 0.93
-     - 2.34 / 1.49 / 1.00
+     - 2.36 / 1.50 / 1.01
+     - 2.26 / 1.43 / 0.97
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - asynchronous to ``core_clk``
      - functional
-     - 1.35 / 0.84 / 0.55
-     - 1.37 / 0.86 / 0.56
+     - 1.42 / 0.88 / 0.58
+     - 1.56 / 0.96 / 0.62
    * - ``scan_clk0`` to ``scan_clk3``
      - 50 ns (20 MHz)
      - one tester at fixed offsets, rising at 0, 6, 12 and 18 ns in shift and in phase in capture
      - shift, capture
-     - 2.22, 2.28, 2.29 and 2.23 / 1.38, 1.43, 1.43 and 1.38 / 0.91, 0.95, 0.94 and 0.92
-     - 2.25, 2.28, 2.25 and 2.39 / 1.41, 1.43, 1.40 and 1.49 / 0.94, 0.96, 0.93 and 1.00
+     - 2.27, 2.32, 2.27 and 2.32 / 1.42, 1.45, 1.42 and 1.45 / 0.94, 0.97, 0.95 and 0.97
+     - 2.14, 2.22, 2.17 and 2.21 / 1.33, 1.37, 1.35 and 1.38 / 0.88, 0.90, 0.90 and 0.93
 
 The arrivals are those of the sign-off on the routed layouts. The chip's clock at the registers on
 the other side of the ports must be balanced to them, build by build. In functional mode the scan
@@ -387,16 +381,10 @@ uncertainty is 3% of each period and hold uncertainty 50 ps. The register ring's
 into the core domain as a request and acknowledge handshake through two-flop synchronizers of each
 side, so the chip needs no phase relation between the two functional clocks.
 
-``core_clk`` arrives earlier than in release 1.2. On ``closure-5`` the tree stage had hung the
-early clock of egress buffer 2 on the output of group 2's clock mux, so that mux at the die centre
-drove a wire of 1,550 um to the east edge, and group 2 came 0.50 ns late. The group balance then
-delayed the other three core groups to match, and the sign-off's mean arrival of ``core_clk`` rose
-to 2.72 ns at the slow corner, against 2.30 ns in release 1.1. The tree stage now takes an early
-macro clock only from a net that a tree buffer, inverter or clock gate drives
-(``runs/cts-groups.rst``). In our session on the routed layouts (``make group-latency``, slow
-corner, functional mode, the router's extraction) the core registers arrive at 2.240 ns on average
-on ``closure-7`` (2.245 ns on ``closure-6``) and 2.351 ns on ``closure32-1``, against 2.764 ns on
-``closure-5``:
+The tree stage takes an early macro clock only from a net that a tree buffer, inverter or clock
+gate drives (``runs/cts-groups.rst``). In our session on the routed layouts (``make
+group-latency``, slow corner, functional mode, the router's extraction) the core registers arrive
+at 2.366 ns on average on ``closure-8`` and 2.286 ns on ``closure32-2``:
 
 .. list-table::
    :header-rows: 1
@@ -407,34 +395,21 @@ on ``closure-7`` (2.245 ns on ``closure-6``) and 2.351 ns on ``closure32-1``, ag
      - Group 2
      - Group 3
      - Ring domain
-   * - ``closure-5``, release 1.2
-     - 2.727 (2.728)
-     - 2.818 (2.810)
-     - 2.760 (2.758)
-     - 2.749 (2.740)
-     - 1.338
-   * - ``closure-6``, ``sdvmux``
-     - 2.214 (2.213)
-     - 2.281 (2.270)
-     - 2.264 (2.266)
-     - 2.219 (2.210)
-     - 1.354
-   * - ``closure-7``, ``sdvmux``
-     - 2.214 (2.213)
-     - 2.263 (2.261)
-     - 2.264 (2.266)
-     - 2.219 (2.210)
-     - 1.354
-   * - ``closure32-1``, ``sdvmux32``
-     - 2.333 (2.334)
-     - 2.386 (2.381)
-     - 2.347 (2.348)
-     - 2.335 (2.321)
-     - 1.366
+   * - ``closure-8``, ``sdvmux``
+     - 2.370 (2.372)
+     - 2.386 (2.380)
+     - 2.378 (2.374)
+     - 2.327 (2.323)
+     - 1.433
+   * - ``closure32-2``, ``sdvmux32``
+     - 2.258 (2.254)
+     - 2.321 (2.326)
+     - 2.324 (2.295)
+     - 2.241 (2.242)
+     - 1.551
 
-The core registers span 2.109 to 2.429 ns on ``closure-7`` (2.490 ns at most on ``closure-6``,
-where seven clock gates of group 1 and a one-load tree buffer made group 1's branch late) and 2.192
-to 2.569 ns on ``closure32-1`` in that session, and the ring domain's 1.349 to 1.359 ns and 1.351 to 1.371 ns.
+The core registers span 2.209 to 2.518 ns on ``closure-8`` and 2.150 to 2.439 ns on
+``closure32-2`` in that session, and the ring domain's 1.427 to 1.439 ns and 1.549 to 1.554 ns.
 
 Each clock port drives one tree through five clock muxes at the die centre, one for each stagger
 group of the core and one for the ring domain. The sign-off measures these figures of the trees:
@@ -446,15 +421,15 @@ group of the core and one for the ring domain. The sign-off measures these figur
      - ``sdvmux``
      - ``sdvmux32``
    * - skew over all registers
-     - 0.336 ns (0.433 ns on ``closure-6``)
-     - 0.337 ns
+     - 0.336 ns
+     - 0.292 ns
    * - port skew, the port registers from their mean at the slow corner (limit 0.5 ns on
        ``core_clk``, 1.5 ns on the scan clocks)
-     - 0.187 ns (0.265 ns on ``closure-6``)
-     - 0.182 ns
+     - 0.189 ns
+     - 0.166 ns
    * - clock slew at the typical corner
+     - 78 ps
      - 72 ps
-     - 77 ps
 
 The timing views give the insertion delay as the clock tree path of each clock pin.
 
@@ -474,90 +449,90 @@ estimates):
      - Macro clock (ns)
      - Lead (ns)
    * - ``g_lane[0].u_egress_buffer``
-     - 2.399
-     - 1.952
-     - 0.447
-     - 2.504
-     - 2.065
-     - 0.439
+     - 2.520
+     - 2.055
+     - 0.465
+     - 2.454
+     - 1.920
+     - 0.533
    * - ``g_lane[1].u_egress_buffer``
-     - 2.397
-     - 1.910
-     - 0.487
-     - 2.524
-     - 2.121
-     - 0.404
-   * - ``g_lane[2].u_egress_buffer``
-     - 2.375
-     - 1.830
-     - 0.545
-     - 2.506
-     - 1.993
-     - 0.514
-   * - ``g_lane[3].u_egress_buffer``
-     - 2.406
-     - 1.850
-     - 0.556
-     - 2.543
-     - 2.042
-     - 0.502
-   * - ``u_lookup.u_counter_ram``
-     - 2.383
-     - 1.856
-     - 0.527
-     - 2.516
-     - 1.986
-     - 0.529
-   * - ``u_lookup.u_pid_map_0``
-     - 2.412
-     - 2.052
-     - 0.360
-     - 2.524
-     - 2.075
-     - 0.449
-   * - ``u_lookup.u_pid_map_1``
-     - 2.409
-     - 1.928
-     - 0.481
-     - 2.531
-     - 2.077
-     - 0.454
-   * - ``u_lookup.u_pid_map_2``
-     - 2.404
-     - 1.921
-     - 0.483
-     - 2.502
-     - 2.052
-     - 0.450
-   * - ``u_lookup.u_pid_map_3``
-     - 2.424
-     - 1.938
-     - 0.486
      - 2.508
-     - 2.073
-     - 0.436
+     - 2.096
+     - 0.412
+     - 2.467
+     - 1.922
+     - 0.544
+   * - ``g_lane[2].u_egress_buffer``
+     - 2.476
+     - 1.965
+     - 0.512
+     - 2.447
+     - 1.936
+     - 0.511
+   * - ``g_lane[3].u_egress_buffer``
+     - 2.515
+     - 2.016
+     - 0.499
+     - 2.468
+     - 2.017
+     - 0.451
+   * - ``u_lookup.u_counter_ram``
+     - 2.497
+     - 1.949
+     - 0.548
+     - 2.460
+     - 2.118
+     - 0.342
+   * - ``u_lookup.u_pid_map_0``
+     - 2.525
+     - 1.946
+     - 0.578
+     - 2.533
+     - 2.042
+     - 0.492
+   * - ``u_lookup.u_pid_map_1``
+     - 2.536
+     - 2.080
+     - 0.456
+     - 2.542
+     - 2.049
+     - 0.493
+   * - ``u_lookup.u_pid_map_2``
+     - 2.524
+     - 2.065
+     - 0.458
+     - 2.458
+     - 1.956
+     - 0.502
+   * - ``u_lookup.u_pid_map_3``
+     - 2.533
+     - 2.075
+     - 0.458
+     - 2.474
+     - 1.971
+     - 0.503
    * - ``u_lookup.u_state_ram``
-     - 2.396
-     - 1.816
-     - 0.580
-     - 2.553
-     - 2.085
-     - 0.468
+     - 2.521
+     - 1.947
+     - 0.574
+     - 2.452
+     - 2.015
+     - 0.436
    * - ``u_program_list``
-     - 2.388
-     - 1.995
-     - 0.393
-     - 2.528
-     - 2.107
-     - 0.421
+     - 2.498
+     - 1.962
+     - 0.535
+     - 2.450
+     - 1.992
+     - 0.458
 
 The stage then brings each earlier tree's median register arrival to within 0.04 ns of the latest
 group's at the slow corner, with buffers on the input of its mux. A buffer can take a tree a little
-past the latest, as with group 3 and the ring domain of ``sdvmux32`` (0.056 and 0.052 ns past
+past the latest, as with group 1 and the ring domain of ``sdvmux`` (0.033 and 0.037 ns past
 group 0). In functional mode it balances the four core groups on ``core_clk``, and in test mode the
 four groups and the ring domain on the scan clocks, which take the same mux inputs in shift and in
-capture. With the fix above, the functional mode needs no buffer on either build. The arrivals are
-the stage's own, from placement estimates (``7_cts_groups.rpt``):
+capture. The functional mode needs no buffer on either build. The arrivals are the stage's own,
+from placement estimates (``7_cts_groups.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -572,80 +547,79 @@ the stage's own, from placement estimates (``7_cts_groups.rpt``):
      - Buffers
    * - functional
      - group 0
-     - 2.395
-     - 2.395
+     - 2.525
+     - 2.525
      - 0
-     - 2.537
-     - 2.537
+     - 2.455
+     - 2.455
      - 0
    * - functional
      - group 1
-     - 2.398
-     - 2.398
+     - 2.517
+     - 2.517
      - 0
-     - 2.540
-     - 2.540
+     - 2.458
+     - 2.458
      - 0
    * - functional
      - group 2
-     - 2.383
-     - 2.383
+     - 2.518
+     - 2.518
      - 0
-     - 2.532
-     - 2.532
+     - 2.466
+     - 2.466
      - 0
    * - functional
      - group 3
-     - 2.399
-     - 2.399
+     - 2.515
+     - 2.515
      - 0
-     - 2.531
-     - 2.531
+     - 2.454
+     - 2.454
      - 0
    * - test
      - group 0
-     - 2.574
-     - 2.574
+     - 2.604
+     - 2.604
      - 0
-     - 2.605
-     - 2.605
+     - 2.509
+     - 2.509
      - 0
    * - test
      - group 1
-     - 2.574
-     - 2.574
+     - 2.538
+     - 2.637
+     - 1
+     - 2.523
+     - 2.523
      - 0
-     - 2.421
-     - 2.620
-     - 2
    * - test
      - group 2
-     - 2.292
-     - 2.589
+     - 2.306
+     - 2.605
      - 3
-     - 2.405
-     - 2.600
-     - 2
+     - 2.409
+     - 2.510
+     - 1
    * - test
      - group 3
-     - 2.458
-     - 2.561
+     - 2.499
+     - 2.602
      - 1
-     - 2.561
-     - 2.661
+     - 2.417
+     - 2.518
      - 1
    * - test
      - ring domain
-     - 1.779
-     - 2.575
-     - 8
-     - 1.662
-     - 2.657
-     - 10
+     - 1.748
+     - 2.641
+     - 9
+     - 1.912
+     - 2.509
+     - 6
 
-On ``closure-5`` the functional balance had taken 15 buffers and the test balance 17. On
-``route-5``, which was built before this step, the ring domain's port registers were 0.87 ns ahead
-of the mean of ``scan_clk3``'s.
+On ``route-5``, which was built before this step, the ring domain's port registers were 0.87 ns
+ahead of the mean of ``scan_clk3``'s.
 
 Resets
 ------
@@ -702,27 +676,27 @@ builds.
      - ``ingressN_tdata``, ``tuser``, ``tlast``, ``tvalid`` in, ``tready`` out
      - ``core_clk``
      - 3.8 ns each way
-     - +0.98 / +2.81 (hold +0.10 / +0.15)
-     - +1.19 / +3.14 (hold +0.09 / +0.13)
+     - +0.995 / +3.173 (hold +0.104 / +0.127)
+     - +1.145 / +3.057 (hold +0.115 / +0.153)
    * - egress lanes
      - ``egressN_tdata``, ``tdest``, ``tlast``, ``tvalid`` out, ``tready`` in
      - ``core_clk``
      - 5.4 ns each way
-     - +0.74 / +1.22 (hold +0.15 / +0.10)
-     - +0.78 / +1.37 (hold +0.12 / +0.07)
+     - +0.761 / +1.040 (hold +0.174 / +0.075)
+     - +0.527 / +1.139 (hold +0.124 / +0.085)
    * - session port
      - ``session_command``, ``session_command_valid``, ``session_status_ready`` in, the others
        out
      - ``core_clk``
      - 3.3 ns each way
-     - +3.00 / +3.44 (hold +0.13 / +0.12)
-     - +2.69 / +3.61 (hold +0.17 / +0.10)
+     - +3.039 / +3.386 (hold +0.143 / +0.086)
+     - +3.035 / +3.760 (hold +0.109 / +0.095)
    * - register ring
      - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``, ``ring_out_frame`` out
      - ``ring_clk``
      - 16 ns each way
-     - +21.50 / +21.78 (hold +0.26 / +0.25)
-     - +21.41 / +21.28 (hold +0.20 / +0.24)
+     - +21.449 / +21.913 (hold +0.273 / +0.194)
+     - +21.454 / +21.650 (hold +0.259 / +0.339)
    * - test pins in functional mode
      - ``scan_in`` in, ``scan_out`` out
      - the clock of the register behind the pin
@@ -730,17 +704,17 @@ builds.
      - not measured by pin; met within the sign-off's timing of every mode
      - the same
 
-The slacks come from our timing session on each routed layout (functional mode, the router's
-extraction, propagated clocks): setup at the slow corner, and hold at the fast corner in brackets.
-On ``closure-5`` the ingress inputs had +0.505 ns of setup in the same session, because of the late
-tree (``runs/cts-groups.rst``); they have +0.98 ns now.
+The slacks come from our timing session on ``closure-8`` and ``closure32-2`` (the router's
+extraction, propagated clocks, every mode and both corners loaded as in the flow's last stage):
+functional setup at the slow corner, and functional hold at the fast corner in brackets.
 
-In release 1.2 the egress input was the worst functional path of the block, at +0.485 ns. The
-hold repair had made the port buffer of ``egress1_tready`` a delay cell for the hold of the
-``ready_seen`` branch, and the path into the output word passed through it too. The hold repair
-now gives every load behind an input port's buffer a buffer of its own and puts its delay cells on
-those branches alone (``runs/closure-6.rst``). On every ready port of both builds the delay cell
-stands on the ``ready_seen`` branch, and the output word's branch has a plain buffer.
+The hold repair gives every load behind an input port's buffer a buffer of its own and puts its
+delay cells on those branches alone (``runs/closure-6.rst``). On ``closure32-2`` it put delay cells
+(``sg13g2_dlygate4sd2_1``) on both branches of ``egress1_tready`` that lead into lane 1's output
+word, besides the one on its ``ready_seen`` branch. That input is therefore the worst functional
+setup path of ``sdvmux32`` in our session, at +0.527 ns through ``cts_hold_port_branch29577``. On every other
+ready port of both builds the delay cell stands on the ``ready_seen`` branch alone, and the output
+word's branch has a plain buffer.
 
 The egress budget rests on the modulators sitting across the die behind a repeater channel with no
 register in it. The 5.4 ns must hold the whole channel, the modulator's setup and the clock skew
@@ -796,8 +770,8 @@ is one lockup latch at each change of group or domain along a chain.
      - 12 of 1,519 or 1,520 flops
      - 12 of 1,612 or 1,613 flops
    * - stagger groups 0 to 3, flops
-     - 4,512 / 4,687 / 4,529 / 4,506 (4.02% apart)
-     - 4,866 / 4,889 / 4,768 / 4,831 (2.54% apart)
+     - 4,511 / 4,687 / 4,529 / 4,506 (4.02% apart)
+     - 4,865 / 4,889 / 4,768 / 4,831 (2.54% apart)
    * - lockup latches
      - 4
      - 4
@@ -845,34 +819,36 @@ models and are estimates:
 Not checked and open
 --------------------
 
-* ``signoff32-1`` ended with ``SIGNOFF PASS sdvmux32: 29 passed`` and the release run
-  ``release-2.0`` with ``SIGNOFF PASS sdvmux32: 30 passed``, and ``sdvmux32`` has no row in
-  ``signoff/pending``. ``signoff-9`` ended with ``SIGNOFF PASS sdvmux: 29 passed``; our own row
-  ``sdvmux.targets.utilization`` stands in ``signoff/pending``.
-* The worst hold of ``sdvmux`` is +0.079 ns (capture, fast corner) and +0.087 ns in functional
-  mode, against +0.099 ns in release 1.2; ``sdvmux32``'s is +0.078 ns. Both are positive in every
-  mode and corner (``runs/closure-7.rst``, "Hold").
-* The utilization of ``sdvmux`` is 52.71% of its outline, over the requirement's 52.0%, because of
-  the change after freeze (``runs/area.rst``, ``runs/closure-6.rst``).
-* Functional setup at the slow corner is +0.836 ns on
-  ``sdvmux`` and +0.818 ns on ``sdvmux32``. Our session
-  on the routed layouts gives +0.718 ns on ``closure-6`` and ``closure-7``, in lane 3's PMT rewrite
-  (``rewritten_data[19]``) with lane 1's output word next at +0.74 ns, and +0.784 ns on
-  ``closure32-1``, into lane 0's output word. The paths from the lookup's lane pick through its
-  one channel select into the PID maps' address pins, the worst of release 1.0, had +0.584 ns on
-  ``closure-5`` in that session and are not the worst on either new layout.
+* ``signoff-10`` ended with ``SIGNOFF PASS sdvmux: 29 passed`` and ``signoff32-2`` with ``SIGNOFF
+  PASS sdvmux32: 29 passed``. ``sdvmux32`` has no row in ``signoff/pending``, and our own row
+  ``sdvmux.targets.utilization`` stands there.
+* The worst hold of ``sdvmux`` is +0.078 ns (capture, fast corner, into a data input of
+  ``u_lookup.u_pid_map_3``) and +0.093 ns in functional mode, and that of ``sdvmux32`` is
+  +0.077 ns in every mode at the fast corner. Both are positive in every mode and corner.
+* The utilization of ``sdvmux`` is 52.91% of its outline, over the requirement's 52.0%, because of
+  the change after freeze (``runs/area.rst``, ``runs/closure-8.rst``).
+* Functional setup at the slow corner is +0.843 ns on ``sdvmux``, from ``egress0_tready`` into lane
+  0's output word, and +0.660 ns on ``sdvmux32``, from ``egress1_tready`` into lane 1's output word.
+  Our session on the routed layouts gives +0.637 ns on ``closure-8``, in lane 1's PMT rewrite
+  (``rewritten_data[18]``), and +0.527 ns on ``closure32-2``, through the delay cell of
+  ``egress1_tready`` ("Port timing").
 * On ``closure-2``, the layout's constraints and the timing views took
   ``g_lane[1].u_ingress_lane.head_data[8]`` as the reference register of the inputs in functional
   mode, whose clock is about 0.43 ns later than that of the egress output word flops that
   ``tready`` reaches. The sign-off takes its own reference register at the mean arrival. This was
   not read out again on any later layout of either build.
+* The chain tables ``doc/scan_chains_sdvmux.rst`` and ``doc/scan_chains_sdvmux32.rst`` still give
+  release 2.0's chains. Their check in ``make signoff`` (``scripts/scan_table.py --check``) failed
+  on both builds, with 15 and 11 differences (chains of 1,519 and 1,520 flops in other places, and
+  one flop fewer in group 0), so both runs ended with an error after every other own check passed.
+  The ``scan_chains.json`` of each hand-off gives the chains of ``closure-8`` and ``closure32-2``.
 * The mutants that survive the bench, and why no test at the ports shows them, are given in the
   verification notes.
 * The burst bound (review case S3) is a requirement on the chip's headend and modulators. The
   block counts the drops beyond it but does not check it.
-* ``sdvmux`` holds 65,572 synthesized cells with buffers and ties aside (68,153 with them), the
-  netlist of release 1.2, and ``sdvmux32`` 69,084 (the plan, "Cell count"), against the 68,000
-  planned at 24 channels.
+* ``sdvmux`` holds 65,531 synthesized cells with buffers and ties aside (68,253 with them), and
+  ``sdvmux32`` 69,072 (71,868), against the 68,000 planned at 24 channels (the plan, "Cell
+  count").
 * The kit's extra DRC rules were not run, nor was density checked. The insides of the SRAMs are not
   checked by DRC or LVS.
 * No test patterns have been generated, so fault coverage is not known. The scan shift simulation
