@@ -115,7 +115,7 @@ From the whole sign-off of each layout and the own checks of the same ``make sig
      - 0.27% / 0.27%
    * - static drop at 1.25 times the peak, shift, VDD / VSS (our solve)
      - 0.18% / 0.16%
-     - {{SH24}}
+     - 0.19% / 0.16%
      - 0.19% / 0.16%
      - 0.19% / 0.16%
    * - clock skew, slew, port skew, ``core_clk`` mean latency

@@ -100,4 +100,4 @@ Own checks
    * - functional drop at 1.25 times the peak
      - VDD 3.14 mV (0.29%), VSS 3.01 mV (0.28%)
    * - shift drop at 1.25 times the peak (our solve)
-     - see below
+     - VDD 2.01 mV (0.19%), VSS 1.72 mV (0.16%) at 1.25 times 40.7 mW
