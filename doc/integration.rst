@@ -837,11 +837,10 @@ Not checked and open
   mode, whose clock is about 0.43 ns later than that of the egress output word flops that
   ``tready`` reaches. The sign-off takes its own reference register at the mean arrival. This was
   not read out again on any later layout of either build.
-* The chain tables ``doc/scan_chains_sdvmux.rst`` and ``doc/scan_chains_sdvmux32.rst`` still give
-  release 2.0's chains. Their check in ``make signoff`` (``scripts/scan_table.py --check``) failed
-  on both builds, with 15 and 11 differences (chains of 1,519 and 1,520 flops in other places, and
-  one flop fewer in group 0), so both runs ended with an error after every other own check passed.
-  The ``scan_chains.json`` of each hand-off gives the chains of ``closure-8`` and ``closure32-2``.
+* The chain tables ``doc/scan_chains_sdvmux.rst`` and ``doc/scan_chains_sdvmux32.rst`` give the
+  chains of ``closure-8`` and ``closure32-2``. The sign-off runs found the committed tables to be
+  release 2.0's (their check failed, and both ``make signoff`` runs ended with that one error), so
+  they were written again from the new chain files (commit e6ce626), and the check passes on them.
 * The mutants that survive the bench, and why no test at the ports shows them, are given in the
   verification notes.
 * The burst bound (review case S3) is a requirement on the chip's headend and modulators. The

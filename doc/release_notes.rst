@@ -180,7 +180,8 @@ Why figures got worse:
   it. The hold repair put in 455 cells more (1.71% of cell area), and with them the utilization
   rose 0.20 points. The worst data slew is at an inverter of the session controller's row write
   data, driven by a ``sg13g2_buf_1`` that the placement's rebuffering put in. The least early
-  clock-to-output margin fell from 0.103 to 0.093 ns, within the budget.
+  clock-to-output margin fell from 0.103 to 0.093 ns, within the budget. The shift power of our
+  solve rose from 39.7 to 40.7 mW with the added cells, and its drop stays 0.19% / 0.16%.
 * ``sdvmux32``: the hold repair put ``egress1_tready``'s hold delay cell on the branch toward lane
   1's output word, so the worst functional setup path runs through it (+0.660 ns, above the
   requirement's +0.41 ns). The power rose by 1.2 mW, with the clock's share at 18.1 mW, yet the
