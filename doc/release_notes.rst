@@ -115,7 +115,7 @@ From the whole sign-off of each layout and the own checks of the same ``make sig
      - 0.27% / 0.27%
    * - static drop at 1.25 times the peak, shift, VDD / VSS (our solve)
      - 0.18% / 0.16%
-     - 0.19% / 0.16%
+     - **0.19%** / 0.16%
      - 0.19% / 0.16%
      - 0.19% / 0.16%
    * - clock skew, slew, port skew, ``core_clk`` mean latency
@@ -181,7 +181,7 @@ Why figures got worse:
   rose 0.20 points. The worst data slew is at an inverter of the session controller's row write
   data, driven by a ``sg13g2_buf_1`` that the placement's rebuffering put in. The least early
   clock-to-output margin fell from 0.103 to 0.093 ns, within the budget. The shift power of our
-  solve rose from 39.7 to 40.7 mW with the added cells, and its drop stays 0.19% / 0.16%.
+  solve rose from 39.7 to 40.7 mW with the added cells, and its drop on VDD from 0.18% to 0.19%.
 * ``sdvmux32``: the hold repair put ``egress1_tready``'s hold delay cell on the branch toward lane
   1's output word, so the worst functional setup path runs through it (+0.660 ns, above the
   requirement's +0.41 ns). The power rose by 1.2 mW, with the clock's share at 18.1 mW, yet the
