@@ -84,8 +84,8 @@ PID map), driven by a ``sg13g2_buf_1`` that the placement's rebuffering put in
 Checks
 ------
 
-* ``make equiv``: the placed netlist is proved equal to the RTL of commit 0aa843b (eqcheck:
-  EQUIVALENT, exit 0).
+* ``make equiv``: the placed netlist is proved equal to the RTL of commit 0aa843b (the equivalence
+  checker: EQUIVALENT, exit 0).
 * ``scripts/check_reset_crossings.py`` on the final netlist passes; the request and acknowledge
   synchronizers are printed. On release 2.0's final netlist (a rebuild of commit 6f72ff9, whose DEF
   is byte for byte ``closure-7``'s) it fails on 12 registers.

@@ -65,7 +65,7 @@ Checks
 ------
 
 * ``make equiv-sdvmux32``: the placed netlist is proved equal to the RTL of commit 0aa843b at 32
-  channels (eqcheck: EQUIVALENT, exit 0).
+  channels (the equivalence checker: EQUIVALENT, exit 0).
 * ``scripts/check_reset_crossings.py`` on the final netlist passes, with the request and
   acknowledge synchronizers printed.
 * Every floorplan and scan check passes, the utilization band included.
