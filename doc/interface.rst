@@ -242,12 +242,21 @@ unspecified.
 A lane holds one header at a time while it waits for the lookup, and up to 8 words behind it. The
 lookup serves a header a cycle in a burst, but each lookup writes its counter back in a cycle of
 its own, so it sustains at most one header in 3 cycles, and only short packets can bring it more.
-A header waits for it up to 3 cycles, and up to 8 while short packets bring the four lanes together
-more than one header in 3 cycles. A packet whose header arrives less than 8 cycles after the header of a
-short packet, or less than 12 cycles under that load, may be dropped. It is then not counted, and
-its entry's continuity counter does not advance. Under that load a packet of any lane may also be
-forwarded with some of its words replaced by later words of its lane, when its header waits more
-than 6 cycles while its source sends on without a gap.
+
+A header that arrives at least 47 cycles after the previous header of its lane, as every header
+of a source of whole packets does, asks the lookup with priority, so a lane asks with priority at
+most once in 47 cycles. The lookup serves such headers before the others, in rotation. Other
+headers and the session controller's counter writes always leave it room for three of them, and
+the hold for accepted PMTs does not stop them. A header with priority therefore waits at most 3
+cycles when the four lanes bring their headers together, and at most 5 cycles under any load. A
+header without priority that the lookup has not served after 5 cycles is given up: its packet is
+dropped and not counted, and its entry's continuity counter does not advance. Every header so
+leaves its lane within 5 cycles, with at most 7 words of its packet behind it, and every word that
+a lane takes is kept.
+
+A packet whose header arrives less than 8 cycles after the header of a short packet, or less than
+10 cycles while short packets bring the lookup more than one header in 3 cycles, may be dropped. It
+is then not counted, and its entry's continuity counter does not advance.
 
 Forwarded packets
 -----------------
@@ -529,8 +538,9 @@ same cycle, the lookup serves them one a cycle and the last of the four goes out
 A header that waits for the lookup delays its packet by the wait, and each later packet of its lane
 by as much until the source has left as many cycles idle, because the lane moves one word a cycle.
 A later packet's own wait overlaps that delay and does not add to it. Latency never exceeds 14
-cycles without contention when the source sends words 0 to 2 of each packet without a gap, outside
-the load of short packets under "Ingress".
+cycles without contention when the source sends words 0 to 2 of each packet without a gap. Under
+the load of short packets under "Ingress", a header with priority waits up to 5 cycles, so latency
+for a source of whole packets never exceeds 16 cycles.
 
 Every ingress lane takes one packet every 47 cycles, all four at once and without end.
 

@@ -23,6 +23,7 @@ module ingress_lane
 
   // LOOKUP REQUEST
   output logic           request_valid,
+  output logic           request_prior,       // the header came at least 47 cycles after the last
   output logic [7:0]     request_session,
   output logic [12:0]    request_pid,
   output logic           request_payload,
@@ -69,6 +70,8 @@ module ingress_lane
 );
 
   localparam int FIFO_DEPTH = 8;
+  localparam logic [5:0] PRIOR_GAP = 6'(PACKET_WORDS - 1);  // cycles between headers, less one
+  localparam logic [2:0] LAST_WAIT = 3'd5;                   // longest wait for a grant
   localparam logic [5:0] LAST_INDEX = 6'(PACKET_WORDS - 1);
   localparam logic [5:0] CUT_INDEX = 6'(PACKET_WORDS);
   localparam logic [11:0] MIN_SECTION_LENGTH = 12'd13;    // fixed fields and CRC, no loop
@@ -149,10 +152,35 @@ module ingress_lane
   end
 
   // LOOKUP REQUEST
+  // A header that comes at least 47 cycles after the lane's last header, as every header of a
+  // source of whole packets does, asks with priority, and the lookup grants it within LAST_WAIT
+  // cycles (session_lookup.sv, ARBITRATION). Any other request that is not granted within
+  // LAST_WAIT cycles is withdrawn and its packet dropped, so that no header waits longer than the
+  // word store covers (WORD STORE).
+  logic [5:0] header_gap;                     // cycles since the last header, less one, saturated
+  logic [2:0] request_wait;                   // cycles that the request has waited for its grant
+  logic       withdraw;
+  logic       abandoned;                      // the head's request was withdrawn
+
+  assign withdraw = request_valid && !request_grant && request_wait == LAST_WAIT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_gap <= PRIOR_GAP;
+    end else if (header_in) begin
+      header_gap <= 6'd0;
+    end else if (header_gap != PRIOR_GAP) begin
+      header_gap <= header_gap + 6'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_busy <= 1'b0;
       request_valid <= 1'b0;
+      request_prior <= 1'b0;
+      request_wait <= 3'd0;
+      abandoned <= 1'b0;
       request_session <= 8'd0;
       request_pid <= 13'd0;
       request_payload <= 1'b0;
@@ -165,14 +193,27 @@ module ingress_lane
 
       if (accept_in) begin
         request_valid <= 1'b1;
+        request_prior <= header_gap == PRIOR_GAP;
+        request_wait <= 3'd0;
         request_session <= ingress_tuser;
         request_pid <= ingress_tdata[20:8];
         request_payload <= ingress_tdata[4];
-      end else if (request_grant) begin
+      end else if (request_grant || withdraw) begin
         request_valid <= 1'b0;
+      end else if (request_valid) begin
+        request_wait <= request_wait + 3'd1;
+      end
+
+      if (withdraw) begin
+        abandoned <= 1'b1;
+      end else if (header_leaves) begin
+        abandoned <= 1'b0;
       end
     end
   end
+
+  // A priority request is always granted in time.
+  prior_request_granted : assert property (@(posedge clk) disable iff (!rst_n) withdraw |-> !request_prior);
 
   // LOOKUP RESULT
   // The result is valid for one cycle, so it is held for the header. The context stays until the
@@ -207,8 +248,12 @@ module ingress_lane
   assign result_now = result_valid ? result : result_kept;
   assign packet_context = result_kept.pmt_context;
 
-  // WORD FIFO
-  // Eight words cover a lookup granted three cycles late.
+  // WORD STORE
+  // A header leaves the head when its result comes, 3 cycles after its grant, or once its request
+  // is withdrawn, and a request is granted or withdrawn within LAST_WAIT cycles. From a source
+  // that sends without a gap, the header then leaves with at most LAST_WAIT + 2 = 7 words of its
+  // packet behind it, and the lane moves one word a cycle from then on, so eight words always
+  // hold every word that arrives.
   logic [FIFO_DEPTH-1:0][31:0] fifo_data;
   logic [FIFO_DEPTH-1:0]       fifo_first;
   logic [FIFO_DEPTH-1:0]       fifo_last;
@@ -249,6 +294,8 @@ module ingress_lane
 
   assign second_pointer = read_pointer + 3'd1;
 
+  store_not_full : assert property (@(posedge clk) disable iff (!rst_n) store_word |-> fifo_count != 4'(FIFO_DEPTH));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
@@ -282,7 +329,7 @@ module ingress_lane
 
   assign next_present = fifo_count != 4'd0;
   assign pmt_words_present = head_last || fifo_count >= 4'd2 || (next_present && fifo_last[read_pointer]);
-  assign header_ready = result_ready && (result_now.pmt ? pmt_words_present : head_last || next_present);
+  assign header_ready = abandoned || (result_ready && (result_now.pmt ? pmt_words_present : head_last || next_present));
 
   always_comb begin
     if (!head_valid) begin
@@ -297,7 +344,7 @@ module ingress_lane
   end
 
   assign header_leaves = advance && head_first;
-  assign emit = advance && (head_first ? result_now.forward : forwarding);
+  assign emit = advance && (head_first ? result_now.forward && !abandoned : forwarding);
   assign pop = next_present && (advance || !head_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -315,7 +362,7 @@ module ingress_lane
         head_error <= fifo_error[read_pointer];
       end
       if (header_leaves) begin
-        forwarding <= result_now.forward;
+        forwarding <= result_now.forward && !abandoned;
       end
     end
   end
@@ -425,7 +472,7 @@ module ingress_lane
   assign completes = start_packet ? !long_section : match_end <= LAST_CRC_START;
   assign rewrite = fits && !no_payload;
   assign holds_context = start_packet ? start_fits && long_section : hit_any && (continuation_fits || no_payload);
-  assign decide = header_leaves && result_now.pmt;
+  assign decide = header_leaves && result_now.pmt && !abandoned;
 
   // CONTEXT WRITES
   // The decision is written into the table in the cycle after it, from the descriptor register, so

@@ -191,6 +191,7 @@ module sdvmux #(
 
   // LOOKUP NETS
   logic [3:0]       request_valid;
+  logic [3:0]       request_prior;
   logic [3:0][7:0]  request_session;
   logic [3:0][12:0] request_pid;
   logic [3:0]       request_payload;
@@ -367,6 +368,7 @@ module sdvmux #(
       .ingress_tvalid       (ingress_tvalid[lane]),
       .ingress_tready       (ingress_tready[lane]),
       .request_valid        (request_valid[lane]),
+      .request_prior        (request_prior[lane]),
       .request_session      (request_session[lane]),
       .request_pid          (request_pid[lane]),
       .request_payload      (request_payload[lane]),
@@ -574,6 +576,7 @@ module sdvmux #(
     .test_enable               (scan_en),
     .test_hold                 (scan_en),
     .request_valid             (request_valid),
+    .request_prior             (request_prior),
     .request_session           (request_session),
     .request_pid               (request_pid),
     .request_payload           (request_payload),

@@ -12,6 +12,7 @@ module session_lookup
 
   // LANE REQUESTS
   input  logic [3:0]            request_valid,
+  input  logic [3:0]            request_prior,
   input  logic [3:0][7:0]       request_session,
   input  logic [3:0][12:0]      request_pid,
   input  logic [3:0]            request_payload,
@@ -139,7 +140,8 @@ module session_lookup
   logic [$clog2(COUNTER_QUEUE_DEPTH+1)-1:0] counter_count;
   logic [$clog2(STATE_QUEUE_DEPTH+1)-1:0]   state_count;
   logic                                     counter_room;
-  logic                                     counter_room_two;
+  logic                                     counter_room_shared;
+  logic                                     counter_room_write;
   logic                                     state_room;
   logic                                     state_room_two;
   logic                                     s2_valid;
@@ -148,35 +150,46 @@ module session_lookup
   logic                                     s3_pmt_valid;
 
   // A lookup reserves a counter entry at its grant and a PMT merge a state entry at its read, so
-  // neither queue can overflow. Eight counter entries let four aligned lookups pass even behind a
-  // controller write, so the burst is never held up.
+  // neither queue can overflow. Priority lookups may take every counter entry. Other lookups leave
+  // four and controller writes three, so a burst of priority lookups always finds three free
+  // entries (ARBITRATION).
   always_comb begin
     counter_room = (int'(counter_count) + int'(s2_valid) + int'(s3_valid)) < COUNTER_QUEUE_DEPTH;
-    counter_room_two = (int'(counter_count) + int'(s2_valid) + int'(s3_valid)) < (COUNTER_QUEUE_DEPTH - 1);
+    counter_room_shared = (int'(counter_count) + int'(s2_valid) + int'(s3_valid)) < (COUNTER_QUEUE_DEPTH - 4);
+    counter_room_write = (int'(counter_count) + int'(s2_valid) + int'(s3_valid)) < (COUNTER_QUEUE_DEPTH - 3);
     state_room = (int'(state_count) + int'(s2_pmt_valid) + int'(s3_pmt_valid)) < STATE_QUEUE_DEPTH;
     state_room_two = (int'(state_count) + int'(s2_pmt_valid) + int'(s3_pmt_valid)) < (STATE_QUEUE_DEPTH - 1);
   end
 
   // ARBITRATION
+  // Requests with priority go first, each set in rotation. A lane asks with priority at most once
+  // in 47 cycles, so at most four priority requests meet. Other requests and controller writes
+  // leave the counter queue with at least three free entries, and the PMT hold stops only other
+  // requests. So the first three of a burst of priority requests are granted in consecutive
+  // cycles; the fourth waits at most two cycles more for a drain, since a drain needs a cycle
+  // without a grant whose previous cycle had none, and takes the entry that it frees. A priority
+  // request thus waits at most 5 cycles, and a grant is never made to another request while a
+  // priority one waits.
   logic [1:0] first_lane;
-  logic [3:0] candidate;
+  logic [3:0] prior_valid;
+  logic       prior_any;
+  logic [3:0] eligible;
   logic       grant_any;
   logic [1:0] grant_lane;
   logic       pmt_urgent;
 
   always_comb begin
-    candidate = request_valid & {4{counter_room && !pmt_urgent}};
-    request_grant = '0;
+    prior_valid = request_valid & request_prior;
+    prior_any = |prior_valid;
+    eligible = prior_any ? prior_valid : request_valid;
     grant_lane = first_lane;
     for (int offset = 3; offset >= 0; offset--) begin
-      if (candidate[first_lane + 2'(offset)]) begin
+      if (eligible[first_lane + 2'(offset)]) begin
         grant_lane = first_lane + 2'(offset);
       end
     end
-    if (|candidate) begin
-      request_grant = 4'd1 << grant_lane;
-    end
-    grant_any = |candidate;
+    grant_any = prior_any ? counter_room : (|request_valid) && counter_room_shared && !pmt_urgent;
+    request_grant = grant_any ? 4'd1 << grant_lane : '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,7 +219,7 @@ module session_lookup
   always_comb begin
     pick = '0;
     for (int offset = 3; offset >= 0; offset--) begin
-      if (request_valid[first_lane + 2'(offset)]) begin
+      if (eligible[first_lane + 2'(offset)]) begin
         pick = 4'd1 << (first_lane + 2'(offset));
       end
     end
@@ -290,7 +303,7 @@ module session_lookup
   end
 
   // Lanes within their rate never fill eight cycles in a row. Beyond it, accepts that have waited
-  // eight cycles stop grants and controller reads until every holder is empty.
+  // eight cycles stop grants without priority and controller reads until every holder is empty.
   logic [3:0] pmt_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,6 +317,9 @@ module session_lookup
   end
 
   assign pmt_urgent = pmt_wait[3];
+
+  // The holders are empty in reset, so the check needs no reset term.
+  held_accept_kept : assert property (@(posedge clk) (pmt_accept_valid & pmt_pending & ~(pmt_pick & {4{pmt_read_go}})) == '0);
 
   // MACRO PORT SHARING
   // Lookups come first. A queue drains only when its macro was not read in this cycle or the
@@ -608,7 +624,7 @@ module session_lookup
   logic [63:0] state_push_data;
 
   always_comb begin
-    counter_write_ready = counter_room_two && !s3_valid;
+    counter_write_ready = counter_room_write && !s3_valid;
     counter_load = s3_valid || (counter_write_valid && counter_write_ready);
     counter_push = (s3_valid && forward && s3_payload) || (counter_write_valid && counter_write_ready);
     counter_push_session = s3_valid ? s3_session : counter_write_session;
