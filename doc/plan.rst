@@ -242,9 +242,15 @@ on the modulator side.
 above). The lookup serves one header a cycle in a burst, so a header waits at most three cycles
 while long packets pace the lanes. Each lookup also takes a cycle of its own for the counter
 write-back, so over longer runs the lookup sustains one header in 3 cycles. Only short packets can
-bring it more, and a header then waits up to 8 cycles. A source gap in the first three words of a
-packet delays it too, since a lane passes each word on when the next has come. The interface
-specification gives the outcome of both.
+bring it more. A lane's word store holds 8 words, which covers a header that waits up to 5 cycles,
+so no header waits longer. A header that comes at least 47 cycles after its lane's previous one,
+as every header of a source of whole packets does, asks with priority. Priority requests are
+granted first, other requests and controller counter writes leave three counter-queue entries for
+them, and the PMT hold does not stop them, so they are granted within 5 cycles under any load (at
+most one a lane in 47 cycles: three at once, the fourth after a drain). Any other request that is
+not granted within 5 cycles is withdrawn and its packet dropped before its lookup. A source gap in
+the first three words of a packet delays it too, since a lane passes each word on when the next
+has come. The interface specification gives the outcome of both.
 
 **SRAM read paths.** The kit gives clock-to-data at the slow corner of 6.4 ns (512 x 64), 6.6 ns
 (two-port 512 x 32) and 5.2 ns (256 x 64). Against 8.333 ns less 0.25 ns of uncertainty and 5% of
@@ -685,7 +691,8 @@ that the channel was found in parallel with the arbitration (section "Cell count
 selects, four for the lanes and one for the controller's channel query). Only one lookup is
 granted a cycle, and the grant always goes to the lane that the rotation picks among the requests;
 the queue room and the PMT hold only decide whether that lane is granted. The lookup now picks the
-lane from ``request_valid`` and ``first_lane`` alone, selects that lane's session and reads the
+lane from ``request_valid``, ``request_prior`` (priority requests alone while any
+waits) and ``first_lane``, selects that lane's session and reads the
 array once, and the channel and version of a lookup are gated by ``grant_any`` as before. The
 query select stays, so the array has two read ports instead of five. Registers, latency (11 and
 14 cycles) and every port's behaviour are unchanged: the placed netlist is proved equal to release

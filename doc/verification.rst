@@ -394,10 +394,15 @@ but the last made ``+test=models`` end in ``BENCH FAIL``.
 Assertions
 ----------
 
-The assertions in ``session_lookup`` cover the model cases that the ports show late or not at all.
+The assertions in ``session_lookup`` cover the model cases that the ports show late or not at all,
+and those in ``ingress_lane`` the bound on a header's wait for the lookup (interface specification,
+"Ingress").
 They are checked in every run, in Verilator and in the simulator, and a failure ends the run. The
 checks for L1 and L2 compare with marks and shadow copies that only they read, so synthesis
 removes them, and the synthesized netlist has the same cells with them as without.
+The failing copies of ``held_accept_kept``, ``store_not_full`` and ``prior_request_granted`` were
+built at 24 channels with Verilator, assertions on, and the bench with the short-packet load phase
+of ``+test=errors``.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +442,20 @@ removes them, and the synthesized netlist has the same cells with them as withou
        before the match cycle
      - ``session_lookup`` draining the counter queue in the capture cycle of a lookup: fails in the
        shared session step of ``limits`` (422.8 us)
+   * - ``held_accept_kept``
+     - a PMT accept never finds its holder full unless the holder is read in that cycle
+     - holders never freed (``tests/cases/bench/pmt_holder_never_freed.patch``): ``+test=pmt``
+       stops at 10,897 ns
+   * - ``store_not_full`` (``ingress_lane``)
+     - a lane never stores a word into a full word store
+     - the lookup's arbitration and waits of release 2.1, no priority and no withdrawal
+       (``tests/cases/bench/lookup_waits_of_2_1.patch``): ``+test=errors`` stops at 85,653 ns, in
+       lane 0 under the short-packet load
+   * - ``prior_request_granted`` (``ingress_lane``)
+     - a request with priority is never withdrawn, so it is granted within 5 cycles
+     - the lookup's arbitration of release 2.1, without priority
+       (``tests/cases/bench/no_lookup_priority.patch``): ``+test=errors`` stops at 85,619 ns, in
+       lane 0 under the short-packet load
 
 The three new checks failed so in Verilator and in the simulator, and pass on the RTL in all twelve
 runs.
