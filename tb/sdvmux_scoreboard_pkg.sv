@@ -200,6 +200,10 @@ package sdvmux_scoreboard_pkg;
     int        sync_errors_maybe[LANES];
     int        length_errors_maybe[LANES];
 
+    // PMT_ERRORS of the sessions that a run checks itself, as the run bounds them
+    int        run_pmt_errors_low[LANES];
+    int        run_pmt_errors_high[LANES];
+
     // Egress lanes where a buffer drop may happen, by header edge
     longint    drop_from[LANES];
     longint    drop_until[LANES];
@@ -211,6 +215,10 @@ package sdvmux_scoreboard_pkg;
     int        pat_total;
     int        packets_in;
     section_collector collectors[$];      // one a session
+
+    // Packets of one egress lane in the order they left, PATs included, while a run logs that lane
+    int             egress_log_lane;            // -1 while no lane is logged
+    observed_packet egress_log[$];
 
     // Channel activity of the whole run, kept across core resets
     int        carried_data[MAX_CHANNELS];  // forwarded packets other than PMTs
@@ -234,6 +242,7 @@ package sdvmux_scoreboard_pkg;
       forwarded_count = 0;
       pat_total = 0;
       packets_in = 0;
+      egress_log_lane = -1;
       for (int c = 0; c < MAX_CHANNELS; c++) begin
         carried_data[c] = 0;
         carried_pmt[c] = 0;
@@ -302,6 +311,8 @@ package sdvmux_scoreboard_pkg;
         length_errors[l] = 0;
         sync_errors_maybe[l] = 0;
         length_errors_maybe[l] = 0;
+        run_pmt_errors_low[l] = 0;
+        run_pmt_errors_high[l] = 0;
       end
       outstanding_accept = -1;
       outstanding_channel = -1;
@@ -801,8 +812,19 @@ package sdvmux_scoreboard_pkg;
     function void observe(input int lane, input int tdest, input bit [31:0] words[PACKET_WORDS],
                           input longint first_edge, input longint end_edge, input longint choice_floor);
       observed_packet seen;
+      observed_packet logged;
       ingress_item item;
       int serial;
+      if (lane == egress_log_lane) begin
+        logged = new();
+        logged.lane = lane;
+        logged.tdest = tdest;
+        logged.words = words;
+        logged.first_edge = first_edge;
+        logged.end_edge = end_edge;
+        logged.serial = -1;
+        egress_log.push_back(logged);
+      end
       if (words[0][20:8] == 13'h0000) begin
         observe_pat(lane, tdest, words, first_edge);
         return;
@@ -1432,6 +1454,10 @@ package sdvmux_scoreboard_pkg;
           low += session_low;
           high += session_high;
         end
+      end
+      if (kind == 0) begin
+        low += run_pmt_errors_low[lane];
+        high += run_pmt_errors_high[lane];
       end
     endfunction
 

@@ -1122,7 +1122,10 @@ module sdvmux_tb;
     item.word_count = 47 + 20;
     quiesce(400);
     check_counters("errors");
+    errors_short_load();
   endtask
+
+  `include "short_packet_load.svh"
 
   // PMT REWRITE
   function automatic pmt_layout base_layout(input bit [12:0] pid, input bit [4:0] version);
