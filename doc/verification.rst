@@ -280,8 +280,9 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
    * - ``+test=errors``
      - every status code and the order of the JOIN checks, BUSY on a stalled flip, QUERY fields,
        status held back, bad sync bytes, short and long packets and the packet that follows a very
-       short one, counters read over the ring
-     - Session port, Ingress
+       short one, counters read over the ring, then whole packets on one lane against short packets
+       on the other three (short packet load, below)
+     - Session port, Ingress, Latency and throughput
      -
    * - ``+test=ring``
      - every RW register written and read back, NAK on unmapped and read-only addresses, hop count
@@ -761,7 +762,7 @@ write-back closes on lane 1 it takes 30,538 cycles, 1.4 s in Verilator and 3.4 s
 included.
 With the write-back close step on every ingress lane, ``pmt`` takes 34,709 cycles at 24 channels
 and 35,640 at 32, 1.5 s and 1.8 s in Verilator, one run at a time. The table keeps the figures
-from before that step.
+from before that step. The ``errors`` row is from the runs with the short packet load, on its section's terms.
 
 .. list-table::
    :header-rows: 1
@@ -802,10 +803,10 @@ from before that step.
      - 33,941
      - 3.3
    * - ``errors``
-     - 6,886
-     - 0.8
-     - 7,198
-     - 0.5
+     - 21,357
+     - 5.6
+     - 22,542
+     - 6.5
    * - ``ring``
      - 17,939
      - 1.9
@@ -856,7 +857,10 @@ so that a change to the specification can be followed.
 * The PMT-seen flag set by a PMT is seen by the next packet on its lane 47 cycles later.
 * A packet within 8 words of a short packet's header may be dropped uncounted or handled, and the
   scoreboard keeps both outcomes. The distance is counted in words, and the bench sends no gaps
-  there.
+  there, except in the short packet load, whose short packets the scoreboard does not model. A video
+  packet of that phase whose lane sent short packets in an earlier case is within 8 words of them,
+  so the scoreboard allows its drop, but it comes hundreds of cycles later, and the phase's own
+  check requires it.
 * A ring reset ends two ``ring_clk`` edges after its pin rises. Bytes that arrive before then are
   lost, and the bench starts a frame in the first cycle after that, which must be handled.
 * A read answered NAK leaves data bytes that are not checked. Bit 16 of ``COMMITTED`` may appear in
@@ -982,6 +986,62 @@ A reset of one clock domain during a ring access is not simulated, since a simul
 delays clears every register of a reset at once. The own check of reset crossings
 (``doc/signoff_checks.rst``) stands in for it: on release 2.0's netlist it lists 12 registers that
 take data which the other domain's reset clears, and on the present one none.
+
+Short packet load
+-----------------
+
+The last phase of ``+test=errors`` starts with a core reset and writes ``CAPACITY`` 60000 and
+``PAT_INTERVAL`` 0 for every channel. Each ingress lane has two sessions, each with a PMT entry
+and three video entries, on two channels of the next egress lane: a video session (1 to 4 for
+lanes 0 to 3), whose PMT is sent and must go out, and a session of short packets (14, 11, 12, 13).
+Each of 16 cases takes one lane as the source of whole packets and 0, 1, 2 or 3 idle cycles. From
+one cycle on, that lane sends 8 video packets of its session back to back over its three entries,
+and the other three lanes send PMT start packets of their session, 1 or 2 words long, with that
+many idle cycles between them, until the video ends. Every ``tready`` is high. A case starts at
+least 47 cycles after the last header of every lane. Besides the scoreboard, the phase checks
+these rules.
+
+* The video packets are the only packets on their egress lane, in the order sent and none missing.
+  Each goes out on its channel's ``tdest`` with all 47 words as sent, except the output PID of its
+  entry and a continuity counter that follows the entry's count from the JOIN.
+* The first word of each video packet is on the egress port at most 16 cycles after its header was
+  taken (interface specification, Latency and throughput).
+* No short packet goes out.
+* On each lane, ``LENGTH_ERRORS`` and ``PMT_ERRORS`` lie between the short packets that start a
+  case (12 a lane, which the lookup must serve) and the short packets taken, and ``PMT_ERRORS`` is
+  at most ``LENGTH_ERRORS``. The scoreboard's counter check takes the same bounds for the short
+  sessions, which it leaves to the phase, because it keeps a hypothesis for each packet that may be
+  lost, and hundreds of them in one session ran the simulation out of memory.
+
+An error names the case, the packet's serial, its place in the burst, its header cycle and the
+first wrong word, and says which later words of the packet as sent the words from there on equal,
+if any. The phase adds 14,380 core cycles to the run at 24 channels and 15,258 at 32: about 545 a
+case, with the reset, ring writes, JOINs and counter reads taking the rest.
+
+On release 2.1's RTL (commit fac2776) the run fails at both counts. Video packets are late in 13
+of the 16 cases at each count, and changed in 9 cases at 24 channels and 12 at 32, every time with
+words 1 to 38 equal to words 9 to 46 as sent. 73 of the 128 video packets go out whole and within 16
+cycles at 24 channels, and 54 at 32. The first errors at 24 channels are::
+
+  errors: short packet load, whole packets on lane 0, 0 idle: serial 27 (packet 1, header at cycle
+  10268) went out after 17 cycles, limit 16
+  errors: short packet load, whole packets on lane 0, 0 idle: serial 28 (packet 2, header at cycle
+  10315) went out at cycle 10332 with word 1 a405431a, expected c722bcac (words 1 to 38 are words 9
+  to 46 as sent)
+
+and at 32 channels::
+
+  errors: short packet load, whole packets on lane 0, 0 idle: serial 27 (packet 1, header at cycle
+  11152) went out at cycle 11169 with word 1 83265ee9, expected bb195349 (words 1 to 38 are words 9
+  to 46 as sent)
+
+On the RTL in which such headers ask the lookup with priority (commit 5125006), all twelve runs
+pass at both counts. In the phase all 128 video packets go out whole, with latencies of 11 to 14
+cycles, and ``PMT_ERRORS`` reads 491 to 498 on each lane, against about 1,790 short packets taken
+and counted in ``LENGTH_ERRORS``. The checks of ``tdest``, of missing and extra packets, of a short
+packet that goes out and of the counter bounds, which release 2.1 did not reach, were each seen to
+fail on a copy of the bench with that expectation changed, on this RTL at 24 channels. The figures
+are from Verilator with the C++ at ``-O0``, four runs at a time.
 
 Not covered
 -----------
