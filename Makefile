@@ -46,7 +46,7 @@ export FLOW_OUTLINE := $(OUTLINE)
 # The build's own ECO entries, where it has any
 export FLOW_ECO_ENTRIES := $(wildcard flow/eco_$(DESIGN).tcl)
 
-.PHONY: all size-table freeze-outline group-latency synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release equiv-faults early early-ci bench model signoff ir-crosscheck targets ci FORCE
+.PHONY: all size-table freeze-outline group-latency data-slew synth floorplan place cts route eco final gds views handoff handoff-check layout-picture ci-flow equiv equiv-ci equiv-release equiv-faults early early-ci bench model signoff ir-crosscheck targets ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -217,6 +217,11 @@ layout-picture: $(PNR)/10_final.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen FLOW_STAGE=10_final openroad -exit -no_init flow/picture.tcl,$(PNR)/10_final_picture.log)
 	@mkdir -p $(IR_IMAGES)
 	convert $(PNR)/10_final.png -colors 32 $(IR_IMAGES)/layout.png
+
+# Worst data slew of the routed layout, slow corner, functional mode
+data-slew: $(PNR)/10_final.odb
+	$(call logged,FLOW_CORNER=slow $(LAYOUT) scripts/worst_data_slew.tcl,$(PNR)/10_final_data_slew.log)
+	@grep 'worst data slew' $(PNR)/10_final_data_slew.log
 
 # Clock arrival of every register by stagger group on the routed layout
 group-latency: $(PNR)/10_final.odb
