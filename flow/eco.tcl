@@ -174,6 +174,40 @@ if {[regexp {VIOLATED} $limits]} {
   lappend misses limits
 }
 
+# PORT BUFFERS
+# Every input port meets a buffer first. The placement's repair can take out a buffer that a
+# placement rebuffer put at a port, after the port buffering has passed that port by, and join the
+# logic behind it to the port itself: on closure32-3, four bits of ingress0_tuser each reached an
+# a22oi gate straight from the pin, which the sign-off's electrical check fails. Such loads get a
+# buffer of their own beside the port in the repair round.
+proc unbuffered_port_loads {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|antenna)} $master]} continue
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {[llength $loads]} {
+      lappend found $bterm $loads
+    }
+  }
+  return $found
+}
+
+set unbuffered_ports [unbuffered_port_loads $block]
+if {[llength $unbuffered_ports]} {
+  set names {}
+  foreach {bterm loads} $unbuffered_ports {
+    lappend names [$bterm getName]
+  }
+  lappend misses "ports without a buffer: [join $names {, }]"
+}
+
 # SETUP MARGIN
 # The functional mode keeps a setup margin at the slow corner (at least +0.41 ns in the sign-off,
 # whose extraction and reference registers differ a little from the router's), so a margin under
@@ -208,6 +242,14 @@ if {[llength $misses] || [llength $marked_nets]} {
   }
   global_route -start_incremental
   if {[llength $misses]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {bterm loads} $unbuffered_ports {
+      set box [$bterm getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
+        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+        -buffer_name port_buffer -net_name port_buffer
+      puts "eco: [$bterm getName] meets [llength $loads] logic pins through a new buffer"
+    }
     mark_cells
     repair_design
     name_new_cells eco_drc_
