@@ -1,19 +1,19 @@
 name,figure,value
 sdvmux,bench_ingress_cycles_per_packet,47
 sdvmux,bench_latency_cycles,14
-sdvmux,cell_area_um2,1.83597e+06
+sdvmux,cell_area_um2,1.83518e+06
 sdvmux,core_area_um2,6.2965e+06
 sdvmux,die_area_um2,6.83663e+06
-sdvmux,excepted_endpoints,8510
+sdvmux,excepted_endpoints,8536
 sdvmux,exceptions,25
-sdvmux,hold_slack_ns,0.077897
+sdvmux,hold_slack_ns,0.096864
 sdvmux,max_delays_ns,98.333
 sdvmux,period_ns,8.333
-sdvmux,power_mw,57.8816
-sdvmux,setup_slack_ns,0.842592
-sdvmux,synth_cells,68253
-sdvmux,timed_endpoints,136895
-sdvmux,wire_length_um,7.21137e+06
+sdvmux,power_mw,57.9089
+sdvmux,setup_slack_ns,0.615294
+sdvmux,synth_cells,67967
+sdvmux,timed_endpoints,137247
+sdvmux,wire_length_um,7.24376e+06
 sdvmux32,bench_ingress_cycles_per_packet,47
 sdvmux32,bench_latency_cycles,14
 sdvmux32,cell_area_um2,1.9357e+06
