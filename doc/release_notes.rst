@@ -1,12 +1,13 @@
-Release notes: sdvmux 2.1
+Release notes: sdvmux 2.2
 =========================
 
-Release 2.1 hands two builds of the video core of the edge QAM chip to chip integration, each one
+Release 2.2 hands two builds of the video core of the edge QAM chip to chip integration, each one
 flat hard block in IHP SG13G2 at 120 MHz with 11 SRAMs. ``sdvmux`` carries 24 channels, six on
 each egress lane, on the outline of release 1.0, and ``sdvmux32`` carries the 32 channels of the
-requirements, eight a lane, on its own outline. Both come from one RTL. Release 2.1 mends two faults
-of release 2.0's RTL and lays both builds out again. The integration notes (``doc/integration.rst``)
-are the document to read first.
+requirements, eight a lane, on its own outline. Both come from one RTL. Release 2.2 mends a fault
+of release 2.1's RTL, under which short packets on three ingress lanes made the fourth lane's
+well-formed packets go out with words replaced, and lays both builds out again. The integration
+notes (``doc/integration.rst``) are the document to read first.
 
 Release
 -------
@@ -18,14 +19,14 @@ Release
      - ``sdvmux``
      - ``sdvmux32``
    * - layout
-     - ``closure-8`` (``runs/closure-8.rst``)
-     - ``closure32-2`` (``runs/closure32-2.rst``)
+     - ``closure-9`` (``runs/closure-9.rst``)
+     - ``closure32-3`` (``runs/closure32-3.rst``)
    * - whole sign-off, with ``--record``
-     - ``signoff-10`` (``runs/signoff-10.rst``), commit b04d304: ``SIGNOFF PASS``, 29 checks
-     - ``signoff32-2`` (``runs/signoff32-2.rst``), commit b04d304: ``SIGNOFF PASS``, 29 checks
+     - ``signoff-11`` (``runs/signoff-11.rst``), commit a25cdd4: ``SIGNOFF PASS``, 29 checks
+     - ``signoff32-3`` on commit 4817e07: not ended at this commit. The sign-off of the layout before its ECO round failed one electrical item (``port_buffers``), which the round mends
    * - release run from a fresh clone, with ``--release``
-     - not run for 2.1
-     - not run for 2.1
+     - not run for 2.2
+     - not run for 2.2
    * - pending items
      - ``sdvmux.targets.utilization`` (our own row)
      - none
@@ -34,14 +35,224 @@ Release
      - ``sdvmux32.*`` in ``build/sdvmux32/views``, with the cell, macro, module and design named
        ``sdvmux32``
 
-Both layouts were built with the whole flow from commit 0aa843b (the ECO and final stages of
-``sdvmux`` again on 5f46940) and signed off on b04d304, which changes the bench, records and
-documents only. Later commits change records and documents only. Release 2.0 (commit 6f72ff9,
-layouts ``closure-7`` and ``closure32-1``), 1.2 (fe21ff2), 1.1 (b06f868) and 1.0 (143c47d) stay
-buildable from their release commits (README, "Release").
+Both layouts were built with the whole flow from commit a25cdd4, and ``sdvmux32``'s ECO and final
+stages again on commit 4817e07, whose ECO stage buffers input ports that meet logic directly.
+Later commits change the bench, records and documents only. Release 2.1 (commit fac2776, layouts
+``closure-8`` and ``closure32-2``), 2.0 (6f72ff9), 1.2 (fe21ff2), 1.1 (b06f868) and 1.0 (143c47d)
+stay buildable from their release commits (README, "Release").
 
-What changed in 2.1
+What changed in 2.2
 -------------------
+
+* **A source of whole packets is never corrupted by short packets on the other lanes.** In release
+  2.1 a lane kept 8 words behind a header waiting for the lookup, but the lookup sustains one
+  header in 3 cycles once every lookup writes a counter back, so short packets on three lanes could
+  hold the fourth lane's header about 9 cycles. A source that sends without a gap then overwrote an
+  unread word, and a well-formed packet went out with words 1 to 38 equal to words 9 to 46 as sent.
+  Now a header that comes at least 47 cycles after its lane's previous header, as every header of a
+  source of whole packets does, asks with priority. The lookup grants such requests first, leaves
+  them three counter-queue entries that other requests and controller writes may not take, and
+  lets them pass the PMT hold, so each is granted within 5 cycles under any load. Any other request
+  that is not granted within 5 cycles is withdrawn and its packet dropped before its lookup (not
+  counted, its continuity counter not advanced). No header therefore waits more than 5 cycles, and
+  none leaves its lane with more than 7 words behind it. The interface specification states the
+  rule and the waits ("Ingress") and a latency of up to 16 cycles under that load ("Latency and
+  throughput"); the sentence that allowed replaced words is gone.
+* Three assertions check the bound in every run: ``store_not_full`` (a lane never stores into a full
+  word store), ``prior_request_granted`` (a priority request is never withdrawn) and
+  ``held_accept_kept`` (a held PMT accept is never overwritten). Each fails on a copy of the RTL
+  with the fault it guards against (``doc/verification.rst``, "Assertions").
+* The ``errors`` run ends with the fault's input: whole packets on one lane against one- and
+  two-word PMT start packets on the other three, for each lane and 0 to 3 idle cycles. It fails on
+  release 2.1's RTL at both counts and passes now (``doc/verification.rst``, "Short packet load").
+* Both layouts were made again with the whole flow (``closure-9``, ``closure32-3``).
+* The ECO stage now gives every input port that meets logic directly a buffer of its own. On
+  ``sdvmux32``'s first layout of 2.2 the detailed placement's repair had taken out the placement
+  buffers at four ``ingress0_tuser`` ports and joined the gates behind them to the ports, which the
+  sign-off's electrical check fails (``runs/closure32-3.rst``). The ECO round that added the
+  buffers also ran its hold repair, which raised ``sdvmux32``'s worst hold in our session from
+  +0.057 to +0.103 ns with 365 hold cells.
+
+Sign-off figures
+----------------
+
+From the whole sign-off of each layout and the own checks of the same ``make signoff``:
+``signoff-10`` and ``signoff32-2`` (2.1), ``signoff-11`` (2.2, ``sdvmux``) and ``signoff32-3`` (2.2, ``sdvmux32``), which had not ended at this commit; until it does, its column gives our session's and our own checks' figures, and ``n/e`` where only the sign-off gives one. A
+figure of 2.2 in bold is worse than 2.1's; its cause is given below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1, ``sdvmux``
+     - 2.2, ``sdvmux`` (``closure-9``)
+     - 2.1, ``sdvmux32``
+     - 2.2, ``sdvmux32`` (``closure32-3``)
+   * - worst setup / hold, func, slow corner
+     - +0.843 / +0.308 ns
+     - **+0.615** / +0.353 ns
+     - +0.660 / +0.277 ns
+     - +0.687 / +0.205 ns (our session)
+   * - worst hold, fast corner, func / shift / capture
+     - +0.093 / +0.093 / +0.078 ns
+     - +0.097 / +0.106 / +0.097 ns
+     - +0.077 / +0.077 / +0.077 ns
+     - +0.103 / +0.103 / +0.103 ns (our session)
+   * - latency, throughput
+     - 14 cycles; 47.0 a packet
+     - the same; up to 16 cycles under a load of short packets on the other lanes
+     - the same
+     - the same as ``sdvmux``
+   * - power at the functional peak
+     - 57.9 mW
+     - 57.9 mW
+     - 59.8 mW
+     - n/e
+   * - static drop at 1.25 times the peak, func, VDD / VSS
+     - 0.29% / 0.28%
+     - **0.30%** / 0.28%
+     - 0.27% / 0.27%
+     - n/e
+   * - static drop at 1.25 times the peak, shift, VDD / VSS (our solve)
+     - 0.19% / 0.16%
+     - 0.18% / 0.16%
+     - 0.19% / 0.16%
+     - n/e
+   * - clock skew, slew, port skew, ``core_clk`` mean latency
+     - 0.336 ns, 78 ps, 0.189 ns, 2.36 ns
+     - **0.431 ns**, 71 ps, **0.250 ns**, 2.26 ns
+     - 0.292 ns, 72 ps, 0.166 ns, 2.26 ns
+     - n/e
+   * - synthesized cells (without buffers), registers
+     - 65,531, 18,233
+     - 65,332, 18,277
+     - 69,072, 19,353
+     - 68,976, 19,397
+   * - cells in the layout
+     - 87,330
+     - 87,805
+     - 91,848
+     - 92,352
+   * - cell area, utilization
+     - 1.836 mm2, 52.91%
+     - 1.835 mm2, 52.90%
+     - 1.936 mm2, 51.64%
+     - 1.945 mm2, **51.78%**
+   * - hold cells
+     - 3,002, 31,362 um2, 1.71%
+     - 3,045, 29,076 um2, 1.58%
+     - 2,139, 22,618 um2, 1.17%
+     - 2,917, 28,940 um2, **1.49%**
+   * - worst data slew, slow corner (``make data-slew``)
+     - 1.613 ns
+     - **1.648 ns** (input A of ``gpl_rebuffer10429``)
+     - 1.465 ns
+     - 1.459 ns (input A of ``_092100_``, before the ECO round)
+   * - least margins of the timing views: clock-to-output slow, early clock-to-output fast, hold fast
+     - 1.236 / 0.093 / 0.108 ns
+     - 1.378 / 0.139 / 0.138 ns
+     - 1.345 / 0.056 / 0.129 ns
+     - n/e
+   * - scan
+     - 12 chains of 1,519 or 1,520 flops, groups within 4.02%, 4 lockups
+     - 12 chains of 1,523 or 1,524 flops, groups within 4.01%, 4 lockups
+     - 12 chains of 1,612 or 1,613 flops, groups within 2.54%, 4 lockups
+     - 12 chains of 1,616 or 1,617 flops, groups within 2.53%, 4 lockups
+   * - coverage, mutants
+     - 99.34% / 98.55%; 90%, 95%
+     - 99.35% / 98.57% (``ci-dc90ab2``); **86.7%**, 95% (``signoff-11``)
+     - 99.49% / 98.68%; 90%, 95%
+     - 99.50% / 98.70%; 90%, 95% (``ci-dc90ab2``)
+   * - DRC, LVS, antennas, routing
+     - clean (extra DRC rules out)
+     - clean (extra DRC rules out)
+     - clean (extra DRC rules out)
+     - n/e
+
+Why figures got worse:
+
+* The RTL change adds 44 registers (eleven a lane) and leaves the synthesized area about the same
+  (2,887,164 against 2,887,882 um2 at 24 channels, 2,973,381 against 2,968,217 at 32). Every other
+  difference comes from laying both builds out again from new netlists, which places and repairs
+  differently.
+* ``sdvmux``: the tree's hold repair put two hold buffers behind ``egress3_tready``'s branch
+  buffer, on the way to lane 3's output word, which is now the worst setup path (+0.615 ns, above
+  the requirement's +0.41 ns). The new tree arrives 0.10 ns earlier on average, but group 3's
+  registers arrive about 0.09 ns before the others', so skew and port skew grew, within their
+  limits (0.5 ns port skew). The worst data slew is at a buffer that the placement's rebuffering
+  put in. The functional drop on VDD rose by 0.01 point with the worst pin elsewhere.
+* Mutants of ``sdvmux``: the draw follows the RTL's lines, so it differs from 2.1's. In
+  ``signoff-11``, whose bench was that of commit a25cdd4 without the short packet load phase,
+  mutant 22 (lane 1's held lookup result) survives at 24 channels; at 32 channels CI's bench check
+  of dc90ab2 catches it in the random run (``doc/verification.rst``). Line and branch coverage with
+  the final bench (``ci-dc90ab2``) is 99.35% / 98.57%; ``signoff-11``'s bench, without the new
+  phase, reached 99.25% / 98.44%.
+* ``sdvmux32``: utilization rose by 0.14 points and the hold cells to 1.49% of cell area: the new
+  netlist's layout sat at 51.74%, and the ECO round's four port buffers and 365 hold cells added
+  the rest. The worst setup path is the lookup's channel select, which now starts at the priority
+  flag of a lane's request (+0.687 ns in our session, 0.16 ns more than 2.1's worst path).
+
+Open items and known limits
+---------------------------
+
+* ``sdvmux32``'s whole sign-off of ``closure32-3`` after its ECO port-buffer round
+  (``signoff32-3``) had not ended at this commit (see the Release table).
+* The worst hold of ``sdvmux`` is +0.097 ns (functional and capture mode, fast corner; +0.106 ns in
+  shift mode), positive in every mode and corner, against release 1.2's +0.099 ns.
+* ``sdvmux``'s worst data slew at the slow corner is 1.648 ns (``make data-slew``, input A of
+  ``gpl_rebuffer10429``), above release 1.2's 1.368 ns; the sign-off's electrical check finds no
+  slew over its limit.
+* ``sdvmux``'s utilization is 52.90% of the outline fixed at freeze, against the requirement's
+  52.0%, our own listed miss (``sdvmux.targets.utilization``). The change for PMT sections over
+  several packets, made after the freeze, added 1.70 points; 1.1, 1.2 and 2.0 took back 0.47, 0.51
+  and 0.15, 2.1's new layout added 0.20 and 2.2's took back 0.01.
+* Under a load of short packets that brings the lookup more than one header in 3 cycles, a header
+  without priority (one that comes less than 47 cycles after its lane's previous header) that is
+  not served within 5 cycles is dropped, uncounted, before its lookup, and its entry's continuity
+  counter does not advance (interface specification, "Ingress"). Every header of a source of whole
+  packets has priority and is served within 5 cycles.
+* The bench's scoreboard allows a packet to be lost within 8 words behind a short packet, where the
+  interface specification allows drops up to 10 cycles behind one under that load. No run has met
+  the difference; a legal drop there would be reported as an error, not missed.
+* The withdrawal of a request without priority shows at the ports only in the error counters, so
+  the short packet load phase checks it through bounds on ``PMT_ERRORS`` and ``LENGTH_ERRORS``.
+* A lane takes one session change at a time: a JOIN or LEAVE answers BUSY while another change of
+  its egress lane waits for its mirror copy, which needs the channel's new PAT. Release 2.0 let four
+  changes of any lanes wait. Four records for each lane would have kept that, at an estimated
+  50,000 um2, which would take ``sdvmux32`` out of its utilization band.
+* ``make equiv-release`` proves a netlist against release 1.0's RTL. Since release 2.1 the BUSY
+  rule, the resets and now the lookup's arbitration differ from it at the ports, so it cannot pass
+  on these netlists and was not run. ``make equiv-faults`` was not run on the 2.2 netlists.
+* Our own functional supply-drop solve (``make ir-crosscheck``) was not run on the 2.2 layouts.
+* Mutants: in ``signoff-11`` (the bench of commit a25cdd4, without the short packet load phase)
+  17, 19, 22, 28 and 107 survive at 24 channels; in CI's bench check of commit dc90ab2
+  (``ci-dc90ab2``) 17, 19, 28 and 107 survive at 32 channels, where the random run catches 22
+  (lane 1's held lookup result). The reasons are in ``doc/verification.rst``.
+* The sustained run forwards almost no elementary-stream packets: its random data packets carry
+  PIDs that are not in the sessions' rows, so the egress lanes carry mostly PMTs and PATs. The
+  functional power peak and its supply drop may therefore be understated, in every release so far.
+* ``make equiv-faults`` decides faults that show within about 40 cycles of reset; a fault that shows
+  only after the 600-cycle sweep that follows every reset still ends undecided.
+* DRC: the kit's extra rules and the density rules are not run by the sign-off at this size; the
+  SRAMs are black boxes to DRC and LVS.
+* Test: no test patterns are generated, so the fault coverage is not known. The scan shift
+  simulation checks shift through every chain; capture, the change of ``scan_en`` and the switching
+  of ``test_mode`` are not simulated.
+* Extraction: the kit's rules are nominal only, so there is one SPEF, and the sign-off's slow and
+  fast corners scale its capacitance by 1.12 and 0.88.
+* Power leaves out glitches, since the activity comes from a simulation without cell delays; the
+  macros' power comes from their Liberty models.
+* The timing views hold the functional mode only.
+* The burst bound and the open PMT section bound of ``doc/interface.rst`` are requirements on the
+  headend and the modulators; the block counts what goes past them and does not check them.
+* Channel counts other than 24 and 32 are neither built nor tested, and the stagger-group
+  assignment was balanced for those two alone.
+
+Earlier releases
+----------------
+
+Release 2.1: what changed from 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * **A stalled modulator no longer holds the session port.** Release 2.0 kept four records of
   changes that wait for their mirror copy for the whole block. A record is freed only by its
@@ -73,174 +284,9 @@ What changed in 2.1
   The new tree of ``sdvmux`` spreads its core registers' clock over 0.309 ns without them (0.321 ns
   on ``closure-7`` with them).
 
-Sign-off figures
-----------------
+Sign-off figures of 2.1 are those of ``signoff-10`` and ``signoff32-2`` (``runs/signoff-10.rst``,
+``runs/signoff32-2.rst``).
 
-From the whole sign-off of each layout and the own checks of the same ``make signoff``:
-``signoff-9`` and ``release-2.0`` (2.0) and ``signoff-10`` and ``signoff32-2`` (2.1). A figure of
-2.1 in bold is worse than 2.0's; its cause is given below the table.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 2.0, ``sdvmux``
-     - 2.1, ``sdvmux`` (``closure-8``)
-     - 2.0, ``sdvmux32``
-     - 2.1, ``sdvmux32`` (``closure32-2``)
-   * - worst setup / hold, func, slow corner
-     - +0.836 / +0.265 ns
-     - +0.843 / +0.308 ns
-     - +0.818 / +0.262 ns
-     - **+0.660** / +0.277 ns
-   * - worst hold, fast corner, func / shift / capture
-     - +0.087 / +0.097 / +0.079 ns
-     - +0.093 / **+0.093** / **+0.078** ns
-     - +0.078 / +0.084 / +0.078 ns
-     - **+0.077** / **+0.077** / **+0.077** ns
-   * - latency, throughput
-     - 14 cycles; 47.0 a packet
-     - the same
-     - the same
-     - the same
-   * - power at the functional peak
-     - 56.1 mW
-     - **57.9 mW**
-     - 58.6 mW
-     - **59.8 mW**
-   * - static drop at 1.25 times the peak, func, VDD / VSS
-     - 0.25% / 0.23%
-     - **0.29% / 0.28%**
-     - 0.31% / 0.29%
-     - 0.27% / 0.27%
-   * - static drop at 1.25 times the peak, shift, VDD / VSS (our solve)
-     - 0.18% / 0.16%
-     - **0.19%** / 0.16%
-     - 0.19% / 0.16%
-     - 0.19% / 0.16%
-   * - clock skew, slew, port skew, ``core_clk`` mean latency
-     - 0.336 ns, 72 ps, 0.187 ns, 2.29 ns
-     - 0.336 ns, **78 ps, 0.189 ns, 2.36 ns**
-     - 0.337 ns, 77 ps, 0.182 ns, 2.39 ns
-     - 0.292 ns, 72 ps, 0.166 ns, 2.26 ns
-   * - synthesized cells (without buffers), registers
-     - 65,572, 18,234
-     - 65,531, 18,233
-     - 69,084, 19,354
-     - 69,072, 19,353
-   * - cells in the layout
-     - 87,384
-     - 87,330
-     - 91,075
-     - 91,848
-   * - cell area, utilization
-     - 1.823 mm2, 52.71%
-     - **1.836 mm2, 52.91%**
-     - 1.935 mm2, 51.63%
-     - 1.936 mm2, 51.64%
-   * - hold cells
-     - 2,547, 26,376 um2, 1.45%
-     - **3,002, 31,362 um2, 1.71%**
-     - 2,578, 25,556 um2, 1.32%
-     - 2,139, 22,618 um2, 1.17%
-   * - worst data slew, slow corner (our session)
-     - 1.529 ns
-     - **1.613 ns** (input A of ``_087199_``)
-     - 1.510 ns
-     - 1.465 ns (input A2 of ``_077815_``)
-   * - least margins of the timing views: clock-to-output slow, early clock-to-output fast, hold fast
-     - 1.361 / 0.103 / 0.096 ns
-     - **1.236 / 0.093** / 0.108 ns
-     - 1.562 / 0.078 / 0.114 ns
-     - **1.345 / 0.056** / 0.129 ns
-   * - scan
-     - 12 chains of 1,519 or 1,520 flops, groups within 4.02%, 4 lockups
-     - the same
-     - 12 chains of 1,612 or 1,613 flops, groups within 2.54%, 4 lockups
-     - the same
-   * - coverage, mutants
-     - 99.35% / 98.56%; 90%, 95%
-     - 99.34% / 98.55%; 90%, 95%
-     - 99.50% / 98.69%; 90%, 95%
-     - 99.49% / 98.68%; 90%, 95%
-   * - DRC, LVS, antennas, routing
-     - clean (extra DRC rules out)
-     - clean (extra DRC rules out)
-     - clean (extra DRC rules out)
-     - clean (extra DRC rules out)
-
-Why figures got worse:
-
-* The RTL change adds 1,216 um2 in synthesis (0.02 points of ``sdvmux``'s utilization) and one
-  register fewer. Every other difference comes from laying both builds out again from new
-  netlists, which places and repairs differently; no worst path runs through the changed logic.
-* ``sdvmux``: the ECO clock entries of ``closure-7`` could not be applied to the new tree, which
-  arrives 0.07 ns later on average with a little more clock slew. The clock power rose from 15.3
-  to 16.8 mW with the tree and the hold cells, the power at the peak by 1.8 mW, and the drop with
-  it. The hold repair put in 455 cells more (1.71% of cell area), and with them the utilization
-  rose 0.20 points. The worst data slew is at an inverter of the session controller's row write
-  data, driven by a ``sg13g2_buf_1`` that the placement's rebuffering put in. The least early
-  clock-to-output margin fell from 0.103 to 0.093 ns, within the budget. The shift power of our
-  solve rose from 39.7 to 40.7 mW with the added cells, and its drop on VDD from 0.18% to 0.19%.
-* ``sdvmux32``: the hold repair put ``egress1_tready``'s hold delay cell on the branch toward lane
-  1's output word, so the worst functional setup path runs through it (+0.660 ns, above the
-  requirement's +0.41 ns). The power rose by 1.2 mW, with the clock's share at 18.1 mW, yet the
-  drop fell. The least early clock-to-output margin is 0.056 ns (``session_status[28]``), within
-  the budget.
-* The hold slack at the fast corner fell by 0.001 to 0.007 ns in five of the six figures and rose
-  in one; it stays positive in every mode and corner of both builds.
-
-Open items and known limits
----------------------------
-
-* The worst hold of ``sdvmux`` is +0.078 ns (capture, fast corner; +0.093 ns in functional and
-  shift mode), below release 1.2's +0.099 ns, though positive in every mode and corner. On release
-  2.0's layout a hold round to +0.105 ns put in 2,866 delay cells, and one to +0.13 ns 4,250 (53.25%
-  utilization), so neither was made (``runs/closure-7.rst``); a round aimed at the sign-off's few
-  worst ends was not tried.
-* ``sdvmux``'s worst data slew at the slow corner in our session is 1.613 ns (input A of
-  ``_087199_``), above release 1.2's 1.368 ns; the sign-off's electrical check finds no slew over
-  its limit.
-* ``sdvmux``'s utilization is 52.91% of the outline fixed at freeze, against the requirement's
-  52.0%, our own listed miss (``sdvmux.targets.utilization``). The change for PMT sections over
-  several packets, made after the freeze, added 1.70 points; 1.1, 1.2 and 2.0 took back 0.47, 0.51
-  and 0.15, and 2.1's new layout added 0.20.
-* A lane takes one session change at a time: a JOIN or LEAVE answers BUSY while another change of
-  its egress lane waits for its mirror copy, which needs the channel's new PAT. Release 2.0 let four
-  changes of any lanes wait. Four records for each lane would have kept that, at an estimated
-  50,000 um2, which would take ``sdvmux32`` out of its utilization band.
-* Under a load of short packets that brings the lookup more than one header in 3 cycles, a lane
-  keeps only 8 words behind a header that waits up to 8 cycles, so a well-formed packet of any lane
-  can be forwarded with some words replaced by later words of its lane (seen in a simulation of
-  our own). The interface specification states it ("Ingress"); room for 10 words would mend it and
-  was not made in 2.1.
-* ``make equiv-release`` proves a netlist against release 1.0's RTL. Release 2.1's BUSY rule and
-  resets differ from it at the ports, so it cannot pass on 2.1's netlists and was not run.
-* Our own functional supply-drop solve (``make ir-crosscheck``) was not run on the 2.1 layouts.
-* Mutants: 17, 19, 28 and 107 survive at both counts, with the reasons in
-  ``doc/verification.rst``.
-* The sustained run forwards almost no elementary-stream packets: its random data packets carry
-  PIDs that are not in the sessions' rows, so the egress lanes carry mostly PMTs and PATs. The
-  functional power peak and its supply drop may therefore be understated, in every release so far.
-* ``make equiv-faults`` decides faults that show within about 40 cycles of reset; a fault that shows
-  only after the 600-cycle sweep that follows every reset still ends undecided.
-* DRC: the kit's extra rules and the density rules are not run by the sign-off at this size; the
-  SRAMs are black boxes to DRC and LVS.
-* Test: no test patterns are generated, so the fault coverage is not known. The scan shift
-  simulation checks shift through every chain; capture, the change of ``scan_en`` and the switching
-  of ``test_mode`` are not simulated.
-* Extraction: the kit's rules are nominal only, so there is one SPEF, and the sign-off's slow and
-  fast corners scale its capacitance by 1.12 and 0.88.
-* Power leaves out glitches, since the activity comes from a simulation without cell delays; the
-  macros' power comes from their Liberty models.
-* The timing views hold the functional mode only.
-* The burst bound and the open PMT section bound of ``doc/interface.rst`` are requirements on the
-  headend and the modulators; the block counts what goes past them and does not check them.
-* Channel counts other than 24 and 32 are neither built nor tested, and the stagger-group
-  assignment was balanced for those two alone.
-
-Earlier releases
-----------------
 
 Release 2.0: the derivative sdvmux32
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
