@@ -264,7 +264,8 @@ run that covers it. Rows marked open are still open and are listed in the README
      - serious
      - The assignment follows ``CHANNELS``: from 32 channels lane 0's PMT rewrite moves to group 3
        and lane 2's parse state to group 2. At 24 the assignment is unchanged.
-     - stitched chains of both builds in ``scripts/check_targets.py`` (4.02% and 2.54%)
+     - stitched chains of both builds in ``scripts/check_targets.py`` (4.01% and 2.53% on release
+       2.2's layouts)
    * - D3
      - Every ``targets.`` row of ``signoff/pending`` was an expected failure of whichever build ran,
        so ``sdvmux``'s utilization row would let ``sdvmux32`` pass above the band and fail inside

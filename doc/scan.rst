@@ -68,20 +68,21 @@ channels"). The top's localparams choose the assignment by ``CHANNELS``.
      - group 3
      - spread
    * - ``sdvmux``
-     - 4,511
-     - 4,687
-     - 4,529
-     - 4,506
-     - 4.02%
+     - 4,522
+     - 4,698
+     - 4,540
+     - 4,517
+     - 4.01%
    * - ``sdvmux32``
-     - 4,865
-     - 4,889
-     - 4,768
-     - 4,831
-     - 2.54%
+     - 4,876
+     - 4,900
+     - 4,779
+     - 4,842
+     - 2.53%
 
-The counts are those of the stitched chains of release 2.1's layouts (``scripts/check_targets.py``
-in ``signoff-10`` and ``signoff32-2``); group 3 holds the ring domain's 214 flops.
+The counts are those of the stitched chains of release 2.2's layouts (``scripts/check_targets.py``
+on ``closure-9`` in ``signoff-11`` and on ``closure32-3``); group 3 holds the ring domain's 214
+flops.
 
 The ring domain (ring node and ring reset synchronizer) shifts on ``scan_clk3`` and counts in
 group 3, but it is a clock domain of its own, so chains enter and leave it through a lockup
