@@ -65,3 +65,9 @@ closure32-2,routed layout (sdvmux32),0.53,0.00,0.07,0,0,3431481,"make final-sdvm
 ci-b04d304,CI,,,,,,,"clean checkout of b04d304 (fix23), empty HOME, beside both sign-offs of release 2.1: every step of both builds passes; sdvmux32's mutants survivors 17, 19, 28, 107; 98 min, 89 and 91 in the bench steps"
 signoff-10,sign-off (sdvmux),0.84,0.00,0.08,0,0,3331751,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on b04d304 in the build of closure-8: SIGNOFF PASS, 29 checks, 179 min; every own check passes but the scan chain table, which was release 2.0's and was written again (e6ce626); skew 0.336 ns, port skew 0.189 ns (runs/signoff-10.rst)"
 signoff32-2,sign-off (sdvmux32),0.66,0.00,0.08,0,0,3431481,"make signoff-sdvmux32 SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on b04d304 in the build of closure32-2: SIGNOFF PASS, 29 checks, 175 min; every own check passes but the scan chain table, written again (e6ce626); skew 0.292 ns, port skew 0.166 ns (runs/signoff32-2.rst)"
+closure-9,routed layout (sdvmux),0.62,0.00,0.10,0,0,3330958,"make final on a25cdd4 (RTL of release 2.2: priority lookups), whole flow on the frozen outline; the ECO stage repaired fast-corner hold with 289 cells: 87,805 cells, 52.90%, core register clock spread 0.383 ns; placed netlist equal to the RTL; DEF sha256 74b458fe...; our session (runs/closure-9.rst)"
+closure32-3-1,routed layout (sdvmux32),0.69,0.00,0.06,0,0,3437776,"make final-sdvmux32 on a25cdd4, whole flow on the frozen outline, ECO stage found nothing: 91,983 cells, 51.74%; placed netlist equal to the RTL; its whole sign-off failed port_buffers (four ingress0_tuser ports meet logic without a buffer) (runs/closure32-3.rst)"
+ci-dc90ab2,CI,,,,,,,"clean checkout of dc90ab2 (fix27), empty HOME, beside both sign-offs of release 2.2: every step of both builds passes, the short packet load phase included; sdvmux32's mutant survivors 17, 19, 28, 107; 87 min, 82 in the bench steps"
+signoff-11,sign-off (sdvmux),0.62,0.00,0.10,0,0,3330958,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on a25cdd4 (clone moved to 663ba60 for the chain tables) in the build of closure-9: SIGNOFF PASS, 29 checks, 171 min; every own check passes; skew 0.431 ns, port skew 0.250 ns (runs/signoff-11.rst)"
+signoff32-3-1,sign-off (sdvmux32),0.69,0.00,0.06,0,0,3437776,"make signoff-sdvmux32 SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on a25cdd4 in the build of closure32-3-1: SIGNOFF FAIL, 28 passed, electrical failed (port_buffers on ingress0_tuser[1], [3], [4], [7]); 163 min (runs/closure32-3.rst)"
+closure32-3,routed layout (sdvmux32),0.69,0.00,0.10,0,0,3440481,"ECO and final stages of closure32-3-1 again on 4817e07 (ECO stage buffers input ports that meet logic): four port buffers and 365 hold cells, 92,352 cells, 51.78%, hold cells 1.49%; DEF sha256 03781062... (runs/closure32-3.rst)"
