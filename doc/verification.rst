@@ -183,9 +183,11 @@ built for 24`` for the bench of 24 on RTL at 32.
 The sign-off's bench and coverage checks at 32 channels
 (``signoff run signoff/sdvmux32.toml --only lock,design,bench,coverage``) ran on commit 6760ca3,
 whose bench differs from the current one only in the wait after ``$finish`` above, and the mutant
-check on commit 0a0f3c8 (section on surviving mutants below). The current bench (commit
-504389f) passed the sign-off's bench, coverage and mutant checks at both counts, in the whole
-sign-off of ``sdvmux`` (``signoff-9``) and in the release run of ``sdvmux32`` (``release-2.0``).
+check on commit 0a0f3c8 (section on surviving mutants below). The current bench (commit dc90ab2,
+with the short packet load phase) passed the sign-off's bench and coverage checks at both counts,
+and its mutant check at 32 channels, in CI (``ci-dc90ab2``, table below). The whole sign-off of
+``sdvmux`` (``signoff-11``) ran the bench of commit a25cdd4, without that phase: bench and
+coverage passed, and its mutant check caught 26 of 30, mutant 22 surviving (below).
 
 .. list-table::
    :header-rows: 1
@@ -196,18 +198,19 @@ sign-off of ``sdvmux`` (``signoff-9``) and in the release run of ``sdvmux32`` (`
      - Lines covered
      - Branches covered
      - Mutants caught (all, control)
-   * - ``sdvmux32`` (``release-2.0``)
+   * - ``sdvmux32`` (CI's bench check, ``ci-dc90ab2``)
      - 12 of 12
-     - 18.2
-     - 99.5% (1,983 of 1,993)
-     - 98.7% (755 of 765)
+     - 23.1
+     - 99.5% (1,987 of 1,997)
+     - 98.7% (761 of 771)
      - 27 of 30, 19 of 20
-   * - ``sdvmux`` (``signoff-9``)
+   * - ``sdvmux`` (CI's bench check, ``ci-dc90ab2``; mutants from ``signoff-11``, whose bench
+       lacked the short packet load phase)
      - 12 of 12
-     - 15.1
-     - 99.3% (1,980 of 1,993)
-     - 98.6% (754 of 765)
-     - 27 of 30, 19 of 20
+     - 21.6
+     - 99.3% (1,984 of 1,997)
+     - 98.6% (760 of 771)
+     - 26 of 30, 19 of 20
 
 At 32 channels ``workload``, ``random +seed=3``, ``stall``, ``switchover`` and ``limits`` carried
 every ``tdest`` from 0 to 7 on every lane. The other runs aim at fewer channels (``reset_sweep``
@@ -723,6 +726,12 @@ and 109 of the control draw:
   lock,design,bench,coverage,mutants``): it caught 27 of 30 mutants (90%, 1 more proved
   equivalent) and 19 of 20 in control logic (95%), and mutant 109 no longer survives. The
   survivors are 17, 19, 28 and 107, as at 24 channels.
+
+Mutant 22 ties lane 1's held lookup result to 0, so a result counts only in its own cycle. At 32
+channels CI's bench check catches it in ``+test=random +seed=3``; at 24 channels the bench of
+``signoff-11`` left it alive. A header waits for a held result only when its result comes before
+the header reaches the head of the lane's word store, behind the tail of a packet that an earlier
+wait delayed.
 
 Mutants 0 and 30 change the PMT section handling of one lane and are left to the PMT sections
 run. Mutants 17 and 19 change no output in functional mode, whatever the inputs, 28 shows only
