@@ -175,9 +175,10 @@ Why figures got worse:
   (2,887,164 against 2,887,882 um2 at 24 channels, 2,973,381 against 2,968,217 at 32). Every other
   difference comes from laying both builds out again from new netlists, which places and repairs
   differently.
-* ``sdvmux``: the tree's hold repair put two hold buffers behind ``egress3_tready``'s branch
-  buffer, on the way to lane 3's output word, which is now the worst setup path (+0.615 ns, above
-  the requirement's +0.41 ns). The new tree arrives 0.10 ns earlier on average, but group 3's
+* ``sdvmux``: the sign-off's worst setup path runs from lane 2's egress lane to its buffer macro's
+  read enable ``B_MEN`` (+0.615 ns, above the requirement's +0.41 ns); in our session the tree's
+  hold repair put two hold buffers behind ``egress3_tready``'s branch buffer, on the way to lane
+  3's output word (+0.616 ns). The new tree arrives 0.10 ns earlier on average, but group 3's
   registers arrive about 0.09 ns before the others', so skew and port skew grew, within their
   limits (0.5 ns port skew). The worst data slew is at a buffer that the placement's rebuffering
   put in. The functional drop on VDD rose by 0.01 point with the worst pin elsewhere.

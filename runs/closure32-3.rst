@@ -85,6 +85,6 @@ Checks
 
 * ``make equiv-sdvmux32``: the placed netlist is proved equal to the RTL of commit a25cdd4 at 32
   channels (the equivalence checker: EQUIVALENT, exit 0). The final netlist, with the port
-  buffers, is proved equal to the RTL by the sign-off's own equivalence check.
+  buffers, is compared with the RTL by the sign-off's equivalence check in ``signoff32-3``.
 * Every floorplan and scan check passes on the final layout, the utilization band included. The
   chains hold 1,616 or 1,617 flops, the groups 4,876 / 4,900 / 4,779 / 4,842 flops (2.53% apart).

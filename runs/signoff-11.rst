@@ -63,8 +63,10 @@ Figures
      - no violation (extra rules left out)
      - no violation (extra rules left out); 9 of 9 crossing items
 
-The worst setup path runs from ``egress3_tready`` through its branch's hold buffers into lane 3's
-output word (``runs/closure-9.rst``), +0.615 ns against the project's +0.41 ns. The new tree
+The sign-off's worst setup path runs from lane 2's egress lane (``last_buffer[0]``) to the memory
+enable ``B_MEN`` of lane 2's egress buffer macro, +0.615 ns against the project's +0.41 ns. Our
+session's worst, +0.616 ns, runs from ``egress3_tready`` through its branch's hold buffers into
+lane 3's output word (``runs/closure-9.rst``). The new tree
 arrives earlier (2.26 ns) but spreads wider: group 3's registers arrive about 0.09 ns before the
 other groups' (``make group-latency``), which gives the larger skew and port skew, both within
 their limits. Mutant 22 is new in the draw, since the RTL change moved its lines; it is listed in
