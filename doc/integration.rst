@@ -8,21 +8,25 @@ sign-off. These notes give what the chip needs to place either build, feed it, c
 ports and test it. The behaviour at the ports is specified in the interface specification, and the
 floorplan and clocking are derived in the plan.
 
-Unless a row says otherwise, figures of ``sdvmux`` come from its layout ``closure-8`` and its whole
-sign-off run ``signoff-10``, and figures of ``sdvmux32`` from ``closure32-2`` and its sign-off
-``signoff32-2``. Both sign-offs are ``make signoff`` and ``make signoff-sdvmux32`` with
-``SIGNOFF_ARGS=--record`` on commit b04d304, and the project's own checks (see "Sign-off checks of
-our own") ran on the same layouts in the same runs. Figures from our own timing session or from the
-clock tree stage are marked as such.
+These notes describe release 2.2, whose RTL is that of commit a25cdd4. An ingress lane asks the
+lookup with priority for a header that comes at least 47 cycles after its lane's previous header,
+and such a header is granted within 5 cycles under any load. Any other request that the lookup has
+not granted within 5 cycles is withdrawn, and its packet is dropped before the lookup (the
+interface specification, "Ingress"). Latency is 11 cycles from an idle egress lane and 14 when all
+four lanes bring a header in the same cycle. Under a load of short packets on other lanes, a source
+of whole packets sees up to 16 cycles (the interface specification, "Latency and throughput").
 
-Release 2.1 changes the RTL in two places. The session controller keeps one change record for each
-egress lane, so a JOIN or LEAVE answers BUSY when its session or its channel's egress lane is busy
-(the interface specification, "Session port"), and a stalled lane holds only its own commands. The
-ring node's access fields and the core's access result have no asynchronous reset (see "Resets").
-Both layouts were made again from this RTL with the whole flow, on their frozen outlines and supply
-taps (``runs/closure-8.rst``, ``runs/closure32-2.rst``). Release 2.0's layout of ``sdvmux`` needed
-two clock entries of the ECO stage, and the new tree needs none, so the ECO stage of neither build
-has an entry.
+Unless a row says otherwise, figures of ``sdvmux`` come from its layout ``closure-9`` and its whole
+sign-off run ``signoff-11`` (``make signoff`` with ``SIGNOFF_ARGS=--record``), which ended with
+SIGNOFF PASS, and the project's own checks (see "Sign-off checks of our own") ran on the same
+layout in the same run and all passed. ``sdvmux32`` has the layout ``closure32-3``. It was made with
+the whole flow on commit a25cdd4, and an ECO round on commit 4817e07 then put a buffer beside four
+``ingress0_tuser`` ports that met logic without one (``runs/closure32-3.rst``). Its figures of the
+layout itself come from ``closure32-3``. Its sign-off run ``signoff32-3`` has not ended, so each
+figure that only a sign-off gives is followed by [S32] and still stands at its value of the
+previous layout. Figures from our own timing session or from the clock tree stage are marked as
+such. Both layouts are on their frozen outlines and supply taps. On ``sdvmux`` the ECO stage found
+only hold misses, and its rule for input ports without a buffer finds no port.
 
 ``sdvmux32`` carries the eight channels a lane of the requirements. At its ports it differs from
 ``sdvmux`` in the channel count alone. Channel c leaves on egress lane c / 8, ``egressN_tdest``
@@ -76,19 +80,21 @@ The layout's top is the module ``sdvmux`` in both builds. In the derivative's vi
 cell, the LEF macro and its vias, the netlist's module, the SPEF's design, the SDC's
 ``current_design`` and the GDS top cell are renamed ``sdvmux32`` (``scripts/rename_view.py``), so
 both builds can sit in one chip. The cells below the top keep their names. We compared the cell
-records of the two GDS views of these layouts, with the order of elements ignored, and every cell
-that both files hold has the same content in each, so a chip that holds both builds can merge
-them by cell name.
+records of the two layouts' GDS files (``closure-9`` and ``closure32-3``, before the top is
+renamed), with the order of elements ignored, and each of the 472 cells below the top that both
+files hold has the same content in each, so a chip that holds both builds can merge them by cell
+name.
 
 ``scripts/check_views.py`` holds the abstract, the timing views, the netlist and the SPEF to the
 routed DEF: outline, pins, obstructions and supply taps, the arcs of each corner against the port
 budgets, instances and nets. It runs in ``make handoff-check`` (``make handoff-check-sdvmux32``) and
-in ``make signoff``. On ``closure-8`` every check passed, with least margins of 1.236 ns of
-clock-to-output at the slow corner (``egress0_tdest[2]``), 0.093 ns of early clock-to-output at the
-fast corner (``egress0_tdata[19]``) and 0.108 ns of hold at the fast corner (``scan_in[2]``), and on
-``closure32-2`` every check passed too, with 1.345 ns (``egress1_tdata[11]``), 0.056 ns
-(``session_status[28]``) and 0.129 ns (``session_command[9]``). ``scan_chains.json`` is a copy of
-the chain file that our floorplan and scan check holds to the layout.
+in ``make signoff``. In ``signoff-11`` every check passed on ``closure-9``, with least margins of
+1.378 ns of clock-to-output at the slow corner (``egress2_tdest[0]``), 0.139 ns of early
+clock-to-output at the fast corner (``session_status[4]``) and 0.138 ns of hold at the fast corner
+(``session_command[10]``). On ``sdvmux32`` the check stands at 1.345 ns [S32]
+(``egress1_tdata[11]``), 0.056 ns [S32] (``session_status[28]``) and 0.129 ns [S32]
+(``session_command[9]``). ``scan_chains.json`` is a copy of the chain file that our floorplan and
+scan check holds to the layout.
 
 Outline and pins
 ----------------
@@ -111,16 +117,17 @@ Outline and pins
    * - sized from
      - ``route-3`` (commit ab829ed), at RTL freeze
      - ``sizing-32`` (commit 312443f), frozen on commit cec718b
+   * - cells in the layout, fill and decap left out
+     - 87,805 (``closure-9``)
+     - 92,352 (``closure32-3``)
    * - utilization (our floorplan check)
-     - 52.91% of the core
-     - 51.64% of the core, inside the band of 51.5% to 52.0%
+     - 52.90% of the core (``closure-9``)
+     - 51.78% of the core (``closure32-3``), inside the band of 51.5% to 52.0%
 
 The outline of ``sdvmux`` was sized for 52% at freeze. The PMT sections over several packets, a
-change after freeze, added 106,839 um2 of cells in synthesis, and release 1.0 stood at 53.84%.
-Releases 1.1 and 1.2 took 61,376 um2 back (``runs/area.rst``). Release 2.1's RTL adds 1,216 um2 in
-synthesis, and the hold repair of ``closure-8`` about 13,000 um2 more than that of release 2.0
-(``runs/closure-8.rst``). ``sdvmux`` stands at 52.91% (52.71% in release 2.0), over the
-requirement's 52.0%, which is listed as open, and its outline does not change. ``sdvmux32`` was
+change after freeze, added 106,839 um2 of cells in synthesis, of which 61,376 um2 were later taken
+back (``runs/area.rst``). ``sdvmux`` stands at 52.90% on ``closure-9``, over the requirement's
+52.0%, which is listed as open, and its outline does not change. ``sdvmux32`` was
 sized from a routed layout of its own made with the whole flow, for the middle of a band of 51.5% to
 52.0% (the plan, "Outline of sdvmux32"), and its frozen floorplan check holds the layout to that
 band.
@@ -130,10 +137,8 @@ north pins on Metal2 at 0.96 um, each 0.72 um deep by 0.20 um wide. Both builds 
 pins. ``flow/pins.tcl`` fixes the region of each group as a fraction of the die and the order
 within it, and the pins are placed within the region by the netlist that they serve, so the
 regions of ``sdvmux32`` follow its larger die. The pins can move within their regions in a later
-layout, so the LEF of each hand-off is the reference. Against release 2.0, the new netlists moved
-the pins of west lanes 0, 2 and 3, east lane 1, ``core_clk`` and ``core_rst_n`` and the ring group
-on ``sdvmux``, and those of west lanes 2 and 3, east lane 1, the session port and ``scan_out`` on
-``sdvmux32``.
+layout, so the LEF of each hand-off is the reference. The spans below are those of the routed DEF
+of ``closure-9`` and ``closure32-3``.
 
 In the table, W and H are the die's width and height. The figures of a region are given for
 ``sdvmux`` and then for ``sdvmux32``, and on the west and east edges H / 4 is 533.93 um and
@@ -145,31 +150,31 @@ In the table, W and H are the die's width and height. The figures of a region ar
    * - Edge
      - Group, in order along the edge
      - Region (um)
-     - Span in ``closure-8`` (um)
-     - Span in ``closure32-2`` (um)
+     - Span in ``closure-9`` (um)
+     - Span in ``closure32-3`` (um)
    * - west
      - lane N: ``ingressN_tdata[0]`` to ``[31]``, ``ingressN_tuser[0]`` to ``[7]``, ``tlast``,
        ``tvalid``, ``tready``, from south to north
      - y from H/4 N + 60 to H/4 (N + 1) - 60
-     - lane 0: 425.46 to 460.74, lane 1: 972.30 to 1007.58, lane 2: 1155.42 to 1190.70,
-       lane 3: 1730.82 to 1766.10
-     - lane 0: 452.34 to 487.62, lane 1: 1000.86 to 1036.14, lane 2: 1201.62 to 1236.90,
-       lane 3: 1764.42 to 1799.70
+     - lane 0: 438.06 to 473.34, lane 1: 972.30 to 1007.58, lane 2: 1448.58 to 1483.86,
+       lane 3: 1661.94 to 1697.22
+     - lane 0: 452.34 to 487.62, lane 1: 1000.86 to 1036.14, lane 2: 1352.82 to 1388.10,
+       lane 3: 1768.62 to 1803.90
    * - east
      - lane N: ``egressN_tdata[0]`` to ``[31]``, ``egressN_tdest[0]`` to ``[2]``, ``tlast``,
        ``tvalid``, ``tready``, from south to north
      - as on the west edge
-     - lane 0: 442.26 to 473.34, lane 1: 910.14 to 941.22, lane 2: 1128.54 to 1159.62,
+     - lane 0: 442.26 to 473.34, lane 1: 928.62 to 959.70, lane 2: 1128.54 to 1159.62,
        lane 3: 1661.94 to 1693.02
-     - lane 0: 456.54 to 487.62, lane 1: 971.46 to 1002.54, lane 2: 1156.26 to 1187.34,
+     - lane 0: 456.54 to 487.62, lane 1: 932.82 to 963.90, lane 2: 1156.26 to 1187.34,
        lane 3: 1704.78 to 1735.86
    * - south
      - ``session_command[0]`` to ``[63]``, ``session_command_ready``, ``session_command_valid``,
        ``session_status[0]`` to ``[31]``, ``session_status_ready``, ``session_status_valid``,
        from west to east
      - x from 0.34 W to 0.48 W (1088.38 to 1536.54, 1116.45 to 1576.17)
-     - 1441.44 to 1536.48
-     - 1478.88 to 1573.92
+     - 1429.92 to 1524.96
+     - 1357.92 to 1452.96
    * - south
      - ``core_clk``, ``core_rst_n``
      - x from 0.49 W to 0.51 W (1568.55 to 1632.57, 1609.00 to 1674.68)
@@ -179,8 +184,8 @@ In the table, W and H are the die's width and height. The figures of a region ar
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0]`` to ``[7]``, ``ring_in_frame``,
        ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``, from west to east
      - x from 0.52 W to 0.60 W (1664.58 to 1920.67, 1707.51 to 1970.21)
-     - 1902.24 to 1920.48
-     - 1951.20 to 1969.44
+     - 1876.32 to 1894.56
+     - 1812.96 to 1831.20
    * - north
      - ``scan_in[0]`` to ``[11]``, from west to east
      - x from 0.30 W to 0.46 W (960.34 to 1472.52, 985.10 to 1510.49)
@@ -195,7 +200,7 @@ In the table, W and H are the die's width and height. The figures of a region ar
      - ``scan_out[0]`` to ``[11]``, from west to east
      - x from 0.54 W to 0.70 W (1728.60 to 2240.78, 1773.19 to 2298.58)
      - 1730.40 to 1740.96
-     - 1776.48 to 1787.04
+     - 1774.56 to 1785.12
 
 Signals are routed on Metal1 to Metal5 inside the block, and the block's grid uses Metal5 and
 TopMetal1. The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip must
@@ -264,7 +269,7 @@ to them, so the 2% of the specification has to be shared between the chip's stra
 The functional figures are the sign-off's solve of the sustained run, judged at the peak against
 1.6%, which is 2% at 1.25 times. The sign-off cannot run the shift mode, so the shift figures come
 from our own solve in the same ``make signoff``. Power is that of the final netlist at the slow
-corner.
+corner. The figures of ``sdvmux`` come from ``signoff-11`` on ``closure-9``.
 
 .. list-table::
    :header-rows: 1
@@ -277,31 +282,28 @@ corner.
    * - ``sdvmux``
      - functional (the sustained run)
      - 57.9 mW (whole run on the final netlist, slow corner)
-     - 2.51 mV (0.23%) / 2.41 mV (0.22%)
-     - 3.14 mV (0.29%) / 3.01 mV (0.28%)
+     - 2.64 mV (0.24%) / 2.44 mV (0.23%)
+     - 3.29 mV (0.30%) / 3.04 mV (0.28%)
    * - ``sdvmux``
      - shift (random data on every chain)
-     - 40.7 mW (final netlist, slow corner)
-     - 1.61 mV (0.15%) / 1.37 mV (0.13%)
-     - 2.01 mV (0.19%) / 1.72 mV (0.16%)
+     - 40.8 mW (final netlist, slow corner)
+     - 1.58 mV (0.15%) / 1.39 mV (0.13%)
+     - 1.97 mV (0.18%) / 1.73 mV (0.16%)
    * - ``sdvmux32``
      - functional (the sustained run)
-     - 59.8 mW (whole run on the final netlist, slow corner)
-     - 2.34 mV (0.22%) / 2.34 mV (0.22%)
-     - 2.92 mV (0.27%) / 2.92 mV (0.27%)
+     - 59.8 mW [S32] (whole run on the final netlist, slow corner)
+     - 2.34 mV (0.22%) [S32] / 2.34 mV (0.22%) [S32]
+     - 2.92 mV (0.27%) [S32] / 2.92 mV (0.27%) [S32]
    * - ``sdvmux32``
      - shift (random data on every chain)
-     - 42.7 mW (final netlist, slow corner)
-     - 1.61 mV (0.15%) / 1.41 mV (0.13%)
-     - 2.01 mV (0.19%) / 1.77 mV (0.16%)
-
-Release 2.0 drew 56.1 mW in the sustained run and 39.7 mW in shift, release 1.2 56.4 mW and
-39.9 mW, release 1.1 57.2 mW and 41.5 mW, and release 1.0 58.1 mW and 41.5 mW.
+     - 42.7 mW [S32] (final netlist, slow corner)
+     - 1.61 mV (0.15%) [S32] / 1.41 mV (0.13%) [S32]
+     - 2.01 mV (0.19%) [S32] / 1.77 mV (0.16%) [S32]
 
 Our own solve also runs the functional mode, as a cross-check of the sign-off (``make
 ir-crosscheck``). It takes its power from other activity and parasitics than the sign-off's (our
 replay of the sustained run on the routed netlist with the nominal SPEF). It has not been run on
-``closure-8`` or ``closure32-2``.
+``closure-9`` or ``closure32-3``.
 
 On ``route-5`` our functional map missed on VSS (2.07% at 1.25 times), where the sign-off found
 0.25% at the peak. The grid stage ended each VSS strap on the centre line of the inner bus, so the
@@ -315,7 +317,7 @@ The maps below show the drop at 1.25 times the peak, in this order: functional V
 VSS, shift VDD, shift VSS. The functional maps are drawn by ``scripts/ir_map`` from the sign-off's
 pin voltages, and the shift maps come from our solve, both in the ``make signoff`` of each build.
 
-``sdvmux`` (``signoff-10``):
+``sdvmux`` (``signoff-11``):
 
 .. image:: ir_func_vdd.png
    :width: 300
@@ -329,7 +331,7 @@ pin voltages, and the shift maps come from our solve, both in the ``make signoff
 .. image:: ir_shift_vss.png
    :width: 300
 
-``sdvmux32`` (``signoff32-2``):
+``sdvmux32`` (``signoff32-3`` [S32]):
 
 .. image:: sdvmux32/ir_func_vdd.png
    :width: 300
@@ -359,22 +361,22 @@ Clocks
      - 8.333 ns (120 MHz)
      - asynchronous to ``ring_clk``
      - functional
-     - 2.36 / 1.50 / 1.01
-     - 2.26 / 1.43 / 0.97
+     - 2.26 / 1.44 / 0.97
+     - 2.26 / 1.43 / 0.97 [S32]
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - asynchronous to ``core_clk``
      - functional
-     - 1.42 / 0.88 / 0.58
-     - 1.56 / 0.96 / 0.62
+     - 1.59 / 0.98 / 0.63
+     - 1.56 / 0.96 / 0.62 [S32]
    * - ``scan_clk0`` to ``scan_clk3``
      - 50 ns (20 MHz)
      - one tester at fixed offsets, rising at 0, 6, 12 and 18 ns in shift and in phase in capture
      - shift, capture
-     - 2.27, 2.32, 2.27 and 2.32 / 1.42, 1.45, 1.42 and 1.45 / 0.94, 0.97, 0.95 and 0.97
-     - 2.14, 2.22, 2.17 and 2.21 / 1.33, 1.37, 1.35 and 1.38 / 0.88, 0.90, 0.90 and 0.93
+     - 2.26, 2.24, 2.22 and 2.24 / 1.41, 1.40, 1.39 and 1.40 / 0.94, 0.93, 0.92 and 0.92
+     - 2.14, 2.22, 2.17 and 2.21 / 1.33, 1.37, 1.35 and 1.38 / 0.88, 0.90, 0.90 and 0.93 [S32]
 
-The arrivals are those of the sign-off on the routed layouts. The chip's clock at the registers on
+The arrivals are those of the sign-off on the routed layouts (``signoff-11`` for ``sdvmux``). The chip's clock at the registers on
 the other side of the ports must be balanced to them, build by build. In functional mode the scan
 clocks must be held low, and in test mode ``core_clk`` and ``ring_clk`` must be held low. Setup
 uncertainty is 3% of each period and hold uncertainty 50 ps. The register ring's accesses cross
@@ -384,7 +386,8 @@ side, so the chip needs no phase relation between the two functional clocks.
 The tree stage takes an early macro clock only from a net that a tree buffer, inverter or clock
 gate drives (``runs/cts-groups.rst``). In our session on the routed layouts (``make
 group-latency``, slow corner, functional mode, the router's extraction) the core registers arrive
-at 2.366 ns on average on ``closure-8`` and 2.286 ns on ``closure32-2``:
+at 2.281 ns on average on ``closure-9`` and 2.151 ns on ``closure32-3`` (before its ECO round,
+which leaves the tree as it is):
 
 .. list-table::
    :header-rows: 1
@@ -395,24 +398,25 @@ at 2.366 ns on average on ``closure-8`` and 2.286 ns on ``closure32-2``:
      - Group 2
      - Group 3
      - Ring domain
-   * - ``closure-8``, ``sdvmux``
-     - 2.370 (2.372)
-     - 2.386 (2.380)
-     - 2.378 (2.374)
-     - 2.327 (2.323)
-     - 1.433
-   * - ``closure32-2``, ``sdvmux32``
-     - 2.258 (2.254)
-     - 2.321 (2.326)
-     - 2.324 (2.295)
-     - 2.241 (2.242)
-     - 1.551
+   * - ``closure-9``, ``sdvmux``
+     - 2.285 (2.280)
+     - 2.308 (2.297)
+     - 2.312 (2.289)
+     - 2.215 (2.212)
+     - 1.574
+   * - ``closure32-3``, ``sdvmux32``
+     - 2.134 (2.129)
+     - 2.164 (2.144)
+     - 2.148 (2.144)
+     - 2.159 (2.148)
+     - 1.632
 
-The core registers span 2.209 to 2.518 ns on ``closure-8`` and 2.150 to 2.439 ns on
-``closure32-2`` in that session, and the ring domain's 1.427 to 1.439 ns and 1.549 to 1.554 ns.
+The core registers span 2.114 to 2.497 ns on ``closure-9`` and 2.030 to 2.402 ns on
+``closure32-3`` in that session, and the ring domain's 1.564 to 1.578 ns and 1.627 to 1.636 ns. On
+``closure-9`` the registers of group 3 arrive about 0.09 ns before those of the other groups.
 
 Each clock port drives one tree through five clock muxes at the die centre, one for each stagger
-group of the core and one for the ring domain. The sign-off measures these figures of the trees:
+group of the core and one for the ring domain. The sign-off measures these figures of the trees (``signoff-11`` for ``sdvmux``):
 
 .. list-table::
    :header-rows: 1
@@ -421,22 +425,22 @@ group of the core and one for the ring domain. The sign-off measures these figur
      - ``sdvmux``
      - ``sdvmux32``
    * - skew over all registers
-     - 0.336 ns
-     - 0.292 ns
+     - 0.431 ns
+     - 0.292 ns [S32]
    * - port skew, the port registers from their mean at the slow corner (limit 0.5 ns on
        ``core_clk``, 1.5 ns on the scan clocks)
-     - 0.189 ns
-     - 0.166 ns
+     - 0.250 ns (``scan_clk1`` in capture)
+     - 0.166 ns [S32]
    * - clock slew at the typical corner
-     - 78 ps
-     - 72 ps
+     - 71 ps
+     - 72 ps [S32]
 
 The timing views give the insertion delay as the clock tree path of each clock pin.
 
 Each SRAM's clock pins hang on their own buffer higher up the tree than its read capture flops,
 so that the read and the macro's input hold both gain. The stage keeps each lead within 0.3 to
-0.8 ns. Figures at the slow corner from the clock tree stage (``7_cts_macros.rpt``, placement
-estimates):
+0.8 ns. Figures at the slow corner from the clock tree stage of ``closure-9`` and ``closure32-3``
+(``7_cts_macros.rpt``, placement estimates):
 
 .. list-table::
    :header-rows: 1
@@ -449,90 +453,90 @@ estimates):
      - Macro clock (ns)
      - Lead (ns)
    * - ``g_lane[0].u_egress_buffer``
-     - 2.520
-     - 2.055
-     - 0.465
-     - 2.454
-     - 1.920
-     - 0.533
+     - 2.432
+     - 1.784
+     - 0.648
+     - 2.303
+     - 1.764
+     - 0.539
    * - ``g_lane[1].u_egress_buffer``
-     - 2.508
-     - 2.096
-     - 0.412
-     - 2.467
-     - 1.922
-     - 0.544
-   * - ``g_lane[2].u_egress_buffer``
-     - 2.476
-     - 1.965
-     - 0.512
-     - 2.447
-     - 1.936
-     - 0.511
-   * - ``g_lane[3].u_egress_buffer``
-     - 2.515
-     - 2.016
+     - 2.423
+     - 1.923
      - 0.499
-     - 2.468
-     - 2.017
-     - 0.451
+     - 2.294
+     - 1.857
+     - 0.437
+   * - ``g_lane[2].u_egress_buffer``
+     - 2.447
+     - 1.941
+     - 0.506
+     - 2.320
+     - 1.861
+     - 0.459
+   * - ``g_lane[3].u_egress_buffer``
+     - 2.427
+     - 1.871
+     - 0.556
+     - 2.319
+     - 1.781
+     - 0.538
    * - ``u_lookup.u_counter_ram``
-     - 2.497
-     - 1.949
-     - 0.548
-     - 2.460
-     - 2.118
-     - 0.342
+     - 2.436
+     - 1.902
+     - 0.534
+     - 2.311
+     - 1.865
+     - 0.446
    * - ``u_lookup.u_pid_map_0``
-     - 2.525
-     - 1.946
-     - 0.578
-     - 2.533
-     - 2.042
+     - 2.444
+     - 1.952
      - 0.492
+     - 2.310
+     - 1.890
+     - 0.421
    * - ``u_lookup.u_pid_map_1``
-     - 2.536
-     - 2.080
-     - 0.456
-     - 2.542
-     - 2.049
-     - 0.493
+     - 2.466
+     - 1.957
+     - 0.509
+     - 2.398
+     - 1.897
+     - 0.501
    * - ``u_lookup.u_pid_map_2``
-     - 2.524
-     - 2.065
-     - 0.458
-     - 2.458
-     - 1.956
-     - 0.502
+     - 2.414
+     - 1.805
+     - 0.609
+     - 2.292
+     - 1.889
+     - 0.403
    * - ``u_lookup.u_pid_map_3``
-     - 2.533
-     - 2.075
-     - 0.458
      - 2.474
-     - 1.971
-     - 0.503
+     - 2.097
+     - 0.378
+     - 2.362
+     - 1.924
+     - 0.438
    * - ``u_lookup.u_state_ram``
-     - 2.521
-     - 1.947
-     - 0.574
-     - 2.452
-     - 2.015
-     - 0.436
+     - 2.483
+     - 2.123
+     - 0.361
+     - 2.380
+     - 1.766
+     - 0.614
    * - ``u_program_list``
-     - 2.498
-     - 1.962
-     - 0.535
-     - 2.450
-     - 1.992
-     - 0.458
+     - 2.443
+     - 2.018
+     - 0.425
+     - 2.504
+     - 1.902
+     - 0.602
 
 The stage then brings each earlier tree's median register arrival to within 0.04 ns of the latest
 group's at the slow corner, with buffers on the input of its mux. A buffer can take a tree a little
-past the latest, as with group 1 and the ring domain of ``sdvmux`` (0.033 and 0.037 ns past
-group 0). In functional mode it balances the four core groups on ``core_clk``, and in test mode the
+past the latest, as with group 0 of ``sdvmux`` (0.056 ns past group 3) and the ring domain of
+``sdvmux32`` (0.040 ns past group 3). In functional mode it balances the four core groups on ``core_clk``, and in test mode the
 four groups and the ring domain on the scan clocks, which take the same mux inputs in shift and in
-capture. The functional mode needs no buffer on either build. The arrivals are the stage's own,
-from placement estimates (``7_cts_groups.rpt``):
+capture. The functional mode needs no buffer on either build. The arrivals are the stage's own on
+``closure-9`` and ``closure32-3``, from placement estimates (``7_cts_groups.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -547,75 +551,75 @@ from placement estimates (``7_cts_groups.rpt``):
      - Buffers
    * - functional
      - group 0
-     - 2.525
-     - 2.525
+     - 2.442
+     - 2.442
      - 0
-     - 2.455
-     - 2.455
+     - 2.320
+     - 2.320
      - 0
    * - functional
      - group 1
-     - 2.517
-     - 2.517
+     - 2.440
+     - 2.440
      - 0
-     - 2.458
-     - 2.458
+     - 2.322
+     - 2.322
      - 0
    * - functional
      - group 2
-     - 2.518
-     - 2.518
+     - 2.436
+     - 2.436
      - 0
-     - 2.466
-     - 2.466
+     - 2.311
+     - 2.311
      - 0
    * - functional
      - group 3
-     - 2.515
-     - 2.515
+     - 2.436
+     - 2.436
      - 0
-     - 2.454
-     - 2.454
+     - 2.314
+     - 2.314
      - 0
    * - test
      - group 0
-     - 2.604
-     - 2.604
-     - 0
-     - 2.509
-     - 2.509
+     - 2.491
+     - 2.591
+     - 1
+     - 2.513
+     - 2.513
      - 0
    * - test
      - group 1
-     - 2.538
-     - 2.637
+     - 2.429
+     - 2.524
      - 1
-     - 2.523
-     - 2.523
-     - 0
+     - 2.414
+     - 2.509
+     - 1
    * - test
      - group 2
-     - 2.306
-     - 2.605
+     - 2.227
+     - 2.525
      - 3
-     - 2.409
-     - 2.510
+     - 2.394
+     - 2.494
      - 1
    * - test
      - group 3
-     - 2.499
-     - 2.602
-     - 1
-     - 2.417
-     - 2.518
-     - 1
+     - 2.535
+     - 2.535
+     - 0
+     - 2.515
+     - 2.515
+     - 0
    * - test
      - ring domain
-     - 1.748
-     - 2.641
-     - 9
-     - 1.912
-     - 2.509
+     - 1.922
+     - 2.516
+     - 6
+     - 1.955
+     - 2.555
      - 6
 
 On ``route-5``, which was built before this step, the ring domain's port registers were 0.87 ns
@@ -676,27 +680,27 @@ builds.
      - ``ingressN_tdata``, ``tuser``, ``tlast``, ``tvalid`` in, ``tready`` out
      - ``core_clk``
      - 3.8 ns each way
-     - +0.995 / +3.173 (hold +0.104 / +0.127)
-     - +1.145 / +3.057 (hold +0.115 / +0.153)
+     - +0.933 / +2.296 (hold +0.189 / +0.086)
+     - +1.239 / +3.064 (hold +0.117 / +0.192)
    * - egress lanes
      - ``egressN_tdata``, ``tdest``, ``tlast``, ``tvalid`` out, ``tready`` in
      - ``core_clk``
      - 5.4 ns each way
-     - +0.761 / +1.040 (hold +0.174 / +0.075)
-     - +0.527 / +1.139 (hold +0.124 / +0.085)
+     - +0.616 / +1.214 (hold +0.196 / +0.084)
+     - +0.725 / +1.381 (hold +0.124 / +0.166)
    * - session port
      - ``session_command``, ``session_command_valid``, ``session_status_ready`` in, the others
        out
      - ``core_clk``
      - 3.3 ns each way
-     - +3.039 / +3.386 (hold +0.143 / +0.086)
-     - +3.035 / +3.760 (hold +0.109 / +0.095)
+     - +2.927 / +3.522 (hold +0.182 / +0.083)
+     - +2.783 / +3.463 (hold +0.118 / +0.171)
    * - register ring
      - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``, ``ring_out_frame`` out
      - ``ring_clk``
      - 16 ns each way
-     - +21.449 / +21.913 (hold +0.273 / +0.194)
-     - +21.454 / +21.650 (hold +0.259 / +0.339)
+     - +21.445 / +21.705 (hold +0.163 / +0.280)
+     - +21.737 / +21.450 (hold +0.153 / +0.387)
    * - test pins in functional mode
      - ``scan_in`` in, ``scan_out`` out
      - the clock of the register behind the pin
@@ -704,17 +708,20 @@ builds.
      - not measured by pin; met within the sign-off's timing of every mode
      - the same
 
-The slacks come from our timing session on ``closure-8`` and ``closure32-2`` (the router's
-extraction, propagated clocks, every mode and both corners loaded as in the flow's last stage):
-functional setup at the slow corner, and functional hold at the fast corner in brackets.
+The slacks come from our timing session on the routed databases of ``closure-9`` and
+``closure32-3`` (the router's extraction, propagated clocks, the functional constraints, one corner
+loaded at a time): functional setup at the slow corner, and functional hold at the fast corner in
+brackets. Each figure is the worst path from the group's inputs or to its outputs.
 
 The hold repair gives every load behind an input port's buffer a buffer of its own and puts its
-delay cells on those branches alone (``runs/closure-6.rst``). On ``closure32-2`` it put delay cells
-(``sg13g2_dlygate4sd2_1``) on both branches of ``egress1_tready`` that lead into lane 1's output
-word, besides the one on its ``ready_seen`` branch. That input is therefore the worst functional
-setup path of ``sdvmux32`` in our session, at +0.527 ns through ``cts_hold_port_branch29577``. On every other
-ready port of both builds the delay cell stands on the ``ready_seen`` branch alone, and the output
-word's branch has a plain buffer.
+delay cells on those branches alone (``runs/closure-6.rst``). On ``closure-9`` the tree stage's
+repair put two hold buffers on the branch of ``egress3_tready`` that leads into lane 3's output
+word (``cts_hold_port_branch26976``, ``cts_setup_hold26957`` and ``cts_setup_hold26958``, 0.30 ns
+together). That input is therefore the worst functional setup path of ``sdvmux`` in our session,
+at +0.616 ns. The ECO round of ``closure32-3`` put a buffer beside each of ``ingress0_tuser[1]``,
+``[3]``, ``[4]`` and ``[7]``, which had met a gate of lane 0's lookup request without one.
+``signoff-11`` found no input port of ``sdvmux`` that meets logic without a buffer between, and on
+``sdvmux32`` that check is part of ``signoff32-3``.
 
 The egress budget rests on the modulators sitting across the die behind a repeater channel with no
 register in it. The 5.4 ns must hold the whole channel, the modulator's setup and the clock skew
@@ -737,7 +744,11 @@ The interface specification states each of these bounds with the outcome beyond 
 both builds.
 
 * Every packet of a session, and so every packet of a PMT section, arrives on one ingress lane.
-* Each ingress lane carries one packet in 47 cycles at most, and a packet is 47 words.
+* Each ingress lane carries one packet in 47 cycles at most, and a packet is 47 words. A header
+  that comes at least 47 cycles after its lane's previous header asks the lookup with priority, so
+  no header of a source of whole packets is withdrawn, and its latency stays within 16 cycles.
+  A header that comes sooner, as after a short packet, and that the lookup has not granted within 5
+  cycles is withdrawn, and its packet is dropped without being counted.
 * An egress lane may hold 4 of the 10 slots of each ingress lane's buffer, and packets beyond
   that are dropped and counted. The interface specification derives the burst bound under
   "Egress" (review case S3), and the chip must keep to one of its two rules. Either every modulator
@@ -758,7 +769,9 @@ Test
 The scan description gives each build's stagger groups, the chains with their lockup latches and
 the whole protocol. The chain tables are ``doc/scan_chains_sdvmux.rst`` and
 ``doc/scan_chains_sdvmux32.rst``. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``, and there
-is one lockup latch at each change of group or domain along a chain.
+is one lockup latch at each change of group or domain along a chain. The figures below come from
+the chain files of ``closure-9`` and ``closure32-3``, and the chain tables agree with both (our
+scan table check).
 
 .. list-table::
    :header-rows: 1
@@ -767,11 +780,11 @@ is one lockup latch at each change of group or domain along a chain.
      - ``sdvmux``
      - ``sdvmux32``
    * - chains
-     - 12 of 1,519 or 1,520 flops
-     - 12 of 1,612 or 1,613 flops
+     - 12 of 1,523 or 1,524 flops
+     - 12 of 1,616 or 1,617 flops
    * - stagger groups 0 to 3, flops
-     - 4,511 / 4,687 / 4,529 / 4,506 (4.02% apart)
-     - 4,865 / 4,889 / 4,768 / 4,831 (2.54% apart)
+     - 4,522 / 4,698 / 4,540 / 4,517 (4.01% apart)
+     - 4,876 / 4,900 / 4,779 / 4,842 (2.53% apart)
    * - lockup latches
      - 4
      - 4
@@ -819,35 +832,35 @@ models and are estimates:
 Not checked and open
 --------------------
 
-* ``signoff-10`` ended with ``SIGNOFF PASS sdvmux: 29 passed`` and ``signoff32-2`` with ``SIGNOFF
-  PASS sdvmux32: 29 passed``. ``sdvmux32`` has no row in ``signoff/pending``, and our own row
-  ``sdvmux.targets.utilization`` stands there.
-* The worst hold of ``sdvmux`` is +0.078 ns (capture, fast corner, into a data input of
-  ``u_lookup.u_pid_map_3``) and +0.093 ns in functional mode, and that of ``sdvmux32`` is
-  +0.077 ns in every mode at the fast corner. Both are positive in every mode and corner.
-* The utilization of ``sdvmux`` is 52.91% of its outline, over the requirement's 52.0%, because of
-  the change after freeze (``runs/area.rst``, ``runs/closure-8.rst``).
-* Functional setup at the slow corner is +0.843 ns on ``sdvmux``, from ``egress0_tready`` into lane
-  0's output word, and +0.660 ns on ``sdvmux32``, from ``egress1_tready`` into lane 1's output word.
-  Our session on the routed layouts gives +0.637 ns on ``closure-8``, in lane 1's PMT rewrite
-  (``rewritten_data[18]``), and +0.527 ns on ``closure32-2``, through the delay cell of
-  ``egress1_tready`` ("Port timing").
+* ``signoff-11`` ended with ``SIGNOFF PASS sdvmux: 29 passed``, and every own check of the same
+  ``make signoff`` passed. The sign-off of ``sdvmux32`` on ``closure32-3`` (``signoff32-3``) has not
+  ended, so that build is not yet signed off in release 2.2. Our own row
+  ``sdvmux.targets.utilization`` stands in ``signoff/pending``.
+* The worst hold of ``sdvmux`` in ``signoff-11`` is +0.097 ns in functional and capture mode at the
+  fast corner, into a data input of ``g_lane[1].u_egress_buffer``, and +0.106 ns in shift. That of
+  ``sdvmux32`` is +0.077 ns [S32] in every mode at the fast corner. Our session on ``closure32-3``
+  gives +0.103 ns in every mode at the fast corner.
+* The utilization of ``sdvmux`` is 52.90% of its outline on ``closure-9``, over the requirement's
+  52.0%, because of the change after freeze (``runs/area.rst``, ``runs/closure-9.rst``).
+* Functional setup at the slow corner is +0.615 ns on ``sdvmux`` in ``signoff-11``, from lane 2's
+  ``last_buffer[0]`` in the egress lane to the ``B_MEN`` input of ``g_lane[2].u_egress_buffer``,
+  and +0.660 ns [S32] on ``sdvmux32``, from ``egress1_tready`` into lane 1's output word. Our
+  session on the routed layouts gives +0.616 ns on ``closure-9``, through the hold buffers of
+  ``egress3_tready`` ("Port timing"), and +0.687 ns on ``closure32-3``, in the lookup's channel
+  select from lane 2's ``request_prior`` to bit 8 of the PID maps' address
+  (``runs/closure32-3.rst``).
 * On ``closure-2``, the layout's constraints and the timing views took
   ``g_lane[1].u_ingress_lane.head_data[8]`` as the reference register of the inputs in functional
   mode, whose clock is about 0.43 ns later than that of the egress output word flops that
   ``tready`` reaches. The sign-off takes its own reference register at the mean arrival. This was
   not read out again on any later layout of either build.
-* The chain tables ``doc/scan_chains_sdvmux.rst`` and ``doc/scan_chains_sdvmux32.rst`` give the
-  chains of ``closure-8`` and ``closure32-2``. The sign-off runs found the committed tables to be
-  release 2.0's (their check failed, and both ``make signoff`` runs ended with that one error), so
-  they were written again from the new chain files (commit e6ce626), and the check passes on them.
 * The mutants that survive the bench, and why no test at the ports shows them, are given in the
   verification notes.
 * The burst bound (review case S3) is a requirement on the chip's headend and modulators. The
   block counts the drops beyond it but does not check it.
-* ``sdvmux`` holds 65,531 synthesized cells with buffers and ties aside (68,253 with them), and
-  ``sdvmux32`` 69,072 (71,868), against the 68,000 planned at 24 channels (the plan, "Cell
-  count").
+* ``sdvmux`` holds 65,332 synthesized cells with buffers and ties aside (67,967 with them) in
+  ``signoff-11``, and ``sdvmux32`` 69,072 [S32] (71,868 [S32]), against the 68,000 planned at 24
+  channels (the plan, "Cell count").
 * The kit's extra DRC rules were not run, nor was density checked. The insides of the SRAMs are not
   checked by DRC or LVS.
 * No test patterns have been generated, so fault coverage is not known. The scan shift simulation
