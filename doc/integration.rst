@@ -12,7 +12,7 @@ These notes describe release 2.2, whose RTL is that of commit a25cdd4. An ingres
 lookup with priority for a header that comes at least 47 cycles after its lane's previous header,
 and such a header is granted within 5 cycles under any load. Any other request that the lookup has
 not granted within 5 cycles is withdrawn, and its packet is dropped before the lookup (the
-interface specification, "Ingress"). Latency is 11 cycles from an idle egress lane and 14 when all
+interface specification, "Ingress"). Latency is 11 cycles with an idle egress lane and 14 when all
 four lanes bring a header in the same cycle. Under a load of short packets on other lanes, a source
 of whole packets sees up to 16 cycles (the interface specification, "Latency and throughput").
 
@@ -127,10 +127,9 @@ Outline and pins
 The outline of ``sdvmux`` was sized for 52% at freeze. The PMT sections over several packets, a
 change after freeze, added 106,839 um2 of cells in synthesis, of which 61,376 um2 were later taken
 back (``runs/area.rst``). ``sdvmux`` stands at 52.90% on ``closure-9``, over the requirement's
-52.0%, which is listed as open, and its outline does not change. ``sdvmux32`` was
-sized from a routed layout of its own made with the whole flow, for the middle of a band of 51.5% to
-52.0% (the plan, "Outline of sdvmux32"), and its frozen floorplan check holds the layout to that
-band.
+52.0%, which is listed as open, and its outline does not change. ``sdvmux32`` was sized from a
+routed layout of its own made with the whole flow, for the middle of a band of 51.5% to 52.0% (the
+plan, "Outline of sdvmux32"), and its frozen floorplan check holds the layout to that band.
 
 Every pin sits on the die edge. West and east pins are on Metal3 at a pitch of 0.84 um, south and
 north pins on Metal2 at 0.96 um, each 0.72 um deep by 0.20 um wide. Both builds have the same 476
@@ -376,12 +375,13 @@ Clocks
      - 2.26, 2.24, 2.22 and 2.24 / 1.41, 1.40, 1.39 and 1.40 / 0.94, 0.93, 0.92 and 0.92
      - 2.14, 2.22, 2.17 and 2.21 / 1.33, 1.37, 1.35 and 1.38 / 0.88, 0.90, 0.90 and 0.93 [S32]
 
-The arrivals are those of the sign-off on the routed layouts (``signoff-11`` for ``sdvmux``). The chip's clock at the registers on
-the other side of the ports must be balanced to them, build by build. In functional mode the scan
-clocks must be held low, and in test mode ``core_clk`` and ``ring_clk`` must be held low. Setup
-uncertainty is 3% of each period and hold uncertainty 50 ps. The register ring's accesses cross
-into the core domain as a request and acknowledge handshake through two-flop synchronizers of each
-side, so the chip needs no phase relation between the two functional clocks.
+The arrivals are those of the sign-off on the routed layouts (``signoff-11`` for ``sdvmux``). The
+chip's clock at the registers on the other side of the ports must be balanced to them, build by
+build. In functional mode the scan clocks must be held low, and in test mode ``core_clk`` and
+``ring_clk`` must be held low. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+The register ring's accesses cross into the core domain as a request and acknowledge handshake
+through two-flop synchronizers of each side, so the chip needs no phase relation between the two
+functional clocks.
 
 The tree stage takes an early macro clock only from a net that a tree buffer, inverter or clock
 gate drives (``runs/cts-groups.rst``). In our session on the routed layouts (``make
@@ -416,7 +416,8 @@ The core registers span 2.114 to 2.497 ns on ``closure-9`` and 2.030 to 2.402 ns
 ``closure-9`` the registers of group 3 arrive about 0.09 ns before those of the other groups.
 
 Each clock port drives one tree through five clock muxes at the die centre, one for each stagger
-group of the core and one for the ring domain. The sign-off measures these figures of the trees (``signoff-11`` for ``sdvmux``):
+group of the core and one for the ring domain. The sign-off measures these figures of the trees
+(``signoff-11`` for ``sdvmux``):
 
 .. list-table::
    :header-rows: 1
@@ -533,10 +534,11 @@ so that the read and the macro's input hold both gain. The stage keeps each lead
 The stage then brings each earlier tree's median register arrival to within 0.04 ns of the latest
 group's at the slow corner, with buffers on the input of its mux. A buffer can take a tree a little
 past the latest, as with group 0 of ``sdvmux`` (0.056 ns past group 3) and the ring domain of
-``sdvmux32`` (0.040 ns past group 3). In functional mode it balances the four core groups on ``core_clk``, and in test mode the
-four groups and the ring domain on the scan clocks, which take the same mux inputs in shift and in
-capture. The functional mode needs no buffer on either build. The arrivals are the stage's own on
-``closure-9`` and ``closure32-3``, from placement estimates (``7_cts_groups.rpt``):
+``sdvmux32`` (0.040 ns past group 3). In functional mode it balances the four core groups on
+``core_clk``, and in test mode the four groups and the ring domain on the scan clocks, which take
+the same mux inputs in shift and in capture. The functional mode needs no buffer on either build.
+The arrivals are the stage's own on ``closure-9`` and ``closure32-3``, from placement estimates
+(``7_cts_groups.rpt``):
 
 .. list-table::
    :header-rows: 1
