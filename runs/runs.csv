@@ -71,3 +71,6 @@ ci-dc90ab2,CI,,,,,,,"clean checkout of dc90ab2 (fix27), empty HOME, beside both 
 signoff-11,sign-off (sdvmux),0.62,0.00,0.10,0,0,3330958,"make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on a25cdd4 (clone moved to 663ba60 for the chain tables) in the build of closure-9: SIGNOFF PASS, 29 checks, 171 min; every own check passes; skew 0.431 ns, port skew 0.250 ns (runs/signoff-11.rst)"
 signoff32-3-1,sign-off (sdvmux32),0.69,0.00,0.06,0,0,3437776,"make signoff-sdvmux32 SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 on a25cdd4 in the build of closure32-3-1: SIGNOFF FAIL, 28 passed, electrical failed (port_buffers on ingress0_tuser[1], [3], [4], [7]); 163 min (runs/closure32-3.rst)"
 closure32-3,routed layout (sdvmux32),0.69,0.00,0.10,0,0,3440481,"ECO and final stages of closure32-3-1 again on 4817e07 (ECO stage buffers input ports that meet logic): four port buffers and 365 hold cells, 92,352 cells, 51.78%, hold cells 1.49%; DEF sha256 03781062... (runs/closure32-3.rst)"
+signoff32-3,sign-off (sdvmux32),0.81,0.00,0.09,0,0,3440481,"make signoff-sdvmux32 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 on 4817e07 in the build of closure32-3: SIGNOFF PASS, 29 checks, 141 min; every own check passes; skew 0.374 ns, port skew 0.253 ns; record rows written again from the run's report.json after the clone was lost (runs/signoff32-3.rst)"
+mutants24-dc90ab2,mutant check (sdvmux),,,,,,,"signoff run signoff/sdvmux.toml -j 4 --only lock,design,bench,coverage,mutants on a clone of dc90ab2 (bench with the short packet load phase): the five checks pass; survivors 17, 19, 28 and 107 (control), mutant 22 caught; 122 min"
+closure-9-eco,ECO stage (sdvmux),0.62,0.00,0.10,0,0,3330958,"ECO stage of closure-9 again on 4817e07 (rule for input ports without a buffer): no port found, 9_eco.def byte-identical to closure-9's final DEF (sha256 74b458fe...)"
