@@ -21,11 +21,10 @@ sign-off run ``signoff-11`` (``make signoff`` with ``SIGNOFF_ARGS=--record``), w
 SIGNOFF PASS, and the project's own checks (see "Sign-off checks of our own") ran on the same
 layout in the same run and all passed. ``sdvmux32`` has the layout ``closure32-3``. It was made with
 the whole flow on commit a25cdd4, and an ECO round on commit 4817e07 then put a buffer beside four
-``ingress0_tuser`` ports that met logic without one (``runs/closure32-3.rst``). Its figures of the
-layout itself come from ``closure32-3``. Its sign-off run ``signoff32-3`` has not ended, so each
-figure that only a sign-off gives is followed by [S32] and still stands at its value of the
-previous layout. Figures from our own timing session or from the clock tree stage are marked as
-such. Both layouts are on their frozen outlines and supply taps. On ``sdvmux`` the ECO stage found
+``ingress0_tuser`` ports that met logic without one (``runs/closure32-3.rst``). Its figures come
+from that layout and its whole sign-off run ``signoff32-3`` on commit 4817e07, which also ended
+with SIGNOFF PASS, and every own check of that ``make signoff`` passed. Figures from our own
+timing session or from the clock tree stage are marked as such. Both layouts are on their frozen outlines and supply taps. On ``sdvmux`` the ECO stage found
 only hold misses, and its rule for input ports without a buffer finds no port.
 
 ``sdvmux32`` carries the eight channels a lane of the requirements. At its ports it differs from
@@ -91,9 +90,8 @@ budgets, instances and nets. It runs in ``make handoff-check`` (``make handoff-c
 in ``make signoff``. In ``signoff-11`` every check passed on ``closure-9``, with least margins of
 1.378 ns of clock-to-output at the slow corner (``egress2_tdest[0]``), 0.139 ns of early
 clock-to-output at the fast corner (``session_status[4]``) and 0.138 ns of hold at the fast corner
-(``session_command[10]``). On ``sdvmux32`` the check stands at 1.345 ns [S32]
-(``egress1_tdata[11]``), 0.056 ns [S32] (``session_status[28]``) and 0.129 ns [S32]
-(``session_command[9]``). ``scan_chains.json`` is a copy of the chain file that our floorplan and
+(``session_command[10]``). In ``signoff32-3`` the margins of ``sdvmux32`` are 1.531 ns
+(``egress0_tdest[2]``), 0.095 ns (``session_status[19]``) and 0.145 ns (``scan_in[1]``). ``scan_chains.json`` is a copy of the chain file that our floorplan and
 scan check holds to the layout.
 
 Outline and pins
@@ -290,14 +288,14 @@ corner. The figures of ``sdvmux`` come from ``signoff-11`` on ``closure-9``.
      - 1.97 mV (0.18%) / 1.73 mV (0.16%)
    * - ``sdvmux32``
      - functional (the sustained run)
-     - 59.8 mW [S32] (whole run on the final netlist, slow corner)
-     - 2.34 mV (0.22%) [S32] / 2.34 mV (0.22%) [S32]
-     - 2.92 mV (0.27%) [S32] / 2.92 mV (0.27%) [S32]
+     - 59.6 mW (whole run on the final netlist, slow corner)
+     - 2.82 mV (0.26%) / 2.28 mV (0.21%)
+     - 3.53 mV (0.33%) / 2.85 mV (0.26%)
    * - ``sdvmux32``
      - shift (random data on every chain)
-     - 42.7 mW [S32] (final netlist, slow corner)
-     - 1.61 mV (0.15%) [S32] / 1.41 mV (0.13%) [S32]
-     - 2.01 mV (0.19%) [S32] / 1.77 mV (0.16%) [S32]
+     - 43.0 mW (final netlist, slow corner)
+     - 1.65 mV (0.15%) / 1.45 mV (0.13%)
+     - 2.07 mV (0.19%) / 1.81 mV (0.17%)
 
 Our own solve also runs the functional mode, as a cross-check of the sign-off (``make
 ir-crosscheck``). It takes its power from other activity and parasitics than the sign-off's (our
@@ -330,7 +328,7 @@ pin voltages, and the shift maps come from our solve, both in the ``make signoff
 .. image:: ir_shift_vss.png
    :width: 300
 
-``sdvmux32`` (``signoff32-3`` [S32]):
+``sdvmux32`` (``signoff32-3``):
 
 .. image:: sdvmux32/ir_func_vdd.png
    :width: 300
@@ -361,21 +359,21 @@ Clocks
      - asynchronous to ``ring_clk``
      - functional
      - 2.26 / 1.44 / 0.97
-     - 2.26 / 1.43 / 0.97 [S32]
+     - 2.14 / 1.36 / 0.92
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - asynchronous to ``core_clk``
      - functional
      - 1.59 / 0.98 / 0.63
-     - 1.56 / 0.96 / 0.62 [S32]
+     - 1.64 / 1.01 / 0.65
    * - ``scan_clk0`` to ``scan_clk3``
      - 50 ns (20 MHz)
      - one tester at fixed offsets, rising at 0, 6, 12 and 18 ns in shift and in phase in capture
      - shift, capture
      - 2.26, 2.24, 2.22 and 2.24 / 1.41, 1.40, 1.39 and 1.40 / 0.94, 0.93, 0.92 and 0.92
-     - 2.14, 2.22, 2.17 and 2.21 / 1.33, 1.37, 1.35 and 1.38 / 0.88, 0.90, 0.90 and 0.93 [S32]
+     - 2.17, 2.18, 2.17 and 2.28 / 1.37, 1.36, 1.35 and 1.42 / 0.92, 0.91, 0.89 and 0.95
 
-The arrivals are those of the sign-off on the routed layouts (``signoff-11`` for ``sdvmux``). The
+The arrivals are those of the sign-off on the routed layouts (``signoff-11`` and ``signoff32-3``). The
 chip's clock at the registers on the other side of the ports must be balanced to them, build by
 build. In functional mode the scan clocks must be held low, and in test mode ``core_clk`` and
 ``ring_clk`` must be held low. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
@@ -417,7 +415,7 @@ The core registers span 2.114 to 2.497 ns on ``closure-9`` and 2.030 to 2.402 ns
 
 Each clock port drives one tree through five clock muxes at the die centre, one for each stagger
 group of the core and one for the ring domain. The sign-off measures these figures of the trees
-(``signoff-11`` for ``sdvmux``):
+(``signoff-11`` and ``signoff32-3``):
 
 .. list-table::
    :header-rows: 1
@@ -427,14 +425,14 @@ group of the core and one for the ring domain. The sign-off measures these figur
      - ``sdvmux32``
    * - skew over all registers
      - 0.431 ns
-     - 0.292 ns [S32]
+     - 0.374 ns
    * - port skew, the port registers from their mean at the slow corner (limit 0.5 ns on
        ``core_clk``, 1.5 ns on the scan clocks)
      - 0.250 ns (``scan_clk1`` in capture)
-     - 0.166 ns [S32]
+     - 0.253 ns (``scan_clk1`` in capture)
    * - clock slew at the typical corner
      - 71 ps
-     - 72 ps [S32]
+     - 71 ps
 
 The timing views give the insertion delay as the clock tree path of each clock pin.
 
@@ -835,18 +833,20 @@ Not checked and open
 --------------------
 
 * ``signoff-11`` ended with ``SIGNOFF PASS sdvmux: 29 passed``, and every own check of the same
-  ``make signoff`` passed. The sign-off of ``sdvmux32`` on ``closure32-3`` (``signoff32-3``) has not
-  ended, so that build is not yet signed off in release 2.2. Our own row
+  ``make signoff`` passed, and so did ``signoff32-3`` of ``sdvmux32`` on ``closure32-3``
+  (``SIGNOFF PASS sdvmux32: 29 passed``) with its own checks. Our own row
   ``sdvmux.targets.utilization`` stands in ``signoff/pending``.
 * The worst hold of ``sdvmux`` in ``signoff-11`` is +0.097 ns in functional and capture mode at the
   fast corner, into a data input of ``g_lane[1].u_egress_buffer``, and +0.106 ns in shift. That of
-  ``sdvmux32`` is +0.077 ns [S32] in every mode at the fast corner. Our session on ``closure32-3``
-  gives +0.103 ns in every mode at the fast corner.
+  ``sdvmux32`` in ``signoff32-3`` is +0.095 ns in every mode at the fast corner, from
+  ``u_lookup.state_capture[37]`` into the scan input of ``u_lookup.result[8]``. Our session on
+  ``closure32-3`` gives +0.103 ns in every mode at the fast corner.
 * The utilization of ``sdvmux`` is 52.90% of its outline on ``closure-9``, over the requirement's
   52.0%, because of the change after freeze (``runs/area.rst``, ``runs/closure-9.rst``).
 * Functional setup at the slow corner is +0.615 ns on ``sdvmux`` in ``signoff-11``, from lane 2's
   ``last_buffer[0]`` in the egress lane to the ``B_MEN`` input of ``g_lane[2].u_egress_buffer``,
-  and +0.660 ns [S32] on ``sdvmux32``, from ``egress1_tready`` into lane 1's output word. Our
+  and +0.807 ns on ``sdvmux32`` in ``signoff32-3``, from lane 2's ``request_prior`` to bit 8 of
+  the address of PID map 3 (``A_ADDR[8]``). Our
   session on the routed layouts gives +0.616 ns on ``closure-9``, through the hold buffers of
   ``egress3_tready`` ("Port timing"), and +0.687 ns on ``closure32-3``, in the lookup's channel
   select from lane 2's ``request_prior`` to bit 8 of the PID maps' address
@@ -861,7 +861,7 @@ Not checked and open
 * The burst bound (review case S3) is a requirement on the chip's headend and modulators. The
   block counts the drops beyond it but does not check it.
 * ``sdvmux`` holds 65,332 synthesized cells with buffers and ties aside (67,967 with them) in
-  ``signoff-11``, and ``sdvmux32`` 69,072 [S32] (71,868 [S32]), against the 68,000 planned at 24
+  ``signoff-11``, and ``sdvmux32`` 68,976 (72,006) in ``signoff32-3``, against the 68,000 planned at 24
   channels (the plan, "Cell count").
 * The kit's extra DRC rules were not run, nor was density checked. The insides of the SRAMs are not
   checked by DRC or LVS.

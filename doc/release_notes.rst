@@ -23,7 +23,9 @@ Release
      - ``closure32-3`` (``runs/closure32-3.rst``)
    * - whole sign-off, with ``--record``
      - ``signoff-11`` (``runs/signoff-11.rst``), commit a25cdd4: ``SIGNOFF PASS``, 29 checks
-     - ``signoff32-3`` on commit 4817e07: not ended at this commit. The sign-off of the layout before its ECO round failed one electrical item (``port_buffers``), which the round mends
+     - ``signoff32-3`` (``runs/signoff32-3.rst``), commit 4817e07: ``SIGNOFF PASS``, 29 checks. The
+       sign-off of the layout before its ECO round failed one electrical item (``port_buffers``),
+       which the round mends
    * - release run from a fresh clone, with ``--release``
      - not run for 2.2
      - not run for 2.2
@@ -77,8 +79,8 @@ Sign-off figures
 ----------------
 
 From the whole sign-off of each layout and the own checks of the same ``make signoff``:
-``signoff-10`` and ``signoff32-2`` (2.1), ``signoff-11`` (2.2, ``sdvmux``) and ``signoff32-3`` (2.2, ``sdvmux32``), which had not ended at this commit; until it does, its column gives our session's and our own checks' figures, and ``n/e`` where only the sign-off gives one. A
-figure of 2.2 in bold is worse than 2.1's; its cause is given below the table.
+``signoff-10`` and ``signoff32-2`` (2.1), ``signoff-11`` and ``signoff32-3`` (2.2). A figure of 2.2
+in bold is worse than 2.1's; its cause is given below the table.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +94,12 @@ figure of 2.2 in bold is worse than 2.1's; its cause is given below the table.
      - +0.843 / +0.308 ns
      - **+0.615** / +0.353 ns
      - +0.660 / +0.277 ns
-     - +0.687 / +0.205 ns (our session)
+     - +0.807 / +0.302 ns
    * - worst hold, fast corner, func / shift / capture
      - +0.093 / +0.093 / +0.078 ns
      - +0.097 / +0.106 / +0.097 ns
      - +0.077 / +0.077 / +0.077 ns
-     - +0.103 / +0.103 / +0.103 ns (our session)
+     - +0.095 / +0.095 / +0.095 ns
    * - latency, throughput
      - 14 cycles; 47.0 a packet
      - the same; up to 16 cycles under a load of short packets on the other lanes
@@ -107,22 +109,22 @@ figure of 2.2 in bold is worse than 2.1's; its cause is given below the table.
      - 57.9 mW
      - 57.9 mW
      - 59.8 mW
-     - n/e
+     - 59.6 mW
    * - static drop at 1.25 times the peak, func, VDD / VSS
      - 0.29% / 0.28%
      - **0.30%** / 0.28%
      - 0.27% / 0.27%
-     - n/e
+     - **0.33%** / 0.26%
    * - static drop at 1.25 times the peak, shift, VDD / VSS (our solve)
      - 0.19% / 0.16%
      - 0.18% / 0.16%
      - 0.19% / 0.16%
-     - n/e
+     - 0.19% / **0.17%**
    * - clock skew, slew, port skew, ``core_clk`` mean latency
      - 0.336 ns, 78 ps, 0.189 ns, 2.36 ns
      - **0.431 ns**, 71 ps, **0.250 ns**, 2.26 ns
      - 0.292 ns, 72 ps, 0.166 ns, 2.26 ns
-     - n/e
+     - **0.374 ns**, 71 ps, **0.253 ns**, 2.14 ns
    * - synthesized cells (without buffers), registers
      - 65,531, 18,233
      - 65,332, 18,277
@@ -147,12 +149,12 @@ figure of 2.2 in bold is worse than 2.1's; its cause is given below the table.
      - 1.613 ns
      - **1.648 ns** (input A of ``gpl_rebuffer10429``)
      - 1.465 ns
-     - 1.459 ns (input A of ``_092100_``, before the ECO round)
+     - 1.459 ns (input A of ``_092100_``)
    * - least margins of the timing views: clock-to-output slow, early clock-to-output fast, hold fast
      - 1.236 / 0.093 / 0.108 ns
      - 1.378 / 0.139 / 0.138 ns
      - 1.345 / 0.056 / 0.129 ns
-     - n/e
+     - 1.531 / 0.095 / 0.145 ns
    * - scan
      - 12 chains of 1,519 or 1,520 flops, groups within 4.02%, 4 lockups
      - 12 chains of 1,523 or 1,524 flops, groups within 4.01%, 4 lockups
@@ -162,12 +164,12 @@ figure of 2.2 in bold is worse than 2.1's; its cause is given below the table.
      - 99.34% / 98.55%; 90%, 95%
      - 99.35% / 98.57% (``ci-dc90ab2``); **86.7%**, 95% (``signoff-11``)
      - 99.49% / 98.68%; 90%, 95%
-     - 99.50% / 98.70%; 90%, 95% (``ci-dc90ab2``)
+     - 99.50% / 98.70%; 90%, 95%
    * - DRC, LVS, antennas, routing
      - clean (extra DRC rules out)
      - clean (extra DRC rules out)
      - clean (extra DRC rules out)
-     - n/e
+     - clean (extra DRC rules out)
 
 Why figures got worse:
 
@@ -184,20 +186,23 @@ Why figures got worse:
   put in. The functional drop on VDD rose by 0.01 point with the worst pin elsewhere.
 * Mutants of ``sdvmux``: the draw follows the RTL's lines, so it differs from 2.1's. In
   ``signoff-11``, whose bench was that of commit a25cdd4 without the short packet load phase,
-  mutant 22 (lane 1's held lookup result) survives at 24 channels; at 32 channels CI's bench check
-  of dc90ab2 catches it in the random run (``doc/verification.rst``). Line and branch coverage with
+  mutant 22 (lane 1's held lookup result) survives at 24 channels. The sign-off's mutant check of
+  ``sdvmux`` alone, run again with the bench of commit dc90ab2 (``mutants24-dc90ab2``), catches it
+  and leaves 17, 19, 28 and 107, the survivors of ``signoff32-3`` (``doc/verification.rst``). Line and branch coverage with
   the final bench (``ci-dc90ab2``) is 99.35% / 98.57%; ``signoff-11``'s bench, without the new
   phase, reached 99.25% / 98.44%.
 * ``sdvmux32``: utilization rose by 0.14 points and the hold cells to 1.49% of cell area: the new
   netlist's layout sat at 51.74%, and the ECO round's four port buffers and 365 hold cells added
-  the rest. The worst setup path is the lookup's channel select, which now starts at the priority
-  flag of a lane's request (+0.687 ns in our session, 0.16 ns more than 2.1's worst path).
+  the rest. The new tree arrives 0.12 ns earlier on ``core_clk``, but one register of the lookup's
+  state queue arrives 0.25 ns after its group's mean under ``scan_clk1`` in capture, which sets
+  the port skew (limit 1.5 ns on the scan clocks; 0.129 ns on ``core_clk``, limit 0.5 ns), and
+  the registers spread wider, so the skew grew. The worst functional VDD pin moved beside lane 2's
+  egress buffer macro, 2.82 mV at the peak against 2.34 mV, while the power fell by 0.2 mW; the
+  shift drop on VSS rose by 0.01 point. Each stays within its limit.
 
 Open items and known limits
 ---------------------------
 
-* ``sdvmux32``'s whole sign-off of ``closure32-3`` after its ECO port-buffer round
-  (``signoff32-3``) had not ended at this commit (see the Release table).
 * The worst hold of ``sdvmux`` is +0.097 ns (functional and capture mode, fast corner; +0.106 ns in
   shift mode), positive in every mode and corner, against release 1.2's +0.099 ns.
 * ``sdvmux``'s worst data slew at the slow corner is 1.648 ns (``make data-slew``, input A of
@@ -225,10 +230,10 @@ Open items and known limits
   rule, the resets and now the lookup's arbitration differ from it at the ports, so it cannot pass
   on these netlists and was not run. ``make equiv-faults`` was not run on the 2.2 netlists.
 * Our own functional supply-drop solve (``make ir-crosscheck``) was not run on the 2.2 layouts.
-* Mutants: in ``signoff-11`` (the bench of commit a25cdd4, without the short packet load phase)
-  17, 19, 22, 28 and 107 survive at 24 channels; in CI's bench check of commit dc90ab2
-  (``ci-dc90ab2``) 17, 19, 28 and 107 survive at 32 channels, where the random run catches 22
-  (lane 1's held lookup result). The reasons are in ``doc/verification.rst``.
+* Mutants: 17, 19, 28 and 107 survive in ``signoff32-3`` and in the mutant check of ``sdvmux``
+  with the bench of commit dc90ab2 (``mutants24-dc90ab2``); ``signoff-11``, whose bench lacked the
+  short packet load phase, also left 22 (lane 1's held lookup result) alive, so its recorded
+  figure is 86.7%. The reasons are in ``doc/verification.rst``.
 * The sustained run forwards almost no elementary-stream packets: its random data packets carry
   PIDs that are not in the sessions' rows, so the egress lanes carry mostly PMTs and PATs. The
   functional power peak and its supply drop may therefore be understated, in every release so far.
