@@ -763,6 +763,7 @@ module sdvmux_tb;
     bit [15:0] values[$];
     session_source chosen[LANES];
     ingress_item items[LANES];
+    ingress_item behind[LANES];
     bit [3:0] code;
     int latency;
     int single_worst;
@@ -804,15 +805,19 @@ module sdvmux_tb;
       end
     end
 
+    // Each aligned packet has another right behind it, whose lookup result can come before its
+    // header reaches the head of the lane, because the aligned header's wait delays the lane.
     aligned_worst = 0;
     for (int round = 0; round < 4; round++) begin
       start = cycle + 4;
       for (int l = 0; l < LANES; l++) begin
         items[l] = (round == 1) ? send_pmt(chosen[l]) : send_es(chosen[l], round % 2);
         items[l].start_cycle = start;
+        behind[l] = send_es(chosen[l], (round + 1) % 2);
+        behind[l].start_cycle = start;
       end
       for (int l = 0; l < LANES; l++)
-        wait_item(items[l]);
+        wait_item(behind[l]);
       wait_cycles(80);
       for (int l = 0; l < LANES; l++) begin
         if (items[l].header_edge != items[0].header_edge)
@@ -823,8 +828,20 @@ module sdvmux_tb;
         if (latency > aligned_worst)
           aligned_worst = latency;
       end
+
+      // packets behind
+      for (int l = 0; l < LANES; l++) begin
+        if (behind[l].header_edge != items[l].header_edge + PACKET_WORDS)
+          fail($sformatf("latency: round %0d, the packet behind the aligned one on lane %0d was not sent back to back",
+                         round, l));
+        if (latency_of(behind[l]) < 0)
+          fail($sformatf("latency: round %0d, the packet behind the aligned one on lane %0d (serial %0d, header at cycle %0d) did not go out",
+                         round, l, behind[l].serial, behind[l].header_edge));
+      end
       note($sformatf("latency: four aligned headers, round %0d: %0d %0d %0d %0d cycles", round,
                      latency_of(items[0]), latency_of(items[1]), latency_of(items[2]), latency_of(items[3])));
+      note($sformatf("latency: packets behind them, round %0d: %0d %0d %0d %0d cycles", round,
+                     latency_of(behind[0]), latency_of(behind[1]), latency_of(behind[2]), latency_of(behind[3])));
       wait_cycles(150);
     end
     latency_worst = (single_worst > aligned_worst) ? single_worst : aligned_worst;
