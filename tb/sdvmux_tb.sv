@@ -805,19 +805,29 @@ module sdvmux_tb;
       end
     end
 
-    // Each aligned packet has another right behind it, whose lookup result can come before its
-    // header reaches the head of the lane, because the aligned header's wait delays the lane.
+    // In rounds 0 to 3 every lane sends a packet right behind its aligned one. The lookup serves
+    // those four in the same order as the aligned ones, so no result comes early. In rounds 4 to 7
+    // only the lane that the rotation serves third sends one (lanes 2, 1, 0 and 3), and it is
+    // granted at once. Its result then comes two cycles before its header reaches the head of the
+    // lane, and the lane must hold it.
     aligned_worst = 0;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       start = cycle + 4;
       for (int l = 0; l < LANES; l++) begin
-        items[l] = (round == 1) ? send_pmt(chosen[l]) : send_es(chosen[l], round % 2);
+        items[l] = (round % 4 == 1) ? send_pmt(chosen[l]) : send_es(chosen[l], round % 2);
         items[l].start_cycle = start;
-        behind[l] = send_es(chosen[l], (round + 1) % 2);
-        behind[l].start_cycle = start;
+        behind[l] = null;
+        if (round < 4 || l == (2 * LANES + 6 - round) % LANES) begin
+          behind[l] = send_es(chosen[l], (round + 1) % 2);
+          behind[l].start_cycle = start;
+        end
       end
-      for (int l = 0; l < LANES; l++)
-        wait_item(behind[l]);
+
+      for (int l = 0; l < LANES; l++) begin
+        wait_item(items[l]);
+        if (behind[l] != null)
+          wait_item(behind[l]);
+      end
       wait_cycles(80);
       for (int l = 0; l < LANES; l++) begin
         if (items[l].header_edge != items[0].header_edge)
@@ -828,20 +838,25 @@ module sdvmux_tb;
         if (latency > aligned_worst)
           aligned_worst = latency;
       end
+      note($sformatf("latency: four aligned headers, round %0d: %0d %0d %0d %0d cycles", round,
+                     latency_of(items[0]), latency_of(items[1]), latency_of(items[2]), latency_of(items[3])));
 
       // packets behind
       for (int l = 0; l < LANES; l++) begin
+        if (behind[l] == null)
+          continue;
+        note($sformatf("latency: round %0d, packet behind the aligned one on lane %0d: %0d cycles", round, l,
+                       latency_of(behind[l])));
         if (behind[l].header_edge != items[l].header_edge + PACKET_WORDS)
           fail($sformatf("latency: round %0d, the packet behind the aligned one on lane %0d was not sent back to back",
                          round, l));
         if (latency_of(behind[l]) < 0)
           fail($sformatf("latency: round %0d, the packet behind the aligned one on lane %0d (serial %0d, header at cycle %0d) did not go out",
                          round, l, behind[l].serial, behind[l].header_edge));
+        if (round >= 4 && latency_of(items[l]) >= 0 && latency_of(items[l]) <= 11)
+          fail($sformatf("latency: round %0d, the aligned header on lane %0d did not wait, so the packet behind it needs no held result",
+                         round, l));
       end
-      note($sformatf("latency: four aligned headers, round %0d: %0d %0d %0d %0d cycles", round,
-                     latency_of(items[0]), latency_of(items[1]), latency_of(items[2]), latency_of(items[3])));
-      note($sformatf("latency: packets behind them, round %0d: %0d %0d %0d %0d cycles", round,
-                     latency_of(behind[0]), latency_of(behind[1]), latency_of(behind[2]), latency_of(behind[3])));
       wait_cycles(150);
     end
     latency_worst = (single_worst > aligned_worst) ? single_worst : aligned_worst;
