@@ -231,8 +231,9 @@ watchdog. Cycles and wall times are from Verilator on the RTL.
      - Review finding
    * - ``+test=latency``
      - one packet alone on each lane (ES and PMT), and four headers in one cycle to four idle egress
-       lanes; prints ``FIGURE latency_cycles``, fails above 14 and when a lone packet takes other
-       than 11 cycles
+       lanes, with a packet right behind on every lane or on the lane served third; prints
+       ``FIGURE latency_cycles`` of the lone and aligned packets, fails above 14, when a lone packet
+       takes other than 11 cycles and when a packet behind does not go out
      - Latency and throughput
      - 7
    * - ``+test=workload``
@@ -727,11 +728,31 @@ and 109 of the control draw:
   equivalent) and 19 of 20 in control logic (95%), and mutant 109 no longer survives. The
   survivors are 17, 19, 28 and 107, as at 24 channels.
 
-Mutant 22 ties lane 1's held lookup result to 0, so a result counts only in its own cycle. At 32
-channels CI's bench check catches it in ``+test=random +seed=3``; at 24 channels the bench of
-``signoff-11`` left it alive. A header waits for a held result only when its result comes before
-the header reaches the head of the lane's word store, behind the tail of a packet that an earlier
-wait delayed.
+Mutant 22 ties lane 1's held lookup result to 0, so a result counts only in its own cycle. A
+header needs the held result only when its result comes before the header reaches the head of the
+lane's word store. This happens to a packet sent right behind one that a lookup wait delayed, when
+its own wait is shorter. At 32 channels CI's bench check catches it in ``+test=random +seed=3``,
+and at 24 channels the bench of ``signoff-11`` left it alive.
+
+``+test=latency`` now sends packets right behind the aligned ones and fails when one of them does
+not go out. The scoreboard checks their content as for every packet. In rounds 0 to 3 every lane
+sends one. The lookup serves these four in the order of the aligned ones, so each waits as long as
+the aligned packet of its lane, and no lane needs its held result. In rounds 4 to 7 only the lane
+that the rotation serves third sends one (lanes 2, 1, 0 and 3). That header is granted at once and
+its result comes two cycles early. We built the RTL with
+``tests/cases/bench/lane1_result_not_held.patch`` at 24 channels in Verilator. With the assertions
+compiled out (``--no-assert``), or turned off with ``+verilator+noassert``, ``+test=latency`` fails
+first with::
+
+  ERROR at 43829 ns, core cycle 5259: latency: round 5, the packet behind the aligned one on lane 1
+  (serial 52, header at cycle 5132) did not go out
+
+With the assertions on, ``store_not_full`` of lane 1 stops the run earlier, at 42,849 ns, because
+the stuck header lets the word store fill. Allowed past it (``+verilator+error+limit``), the run
+gives the same error at 43,829 ns. Built at 32 channels without assertions, the copy fails with
+the same error at the same time. It passed rounds 0 to 3 at both counts. On the RTL, all twelve
+runs of the bench list passed at 24 and at 32 channels, built with the assertions on (commit
+6ea0ba4). The sign-off's mutant check has not been run on this bench.
 
 Mutants 0 and 30 change the PMT section handling of one lane and are left to the PMT sections
 run. Mutants 17 and 19 change no output in functional mode, whatever the inputs, 28 shows only
@@ -791,6 +812,8 @@ included.
 With the write-back close step on every ingress lane, ``pmt`` takes 34,709 cycles at 24 channels
 and 35,640 at 32, 1.5 s and 1.8 s in Verilator, one run at a time. The table keeps the figures
 from before that step. The ``errors`` row is from the runs with the short packet load, on its section's terms.
+The ``latency`` row is from the runs of commit 6ea0ba4 with the packets behind the aligned ones,
+two runs at a time, at 24 channels beside a bench build.
 
 .. list-table::
    :header-rows: 1
@@ -801,10 +824,10 @@ from before that step. The ``errors`` row is from the runs with the short packet
      - Core cycles at 32
      - Wall time at 32 (s)
    * - ``latency``
-     - 6,502
-     - 0.7
-     - 6,934
-     - 0.4
+     - 8,134
+     - 2.3
+     - 8,441
+     - 2.5
    * - ``workload``
      - 22,101
      - 2.5
