@@ -739,7 +739,10 @@ not go out. The scoreboard checks their content as for every packet. In rounds 0
 sends one. The lookup serves these four in the order of the aligned ones, so each waits as long as
 the aligned packet of its lane, and no lane needs its held result. In rounds 4 to 7 only the lane
 that the rotation serves third sends one (lanes 2, 1, 0 and 3). That header is granted at once and
-its result comes two cycles early. We built the RTL with
+its result comes two cycles early. The run also fails when a packet behind was not taken back to
+back, or when the aligned header of its lane in rounds 4 to 7 did not wait. Both checks failed on
+copies of the bench, one with an idle cycle before the packet behind on lane 0 in round 0, one
+with the packet behind on the lane served first in round 4. We built the RTL with
 ``tests/cases/bench/lane1_result_not_held.patch`` at 24 channels in Verilator. With the assertions
 compiled out (``--no-assert``), or turned off with ``+verilator+noassert``, ``+test=latency`` fails
 first with::
