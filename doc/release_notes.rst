@@ -67,6 +67,10 @@ What changed in 2.2
 * The ``errors`` run ends with the fault's input: whole packets on one lane against one- and
   two-word PMT start packets on the other three, for each lane and 0 to 3 idle cycles. It fails on
   release 2.1's RTL at both counts and passes now (``doc/verification.rst``, "Short packet load").
+* The ``latency`` run also sends packets right behind the four aligned ones, including one whose
+  lookup result comes before its header reaches the head of its lane, and fails when such a packet
+  does not go out. It fails on a copy of the RTL whose lane 1 drops its held lookup result
+  (mutant 22 of ``signoff-11``), at both counts.
 * Both layouts were made again with the whole flow (``closure-9``, ``closure32-3``).
 * The ECO stage now gives every input port that meets logic directly a buffer of its own. On
   ``sdvmux32``'s first layout of 2.2 the detailed placement's repair had taken out the placement
