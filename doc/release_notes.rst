@@ -166,7 +166,8 @@ in bold is worse than 2.1's; its cause is given below the table.
      - 12 chains of 1,616 or 1,617 flops, groups within 2.53%, 4 lockups
    * - coverage, mutants
      - 99.34% / 98.55%; 90%, 95%
-     - 99.35% / 98.57% (``ci-dc90ab2``); **86.7%**, 95% (``signoff-11``)
+     - 99.35% / 98.57% (``ci-4f8e6ef``); **86.7%**, 95% (``signoff-11``); 90%, 95% on the final
+       bench (``mutants24-c707616``)
      - 99.49% / 98.68%; 90%, 95%
      - 99.50% / 98.70%; 90%, 95%
    * - DRC, LVS, antennas, routing
@@ -191,10 +192,10 @@ Why figures got worse:
 * Mutants of ``sdvmux``: the draw follows the RTL's lines, so it differs from 2.1's. In
   ``signoff-11``, whose bench was that of commit a25cdd4 without the short packet load phase,
   mutant 22 (lane 1's held lookup result) survives at 24 channels. The sign-off's mutant check of
-  ``sdvmux`` alone, run again with the bench of commit dc90ab2 (``mutants24-dc90ab2``), catches it
-  and leaves 17, 19, 28 and 107, the survivors of ``signoff32-3`` (``doc/verification.rst``). Line and branch coverage with
-  the final bench (``ci-dc90ab2``) is 99.35% / 98.57%; ``signoff-11``'s bench, without the new
-  phase, reached 99.25% / 98.44%.
+  ``sdvmux`` alone, run again with the final bench (``mutants24-c707616``), catches it in the
+  latency run and leaves 17, 19, 28 and 107, the survivors of ``signoff32-3``
+  (``doc/verification.rst``). Line and branch coverage with the final bench (``ci-4f8e6ef``) is
+  99.35% / 98.57%; ``signoff-11``'s bench, without the new phase, reached 99.25% / 98.44%.
 * ``sdvmux32``: utilization rose by 0.14 points and the hold cells to 1.49% of cell area: the new
   netlist's layout sat at 51.74%, and the ECO round's four port buffers and 365 hold cells added
   the rest. The new tree arrives 0.12 ns earlier on ``core_clk``, but one register of the lookup's
@@ -234,10 +235,10 @@ Open items and known limits
   rule, the resets and now the lookup's arbitration differ from it at the ports, so it cannot pass
   on these netlists and was not run. ``make equiv-faults`` was not run on the 2.2 netlists.
 * Our own functional supply-drop solve (``make ir-crosscheck``) was not run on the 2.2 layouts.
-* Mutants: 17, 19, 28 and 107 survive in ``signoff32-3`` and in the mutant check of ``sdvmux``
-  with the bench of commit dc90ab2 (``mutants24-dc90ab2``); ``signoff-11``, whose bench lacked the
-  short packet load phase, also left 22 (lane 1's held lookup result) alive, so its recorded
-  figure is 86.7%. The reasons are in ``doc/verification.rst``.
+* Mutants: 17, 19, 28 and 107 survive at both counts with the final bench (``ci-4f8e6ef``,
+  ``mutants24-c707616``) and in ``signoff32-3``; ``signoff-11``, whose bench lacked the newer
+  tests, also left 22 (lane 1's held lookup result) alive, so its recorded figure is 86.7%. The
+  reasons are in ``doc/verification.rst``.
 * The sustained run forwards almost no elementary-stream packets: its random data packets carry
   PIDs that are not in the sessions' rows, so the egress lanes carry mostly PMTs and PATs. The
   functional power peak and its supply drop may therefore be understated, in every release so far.

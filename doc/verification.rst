@@ -183,11 +183,14 @@ built for 24`` for the bench of 24 on RTL at 32.
 The sign-off's bench and coverage checks at 32 channels
 (``signoff run signoff/sdvmux32.toml --only lock,design,bench,coverage``) ran on commit 6760ca3,
 whose bench differs from the current one only in the wait after ``$finish`` above, and the mutant
-check on commit 0a0f3c8 (section on surviving mutants below). The current bench (commit dc90ab2,
-with the short packet load phase) passed the sign-off's bench and coverage checks at both counts,
-and its mutant check at 32 channels, in CI (``ci-dc90ab2``, table below). The whole sign-off of
-``sdvmux`` (``signoff-11``) ran the bench of commit a25cdd4, without that phase: bench and
-coverage passed, and its mutant check caught 26 of 30, mutant 22 surviving (below).
+check on commit 0a0f3c8 (section on surviving mutants below). The current bench (commit 4f8e6ef,
+with the short packet load phase and the packets behind the aligned ones of ``+test=latency``)
+passed the sign-off's bench and coverage checks at both counts, and its mutant check at 32
+channels, in CI (``ci-4f8e6ef``, table below). The mutant check of ``sdvmux`` ran on the same
+bench on its own (``signoff run signoff/sdvmux.toml --only lock,design,bench,coverage,mutants`` on
+commit c707616, ``mutants24-c707616``; the lock had nothing to compare in that clone). The whole
+sign-off of ``sdvmux`` (``signoff-11``) ran the bench of commit a25cdd4, without either addition:
+bench and coverage passed, and its mutant check caught 26 of 30, mutant 22 surviving (below).
 
 .. list-table::
    :header-rows: 1
@@ -198,19 +201,18 @@ coverage passed, and its mutant check caught 26 of 30, mutant 22 surviving (belo
      - Lines covered
      - Branches covered
      - Mutants caught (all, control)
-   * - ``sdvmux32`` (CI's bench check, ``ci-dc90ab2``)
+   * - ``sdvmux32`` (CI's bench check, ``ci-4f8e6ef``)
      - 12 of 12
-     - 23.1
+     - 27.5
      - 99.5% (1,987 of 1,997)
      - 98.7% (761 of 771)
      - 27 of 30, 19 of 20
-   * - ``sdvmux`` (CI's bench check, ``ci-dc90ab2``; mutants from ``signoff-11``, whose bench
-       lacked the short packet load phase)
+   * - ``sdvmux`` (CI's bench check, ``ci-4f8e6ef``; mutants from ``mutants24-c707616``)
      - 12 of 12
-     - 21.6
+     - 23.4
      - 99.3% (1,984 of 1,997)
      - 98.6% (760 of 771)
-     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
 
 At 32 channels ``workload``, ``random +seed=3``, ``stall``, ``switchover`` and ``limits`` carried
 every ``tdest`` from 0 to 7 on every lane. The other runs aim at fewer channels (``reset_sweep``
@@ -731,8 +733,11 @@ and 109 of the control draw:
 Mutant 22 ties lane 1's held lookup result to 0, so a result counts only in its own cycle. A
 header needs the held result only when its result comes before the header reaches the head of the
 lane's word store. This happens to a packet sent right behind one that a lookup wait delayed, when
-its own wait is shorter. At 32 channels CI's bench check catches it in ``+test=random +seed=3``,
-and at 24 channels the bench of ``signoff-11`` left it alive.
+its own wait is shorter. The bench of ``signoff-11`` left it alive at 24 channels. The bench of
+commit dc90ab2, with the short packet load phase, caught it at 24 channels
+(``mutants24-dc90ab2``) and in ``+test=random +seed=3`` at 32 (``ci-dc90ab2``). With the
+packets behind the aligned ones, ``+test=latency`` catches it at both counts (``ci-4f8e6ef`` at
+32 channels, ``mutants24-c707616`` at 24).
 
 ``+test=latency`` now sends packets right behind the aligned ones and fails when one of them does
 not go out. The scoreboard checks their content as for every packet. In rounds 0 to 3 every lane
@@ -755,7 +760,8 @@ the stuck header lets the word store fill. Allowed past it (``+verilator+error+l
 gives the same error at 43,829 ns. Built at 32 channels without assertions, the copy fails with
 the same error at the same time. It passed rounds 0 to 3 at both counts. On the RTL, all twelve
 runs of the bench list passed at 24 and at 32 channels, built with the assertions on (commit
-6ea0ba4). The sign-off's mutant check has not been run on this bench.
+6ea0ba4). The sign-off's mutant check on this bench caught 27 of 30 and 19 of 20 at both counts,
+with 17, 19, 28 and 107 surviving, and named ``test=latency`` as the run that catches 22.
 
 Mutants 0 and 30 change the PMT section handling of one lane and are left to the PMT sections
 run. Mutants 17 and 19 change no output in functional mode, whatever the inputs, 28 shows only

@@ -74,3 +74,5 @@ closure32-3,routed layout (sdvmux32),0.69,0.00,0.10,0,0,3440481,"ECO and final s
 signoff32-3,sign-off (sdvmux32),0.81,0.00,0.09,0,0,3440481,"make signoff-sdvmux32 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 on 4817e07 in the build of closure32-3: SIGNOFF PASS, 29 checks, 141 min; every own check passes; skew 0.374 ns, port skew 0.253 ns; record rows written again from the run's report.json after the clone was lost (runs/signoff32-3.rst)"
 mutants24-dc90ab2,mutant check (sdvmux),,,,,,,"signoff run signoff/sdvmux.toml -j 4 --only lock,design,bench,coverage,mutants on a clone of dc90ab2 (bench with the short packet load phase): the five checks pass; survivors 17, 19, 28 and 107 (control), mutant 22 caught; 122 min"
 closure-9-eco,ECO stage (sdvmux),0.62,0.00,0.10,0,0,3330958,"ECO stage of closure-9 again on 4817e07 (rule for input ports without a buffer): no port found, 9_eco.def byte-identical to closure-9's final DEF (sha256 74b458fe...)"
+ci-4f8e6ef,CI,,,,,,,"clean checkout of 4f8e6ef (main), empty HOME, beside mutants24-c707616: every step of both builds passes with the final bench (packets behind the aligned ones in the latency run); sdvmux32 mutants 27 of 30 and 19 of 20, 22 caught by test=latency, survivors 17, 19, 28, 107; coverage 99.35/98.57% (sdvmux) and 99.50/98.70% (sdvmux32); 96 min, 90 in the bench steps"
+mutants24-c707616,mutant check (sdvmux),,,,,,,"signoff run signoff/sdvmux.toml -j 4 --only lock,design,bench,coverage,mutants on a clone of c707616 (the final bench; lock not compared in that clone): design, bench, coverage and mutants pass; 27 of 30 (90%) and 19 of 20 (95%), 22 caught by test=latency, survivors 17, 19, 28, 107; 132 min"
